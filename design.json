@@ -1,0 +1,33 @@
+{
+  "top": "xfb",
+  "files": [
+    "rtl/xfb_sync.sv",
+    "rtl/xfb_reset_sync.sv",
+    "rtl/xfb_icg.sv",
+    "rtl/xfb_sram_128x64.sv",
+    "rtl/xfb_sram_64x64.sv",
+    "rtl/xfb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.9375, "target_ns": 0.9375},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "xfb_tb",
+    "files": ["tb/xfb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/xfb_ref.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow.mk", "sdc": ["constraints/xfb_func.sdc"]},
+  "goal": {"figure": "bench_lines_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
