@@ -142,7 +142,7 @@ one cycle.
 -------------------
 
 Each ingress port has a buffer of ``INGRESS_DEPTH`` records (the
-specification derives it; it is 8). A sender must hold a credit to start a
+specification derives it; it is 5). A sender must hold a credit to start a
 record, and the record's beat 0 uses it. Each edge at which ``crd_ing[p]``
 is high returns one credit to port p. The block returns a credit when the
 record leaves the port's buffer for the store, and also when it drops the
@@ -153,9 +153,10 @@ record for an error, so that credits are never lost.
 
 Senders and the allocator leave reset holding no credits. The block's clk
 domain leaves reset two edges after ``rst_n`` rises, at the output of its
-reset synchronizer. Exactly 16 edges after that, the block starts the grant:
-``crd_ing[p]`` is high for ``INGRESS_DEPTH`` consecutive cycles on every
-port, and ``crd_slot`` returns 256 slots at two a cycle over 128 cycles.
+reset synchronizer. Counting that edge as R, ``crd_ing[p]`` is high on
+every port in the ``INGRESS_DEPTH`` cycles that follow edges R+16 to
+R+15+``INGRESS_DEPTH``, and ``crd_slot`` is 2 in the 128 cycles that follow
+edges R+16 to R+143, which returns 256 slots.
 Senders and the allocator must leave reset, and take every credit pulse,
 no later than 12 cycles after ``rst_n`` rises. A sender that is still in
 reset when the grant starts misses credits and is not supported.
@@ -244,14 +245,23 @@ draw with other dwords. The order of lines of different buffers is free.
 
 With ``RETIRE_WIDTH`` = 2, the block sustains one line a cycle when the
 list vertices have 8 captured dwords in one buffer with a stride of 8, the
-four ports deliver a beat a cycle and the L2 is always ready.
+four ports deliver a beat a cycle and the L2 is always ready. The figure
+also needs each port to carry a quarter of the records over a short span:
+the allocator deals every group of eight consecutive sequence numbers two
+to each port, in random order. When each sequence number goes to a port
+drawn alone, the port that runs ahead exhausts its share of the 256-slot
+window and the rate falls to about 0.98 lines a cycle, whatever the buffer
+depth.
 
 For a list topology, with the L2 always ready and the line queue empty, a
 line that becomes full is presented on the W channel at most 14 cycles after
 the edge at which the block took the last beat of the latest-arriving
 record among the line's own records and all records before them in
 sequence order. This is the requirement's bound of 12 cycles from ingress to
-the line queue plus 2 cycles from the queue to ``axi_wvalid``.
+the line queue plus 2 cycles from the queue to ``axi_wvalid``. It holds for
+lines whose vertices pass the packer without a stall, that is, while no
+buffer finishes a line before its previous finished line has left for the
+line queue.
 
 5 AXI4 write master
 ===================
@@ -301,9 +311,13 @@ discarded without a response.
 An access crosses into the clk domain through a four-phase handshake and
 takes up to 6 ``ring_clk`` cycles from the last word of the request to the
 first word of the response. The response is an error when the clk domain is
-in reset at any time during the access, when the address is not in Table 7,
-or when a write goes to a read-only register. A write that is answered with
-an error has no effect.
+seen in reset during the access, when the address is not in Table 7, or when
+a write goes to a read-only register. A write that is answered with an error
+has no effect. The clk domain's reset state reaches the ring node through a
+synchronizer, so a ``rst_n`` that falls within about two ``ring_clk`` cycles
+of the response may still be answered OK; the access was then performed
+before the reset, which clears its effect. An error read returns data 0 and
+an error write echoes the written data.
 
 6.2 Register map
 ----------------
@@ -357,11 +371,13 @@ Bit   Name                 Cause and action
 11:8  OVERFLOW             vertex does not fit in buffer b: not written to it
 ====  ===================  ====================================================================
 
-When two copies of one sequence number arrive, the first one written is kept
+When two copies of one sequence number arrive, the first to arrive is kept
 and every later copy is a DUPLICATE, whether it arrives in the same cycle on
 another port or any later cycle before the first is retired. Of two copies
 that arrive in the same cycle, the one on the lower-numbered port is kept.
 A copy that arrives after the first has been retired is outside the window.
+The window and duplicate checks judge a record at the edge at which its
+beat 1 is taken, against the retire pointer of that cycle.
 
 8 Resets
 ========
@@ -397,6 +413,8 @@ abandoned without a response. The clk side drops a request that had not
 completed when the ring reset began. A write that the clk side had already
 performed stays performed. Registers and traffic in the clk domain are not
 affected. ``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles.
+The node leaves reset at the second ``ring_clk`` edge after ``ring_rst_n``
+rises, so the first word of a frame may arrive at the third edge.
 
 8.3 Both together
 -----------------

@@ -1,0 +1,734 @@
+// ----------------------------------------------------------------------------
+// xfb_packer.sv : dword packing into per-buffer 64-byte lines
+// ----------------------------------------------------------------------------
+module xfb_packer #(
+  parameter int RETIRE_WIDTH = 2
+) (
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              scan_en,
+
+  // List vertices from primitive assembly
+  input  logic [RETIRE_WIDTH-1:0]           vtx_valid,
+  input  logic [RETIRE_WIDTH-1:0][427:0]    vtx_data,
+  input  logic                              vtx_flush,
+  output logic                              pk_ready,
+
+  // Buffer configuration and write pointers
+  input  logic [3:0][33:0]                  cfg_base,
+  input  logic [3:0][23:0]                  cfg_size,
+  input  logic [3:0][6:0]                   cfg_stride,
+  input  logic [3:0]                        wp_load,
+  input  logic [23:0]                       wp_load_value,
+  output logic [3:0][23:0]                  wp,
+
+  // Line queue push
+  output logic                              line_valid,
+  output logic [1:0]                        line_buffer,
+  output logic [39:6]                       line_addr,
+  output logic [15:0]                       line_mask,
+  output logic [511:0]                      line_data,
+  input  logic                              queue_room,
+
+  // Error events
+  output logic [1:0]                        err_stride,
+  output logic [3:0]                        err_overflow
+);
+
+  localparam int W      = RETIRE_WIDTH;
+  localparam int PIECES = 2 * W;
+  localparam int EW     = W + W * 428 + 1;
+
+  // ==========================================================================
+  // Input skid
+  // ==========================================================================
+
+  // Two entries cover the vertices already sent while the ready register
+  // falls: the one in the primitive assembly output register and the one
+  // that the ready register still allowed.
+  logic [EW-1:0]        in_entry;
+  logic                 in_valid;
+  logic [1:0][EW-1:0]   skid_entry;
+  logic [1:0]           skid_count;
+  logic                 skid_wr_ptr;
+  logic                 skid_rd_ptr;
+  logic                 skid_push;
+  logic                 skid_pop;
+  logic [1:0]           skid_count_next;
+  logic [1:0]           skid_gclk;
+
+  assign in_entry = {vtx_flush, vtx_valid, vtx_data};
+  assign in_valid = (|vtx_valid) | vtx_flush;
+
+  logic                 k1_valid;
+  logic                 k1_load;
+  logic                 k1_advance;
+  logic [EW-1:0]        k1_in_entry;
+  logic                 k1_in_valid;
+
+  logic [2:0] read_select;
+
+  assign read_select = {(skid_count != 2'd0) & skid_rd_ptr, (skid_count != 2'd0) & ~skid_rd_ptr, skid_count == 2'd0};
+  assign k1_in_valid = (skid_count != 2'd0) | in_valid;
+  assign k1_in_entry = (in_entry & {EW{read_select[0]}}) |
+                       (skid_entry[0] & {EW{read_select[1]}}) |
+                       (skid_entry[1] & {EW{read_select[2]}});
+  assign k1_load     = k1_in_valid & (~k1_valid | k1_advance);
+
+  assign skid_pop  = (skid_count != 2'd0) & k1_load;
+  assign skid_push = in_valid & ((skid_count != 2'd0) | ~k1_load);
+
+  always_comb begin
+    skid_count_next = skid_count;
+    if (skid_push & ~skid_pop) begin
+      skid_count_next = skid_count + 2'd1;
+    end
+    if (skid_pop & ~skid_push) begin
+      skid_count_next = skid_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_count  <= 2'd0;
+      skid_wr_ptr <= 1'b0;
+      skid_rd_ptr <= 1'b0;
+      pk_ready    <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      if (skid_push) begin
+        skid_wr_ptr <= ~skid_wr_ptr;
+      end
+      if (skid_pop) begin
+        skid_rd_ptr <= ~skid_rd_ptr;
+      end
+      pk_ready <= ({1'b0, skid_count_next} + {2'b00, pk_ready}) <= 3'd1;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    xfb_icg u_icg (
+      .clk         (clk),
+      .enable      (skid_push & (skid_wr_ptr == e[0])),
+      .test_enable (scan_en),
+      .gated_clk   (skid_gclk[e])
+    );
+
+    logic [EW-1:0] entry;
+
+    always_ff @(posedge skid_gclk[e]) begin
+      entry <= in_entry;
+    end
+
+    assign skid_entry[e] = entry;
+  end
+
+  // ==========================================================================
+  // K1: write pointers, size and stride checks, dword indices
+  // ==========================================================================
+
+  logic [W-1:0]                 ki_vertex;
+  logic [W-1:0][383:0]          ki_dwords;
+  logic [W-1:0][3:0]            ki_mask;
+  logic [W-1:0][3:0][3:0]       ki_count;
+  logic [W-1:0][3:0][5:0]       ki_offset;
+  logic                         ki_flush;
+
+  always_comb begin
+    ki_flush  = k1_in_entry[EW-1];
+    ki_vertex = k1_in_entry[W*428 +: W];
+    for (int v = 0; v < W; v++) begin
+      ki_dwords[v] = k1_in_entry[v*428 +: 384];
+      ki_mask[v]   = k1_in_entry[v*428 + 384 +: 4];
+      for (int b = 0; b < 4; b++) begin
+        ki_count[v][b]  = k1_in_entry[v*428 + 384 + 4 + 4*b +: 4];
+        ki_offset[v][b] = k1_in_entry[v*428 + 384 + 20 + 6*b +: 6];
+      end
+    end
+  end
+
+  logic [3:0][23:0]             wp_q;
+  logic [3:0][23:0]             wp_next;
+  logic [W-1:0][3:0]            stride_error;
+  logic [W-1:0][3:0]            overflow;
+  logic [W-1:0][3:0]            write;
+  logic [W-1:0][3:0][23:0]      dword_index;
+  logic [W-1:0][3:0][3:0]       rotate;
+
+  // Pointer chain across the vertices of one cycle. The count of strides
+  // taken so far is kept one-hot, so each vertex selects among sums that are
+  // all formed in parallel from the pointer register.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [W:0][24:0]       reach;
+      logic [W:0]             beyond;
+      logic [W:0]             taken;
+      logic [W:0]             taken_next;
+      logic [6:0]             span;
+      logic [3:0]             start;
+
+      for (int k = 0; k <= W; k++) begin
+        reach[k]  = {1'b0, wp_q[b]} + 25'(k) * {18'd0, cfg_stride[b]};
+        beyond[k] = reach[k] > {1'b0, cfg_size[b]};
+      end
+
+      taken    = '0;
+      taken[0] = 1'b1;
+      for (int v = 0; v < W; v++) begin
+        logic active;
+        logic advance;
+        logic too_far;
+        active  = ki_vertex[v] & ki_mask[v][b];
+        span    = {1'b0, ki_offset[v][b]} + {3'b000, ki_count[v][b]};
+        too_far = 1'b0;
+        dword_index[v][b] = '0;
+        for (int k = 0; k <= v; k++) begin
+          too_far           = too_far | (taken[k] & beyond[k + 1]);
+          dword_index[v][b] = dword_index[v][b] |
+                              ((reach[k][23:0] + {18'd0, ki_offset[v][b]}) & {24{taken[k]}});
+        end
+        stride_error[v][b] = active & (span > cfg_stride[b]);
+        overflow[v][b]     = active & ~stride_error[v][b] & too_far;
+        advance            = active & ~overflow[v][b];
+        write[v][b]        = advance & ~stride_error[v][b] & (ki_count[v][b] != 4'd0);
+        taken_next         = advance ? {taken[W-1:0], 1'b0} : taken;
+        taken              = taken_next;
+      end
+
+      wp_next[b] = '0;
+      for (int k = 0; k <= W; k++) begin
+        wp_next[b] = wp_next[b] | (reach[k][23:0] & {24{taken[k]}});
+      end
+
+      // dword slot of the first dword, less its place in the record
+      for (int v = 0; v < W; v++) begin
+        start = 4'd0;
+        for (int c = 0; c < b; c++) begin
+          start = start + (ki_mask[v][c] ? ki_count[v][c] : 4'd0);
+        end
+        rotate[v][b] = dword_index[v][b][3:0] - start;
+      end
+    end
+  end
+
+  // Rotation in three one-hot steps: by 0, 1 or 2, then 0, 3 or 6, then 0 or 9
+  logic [W-1:0][3:0][7:0] rotate_select;
+
+  always_comb begin
+    for (int v = 0; v < W; v++) begin
+      for (int b = 0; b < 4; b++) begin
+        logic [3:0] rest;
+        logic       nine;
+        nine = rotate[v][b] >= 4'd9;
+        rest = nine ? rotate[v][b] - 4'd9 : rotate[v][b];
+        rotate_select[v][b][2:0] = {rest == 4'd2 || rest == 4'd5 || rest == 4'd8,
+                                    rest == 4'd1 || rest == 4'd4 || rest == 4'd7,
+                                    rest == 4'd0 || rest == 4'd3 || rest == 4'd6};
+        rotate_select[v][b][5:3] = {rest >= 4'd6, rest >= 4'd3 && rest < 4'd6, rest < 4'd3};
+        rotate_select[v][b][7:6] = {nine, ~nine};
+      end
+    end
+  end
+
+  // Write pointers
+  // A register write wins over the vertices of the same cycle, which used
+  // the old value.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (rst) begin
+        wp_q[b] <= 24'd0;
+      end else if (wp_load[b]) begin
+        wp_q[b] <= wp_load_value;
+      end else if (k1_load) begin
+        wp_q[b] <= wp_next[b];
+      end
+    end
+  end
+
+  assign wp = wp_q;
+
+  // Error events
+  logic [1:0] stride_events;
+
+  always_comb begin
+    stride_events = 2'd0;
+    for (int v = 0; v < W; v++) begin
+      stride_events = stride_events + {1'b0, |stride_error[v]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_stride   <= 2'd0;
+      err_overflow <= 4'd0;
+    end else begin
+      err_stride <= k1_load ? stride_events : 2'd0;
+      for (int b = 0; b < 4; b++) begin
+        logic any;
+        any = 1'b0;
+        for (int v = 0; v < W; v++) begin
+          any = any | overflow[v][b];
+        end
+        err_overflow[b] <= k1_load & any;
+      end
+    end
+  end
+
+  // K1 register
+  logic                         k1_flush;
+  logic [W-1:0][383:0]          k1_dwords;
+  logic [W-1:0][3:0]            k1_write;
+  logic [W-1:0][3:0][23:0]      k1_index;
+  logic [W-1:0][3:0][3:0]       k1_count;
+  logic [W-1:0][3:0][7:0]       k1_rotate;
+  logic                         k1_gclk;
+
+  xfb_icg u_k1_icg (
+    .clk         (clk),
+    .enable      (k1_load),
+    .test_enable (scan_en),
+    .gated_clk   (k1_gclk)
+  );
+
+  always_ff @(posedge k1_gclk) begin
+    k1_flush  <= ki_flush;
+    k1_dwords <= ki_dwords;
+    k1_write  <= write;
+    k1_index  <= dword_index;
+    k1_count  <= ki_count;
+    k1_rotate <= rotate_select;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      k1_valid <= 1'b0;
+    end else if (k1_load) begin
+      k1_valid <= 1'b1;
+    end else if (k1_advance) begin
+      k1_valid <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // K2: dwords rotated to their slots, line addresses, line groups
+  // ==========================================================================
+
+  logic [W-1:0][3:0][15:0][31:0]  aligned;
+  logic [3:0][PIECES-1:0][33:0]   group_addr;
+  logic [3:0][PIECES-1:0][15:0]   group_mask;
+  logic [3:0][PIECES-1:0][15:0]   group_second;
+  logic [3:0][PIECES-1:0]         group_full;
+  logic [3:0][2:0]                group_count;
+
+  // Slot s takes record dword (s - rotate) mod 16; dwords 12 to 15 are zero
+  always_comb begin
+    for (int v = 0; v < W; v++) begin
+      for (int b = 0; b < 4; b++) begin
+        logic [15:0][31:0] source;
+        logic [15:0][31:0] first;
+        logic [15:0][31:0] second;
+        for (int s = 0; s < 16; s++) begin
+          source[s] = (s < 12) ? k1_dwords[v][32*s +: 32] : 32'd0;
+        end
+        for (int s = 0; s < 16; s++) begin
+          first[s] = '0;
+          for (int k = 0; k < 3; k++) begin
+            first[s] = first[s] | (source[(s + 16 - k) % 16] & {32{k1_rotate[v][b][k]}});
+          end
+        end
+        for (int s = 0; s < 16; s++) begin
+          second[s] = '0;
+          for (int k = 0; k < 3; k++) begin
+            second[s] = second[s] | (first[(s + 16 - 3 * k) % 16] & {32{k1_rotate[v][b][3 + k]}});
+          end
+        end
+        for (int s = 0; s < 16; s++) begin
+          aligned[v][b][s] = (second[s] & {32{k1_rotate[v][b][6]}}) |
+                             (second[(s + 16 - 9) % 16] & {32{k1_rotate[v][b][7]}});
+        end
+      end
+    end
+  end
+
+  // Pieces in address order: each vertex gives its first line and the next
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [PIECES-1:0]            piece_used;
+      logic [PIECES-1:0]            piece_join;
+      logic [PIECES-1:0][15:0]      piece_mask;
+      logic [PIECES-1:0][33:0]      piece_addr;
+      logic [PIECES-1:0][2:0]       piece_group;
+      logic [19:0]                  last_line;
+      logic                         have_last;
+      logic [2:0]                   count;
+
+      have_last = 1'b0;
+      last_line = 20'd0;
+      for (int v = 0; v < W; v++) begin
+        logic [31:0] span;
+        logic [19:0] line;
+        logic [15:0] ones;
+        logic        crosses;
+        ones    = 16'((17'd1 << k1_count[v][b]) - 17'd1);
+        span    = {16'd0, ones} << k1_index[v][b][3:0];
+        line    = k1_index[v][b][23:4];
+        crosses = |span[31:16];
+        piece_used[2*v]     = k1_write[v][b];
+        piece_used[2*v+1]   = k1_write[v][b] & crosses;
+        piece_join[2*v]     = k1_write[v][b] & have_last & (line == last_line);
+        piece_join[2*v+1]   = 1'b0;
+        piece_mask[2*v]     = span[15:0];
+        piece_mask[2*v+1]   = span[31:16];
+        piece_addr[2*v]     = cfg_base[b] + {14'd0, line};
+        piece_addr[2*v+1]   = cfg_base[b] + {14'd0, line} + 34'd1;
+        if (k1_write[v][b]) begin
+          have_last = 1'b1;
+          last_line = line + {19'd0, crosses};
+        end
+      end
+
+      // group of each piece; a joining piece shares the group before it
+      count = 3'd0;
+      for (int p = 0; p < PIECES; p++) begin
+        piece_group[p] = piece_join[p] ? count - 3'd1 : count;
+        if (piece_used[p] & ~piece_join[p]) begin
+          count = count + 3'd1;
+        end
+      end
+      group_count[b] = count;
+
+      for (int g = 0; g < PIECES; g++) begin
+        group_addr[b][g]   = 34'd0;
+        group_mask[b][g]   = 16'd0;
+        group_second[b][g] = 16'd0;
+        for (int p = 0; p < PIECES; p++) begin
+          if (piece_used[p] & (piece_group[p] == 3'(g))) begin
+            group_mask[b][g] = group_mask[b][g] | piece_mask[p];
+            if (p >= 2) begin
+              group_second[b][g] = group_second[b][g] | piece_mask[p];
+            end
+            if (~piece_join[p]) begin
+              group_addr[b][g] = group_addr[b][g] | piece_addr[p];
+            end
+          end
+        end
+        group_full[b][g] = &group_mask[b][g];
+      end
+    end
+  end
+
+  // K2 register
+  logic                           k2_valid;
+  logic                           k2_flush;
+  logic [W-1:0][3:0][15:0][31:0]  k2_aligned;
+  logic [3:0][PIECES-1:0][33:0]   k2_group_addr;
+  logic [3:0][PIECES-1:0][15:0]   k2_group_mask;
+  logic [3:0][PIECES-1:0][15:0]   k2_group_second;
+  logic [3:0][PIECES-1:0]         k2_group_full;
+  logic [3:0][2:0]                k2_group_count;
+  logic                           k2_retire;
+  logic                           k2_gclk;
+
+  assign k1_advance = k1_valid & (~k2_valid | k2_retire);
+
+  xfb_icg u_k2_icg (
+    .clk         (clk),
+    .enable      (k1_advance),
+    .test_enable (scan_en),
+    .gated_clk   (k2_gclk)
+  );
+
+  always_ff @(posedge k2_gclk) begin
+    k2_flush        <= k1_flush;
+    k2_aligned      <= aligned;
+    k2_group_addr   <= group_addr;
+    k2_group_mask   <= group_mask;
+    k2_group_second <= group_second;
+    k2_group_full   <= group_full;
+    k2_group_count  <= group_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      k2_valid <= 1'b0;
+    end else if (k1_advance) begin
+      k2_valid <= 1'b1;
+    end else if (k2_retire) begin
+      k2_valid <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // K3: merge into assembly lines, finished lines to holding lines
+  // ==========================================================================
+
+  // A step finishes at most one line in each buffer. It is taken only when
+  // every buffer that finishes a line has its holding line empty or leaving
+  // in the same cycle; otherwise the whole step waits, so a holding line is
+  // never overwritten.
+  logic [3:0]               asm_valid;
+  logic [3:0][33:0]         asm_addr;
+  logic [3:0][15:0]         asm_mask;
+  logic [3:0][15:0][31:0]   asm_data;
+  logic [3:0][2:0]          cursor;
+
+  logic [3:0]               hold_valid;
+  logic [3:0][33:0]         hold_addr;
+  logic [3:0][15:0]         hold_mask;
+  logic [3:0][15:0][31:0]   hold_data;
+  logic [3:0]               hold_leave;
+
+  logic [3:0]               finish;
+  logic [3:0]               done;
+  logic [3:0]               work;
+  logic [3:0][2:0]          cursor_next;
+  logic [3:0]               asm_valid_next;
+  logic [3:0][33:0]         asm_addr_next;
+  logic [3:0][15:0]         asm_mask_next;
+  logic [3:0][15:0][31:0]   asm_data_next;
+  logic [3:0][33:0]         hold_addr_next;
+  logic [3:0][15:0]         hold_mask_next;
+  logic [3:0][15:0][31:0]   hold_data_next;
+  logic                     step;
+
+  // Groups padded to eight so that every cursor value reads an empty group
+  logic [3:0][7:0][33:0]    entry_addr;
+  logic [3:0][7:0][15:0]    entry_mask;
+  logic [3:0][7:0][15:0]    entry_second;
+  logic [3:0][7:0]          entry_full;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int g = 0; g < 8; g++) begin
+        entry_addr[b][g]   = (g < PIECES) ? k2_group_addr[b][g % PIECES] : 34'd0;
+        entry_mask[b][g]   = (g < PIECES) ? k2_group_mask[b][g % PIECES] : 16'd0;
+        entry_second[b][g] = (g < PIECES) ? k2_group_second[b][g % PIECES] : 16'd0;
+        entry_full[b][g]   = (g < PIECES) ? k2_group_full[b][g % PIECES] : 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [2:0]   count;
+      logic [2:0]   at;
+      logic [2:0]   install_at;
+      logic         current;
+      logic         following;
+      logic         continues;
+      logic [15:0]  merged_mask;
+      logic         merged_full;
+      logic         more;
+      logic         install;
+      logic         full_after;
+      logic [15:0]  take;
+      logic [15:0]  second;
+      logic [15:0]  second_install;
+
+      count     = k2_group_count[b];
+      at        = cursor[b];
+      current   = at < count;
+      following = (at + 3'd1) < count;
+
+      // first group of the entry continues the assembly line
+      continues        = k2_valid & asm_valid[b] & ~(&asm_mask[b]) & (at == 3'd0) & (count != 3'd0) &
+                    (asm_addr[b] == entry_addr[b][0]);
+      merged_mask = asm_mask[b] | (continues ? entry_mask[b][0] : 16'd0);
+      merged_full = &merged_mask;
+
+      if (asm_valid[b]) begin
+        more       = continues ? (count > 3'd1) : current;
+        finish[b]  = k2_valid & (merged_full | more | k2_flush);
+        install    = finish[b] & more;
+        install_at = continues ? 3'd1 : at;
+      end else begin
+        more       = following;
+        finish[b]  = k2_valid & current & (entry_full[b][at] | following | k2_flush);
+        install    = finish[b] & following;
+        install_at = at + 3'd1;
+      end
+      work[b] = k2_valid & (asm_valid[b] | current);
+
+      // cursor and assembly line after the step
+      if (asm_valid[b]) begin
+        cursor_next[b] = at + {2'd0, continues} + {2'd0, install};
+      end else if (current) begin
+        cursor_next[b] = at + 3'd1 + {2'd0, install};
+      end else begin
+        cursor_next[b] = at;
+      end
+
+      if (finish[b]) begin
+        asm_valid_next[b] = install;
+        asm_addr_next[b]  = entry_addr[b][install_at];
+        asm_mask_next[b]  = install ? entry_mask[b][install_at] : 16'd0;
+        full_after        = install & entry_full[b][install_at];
+      end else begin
+        asm_valid_next[b] = asm_valid[b] | current;
+        asm_addr_next[b]  = asm_valid[b] ? asm_addr[b] : entry_addr[b][at];
+        asm_mask_next[b]  = asm_valid[b] ? merged_mask : entry_mask[b][at];
+        full_after        = asm_valid[b] ? merged_full : entry_full[b][at];
+      end
+      done[b] = (cursor_next[b] == count) & ~(asm_valid_next[b] & (full_after | k2_flush));
+
+      hold_addr_next[b] = asm_valid[b] ? asm_addr[b] : entry_addr[b][at];
+      hold_mask_next[b] = asm_valid[b] ? merged_mask : entry_mask[b][at];
+
+      // dword sources: the assembly line, or a vertex's aligned dwords
+      take           = ~{16{asm_valid[b]}} | ({16{continues}} & entry_mask[b][0]);
+      second         = entry_second[b][at];
+      second_install = entry_second[b][install_at];
+      for (int s = 0; s < 16; s++) begin
+        logic [2:0] hold_select;
+        logic [2:0] asm_select;
+        if (W > 1) begin
+          hold_select = {~take[s], take[s] & second[s], take[s] & ~second[s]};
+        end else begin
+          hold_select = {~take[s], 1'b0, take[s]};
+        end
+        if (finish[b]) begin
+          asm_select = (W > 1) ? {1'b0, second_install[s], ~second_install[s]} : 3'b001;
+        end else begin
+          asm_select = hold_select;
+        end
+        hold_data_next[b][s] = (k2_aligned[0][b][s] & {32{hold_select[0]}}) |
+                               (k2_aligned[W-1][b][s] & {32{hold_select[1]}}) |
+                               (asm_data[b][s] & {32{hold_select[2]}});
+        asm_data_next[b][s]  = (k2_aligned[0][b][s] & {32{asm_select[0]}}) |
+                               (k2_aligned[W-1][b][s] & {32{asm_select[1]}}) |
+                               (asm_data[b][s] & {32{asm_select[2]}});
+      end
+    end
+  end
+
+  always_comb begin
+    step = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      step = step & (~finish[b] | ~hold_valid[b] | hold_leave[b]);
+    end
+  end
+
+  assign k2_retire = k2_valid & step & (&done);
+
+  for (genvar b = 0; b < 4; b++) begin : g_line
+    logic asm_gclk;
+    logic hold_gclk;
+
+    xfb_icg u_asm_icg (
+      .clk         (clk),
+      .enable      (step & work[b]),
+      .test_enable (scan_en),
+      .gated_clk   (asm_gclk)
+    );
+
+    xfb_icg u_hold_icg (
+      .clk         (clk),
+      .enable      (step & finish[b]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_gclk)
+    );
+
+    logic [33:0]        asm_addr_q;
+    logic [15:0][31:0]  asm_data_q;
+    logic [33:0]        hold_addr_q;
+    logic [15:0]        hold_mask_q;
+    logic [15:0][31:0]  hold_data_q;
+
+    always_ff @(posedge asm_gclk) begin
+      asm_addr_q <= asm_addr_next[b];
+      asm_data_q <= asm_data_next[b];
+    end
+
+    always_ff @(posedge hold_gclk) begin
+      hold_addr_q <= hold_addr_next[b];
+      hold_mask_q <= hold_mask_next[b];
+      hold_data_q <= hold_data_next[b];
+    end
+
+    assign asm_addr[b]  = asm_addr_q;
+    assign asm_data[b]  = asm_data_q;
+    assign hold_addr[b] = hold_addr_q;
+    assign hold_mask[b] = hold_mask_q;
+    assign hold_data[b] = hold_data_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        asm_valid[b]  <= 1'b0;
+        asm_mask[b]   <= 16'd0;
+        cursor[b]     <= 3'd0;
+        hold_valid[b] <= 1'b0;
+      end else begin
+        if (step & work[b]) begin
+          asm_valid[b] <= asm_valid_next[b];
+          asm_mask[b]  <= asm_mask_next[b];
+        end
+        if (k2_retire) begin
+          cursor[b] <= 3'd0;
+        end else if (step & k2_valid) begin
+          cursor[b] <= cursor_next[b];
+        end
+        hold_valid[b] <= (hold_valid[b] & ~hold_leave[b]) | (step & finish[b]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Q1: oldest holding line to the line queue
+  // ==========================================================================
+
+  // older[i][j], i < j: holding line i was loaded before line j. Lines loaded
+  // at one edge are ordered by buffer number.
+  logic [3:0][3:0]  older;
+  logic [3:0]       oldest;
+  logic             push;
+  logic [3:0]       hold_load;
+
+  assign hold_load = {4{step}} & finish;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      oldest[i] = hold_valid[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i) begin
+          oldest[i] = oldest[i] & (~hold_valid[j] | ((i < j) ? older[i][j] : ~older[j][i]));
+        end
+      end
+    end
+  end
+
+  assign push       = queue_room & (|hold_valid);
+  assign hold_leave = {4{push}} & oldest;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      older <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        for (int j = i + 1; j < 4; j++) begin
+          if (hold_load[i]) begin
+            older[i][j] <= hold_load[j];
+          end else if (hold_load[j]) begin
+            older[i][j] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    line_valid  = push;
+    line_buffer = 2'd0;
+    line_addr   = '0;
+    line_mask   = 16'd0;
+    line_data   = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (oldest[b]) begin
+        line_buffer = line_buffer | 2'(b);
+        line_addr   = line_addr | hold_addr[b];
+        line_mask   = line_mask | hold_mask[b];
+        line_data   = line_data | hold_data[b];
+      end
+    end
+  end
+
+endmodule
