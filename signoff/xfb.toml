@@ -33,3 +33,53 @@ sdc  = ["constraints/xfb_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/xfb_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Scan, added by the flow
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are swapped in and stitched after placement"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awlen*", "axi_awsize*", "axi_awburst*", "axi_wlast", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awid[2]", "axi_awid[3]"]
+reason = "single-beat 64-byte INCR writes with the buffer number as ID, as the AXI4 protocol fields require"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bid*"]
+reason = "writes complete in any order and the specification defines no check on BID"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset pin enters its domains through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in scan mode the tester drives both resets directly past their synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req_q", "u_regs.reg_ack_q", "u_rst_sync.stage2"]
+reason = "request and acknowledge levels of the four-phase register handshake, and the clk domain's reset state for the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_write_q", "u_ring_node.req_addr_q", "u_ring_node.req_wdata_q", "u_regs.reg_rdata_q", "u_regs.reg_error_q"]
+reason = "register address, data and answer are held stable while the request or acknowledge is in flight and taken only after its synchronizer"

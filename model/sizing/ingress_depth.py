@@ -32,7 +32,7 @@ class Port:
 
 
 def port_sequence(rng, generator):
-    # uniform: every seq to a port drawn alone; balanced: two of every eight seqs to each port
+    # balanced deals two of every eight seqs to each port
     if generator == "uniform":
         while True:
             yield rng.randrange(PORTS)
@@ -60,7 +60,7 @@ def simulate(depth, cycles, warmup, seed, generator="uniform", credit_from_count
     needed = {}
     retired = 0
     stats = {"retired": 0, "worst_buffer": 0, "worst_retire": 0,
-             "worst_head": 0, "max_backlog": 0}
+             "worst_head": 0, "max_backlog": 0, "double_free": 0, "max_count": 0}
 
     for edge in range(cycles + warmup):
         measuring = edge >= warmup
@@ -155,6 +155,9 @@ def simulate(depth, cycles, warmup, seed, generator="uniform", credit_from_count
                 port.freed -= pulse
             crd_now = port.crd
             port.crd = pulse
+            if measuring:
+                stats["double_free"] += 1 if freed[p] == 2 else 0
+                stats["max_count"] = max(stats["max_count"], port.freed)
 
             # sender samples the credit register, launches beat 0 one edge later
             available = port.credits + port.sampled
@@ -197,12 +200,14 @@ def simulate(depth, cycles, warmup, seed, generator="uniform", credit_from_count
 
 def run_depth(depth, cycles, warmup, seeds, generator, registered):
     total = {"retired": 0, "worst_buffer": 0, "worst_retire": 0, "worst_head": 0,
-             "max_backlog": 0, "idle_empty": 0.0, "idle_credit": 0.0}
+             "max_backlog": 0, "idle_empty": 0.0, "idle_credit": 0.0, "double_free": 0,
+             "max_count": 0}
     for seed in seeds:
         s = simulate(depth, cycles, warmup, seed, generator, registered)
         total["retired"] += s["retired"]
-        for key in ("worst_buffer", "worst_retire", "worst_head", "max_backlog"):
+        for key in ("worst_buffer", "worst_retire", "worst_head", "max_backlog", "max_count"):
             total[key] = max(total[key], s[key])
+        total["double_free"] += s["double_free"]
         total["idle_empty"] += s["idle_empty"] / len(seeds)
         total["idle_credit"] += s["idle_credit"] / len(seeds)
     total["lines_per_cycle"] = 0.5 * total["retired"] / (cycles * len(seeds))
@@ -236,11 +241,13 @@ def main():
         depth += 1
 
     print(f"{'B':>3} {'lines/cycle':>12} {'idle empty':>11} {'idle credit':>12} "
-          f"{'buffer wait':>12} {'retire wait':>12} {'head wait':>10} {'backlog':>8}")
+          f"{'buffer wait':>12} {'retire wait':>12} {'head wait':>10} {'backlog':>8} "
+          f"{'two frees':>10} {'count':>6}")
     for depth, r in results.items():
         print(f"{depth:>3} {r['lines_per_cycle']:>12.4f} {r['idle_empty']:>11.4f} "
               f"{r['idle_credit']:>12.4f} {r['worst_buffer']:>12} {r['worst_retire']:>12} "
-              f"{r['worst_head']:>10} {r['max_backlog']:>8}")
+              f"{r['worst_head']:>10} {r['max_backlog']:>8} {r['double_free']:>10} "
+              f"{r['max_count']:>6}")
     if found is None:
         print(f"RESULT no depth up to {args.max_depth} reaches {args.goal} lines per cycle")
         return 1

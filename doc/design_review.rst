@@ -1,0 +1,169 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : failing cases found in review and their fixes
+.. ----------------------------------------------------------------------------
+
+=============================
+Forsythia-XFB design review
+=============================
+
+1 Result
+========
+
+The plan was reviewed before any design work by working concrete cases
+through it and recomputing its budgets. The changed architecture was then
+reviewed again. Table 1 lists every failing case found, the fix that the
+design takes, and the testbench run (``+test=NAME``) or flow run that covers
+it. Cases 1 to 10 come from the first review and cases 11 to 13 from the
+second. Sections cited are those of *Forsythia-XFB specification* (spec) and
+*Forsythia-XFB interface* (interface).
+
+.. list-table:: Table 1. Failing cases
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The store is read at the next pointer. With ``rp`` waiting at 10 and
+       record 10 written at edge 3, the read at edge 4 returns slots 11 and
+       12. Read one cycle early instead, row 5 meets its own write at edge 3
+       and returns old data. Every record is wrong.
+     - high
+     - The macros read the rows of ``rp`` and ``rp+1`` from the pointer
+       register, and the advance is registered beside the read to mark the
+       valid data at R2 (spec 3.3).
+     - every bench run, first ``workload``; the cycle-level protocol model
+   * - 2
+     - Each bank takes only the head record of each port. With random return
+       order all four heads share a parity a quarter of the time, so the
+       other bank idles and writes reach 1.75 records and 0.875 lines a
+       cycle.
+     - high
+     - Each port buffer holds one queue for each bank, and each bank chooses
+       among all complete records of its parity. ``INGRESS_DEPTH`` covers
+       the credit round trip and the imbalance backlog (spec 3.2 and 4.1).
+     - ``workload``, lines per cycle with random return order; the ingress
+       sizing model
+   * - 3
+     - A two-entry W slice behind the queue's macro read issues reads at two
+       edges and then waits one, so it carries two thirds of a line a cycle.
+       The store to primitive assembly boundary has the same loop.
+     - high
+     - A W slice of three entries, and room for four records in primitive
+       assembly beyond what it holds (spec 4.2 and 4.3).
+     - ``workload`` for the rate; ``topologies``, a strip run with the L2
+       always ready
+   * - 4
+     - With one assembly line a buffer, 2 dwords in each of four buffers at a
+       stride of 2 dwords fill four lines at one edge. They enter the queue
+       one a cycle while the next vertices wait, giving 0.67 lines a cycle,
+       and the fourth line reaches the queue at edge 13.
+     - high
+     - A holding line for each buffer, drained one a cycle oldest first, and
+       the bank request taken from the input register, so the worst case is
+       9 + 3 = 12 edges (spec 3.4 and 5).
+     - ``lines``, with four buffers of 2 dwords and with two of 4 dwords,
+       measuring rate and latency
+   * - 5
+     - With ``rp`` at 6 and record 7 stored, records 6, 8, 10 and 12 complete
+       on four ports at once, all in bank 0. Round-robin from port 1 writes
+       record 6 last, at edge 6, and its line reaches the queue at edge 13.
+     - high
+     - A record whose sequence number is ``rp`` or ``rp+1`` wins its bank,
+       and round-robin decides the rest (spec 3.2).
+     - ``review``, four records in one bank with the pointer's record last
+       in round-robin order, under the latency assertion; the ingress sizing
+       model
+   * - 6
+     - Senders leave reset holding their credits. The block's synchronizer
+       releases at the second or third edge after ``rst_n`` rises, a sender
+       sends beat 0 of record 0 at the second, and the beat is ignored.
+       Record 0 is lost, ``rp`` never moves, and traffic stops after 256
+       records.
+     - high
+     - Senders and the allocator leave reset with no credits, and the block
+       grants ``INGRESS_DEPTH`` credits a port and 256 slots after its own
+       reset (spec 6.5).
+     - ``reset_core``, a record offered in the first cycle after the reset
+       ends; ``reset_both``
+   * - 7
+     - Two copies of one sequence number arrive in one cycle. The first is
+       loaded at W1, and the second is checked a cycle later, while the
+       valid bit is still clear, and passes. With ``rp`` at that number the
+       bit is set and cleared at one edge, and the second copy can come out
+       256 records later in place of the next record of that slot.
+     - high
+     - A record whose sequence number equals that in its bank's write
+       register is also a duplicate (spec 3.2).
+     - ``errors``, copies on two ports in one cycle and one cycle apart, with
+       ``rp`` at their number
+   * - 8
+     - A ring write that arrives while ``rst_n`` is held is performed after
+       the reset. A write that completes just before the reset raises an
+       acknowledge that the reset clears one edge later, and the ring side
+       catches the 1 to 2 ns pulse about one time in five, so the outcome is
+       left to chance.
+     - high
+     - The clk domain's reset state is synchronized into the ring domain.
+       The ring node then answers clk-domain accesses with an error and
+       abandons one in flight, the clk side ignores a request until it has
+       seen it low, and ``rst_n`` lasts over three ``ring_clk`` edges
+       (spec 6.4).
+     - ``reset_core``, ``rst_n`` alone at its minimum length in each cycle of
+       a ring transfer; ``reset_ring`` and ``reset_both`` likewise
+   * - 9
+     - At a width of 139 um the bands (ingress 22, two store pairs with 14 um
+       channels 61.4, queue pair 30.7, AXI 12) left 12.8 um for a packer that
+       needs at least 30. The 139 x 208 um outline was also 49.5%
+       utilization, and a single pair of seven macros needs 249 um of height.
+     - high
+     - Channels of 10 um, logic in the free height of the macro bands, the
+       descriptor FIFO and AW logic above and below the queue pair, a 6 um
+       AXI band, and a width budget that closes at 141 um and is recomputed
+       from the first synthesis (spec 10).
+     - the floorplan check in CI; the placement congestion map
+   * - 10
+     - About 1,700 macro input pins are hold-fixed in A0 at 5 ps. If a third
+       to two thirds of them lie within 5 ps of zero slack, B0 needs 500 to
+       1,000 new or resized cells there, against a budget of 2% of about
+       56,000 instances (1,100), before any transition fix.
+     - medium
+     - Whitespace in the channels and the packer band, A0 hold buffers at
+       macro pins placed with room to upsize, resizing before adding, and A0
+       repair margins set from a trial B0 run. A0 is not repaired to the B0
+       figures outright, because it is signed off at its own targets
+       (spec 13).
+     - the trial B0 run; the change-budget script
+   * - 11
+     - Lines can finish faster than one a cycle. Four buffers of stride 16
+       with 2 dwords each finish eight lines a cycle, and 14 dwords a cycle
+       for one buffer with 4 for another finish 1.125. A buffer then
+       finishes a line while its previous one still waits in the holding
+       line, and the waiting line is overwritten.
+     - high
+     - The packer stalls while a holding line that it needs is occupied, and
+       spreads over several cycles the dwords that would finish more than
+       one line of one buffer in a cycle (spec 3.4).
+     - ``lines``, both cases, every dword checked against the reference model
+   * - 12
+     - A sender or the allocator leaves reset after the block has begun its
+       grant. The credits and slots pulsed before it counted them are lost,
+       so the port runs short of credits and the window shrinks for good.
+     - high
+     - The grant starts 16 edges after the block's reset ends, and senders
+       and the allocator must leave reset within 12 cycles of ``rst_n``
+       rising (interface 3.4, spec 6.5).
+     - ``reset_core``, senders and the allocator released at the 12-cycle
+       limit; ``reset_both``
+   * - 13
+     - ``rst_n`` falls after the L2 has taken an address whose data is still
+       in the W slice. The reset clears the slice but not the L2, so the
+       first W beat after the reset completes the old address with new data.
+     - high
+     - ``rst_n`` must also reset the L2 write port (interface 8.1), and the
+       minimum length of ``rst_n`` includes that reset (spec 6.4).
+     - ``reset_core``, ``rst_n`` between an AW handshake and its W beat;
+       ``axi``

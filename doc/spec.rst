@@ -1,0 +1,626 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst : specification of Forsythia-XFB
+.. ----------------------------------------------------------------------------
+
+=============================
+Forsythia-XFB specification
+=============================
+
+1 Design
+========
+
+Forsythia-XFB is the transform-feedback vertex reorderer of a tile-based
+mobile GPU. The ten shader cores return vertex records over four ingress
+ports in any order, each record tagged with a 9-bit sequence number. The
+block writes every record into a two-bank reorder store at its sequence
+number, retires records in sequence order at up to two a cycle, unrolls
+strips and fans into list order, packs the captured dwords into four
+per-buffer 64-byte lines by offset and stride, and writes finished lines to
+the L2 through a 512-bit AXI4 write master. Configuration arrives over a
+daisy-chained register ring on its own 100 MHz clock.
+
+The block is hardened flat, as one level, in ASAP7. It holds 22 SRAM macros
+and about 50,000 standard cells, and its core clock ``clk`` runs at 937.5 ps
+(1.0667 GHz, an eighth of the LPDDR5X-8533 transfer rate) at SS, 0.63 V,
+100 C. Ports, records, credits, lines, registers and errors as seen from
+outside are specified in *Forsythia-XFB interface*, and this document refers
+to it by section rather than repeating it.
+
+2 Units
+=======
+
+Table 1 lists the units. Each is one module in its own file. Macros, clock
+gates and synchronizers are instantiated only through the wrappers
+``xfb_sram_128x64``, ``xfb_sram_64x64``, ``xfb_icg``, ``xfb_sync`` and
+``xfb_reset_sync``.
+
+===================  =====  ================================================================
+Unit                 Count  Function
+===================  =====  ================================================================
+``xfb_ingress``      4      input register, beat-0 register, record buffer of
+                            ``INGRESS_DEPTH`` records held as one queue for each bank,
+                            beat-order and credit checks, ingress credit count
+``xfb_store_write``  2      one a bank (``seq[0]``), choice among the bank's complete
+                            records, window and duplicate checks, write register
+``xfb_store``        1      2 banks of 7 ``fakeregfile_128x64``, one record a row at row
+                            ``seq[7:1]``, read registers
+``xfb_retire``       1      valid bitmap of 256 flops, retire pointer ``rp``, read rows,
+                            store credit count
+``xfb_prim_asm``     1      topology state, two history vertices, up to ``RETIRE_WIDTH``
+                            list vertices a cycle
+``xfb_packer``       1      buffer address and checks, dword alignment, one assembly line
+                            and one holding line for each buffer, flush
+``xfb_line_queue``   1      8 ``fakeregfile_64x64`` holding 64 lines, line descriptor FIFO
+                            in flops (line address, dword mask, buffer)
+``xfb_axi_wr``       1      AW slice of 2 entries, W slice of 3, outstanding count, B check
+``xfb_ring_node``    1      ``ring_clk`` domain, frame decode and forwarding, request
+                            handshake into the ``clk`` domain
+``xfb_regs``         1      configuration, status and counters
+===================  =====  ================================================================
+
+Table 2 lists the macros. Both types are 1R1W register files with read data
+218 ps after ``rclk`` and 50 ps of setup and hold. Their only timing view is
+typical, which sign-off derates by 10% at every corner, so every figure that
+rests on it is an estimate. All macro pins lie on M4 along one vertical
+edge, and the obstructions cover M1 to M4, so signal routes cross the macros
+on M5 to M7. The kit's behavioural models have the wrong ports and the
+project supplies its own. Write masks are tied high.
+
+=============  ======================  =====  ====================================  ============
+Use            Macro                   Count  Organisation                          Size (um)
+=============  ======================  =====  ====================================  ============
+Reorder store  ``fakeregfile_128x64``  14     2 banks of 7, 128 rows of 448 bits    8.36 x 33.60
+Line queue     ``fakeregfile_64x64``   8      64 lines of 512 bits                  8.36 x 28.00
+=============  ======================  =====  ====================================  ============
+
+The macros take 5,805 um2. Macro i of a bank holds record bits 64i+63:64i,
+so macros 0 to 3 hold dwords 0 to 7, macros 4 and 5 dwords 8 to 11, and
+macro 6 the descriptor. Macro i of the line queue holds dwords 2i and 2i+1
+of a line.
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+Table 3 gives the uncontended path of a record, in edges of ``clk`` counted
+from the edge at which its input register takes beat 1.
+
+====  =====  ==================================================================
+Edge  Stage  Action
+====  =====  ==================================================================
+0     I1     input register takes beat 1, and the record requests its bank
+1     W1     bank choice, write register loaded, the record's credit freed
+2     W2     macro write, valid bit set
+3     R1     retire advances ``rp``, macros take the rows of ``rp`` and ``rp+1``
+4     R2     read registers take the records
+5     P1     primitive assembly emits list vertices
+6     K1     line addresses and dword slots
+7     K2     dwords aligned to their slots
+8     K3     dwords merged, a finished line moves to its buffer's holding line
+9     Q1     oldest holding line written into the line queue macros
+10           AW slice loaded from the descriptor FIFO, ``axi_awvalid`` high
+11           W slice loaded from the line queue macros, ``axi_wvalid`` high
+====  =====  ==================================================================
+
+Records and descriptors have the layout of *Forsythia-XFB interface*,
+section 2. A record is stored as {beat 1, beat 0}.
+
+3.2 Store write
+---------------
+
+Each bank chooses at W1 among the complete records of its parity, both those
+waiting in the four port buffers and those in the input registers. A record
+whose sequence number is ``rp`` or ``rp+1`` wins its bank, and round-robin
+over the ports decides among the rest, taking each port's oldest record of
+that parity. Bank contention therefore does not delay the record that
+retire is waiting for. A port can free two credits in one cycle, one in each bank, so
+each port counts its freed credits and ``crd_ing[p]`` pulses from that count
+register, at most once a cycle.
+
+A record is a duplicate when its slot's valid bit is set or when its
+sequence number equals the one in its bank's write register. The second
+condition catches a copy that arrives one cycle behind the first, before the
+first copy's valid bit is set. The window, duplicate and other record errors
+and their outcomes are those of *Forsythia-XFB interface*, section 7.
+
+3.3 Retire
+----------
+
+The retire loop closes in one cycle. From ``rp``, the valid bitmap and the
+registered ``pa_ready`` of primitive assembly, retire decides an advance of 0
+to ``RETIRE_WIDTH`` records. The macros take their read rows from ``rp``
+itself (rows of ``rp`` and ``rp+1``, which always lie in different banks),
+and the advance is registered beside the read to mark which read data is
+valid at R2. A record is thus read at the edge that ends the cycle in which
+it retires, one edge after its write, and the read address fan-out stays
+out of the loop.
+
+A row read at the edge of its own write returns the old data. That data is
+discarded, because the valid bit was still clear when the advance was
+decided. Valid bits of retired slots clear and those of written slots set
+at the same edge. Each retired record returns one store slot on
+``crd_slot`` through a count register, at most two a cycle.
+
+3.4 Primitive assembly and packer
+---------------------------------
+
+Primitive assembly follows *Forsythia-XFB interface*, section 4.2, and emits
+up to ``RETIRE_WIDTH`` list vertices a cycle. A strip or fan emits more list
+vertices than it takes in, and ``pa_ready`` then falls to slow retirement.
+
+The packer computes buffer addresses as in *Forsythia-XFB interface*,
+section 4.3, and finishes and orders lines by the rules of section 4.4 of
+that document. Each buffer has an assembly line and a holding line. A
+finished line moves to the holding line and the buffer goes on filling its
+assembly line. Holding lines enter the line queue one a cycle, oldest first,
+and lines that finish at the same edge enter in ascending buffer order. An
+end-of-draw flush moves every partly filled line to its holding line in the
+same way.
+
+Lines can finish faster than one a cycle, for example with four buffers of
+stride 16 and 2 dwords a vertex (every vertex finishes four lines), or with
+14 dwords a cycle for one buffer and 4 for another. The packer never
+overwrites an occupied holding line. It stalls while a holding line that it
+needs is occupied, and it spreads over several cycles the dwords that would
+finish more than one line of one buffer in a cycle, so that each buffer
+finishes at most one line a cycle.
+
+3.5 Ready loops
+---------------
+
+Downstream of the store, every ready loop is sized for its whole length,
+the macro read cycle included. Each boundary uses a registered ready with
+enough entries, or an almost-full threshold, to cover the loop, and section
+4 derives each size. No combinational ready path spans two units, and
+``axi_awready`` and ``axi_wready`` drive only their own channel's slice.
+
+4 Buffer and queue sizes
+========================
+
+4.1 Ingress buffer
+------------------
+
+Each port's buffer of ``INGRESS_DEPTH`` records (B) must cover the credit
+round trip at one beat a cycle, plus the backlog that builds when the
+records waiting at the ports are unevenly split between the banks. Table 4
+gives the round trip, counted from the W1 edge that frees a credit.
+
+====  ===============================================================================
+Edge  Event
+====  ===============================================================================
+0     record loaded into its bank's write register, port's freed count incremented
+1     ``crd_ing[p]`` register pulses from the count
+2     sender samples the pulse
+3     sender launches beat 0 of a new record
+4     input register takes beat 0
+5     input register takes beat 1 (I1)
+6     earliest W1 of the new record
+====  ===============================================================================
+
+The loop is 6 edges long. A port that streams at one beat a cycle carries a
+record every 2 cycles, so 3 credits cover the round trip alone. Loading the
+credit register at the W1 edge itself shortens the loop to 5 edges, but puts
+the count adder behind the bank choice on the W1 path, and that path has no
+room left in its budget (section 9).
+
+The backlog was sized with a cycle model of the ports, banks, retire and
+both credit loops (``model/sizing``). It runs four seeds of 50,000 cycles
+after 2,000 cycles of warm-up, with the allocator dealing every group of
+eight consecutive sequence numbers two to each port, in random order. Table 5 gives the result.
+
+===  ===========  =======================  =================================
+B    Lines/cycle  Sender idle, no credit   Most records buffered, all ports
+===  ===========  =======================  =================================
+4    0.9827       1.73%                    6
+5    0.9998       0.02%                    5
+6    1.0000       0                        5
+===  ===========  =======================  =================================
+
+``INGRESS_DEPTH`` is 5, the round trip's 3 records plus 2 of backlog. The
+port buffers then hold 4 x 5 x 448 = 8,960 flops. The model also shows that
+the record that ``rp`` waits for retires at most 3 cycles after the later of
+its I1 edge and the pointer reaching it, at every depth, which is the
+uncontended I1 to R1 path.
+
+The throughput figure needs each port to carry a quarter of the sequence
+numbers over a short span. When every sequence number goes to a port drawn
+independently, the port that runs ahead sends its whole share of the
+256-slot window and then idles. About 2% of port cycles are lost at any
+depth, and the rate levels off at 0.980 to 0.982 lines a cycle from B = 11
+on. This is a limit of the window and the port rate, not of the buffer.
+
+4.2 Output slices
+-----------------
+
+The W slice is loaded from the line queue macros. A read is issued in a
+cycle from the slice's registered occupancy, and its data reaches the slice
+one edge later. With ``axi_wready`` high, the slice holds the beat being
+presented, the line in the macro's read cycle and the line whose read is
+being issued, so it needs 3 entries for one line a cycle. With 2 it issues
+two reads in every three cycles.
+
+The AW slice is loaded from the descriptor FIFO in flops, which has no read
+cycle. It holds the address being presented and the one being loaded, so 2
+entries sustain one address a cycle.
+
+4.3 Primitive assembly room
+---------------------------
+
+``pa_ready`` is loaded at an edge from the state at the edge before, and it
+governs the retire decision of the cycle that follows. When it is computed,
+the records of two retire decisions are still unseen, that of the current
+cycle and that of the next, each up to ``RETIRE_WIDTH`` records. Primitive
+assembly counts the records in the read registers and those named by the
+registered advance as held. ``pa_ready`` is therefore high only while
+primitive assembly has room for 2 x ``RETIRE_WIDTH`` = 4 records beyond
+those.
+
+4.4 Line queue
+--------------
+
+The queue holds 64 lines, the row count of the 64x64 macro, so eight macros
+side by side give one 512-bit line a row. At one line a cycle it rides out
+64 cycles (60 ns) of L2 back-pressure before the packer, and then the store,
+must stop. ``queue_room`` is a register that the queue lowers while fewer
+than two entries are free, which covers the push of the cycle in which it
+falls. Holding lines enter the queue only while ``queue_room`` is high.
+
+4.5 Outstanding writes
+----------------------
+
+At most 32 writes are outstanding, counted from the AW handshake to the B
+handshake. At one write a cycle this sustains the full rate while the L2
+returns each B response within 32 cycles (30 ns) of its address. A slower
+L2 lowers the rate to 32 lines for each response time.
+
+5 Latency
+=========
+
+Table 6 builds the latency bound of *Forsythia-XFB interface*, section 4.5,
+from the stages of Table 3.
+
+=========================================================  ======
+Step                                                       Edges
+=========================================================  ======
+beat 1 taken (I1) to line queue write (Q1), uncontended    9
+three more holding lines ahead of the line                 3
+line queue write to ``axi_wvalid``                         2
+Total                                                      14
+=========================================================  ======
+
+The requirement of at most 12 cycles from ingress to the line queue is met
+with the nine stages of Table 3 and three cycles for four lines that finish
+at the same edge. The bound applies to lines whose records pass the packer
+without a stall, which is the case whenever no buffer finishes a line while
+its previous line still waits in its holding line (section 3.4). The
+sustained workload of section 12 does not stall the packer.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks
+----------
+
+Table 7 lists the clocks. They are asynchronous to each other, and no other
+clock exists.
+
+============  =================  ============  ========================
+Clock         Functional period  Shift period  Domain
+============  =================  ============  ========================
+``clk``       937.5 ps           10 ns         every unit but the ring node
+``ring_clk``  10 ns              10 ns         ``xfb_ring_node``
+============  =================  ============  ========================
+
+One tree serves ``clk`` from its north pin, built to at most 350 ps
+insertion delay and 80 ps skew at SS, with no clock slew above 80 ps at any
+corner. The 44 clock pins of the macros are attached to leaves of the
+register tree after it is built, so that each macro and its registers see
+one arrival. Clock gates are ICG cells behind ``xfb_icg``, with the test
+enable driven by ``scan_en``. They gate each ingress port, each bank's write
+register, the history registers, each assembly line and the descriptor
+FIFO.
+
+6.2 Register crossing
+---------------------
+
+A ring access crosses into the ``clk`` domain as one four-phase request and
+acknowledge handshake. The ring side holds ``ring_write``, ``ring_addr``
+and ``ring_wdata`` stable while ``ring_req`` is high, and the clk side holds
+``reg_rdata`` and ``reg_error`` stable while ``reg_ack`` is high. Each level
+passes a two-flop ``xfb_sync``. Two further synchronizers carry each
+domain's reset state to the other (``clk_rst`` into the ring domain and the
+ring reset into the clk domain).
+
+The held data has a ``set_max_delay`` of one ``clk`` period in both
+directions, so that it settles before the synchronized level that qualifies
+it leaves its second stage. Its hold checks are false paths, because the
+data does not change while it can be sampled. An assertion checks that the
+held data is stable while its request or acknowledge is high.
+
+6.3 Each reset alone
+--------------------
+
+Every flop has a synchronous reset or none, since the ASAP7 scan flops have
+no asynchronous reset. ``rst_n`` enters the clk domain through
+``xfb_reset_sync`` and ``ring_rst_n`` the ring domain through its own, and
+each synchronized reset both asserts and releases two edges after its pin.
+In ``scan_mode`` the synchronized reset follows the pin, so the tester
+controls it.
+
+The clk domain's reset clears the ingress registers and buffers, the bank
+write registers, the valid bitmap and ``rp``, primitive assembly, the
+packer's lines, the queue pointers and descriptor FIFO, the AXI master and
+every register. Macro contents are not reset. They are hidden by the
+cleared valid bits and queue pointers, and read data is used only where its
+valid bit is set, so no control output is unknown after reset. The ring
+reset clears only the ring node. What each reset alone does at the ports is
+given in *Forsythia-XFB interface*, section 8.
+
+The L2 write port must be reset by ``rst_n`` as well. The AW and W channels
+are independent, so an address that the L2 took before the reset would
+otherwise pair with the first data beat after it.
+
+6.4 Minimum reset lengths
+-------------------------
+
+Table 8 adds up what ``rst_n`` must cover, in ``clk`` cycles.
+
+=================================================================  ======
+Path                                                               Cycles
+=================================================================  ======
+assertion through ``xfb_reset_sync``, one cycle for the phase      3
+three ``ring_clk`` rising edges after ``clk_rst`` rises            32
+Block total                                                        35
+margin for the L2 write port                                       29
+Minimum                                                            64
+=================================================================  ======
+
+The ring node sees ``clk_rst`` at the third rising edge of ``ring_clk``
+after it rises, since the first edge can miss it and the next two pass it
+through the synchronizer. Three periods of 10 ns in the worst phase are 32
+cycles. From then on the ring node answers with an error and abandons an
+access in flight. The L2 write port takes the same pin, and with a two-flop
+synchronizer of its own it is then at least 60 cycles in reset to discard
+its write channels and pending responses. A ``ring_clk`` slower than
+100 MHz is covered by the interface's second condition of three ``ring_clk``
+edges.
+
+``ring_rst_n`` needs 4 ``ring_clk`` cycles. Its synchronizer can lose the
+first edge to the asynchronous phase and takes two more to assert, and every
+ring flop clears at the fourth, at which ``ring_out_valid`` falls. The
+synchronized ring reset is then high for at least three ``ring_clk``
+periods, over 30 ``clk`` cycles, which is ample for the clk side to see it
+through two flops and drop a request that had not completed.
+
+Neither reset has to precede the other, and both together apply both
+minimums. Both minimum lengths are those of *Forsythia-XFB interface*,
+section 8.
+
+6.5 Credit grant
+----------------
+
+The clk domain leaves reset two edges after ``rst_n`` rises. Sixteen edges
+later it grants ``INGRESS_DEPTH`` credits on each port and 256 store slots,
+as *Forsythia-XFB interface*, section 3.4 specifies. The first credit pulse
+therefore appears 18 edges after ``rst_n`` rises. Senders and the allocator
+must leave reset within 12 cycles of ``rst_n`` rising, which leaves them 6
+edges for their own synchronizers and for the skew of ``rst_n`` across the
+GPU. A sender that left reset after the grant would miss credits that the
+block does not repeat.
+
+7 Modes and scan
+================
+
+Table 9 gives the two modes.
+
+=========  ===========  =============  ==================================
+Mode       ``scan_en``  ``scan_mode``  Clocks
+=========  ===========  =============  ==================================
+``func``   0            0              ``clk`` 937.5 ps, ``ring_clk`` 10 ns
+``shift``  1            1              both 10 ns
+=========  ===========  =============  ==================================
+
+Every flop is a scan flop. Sixteen chains are stitched by location after
+global placement. Chains 0 to 14 hold the clk domain and chain 15 the ring
+domain, so no chain mixes clocks, and no chain ends on the first stage of a
+synchronizer. The scan ports are present in the RTL with
+``scan_out`` tied low until the flow stitches the chains. A scan shift
+simulation runs through every chain.
+
+8 Power
+=======
+
+The grid has M1 rails, M5 and M6 straps shared with signals, and a mesh on
+M8 and M9 whose M9 straps are the block's supply pins. M5 straps cross each
+macro and join its M4 supply pins.
+
+Static IR drop must stay within 3% of the supply on each rail at the
+sustained workload's power, with 2.5 mW for each macro. The 22 macros give
+55 mW, and the logic is expected to add about as much. The drop is judged
+at the typical corner, at the kit's nominal 0.7 V, so the limit is 21 mV.
+The SS timing corner is characterized at 0.63 V, and the static drop is not
+subtracted from it. The block is one level, so the whole 3% is its own, and
+the GPU top's drop to the M9 pins is budgeted separately.
+
+9 Timing budget
+===============
+
+The budget is set at SS with 5% OCV and 30 ps setup uncertainty. At a port,
+the time available is the period less the external delay and the
+uncertainty. The budget leaves about 17 ps of it for the derate of a 350 ps
+clock path, and at an input also the register's setup. Port budgets count
+from the mean clock arrival at the port registers. Table 10 gives the
+budget of each path.
+
+============================================  ========  =========  ===========  ==============================================
+Path                                          External  Available  Budget       Placement and condition
+============================================  ========  =========  ===========  ==============================================
+ingress pin to input register                 515 ps    392.5 ps   350 ps       register within 15 um of its pin, no logic
+credit register to pin                        470 ps    437.5 ps   420 ps       register at the west edge
+AXI ready and B inputs to their slice         375 ps    532.5 ps   490 ps       register at the east edge
+AXI slice to output pin                       375 ps    532.5 ps   515 ps       register at the east edge
+ring ports (``ring_clk``)                     4 ns      5.97 ns    5.9 ns       register near the north edge
+macro read to read register                             907.5 ps   240 ps read  over 500 ps left for the route over the macros
+write register to macro                                                         50 ps setup and 50 ps hold at every corner
+``rp`` to the read rows of 14 macros                    907.5 ps   600 ps       before the macro's 50 ps setup
+retire loop, ``rp`` to ``rp``                           907.5 ps   850 ps       one cycle by requirement
+input register to bank write register (W1)              907.5 ps   800 ps       includes the choice among buffered records
+packer stages K1, K2 and K3                             907.5 ps   800 ps each  routes over the macro columns on M5 to M7
+============================================  ========  =========  ===========  ==============================================
+
+The macro read figure is the 218 ps access time derated by 10%.
+Register-to-register paths keep about 55 ps for setup and the clock's
+derate, and the 800 ps paths keep another 50 ps for their long routes. At
+placement, timing at SS with scan flops, clock gates, OCV and uncertainty
+must be within 47 ps (5% of the period) of closing before routing starts.
+
+Hold is checked at SS and FF with 5 ps uncertainty. The transition limit
+is 150 ps on data and 80 ps on clocks. SLVT cells are at most 28% of the
+cells, LVT is unrestricted, and hold buffers take under 10% of the cell
+area.
+
+10 Floorplan
+============
+
+The outline is a rectangle 1.5 times as tall as it is wide, at 48% starting
+utilization, and it is fixed at RTL freeze. Its core area is the synthesized
+cell area plus the 5,805 um2 of macros, divided by 0.48. The cell area is
+estimated at 8,500 um2, which gives a core of 29,800 um2, about 141 x 211
+um. At 11,000 um2 it would be about 153 x 229 um. The first synthesis
+replaces the estimate, and the band budget below is then recomputed from it
+and must close with the logic in the free height. Signals use M1 to M7, and
+M8 and M9 carry power.
+
+The floorplan follows the data from west to east. Table 11 gives the width
+budget at 141 um.
+
+==========  ===============================================================  ==========
+Band        Content                                                          Width (um)
+==========  ===============================================================  ==========
+Ingress     four port slices beside their pins, credit registers at the      20
+            edge
+Store       two facing column pairs with 10 um channels, retire and          53.4
+            primitive assembly in the free height
+Packer      alignment, assembly and holding lines                            35
+Line queue  one facing column pair of four, descriptor FIFO and AW logic     26.7
+            above and below it
+AXI         AW, W and B registers beside their pins                          6
+Total                                                                        141.1
+==========  ===============================================================  ==========
+
+A column pair is two macros of 8.36 um with a 10 um channel between them,
+26.7 um in all. In the store, macros of the same index in the two banks face
+each other across a channel, bank 0 mirrored with its pins east and bank 1
+with its pins west, so that the same dwords of both records leave the
+macros at the same height. Pair A holds macros 0 to 3 (134.4 um tall, 64% of
+the height) and pair B macros 4 to 6 (100.8 um, 48%), side by side and
+centred vertically. A single pair of seven would be 235.2 um tall and need
+a core of at least 249 um, so it is used only if the outline reaches that
+height. The channels hold the pin escape, the hold buffers on write pins and
+the read registers, and write and read data cross the macros on M5 to M7.
+
+Retire and primitive assembly fill the free height above and below pair B,
+next to the packer band. The packer is placed at 70% local density or less.
+The line queue pair (112 um tall, 53% of the height) is centred vertically,
+with the pins of its first column facing west toward the packer and those
+of its second facing east toward the AXI band. The ring node and registers
+sit at the north edge by the ring pins, and the test pins are on the south
+edge, where the chains end.
+
+Ingress pins run port 0 to port 3 from north to south, so each port's slice
+sits beside its own pins. Macros stand in R0 or MY only, on the placement
+grid, with no row shorter than 14 um beside them. Soft blockages keep cells
+out of the channel mouths. The channels and the packer band keep whitespace
+for the B0 ECO. The floorplan is judged at placement from the congestion map
+and the worst paths, and changed there.
+
+11 Sizing
+=========
+
+``RETIRE_WIDTH`` may be 1 or 2 and is 2. The vertex rate is the lesser of
+``RETIRE_WIDTH`` and 16 over the captured dwords, so one line a cycle at 8
+captured dwords needs two list vertices a cycle. With a width of 1 the
+block would reach at most 0.75 lines a cycle even at 12 dwords. Two is also
+the most that the store gives, since ``rp`` and ``rp+1`` are read from
+different banks in one cycle. The width scales primitive assembly and the
+packer, about half the logic.
+
+Table 12 is the estimate of the cell count at ``RETIRE_WIDTH`` = 2, which
+the first synthesis replaces.
+
+===================================  ==================
+Unit                                 Cells (estimate)
+===================================  ==================
+Ingress, 4 ports                     13,000
+Store write and read registers       5,000
+Retire                               1,500
+Primitive assembly                   5,000
+Packer, assembly and holding lines   23,000
+Line queue descriptors               5,500
+AXI master                           3,000
+Ring node and registers              2,000
+Total                                58,000
+===================================  ==================
+
+The estimate is above the planned 50,000 because of the holding lines, the
+port buffers split by bank and the three-entry W slice. Each serves the
+stated throughput or latency. If the count at a width of 2 is still far from
+50,000, the planned size is corrected here, and logic is neither added nor
+removed to reach a size.
+
+12 Workload and measurement
+===========================
+
+The sustained workload is the one of *Forsythia-XFB interface*, section
+4.5. List vertices carry 8 captured dwords for one buffer with a stride of
+8, the four ports deliver a beat a cycle, and the L2 is always ready. The
+allocator hands out up to two sequence numbers a cycle as store slots
+return, and deals every group of eight consecutive numbers two to each port
+in random order, so the return order is random while each port carries a
+quarter of the load (section 4.1).
+
+The testbench counts AW handshakes over a steady window that leaves out the
+fill after reset and the drain at the end, divides by the cycles of the
+window and prints ``FIGURE lines_per_cycle``. The limit is at least 0.98
+lines a cycle. The same run gives the switching activity for the power and
+IR drop analysis.
+
+Latency is measured for every line of the list-topology runs with the L2
+always ready. It counts from the edge at which the block took the last beat
+of the latest-arriving record among the line's records and all records
+before them, to the first edge with ``axi_wvalid`` high for that line. The
+bench asserts the bound of *Forsythia-XFB interface*, section 4.5, and prints
+the largest value measured.
+
+13 B0 ECO
+=========
+
+The B0 stepping raises hold uncertainty to 10 ps and cuts the data
+transition limit to 110 ps. B0 is a scripted ECO on the A0 routed database,
+with RTL, macros, pins, power grid and clock tree frozen. Cells are added or
+resized, at most 2% of instances are added or moved, setup still closes at
+every corner, and the result is proved equivalent to the frozen RTL and
+signed off again. The B0 configuration (``xfb_b0``) includes the same locked
+limits and adds a ``[frozen]`` table, a clock uncertainty of 10 ps for hold
+and 30 ps for setup, and an SDC transition limit of 110 ps.
+
+About 1,700 macro input pins need 50 ps of hold at every corner, and 2% is
+about 1,100 instances, so B0 could exhaust its budget on hold alone. Three
+measures are designed in. The channels and the packer band keep
+whitespace, and the A0 hold buffers at macro pins are placed with room to
+upsize, so that B0 resizes first and adds cells second. A trial B0 run on
+the first routed A0 database counts the endpoints and nets that B0 must
+touch. The A0 hold and slew repair margins are then set from that count,
+each with its reason, while A0 is still signed off at 5 ps and 150 ps.
+A0 is not repaired to the B0 figures outright, because A0 is delivered at
+its own targets and B0 is the change between the two.
+
+14 Protocol models
+==================
+
+The reorder and credit protocol is model-checked in Murphi at the smallest
+size at which requests collide, once at message level and once cycle by
+cycle through the write and retire pipeline. Their results, the decisions
+they required and what each model leaves out are not yet recorded.

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# model.mk : protocol model checks and ingress sizing
+# ----------------------------------------------------------------------------
+# Not part of CI. Needs the Debian package rumur and a C compiler.
+
+MODEL_OUT     := build/model
+MODEL_CHECK   := bash model/murphi/check.sh $(MODEL_OUT)
+MODEL_MESSAGE := model/murphi/reorder_message.m
+MODEL_CYCLE   := model/murphi/reorder_cycle.m
+
+.PHONY: model model-message model-cycle model-sizing model-tools
+
+model: model-message model-cycle
+
+model-tools:
+	apt-get install -y rumur
+
+# Message level
+# The fault runs must report their error, which shows each check can fail.
+model-message:
+	$(MODEL_CHECK) message           $(MODEL_MESSAGE) pass
+	$(MODEL_CHECK) message_grant     $(MODEL_MESSAGE) "credit pulse to a sender in reset" FAULT=1
+	$(MODEL_CHECK) message_late_copy $(MODEL_MESSAGE) "a valid slot holds a record of its own window" FAULT=2
+	$(MODEL_CHECK) message_reset     $(MODEL_MESSAGE) "every ingress credit is held exactly once|credit pulse beyond the buffer depth" FAULT=3
+
+# Cycle level
+# The drain check runs without copies, and with one copy at depth 1, to stay
+# under five minutes a run.
+model-cycle:
+	$(MODEL_CHECK) cycle_copy        $(MODEL_CYCLE) pass
+	$(MODEL_CHECK) cycle_drain       $(MODEL_CYCLE) pass COPIES=0 DRAIN_CHECK=true
+	$(MODEL_CHECK) cycle_copy_drain  $(MODEL_CYCLE) pass DEPTH=1 DRAIN_CHECK=true
+	$(MODEL_CHECK) cycle_duplicate   $(MODEL_CYCLE) "slot that holds a record|set and cleared at one edge" FAULT=1
+	$(MODEL_CHECK) cycle_priority    $(MODEL_CYCLE) "while the pointer's record waits" FAULT=2 COPIES=0
+	$(MODEL_CHECK) cycle_read_next   $(MODEL_CYCLE) "not the one written at this seq" FAULT=3 COPIES=0
+	$(MODEL_CHECK) cycle_grant       $(MODEL_CYCLE) "in reset" FAULT=4 COPIES=0
+	$(MODEL_CHECK) cycle_grant_short $(MODEL_CYCLE) "in reset" GRANT_DELAY=10 COPIES=0
+
+model-sizing:
+	python3 model/sizing/ingress_depth.py --generator balanced
