@@ -46,13 +46,24 @@
   "bench": {
     "top": "xfb_tb",
     "files": [
+      "tb/xfb_ref.sv",
+      "tb/xfb_traffic.sv",
       "tb/xfb_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=topology +seed=2",
+      "+test=lines +seed=3",
+      "+test=axi +seed=4",
+      "+test=errors +seed=5",
+      "+test=ring +seed=6",
+      "+test=reset_clk +seed=7",
+      "+test=reset_ring +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=reset_random +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/spec.rst",

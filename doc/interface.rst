@@ -255,13 +255,19 @@ depth.
 
 For a list topology, with the L2 always ready and the line queue empty, a
 line that becomes full is presented on the W channel at most 14 cycles after
-the edge at which the block took the last beat of the latest-arriving
-record among the line's own records and all records before them in
-sequence order. This is the requirement's bound of 12 cycles from ingress to
-the line queue plus 2 cycles from the queue to ``axi_wvalid``. It holds for
-lines whose vertices pass the packer without a stall, that is, while no
-buffer finishes a line before its previous finished line has left for the
-line queue.
+the edge E(s) of its last record s. E(s) is the edge at which record s
+could retire if the store retired two records a cycle in order:
+
+   E(s) = max(A(s), E(s-1), E(s-2) + 1)
+
+where A(s) is the edge at which the block took the last beat of record s,
+and terms for records before the first since reset are left out. This is the requirement's bound of 12 cycles from ingress to the line
+queue plus 2 cycles from the queue to ``axi_wvalid``, counted once the
+record's turn to retire has come. Arrival and retirement both run at two
+records a cycle at full input rate, so a record that arrives late leaves a
+backlog that E(s) carries forward. The bound holds for lines whose vertices
+pass the packer without a stall, that is, while no buffer finishes a line
+before its previous finished line has left for the line queue.
 
 5 AXI4 write master
 ===================
@@ -352,8 +358,12 @@ later of the two.
 7 Errors
 ========
 
-Table 8 lists the errors. Each sets its STATUS bit, adds one to ERRORS and
-leaves the block running. A dropped record returns its ingress credit.
+Table 8 lists the errors. Each sets its STATUS bit and leaves the block
+running, and a dropped record returns its ingress credit. ERRORS adds the
+number of error events of each cycle. An event is counted once for each
+port (BEAT_ORDER, CREDIT), bank (WINDOW, DUPLICATE), retired record
+(DESCRIPTOR), B response (AXI_RESPONSE, AXI_UNEXPECTED), and pair of list
+vertex and buffer (STRIDE, OVERFLOW) in which it occurs.
 
 ====  ===================  ====================================================================
 Bit   Name                 Cause and action

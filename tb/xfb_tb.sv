@@ -1,0 +1,1866 @@
+// ----------------------------------------------------------------------------
+// xfb_tb.sv : self-checking top-level testbench of the block
+// ----------------------------------------------------------------------------
+module xfb_tb;
+
+  import xfb_ref_pkg::*;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  real          clk_period_ns  = 0.9375;
+  real          ring_period_ns = 10.0;
+  real          ring_phase_ns  = 3.3;
+
+  logic         clk            = 1'b0;
+  logic         ring_clk       = 1'b0;
+  logic         rst_n          = 1'b0;
+  logic         ring_rst_n     = 1'b0;
+
+  logic [3:0]   ing_valid      = '0;
+  logic [3:0]   ing_last       = '0;
+  logic [35:0]  ing_seq        = '0;
+  logic [895:0] ing_data       = '0;
+  logic [3:0]   crd_ing;
+  logic [1:0]   crd_slot;
+
+  logic         axi_awvalid;
+  logic         axi_awready    = 1'b0;
+  logic [39:0]  axi_awaddr;
+  logic [3:0]   axi_awid;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_wvalid;
+  logic         axi_wready     = 1'b0;
+  logic [511:0] axi_wdata;
+  logic [63:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid     = 1'b0;
+  logic         axi_bready;
+  logic [3:0]   axi_bid        = '0;
+  logic [1:0]   axi_bresp      = '0;
+
+  logic         ring_in_valid  = 1'b0;
+  logic [15:0]  ring_in_data   = '0;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+
+  logic         scan_en        = 1'b0;
+  logic         scan_mode      = 1'b0;
+  logic [15:0]  scan_in        = '0;
+  logic [15:0]  scan_out;
+
+  xfb dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ing_valid      (ing_valid),
+    .ing_last       (ing_last),
+    .ing_seq        (ing_seq),
+    .ing_data       (ing_data),
+    .crd_ing        (crd_ing),
+    .crd_slot       (crd_slot),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awid       (axi_awid),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wlast      (axi_wlast),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bid        (axi_bid),
+    .axi_bresp      (axi_bresp),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+
+  typedef xfb_traffic::beat_t beat_t;
+
+  typedef struct packed {
+    logic [39:0] address;
+    logic [3:0]  id;
+    logic [63:0] edge_number;
+  } aw_beat_t;
+
+  typedef struct packed {
+    logic [511:0] data;
+    logic [63:0]  strobe;
+    logic [63:0]  edge_number;
+  } w_beat_t;
+
+  typedef struct packed {
+    logic [3:0]  id;
+    logic [1:0]  response;
+    logic [63:0] ready_edge;
+  } b_beat_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [15:0] data;
+    logic        forward;
+    logic        request_end;
+  } ring_word_t;
+
+  typedef struct packed {
+    logic [63:0] edge_number;
+    logic [15:0] data;
+  } ring_forward_t;
+
+  typedef struct packed {
+    logic [15:0] word0;
+    logic [15:0] word1;
+    logic [15:0] word2;
+    logic [63:0] edge_number;
+    logic [63:0] time_ps;
+  } ring_frame_t;
+
+  localparam int RESULT_OK    = 0;
+  localparam int RESULT_ERROR = 1;
+  localparam int RESULT_NONE  = 2;
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string          test_name         = "";
+  int             seed              = 1;
+  bit             failed            = 0;
+  longint         edge_limit        = 400000;
+  longint         trace_from        = -1;
+  longint         trace_to          = -1;
+  xfb_ref         model;
+  xfb_traffic     traffic;
+
+  // Edges are counted as the driver prepares them, so edge_count names the next rising edge
+  longint         edge_count        = 1;
+  longint         ring_edge_count   = 1;
+  event           edge_done;
+  event           ring_done;
+
+  // Resets as driven: first edge that sees each change
+  longint         rst_fall_edge     = 1;
+  longint         rst_rise_edge     = 0;
+  longint         rst_fall_ps       = 0;
+  longint         rst_rise_ps       = 0;
+  longint         ring_fall_edge    = 1;
+  longint         ring_rise_edge    = 0;
+  bit             garbage_enable    = 1;
+
+  // Grant after reset and the first record after it
+  int             grant_state         = 0;
+  longint         grant_start         = 0;
+  longint         first_beat_edge     = 0;
+  bit             first_beat_check    = 0;
+
+  // L2 write port
+  aw_beat_t       aw_queue [$];
+  w_beat_t        w_queue  [$];
+  b_beat_t        b_queue  [$];
+  b_beat_t        b_current           = '0;
+  bit             b_active            = 0;
+  bit             b_hold              = 0;
+  int             aw_ready_percent    = 100;
+  int             w_ready_percent     = 100;
+  int             b_delay_min         = 1;
+  int             b_delay_max         = 1;
+  int             b_error_percent     = 0;
+  int             outstanding_writes  = 0;
+  int             outstanding_peak    = 0;
+  longint         aw_total            = 0;
+  longint         w_total             = 0;
+  bit             aw_waiting          = 0;
+  bit             w_waiting           = 0;
+  logic [56:0]    aw_payload          = '0;
+  logic [576:0]   w_payload           = '0;
+
+  // Line checks
+  bit             deferred  [BUFFERS];
+  line_q_t        dut_lines [BUFFERS];
+  bit             latency_check       = 0;
+  int             latency_worst       = 0;
+  longint         latency_lines       = 0;
+  longint         lines_checked       = 0;
+  longint         latency_over        = 0;
+  string          latency_first       = "";
+  longint         rate_from_count     = -1;
+  longint         rate_to_count       = -1;
+  longint         rate_from_edge      = 0;
+  longint         rate_to_edge        = 0;
+
+  // Register ring
+  ring_word_t     ring_tx_queue [$];
+  ring_forward_t  ring_forward_queue [$];
+  ring_frame_t    ring_responses [$];
+  logic [15:0]    ring_partial [$];
+  longint         ring_request_end_edge = 0;
+  longint         ring_request_end_ps   = 0;
+  bit             ring_pending          = 0;
+  bit             ring_loose            = 0;
+  longint         ring_accesses         = 0;
+  int             ring_latency_worst    = 0;
+
+  // Background traffic
+  bit             traffic_on          = 0;
+  logic [63:0]    traffic_descriptor  = '0;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    if (!failed) begin
+      $display("BENCH FAIL %s edge %0d ring edge %0d time %0t: %s", test_name, edge_count, ring_edge_count,
+               $realtime, message);
+    end
+    failed = 1;
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // Records allocated but kept back for a directed send
+  task automatic hold_records(input int count, input logic [63:0] descriptor, output logic [8:0] first);
+    while (traffic.stream.size() != 0) @(edge_done);
+    first = traffic.next_seq;
+    for (int i = 0; i < count; i++) traffic.push_vertex(descriptor, xfb_traffic::ROUTE_HOLD);
+    while (traffic.stream.size() != 0) @(edge_done);
+  endtask
+
+  // ==========================================================================
+  // Clock domain: inputs for the next edge
+  // ==========================================================================
+
+  function automatic bit sender_active(int port, longint edge_number);
+    return rst_n && (edge_number >= rst_rise_edge + longint'(traffic.release_delay[port]));
+  endfunction
+
+  function automatic bit alloc_active(longint edge_number);
+    return rst_n && (edge_number >= rst_rise_edge + longint'(traffic.alloc_release));
+  endfunction
+
+  function automatic bit domain_active(longint edge_number);
+    return rst_n && (edge_number >= rst_rise_edge + 2);
+  endfunction
+
+  function automatic void l2_drive();
+    if (!rst_n) begin
+      axi_awready = 1'b0;
+      axi_wready  = 1'b0;
+      axi_bvalid  = garbage_enable && (edge_count >= rst_fall_edge + 3) && traffic.chance(30);
+      axi_bid     = 4'(traffic.rand32());
+      axi_bresp   = 2'(traffic.rand32());
+      return;
+    end
+    axi_awready = traffic.chance(aw_ready_percent);
+    axi_wready  = traffic.chance(w_ready_percent);
+    if (!b_active && !b_hold && b_queue.size() != 0) begin
+      if (b_queue[0].ready_edge <= 64'(edge_count)) begin
+        b_current = b_queue.pop_front();
+        b_active  = 1;
+      end
+    end
+    axi_bvalid = b_active;
+    axi_bid    = b_active ? b_current.id : 4'(traffic.rand32());
+    axi_bresp  = b_active ? b_current.response : 2'(traffic.rand32());
+  endfunction
+
+  function automatic void drive_inputs();
+    logic [3:0]   valid;
+    logic [3:0]   last;
+    logic [35:0]  seq;
+    logic [895:0] data;
+    beat_t        beat;
+    if (alloc_active(edge_count)) traffic.allocate();
+    for (int p = 0; p < PORTS; p++) begin
+      // Noise while the block is in reset
+      if (!rst_n) begin
+        beat = (garbage_enable && edge_count >= rst_fall_edge + 3) ? traffic.noise_beat() : '0;
+      end else begin
+        beat = traffic.sender_beat(p, sender_active(p, edge_count), crd_ing[p]);
+      end
+      valid[p]          = beat.valid;
+      last[p]           = beat.last;
+      seq[9*p +: 9]     = beat.seq;
+      data[224*p +: 224] = beat.valid ? beat.data : traffic.random_beat();
+    end
+    ing_valid = valid;
+    ing_last  = last;
+    ing_seq   = seq;
+    ing_data  = data;
+    l2_drive();
+  endfunction
+
+  // ==========================================================================
+  // Clock domain: what the block presents at the edge
+  // ==========================================================================
+
+  function automatic bit in_reset_window(longint edge_number);
+    return (edge_number >= rst_fall_edge + 3) && (!rst_n || edge_number <= rst_rise_edge + 2);
+  endfunction
+
+  function automatic void grant_monitor(longint edge_number);
+    longint offset;
+    if (grant_state == 1 && rst_n) begin
+      if (crd_ing != 4'b0 || crd_slot != 2'd0) begin
+        // The synchronizer output changes at the second edge after the rise (R); the grant is high after R+16
+        offset = edge_number - rst_rise_edge;
+        if (offset != 18) begin
+          fail($sformatf("grant first seen at the edge %0d after rst_n rises, expected 19", offset + 1));
+        end
+        grant_start = edge_number;
+        grant_state = 2;
+      end else if (edge_number - rst_rise_edge >= 18) begin
+        fail("no grant after reset");
+      end
+    end
+    if (grant_state == 2) begin
+      offset = edge_number - grant_start;
+      if (offset < INGRESS_DEPTH && crd_ing != 4'hf) begin
+        fail($sformatf("grant cycle %0d: crd_ing %b", offset, crd_ing));
+      end
+      if (offset < 128 && crd_slot != 2'd2) begin
+        fail($sformatf("grant cycle %0d: crd_slot %0d", offset, crd_slot));
+      end
+      if (offset >= 127) grant_state = 0;
+    end
+  endfunction
+
+  function automatic void check_line(aw_beat_t aw, w_beat_t w);
+    int         b;
+    logic [15:0] mask;
+    line_t      expected;
+    longint     latency;
+
+    b = int'(aw.id);
+    for (int i = 0; i < 16; i++) begin
+      if (w.strobe[4*i +: 4] != 4'h0 && w.strobe[4*i +: 4] != 4'hf) begin
+        fail($sformatf("wstrb %h splits a dword", w.strobe));
+      end
+      mask[i] = w.strobe[4*i];
+    end
+
+    if (deferred[b]) begin
+      expected.line     = aw.address[39:6];
+      expected.mask     = mask;
+      expected.data     = w.data;
+      expected.full     = 0;
+      expected.ref_edge = '0;
+      dut_lines[b].push_back(expected);
+      return;
+    end
+
+    if (model.expected[b].size() == 0) begin
+      fail($sformatf("buffer %0d line at %h mask %h is not expected", b, aw.address, mask));
+      return;
+    end
+    expected = model.expected[b].pop_front();
+    if (expected.line != aw.address[39:6] || expected.mask != mask) begin
+      fail($sformatf("buffer %0d line at %h mask %h, expected at %h mask %h", b, aw.address, mask,
+                     {expected.line, 6'b0}, expected.mask));
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (mask[i] && w.data[32*i +: 32] != expected.data[32*i +: 32]) begin
+        fail($sformatf("buffer %0d line at %h dword %0d is %h, expected %h", b, aw.address, i,
+                       w.data[32*i +: 32], expected.data[32*i +: 32]));
+      end
+    end
+    lines_checked++;
+
+    // The line is presented in the cycle that ends at its handshake
+    if (latency_check && expected.full) begin
+      latency = longint'(w.edge_number) - 1 - longint'(expected.ref_edge);
+      latency_lines++;
+      if (latency > latency_worst) latency_worst = int'(latency);
+      // Counted to the end of the run, so that the figures are still printed
+      if (latency > 14) begin
+        latency_over++;
+        if (latency_first == "") begin
+          latency_first = $sformatf("buffer %0d line at %h presented %0d cycles after its last record (edge %0d), bound 14",
+                                    b, aw.address, latency, expected.ref_edge);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void axi_observe(longint edge_number);
+    bit       aw_handshake;
+    bit       w_handshake;
+    bit       b_handshake;
+    aw_beat_t aw;
+    w_beat_t  w;
+    b_beat_t  response;
+    bit       steady;
+
+    aw_handshake = axi_awvalid && axi_awready;
+    w_handshake  = axi_wvalid && axi_wready;
+    b_handshake  = axi_bvalid && axi_bready;
+    steady       = rst_n && (edge_number >= rst_rise_edge + 3);
+
+    // A valid stays up, with its payload, until its handshake
+    if (steady && aw_waiting && (!axi_awvalid || aw_payload != {axi_awaddr, axi_awid, axi_awlen, axi_awsize,
+                                                                 axi_awburst})) begin
+      fail("AW channel changed before its handshake");
+    end
+    if (steady && w_waiting && (!axi_wvalid || w_payload != {axi_wdata, axi_wstrb, axi_wlast})) begin
+      fail("W channel changed before its handshake");
+    end
+    aw_waiting = axi_awvalid && !axi_awready;
+    w_waiting  = axi_wvalid && !axi_wready;
+    aw_payload = {axi_awaddr, axi_awid, axi_awlen, axi_awsize, axi_awburst};
+    w_payload  = {axi_wdata, axi_wstrb, axi_wlast};
+
+    if (b_handshake) begin
+      b_active = 0;
+      if (outstanding_writes == 0) begin
+        model.b_response(axi_bresp, 1'b1);
+      end else begin
+        outstanding_writes--;
+        model.b_response(axi_bresp, 1'b0);
+      end
+    end
+
+    if (aw_handshake) begin
+      if (axi_awaddr[5:0] != 6'd0 || axi_awlen != 8'd0 || axi_awsize != 3'd6 || axi_awburst != 2'd1 ||
+          axi_awid > 4'd3) begin
+        fail($sformatf("AW addr %h id %0d len %0d size %0d burst %0d", axi_awaddr, axi_awid, axi_awlen,
+                       axi_awsize, axi_awburst));
+      end
+      aw.address     = axi_awaddr;
+      aw.id          = axi_awid;
+      aw.edge_number = 64'(edge_number);
+      aw_queue.push_back(aw);
+      aw_total++;
+      model.lines = model.lines + 32'd1;
+      outstanding_writes++;
+      if (outstanding_writes > outstanding_peak) outstanding_peak = outstanding_writes;
+      if (outstanding_writes > 32) fail("more than 32 writes outstanding");
+    end
+
+    if (w_handshake) begin
+      if (!axi_wlast) fail("wlast low");
+      w.data        = axi_wdata;
+      w.strobe      = axi_wstrb;
+      w.edge_number = 64'(edge_number);
+      w_queue.push_back(w);
+      w_total++;
+      if (w_total == rate_from_count) rate_from_edge = edge_number;
+      if (w_total == rate_to_count) rate_to_edge = edge_number;
+    end
+
+    while (aw_queue.size() != 0 && w_queue.size() != 0) begin
+      aw = aw_queue.pop_front();
+      w  = w_queue.pop_front();
+      check_line(aw, w);
+      response.id         = aw.id;
+      response.response   = traffic.chance(b_error_percent) ? 2'(traffic.range(2, 3)) : 2'd0;
+      response.ready_edge = 64'(edge_number + traffic.range(b_delay_min, b_delay_max));
+      b_queue.push_back(response);
+    end
+  endfunction
+
+  function automatic void observe_edge();
+    longint e;
+    e = edge_count;
+
+    if (e > edge_limit) fail("watchdog: edge limit of the run reached");
+    if (e >= trace_from && e <= trace_to) begin
+      $display("trace %0d: valid %b last %b seq %h %h %h %h crd_ing %b crd_slot %0d aw %b%b w %b%b b %b%b", e,
+               ing_valid, ing_last, ing_seq[8:0], ing_seq[17:9], ing_seq[26:18], ing_seq[35:27], crd_ing, crd_slot,
+               axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_bvalid, axi_bready);
+    end
+
+    // Outputs during and after reset
+    if (e >= 4 && in_reset_window(e)) begin
+      if (crd_ing != 4'b0 || crd_slot != 2'd0 || axi_awvalid || axi_wvalid || axi_bready) begin
+        fail($sformatf("in reset: crd_ing %b crd_slot %0d awvalid %b wvalid %b bready %b", crd_ing, crd_slot,
+                       axi_awvalid, axi_wvalid, axi_bready));
+      end
+    end
+    if (rst_n && e >= rst_rise_edge + 3 && axi_bready !== 1'b1) fail("bready low outside reset");
+    if (e >= 4 && crd_slot == 2'd3) fail("crd_slot returns 3 slots");
+
+    grant_monitor(e);
+
+    // Credits, counted before the beats of the same edge
+    for (int p = 0; p < PORTS; p++) begin
+      if (crd_ing[p]) begin
+        if (sender_active(p, e)) begin
+          traffic.credits[p]++;
+          if (traffic.credits[p] > INGRESS_DEPTH) fail($sformatf("port %0d given more than %0d credits", p, INGRESS_DEPTH));
+        end
+        if (domain_active(e)) model.credit_pulse(p);
+      end
+    end
+    if (alloc_active(e)) begin
+      traffic.slots += int'(crd_slot);
+      if (longint'(traffic.slots) + traffic.allocated_total - model.retired_total > STORE_SLOTS) begin
+        fail($sformatf("allocator holds %0d slots with %0d records unretired", traffic.slots,
+                       traffic.allocated_total - model.retired_total));
+      end
+    end
+
+    // Beats in port order
+    if (domain_active(e)) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (ing_valid[p]) begin
+          if (first_beat_check && !ing_last[p] && first_beat_edge == 0) first_beat_edge = e;
+          model.beat(p, ing_last[p], ing_seq[9*p +: 9], ing_data[224*p +: 224], 64'(e));
+        end
+      end
+    end
+
+    axi_observe(e);
+
+    if (model.failures.size() != 0) fail(model.failures[0]);
+    if (traffic.failures.size() != 0) fail(traffic.failures[0]);
+  endfunction
+
+  // ==========================================================================
+  // Ring domain
+  // ==========================================================================
+
+  function automatic void ring_drive();
+    ring_word_t    word;
+    ring_forward_t forward;
+    ring_in_valid = 1'b0;
+    ring_in_data  = 16'(traffic.rand32());
+    if (ring_tx_queue.size() == 0) return;
+    word = ring_tx_queue.pop_front();
+    ring_in_valid = word.valid;
+    if (word.valid) ring_in_data = word.data;
+    if (word.forward) begin
+      forward.edge_number = 64'(ring_edge_count + 1);
+      forward.data        = word.data;
+      ring_forward_queue.push_back(forward);
+    end
+    if (word.request_end) begin
+      ring_request_end_edge = ring_edge_count;
+      ring_request_end_ps   = now_ps() + longint'(ring_period_ns * 500.0);
+    end
+  endfunction
+
+  // Output seen now is what the next node takes at this ring edge
+  function automatic void ring_observe();
+    longint      r;
+    ring_frame_t frame;
+    bit          in_reset;
+    r        = ring_edge_count;
+    in_reset = (r >= ring_fall_edge + 3) && (!ring_rst_n || r <= ring_rise_edge + 2);
+
+    if (r >= 4 && in_reset && ring_out_valid) fail("ring_out_valid high in ring reset");
+
+    if (ring_forward_queue.size() != 0 && ring_forward_queue[0].edge_number == 64'(r)) begin
+      if (!ring_out_valid || ring_out_data != ring_forward_queue[0].data) begin
+        fail($sformatf("forwarded word %h missing (valid %b data %h)", ring_forward_queue[0].data, ring_out_valid,
+                       ring_out_data));
+      end
+      void'(ring_forward_queue.pop_front());
+      return;
+    end
+
+    if (r >= 4 && ring_out_valid) begin
+      ring_partial.push_back(ring_out_data);
+      if (ring_partial.size() == 3) begin
+        frame.word0       = ring_partial[0];
+        frame.word1       = ring_partial[1];
+        frame.word2       = ring_partial[2];
+        frame.edge_number = 64'(r - 2);
+        frame.time_ps     = 64'(now_ps() + longint'(ring_period_ns * 250.0) - longint'(ring_period_ns * 2000.0));
+        ring_partial.delete();
+        if (!ring_pending && !ring_loose) fail($sformatf("ring frame %h %h %h with no request", frame.word0,
+                                                         frame.word1, frame.word2));
+        ring_responses.push_back(frame);
+      end
+    end else if (ring_partial.size() != 0) begin
+      if (!ring_loose) fail($sformatf("ring output frame of %0d words", ring_partial.size()));
+      ring_partial.delete();
+    end
+  endfunction
+
+  // ==========================================================================
+  // Processes
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.9375;
+    clk = 1'b0;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    int phase_seed;
+    if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
+    ring_phase_ns = 0.37 + real'((phase_seed * 37) % 90) / 10.0;
+    ring_clk = 1'b0;
+    #(ring_phase_ns);
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  task automatic clock_process();
+    forever begin
+      @(negedge clk);
+      edge_count++;
+      drive_inputs();
+      #(clk_period_ns / 4.0);
+      observe_edge();
+      -> edge_done;
+    end
+  endtask
+
+  task automatic ring_process();
+    forever begin
+      @(negedge ring_clk);
+      ring_edge_count++;
+      ring_drive();
+      #(ring_period_ns / 4.0);
+      ring_observe();
+      -> ring_done;
+    end
+  endtask
+
+  task automatic traffic_process();
+    forever begin
+      @(edge_done);
+      if (traffic_on && rst_n && traffic.stream.size() < 16) begin
+        for (int i = 0; i < 16; i++) traffic.push_vertex(traffic_descriptor, xfb_traffic::ROUTE_POLICY);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic void clear_clk_side();
+    traffic.clear();
+    aw_queue.delete();
+    w_queue.delete();
+    b_queue.delete();
+    b_active           = 0;
+    outstanding_writes = 0;
+    aw_waiting         = 0;
+    w_waiting          = 0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      deferred[b] = 0;
+      dut_lines[b].delete();
+    end
+    model.reset();
+    grant_state = 0;
+  endfunction
+
+  // rst_n low for exactly the given number of clk edges
+  task automatic clk_reset(input int length);
+    @(edge_done);
+    rst_n          = 1'b0;
+    rst_fall_edge  = edge_count;
+    rst_fall_ps    = now_ps();
+    garbage_enable = 1;
+    clear_clk_side();
+    repeat (length) @(edge_done);
+    rst_n            = 1'b1;
+    rst_rise_edge    = edge_count;
+    rst_rise_ps      = now_ps();
+    grant_state      = 1;
+    first_beat_edge  = 0;
+    first_beat_check = 1;
+  endtask
+
+  task automatic ring_reset(input int length);
+    @(ring_done);
+    ring_rst_n     = 1'b0;
+    ring_fall_edge = ring_edge_count;
+    ring_forward_queue.delete();
+    repeat (length) @(ring_done);
+    ring_rst_n     = 1'b1;
+    ring_rise_edge = ring_edge_count;
+  endtask
+
+  task automatic wait_grant();
+    while (grant_state != 0) @(edge_done);
+    repeat (2) @(edge_done);
+  endtask
+
+  // The first record goes in at the first edge after the first grant pulse
+  task automatic check_first_beat();
+    if (first_beat_edge != grant_start + 1) begin
+      fail($sformatf("first record after the grant at edge %0d, grant at %0d", first_beat_edge, grant_start));
+    end
+    first_beat_check = 0;
+  endtask
+
+  // Both resets low together from time 0, each for its minimum length
+  task automatic power_on_reset();
+    fork
+      begin
+        while (edge_count < 65) @(edge_done);
+        rst_n            = 1'b1;
+        rst_rise_edge    = edge_count;
+        rst_rise_ps      = now_ps();
+        grant_state      = 1;
+        first_beat_check = 0;
+      end
+      begin
+        while (ring_edge_count < 5) @(ring_done);
+        ring_rst_n     = 1'b1;
+        ring_rise_edge = ring_edge_count;
+      end
+    join
+    wait_grant();
+    repeat (4) @(ring_done);
+  endtask
+
+  // ==========================================================================
+  // Ring accesses
+  // ==========================================================================
+
+  task automatic ring_send(input logic [15:0] word0, input logic [15:0] word1, input logic [15:0] word2,
+                           input bit forward, input bit request);
+    ring_word_t word;
+    word.valid       = 1'b1;
+    word.forward     = forward;
+    word.request_end = 1'b0;
+    word.data        = word0;
+    ring_tx_queue.push_back(word);
+    word.data        = word1;
+    ring_tx_queue.push_back(word);
+    word.data        = word2;
+    word.request_end = request;
+    ring_tx_queue.push_back(word);
+  endtask
+
+  task automatic ring_idle(input int cycles);
+    ring_word_t word;
+    word = '0;
+    for (int i = 0; i < cycles; i++) ring_tx_queue.push_back(word);
+  endtask
+
+  task automatic ring_wait_sent();
+    while (ring_tx_queue.size() != 0) @(ring_done);
+  endtask
+
+  task automatic ring_wait_response(input longint deadline, output bit got, output ring_frame_t frame);
+    while (ring_responses.size() == 0 && ring_edge_count < deadline) @(ring_done);
+    got = ring_responses.size() != 0;
+    if (got) frame = ring_responses.pop_front();
+  endtask
+
+  // Heavy tasks run once each in a service process and are called through a request, because Verilator
+  // otherwise copies a task's body into every caller
+  bit          ring_call         = 0;
+  bit          ring_call_write   = 0;
+  logic [7:0]  ring_call_address = '0;
+  logic [31:0] ring_call_data    = '0;
+  int          ring_call_lead    = 0;
+  int          ring_call_result  = 0;
+  logic [31:0] ring_call_read    = '0;
+  int          ring_call_latency = 0;
+
+  task automatic ring_access_body();
+    ring_frame_t frame;
+    bit          got;
+    ring_wait_sent();
+    ring_responses.delete();
+    ring_pending = 1;
+    ring_idle(ring_call_lead);
+    ring_send({1'b0, ring_call_write, 6'(RING_NODE), ring_call_address}, ring_call_data[31:16],
+              ring_call_data[15:0], 1'b0, 1'b1);
+    ring_wait_sent();
+    ring_wait_response(ring_request_end_edge + 24, got, frame);
+    ring_pending = 0;
+    ring_accesses++;
+    ring_call_read    = '0;
+    ring_call_latency = 0;
+    if (!got) begin
+      ring_call_result = RESULT_NONE;
+      return;
+    end
+    if (frame.word0[13:8] != 6'(RING_NODE) || frame.word0[7:0] != ring_call_address ||
+        frame.word0[15:14] < 2'd2) begin
+      fail($sformatf("response %h to an access of %h", frame.word0, ring_call_address));
+    end
+    ring_call_result  = (frame.word0[15:14] == 2'd2) ? RESULT_OK : RESULT_ERROR;
+    ring_call_read    = {frame.word1, frame.word2};
+    ring_call_latency = int'(longint'(frame.edge_number) - ring_request_end_edge);
+    if (!ring_call_write && ring_call_result == RESULT_ERROR && ring_call_read != 32'h0) begin
+      fail($sformatf("error read of %h returns %h, not 0", ring_call_address, ring_call_read));
+    end
+    if (ring_call_write && ring_call_read != ring_call_data) begin
+      fail($sformatf("write response to %h carries %h, written %h", ring_call_address, ring_call_read,
+                     ring_call_data));
+    end
+  endtask
+
+  task automatic ring_service();
+    forever begin
+      wait (ring_call);
+      ring_access_body();
+      ring_call = 0;
+    end
+  endtask
+
+  // One access; result is RESULT_OK, RESULT_ERROR or RESULT_NONE
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] data, input int lead,
+                             output int result, output logic [31:0] read_data, output int latency);
+    ring_call_write   = write;
+    ring_call_address = address;
+    ring_call_data    = data;
+    ring_call_lead    = lead;
+    ring_call         = 1;
+    wait (!ring_call);
+    result    = ring_call_result;
+    read_data = ring_call_read;
+    latency   = ring_call_latency;
+  endtask
+
+  function automatic string reg_name(logic [7:0] address);
+    return $sformatf("register %h", address);
+  endfunction
+
+  int          reg_call         = 0;
+  logic [7:0]  reg_call_address = '0;
+  logic [31:0] reg_call_data    = '0;
+
+  // An access outside any reset: the outcome and the latency are exact
+  task automatic reg_body();
+    int          result;
+    int          latency;
+    bit          write;
+    bit          expect_ok;
+    logic [31:0] value;
+    write = reg_call == 1;
+    ring_access(write, reg_call_address, reg_call_data, 0, result, value, latency);
+    expect_ok = model.reg_known(reg_call_address) && (!write || model.reg_writable(reg_call_address));
+    if (result == RESULT_NONE) fail($sformatf("no response to an access of %s", reg_name(reg_call_address)));
+    if (latency > 6) fail($sformatf("response after %0d ring cycles", latency));
+    if (latency > ring_latency_worst) ring_latency_worst = latency;
+    if ((result == RESULT_OK) != expect_ok) begin
+      fail($sformatf("%s of %s answered %s", write ? "write" : "read", reg_name(reg_call_address),
+                     (result == RESULT_OK) ? "OK" : "error"));
+    end
+    if (write && expect_ok) void'(model.reg_write(reg_call_address, reg_call_data));
+    if (!write && model.reg_known(reg_call_address) && value != model.reg_value(reg_call_address)) begin
+      fail($sformatf("%s reads %h, expected %h", reg_name(reg_call_address), value,
+                     model.reg_value(reg_call_address)));
+    end
+  endtask
+
+  task automatic reg_service();
+    forever begin
+      wait (reg_call != 0);
+      reg_body();
+      reg_call = 0;
+    end
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    reg_call_address = address;
+    reg_call_data    = data;
+    reg_call         = 1;
+    wait (reg_call == 0);
+  endtask
+
+  // Reads a register and compares it with the model
+  task automatic reg_expect(input logic [7:0] address);
+    reg_call_address = address;
+    reg_call_data    = '0;
+    reg_call         = 2;
+    wait (reg_call == 0);
+  endtask
+
+  task automatic configure_buffer(input int b, input logic [39:0] base, input logic [23:0] size,
+                                  input logic [6:0] stride, input logic [23:0] wp);
+    if (model.buffer[b].base[31:6] != base[31:6]) reg_write(REG_BASE_LO + 8'(4*b), {base[31:6], 6'b0});
+    if (model.buffer[b].base[39:32] != base[39:32]) reg_write(REG_BASE_HI + 8'(4*b), {24'b0, base[39:32]});
+    if (model.buffer[b].size != size) reg_write(REG_SIZE + 8'(4*b), {8'b0, size});
+    if (model.buffer[b].stride != stride) reg_write(REG_STRIDE + 8'(4*b), {25'b0, stride});
+    if (model.buffer[b].wp != wp) reg_write(REG_WP + 8'(b), {8'b0, wp});
+  endtask
+
+  // ==========================================================================
+  // Quiescence and register checks
+  // ==========================================================================
+
+  function automatic bit stimulus_drained();
+    return traffic.drained();
+  endfunction
+
+  function automatic bit lines_drained();
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (!deferred[b] && model.expected[b].size() != 0) return 0;
+    end
+    if (aw_queue.size() != 0 || w_queue.size() != 0) return 0;
+    if (b_active || b_queue.size() != 0 || outstanding_writes != 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit credits_home();
+    return traffic.credits_home(model.retired_total);
+  endfunction
+
+  function automatic string quiet_report();
+    string text;
+    text = {traffic.report(model.retired_total), $sformatf(", model rp %0d", model.rp)};
+    for (int b = 0; b < BUFFERS; b++) text = {text, $sformatf(", buffer %0d owes %0d lines", b,
+                                                              model.expected[b].size())};
+    text = {text, $sformatf(", aw %0d w %0d outstanding %0d", aw_queue.size(), w_queue.size(),
+                            outstanding_writes)};
+    return text;
+  endfunction
+
+  bit          quiet_call  = 0;
+  string       quiet_where = "";
+  int          quiet_limit = 0;
+
+  task automatic quiet_body();
+    longint start;
+    start = edge_count;
+    while (!(stimulus_drained() && lines_drained() && credits_home())) begin
+      if (edge_count - start > longint'(quiet_limit)) begin
+        fail($sformatf("%s: not quiet after %0d cycles: %s", quiet_where, quiet_limit, quiet_report()));
+      end
+      @(edge_done);
+    end
+    repeat (40) @(edge_done);
+    if (!(stimulus_drained() && lines_drained() && credits_home())) begin
+      fail($sformatf("%s: activity after quiet: %s", quiet_where, quiet_report()));
+    end
+  endtask
+
+  task automatic quiet_service();
+    forever begin
+      wait (quiet_call);
+      quiet_body();
+      quiet_call = 0;
+    end
+  endtask
+
+  // Every record retired, every finished line written, every credit back
+  task automatic wait_quiet(input string where, input int limit = 6000);
+    quiet_where = where;
+    quiet_limit = limit;
+    quiet_call  = 1;
+    wait (!quiet_call);
+  endtask
+
+  task automatic check_registers();
+    reg_expect(REG_STATUS);
+    reg_expect(REG_ERRORS);
+    reg_expect(REG_RETIRE);
+    reg_expect(REG_RECORDS);
+    reg_expect(REG_LINES);
+    for (int b = 0; b < BUFFERS; b++) reg_expect(REG_WP + 8'(b));
+  endtask
+
+  task automatic clear_status();
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_expect(REG_STATUS);
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(edge_done);
+  endtask
+
+  task automatic wait_ring_cycles(input int cycles);
+    repeat (cycles) @(ring_done);
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+
+  localparam int WORKLOAD_VERTICES = 7000;
+
+  task automatic test_workload();
+    real rate;
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    traffic.policy        = 0;
+    traffic.idle_percent = 0;
+    traffic.gap_max      = 0;
+    latency_check       = 1;
+    rate_from_count     = w_total + 400;
+    rate_to_count       = w_total + 3200;
+    traffic.push_list_draw(WORKLOAD_VERTICES, TRIANGLE_LIST, 4'b0001, 16'h0008, 24'h0, 1'b1);
+    wait_quiet("workload", 20000);
+    rate = real'(rate_to_count - rate_from_count) / real'(rate_to_edge - rate_from_edge);
+    $display("FIGURE lines_per_cycle %0.4f", rate);
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: every topology, restarts and flushes over one to four buffers
+  // ==========================================================================
+
+  task automatic test_topology();
+    real rate;
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'(traffic.range(8, 16)), 24'(traffic.range(0, 40)));
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'(traffic.range(1, 6)), 24'(traffic.range(0, 40)));
+    configure_buffer(2, traffic.random_base(), 24'hff_ffff, 7'(traffic.range(12, 24)), 24'(traffic.range(0, 40)));
+    configure_buffer(3, traffic.random_base(), 24'hff_ffff, 7'(traffic.range(2, 9)), 24'(traffic.range(0, 40)));
+    traffic.policy        = 1;
+    traffic.idle_percent = 15;
+    traffic.gap_max      = 2;
+    for (int round = 0; round < 4; round++) begin
+      // One buffer, then two, then three, then all four
+      traffic.push_random_draws(18, 1, 24, 4'((1 << (round + 1)) - 1), 1'b0);
+      wait_quiet($sformatf("topology round %0d", round));
+    end
+    check_registers();
+
+    // Triangle strip at 8 dwords with the L2 always ready
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    traffic.policy        = 0;
+    traffic.idle_percent = 0;
+    traffic.gap_max      = 0;
+    rate_from_count     = w_total + 200;
+    rate_to_count       = w_total + 1100;
+    traffic.push_list_draw(800, TRIANGLE_STRIP, 4'b0001, 16'h0008, 24'h0, 1'b1);
+    wait_quiet("triangle strip");
+    rate = real'(rate_to_count - rate_from_count) / real'(rate_to_edge - rate_from_edge);
+    $display("FIGURE strip_lines_per_cycle %0.4f", rate);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: buffer addressing, line finishing, holding lines, overflow, stride
+  // ==========================================================================
+
+  task automatic test_lines();
+    real rate;
+    traffic.policy        = 0;
+    traffic.idle_percent = 0;
+    traffic.gap_max      = 0;
+
+    // Four buffers of 2 dwords at an 8-byte stride fill their lines in the same cycle
+    for (int b = 0; b < BUFFERS; b++) configure_buffer(b, traffic.random_base(), 24'hff_ffff, 7'd2, 24'd0);
+    latency_check   = 1;
+    rate_from_count = w_total + 200;
+    rate_to_count   = w_total + 900;
+    traffic.push_list_draw(2000, TRIANGLE_LIST, 4'b1111, 16'h2222, 24'h0, 1'b1);
+    wait_quiet("four buffers of 2 dwords");
+    rate = real'(rate_to_count - rate_from_count) / real'(rate_to_edge - rate_from_edge);
+    $display("FIGURE four_buffer_lines_per_cycle %0.4f", rate);
+
+    // Two buffers of 4 dwords
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd4, 24'd0);
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd4, 24'd0);
+    traffic.push_list_draw(1000, TRIANGLE_LIST, 4'b0011, 16'h0044, 24'h0, 1'b1);
+    wait_quiet("two buffers of 4 dwords");
+    latency_check = 0;
+
+    // Four buffers of 2 dwords at a 16-dword stride: a line finishes in every buffer at every vertex
+    for (int b = 0; b < BUFFERS; b++) configure_buffer(b, traffic.random_base(), 24'hff_ffff, 7'd16, 24'd0);
+    traffic.push_list_draw(300, TRIANGLE_LIST, 4'b1111, 16'h2222, 24'h0, 1'b1);
+    wait_quiet("four buffers at a 16-dword stride");
+
+    // Dense 14 + 4 dwords a cycle: 7 dwords into buffer 0 and 2 into buffer 1 at strides equal to the counts
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd7, 24'd0);
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd2, 24'd0);
+    traffic.push_list_draw(1000, TRIANGLE_LIST, 4'b0011, 16'h0027, 24'h0, 1'b1);
+    wait_quiet("dense 14 + 4");
+
+    // Addresses wrap at 2^40
+    configure_buffer(2, 40'hff_ffff_ff80, 24'hff_ffff, 7'd8, 24'd0);
+    traffic.push_list_draw(40, LINE_LIST, 4'b0100, 16'h0800, 24'h0, 1'b1);
+    wait_quiet("address wrap");
+
+    // Stride errors: 3 dwords at offset 2 do not fit a stride of 4, and WP still advances
+    configure_buffer(3, traffic.random_base(), 24'hff_ffff, 7'd4, 24'd0);
+    for (int i = 0; i < 10; i++) begin
+      if (i % 3 == 1) begin
+        traffic.push_vertex(traffic.descriptor(4'b1000, 16'h3000, 24'h080000, TRIANGLE_LIST, 1'b0, 1'b0), xfb_traffic::ROUTE_POLICY);
+      end else begin
+        traffic.push_vertex(traffic.descriptor(4'b1000, 16'h4000, 24'h0, TRIANGLE_LIST, 1'b0, i == 9), xfb_traffic::ROUTE_POLICY);
+      end
+    end
+    wait_quiet("stride errors");
+    check_registers();
+    clear_status();
+
+    // A line flushed at the end of a draw is written again by the next draw
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd4, 24'd0);
+    traffic.push_list_draw(3, TRIANGLE_LIST, 4'b0001, 16'h0004, 24'h0, 1'b1);
+    traffic.push_list_draw(3, TRIANGLE_LIST, 4'b0001, 16'h0004, 24'h0, 1'b1);
+    traffic.push_list_draw(2, POINT_LIST, 4'b0001, 16'h0004, 24'h0, 1'b1);
+    wait_quiet("line written again");
+
+    // WP and BASE_HI written between draws
+    reg_write(REG_WP, 32'd5);
+    traffic.push_list_draw(6, TRIANGLE_LIST, 4'b0001, 16'h0004, 24'h0, 1'b1);
+    configure_buffer(3, {8'h7f, 26'(traffic.rand32()), 6'b0}, 24'hff_ffff, 7'd3, 24'd1);
+    traffic.push_list_draw(7, POINT_LIST, 4'b1000, 16'h3000, 24'h0, 1'b1);
+    wait_quiet("registers between draws");
+    check_registers();
+
+    // Overflow: five vertices of 8 dwords fit in 43 dwords
+    configure_buffer(1, traffic.random_base(), 24'd43, 7'd8, 24'd0);
+    traffic.push_list_draw(12, TRIANGLE_LIST, 4'b0010, 16'h0080, 24'h0, 1'b1);
+    wait_quiet("buffer overflow");
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: L2 back-pressure, delayed and failed responses
+  // ==========================================================================
+
+  task automatic test_axi();
+    longint start;
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd4, 24'd0);
+    traffic.policy        = 1;
+    traffic.idle_percent = 10;
+
+    // Random ready on both channels, responses late and sometimes failed
+    aw_ready_percent = 50;
+    w_ready_percent  = 50;
+    b_delay_min      = 0;
+    b_delay_max      = 40;
+    b_error_percent  = 6;
+    traffic.push_list_draw(1200, TRIANGLE_LIST, 4'b0011, 16'h0048, 24'h0, 1'b1);
+    wait_quiet("random back-pressure", 12000);
+    check_registers();
+
+    // Responses held back: the block must stop at 32 outstanding writes
+    aw_ready_percent = 100;
+    w_ready_percent  = 100;
+    b_error_percent  = 0;
+    b_hold           = 1;
+    traffic.push_list_draw(600, TRIANGLE_LIST, 4'b0011, 16'h0048, 24'h0, 1'b1);
+    start = edge_count;
+    while (outstanding_writes < 32 && edge_count - start < 600) @(edge_done);
+    wait_cycles(150);
+    b_hold = 0;
+    wait_quiet("responses held", 8000);
+    $display("note: outstanding writes peaked at %0d", outstanding_peak);
+
+    // Responses with no write outstanding
+    b_queue.push_back('{id: 4'd0, response: 2'd0, ready_edge: 64'(edge_count)});
+    wait_cycles(10);
+    b_queue.push_back('{id: 4'd2, response: 2'd2, ready_edge: 64'(edge_count)});
+    wait_cycles(10);
+    check_registers();
+    clear_status();
+  endtask
+
+  // ==========================================================================
+  // Test: ingress errors
+  // ==========================================================================
+
+  task automatic test_errors();
+    logic [63:0]  descriptor;
+    logic [8:0]   first;
+    logic [8:0]   s;
+    logic [8:0]   odd;
+    logic [447:0] copy;
+    int           evens;
+    int           others [$];
+
+    // A sender that starts a record after the reset but before its credits arrive
+    clk_reset(64);
+    while (edge_count < rst_rise_edge + 6) @(edge_done);
+    traffic.script_beat(2, 1'b0, 9'd0, traffic.random_beat(), 1'b0, 1'b0);
+    traffic.script_beat(2, 1'b1, 9'd0, traffic.random_beat(), 1'b0, 1'b0);
+    wait_grant();
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    check_registers();
+    clear_status();
+
+    descriptor          = traffic.descriptor(4'b0001, 16'h0008, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
+    traffic.policy        = 1;
+    traffic.idle_percent = 0;
+    traffic.gap_max      = 0;
+
+    // Two copies in one cycle with the pointer at s: the lower port's copy is kept
+    for (int i = 0; i < 10; i++) traffic.push_vertex(descriptor, xfb_traffic::ROUTE_POLICY);
+    hold_records(4, descriptor, first);
+    wait_quiet("before duplicates");
+    s    = first;
+    copy = traffic.held_record[s] ^ {384'h0, 64'hdead_beef_0000_0001};
+    traffic.script_held(1, s, 0);
+    traffic.script_record(2, s, copy, 0);
+    wait_cycles(30);
+
+    // A copy one cycle behind with the pointer at s: the first copy is kept
+    s    = first + 9'd1;
+    copy = traffic.held_record[s] ^ {384'h0, 64'hdead_beef_0000_0002};
+    traffic.script_held(3, s, 0);
+    traffic.script_record(0, s, copy, 1);
+    wait_cycles(30);
+
+    // A copy while the first cannot retire yet, then one long after it has retired
+    s    = first + 9'd3;
+    copy = traffic.held_record[s] ^ {384'h0, 64'hdead_beef_0000_0003};
+    traffic.script_held(1, s, 0);
+    wait_cycles(30);
+    traffic.script_record(2, s, copy, 0);
+    wait_cycles(10);
+    traffic.send_held(first + 9'd2, 3);
+    wait_quiet("duplicates");
+    traffic.script_record(0, s, copy, 0);
+    wait_quiet("copy after retirement");
+    check_registers();
+    clear_status();
+
+    // Beat order: beat 1 alone, beat 0 over beat 0, beat 1 of another record
+    hold_records(4, descriptor, first);
+    traffic.script_beat(0, 1'b1, first, traffic.random_beat(), 1'b0, 1'b0);
+    traffic.script_beat(1, 1'b0, first + 9'd1, traffic.random_beat(), 1'b1, 1'b0);
+    traffic.script_beat(1, 1'b0, first + 9'd2, traffic.random_beat(), 1'b1, 1'b0);
+    traffic.script_beat(2, 1'b0, first + 9'd3, traffic.random_beat(), 1'b1, 1'b0);
+    traffic.script_beat(2, 1'b1, first, traffic.random_beat(), 1'b0, 1'b0);
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++) traffic.send_held(first + 9'(i), traffic.range(0, 3));
+    wait_quiet("beat order");
+    check_registers();
+    clear_status();
+
+    // Records outside the window
+    traffic.script_record(3, model.rp + 9'd300, traffic.make_record(descriptor), 0);
+    traffic.script_record(1, model.rp + 9'd256, traffic.make_record(descriptor), 0);
+    wait_quiet("window");
+    check_registers();
+    clear_status();
+
+    // Four ports flood bank 0 until port 0 runs out of credits, then its sender goes on without one
+    hold_records(256, descriptor, first);
+    evens = 0;
+    odd   = 9'd0;
+    for (int i = 0; i < 256; i++) begin
+      s = first + 9'(i);
+      if (!s[0]) begin
+        traffic.send_held(s, evens % PORTS);
+        evens++;
+      end else if (i >= 100 && odd == 9'd0) begin
+        odd = s;
+      end
+    end
+    traffic.script_beat(0, 1'b0, odd, traffic.random_beat(), 1'b0, 1'b1);
+    traffic.script_beat(0, 1'b1, odd, traffic.random_beat(), 1'b0, 1'b0);
+    while (traffic.script[0].size() != 0) begin
+      if (traffic.send_queue[0].size() == 0 && traffic.phase[0] == 0 && traffic.credits[0] > 0) begin
+        fail("port 0 never ran out of credits");
+      end
+      @(edge_done);
+    end
+    for (int i = 0; i < 256; i++) begin
+      s = first + 9'(i);
+      if (s[0]) traffic.send_held(s, traffic.range(0, 3));
+    end
+    wait_quiet("credit overflow", 8000);
+    check_registers();
+    clear_status();
+
+    // Invalid descriptors inside a strip and a fan are dropped without starting a new one
+    for (int i = 0; i < 12; i++) begin
+      if (i == 4) begin
+        traffic.push_vertex(traffic.descriptor(4'b0001, 16'h0008, 24'h0, 3'd6, 1'b0, 1'b0), xfb_traffic::ROUTE_POLICY);
+      end else if (i == 7) begin
+        traffic.push_vertex(traffic.descriptor(4'b0011, 16'h0058, 24'h0, TRIANGLE_STRIP, 1'b0, 1'b0), xfb_traffic::ROUTE_POLICY);
+      end else if (i == 9) begin
+        traffic.push_vertex(traffic.descriptor(4'b0001, 16'h0008, 24'h0, 3'd7, 1'b0, 1'b0), xfb_traffic::ROUTE_POLICY);
+      end else begin
+        traffic.push_vertex(traffic.descriptor(4'b0001, 16'h0008, 24'h0, TRIANGLE_STRIP, 1'b0, i == 11), xfb_traffic::ROUTE_POLICY);
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (i == 2) begin
+        traffic.push_vertex(traffic.descriptor(4'b0001, 16'h000d, 24'h0, TRIANGLE_FAN, 1'b0, 1'b0), xfb_traffic::ROUTE_POLICY);
+      end else begin
+        traffic.push_vertex(traffic.descriptor(4'b0001, 16'h0008, 24'h0, TRIANGLE_FAN, 1'b0, i == 5), xfb_traffic::ROUTE_POLICY);
+      end
+    end
+    wait_quiet("invalid descriptors");
+    check_registers();
+    clear_status();
+
+    // Four same-bank records in one cycle, the pointer's record on each port in turn
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    descriptor    = traffic.descriptor(4'b0010, 16'h0080, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
+    latency_check = 1;
+    for (int q = 0; q < PORTS; q++) begin
+      if (model.rp[0]) begin
+        traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b0), xfb_traffic::ROUTE_POLICY);
+        wait_quiet("bank alignment");
+      end
+      hold_records(8, descriptor, first);
+      traffic.script_held((q + 1) % PORTS, first + 9'd1, 0);
+      wait_cycles(20);
+      others.delete();
+      for (int p = 0; p < PORTS; p++) if (p != q) others.push_back(p);
+      traffic.script_held(q, first, 0);
+      for (int k = 0; k < 3; k++) traffic.script_held(others[k], first + 9'(2 * k + 2), 0);
+      wait_cycles(30);
+      for (int k = 0; k < 3; k++) traffic.send_held(first + 9'(2 * k + 3), traffic.range(0, 3));
+      wait_quiet("same bank");
+    end
+    latency_check = 0;
+    traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b1), xfb_traffic::ROUTE_POLICY);
+    wait_quiet("same bank end");
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: register ring
+  // ==========================================================================
+
+  // Finds the edge at which an in-use register write took effect from the lines of its buffer
+  task automatic resolve_in_use_write(input int b, input logic [7:0] address, input logic [31:0] data);
+    line_q_t     candidate;
+    logic [23:0] final_wp;
+    int          found;
+    bit          same;
+    found = -1;
+    for (int k = 0; k <= model.steps[b].size() && found < 0; k++) begin
+      model.replay(b, k, address, data, candidate, final_wp);
+      same = candidate.size() == dut_lines[b].size();
+      for (int i = 0; i < candidate.size() && same; i++) begin
+        if (candidate[i].line != dut_lines[b][i].line || candidate[i].mask != dut_lines[b][i].mask) same = 0;
+        for (int j = 0; j < 16 && same; j++) begin
+          if (candidate[i].mask[j] && candidate[i].data[32*j +: 32] != dut_lines[b][i].data[32*j +: 32]) same = 0;
+        end
+      end
+      if (same) found = k;
+    end
+    if (found < 0) begin
+      fail($sformatf("buffer %0d: %0d lines match no edge for the write of %h to register %h", b,
+                     dut_lines[b].size(), data, address));
+    end
+    $display("note: write of %h to register %h met buffer %0d at step %0d of %0d, %0d lines", data, address, b,
+             found, model.steps[b].size(), dut_lines[b].size());
+    model.adopt_replay(b, found, address, data);
+    deferred[b] = 0;
+    dut_lines[b].delete();
+  endtask
+
+  task automatic in_use_write(input logic [7:0] address, input logic [31:0] data);
+    int          result;
+    int          latency;
+    logic [31:0] ignored;
+    longint      start;
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd4, 24'd0);
+    model.start_recording(1);
+    deferred[1] = 1;
+    start = model.retired_total;
+    traffic.push_list_draw(500, TRIANGLE_LIST, 4'b0010, 16'h0040, 24'h0, 1'b1);
+    while (model.retired_total < start + 150) @(edge_done);
+    ring_access(1'b1, address, data, 0, result, ignored, latency);
+    if (result != RESULT_OK || latency > 6) fail("write to a buffer register in use not answered OK in time");
+    wait_quiet("register in use");
+    resolve_in_use_write(1, address, data);
+    reg_expect(address);
+    reg_expect(REG_WP + 8'd1);
+  endtask
+
+  task automatic test_ring();
+    logic [7:0]  unknown [$];
+    logic [15:0] word0;
+    ring_frame_t frame;
+    bit          got;
+    logic [31:0] value;
+
+    // Every register after reset
+    for (int a = 0; a <= 5; a++) reg_expect(8'(a));
+    for (int a = 16'h10; a <= 16'h23; a++) reg_expect(8'(a));
+
+    // Every writable register, with the unlisted bits set as well
+    for (int a = 16'h10; a <= 16'h23; a++) begin
+      reg_write(8'(a), traffic.rand32());
+      reg_expect(8'(a));
+    end
+    for (int a = 16'h10; a <= 16'h23; a++) begin
+      reg_write(8'(a), 32'hffff_ffff);
+      reg_expect(8'(a));
+    end
+
+    // Unknown addresses and read-only registers
+    unknown = '{8'h06, 8'h0f, 8'h24, 8'h2f, 8'h80, 8'hff};
+    foreach (unknown[i]) begin
+      reg_expect(unknown[i]);
+      reg_write(unknown[i], traffic.rand32());
+    end
+    for (int a = 0; a <= 5; a++) begin
+      if (a != int'(REG_STATUS)) begin
+        reg_write(8'(a), traffic.rand32());
+        reg_expect(8'(a));
+      end
+    end
+
+    // STATUS clears by writing 1
+    clk_reset(64);
+    wait_grant();
+    traffic.script_beat(0, 1'b1, 9'd7, traffic.random_beat(), 1'b0, 1'b0);
+    traffic.script_record(1, 9'd300, traffic.make_record(64'h0), 0);
+    wait_quiet("status events");
+    reg_expect(REG_STATUS);
+    reg_write(REG_STATUS, 32'h1);
+    reg_expect(REG_STATUS);
+    reg_write(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_expect(REG_STATUS);
+    reg_expect(REG_ERRORS);
+
+    // Frames for other nodes and responses pass through one cycle late
+    for (int i = 0; i < 40; i++) begin
+      if (i % 5 == 4) begin
+        word0 = {2'(traffic.range(2, 3)), 6'(RING_NODE), 8'(traffic.rand32())};
+      end else begin
+        word0 = {2'(traffic.rand32()), 6'(traffic.rand32()), 8'(traffic.rand32())};
+        if (word0[13:8] == 6'(RING_NODE)) word0[13:8] = 6'd63;
+      end
+      ring_send(word0, 16'(traffic.rand32()), 16'(traffic.rand32()), 1'b1, 1'b0);
+      ring_idle(traffic.range(0, 3));
+    end
+    ring_wait_sent();
+    wait_ring_cycles(3);
+    if (ring_forward_queue.size() != 0) fail("forwarded frames missing");
+
+    // Requests cut by an idle cycle are dropped without a response
+    ring_tx_queue.push_back('{valid: 1'b1, data: {2'd0, 6'(RING_NODE), REG_ID}, forward: 1'b0, request_end: 1'b0});
+    ring_idle(2);
+    ring_tx_queue.push_back('{valid: 1'b1, data: {2'd1, 6'(RING_NODE), REG_SIZE}, forward: 1'b0,
+                              request_end: 1'b0});
+    ring_tx_queue.push_back('{valid: 1'b1, data: 16'h1234, forward: 1'b0, request_end: 1'b0});
+    ring_idle(2);
+    ring_wait_sent();
+    wait_ring_cycles(16);
+    reg_expect(REG_SIZE);
+    reg_expect(REG_ID);
+
+    // A second request while the first is in flight is dropped
+    value = traffic.rand32();
+    ring_responses.delete();
+    ring_pending = 1;
+    ring_send({2'd1, 6'(RING_NODE), REG_SIZE + 8'd8}, value[31:16], value[15:0], 1'b0, 1'b1);
+    ring_send({2'd1, 6'(RING_NODE), REG_SIZE + 8'd12}, 16'h00ab, 16'hcdef, 1'b0, 1'b0);
+    ring_wait_sent();
+    ring_wait_response(ring_edge_count + 20, got, frame);
+    if (!got || frame.word0 != {2'd2, 6'(RING_NODE), REG_SIZE + 8'd8}) fail("first of two requests not answered");
+    wait_ring_cycles(20);
+    if (ring_responses.size() != 0) fail("a request that arrived during an access was answered");
+    ring_pending = 0;
+    void'(model.reg_write(REG_SIZE + 8'd8, value));
+    reg_expect(REG_SIZE + 8'd8);
+    reg_expect(REG_SIZE + 8'd12);
+
+    // Writes to a buffer register while vertices for it are in flight
+    clk_reset(64);
+    wait_grant();
+    traffic.policy        = 1;
+    traffic.idle_percent = 30;
+    in_use_write(REG_BASE_LO + 8'd4, {26'(traffic.rand32()), 6'b0});
+    in_use_write(REG_WP + 8'd1, 32'h0000_1000);
+    check_registers();
+    $display("note: %0d ring accesses, worst response %0d ring cycles", ring_accesses, ring_latency_worst);
+  endtask
+
+  // ==========================================================================
+  // Test: rst_n alone in mid-traffic
+  // ==========================================================================
+
+  task automatic test_reset_clk();
+    for (int round = 0; round < 4; round++) begin
+      configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+      configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd6, 24'd0);
+      aw_ready_percent    = 70;
+      w_ready_percent     = 70;
+      b_delay_min         = 0;
+      b_delay_max         = 20;
+      traffic.policy        = 1;
+      traffic.idle_percent = 10;
+      traffic.gap_max      = 1;
+      traffic.push_random_draws(40, 4, 20, 4'b0011, 1'b0);
+      wait_cycles(traffic.range(150, 400));
+
+      // Leave writes half done on one channel when the reset comes
+      if (round % 2 == 0) w_ready_percent = 0;
+      else aw_ready_percent = 0;
+      wait_cycles(12);
+
+      // Late senders and allocator, within the 12 cycles the specification allows
+      for (int p = 0; p < PORTS; p++) traffic.release_delay[p] = (round == 1 && p == 0) ? 12 : traffic.range(0, 12);
+      traffic.alloc_release = (round == 1) ? 12 : traffic.range(0, 12);
+      clk_reset((round == 0) ? 64 : traffic.range(64, 160));
+      aw_ready_percent = 70;
+      w_ready_percent  = 70;
+
+      // Records wait for the grant and go in at the first edge it allows
+      traffic.idle_percent = 0;
+      traffic.push_list_draw(8, POINT_LIST, 4'b0000, 16'h0, 24'h0, 1'b0);
+      wait_grant();
+      check_first_beat();
+      traffic.idle_percent = 10;
+      wait_quiet($sformatf("records after reset %0d", round));
+      if (round == 0) begin
+        for (int a = 0; a <= 5; a++) reg_expect(8'(a));
+        for (int a = 16'h10; a <= 16'h23; a++) reg_expect(8'(a));
+      end
+
+      configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+      configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd6, 24'd0);
+      traffic.push_random_draws(16, 4, 20, 4'b0011, 1'b0);
+      wait_quiet($sformatf("traffic after reset %0d", round), 10000);
+      check_registers();
+    end
+    for (int p = 0; p < PORTS; p++) traffic.release_delay[p] = 0;
+    traffic.alloc_release = 0;
+  endtask
+
+  // ==========================================================================
+  // Test: ring_rst_n alone
+  // ==========================================================================
+
+  // A write to SIZE_3 cut by a ring reset whose first low edge is offset cycles after the request's first word
+  task automatic ring_reset_during_write(input int offset, input int length);
+    logic [31:0] original;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    longint      first_word;
+    int          result;
+    int          latency;
+    bit          answered;
+    ring_frame_t frame;
+
+    original = model.reg_value(REG_SIZE + 8'd12);
+    value  = {8'h0, 24'(traffic.rand32())};
+    ring_wait_sent();
+    @(ring_done);
+    ring_loose = 1;
+    ring_responses.delete();
+    first_word = ring_edge_count + 1;
+    ring_send({2'd1, 6'(RING_NODE), REG_SIZE + 8'd12}, value[31:16], value[15:0], 1'b0, 1'b1);
+    while (ring_edge_count < first_word + offset - 1) @(ring_done);
+    ring_reset(length);
+
+    // A complete response frame means the write was performed
+    answered = 0;
+    while (ring_responses.size() != 0) begin
+      frame = ring_responses.pop_front();
+      if (frame.word0 != {2'd2, 6'(RING_NODE), REG_SIZE + 8'd12} || {frame.word1, frame.word2} != value) begin
+        fail($sformatf("response %h %h %h to a write cut by a ring reset", frame.word0, frame.word1, frame.word2));
+      end
+      answered = 1;
+    end
+
+    // A request in the first cycle the ring node takes after its reset
+    ring_access(1'b0, REG_SIZE + 8'd12, '0, 1, result, read_data, latency);
+    if (result != RESULT_OK || latency > 6) fail("first access after the ring reset failed");
+    if (read_data != original && read_data != value) fail($sformatf("SIZE_3 reads %h after a cut write", read_data));
+    if (answered && read_data != value) fail("answered write lost");
+    if (offset <= 0 && read_data != original) fail("write whose last word met the ring reset was performed");
+    ring_loose = 0;
+    void'(model.reg_write(REG_SIZE + 8'd12, read_data));
+    reg_write(REG_SIZE + 8'd12, {8'h0, 24'(traffic.rand32())});
+    reg_expect(REG_SIZE + 8'd12);
+  endtask
+
+  task automatic test_reset_ring();
+    logic [31:0] read_data;
+    int          result;
+    int          latency;
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    configure_buffer(3, traffic.random_base(), 24'h00_1000, 7'd8, 24'd0);
+    traffic_descriptor  = traffic.descriptor(4'b0001, 16'h0008, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
+    traffic.policy        = 1;
+    traffic.idle_percent = 40;
+    traffic_on          = 1;
+
+    // Ring reset at random points of reads, clk traffic running throughout
+    for (int i = 0; i < 4; i++) begin
+      fork
+        begin
+          ring_loose = 1;
+          ring_access(1'b0, REG_SIZE + 8'd12, '0, 0, result, read_data, latency);
+        end
+        begin
+          wait_ring_cycles(traffic.range(0, 12));
+          ring_reset((i == 0) ? 4 : traffic.range(4, 9));
+        end
+      join
+      ring_access(1'b0, REG_ID, '0, 1, result, read_data, latency);
+      if (result != RESULT_OK || read_data != ID_VALUE) fail("read after a ring reset failed");
+      ring_loose = 0;
+      reg_expect(REG_SIZE + 8'd12);
+    end
+
+    // Ring reset in each cycle of a write transfer, at the minimum length
+    for (int offset = 0; offset <= 14; offset++) ring_reset_during_write(offset, 4);
+
+    traffic_on = 0;
+    traffic.push_vertex(traffic.descriptor(4'b0001, 16'h0008, 24'h0, TRIANGLE_LIST, 1'b0, 1'b1), xfb_traffic::ROUTE_POLICY);
+    wait_quiet("ring resets", 12000);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: rst_n in each cycle of a ring transfer, and both resets together
+  // ==========================================================================
+
+  // Judges a response of an access that rst_n may have met
+  task automatic judge_access_under_reset(input ring_frame_t frame, input logic [7:0] address);
+    longint lag_ps;
+    bit     touched;
+    bit     must_error;
+    lag_ps     = longint'((3.0 * ring_period_ns + 3.0 * clk_period_ns) * 1000.0);
+    touched    = (longint'(frame.time_ps) >= rst_fall_ps) && (ring_request_end_ps <= rst_rise_ps + lag_ps);
+    must_error = (longint'(frame.time_ps) >= rst_fall_ps + lag_ps) && (ring_request_end_ps <= rst_rise_ps);
+    if (frame.word0[13:0] != {6'(RING_NODE), address} || frame.word0[15:14] < 2'd2) begin
+      fail($sformatf("response %h to an access of %h", frame.word0, address));
+    end
+    if (!touched && frame.word0[15:14] != 2'd2) fail("access clear of the reset answered with an error");
+    if (!touched && longint'(frame.edge_number) - ring_request_end_edge > 6) fail("late response");
+    if (must_error && frame.word0[15:14] == 2'd2) fail("access during the clk-domain reset answered OK");
+    if (longint'(frame.edge_number) - ring_request_end_edge > 16) fail("no timely response during the reset");
+  endtask
+
+  task automatic clk_reset_during_write(input int offset);
+    logic [31:0] value;
+    longint      first_word;
+    bit          got;
+    ring_frame_t frame;
+    reg_write(REG_SIZE, {8'h0, 24'(traffic.rand32())});
+    value = {8'h0, 24'(traffic.rand32())};
+    ring_wait_sent();
+    @(ring_done);
+    ring_responses.delete();
+    ring_pending = 1;
+    first_word   = ring_edge_count + 1;
+    ring_send({2'd1, 6'(RING_NODE), REG_SIZE}, value[31:16], value[15:0], 1'b0, 1'b1);
+    fork
+      begin
+        while (ring_edge_count < first_word + offset) @(ring_done);
+        clk_reset(64);
+      end
+      begin
+        ring_wait_sent();
+        ring_wait_response(ring_request_end_edge + 24, got, frame);
+      end
+    join
+    ring_pending = 0;
+    if (!got) fail("no response to a write met by rst_n");
+    if ({frame.word1, frame.word2} != value) fail("write response does not carry the written data");
+    judge_access_under_reset(frame, REG_SIZE);
+    wait_grant();
+    reg_expect(REG_SIZE);
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [31:0] read_data;
+    int          result;
+    int          latency;
+
+    // rst_n alone, starting in each ring cycle of a write
+    for (int offset = 0; offset <= 14; offset++) clk_reset_during_write(offset);
+
+    // An access right after rst_n rises may still see the reset, but never a stale value
+    for (int i = 0; i < 3; i++) begin
+      reg_write(REG_SIZE + 8'd4, {8'h0, 24'(traffic.rand32())});
+      clk_reset(64);
+      wait_cycles(i);
+      ring_access(1'b0, REG_SIZE + 8'd4, '0, 0, result, read_data, latency);
+      if (result == RESULT_NONE) fail("no response right after rst_n");
+      if (result == RESULT_OK && read_data != 32'h0) fail("register not cleared by rst_n");
+      wait_grant();
+      reg_expect(REG_SIZE + 8'd4);
+    end
+
+    // Both resets together in mid-traffic, with a ring access in flight
+    for (int round = 0; round < 3; round++) begin
+      configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+      traffic_descriptor  = traffic.descriptor(4'b0001, 16'h0008, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
+      traffic.policy        = 1;
+      traffic.idle_percent = 20;
+      aw_ready_percent    = 80;
+      traffic_on          = 1;
+      wait_cycles(traffic.range(200, 300));
+      ring_loose = 1;
+      fork
+        begin
+          ring_access(1'b0, REG_RECORDS, '0, 0, result, read_data, latency);
+        end
+        begin
+          wait_ring_cycles(round + 1);
+          fork
+            begin
+              if (round == 1) wait_ring_cycles(2);
+              traffic_on = 0;
+              clk_reset(64);
+            end
+            begin
+              if (round == 2) wait_cycles(7);
+              ring_reset(4);
+            end
+          join
+        end
+      join
+      wait_grant();
+      ring_access(1'b0, REG_ID, '0, 1, result, read_data, latency);
+      if (result != RESULT_OK) fail("ring access after both resets failed");
+      ring_loose       = 0;
+      aw_ready_percent = 100;
+      check_registers();
+      configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+      traffic.push_list_draw(300, TRIANGLE_LIST, 4'b0001, 16'h0008, 24'h0, 1'b1);
+      wait_quiet($sformatf("after both resets %0d", round));
+      check_registers();
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: from a random start state
+  // ==========================================================================
+
+  task automatic test_reset_random();
+    logic [31:0] read_data;
+    int          result;
+    int          latency;
+    for (int a = 0; a <= 5; a++) reg_expect(8'(a));
+    for (int a = 16'h10; a <= 16'h23; a++) reg_expect(8'(a));
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    configure_buffer(2, traffic.random_base(), 24'hff_ffff, 7'd5, 24'd0);
+    traffic.policy        = 1;
+    traffic.idle_percent = 10;
+    traffic.push_random_draws(12, 4, 20, 4'b0101, 1'b0);
+    wait_quiet("after power-on reset");
+    check_registers();
+
+    // rst_n alone at its minimum length in mid-traffic
+    traffic.push_random_draws(12, 4, 20, 4'b0101, 1'b0);
+    wait_cycles(120);
+    clk_reset(64);
+    traffic.idle_percent = 0;
+    traffic.push_list_draw(8, POINT_LIST, 4'b0000, 16'h0, 24'h0, 1'b0);
+    wait_grant();
+    check_first_beat();
+    traffic.idle_percent = 10;
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    traffic.push_random_draws(6, 4, 20, 4'b0001, 1'b0);
+    wait_quiet("after rst_n");
+    check_registers();
+
+    // A strip left open by a reset does not go on after it: with the registers at 0 every list vertex is a
+    // STRIDE event, so their number shows where the first strip after the reset starts
+    traffic.push_list_draw(21, TRIANGLE_STRIP, 4'b0001, 16'h0008, 24'h0, 1'b0);
+    wait_quiet("open strip");
+    clk_reset(64);
+    traffic.idle_percent = 0;
+    traffic.push_list_draw(8, TRIANGLE_STRIP, 4'b0001, 16'h0001, 24'h0, 1'b1);
+    wait_grant();
+    check_first_beat();
+    traffic.idle_percent = 10;
+    wait_quiet("strip after reset");
+    check_registers();
+    clear_status();
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+
+    // ring_rst_n alone at its minimum length in mid-traffic and mid-access
+    traffic.push_random_draws(12, 4, 20, 4'b0001, 1'b0);
+    ring_loose = 1;
+    fork
+      ring_access(1'b0, REG_RETIRE, '0, 0, result, read_data, latency);
+      begin
+        wait_ring_cycles(5);
+        ring_reset(4);
+      end
+    join
+    ring_access(1'b0, REG_ID, '0, 1, result, read_data, latency);
+    if (result != RESULT_OK || read_data != ID_VALUE) fail("first access after the ring reset failed");
+    ring_loose = 0;
+    wait_quiet("after ring_rst_n");
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.9375;
+    model   = new();
+    traffic = new(seed, model);
+    for (int b = 0; b < BUFFERS; b++) deferred[b] = 0;
+
+    case (test_name)
+      "workload":     edge_limit = 30000;
+      "topology":     edge_limit = 40000;
+      "lines":        edge_limit = 40000;
+      "axi":          edge_limit = 40000;
+      "errors":       edge_limit = 40000;
+      "ring":         edge_limit = 40000;
+      "reset_clk":    edge_limit = 60000;
+      "reset_ring":   edge_limit = 60000;
+      "reset_sweep":  edge_limit = 60000;
+      "reset_random": edge_limit = 30000;
+      default:        edge_limit = 1000;
+    endcase
+
+    fork
+      clock_process();
+      ring_process();
+      traffic_process();
+      ring_service();
+      reg_service();
+      quiet_service();
+    join_none
+
+    power_on_reset();
+
+    case (test_name)
+      "workload":     test_workload();
+      "topology":     test_topology();
+      "lines":        test_lines();
+      "axi":          test_axi();
+      "errors":       test_errors();
+      "ring":         test_ring();
+      "reset_clk":    test_reset_clk();
+      "reset_ring":   test_reset_ring();
+      "reset_sweep":  test_reset_sweep();
+      "reset_random": test_reset_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (traffic.held_count != 0) fail("held records never sent");
+    if (latency_over != 0) fail($sformatf("%0d lines over the latency bound, first: %s", latency_over, latency_first));
+    $display("note: %0d lines checked, %0d with the latency bound, worst %0d cycles, %0d edges", lines_checked,
+             latency_lines, latency_worst, edge_count);
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
