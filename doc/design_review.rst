@@ -13,8 +13,9 @@ The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. The changed architecture was then
 reviewed again. Table 1 lists every failing case found, the fix that the
 design takes, and the testbench run (``+test=NAME``) or flow run that covers
-it. Cases 1 to 10 come from the first review and cases 11 to 13 from the
-second. Sections cited are those of *Forsythia-XFB specification* (spec) and
+it. Cases 1 to 10 come from the first review, cases 11 to 13 from the
+second, and cases 14 to 17 were found after the RTL was written. Sections
+cited are those of *Forsythia-XFB specification* (spec) and
 *Forsythia-XFB interface* (interface).
 
 .. list-table:: Table 1. Failing cases
@@ -52,9 +53,10 @@ second. Sections cited are those of *Forsythia-XFB specification* (spec) and
        edges and then waits one, so it carries two thirds of a line a cycle.
        The store to primitive assembly boundary has the same loop.
      - high
-     - A W slice of three entries, and room for four records in primitive
-       assembly beyond what it holds (spec 4.2 and 4.3).
-     - ``workload`` for the rate; ``topologies``, a strip run with the L2
+     - A W slice of three entries, and a registered ready into primitive
+       assembly with room for every record in flight, as sized in case 17
+       (spec 4.2 and 4.3).
+     - ``workload`` for the rate; ``topology``, a strip run with the L2
        always ready
    * - 4
      - With one assembly line a buffer, 2 dwords in each of four buffers at a
@@ -74,8 +76,8 @@ second. Sections cited are those of *Forsythia-XFB specification* (spec) and
      - high
      - A record whose sequence number is ``rp`` or ``rp+1`` wins its bank,
        and round-robin decides the rest (spec 3.2).
-     - ``review``, four records in one bank with the pointer's record last
-       in round-robin order, under the latency assertion; the ingress sizing
+     - ``errors``, four records in one bank with the pointer's record on
+       each port in turn, under the latency assertion; the ingress sizing
        model
    * - 6
      - Senders leave reset holding their credits. The block's synchronizer
@@ -87,8 +89,8 @@ second. Sections cited are those of *Forsythia-XFB specification* (spec) and
      - Senders and the allocator leave reset with no credits, and the block
        grants ``INGRESS_DEPTH`` credits a port and 256 slots after its own
        reset (spec 6.5).
-     - ``reset_core``, a record offered in the first cycle after the reset
-       ends; ``reset_both``
+     - ``reset_clk`` and ``reset_random``, a record offered at the first
+       edge that the grant allows; ``reset_sweep``
    * - 7
      - Two copies of one sequence number arrive in one cycle. The first is
        loaded at W1, and the second is checked a cycle later, while the
@@ -112,8 +114,9 @@ second. Sections cited are those of *Forsythia-XFB specification* (spec) and
        abandons one in flight, the clk side ignores a request until it has
        seen it low, and ``rst_n`` lasts over three ``ring_clk`` edges
        (spec 6.4).
-     - ``reset_core``, ``rst_n`` alone at its minimum length in each cycle of
-       a ring transfer; ``reset_ring`` and ``reset_both`` likewise
+     - ``reset_sweep``, ``rst_n`` alone in each cycle of a ring transfer and
+       both resets together; ``reset_ring``, the ring reset in each cycle of
+       a transfer
    * - 9
      - At a width of 139 um the bands (ingress 22, two store pairs with 14 um
        channels 61.4, queue pair 30.7, AXI 12) left 12.8 um for a packer that
@@ -122,8 +125,8 @@ second. Sections cited are those of *Forsythia-XFB specification* (spec) and
      - high
      - Channels of 10 um, logic in the free height of the macro bands, the
        descriptor FIFO and AW logic above and below the queue pair, a 6 um
-       AXI band, and a width budget that closes at 141 um and is recomputed
-       from the first synthesis (spec 10).
+       AXI band, and a width budget recomputed from the first synthesis,
+       which closes at 202.1 um (spec 10).
      - the floorplan check in CI; the placement congestion map
    * - 10
      - About 1,700 macro input pins are hold-fixed in A0 at 5 ps. If a third
@@ -144,9 +147,9 @@ second. Sections cited are those of *Forsythia-XFB specification* (spec) and
        finishes a line while its previous one still waits in the holding
        line, and the waiting line is overwritten.
      - high
-     - The packer stalls while a holding line that it needs is occupied, and
-       spreads over several cycles the dwords that would finish more than
-       one line of one buffer in a cycle (spec 3.4).
+     - The packer takes the vertices of a cycle in steps that finish at most
+       one line a buffer, and a step waits until every holding line that it
+       fills is empty or leaving (spec 3.4).
      - ``lines``, both cases, every dword checked against the reference model
    * - 12
      - A sender or the allocator leaves reset after the block has begun its
@@ -156,8 +159,8 @@ second. Sections cited are those of *Forsythia-XFB specification* (spec) and
      - The grant starts 16 edges after the block's reset ends, and senders
        and the allocator must leave reset within 12 cycles of ``rst_n``
        rising (interface 3.4, spec 6.5).
-     - ``reset_core``, senders and the allocator released at the 12-cycle
-       limit; ``reset_both``
+     - ``reset_clk``, senders and the allocator released at the 12-cycle
+       limit; the grant's timing checked after every reset
    * - 13
      - ``rst_n`` falls after the L2 has taken an address whose data is still
        in the W slice. The reset clears the slice but not the L2, so the
@@ -165,5 +168,41 @@ second. Sections cited are those of *Forsythia-XFB specification* (spec) and
      - high
      - ``rst_n`` must also reset the L2 write port (interface 8.1), and the
        minimum length of ``rst_n`` includes that reset (spec 6.4).
-     - ``reset_core``, ``rst_n`` between an AW handshake and its W beat;
+     - ``reset_clk``, ``rst_n`` with writes half done on one channel;
        ``axi``
+   * - 14
+     - Latency counted from the arrival of a line's records cannot hold at
+       the full input rate. Arrival and retirement both run at two records
+       a cycle, so the backlog that a late record leaves never drains, and
+       lines reach ``axi_wvalid`` 15 to 19 cycles after their last record
+       arrives.
+     - high
+     - The bound of 14 cycles counts from E(s), the edge at which record s
+       could retire if the store retired two records a cycle in order
+       (interface 4.5, spec 5).
+     - ``workload``, every full line against the bound
+   * - 15
+     - ERRORS counted OVERFLOW once for each buffer and cycle. How many list
+       vertices share a cycle is internal, so the count cannot be predicted
+       from the ports.
+     - medium
+     - STRIDE and OVERFLOW count once for each pair of list vertex and
+       buffer (interface 7).
+     - ``lines`` and ``errors``, ERRORS read against the reference model
+   * - 16
+     - A duplicate decided at the bank choice can keep the later copy. The
+       first copy waits in its buffer while round-robin loads a later copy
+       from another port, and the first is then dropped.
+     - high
+     - The first copy to arrive is kept. Window and duplicate checks judge a
+       record when its beat 1 is taken (interface 7, spec 3.2).
+     - ``errors``, copies in one cycle, one cycle apart and while the first
+       cannot retire
+   * - 17
+     - Room for four records in primitive assembly beyond those it holds is
+       too small. Records arrive three edges after the ready that granted
+       them, so three retire decisions are unseen when the ready is loaded.
+     - high
+     - A queue of 3 x ``RETIRE_WIDTH`` records, with the ready formula of
+       spec 4.3.
+     - ``workload`` and ``topology``

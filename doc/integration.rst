@@ -45,7 +45,9 @@ after ``rst_n`` rises and starts its grant 16 edges later, so the first
 credit pulse appears 18 edges after ``rst_n`` rises. Senders and the
 allocator must therefore leave reset, and take every credit pulse, within 12
 cycles of ``rst_n`` rising (*Forsythia-XFB interface*, section 3.4). They
-are best reset from the same ``rst_n`` through synchronizers of their own.
+must be reset by the same ``rst_n``, through synchronizers of their own,
+because a sender that kept its credits through the block's reset would
+overflow its buffer with the new grant.
 
 2.3 L2 write port
 -----------------

@@ -385,7 +385,9 @@ When two copies of one sequence number arrive, the first to arrive is kept
 and every later copy is a DUPLICATE, whether it arrives in the same cycle on
 another port or any later cycle before the first is retired. Of two copies
 that arrive in the same cycle, the one on the lower-numbered port is kept.
-A copy that arrives after the first has been retired is outside the window.
+A copy that arrives after the first has been retired is outside the window,
+as long as ``rp`` has moved at most 256 past it; a copy delayed further is
+taken for the record 512 sequence numbers later.
 The window and duplicate checks judge a record at the edge at which its
 beat 1 is taken, against the retire pointer of that cycle.
 

@@ -20,9 +20,9 @@ the L2 through a 512-bit AXI4 write master. Configuration arrives over a
 daisy-chained register ring on its own 100 MHz clock.
 
 The block is hardened flat, as one level, in ASAP7. It holds 22 SRAM macros
-and about 50,000 standard cells, and its core clock ``clk`` runs at 937.5 ps
-(1.0667 GHz, an eighth of the LPDDR5X-8533 transfer rate) at SS, 0.63 V,
-100 C. Ports, records, credits, lines, registers and errors as seen from
+and about 166,000 standard cells (section 11), and its core clock ``clk``
+runs at 937.5 ps (1.0667 GHz, an eighth of the LPDDR5X-8533 transfer rate)
+at SS, 0.63 V, 100 C. Ports, records, credits, lines, registers and errors as seen from
 outside are specified in *Forsythia-XFB interface*, and this document refers
 to it by section rather than repeating it.
 
@@ -40,16 +40,17 @@ Unit                 Count  Function
 ``xfb_ingress``      4      input register, beat-0 register, record buffer of
                             ``INGRESS_DEPTH`` records held as one queue for each bank,
                             beat-order and credit checks, ingress credit count
-``xfb_store_write``  2      one a bank (``seq[0]``), choice among the bank's complete
-                            records, window and duplicate checks, write register
+``xfb_store_write``  2      one a bank (``seq[0]``), window and duplicate checks on
+                            arrival, choice among the bank's complete records, write
+                            register
 ``xfb_store``        1      2 banks of 7 ``fakeregfile_128x64``, one record a row at row
                             ``seq[7:1]``, read registers
 ``xfb_retire``       1      valid bitmap of 256 flops, retire pointer ``rp``, read rows,
                             store credit count
-``xfb_prim_asm``     1      topology state, two history vertices, up to ``RETIRE_WIDTH``
-                            list vertices a cycle
-``xfb_packer``       1      buffer address and checks, dword alignment, one assembly line
-                            and one holding line for each buffer, flush
+``xfb_prim_asm``     1      queue of 3 x ``RETIRE_WIDTH`` records, topology state, two
+                            history vertices, up to ``RETIRE_WIDTH`` list vertices a cycle
+``xfb_packer``       1      input skid, buffer address and checks, dword alignment, one
+                            assembly line and one holding line for each buffer, flush
 ``xfb_line_queue``   1      8 ``fakeregfile_64x64`` holding 64 lines, line descriptor FIFO
                             in flops (line address, dword mask, buffer)
 ``xfb_axi_wr``       1      AW slice of 2 entries, W slice of 3, outstanding count, B check
@@ -90,7 +91,7 @@ from the edge at which its input register takes beat 1.
 ====  =====  ==================================================================
 Edge  Stage  Action
 ====  =====  ==================================================================
-0     I1     input register takes beat 1, and the record requests its bank
+0     I1     input register takes beat 1, window and duplicate checks, bank request
 1     W1     bank choice, write register loaded, the record's credit freed
 2     W2     macro write, valid bit set
 3     R1     retire advances ``rp``, macros take the rows of ``rp`` and ``rp+1``
@@ -111,19 +112,37 @@ section 2. A record is stored as {beat 1, beat 0}.
 ---------------
 
 Each bank chooses at W1 among the complete records of its parity, both those
-waiting in the four port buffers and those in the input registers. A record
-whose sequence number is ``rp`` or ``rp+1`` wins its bank, and round-robin
-over the ports decides among the rest, taking each port's oldest record of
-that parity. Bank contention therefore does not delay the record that
-retire is waiting for. A port can free two credits in one cycle, one in each bank, so
-each port counts its freed credits and ``crd_ing[p]`` pulses from that count
-register, at most once a cycle.
+waiting in the four port buffers and those in the input registers, which is
+a choice among 24 records at a depth of 5. A port offers the record of
+``rp`` or ``rp+1`` if it holds one, and otherwise its oldest buffered record
+of that parity, and the record in its input register only after every
+buffered record of that parity. Across the ports, the lowest port that
+offers the record of ``rp`` or ``rp+1`` wins, and round-robin decides the
+rest. The round-robin pointer moves past a port only when that port wins by
+round-robin, not by pointer priority. Bank contention therefore does not
+delay the record that retire is waiting for. A port can free two credits in
+one cycle, one in each bank, so each port counts its freed credits and
+``crd_ing[p]`` pulses from that count register, at most once a cycle.
 
-A record is a duplicate when its slot's valid bit is set or when its
-sequence number equals the one in its bank's write register. The second
-condition catches a copy that arrives one cycle behind the first, before the
-first copy's valid bit is set. The window, duplicate and other record errors
-and their outcomes are those of *Forsythia-XFB interface*, section 7.
+The window and duplicate checks judge a record at its I1 edge, against
+``rp`` of that cycle. Each bank keeps a table of 128 rows, one a store row,
+holding bit 8 of the sequence number last accepted into the row. A record in
+the window whose bit 8 equals its row's entry is a copy of a record that is
+still buffered, in the write register or stored, and of two copies that
+arrive in one cycle the one on the higher port is the copy. The first copy
+to arrive is thus kept. Checking the valid bit alone is not enough, because
+a copy one cycle behind its original would reach the store before the
+original's valid bit is set. A record that fails a check still takes its
+turn in the bank choice, which then writes nothing, and its credit is freed
+at that edge. The errors and their outcomes are those of *Forsythia-XFB
+interface*, section 7.
+
+A copy is told apart from the next record of its slot only while ``rp`` is
+at most 256 past its original. After that its sequence number is in the
+window again, so it is written and retired in place of the record 512 later,
+whose own arrival is then dropped as a duplicate. The block holds a record
+for a few tens of cycles at most while ``rp`` moves up to two a cycle, so
+only a copy delayed upstream can reach the limit.
 
 3.3 Retire
 ----------
@@ -146,26 +165,34 @@ at the same edge. Each retired record returns one store slot on
 3.4 Primitive assembly and packer
 ---------------------------------
 
-Primitive assembly follows *Forsythia-XFB interface*, section 4.2, and emits
-up to ``RETIRE_WIDTH`` list vertices a cycle. A strip or fan emits more list
-vertices than it takes in, and ``pa_ready`` then falls to slow retirement.
+Primitive assembly follows *Forsythia-XFB interface*, section 4.2. It holds
+retired records in a queue of 3 x ``RETIRE_WIDTH`` records (section 4.3)
+and emits up to ``RETIRE_WIDTH`` list vertices a cycle. A strip or fan
+emits more list vertices than it takes in, and ``pa_ready`` then falls to
+slow retirement.
 
 The packer computes buffer addresses as in *Forsythia-XFB interface*,
 section 4.3, and finishes and orders lines by the rules of section 4.4 of
-that document. Each buffer has an assembly line and a holding line. A
-finished line moves to the holding line and the buffer goes on filling its
-assembly line. Holding lines enter the line queue one a cycle, oldest first,
-and lines that finish at the same edge enter in ascending buffer order. An
-end-of-draw flush moves every partly filled line to its holding line in the
-same way.
+that document. Each buffer has an assembly line and a holding line. A line
+finishes when its 16th dword is written, when the next dword of its buffer
+falls in another line, or at the end of a draw. A finished line moves to
+its holding line, and the buffer goes on filling its assembly line. Holding
+lines enter the line queue one a cycle while ``queue_room`` is high, oldest
+first, and lines loaded at the same edge enter in ascending buffer order.
 
 Lines can finish faster than one a cycle, for example with four buffers of
 stride 16 and 2 dwords a vertex (every vertex finishes four lines), or with
-14 dwords a cycle for one buffer and 4 for another. The packer never
-overwrites an occupied holding line. It stalls while a holding line that it
-needs is occupied, and it spreads over several cycles the dwords that would
-finish more than one line of one buffer in a cycle, so that each buffer
-finishes at most one line a cycle.
+14 dwords a cycle for one buffer and 4 for another. The packer therefore
+obeys a holding-line rule. It takes the list vertices of one cycle in one
+or more steps, and in each step every buffer finishes at most one line. A
+step is taken only when every buffer that finishes a line in it has an
+empty holding line, or one whose line enters the queue in the same cycle.
+Otherwise no buffer takes the step and the vertices wait, so a line is
+never overwritten or dropped. A waiting step means that some holding line
+is occupied, so the queue still takes a line every cycle while
+``queue_room`` is high. With four buffers of 2 dwords at a stride of 16 the
+packer waits often and still writes one line a cycle. The wait backs up
+through K2 and K1 into the packer's input skid (section 4.3).
 
 3.5 Ready loops
 ---------------
@@ -208,7 +235,8 @@ room left in its budget (section 9).
 The backlog was sized with a cycle model of the ports, banks, retire and
 both credit loops (``model/sizing``). It runs four seeds of 50,000 cycles
 after 2,000 cycles of warm-up, with the allocator dealing every group of
-eight consecutive sequence numbers two to each port, in random order. Table 5 gives the result.
+eight consecutive sequence numbers two to each port, in random order.
+Table 5 gives the result.
 
 ===  ===========  =======================  =================================
 B    Lines/cycle  Sender idle, no credit   Most records buffered, all ports
@@ -224,8 +252,9 @@ the record that ``rp`` waits for retires at most 3 cycles after the later of
 its I1 edge and the pointer reaching it, at every depth, which is the
 uncontended I1 to R1 path.
 
-The throughput figure needs each port to carry a quarter of the sequence
-numbers over a short span. When every sequence number goes to a port drawn
+The rates of Table 5 hold only with this balanced dealing, which is the
+condition that *Forsythia-XFB interface*, section 4.5 states for the
+sustained rate. When every sequence number goes to a port drawn
 independently, the port that runs ahead sends its whole share of the
 256-slot window and then idles. About 2% of port cycles are lost at any
 depth, and the rate levels off at 0.980 to 0.982 lines a cycle from B = 11
@@ -245,17 +274,29 @@ The AW slice is loaded from the descriptor FIFO in flops, which has no read
 cycle. It holds the address being presented and the one being loaded, so 2
 entries sustain one address a cycle.
 
-4.3 Primitive assembly room
----------------------------
+4.3 Primitive assembly queue and packer skid
+--------------------------------------------
 
-``pa_ready`` is loaded at an edge from the state at the edge before, and it
-governs the retire decision of the cycle that follows. When it is computed,
-the records of two retire decisions are still unseen, that of the current
-cycle and that of the next, each up to ``RETIRE_WIDTH`` records. Primitive
-assembly counts the records in the read registers and those named by the
-registered advance as held. ``pa_ready`` is therefore high only while
-primitive assembly has room for 2 x ``RETIRE_WIDTH`` = 4 records beyond
-those.
+``pa_ready`` is a register. A record reaches primitive assembly three edges
+after the ``pa_ready`` that let retire take it, one edge each for the retire
+decision, the macro read and the read register. When ``pa_ready`` is loaded,
+up to ``RETIRE_WIDTH`` records are on their way for each of the two cycles
+already granted, and as many again for the cycle that the new value grants.
+Primitive assembly therefore holds a queue of 3 x ``RETIRE_WIDTH`` records
+(6 at a width of 2) and loads its ready at edge e as
+
+   pa_ready(e) = count(e) + RETIRE_WIDTH x (pa_ready(e-1) + pa_ready(e-2) + 1) <= 3 x RETIRE_WIDTH
+
+where count(e) is the number of records held after edge e. With the queue
+empty, ``pa_ready`` stays high and retirement runs at ``RETIRE_WIDTH``
+records a cycle. A smaller queue cannot keep the ready high in three
+consecutive cycles, and retirement then falls below that rate.
+
+The packer's ready ``pk_ready`` closes a shorter loop into primitive
+assembly. Its input skid holds two entries, each the list vertices of one
+cycle, and
+
+   pk_ready(e) = skid_count(e) + pk_ready(e-1) <= 1
 
 4.4 Line queue
 --------------
@@ -278,24 +319,33 @@ L2 lowers the rate to 32 lines for each response time.
 5 Latency
 =========
 
-Table 6 builds the latency bound of *Forsythia-XFB interface*, section 4.5,
-from the stages of Table 3.
+The latency bound of *Forsythia-XFB interface*, section 4.5, counts from
+E(s), the edge at which record s could retire if the store retired two
+records a cycle in order. Table 6 builds it from the stages of Table 3.
 
 =========================================================  ======
 Step                                                       Edges
 =========================================================  ======
-beat 1 taken (I1) to line queue write (Q1), uncontended    9
+E(s) to the R1 edge of record s                            3
+R1 to line queue write (Q1)                                6
 three more holding lines ahead of the line                 3
 line queue write to ``axi_wvalid``                         2
 Total                                                      14
 =========================================================  ======
 
-The requirement of at most 12 cycles from ingress to the line queue is met
-with the nine stages of Table 3 and three cycles for four lines that finish
-at the same edge. The bound applies to lines whose records pass the packer
-without a stall, which is the case whenever no buffer finishes a line while
-its previous line still waits in its holding line (section 3.4). The
-sustained workload of section 12 does not stall the packer.
+The first three rows are the requirement's 12 cycles from ingress to the
+line queue. Retire takes two records a cycle in order, and a record's own
+path from I1 to R1 is 3 edges, so record s retires no later than E(s) + 3
+while primitive assembly and the packer keep up. The sizing model finds the
+same 3 cycles from the later of a record's I1 edge and the pointer reaching
+it (section 4.1). A bound counted from arrival alone cannot hold at the full
+input rate. Arrival and retirement then both run at two records a cycle, so
+the backlog that a late record leaves never drains, and E(s) carries it
+forward.
+
+The bound applies to lines whose vertices pass the packer without a waiting
+step (section 3.4). The sustained workload of section 12 never makes the
+packer wait.
 
 6 Clocks and resets
 ===================
@@ -401,14 +451,20 @@ section 8.
 6.5 Credit grant
 ----------------
 
-The clk domain leaves reset two edges after ``rst_n`` rises. Sixteen edges
-later it grants ``INGRESS_DEPTH`` credits on each port and 256 store slots,
-as *Forsythia-XFB interface*, section 3.4 specifies. The first credit pulse
-therefore appears 18 edges after ``rst_n`` rises. Senders and the allocator
-must leave reset within 12 cycles of ``rst_n`` rising, which leaves them 6
-edges for their own synchronizers and for the skew of ``rst_n`` across the
-GPU. A sender that left reset after the grant would miss credits that the
-block does not repeat.
+The clk domain leaves reset at edge R, two edges after ``rst_n`` rises. The
+credit counts are loaded at edge R+15 with ``INGRESS_DEPTH`` credits a port
+and 256 store slots, and the outputs are high from edge R+16, as
+*Forsythia-XFB interface*, section 3.4 specifies. A sender or the allocator
+must therefore sample the credit outputs from edge R+17, two edges after the
+counts are loaded, and it misses credits that the block does not repeat if
+it starts later. The requirement that senders and the allocator leave reset
+within 12 cycles of ``rst_n`` rising ends at R+10, which leaves them 6 edges
+for their own synchronizers and for the skew of ``rst_n`` across the GPU.
+
+A reset of the clk domain voids every credit. Senders and the allocator
+must be reset with ``rst_n``, because a sender that kept its credits would
+receive ``INGRESS_DEPTH`` more in the grant and overflow its buffer. Records
+and slot credits in flight at the reset are lost.
 
 7 Modes and scan
 ================
@@ -486,44 +542,41 @@ area.
 
 The outline is a rectangle 1.5 times as tall as it is wide, at 48% starting
 utilization, and it is fixed at RTL freeze. Its core area is the synthesized
-cell area plus the 5,805 um2 of macros, divided by 0.48. The cell area is
-estimated at 8,500 um2, which gives a core of 29,800 um2, about 141 x 211
-um. At 11,000 um2 it would be about 153 x 229 um. The first synthesis
-replaces the estimate, and the band budget below is then recomputed from it
-and must close with the logic in the free height. Signals use M1 to M7, and
-M8 and M9 carry power.
+cell area plus the 5,805 um2 of macros, divided by 0.48. The first
+synthesis (section 11) gives 23,604.5 um2 of cells and a core of 202.1 x
+303.2 um at 47.99%. Signals use M1 to M7, and M8 and M9 carry power.
 
 The floorplan follows the data from west to east. Table 11 gives the width
-budget at 141 um.
+budget at 202.1 um.
 
 ==========  ===============================================================  ==========
 Band        Content                                                          Width (um)
 ==========  ===============================================================  ==========
 Ingress     four port slices beside their pins, credit registers at the      20
             edge
-Store       two facing column pairs with 10 um channels, retire and          53.4
-            primitive assembly in the free height
-Packer      alignment, assembly and holding lines                            35
+Store       one facing column pair of seven with a 10 um channel, retire     26.7
+            in the free height
+Packer      primitive assembly, alignment, assembly and holding lines        122.7
 Line queue  one facing column pair of four, descriptor FIFO and AW logic     26.7
             above and below it
 AXI         AW, W and B registers beside their pins                          6
-Total                                                                        141.1
+Total                                                                        202.1
 ==========  ===============================================================  ==========
 
 A column pair is two macros of 8.36 um with a 10 um channel between them,
 26.7 um in all. In the store, macros of the same index in the two banks face
-each other across a channel, bank 0 mirrored with its pins east and bank 1
+each other across the channel, bank 0 mirrored with its pins east and bank 1
 with its pins west, so that the same dwords of both records leave the
-macros at the same height. Pair A holds macros 0 to 3 (134.4 um tall, 64% of
-the height) and pair B macros 4 to 6 (100.8 um, 48%), side by side and
-centred vertically. A single pair of seven would be 235.2 um tall and need
-a core of at least 249 um, so it is used only if the outline reaches that
-height. The channels hold the pin escape, the hold buffers on write pins and
-the read registers, and write and read data cross the macros on M5 to M7.
+macros at the same height. A single pair of seven is 235.2 um of macros and
+needs a core of at least 249 um, and the outline of the first synthesis is
+303.2 um tall, so the store is one pair of seven, centred vertically. The
+channel holds the pin escape, the hold buffers on write pins and the read
+registers, and write and read data cross the macros on M5 to M7.
 
-Retire and primitive assembly fill the free height above and below pair B,
-next to the packer band. The packer is placed at 70% local density or less.
-The line queue pair (112 um tall, 53% of the height) is centred vertically,
+Retire fills the free height above and below the store pair, and primitive
+assembly the west end of the packer band, next to the store's read
+registers. The packer is placed at 70% local density or less. The line
+queue pair (112 um tall, 37% of the height) is centred vertically,
 with the pins of its first column facing west toward the packer and those
 of its second facing east toward the AXI band. The ring node and registers
 sit at the north edge by the ring pins, and the test pins are on the south
@@ -545,29 +598,38 @@ captured dwords needs two list vertices a cycle. With a width of 1 the
 block would reach at most 0.75 lines a cycle even at 12 dwords. Two is also
 the most that the store gives, since ``rp`` and ``rp+1`` are read from
 different banks in one cycle. The width scales primitive assembly and the
-packer, about half the logic.
+packer, which hold more than half of the cells.
 
-Table 12 is the estimate of the cell count at ``RETIRE_WIDTH`` = 2, which
-the first synthesis replaces.
+The first synthesis (``make synth`` at commit f3d7177, ``RETIRE_WIDTH`` =
+2, ``INGRESS_DEPTH`` = 5) has 165,769 cells, of which 36,318 are
+sequential, 23,177 inverters, 16,894 buffers and ties, and 89,380 other
+logic. The cell area is 23,604.5 um2 beside 5,805.2 um2 of macros. The
+planned size of about 50,000 cells is corrected to these figures. Sign-off
+allows 150,000 logic cells, 1.5 times the specification's limit of 100,000
+cells, with buffers and ties left out, and the block has 148,875.
 
-===================================  ==================
-Unit                                 Cells (estimate)
-===================================  ==================
-Ingress, 4 ports                     13,000
-Store write and read registers       5,000
-Retire                               1,500
-Primitive assembly                   5,000
-Packer, assembly and holding lines   23,000
-Line queue descriptors               5,500
-AXI master                           3,000
-Ring node and registers              2,000
-Total                                58,000
-===================================  ==================
+Table 12 gives the cells of each unit in the first synthesis and the
+structures that take them.
 
-The estimate is above the planned 50,000 because of the holding lines, the
-port buffers split by bank and the three-entry W slice. Each serves the
-stated throughput or latency. If the count at a width of 2 is still far from
-50,000, the planned size is corrected here, and logic is neither added nor
+======================  ============  ===============================================================
+Unit                    Cells         Main content
+======================  ============  ===============================================================
+Packer                  64,674        rotators and merges of the packing crossbar, four assembly
+                                      and four holding lines of 512 bits
+Primitive assembly      26,613        queue of six records and the selects of its window
+Store write, 2 banks    12,231        choice among 24 records of 448 bits in each bank, write
+                        + 11,982      register
+Ingress, 4 ports        4 x 5,720     record buffers of 5 x 448 bits, input and beat-0 registers
+Line queue              10,143        descriptor FIFO of 64 entries in flops
+AXI master              7,904         W slice of 3 lines with their strobes
+Retire                  4,202         valid bitmap, ``rp`` and its copies
+Store                   3,784         read registers
+Registers               3,044         configuration, status and counters
+Ring node               444           frame registers
+======================  ============  ===============================================================
+
+The record buffers, the holding lines, the descriptor FIFO and the W slice
+each serve the stated throughput or latency, and logic is neither added nor
 removed to reach a size.
 
 12 Workload and measurement
@@ -587,12 +649,12 @@ window and prints ``FIGURE lines_per_cycle``. The limit is at least 0.98
 lines a cycle. The same run gives the switching activity for the power and
 IR drop analysis.
 
-Latency is measured for every line of the list-topology runs with the L2
-always ready. It counts from the edge at which the block took the last beat
-of the latest-arriving record among the line's records and all records
-before them, to the first edge with ``axi_wvalid`` high for that line. The
-bench asserts the bound of *Forsythia-XFB interface*, section 4.5, and prints
-the largest value measured.
+Latency is measured for every full line of the list-topology phases with
+the L2 always ready. The reference model computes E(s) from the edges at
+which the block took the last beat of each record. The testbench counts
+from E(s) of the line's last record to the first edge with ``axi_wvalid``
+high for that line, asserts the bound of *Forsythia-XFB interface*, section
+4.5, and prints the largest value as ``FIGURE latency_cycles``.
 
 13 B0 ECO
 =========
@@ -606,8 +668,9 @@ signed off again. The B0 configuration (``xfb_b0``) includes the same locked
 limits and adds a ``[frozen]`` table, a clock uncertainty of 10 ps for hold
 and 30 ps for setup, and an SDC transition limit of 110 ps.
 
-About 1,700 macro input pins need 50 ps of hold at every corner, and 2% is
-about 1,100 instances, so B0 could exhaust its budget on hold alone. Three
+About 1,700 macro input pins need 50 ps of hold at every corner, and 2% of
+the instances is about 3,300 at the size of the first synthesis, so hold
+alone could take half of the B0 budget. Three
 measures are designed in. The channels and the packer band keep
 whitespace, and the A0 hold buffers at macro pins are placed with room to
 upsize, so that B0 resizes first and adds cells second. A trial B0 run on
@@ -620,7 +683,84 @@ its own targets and B0 is the change between the two.
 14 Protocol models
 ==================
 
-The reorder and credit protocol is model-checked in Murphi at the smallest
-size at which requests collide, once at message level and once cycle by
-cycle through the write and retire pipeline. Their results, the decisions
-they required and what each model leaves out are not yet recorded.
+The reorder and credit protocol is model-checked in Murphi with rumur at the
+smallest sizes at which requests collide. The message-level model holds the
+allocator, two senders, the credit wires, the port buffers, the store slots
+and retire, with the reset release and one block reset in traffic. It may
+write buffered records in any order, which covers every bank choice. The
+cycle-level model fires one rule a ``clk`` edge through I1, W1, W2, R1 and
+R2, with the input registers, buffers, bank choice, write registers, valid
+bitmap, macro rows, read registers and both credit counts.
+
+Both models check that a slot is written only when free and that every valid
+slot holds a record of its own window, that records retire in order with
+their own data, that every ingress credit and every store slot is held
+exactly once, that no credit reaches a sender or the allocator in reset, and
+that traffic drains with every credit returned and no deadlock. The cycle
+model also checks that the record of ``rp`` or ``rp+1`` never waits while
+its bank loads another record, and that no row is read at the edge of its
+own write while its data is marked valid. Each check was seen to fail on a
+deliberately broken variant: the grant at reset release, a copy with no
+bound on its lag and a block reset without the senders in the message
+model, and the duplicate check without the write-register compare, the bank
+choice without pointer priority, read rows taken from the next pointer, the
+grant at reset release and a grant delay of 10 in the cycle model.
+
+``make model`` runs every configuration, outside CI, in about 5 minutes. A
+run passes only on "No error found", or, for a broken variant, on its
+expected error, and a run that does not finish in 300 s fails. Table 13
+gives the runs and, for each broken variant, the error that it reported.
+
+=================  =======================================  =========  ========  ===========================================
+Run                Size                                     States     Time (s)  Result
+=================  =======================================  =========  ========  ===========================================
+message            2 ports, depth 2, 2 slots, seq modulo 4  479,584    8         no error, drain proved
+message_grant      as message, grant at reset release       354        < 1       credit pulse to a sender in reset
+message_late_copy  as message, no bound on a copy's lag     44,246     < 1       valid slot holds a record of another window
+message_reset      as message, block reset without senders  12,455     < 1       an ingress credit held twice
+cycle_copy         2 ports, depth 2, 4 slots, one copy      1,816,402  138       no error
+cycle_drain        as cycle_copy without the copy           160,850    43        no error, drain proved
+cycle_copy_drain   depth 1, 4 slots, one copy               284,364    54        no error, drain proved
+cycle_duplicate    no write-register compare                47,914     1         write to a slot that holds a record
+cycle_priority     no pointer priority                      6,684      < 1       pointer's record waits while its bank loads
+cycle_read_next    read rows from the next pointer          25,452     1         read record is not the one written
+cycle_grant        grant at reset release                   922        < 1       credit pulse to a sender in reset
+cycle_grant_short  grant delay 10, releases up to 12        2,904      < 1       slot credit to the allocator in reset
+=================  =======================================  =========  ========  ===========================================
+
+The specification takes five rules from the models. A sender or the
+allocator must sample the credit outputs from the second edge after the
+counts are loaded. In the cycle model, with releases up to 12 edges after
+the block's reset, a grant delay of 11 passes and 10 fails, so the bound is
+exact, and the model's delay of 16 keeps a margin of 5 (section 6.5 gives
+the block's own figures). Senders and the allocator are reset with the
+block (section 6.5). The duplicate check covers the record in the bank's
+write register, not just the valid bit, and a copy is told apart only while
+``rp`` is at most 256 past its original (section 3.2). Round-robin advances
+past a port only on a round-robin win (section 3.2).
+
+The models carry no payload beyond a tag, no error flags or counters, no
+beat-order errors and no ring, stop at R2, and treat ``pa_ready`` as a free
+input. The message model has no clock and no banks, and one block reset a
+run. The cycle model has 2 ports at half a record a cycle, so a port never
+frees two slots at one edge, and 2 rows a bank, so four-way bank contention
+is reduced to two records, which already makes the pointer-priority check
+fail. It assumes that a copy reaches its check before ``rp`` is a window
+past its original, the bound whose need the message model shows. Larger
+message configurations (3 ports, or depth 3) found no error, and 4 slots
+did not finish in 10 minutes.
+
+Each counterexample became a directed bench case. The ``errors`` run sends
+two copies in one cycle and a copy one cycle behind with ``rp`` at their
+number, a copy while its original cannot yet retire, four records that
+complete in one bank at once with the pointer's record on each port in turn,
+and a pointer that waits for a lone record whose successor is already
+stored. ``reset_clk`` releases senders and the allocator up to the 12-cycle
+limit, and the bench checks the grant's timing after every reset.
+``reset_clk``, ``reset_sweep`` and ``reset_random`` reset the block in
+traffic with the senders and the allocator reset alongside. ``errors`` also
+sends a copy after its original has retired and a record exactly 256 ahead
+of ``rp``, but a copy arriving with ``rp`` exactly 256 past its original is
+not yet covered. Two slots of one port freed at one edge, which only the
+sizing model shows, happen in about 5% of port cycles of ``workload``,
+where every credit is counted, and have no directed case yet.
