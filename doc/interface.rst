@@ -265,8 +265,9 @@ and terms for records before the first since reset are left out. This is the req
 queue plus 2 cycles from the queue to ``axi_wvalid``, counted once the
 record's turn to retire has come. Arrival and retirement both run at two
 records a cycle at full input rate, so a record that arrives late leaves a
-backlog that E(s) carries forward. The bound holds for lines whose vertices
-pass the packer without a stall, that is, while no buffer finishes a line
+backlog that E(s) carries forward. Each bank writes one record a cycle, so
+the bound also needs records to arrive at no more than one a cycle for each
+bank. It holds for lines whose vertices pass the packer without a stall, that is, while no buffer finishes a line
 before its previous finished line has left for the line queue.
 
 5 AXI4 write master
@@ -361,9 +362,10 @@ later of the two.
 Table 8 lists the errors. Each sets its STATUS bit and leaves the block
 running, and a dropped record returns its ingress credit. ERRORS adds the
 number of error events of each cycle. An event is counted once for each
-port (BEAT_ORDER, CREDIT), bank (WINDOW, DUPLICATE), retired record
+port (BEAT_ORDER, CREDIT), dropped record (WINDOW, DUPLICATE), retired record
 (DESCRIPTOR), B response (AXI_RESPONSE, AXI_UNEXPECTED), and pair of list
-vertex and buffer (STRIDE, OVERFLOW) in which it occurs.
+vertex and buffer (STRIDE, OVERFLOW) in which it occurs. The bank of a
+record is bit 0 of its sequence number.
 
 ====  ===================  ====================================================================
 Bit   Name                 Cause and action

@@ -61,6 +61,9 @@ package xfb_ref_pkg;
     logic [511:0] data;
     logic         full;
     logic [63:0]  ref_edge;
+    logic         queue_idle;
+    logic [8:0]   last_seq;
+    logic [63:0]  last_arrival;
   } line_t;
 
   typedef line_t line_q_t [$];
@@ -81,6 +84,8 @@ package xfb_ref_pkg;
     logic [5:0]   offset;
     logic [383:0] dwords;
     logic [63:0]  ref_edge;
+    logic [8:0]   last_seq;
+    logic [63:0]  last_arrival;
   } buffer_step_t;
 
   typedef buffer_step_t buffer_step_q_t [$];
@@ -125,7 +130,11 @@ package xfb_ref_pkg;
   // One buffer step (interface section 4.3 and 4.4)
   // ==========================================================================
 
-  function automatic void finish_line(ref buffer_state_t s, ref line_q_t out);
+  // A line is stamped with E of the record at which it finishes
+  function automatic void finish_line(ref buffer_state_t s, ref line_q_t out, input buffer_step_t step);
+    s.current.ref_edge     = step.ref_edge;
+    s.current.last_seq     = step.last_seq;
+    s.current.last_arrival = step.last_arrival;
     out.push_back(s.current);
     s.open = 0;
   endfunction
@@ -136,7 +145,7 @@ package xfb_ref_pkg;
     int          index;
 
     if (step.flush) begin
-      if (s.open) finish_line(s, out);
+      if (s.open) finish_line(s, out, step);
       return STEP_WRITTEN;
     end
 
@@ -153,20 +162,20 @@ package xfb_ref_pkg;
       byte_address = {2'b0, s.base} + ({18'b0, s.wp} + 42'(step.offset) + 42'(j)) * 42'd4;
       address      = byte_address[39:0];
       index        = int'(address[5:2]);
-      if (s.open && s.current.line != address[39:6]) finish_line(s, out);
+      if (s.open && s.current.line != address[39:6]) finish_line(s, out, step);
       if (!s.open) begin
-        s.open         = 1;
-        s.current.line = address[39:6];
-        s.current.mask = '0;
-        s.current.data = '0;
-        s.current.full = 0;
+        s.open               = 1;
+        s.current.line       = address[39:6];
+        s.current.mask       = '0;
+        s.current.data       = '0;
+        s.current.full       = 0;
+        s.current.queue_idle = 0;
       end
       s.current.data[32*index +: 32] = step.dwords[32*j +: 32];
       s.current.mask[index]          = 1'b1;
-      s.current.ref_edge             = step.ref_edge;
       if (s.current.mask == 16'hffff) begin
         s.current.full = 1;
-        finish_line(s, out);
+        finish_line(s, out, step);
       end
     end
 
@@ -205,8 +214,20 @@ package xfb_ref_pkg;
     logic [63:0]   retired_edge        [STORE_SLOTS];
     logic [63:0]   retired_first_edge  [STORE_SLOTS];
     logic [8:0]    rp;
-    logic [63:0]   prefix_arrival;
     longint        retired_total;
+
+    // In-order retire edges E(s-1) and E(s-2), and E of the record retiring now
+    logic [63:0]   retire_edge_1;
+    logic [63:0]   retire_edge_2;
+    logic [63:0]   retire_edge;
+    logic [8:0]    retire_seq;
+    logic [63:0]   retire_arrival;
+
+    // Ideal line queue, one line a cycle: first free edge, and the group of lines finished at one E
+    logic [63:0]   queue_free_edge;
+    logic [63:0]   queue_group_edge;
+    bit            queue_group_idle;
+
 
     // Primitive assembly
     bit            first_vertex;
@@ -271,8 +292,15 @@ package xfb_ref_pkg;
         retired_first_edge[s] = '0;
       end
       rp                = '0;
-      prefix_arrival    = '0;
       retired_total     = 0;
+      retire_edge_1     = '0;
+      retire_edge_2     = '0;
+      retire_edge       = '0;
+      retire_seq        = '0;
+      retire_arrival    = '0;
+      queue_free_edge   = '0;
+      queue_group_edge  = '0;
+      queue_group_idle  = 0;
       first_vertex      = 1;
       previous_topology = '0;
       previous_end      = 0;
@@ -286,6 +314,11 @@ package xfb_ref_pkg;
       status[bit_number] = 1'b1;
       errors             = errors + 32'd1;
       event_count[bit_number]++;
+    endfunction
+
+    // WINDOW and DUPLICATE count once for each dropped record
+    function void add_bank_event(int bit_number, logic [8:0] seq, logic [63:0] edge_number);
+      add_event(bit_number);
     endfunction
 
     function bit in_window(logic [8:0] seq);
@@ -356,21 +389,21 @@ package xfb_ref_pkg;
         // The model retires at once, so a copy of a just-retired record is judged by its distance in time
         if (slot_retired[slot] && retired_seq[slot] == seq) begin
           if (edge_number - retired_first_edge[slot] <= 1) begin
-            add_event(BIT_DUPLICATE);
+            add_bank_event(BIT_DUPLICATE, seq, edge_number);
           end else if (edge_number - retired_edge[slot] >= 40) begin
-            add_event(BIT_WINDOW);
+            add_bank_event(BIT_WINDOW, seq, edge_number);
           end else begin
             failures.push_back($sformatf("bench: copy of seq %0d arrives too close to its retirement", seq));
-            add_event(BIT_WINDOW);
+            add_bank_event(BIT_WINDOW, seq, edge_number);
           end
         end else begin
-          add_event(BIT_WINDOW);
+          add_bank_event(BIT_WINDOW, seq, edge_number);
         end
         return;
       end
 
       if (slot_valid[slot]) begin
-        add_event(BIT_DUPLICATE);
+        add_bank_event(BIT_DUPLICATE, seq, edge_number);
         return;
       end
 
@@ -390,7 +423,15 @@ package xfb_ref_pkg;
         retired_seq[slot]        = rp;
         retired_edge[slot]       = edge_number;
         retired_first_edge[slot] = slot_arrival[slot];
-        if (slot_arrival[slot] > prefix_arrival) prefix_arrival = slot_arrival[slot];
+
+        // E(s) = max(A(s), E(s-1), E(s-2) + 1), leaving out records before the first since reset
+        retire_edge = slot_arrival[slot];
+        if (retired_total >= 1 && retire_edge_1 > retire_edge) retire_edge = retire_edge_1;
+        if (retired_total >= 2 && retire_edge_2 + 64'd1 > retire_edge) retire_edge = retire_edge_2 + 64'd1;
+        retire_edge_2  = retire_edge_1;
+        retire_edge_1  = retire_edge;
+        retire_seq     = rp;
+        retire_arrival = slot_arrival[slot];
         records       = records + 32'd1;
         retired_total++;
         rp            = rp + 9'd1;
@@ -470,21 +511,26 @@ package xfb_ref_pkg;
       int           first_dword;
       buffer_step_t step;
       int           result;
+      int           line_count;
 
       d           = vertex[447:384];
       first_dword = 0;
       for (int b = 0; b < BUFFERS; b++) begin
         if (d[b]) begin
-          step          = '0;
-          step.count    = 4'(desc_count(d, b));
-          step.offset   = 6'(desc_offset(d, b));
-          step.ref_edge = prefix_arrival;
+          step              = '0;
+          step.count        = 4'(desc_count(d, b));
+          step.offset       = 6'(desc_offset(d, b));
+          step.ref_edge     = retire_edge;
+          step.last_seq     = retire_seq;
+          step.last_arrival = retire_arrival;
           for (int j = 0; j < desc_count(d, b); j++) begin
             step.dwords[32*j +: 32] = vertex[32*(first_dword+j) +: 32];
           end
           first_dword += desc_count(d, b);
           if (recording[b]) steps[b].push_back(step);
+          line_count = expected[b].size();
           result = buffer_step(buffer[b], step, expected[b]);
+          queue_lines(b, line_count);
           if (result == STEP_STRIDE) add_event(BIT_STRIDE);
           if (result == STEP_OVERFLOW) add_event(BIT_OVERFLOW + b);
         end
@@ -493,11 +539,33 @@ package xfb_ref_pkg;
 
     function void flush_all();
       buffer_step_t step;
-      step       = '0;
-      step.flush = 1;
+      int           line_count;
+      step              = '0;
+      step.flush        = 1;
+      step.ref_edge     = retire_edge;
+      step.last_seq     = retire_seq;
+      step.last_arrival = retire_arrival;
       for (int b = 0; b < BUFFERS; b++) begin
         if (recording[b]) steps[b].push_back(step);
+        line_count = expected[b].size();
         void'(buffer_step(buffer[b], step, expected[b]));
+        queue_lines(b, line_count);
+      end
+    endfunction
+
+    // Lines enter an ideal queue at their E and leave it one a cycle. A line that finds it empty is marked,
+    // and so are the others finished at the same E, because the block may send any of them first
+    function void queue_lines(int b, int first);
+      for (int i = first; i < expected[b].size(); i++) begin
+        if (expected[b][i].ref_edge >= queue_free_edge) begin
+          queue_group_idle = 1;
+          queue_free_edge  = expected[b][i].ref_edge + 64'd1;
+        end else begin
+          if (expected[b][i].ref_edge != queue_group_edge) queue_group_idle = 0;
+          queue_free_edge = queue_free_edge + 64'd1;
+        end
+        queue_group_edge          = expected[b][i].ref_edge;
+        expected[b][i].queue_idle = queue_group_idle;
       end
     endfunction
 

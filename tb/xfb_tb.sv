@@ -105,6 +105,7 @@ module xfb_tb;
     logic [511:0] data;
     logic [63:0]  strobe;
     logic [63:0]  edge_number;
+    logic [63:0]  present_edge;
   } w_beat_t;
 
   typedef struct packed {
@@ -191,16 +192,21 @@ module xfb_tb;
   bit             w_waiting           = 0;
   logic [56:0]    aw_payload          = '0;
   logic [576:0]   w_payload           = '0;
+  longint         w_present_edge      = 0;
 
   // Line checks
   bit             deferred  [BUFFERS];
   line_q_t        dut_lines [BUFFERS];
   bit             latency_check       = 0;
   int             latency_worst       = 0;
+  longint         latency_count [32]  = '{default: 0};
   longint         latency_lines       = 0;
   longint         lines_checked       = 0;
   longint         latency_over        = 0;
   string          latency_first       = "";
+  bit             group_seen [longint];
+  int             phase_worst [string];
+  string          phase_name          = "start";
   longint         rate_from_count     = -1;
   longint         rate_to_count       = -1;
   longint         rate_from_edge      = 0;
@@ -226,13 +232,18 @@ module xfb_tb;
   // Helpers
   // ==========================================================================
 
+  // With +keep_going a run reports its first twenty failures and goes on; it still fails
+  bit             keep_going          = 0;
+  int             failures_seen       = 0;
+
   function automatic void fail(string message);
-    if (!failed) begin
+    if (failures_seen < 20) begin
       $display("BENCH FAIL %s edge %0d ring edge %0d time %0t: %s", test_name, edge_count, ring_edge_count,
                $realtime, message);
     end
+    failures_seen++;
     failed = 1;
-    $finish;
+    if (!keep_going || failures_seen >= 20) $finish;
   endfunction
 
   // ==========================================================================
@@ -350,11 +361,16 @@ module xfb_tb;
     end
   endfunction
 
+  function automatic bit l2_always_ready();
+    return aw_ready_percent == 100 && w_ready_percent == 100 && !b_hold && b_delay_max <= 1;
+  endfunction
+
   function automatic void check_line(aw_beat_t aw, w_beat_t w);
     int         b;
     logic [15:0] mask;
     line_t      expected;
     longint     latency;
+    bit         judged;
 
     b = int'(aw.id);
     for (int i = 0; i < 16; i++) begin
@@ -365,11 +381,10 @@ module xfb_tb;
     end
 
     if (deferred[b]) begin
-      expected.line     = aw.address[39:6];
-      expected.mask     = mask;
-      expected.data     = w.data;
-      expected.full     = 0;
-      expected.ref_edge = '0;
+      expected              = '0;
+      expected.line         = aw.address[39:6];
+      expected.mask         = mask;
+      expected.data         = w.data;
       dut_lines[b].push_back(expected);
       return;
     end
@@ -391,17 +406,28 @@ module xfb_tb;
     end
     lines_checked++;
 
-    // The line is presented in the cycle that ends at its handshake
-    if (latency_check && expected.full) begin
-      latency = longint'(w.edge_number) - 1 - longint'(expected.ref_edge);
+    // Latency bound: a full line that met an empty line queue, or the first one sent of those that finished
+    // together with the queue empty. The rest waited behind another line.
+    judged = 0;
+    if (expected.queue_idle && !group_seen.exists(longint'(expected.ref_edge))) begin
+      group_seen[longint'(expected.ref_edge)] = 1;
+      judged = expected.full;
+    end
+    if (latency_check && l2_always_ready() && judged) begin
+      latency = longint'(w.present_edge) - longint'(expected.ref_edge);
       latency_lines++;
       if (latency > latency_worst) latency_worst = int'(latency);
+      latency_count[(latency < 0) ? 0 : (latency > 31) ? 31 : int'(latency)]++;
+      if (!phase_worst.exists(phase_name) || phase_worst[phase_name] < int'(latency)) begin
+        phase_worst[phase_name] = int'(latency);
+      end
       // Counted to the end of the run, so that the figures are still printed
       if (latency > 14) begin
         latency_over++;
         if (latency_first == "") begin
-          latency_first = $sformatf("buffer %0d line at %h presented %0d cycles after its last record (edge %0d), bound 14",
-                                    b, aw.address, latency, expected.ref_edge);
+          latency_first = $sformatf("%s: buffer %0d line at %h presented at edge %0d, %0d cycles after E = %0d of its last record seq %0d (taken at edge %0d), bound 14",
+                                    phase_name, b, aw.address, w.present_edge, latency, expected.ref_edge,
+                                    expected.last_seq, expected.last_arrival);
         end
       end
     end
@@ -429,6 +455,8 @@ module xfb_tb;
     if (steady && w_waiting && (!axi_wvalid || w_payload != {axi_wdata, axi_wstrb, axi_wlast})) begin
       fail("W channel changed before its handshake");
     end
+    // A W beat is presented from the edge before the first observation of its valid
+    if (axi_wvalid && !w_waiting) w_present_edge = edge_number - 1;
     aw_waiting = axi_awvalid && !axi_awready;
     w_waiting  = axi_wvalid && !axi_wready;
     aw_payload = {axi_awaddr, axi_awid, axi_awlen, axi_awsize, axi_awburst};
@@ -463,9 +491,10 @@ module xfb_tb;
 
     if (w_handshake) begin
       if (!axi_wlast) fail("wlast low");
-      w.data        = axi_wdata;
-      w.strobe      = axi_wstrb;
-      w.edge_number = 64'(edge_number);
+      w.data         = axi_wdata;
+      w.strobe       = axi_wstrb;
+      w.edge_number  = 64'(edge_number);
+      w.present_edge = 64'(w_present_edge);
       w_queue.push_back(w);
       w_total++;
       if (w_total == rate_from_count) rate_from_edge = edge_number;
@@ -494,9 +523,11 @@ module xfb_tb;
                axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_bvalid, axi_bready);
     end
 
-    // Outputs during and after reset
+    // Outputs during and after reset. The domain leaves reset at R, the edge before rst_rise_edge + 2, so
+    // bready may already be high in the cycle after R.
     if (e >= 4 && in_reset_window(e)) begin
-      if (crd_ing != 4'b0 || crd_slot != 2'd0 || axi_awvalid || axi_wvalid || axi_bready) begin
+      if (crd_ing != 4'b0 || crd_slot != 2'd0 || axi_awvalid || axi_wvalid ||
+          (axi_bready && !(rst_n && e == rst_rise_edge + 2))) begin
         fail($sformatf("in reset: crd_ing %b crd_slot %0d awvalid %b wvalid %b bready %b", crd_ing, crd_slot,
                        axi_awvalid, axi_wvalid, axi_bready));
       end
@@ -676,6 +707,7 @@ module xfb_tb;
       dut_lines[b].delete();
     end
     model.reset();
+    group_seen.delete();
     grant_state = 0;
   endfunction
 
@@ -872,6 +904,7 @@ module xfb_tb;
     if (!write && model.reg_known(reg_call_address) && value != model.reg_value(reg_call_address)) begin
       fail($sformatf("%s reads %h, expected %h", reg_name(reg_call_address), value,
                      model.reg_value(reg_call_address)));
+      if (reg_call_address == REG_ERRORS) model.errors = value;
     end
   endtask
 
@@ -969,6 +1002,7 @@ module xfb_tb;
   task automatic wait_quiet(input string where, input int limit = 6000);
     quiet_where = where;
     quiet_limit = limit;
+    phase_name  = where;
     quiet_call  = 1;
     wait (!quiet_call);
   endtask
@@ -1022,6 +1056,8 @@ module xfb_tb;
   // Test: every topology, restarts and flushes over one to four buffers
   // ==========================================================================
 
+  // No latency bound in this run: strips and fans emit up to three list vertices a record and hold up
+  // retirement, which E(s) does not count
   task automatic test_topology();
     real rate;
     configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'(traffic.range(8, 16)), 24'(traffic.range(0, 40)));
@@ -1056,15 +1092,16 @@ module xfb_tb;
   // Test: buffer addressing, line finishing, holding lines, overflow, stride
   // ==========================================================================
 
+  // Every phase has list topologies and the L2 always ready, so the latency bound applies throughout
   task automatic test_lines();
     real rate;
     traffic.policy        = 0;
     traffic.idle_percent = 0;
     traffic.gap_max      = 0;
+    latency_check        = 1;
 
     // Four buffers of 2 dwords at an 8-byte stride fill their lines in the same cycle
     for (int b = 0; b < BUFFERS; b++) configure_buffer(b, traffic.random_base(), 24'hff_ffff, 7'd2, 24'd0);
-    latency_check   = 1;
     rate_from_count = w_total + 200;
     rate_to_count   = w_total + 900;
     traffic.push_list_draw(2000, TRIANGLE_LIST, 4'b1111, 16'h2222, 24'h0, 1'b1);
@@ -1077,7 +1114,6 @@ module xfb_tb;
     configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd4, 24'd0);
     traffic.push_list_draw(1000, TRIANGLE_LIST, 4'b0011, 16'h0044, 24'h0, 1'b1);
     wait_quiet("two buffers of 4 dwords");
-    latency_check = 0;
 
     // Four buffers of 2 dwords at a 16-dword stride: a line finishes in every buffer at every vertex
     for (int b = 0; b < BUFFERS; b++) configure_buffer(b, traffic.random_base(), 24'hff_ffff, 7'd16, 24'd0);
@@ -1128,12 +1164,35 @@ module xfb_tb;
     traffic.push_list_draw(12, TRIANGLE_LIST, 4'b0010, 16'h0080, 24'h0, 1'b1);
     wait_quiet("buffer overflow");
     check_registers();
+    clear_status();
+
+    // STRIDE in two buffers of one vertex, up to two such vertices a cycle: each vertex and buffer counts
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd4, 24'd0);
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd4, 24'd0);
+    for (int i = 0; i < 10; i++) begin
+      if (i >= 2 && i < 7) begin
+        traffic.push_vertex(traffic.descriptor(4'b0011, 16'h0033, 24'h000082, TRIANGLE_LIST, 1'b0, 1'b0), xfb_traffic::ROUTE_POLICY);
+      end else begin
+        traffic.push_vertex(traffic.descriptor(4'b0011, 16'h0044, 24'h0, TRIANGLE_LIST, 1'b0, i == 9), xfb_traffic::ROUTE_POLICY);
+      end
+    end
+    wait_quiet("stride errors in two buffers");
+    check_registers();
+    clear_status();
+
+    // OVERFLOW in two buffers of one vertex: two vertices fit in 20 dwords at a stride of 8
+    configure_buffer(2, traffic.random_base(), 24'd20, 7'd8, 24'd0);
+    configure_buffer(3, traffic.random_base(), 24'd20, 7'd8, 24'd0);
+    traffic.push_list_draw(7, TRIANGLE_LIST, 4'b1100, 16'h4400, 24'h0, 1'b1);
+    wait_quiet("overflow in two buffers");
+    check_registers();
   endtask
 
   // ==========================================================================
   // Test: L2 back-pressure, delayed and failed responses
   // ==========================================================================
 
+  // No latency bound in this run: the L2 is never always ready
   task automatic test_axi();
     longint start;
     configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
@@ -1196,6 +1255,7 @@ module xfb_tb;
     configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
     check_registers();
     clear_status();
+    latency_check = 1;
 
     descriptor          = traffic.descriptor(4'b0001, 16'h0008, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
     traffic.policy        = 1;
@@ -1253,7 +1313,38 @@ module xfb_tb;
     check_registers();
     clear_status();
 
-    // Four ports flood bank 0 until port 0 runs out of credits, then its sender goes on without one
+    // WINDOW counts once for each bank in a cycle: three records outside the window in one bank, one in the other
+    traffic.script_record(0, model.rp + 9'd300, traffic.make_record(descriptor), 0);
+    traffic.script_record(1, model.rp + 9'd302, traffic.make_record(descriptor), 0);
+    traffic.script_record(2, model.rp + 9'd301, traffic.make_record(descriptor), 0);
+    traffic.script_record(3, model.rp + 9'd400, traffic.make_record(descriptor), 0);
+    wait_quiet("window in both banks");
+    check_registers();
+    clear_status();
+
+    // DUPLICATE counts once for each bank in a cycle: two later copies beside a record outside the window in
+    // the same bank, then copies in both banks at once
+    hold_records(3, descriptor, first);
+    s = first + 9'd1;
+    traffic.script_record(0, s + 9'd256, traffic.make_record(descriptor), 0);
+    traffic.script_held(1, s, 0);
+    traffic.script_record(2, s, traffic.held_record[first] ^ {384'h0, 64'hdead_beef_0000_0004}, 0);
+    traffic.script_record(3, s, traffic.held_record[first] ^ {384'h0, 64'hdead_beef_0000_0005}, 0);
+    wait_cycles(30);
+    copy = traffic.held_record[first + 9'd2] ^ {384'h0, 64'hdead_beef_0000_0006};
+    traffic.script_held(0, first + 9'd2, 0);
+    traffic.script_record(1, first + 9'd2, copy, 0);
+    traffic.script_record(2, s, copy, 0);
+    traffic.script_record(3, s, copy, 0);
+    wait_cycles(30);
+    traffic.send_held(first, 2);
+    wait_quiet("duplicates in both banks");
+    check_registers();
+    clear_status();
+
+    // Four ports flood bank 0 until port 0 runs out of credits, then its sender goes on without one.
+    // The latency bound needs at most one record a cycle for each bank, so it is not judged here.
+    latency_check = 0;
     hold_records(256, descriptor, first);
     evens = 0;
     odd   = 9'd0;
@@ -1279,10 +1370,13 @@ module xfb_tb;
       if (s[0]) traffic.send_held(s, traffic.range(0, 3));
     end
     wait_quiet("credit overflow", 8000);
+    latency_check = 1;
     check_registers();
     clear_status();
 
-    // Invalid descriptors inside a strip and a fan are dropped without starting a new one
+    // Invalid descriptors inside a strip and a fan are dropped without starting a new one. No latency bound
+    // for strips and fans.
+    latency_check = 0;
     for (int i = 0; i < 12; i++) begin
       if (i == 4) begin
         traffic.push_vertex(traffic.descriptor(4'b0001, 16'h0008, 24'h0, 3'd6, 1'b0, 1'b0), xfb_traffic::ROUTE_POLICY);
@@ -1304,11 +1398,11 @@ module xfb_tb;
     wait_quiet("invalid descriptors");
     check_registers();
     clear_status();
+    latency_check = 1;
 
     // Four same-bank records in one cycle, the pointer's record on each port in turn
     configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
     descriptor    = traffic.descriptor(4'b0010, 16'h0080, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
-    latency_check = 1;
     for (int q = 0; q < PORTS; q++) begin
       if (model.rp[0]) begin
         traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b0), xfb_traffic::ROUTE_POLICY);
@@ -1325,7 +1419,6 @@ module xfb_tb;
       for (int k = 0; k < 3; k++) traffic.send_held(first + 9'(2 * k + 3), traffic.range(0, 3));
       wait_quiet("same bank");
     end
-    latency_check = 0;
     traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b1), xfb_traffic::ROUTE_POLICY);
     wait_quiet("same bank end");
     check_registers();
@@ -1383,6 +1476,8 @@ module xfb_tb;
     reg_expect(REG_WP + 8'd1);
   endtask
 
+  // No latency bound in this run: the lines of a buffer written in flight are matched to the write only after
+  // the phase
   task automatic test_ring();
     logic [7:0]  unknown [$];
     logic [15:0] word0;
@@ -1490,6 +1585,7 @@ module xfb_tb;
   // Test: rst_n alone in mid-traffic
   // ==========================================================================
 
+  // No latency bound in this run: the L2 is not always ready and all topologies are mixed
   task automatic test_reset_clk();
     for (int round = 0; round < 4; round++) begin
       configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
@@ -1596,6 +1692,7 @@ module xfb_tb;
     traffic.policy        = 1;
     traffic.idle_percent = 40;
     traffic_on          = 1;
+    latency_check       = 1;
 
     // Ring reset at random points of reads, clk traffic running throughout
     for (int i = 0; i < 4; i++) begin
@@ -1696,7 +1793,24 @@ module xfb_tb;
       reg_expect(REG_SIZE + 8'd4);
     end
 
-    // Both resets together in mid-traffic, with a ring access in flight
+    // Accesses wholly inside a long rst_n are errors
+    fork
+      clk_reset(400);
+      begin
+        wait_cycles(80);
+        ring_access(1'b0, REG_SIZE + 8'd4, '0, 0, result, read_data, latency);
+        if (result != RESULT_ERROR) fail("read during rst_n not answered with an error");
+        ring_access(1'b1, REG_STRIDE + 8'd4, 32'h0000_0011, 0, result, read_data, latency);
+        if (result != RESULT_ERROR) fail("write during rst_n not answered with an error");
+        if (rst_n !== 1'b0) fail("accesses inside rst_n outlasted it");
+      end
+    join
+    wait_grant();
+    reg_expect(REG_STRIDE + 8'd4);
+
+    // Both resets together in mid-traffic, with a ring access in flight. The latency bound applies once
+    // the L2 is always ready again after the resets.
+    latency_check = 1;
     for (int round = 0; round < 3; round++) begin
       configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
       traffic_descriptor  = traffic.descriptor(4'b0001, 16'h0008, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
@@ -1742,6 +1856,7 @@ module xfb_tb;
   // Test: from a random start state
   // ==========================================================================
 
+  // No latency bound in this run: all topologies are mixed
   task automatic test_reset_random();
     logic [31:0] read_data;
     int          result;
@@ -1811,6 +1926,8 @@ module xfb_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
     if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
+    keep_going = $test$plusargs("keep_going");
+    phase_name = test_name;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.9375;
     model   = new();
     traffic = new(seed, model);
@@ -1859,6 +1976,13 @@ module xfb_tb;
     if (latency_over != 0) fail($sformatf("%0d lines over the latency bound, first: %s", latency_over, latency_first));
     $display("note: %0d lines checked, %0d with the latency bound, worst %0d cycles, %0d edges", lines_checked,
              latency_lines, latency_worst, edge_count);
+    if (latency_lines != 0) begin
+      string text;
+      text = "note: lines by latency";
+      for (int i = 0; i < 32; i++) if (latency_count[i] != 0) text = {text, $sformatf(" %0d:%0d", i, latency_count[i])};
+      $display("%s", text);
+      foreach (phase_worst[name]) $display("note: worst latency %0d cycles in %s", phase_worst[name], name);
+    end
     if (!failed) $display("BENCH PASS");
     $finish;
   end
