@@ -66,13 +66,41 @@ module xfb_packer #(
   logic [EW-1:0]        k1_in_entry;
   logic                 k1_in_valid;
 
-  logic [2:0] read_select;
+  // The K1 input select is registered one-hot from the next skid state,
+  // with one copy for each group of 128 entry bits, because it fans out to
+  // every bit of the entry.
+  localparam int CHUNK  = 128;
+  localparam int COPIES = (EW + CHUNK - 1) / CHUNK;
 
-  assign read_select = {(skid_count != 2'd0) & skid_rd_ptr, (skid_count != 2'd0) & ~skid_rd_ptr, skid_count == 2'd0};
+  logic [COPIES-1:0][2:0]     read_select;
+  logic [2:0]                 read_select_next;
+  logic                       skid_rd_ptr_next;
+
+  assign skid_rd_ptr_next = skid_pop ? ~skid_rd_ptr : skid_rd_ptr;
+  assign read_select_next = {(skid_count_next != 2'd0) & skid_rd_ptr_next,
+                             (skid_count_next != 2'd0) & ~skid_rd_ptr_next,
+                             skid_count_next == 2'd0};
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_read_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_select[c] <= 3'b001;
+      end else begin
+        read_select[c] <= read_select_next;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < EW; e++) begin
+      k1_in_entry[e] = (in_entry[e] & read_select[e / CHUNK][0]) |
+                       (skid_entry[0][e] & read_select[e / CHUNK][1]) |
+                       (skid_entry[1][e] & read_select[e / CHUNK][2]);
+    end
+  end
+
   assign k1_in_valid = (skid_count != 2'd0) | in_valid;
-  assign k1_in_entry = (in_entry & {EW{read_select[0]}}) |
-                       (skid_entry[0] & {EW{read_select[1]}}) |
-                       (skid_entry[1] & {EW{read_select[2]}});
   assign k1_load     = k1_in_valid & (~k1_valid | k1_advance);
 
   assign skid_pop  = (skid_count != 2'd0) & k1_load;
@@ -99,9 +127,7 @@ module xfb_packer #(
       if (skid_push) begin
         skid_wr_ptr <= ~skid_wr_ptr;
       end
-      if (skid_pop) begin
-        skid_rd_ptr <= ~skid_rd_ptr;
-      end
+      skid_rd_ptr <= skid_rd_ptr_next;
       pk_ready <= ({1'b0, skid_count_next} + {2'b00, pk_ready}) <= 3'd1;
     end
   end
@@ -153,11 +179,27 @@ module xfb_packer #(
   logic [W-1:0][3:0]            overflow;
   logic [W-1:0][3:0]            write;
   logic [W-1:0][3:0][23:0]      dword_index;
-  logic [W-1:0][3:0][3:0]       rotate;
+
+  // Rotation in three one-hot steps: by 0, 1 or 2, then 0, 3 or 6, then 0 or 9
+  function automatic logic [7:0] rotation_select(input logic [3:0] rotate);
+    logic [3:0] rest;
+    logic       nine;
+    nine = rotate >= 4'd9;
+    rest = nine ? rotate - 4'd9 : rotate;
+    return {nine, ~nine,
+            rest >= 4'd6, rest >= 4'd3 && rest < 4'd6, rest < 4'd3,
+            rest == 4'd2 || rest == 4'd5 || rest == 4'd8,
+            rest == 4'd1 || rest == 4'd4 || rest == 4'd7,
+            rest == 4'd0 || rest == 4'd3 || rest == 4'd6};
+  endfunction
+
+  logic [W-1:0][3:0][7:0] rotate_select;
 
   // Pointer chain across the vertices of one cycle. The count of strides
-  // taken so far is kept one-hot, so each vertex selects among sums that are
-  // all formed in parallel from the pointer register.
+  // taken so far is kept one-hot, so each vertex selects among sums, size
+  // checks and rotations that are all formed in parallel from the pointer
+  // register. The size check folds the limit into one three-input sum, so
+  // only its sign needs a carry chain.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic [W:0][24:0]       reach;
@@ -165,11 +207,21 @@ module xfb_packer #(
       logic [W:0]             taken;
       logic [W:0]             taken_next;
       logic [6:0]             span;
-      logic [3:0]             start;
+      logic [W-1:0][3:0]      start;
 
       for (int k = 0; k <= W; k++) begin
+        logic [25:0] margin;
         reach[k]  = {1'b0, wp_q[b]} + 25'(k) * {18'd0, cfg_stride[b]};
-        beyond[k] = reach[k] > {1'b0, cfg_size[b]};
+        margin    = {2'b00, wp_q[b]} + 26'(k) * {19'd0, cfg_stride[b]} + {2'b11, ~cfg_size[b]};
+        beyond[k] = signed'(margin) >= 26'sd0;
+      end
+
+      // dword slot of the first dword, less its place in the record
+      for (int v = 0; v < W; v++) begin
+        start[v] = 4'd0;
+        for (int c = 0; c < b; c++) begin
+          start[v] = start[v] + (ki_mask[v][c] ? ki_count[v][c] : 4'd0);
+        end
       end
 
       taken    = '0;
@@ -181,11 +233,14 @@ module xfb_packer #(
         active  = ki_vertex[v] & ki_mask[v][b];
         span    = {1'b0, ki_offset[v][b]} + {3'b000, ki_count[v][b]};
         too_far = 1'b0;
-        dword_index[v][b] = '0;
+        dword_index[v][b]   = '0;
+        rotate_select[v][b] = '0;
         for (int k = 0; k <= v; k++) begin
-          too_far           = too_far | (taken[k] & beyond[k + 1]);
-          dword_index[v][b] = dword_index[v][b] |
-                              ((reach[k][23:0] + {18'd0, ki_offset[v][b]}) & {24{taken[k]}});
+          too_far             = too_far | (taken[k] & beyond[k + 1]);
+          dword_index[v][b]   = dword_index[v][b] |
+                                ((reach[k][23:0] + {18'd0, ki_offset[v][b]}) & {24{taken[k]}});
+          rotate_select[v][b] = rotate_select[v][b] |
+                                (rotation_select(reach[k][3:0] + ki_offset[v][b][3:0] - start[v]) & {8{taken[k]}});
         end
         stride_error[v][b] = active & (span > cfg_stride[b]);
         overflow[v][b]     = active & ~stride_error[v][b] & too_far;
@@ -199,50 +254,36 @@ module xfb_packer #(
       for (int k = 0; k <= W; k++) begin
         wp_next[b] = wp_next[b] | (reach[k][23:0] & {24{taken[k]}});
       end
-
-      // dword slot of the first dword, less its place in the record
-      for (int v = 0; v < W; v++) begin
-        start = 4'd0;
-        for (int c = 0; c < b; c++) begin
-          start = start + (ki_mask[v][c] ? ki_count[v][c] : 4'd0);
-        end
-        rotate[v][b] = dword_index[v][b][3:0] - start;
-      end
-    end
-  end
-
-  // Rotation in three one-hot steps: by 0, 1 or 2, then 0, 3 or 6, then 0 or 9
-  logic [W-1:0][3:0][7:0] rotate_select;
-
-  always_comb begin
-    for (int v = 0; v < W; v++) begin
-      for (int b = 0; b < 4; b++) begin
-        logic [3:0] rest;
-        logic       nine;
-        nine = rotate[v][b] >= 4'd9;
-        rest = nine ? rotate[v][b] - 4'd9 : rotate[v][b];
-        rotate_select[v][b][2:0] = {rest == 4'd2 || rest == 4'd5 || rest == 4'd8,
-                                    rest == 4'd1 || rest == 4'd4 || rest == 4'd7,
-                                    rest == 4'd0 || rest == 4'd3 || rest == 4'd6};
-        rotate_select[v][b][5:3] = {rest >= 4'd6, rest >= 4'd3 && rest < 4'd6, rest < 4'd3};
-        rotate_select[v][b][7:6] = {nine, ~nine};
-      end
     end
   end
 
   // Write pointers
   // A register write wins over the vertices of the same cycle, which used
-  // the old value.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
+  // the old value. The pointers are clock gated so that the late load
+  // decision drives four gates instead of every pointer bit.
+  for (genvar b = 0; b < 4; b++) begin : g_wp
+    logic wp_gclk;
+
+    xfb_icg u_wp_icg (
+      .clk         (clk),
+      .enable      (rst | wp_load[b] | k1_load),
+      .test_enable (scan_en),
+      .gated_clk   (wp_gclk)
+    );
+
+    logic [23:0] pointer;
+
+    always_ff @(posedge wp_gclk) begin
       if (rst) begin
-        wp_q[b] <= 24'd0;
+        pointer <= 24'd0;
       end else if (wp_load[b]) begin
-        wp_q[b] <= wp_load_value;
-      end else if (k1_load) begin
-        wp_q[b] <= wp_next[b];
+        pointer <= wp_load_value;
+      end else begin
+        pointer <= wp_next[b];
       end
     end
+
+    assign wp_q[b] = pointer;
   end
 
   assign wp = wp_q;
@@ -257,22 +298,33 @@ module xfb_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      err_stride   <= 2'd0;
-      err_overflow <= 4'd0;
-    end else begin
-      err_stride <= k1_load ? stride_events : 2'd0;
-      for (int b = 0; b < 4; b++) begin
-        logic any;
-        any = 1'b0;
-        for (int v = 0; v < W; v++) begin
-          any = any | overflow[v][b];
-        end
-        err_overflow[b] <= k1_load & any;
+  logic [3:0] overflow_events;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      overflow_events[b] = 1'b0;
+      for (int v = 0; v < W; v++) begin
+        overflow_events[b] = overflow_events[b] | overflow[v][b];
       end
     end
   end
+
+  // The events are held with the K1 register and shown for the one cycle
+  // after the load, so the late load decision drives no event logic.
+  logic       k1_loaded;
+  logic [1:0] k1_stride_events;
+  logic [3:0] k1_overflow_events;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      k1_loaded <= 1'b0;
+    end else begin
+      k1_loaded <= k1_load;
+    end
+  end
+
+  assign err_stride   = k1_stride_events & {2{k1_loaded}};
+  assign err_overflow = k1_overflow_events & {4{k1_loaded}};
 
   // K1 register
   logic                         k1_flush;
@@ -291,12 +343,14 @@ module xfb_packer #(
   );
 
   always_ff @(posedge k1_gclk) begin
-    k1_flush  <= ki_flush;
-    k1_dwords <= ki_dwords;
-    k1_write  <= write;
-    k1_index  <= dword_index;
-    k1_count  <= ki_count;
-    k1_rotate <= rotate_select;
+    k1_flush           <= ki_flush;
+    k1_dwords          <= ki_dwords;
+    k1_write           <= write;
+    k1_index           <= dword_index;
+    k1_count           <= ki_count;
+    k1_rotate          <= rotate_select;
+    k1_stride_events   <= stride_events;
+    k1_overflow_events <= overflow_events;
   end
 
   always_ff @(posedge clk) begin
@@ -319,6 +373,9 @@ module xfb_packer #(
   logic [3:0][PIECES-1:0][15:0]   group_second;
   logic [3:0][PIECES-1:0]         group_full;
   logic [3:0][2:0]                group_count;
+  logic [3:0]                     group_continue;
+  logic [3:0][33:0]               last_addr;
+  logic [3:0][33:0]               tail_addr;
 
   // Slot s takes record dword (s - rotate) mod 16; dwords 12 to 15 are zero
   always_comb begin
@@ -362,8 +419,9 @@ module xfb_packer #(
       logic                         have_last;
       logic [2:0]                   count;
 
-      have_last = 1'b0;
-      last_line = 20'd0;
+      have_last    = 1'b0;
+      last_line    = 20'd0;
+      last_addr[b] = tail_addr[b];
       for (int v = 0; v < W; v++) begin
         logic [31:0] span;
         logic [19:0] line;
@@ -382,8 +440,9 @@ module xfb_packer #(
         piece_addr[2*v]     = cfg_base[b] + {14'd0, line};
         piece_addr[2*v+1]   = cfg_base[b] + {14'd0, line} + 34'd1;
         if (k1_write[v][b]) begin
-          have_last = 1'b1;
-          last_line = line + {19'd0, crosses};
+          have_last    = 1'b1;
+          last_line    = line + {19'd0, crosses};
+          last_addr[b] = crosses ? piece_addr[2*v+1] : piece_addr[2*v];
         end
       end
 
@@ -414,6 +473,9 @@ module xfb_packer #(
         end
         group_full[b][g] = &group_mask[b][g];
       end
+
+      // first group falls in the line that the buffer's last write left open
+      group_continue[b] = group_addr[b][0] == tail_addr[b];
     end
   end
 
@@ -426,6 +488,7 @@ module xfb_packer #(
   logic [3:0][PIECES-1:0][15:0]   k2_group_second;
   logic [3:0][PIECES-1:0]         k2_group_full;
   logic [3:0][2:0]                k2_group_count;
+  logic [3:0]                     k2_continue;
   logic                           k2_retire;
   logic                           k2_gclk;
 
@@ -446,6 +509,8 @@ module xfb_packer #(
     k2_group_second <= group_second;
     k2_group_full   <= group_full;
     k2_group_count  <= group_count;
+    k2_continue     <= group_continue;
+    tail_addr       <= last_addr;
   end
 
   always_ff @(posedge clk) begin
@@ -467,6 +532,7 @@ module xfb_packer #(
   // in the same cycle; otherwise the whole step waits, so a holding line is
   // never overwritten.
   logic [3:0]               asm_valid;
+  logic [3:0]               asm_valid_copy;
   logic [3:0][33:0]         asm_addr;
   logic [3:0][15:0]         asm_mask;
   logic [3:0][15:0][31:0]   asm_data;
@@ -524,15 +590,22 @@ module xfb_packer #(
       logic [15:0]  take;
       logic [15:0]  second;
       logic [15:0]  second_install;
+      logic         valid_copy;
+      logic         continues_copy;
+      logic         finish_copy;
+      logic [2:0]   install_copy;
 
       count     = k2_group_count[b];
       at        = cursor[b];
       current   = at < count;
       following = (at + 3'd1) < count;
 
-      // first group of the entry continues the assembly line
-      continues        = k2_valid & asm_valid[b] & ~(&asm_mask[b]) & (at == 3'd0) & (count != 3'd0) &
-                    (asm_addr[b] == entry_addr[b][0]);
+      // First group of the entry continues the assembly line. The address
+      // compare is done in K2 against the last line written to the buffer,
+      // which is the assembly line's address whenever that line is valid.
+      // Every use of the flag is qualified by the K2 valid bit further on,
+      // which keeps that register off the data selects.
+      continues   = asm_valid[b] & ~(&asm_mask[b]) & (at == 3'd0) & (count != 3'd0) & k2_continue[b];
       merged_mask = asm_mask[b] | (continues ? entry_mask[b][0] : 16'd0);
       merged_full = &merged_mask;
 
@@ -575,28 +648,40 @@ module xfb_packer #(
       hold_mask_next[b] = asm_valid[b] ? merged_mask : entry_mask[b][at];
 
       // dword sources: the assembly line, or a vertex's aligned dwords
-      take           = ~{16{asm_valid[b]}} | ({16{continues}} & entry_mask[b][0]);
+      // The dword selects take their own copy of the valid bit, so that the
+      // step decision does not wait for the buffer tree of 512 selects. The
+      // copy ignores the K2 valid bit, as the lines load only while it is set.
+      valid_copy     = asm_valid_copy[b];
+      continues_copy = valid_copy & ~(&asm_mask[b]) & (at == 3'd0) & (count != 3'd0) & k2_continue[b];
+      if (valid_copy) begin
+        finish_copy  = (&(asm_mask[b] | (continues_copy ? entry_mask[b][0] : 16'd0))) |
+                       (continues_copy ? (count > 3'd1) : current) | k2_flush;
+        install_copy = continues_copy ? 3'd1 : at;
+      end else begin
+        finish_copy  = current & (entry_full[b][at] | following | k2_flush);
+        install_copy = at + 3'd1;
+      end
+      take           = ~{16{valid_copy}} | ({16{continues_copy}} & entry_mask[b][0]);
       second         = entry_second[b][at];
-      second_install = entry_second[b][install_at];
+      second_install = entry_second[b][install_copy];
+      // The finish decision is the latest select, so it goes last
       for (int s = 0; s < 16; s++) begin
-        logic [2:0] hold_select;
-        logic [2:0] asm_select;
+        logic [2:0]   hold_select;
+        logic [1:0]   install_select;
+        logic [31:0]  install_data;
         if (W > 1) begin
-          hold_select = {~take[s], take[s] & second[s], take[s] & ~second[s]};
+          hold_select    = {~take[s], take[s] & second[s], take[s] & ~second[s]};
+          install_select = {second_install[s], ~second_install[s]};
         end else begin
-          hold_select = {~take[s], 1'b0, take[s]};
-        end
-        if (finish[b]) begin
-          asm_select = (W > 1) ? {1'b0, second_install[s], ~second_install[s]} : 3'b001;
-        end else begin
-          asm_select = hold_select;
+          hold_select    = {~take[s], 1'b0, take[s]};
+          install_select = 2'b01;
         end
         hold_data_next[b][s] = (k2_aligned[0][b][s] & {32{hold_select[0]}}) |
                                (k2_aligned[W-1][b][s] & {32{hold_select[1]}}) |
                                (asm_data[b][s] & {32{hold_select[2]}});
-        asm_data_next[b][s]  = (k2_aligned[0][b][s] & {32{asm_select[0]}}) |
-                               (k2_aligned[W-1][b][s] & {32{asm_select[1]}}) |
-                               (asm_data[b][s] & {32{asm_select[2]}});
+        install_data         = (k2_aligned[0][b][s] & {32{install_select[0]}}) |
+                               (k2_aligned[W-1][b][s] & {32{install_select[1]}});
+        asm_data_next[b][s]  = finish_copy ? install_data : hold_data_next[b][s];
       end
     end
   end
@@ -629,14 +714,17 @@ module xfb_packer #(
     );
 
     logic [33:0]        asm_addr_q;
+    logic [15:0]        asm_mask_q;
     logic [15:0][31:0]  asm_data_q;
     logic [33:0]        hold_addr_q;
     logic [15:0]        hold_mask_q;
     logic [15:0][31:0]  hold_data_q;
 
+    // The mask is read only while the line is valid, so it needs no reset
     always_ff @(posedge asm_gclk) begin
-      asm_addr_q <= asm_addr_next[b];
-      asm_data_q <= asm_data_next[b];
+      asm_addr_q  <= asm_addr_next[b];
+      asm_mask_q  <= asm_mask_next[b];
+      asm_data_q  <= asm_data_next[b];
     end
 
     always_ff @(posedge hold_gclk) begin
@@ -646,21 +734,29 @@ module xfb_packer #(
     end
 
     assign asm_addr[b]  = asm_addr_q;
+    assign asm_mask[b]  = asm_mask_q;
     assign asm_data[b]  = asm_data_q;
     assign hold_addr[b] = hold_addr_q;
     assign hold_mask[b] = hold_mask_q;
     assign hold_data[b] = hold_data_q;
 
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        asm_valid_copy[b] <= 1'b0;
+      end else if (step & work[b]) begin
+        asm_valid_copy[b] <= asm_valid_next[b];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         asm_valid[b]  <= 1'b0;
-        asm_mask[b]   <= 16'd0;
         cursor[b]     <= 3'd0;
         hold_valid[b] <= 1'b0;
       end else begin
         if (step & work[b]) begin
           asm_valid[b] <= asm_valid_next[b];
-          asm_mask[b]  <= asm_mask_next[b];
         end
         if (k2_retire) begin
           cursor[b] <= 3'd0;

@@ -37,21 +37,45 @@ module xfb_prim_asm #(
   // A record with an invalid descriptor still takes its place in the queue,
   // marked, and is dropped inside the window. Compacting the valid records
   // instead would put the count sum in front of every window select.
+  logic [W-1:0]           shape_ok;
+  logic [W-1:0]           count_ok;
   logic [W-1:0]           accept;
   logic [W-1:0][RB-1:0]   arriving;
   logic [1:0]             incoming_count;
 
+  // The count sum is checked without a carry chain: each pair of buffers
+  // gives a thermometer code of its sum up to 12, and the two codes are
+  // matched against each other.
+  function automatic logic [12:0] pair_at_most(input logic [3:0] first, input logic [3:0] second);
+    logic [12:0] at_most;
+    for (int limit = 0; limit <= 12; limit++) begin
+      at_most[limit] = 1'b0;
+      for (int a = 0; a <= limit; a++) begin
+        at_most[limit] = at_most[limit] | ((first == 4'(a)) & (second <= 4'(limit - a)));
+      end
+    end
+    return at_most;
+  endfunction
+
   always_comb begin
     incoming_count = 2'd0;
     for (int k = 0; k < W; k++) begin
-      logic [5:0] total;
-      total = 6'd0;
+      logic [3:0][3:0] counted;
+      logic [12:0]     low_pair;
+      logic [12:0]     high_pair;
+      logic            fits;
       for (int b = 0; b < 4; b++) begin
-        if (rec_data[k][384 + b]) begin
-          total = total + {2'b00, rec_data[k][388 + 4*b +: 4]};
-        end
+        counted[b] = rec_data[k][384 + b] ? rec_data[k][388 + 4*b +: 4] : 4'd0;
       end
-      accept[k]      = rec_valid[k] & (rec_data[k][430:428] < 3'd6) & (total <= 6'd12);
+      low_pair  = pair_at_most(counted[0], counted[1]);
+      high_pair = pair_at_most(counted[2], counted[3]);
+      fits      = low_pair[0] & high_pair[12];
+      for (int n = 1; n <= 12; n++) begin
+        fits = fits | (low_pair[n] & ~low_pair[n - 1] & high_pair[12 - n]);
+      end
+      shape_ok[k]    = rec_valid[k] & (rec_data[k][430:428] < 3'd6);
+      count_ok[k]    = fits;
+      accept[k]      = shape_ok[k] & count_ok[k];
       arriving[k]    = {accept[k], rec_data[k][RB-2:0]};
       incoming_count = incoming_count + {1'b0, rec_valid[k]};
     end
@@ -69,51 +93,16 @@ module xfb_prim_asm #(
   // Record queue, one bank for each window position
   // ==========================================================================
 
-  // Entry i of the ring sits in bank i mod W, row i / W, so the W records of
-  // the window always come from different banks.
+  // Entry i of the ring sits in bank i mod W, row i / W, so the W records
+  // written in one cycle always go to different banks.
   logic [2:0]                     head;
   logic [2:0]                     count;
   logic [1:0]                     begun;
   logic [W-1:0][ROWS-1:0][RB-1:0] entry;
-  logic [W-1:0][RB-1:0]           bank_read;
-  logic [W-1:0][RB-1:0]           window;
-  logic [W-1:0]                   window_valid;
 
   function automatic logic [2:0] ring(input int place);
     return 3'(place % DEPTH);
   endfunction
-
-  // Window records come from a bank or straight from the read registers
-  always_comb begin
-    for (int bank = 0; bank < W; bank++) begin
-      logic [ROWS-1:0] row_select;
-      row_select = '0;
-      for (int k = 0; k < W; k++) begin
-        if (32'(ring(int'(head) + k)) % W == bank) begin
-          row_select = ROWS'(1) << (32'(ring(int'(head) + k)) / W);
-        end
-      end
-      bank_read[bank] = '0;
-      for (int row = 0; row < ROWS; row++) begin
-        bank_read[bank] = bank_read[bank] | (entry[bank][row] & {RB{row_select[row]}});
-      end
-    end
-
-    for (int k = 0; k < W; k++) begin
-      window_valid[k] = 32'(k) < 32'(count) + 32'(incoming_count);
-      window[k]       = '0;
-      for (int bank = 0; bank < W; bank++) begin
-        if ((32'(k) < 32'(count)) && (32'(ring(int'(head) + k)) % W == bank)) begin
-          window[k] = window[k] | bank_read[bank];
-        end
-      end
-      for (int j = 0; j < W; j++) begin
-        if ((32'(k) >= 32'(count)) && (32'(j) == 32'(k) - 32'(count))) begin
-          window[k] = window[k] | arriving[j];
-        end
-      end
-    end
-  end
 
   // Writes land at the tail whether or not the record leaves at once: a
   // record taken straight from the window frees its place at the same edge.
@@ -154,11 +143,114 @@ module xfb_prim_asm #(
   end
 
   // ==========================================================================
+  // Window
+  // ==========================================================================
+
+  // Window position k reads queue entry head + k while k < count, and
+  // arriving record k - count after that. The one-hot selects are
+  // registered from the next head and count, so the window mux starts from
+  // flops. Each group of 64 data bits has its own select copy.
+  localparam int SOURCES = DEPTH + W;
+  localparam int CHUNK   = 64;
+  localparam int COPIES  = (428 + CHUNK - 1) / CHUNK;
+
+  logic [SOURCES-1:0][RB-1:0]             source_record;
+  logic [COPIES-1:0][W-1:0][SOURCES-1:0]  window_select;
+  logic [W-1:0][SOURCES-1:0]              window_select_next;
+  logic [W-1:0][427:0]                    window;
+
+  function automatic logic [W-1:0][SOURCES-1:0] window_map(input logic [2:0] first, input int held);
+    logic [W-1:0][SOURCES-1:0] map;
+    map = '0;
+    for (int k = 0; k < W; k++) begin
+      if (k < held) begin
+        map[k][int'(ring(int'(first) + k))] = 1'b1;
+      end else if (held >= 0) begin
+        map[k][DEPTH + k - held] = 1'b1;
+      end
+    end
+    return map;
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      source_record[i] = entry[i % W][i / W];
+    end
+    for (int j = 0; j < W; j++) begin
+      source_record[DEPTH + j] = arriving[j];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < W; k++) begin
+      logic [COPIES*CHUNK-1:0] gathered;
+      logic [COPIES*CHUNK-1:0] spread;
+      gathered = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        for (int c = 0; c < COPIES; c++) begin
+          spread[c*CHUNK +: CHUNK] = {CHUNK{window_select[c][k][s]}};
+        end
+        gathered = gathered | ({{(COPIES*CHUNK-428){1'b0}}, source_record[s][427:0]} & spread);
+      end
+      window[k] = gathered[427:0];
+    end
+  end
+
+  // Keep the copies apart through synthesis
+  for (genvar c = 0; c < COPIES; c++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        window_select[c] <= window_map(3'd0, 0);
+      end else begin
+        window_select[c] <= window_select_next;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Topology state and list vertex selection
   // ==========================================================================
 
   // Source codes: 0 and 1 are the history vertices, 2 + k is window record k
   localparam int CODES = W + 2;
+
+  typedef struct packed {
+    logic [W-1:0]              slot_used;
+    logic [W-1:0][CODES-1:0]   slot_select;
+    logic [CODES-1:0]          first_select;
+    logic [CODES-1:0]          second_select;
+    logic                      flush;
+    logic [1:0]                consumed;
+    logic [1:0]                begun_next;
+    logic                      strip_first;
+    logic [2:0]                strip_topology;
+    logic [1:0]                strip_index;
+    logic                      strip_odd;
+  } outcome_t;
+
+  typedef struct packed {
+    logic [W-1:0]          valid;
+    logic [W-1:0]          ending;
+    logic [W-1:0]          restart;
+    logic [W-1:0][2:0]     topology;
+    logic [W-1:0]          kept_queued;
+    logic [W-1:0][W-1:0]   kept_arriving;
+    logic                  first_of_strip;
+    logic [2:0]            topology_q;
+    logic [1:0]            index_q;
+    logic                  odd_q;
+    logic [1:0]            begun;
+  } view_t;
+
+  typedef struct packed {
+    logic                  first_of_strip;
+    logic [2:0]            topology_q;
+    logic [1:0]            index_q;
+    logic                  odd_q;
+    logic [1:0]            begun;
+    logic [2:0]            count;
+  } state_t;
 
   logic               first_of_strip;
   logic [2:0]         topology_q;
@@ -167,121 +259,278 @@ module xfb_prim_asm #(
   logic [427:0]       history_first;
   logic [427:0]       history_second;
 
-  logic [W-1:0][1:0]  slot_source;
-  logic [W-1:0]       slot_used;
-  logic               flush;
-  logic [1:0]         consumed;
-  logic [1:0]         begun_next;
-  logic [1:0]         first_code;
-  logic [1:0]         second_code;
-  logic               strip_first;
-  logic [2:0]         strip_topology;
-  logic [1:0]         strip_index;
-  logic               strip_odd;
+  // The decision is built once for each data chunk, from its own copies of
+  // the state and window select registers, so that every late select drives
+  // one chunk only. The copy of the last chunk also drives the control.
+  logic [COPIES-2:0][$bits(state_t)-1:0] state_copy;
+  logic [COPIES-1:0][$bits(view_t)-1:0]  view;
 
   always_comb begin
-    int   slot;
-    logic stop;
-
-    slot           = 0;
-    stop           = ~pk_ready;
-    flush          = 1'b0;
-    consumed       = 2'd0;
-    begun_next     = begun;
-    slot_source    = '0;
-    slot_used      = '0;
-    strip_first    = first_of_strip;
-    strip_topology = topology_q;
-    strip_index    = index_q;
-    strip_odd      = odd_q;
-    first_code     = 2'd0;
-    second_code    = 2'd1;
-
-    for (int k = 0; k < W; k++) begin
-      logic             kept;
-      logic [2:0]       topology;
-      logic             fresh;
-      logic [1:0]       index;
-      logic             odd;
-      logic [1:0]       own;
-      int               emitted;
-      logic [2:0][1:0]  source;
-      int               skip;
-      int               remaining;
-      int               take;
-
-      kept     = window[k][RB-1];
-      topology = window[k][430:428];
-      fresh    = strip_first | window[k][431] | (topology != strip_topology);
-      index    = fresh ? 2'd0 : ((strip_index == 2'd0) ? 2'd1 : 2'd2);
-      odd      = ~fresh & ~strip_odd;
-      own      = 2'(k + 2);
-
-      // list vertices of this record, in order
-      case (topology)
-        TOPO_LINE_STRIP: begin
-          emitted = (index != 2'd0) ? 2 : 0;
-          source  = {own, own, second_code};
-        end
-        TOPO_TRIANGLE_STRIP: begin
-          emitted = (index == 2'd2) ? 3 : 0;
-          source  = odd ? {own, first_code, second_code} : {own, second_code, first_code};
-        end
-        TOPO_TRIANGLE_FAN: begin
-          emitted = (index == 2'd2) ? 3 : 0;
-          source  = {own, second_code, first_code};
-        end
-        default: begin
-          emitted = 1;
-          source  = {own, own, own};
-        end
-      endcase
-
-      if (~kept) begin
-        emitted = 0;
-      end
-      skip      = (k == 0) ? int'(begun) : 0;
-      remaining = emitted - skip;
-      take      = (remaining < W - slot) ? remaining : W - slot;
-
-      if (window_valid[k] & ~stop) begin
-        for (int t = 0; t < W; t++) begin
-          if (t < take) begin
-            slot_used[slot + t]   = 1'b1;
-            slot_source[slot + t] = source[skip + t];
-          end
-        end
-        slot = slot + take;
-
-        if (take == remaining && !kept) begin
-          consumed   = 2'(k + 1);
-          begun_next = 2'd0;
-        end else if (take == remaining) begin
-          consumed   = 2'(k + 1);
-          begun_next = 2'd0;
-          if (topology != TOPO_TRIANGLE_FAN) begin
-            first_code = second_code;
-          end else if (index == 2'd0) begin
-            first_code = own;
-          end
-          second_code    = own;
-          strip_first    = window[k][432];
-          strip_topology = topology;
-          strip_index    = index;
-          strip_odd      = odd;
-          if (window[k][432]) begin
-            flush = 1'b1;
-            stop  = 1'b1;
-          end
-        end else begin
-          begun_next = 2'(skip + take);
-          stop       = 1'b1;
-        end
+    for (int c = 0; c < COPIES; c++) begin
+      view_t  v;
+      state_t held;
+      if (c < COPIES - 1) begin
+        held = state_copy[c % (COPIES - 1)];
       end else begin
-        stop = 1'b1;
+        held = {first_of_strip, topology_q, index_q, odd_q, begun, count};
       end
+      v.first_of_strip = held.first_of_strip;
+      v.topology_q     = held.topology_q;
+      v.index_q        = held.index_q;
+      v.odd_q          = held.odd_q;
+      v.begun          = held.begun;
+      for (int k = 0; k < W; k++) begin
+        v.valid[k]         = 32'(k) < 32'(held.count) + 32'(incoming_count);
+        v.ending[k]        = 1'b0;
+        v.restart[k]       = 1'b0;
+        v.topology[k]      = 3'd0;
+        v.kept_queued[k]   = 1'b0;
+        v.kept_arriving[k] = '0;
+        for (int s = 0; s < SOURCES; s++) begin
+          if (window_select[c][k][s]) begin
+            v.ending[k]   = v.ending[k] | source_record[s][432];
+            v.restart[k]  = v.restart[k] | source_record[s][431];
+            v.topology[k] = v.topology[k] | source_record[s][430:428];
+          end
+        end
+        for (int i = 0; i < DEPTH; i++) begin
+          v.kept_queued[k] = v.kept_queued[k] | (window_select[c][k][i] & source_record[i][RB-1]);
+        end
+        for (int j = 0; j < W; j++) begin
+          v.kept_arriving[k][j] = window_select[c][k][DEPTH + j] & shape_ok[j];
+        end
+      end
+      view[c] = v;
     end
   end
+
+  // Number of list vertices of a record as a thermometer code: bit n - 1
+  // is set when the record emits at least n vertices
+  function automatic logic [2:0] emitted_at_least(input logic kept, input logic [2:0] topology, input logic fresh,
+                                                  input logic [1:0] strip_index);
+    logic line_strip;
+    logic triangle;
+    logic second;
+    logic third;
+    line_strip = topology == TOPO_LINE_STRIP;
+    triangle   = (topology == TOPO_TRIANGLE_STRIP) | (topology == TOPO_TRIANGLE_FAN);
+    second     = ~fresh;
+    third      = ~fresh & (strip_index != 2'd0);
+    return {kept & triangle & third,
+            kept & ((line_strip & second) | (triangle & third)),
+            kept & ((~line_strip & ~triangle) | (line_strip & second) | (triangle & third))};
+  endfunction
+
+  // Source codes of a record's list vertices, in order
+  function automatic logic [2:0][1:0] source_codes(input logic [2:0] topology, input logic odd,
+                                                   input logic [1:0] first_code, input logic [1:0] second_code,
+                                                   input logic [1:0] own);
+    case (topology)
+      TOPO_LINE_STRIP:     return {own, own, second_code};
+      TOPO_TRIANGLE_STRIP: return odd ? {own, first_code, second_code} : {own, second_code, first_code};
+      TOPO_TRIANGLE_FAN:   return {own, second_code, first_code};
+      default:             return {own, own, own};
+    endcase
+  endfunction
+
+  // Emission for one guess of the count checks of the arriving records.
+  // Both window records are worked out side by side: the second one takes
+  // the strip state that the first one leaves, and the slots are filled
+  // from the first record's remaining vertices, then from the second's.
+  // Counts are kept as thermometer codes to keep the decision shallow.
+  function automatic outcome_t emission(input logic [W-1:0] guess, input view_t v);
+    outcome_t         result;
+    logic [W-1:0]     kept;
+    logic [2:0]       begun_hot;
+
+    logic             fresh_0;
+    logic [1:0]       index_0;
+    logic             odd_0;
+    logic [3:1]       emits_0;
+    logic [2:0][1:0]  source_0;
+    logic [W:0]       from_first;
+    logic             go_0;
+    logic             complete_0;
+    logic             first_0;
+    logic [2:0]       topology_0;
+    logic [1:0]       strip_index_0;
+    logic             strip_odd_0;
+    logic [1:0]       first_code_0;
+    logic [1:0]       second_code_0;
+
+    logic             fresh_1;
+    logic [1:0]       index_1;
+    logic             odd_1;
+    logic [3:1]       emits_1;
+    logic [2:0][1:0]  source_1;
+    logic             go_1;
+    logic             complete_1;
+    logic [1:0]       room_1;
+    logic [1:0]       first_code_1;
+    logic [1:0]       second_code_1;
+
+    result = '0;
+    for (int k = 0; k < W; k++) begin
+      kept[k] = v.kept_queued[k] | (|(v.kept_arriving[k] & guess));
+    end
+    begun_hot = {v.begun == 2'd2, v.begun == 2'd1, v.begun == 2'd0};
+
+    // first window record, from the strip state registers
+    fresh_0     = v.first_of_strip | v.restart[0] | (v.topology[0] != v.topology_q);
+    index_0     = fresh_0 ? 2'd0 : ((v.index_q == 2'd0) ? 2'd1 : 2'd2);
+    odd_0       = ~fresh_0 & ~v.odd_q;
+    emits_0     = emitted_at_least(kept[0], v.topology[0], fresh_0, v.index_q);
+    source_0    = source_codes(v.topology[0], odd_0, 2'd0, 2'd1, 2'd2);
+    go_0        = v.valid[0] & pk_ready;
+
+    // slot j still takes a vertex of the first record
+    for (int j = 0; j <= W; j++) begin
+      from_first[j] = 1'b0;
+      for (int b = 0; b < 3; b++) begin
+        if (b + j + 1 <= 3) begin
+          from_first[j] = from_first[j] | (begun_hot[b] & emits_0[b + j + 1]);
+        end
+      end
+    end
+    complete_0 = ~from_first[W];
+
+    first_0       = kept[0] ? v.ending[0] : v.first_of_strip;
+    topology_0    = kept[0] ? v.topology[0] : v.topology_q;
+    strip_index_0 = kept[0] ? index_0 : v.index_q;
+    strip_odd_0   = kept[0] ? odd_0 : v.odd_q;
+    first_code_0  = 2'd0;
+    if (kept[0] & (v.topology[0] != TOPO_TRIANGLE_FAN)) begin
+      first_code_0 = 2'd1;
+    end else if (kept[0] & fresh_0) begin
+      first_code_0 = 2'd2;
+    end
+    second_code_0 = kept[0] ? 2'd2 : 2'd1;
+
+    // second window record, from the state the first one leaves
+    fresh_1       = 1'b0;
+    index_1       = 2'd0;
+    odd_1         = 1'b0;
+    emits_1       = '0;
+    source_1      = '0;
+    go_1          = 1'b0;
+    complete_1    = 1'b0;
+    room_1        = 2'd0;
+    first_code_1  = first_code_0;
+    second_code_1 = second_code_0;
+    if (W > 1) begin
+      fresh_1    = kept[0] ? (v.ending[0] | v.restart[W-1] | (v.topology[W-1] != v.topology[0])) :
+                             (v.first_of_strip | v.restart[W-1] | (v.topology[W-1] != v.topology_q));
+      index_1    = fresh_1 ? 2'd0 : ((strip_index_0 == 2'd0) ? 2'd1 : 2'd2);
+      odd_1      = ~fresh_1 & ~strip_odd_0;
+      emits_1    = emitted_at_least(kept[W-1], v.topology[W-1], fresh_1, strip_index_0);
+      source_1   = source_codes(v.topology[W-1], odd_1, first_code_0, second_code_0, 2'd3);
+      go_1       = go_0 & complete_0 & ~(kept[0] & v.ending[0]) & v.valid[W-1];
+      room_1     = from_first[0] ? (from_first[1] ? 2'd0 : 2'd1) : 2'd2;
+      complete_1 = from_first[0] ? (from_first[1] ? ~emits_1[1] : ~emits_1[2]) : ~emits_1[3];
+      if (kept[W-1] & (v.topology[W-1] != TOPO_TRIANGLE_FAN)) begin
+        first_code_1 = second_code_0;
+      end else if (kept[W-1] & fresh_1) begin
+        first_code_1 = 2'd3;
+      end
+      if (kept[W-1]) begin
+        second_code_1 = 2'd3;
+      end
+    end
+
+    // Slot sources. A slot that carries no vertex takes any source, since
+    // its data is not captured as valid.
+    for (int j = 0; j < W; j++) begin
+      logic [1:0] code;
+      code = '0;
+      if (from_first[j]) begin
+        for (int b = 0; b < 3; b++) begin
+          if (b + j < 3) begin
+            code = code | (source_0[b + j] & {2{begun_hot[b]}});
+          end
+        end
+        result.slot_used[j] = go_0;
+      end else if ((j == 0) || from_first[0]) begin
+        code                = source_1[0];
+        result.slot_used[j] = go_1 & emits_1[1];
+      end else begin
+        code                = source_1[W-1];
+        result.slot_used[j] = go_1 & emits_1[2];
+      end
+      result.slot_select[j][int'(code)] = 1'b1;
+    end
+
+    // Records consumed and the state they leave
+    result.consumed   = 2'd0;
+    result.begun_next = v.begun;
+    result.flush      = 1'b0;
+    if (go_0 & ~complete_0) begin
+      result.begun_next = v.begun + 2'(W);
+    end else if (go_0) begin
+      result.consumed   = 2'd1;
+      result.begun_next = 2'd0;
+      result.flush      = kept[0] & v.ending[0];
+      if (go_1 & complete_1) begin
+        result.consumed = 2'd2;
+        result.flush    = kept[W-1] & v.ending[W-1];
+      end else if (go_1) begin
+        result.begun_next = room_1;
+      end
+    end
+
+    if (result.consumed == 2'd2) begin
+      result.strip_first    = kept[W-1] ? v.ending[W-1] : first_0;
+      result.strip_topology = kept[W-1] ? v.topology[W-1] : topology_0;
+      result.strip_index    = kept[W-1] ? index_1 : strip_index_0;
+      result.strip_odd      = kept[W-1] ? odd_1 : strip_odd_0;
+      result.first_select[int'(first_code_1)]   = 1'b1;
+      result.second_select[int'(second_code_1)] = 1'b1;
+    end else begin
+      result.strip_first    = first_0;
+      result.strip_topology = topology_0;
+      result.strip_index    = strip_index_0;
+      result.strip_odd      = strip_odd_0;
+      result.first_select[int'(first_code_0)]   = 1'b1;
+      result.second_select[int'(second_code_0)] = 1'b1;
+    end
+    return result;
+  endfunction
+
+  // Every guess is worked out in parallel and the count checks pick one
+  // late, because the sum of the dword counts is the slowest input.
+  typedef struct packed {
+    logic [W-1:0][CODES-1:0]   slot_select;
+    logic [CODES-1:0]          first_select;
+    logic [CODES-1:0]          second_select;
+  } select_t;
+
+  // Copies other than the last one only give their selects
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic select_t selects_of(input outcome_t full);
+    return {full.slot_select, full.first_select, full.second_select};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [COPIES-1:0][$bits(select_t)-1:0] select_copy;
+  outcome_t                               outcome;
+
+  always_comb begin
+    logic [(1 << W)-1:0][$bits(outcome_t)-1:0] guess_outcome;
+    for (int c = 0; c < COPIES - 1; c++) begin
+      for (int g = 0; g < (1 << W); g++) begin
+        guess_outcome[g] = emission(W'(g), view[c]);
+      end
+      select_copy[c] = selects_of(guess_outcome[count_ok]);
+    end
+    for (int g = 0; g < (1 << W); g++) begin
+      guess_outcome[g] = emission(W'(g), view[COPIES-1]);
+    end
+    outcome                = guess_outcome[count_ok];
+    select_copy[COPIES-1]  = {outcome.slot_select, outcome.first_select, outcome.second_select};
+  end
+
+  logic [1:0]         consumed;
+
+  assign consumed = outcome.consumed;
 
   // Vertex data by source code
   logic [CODES-1:0][427:0] source_data;
@@ -290,18 +539,40 @@ module xfb_prim_asm #(
     source_data[0] = history_first;
     source_data[1] = history_second;
     for (int k = 0; k < W; k++) begin
-      source_data[k + 2] = window[k][427:0];
+      source_data[k + 2] = window[k];
     end
   end
 
-  function automatic logic [427:0] pick(input logic [CODES-1:0][427:0] data, input logic [1:0] code);
-    logic [427:0] result;
+  // Selects come one-hot per code and per chunk
+  function automatic logic [427:0] pick(input logic [CODES-1:0][427:0] data,
+                                        input logic [COPIES-1:0][CODES-1:0] select);
+    logic [COPIES*CHUNK-1:0] result;
+    logic [COPIES*CHUNK-1:0] spread;
     result = '0;
     for (int c = 0; c < CODES; c++) begin
-      result = result | (data[c] & {428{code == 2'(c)}});
+      for (int chunk = 0; chunk < COPIES; chunk++) begin
+        spread[chunk*CHUNK +: CHUNK] = {CHUNK{select[chunk][c]}};
+      end
+      result = result | ({{(COPIES*CHUNK-428){1'b0}}, data[c]} & spread);
     end
-    return result;
+    return result[427:0];
   endfunction
+
+  logic [W-1:0][COPIES-1:0][CODES-1:0] slot_select;
+  logic [COPIES-1:0][CODES-1:0]        first_select;
+  logic [COPIES-1:0][CODES-1:0]        second_select;
+
+  always_comb begin
+    for (int chunk = 0; chunk < COPIES; chunk++) begin
+      select_t part;
+      part                 = select_copy[chunk];
+      first_select[chunk]  = part.first_select;
+      second_select[chunk] = part.second_select;
+      for (int j = 0; j < W; j++) begin
+        slot_select[j][chunk] = part.slot_select[j];
+      end
+    end
+  end
 
   // History vertices
   logic history_gclk;
@@ -314,8 +585,8 @@ module xfb_prim_asm #(
   );
 
   always_ff @(posedge history_gclk) begin
-    history_first  <= pick(source_data, first_code);
-    history_second <= pick(source_data, second_code);
+    history_first  <= pick(source_data, first_select);
+    history_second <= pick(source_data, second_select);
   end
 
   always_ff @(posedge clk) begin
@@ -325,10 +596,10 @@ module xfb_prim_asm #(
       index_q        <= 2'd0;
       odd_q          <= 1'b0;
     end else if (consumed != 2'd0) begin
-      first_of_strip <= strip_first;
-      topology_q     <= strip_topology;
-      index_q        <= strip_index;
-      odd_q          <= strip_odd;
+      first_of_strip <= outcome.strip_first;
+      topology_q     <= outcome.strip_topology;
+      index_q        <= outcome.strip_index;
+      odd_q          <= outcome.strip_odd;
     end
   end
 
@@ -344,6 +615,17 @@ module xfb_prim_asm #(
 
   assign count_next = {1'b0, count} + {2'b00, incoming_count} - {2'b00, consumed};
 
+  // Next window selects for each possible number of consumed records
+  always_comb begin
+    window_select_next = '0;
+    for (int c = 0; c <= W; c++) begin
+      if (consumed == 2'(c)) begin
+        window_select_next = window_select_next |
+                             window_map(ring(int'(head) + c), int'(count) + int'(incoming_count) - c);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head          <= 3'd0;
@@ -354,9 +636,23 @@ module xfb_prim_asm #(
     end else begin
       head          <= ring(int'(head) + int'(consumed));
       count         <= count_next[2:0];
-      begun         <= begun_next;
+      begun         <= outcome.begun_next;
       pa_ready      <= (32'(count_next) + W * (32'(pa_ready) + 32'(pa_ready_last) + 1)) <= DEPTH;
       pa_ready_last <= pa_ready;
+    end
+  end
+
+  for (genvar c = 0; c < COPIES - 1; c++) begin : g_state
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        state_copy[c] <= {1'b1, 3'd0, 2'd0, 1'b0, 2'd0, 3'd0};
+      end else if (consumed != 2'd0) begin
+        state_copy[c] <= {outcome.strip_first, outcome.strip_topology, outcome.strip_index, outcome.strip_odd,
+                          outcome.begun_next, count_next[2:0]};
+      end else begin
+        state_copy[c] <= {first_of_strip, topology_q, index_q, odd_q, outcome.begun_next, count_next[2:0]};
+      end
     end
   end
 
@@ -368,14 +664,14 @@ module xfb_prim_asm #(
 
   xfb_icg u_output_icg (
     .clk         (clk),
-    .enable      (|slot_used),
+    .enable      (|outcome.slot_used),
     .test_enable (scan_en),
     .gated_clk   (output_gclk)
   );
 
   always_ff @(posedge output_gclk) begin
     for (int j = 0; j < W; j++) begin
-      vtx_data[j] <= pick(source_data, slot_source[j]);
+      vtx_data[j] <= pick(source_data, slot_select[j]);
     end
   end
 
@@ -384,8 +680,8 @@ module xfb_prim_asm #(
       vtx_valid <= '0;
       vtx_flush <= 1'b0;
     end else begin
-      vtx_valid <= slot_used;
-      vtx_flush <= flush;
+      vtx_valid <= outcome.slot_used;
+      vtx_flush <= outcome.flush;
     end
   end
 
