@@ -18,7 +18,7 @@ help:
 	@echo "make signoff    every level from a clean checkout, sign-off and the own checks"
 	@echo "make model      protocol models (outside CI)"
 
--include flow.mk
+include flow.mk
 -include model.mk
 
 # ------------------------------------------------------------------

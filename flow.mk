@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------------
+# flow.mk : synthesis through detailed placement for the xfb block
+# ----------------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Design and tools
+# ------------------------------------------------------------------
+XFB_TOP       ?= xfb
+XFB_RTL       ?= $(sort $(wildcard rtl/*.sv))
+XFB_BUILD     ?= build/xfb
+XFB_PERIOD_PS ?= 937.5
+XFB_THREADS   ?= 8
+XFB_SETTINGS  ?= flow/settings.tcl
+XFB_GPL_FAST  ?= 0
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+# ------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7_DIR)/lib/NLDM
+
+# LVT comes first because synthesis takes flops and tie cells from it
+XFB_VT := LVT RVT SLVT
+
+xfb_libs = $(foreach vt,$(XFB_VT), \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+export XFB_TOP XFB_RTL XFB_BUILD XFB_PERIOD_PS XFB_THREADS XFB_SETTINGS XFB_GPL_FAST
+export XFB_SLOW_CELL_LIBS := $(strip $(call xfb_libs,SS))
+export XFB_FAST_CELL_LIBS := $(strip $(call xfb_libs,FF))
+export XFB_MACRO_LIBS     := $(ASAP7_LIB)/fakeregfile_128x64.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
+export XFB_TECH_LEF       := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+export XFB_CELL_LEFS      := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export XFB_MACRO_LEFS     := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+
+# Synthesis cells
+# DFFHQx4 has no scan twin and DFFASRHQNx1 no scan form. The kit's own list bars
+# the x1p and xp sizes, scan flops and clock gates from mapping.
+export XFB_DONT_USE    := DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+export XFB_TIEHI       := TIEHIx1_ASAP7_75t_L H
+export XFB_TIELO       := TIELOx1_ASAP7_75t_L L
+export XFB_MIN_BUF     := BUFx2_ASAP7_75t_L A Y
+export XFB_ABC_DRIVER  := BUFx2_ASAP7_75t_L
+export XFB_ABC_LOAD_FF := 3.898
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+XFB_SCRIPTS  := flow/common.tcl $(XFB_SETTINGS)
+XFB_SDC      := $(wildcard constraints/*.sdc)
+XFB_STAGES   := floorplan pins macros taps pdn scan_swap global_place scan_stitch repair detail_place
+XFB_ODB       = $(XFB_BUILD)/$(1).odb
+
+# $(1) is the stage script, $(2) an optional log name and $(3) its environment
+xfb_openroad = mkdir -p $(XFB_BUILD)/logs $(XFB_BUILD)/reports && \
+  $(3) $(OPENROAD) -no_init -no_splash -exit -threads $(XFB_THREADS) \
+    flow/$(1).tcl > $(XFB_BUILD)/logs/$(or $(2),$(1)).log 2>&1 || \
+  { tail -n 40 $(XFB_BUILD)/logs/$(or $(2),$(1)).log; echo "flow: $(1) failed, see $(XFB_BUILD)/logs/$(or $(2),$(1)).log"; exit 1; }
+
+.PHONY: synth floorplan pins macros taps pdn scan_swap global_place scan_stitch repair detail_place \
+        place ci-flow ci-flow-checks ci-checks-bad check-floorplan check-floorplan-bad congestion image clean-flow
+
+synth: $(XFB_BUILD)/synth.v
+
+$(XFB_BUILD)/synth.v: $(XFB_RTL) flow/synth.tcl flow/synth_report.tcl
+	mkdir -p $(XFB_BUILD)/logs $(XFB_BUILD)/reports
+	$(YOSYS) -q -l $(XFB_BUILD)/logs/synth.log -c flow/synth.tcl > /dev/null || \
+	  { tail -n 40 $(XFB_BUILD)/logs/synth.log; exit 1; }
+	$(call xfb_openroad,synth_report)
+	cat $(XFB_BUILD)/reports/synth_units.txt
+
+$(call XFB_ODB,floorplan):    $(XFB_BUILD)/synth.v flow/floorplan.tcl $(XFB_SCRIPTS) $(XFB_SDC)
+	$(call xfb_openroad,floorplan)
+$(call XFB_ODB,pins):         $(call XFB_ODB,floorplan) flow/pins.tcl $(XFB_SCRIPTS)
+	$(call xfb_openroad,pins)
+$(call XFB_ODB,macros):       $(call XFB_ODB,pins) flow/macros.tcl $(XFB_SCRIPTS)
+	$(call xfb_openroad,macros)
+$(call XFB_ODB,taps):         $(call XFB_ODB,macros) flow/taps.tcl $(XFB_SCRIPTS)
+	$(call xfb_openroad,taps)
+$(call XFB_ODB,pdn):          $(call XFB_ODB,taps) flow/pdn.tcl $(XFB_SCRIPTS)
+	$(call xfb_openroad,pdn)
+$(call XFB_ODB,scan_swap):    $(call XFB_ODB,pdn) flow/scan_swap.tcl $(XFB_SCRIPTS)
+	$(call xfb_openroad,scan_swap)
+$(call XFB_ODB,global_place): $(call XFB_ODB,scan_swap) flow/global_place.tcl $(XFB_SCRIPTS) $(XFB_SDC)
+	$(call xfb_openroad,global_place)
+$(call XFB_ODB,scan_stitch):  $(call XFB_ODB,global_place) flow/scan_stitch.tcl $(XFB_SCRIPTS)
+	$(call xfb_openroad,scan_stitch)
+$(call XFB_ODB,repair):       $(call XFB_ODB,scan_stitch) flow/repair.tcl $(XFB_SCRIPTS) $(XFB_SDC)
+	$(call xfb_openroad,repair)
+$(call XFB_ODB,detail_place): $(call XFB_ODB,repair) flow/detail_place.tcl $(XFB_SCRIPTS) $(XFB_SDC)
+	$(call xfb_openroad,detail_place)
+
+$(foreach stage,$(XFB_STAGES),$(eval $(stage): $(call XFB_ODB,$(stage))))
+
+place: detail_place
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+# CI stops at global placement with the chains stitched, in a build folder of
+# its own because it places without the timing and routability loops. It
+# fails on an unconstrained endpoint, a query that matches nothing, an illegal
+# macro or an open supply, and then on the floorplan and scan targets.
+XFB_CHECK_ODB ?= $(call XFB_ODB,scan_stitch)
+
+ci-flow:
+	$(MAKE) --no-print-directory ci-flow-checks XFB_BUILD=$(XFB_BUILD)/ci XFB_GPL_FAST=1
+
+ci-flow-checks: $(call XFB_ODB,scan_stitch)
+	$(call xfb_openroad,ci_checks,ci_checks_func,XFB_CI_MODE=func)
+	$(call xfb_openroad,ci_checks,ci_checks_shift,XFB_CI_MODE=shift)
+	grep -h "^ci_checks:" $(XFB_BUILD)/logs/ci_checks_func.log $(XFB_BUILD)/logs/ci_checks_shift.log
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan:
+	@mkdir -p $(XFB_BUILD)/logs $(XFB_BUILD)/reports
+	@XFB_CHECK_ODB=$(XFB_CHECK_ODB) $(OPENROAD) -no_init -no_splash -exit -threads $(XFB_THREADS) \
+	  flow/check_floorplan.tcl > $(XFB_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
+	  if [ -s $(XFB_BUILD)/reports/check_floorplan.txt ] && grep -q "^FLOORPLAN CHECK" $(XFB_BUILD)/logs/check_floorplan.log; then \
+	    cat $(XFB_BUILD)/reports/check_floorplan.txt; \
+	  else tail -n 20 $(XFB_BUILD)/logs/check_floorplan.log; echo "flow: check_floorplan did not finish"; status=1; fi; \
+	  exit $$status
+
+# The bad case must fail, so a pass is the error
+check-floorplan-bad:
+	@if $(MAKE) --no-print-directory check-floorplan XFB_SETTINGS=tests/cases/floorplan_bad_settings.tcl; then \
+	  echo "flow: check_floorplan passed tests/cases/floorplan_bad_settings.tcl"; exit 1; \
+	else echo "flow: check_floorplan rejected tests/cases/floorplan_bad_settings.tcl, as it must"; fi
+
+ci-checks-bad: $(call XFB_ODB,scan_stitch)
+	@if XFB_CI_SDC=tests/cases/floorplan_bad_constraints.sdc $(OPENROAD) -no_init -no_splash -exit \
+	    -threads $(XFB_THREADS) flow/ci_checks.tcl > $(XFB_BUILD)/logs/ci_checks_bad.log 2>&1; then \
+	  echo "flow: ci_checks passed tests/cases/floorplan_bad_constraints.sdc"; exit 1; \
+	elif ! grep -q "^FAIL  sdc: get_ports" $(XFB_BUILD)/logs/ci_checks_bad.log; then \
+	  tail -n 20 $(XFB_BUILD)/logs/ci_checks_bad.log; echo "flow: ci_checks failed for another reason"; exit 1; \
+	else grep "^FAIL" $(XFB_BUILD)/logs/ci_checks_bad.log; \
+	  echo "flow: ci_checks rejected tests/cases/floorplan_bad_constraints.sdc, as it must"; fi
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+congestion: $(call XFB_ODB,detail_place)
+	$(call xfb_openroad,congestion)
+
+# Placement picture of a stage, detail_place unless XFB_IMAGE_STAGE says otherwise
+XFB_IMAGE_STAGE ?= detail_place
+image: $(call XFB_ODB,$(XFB_IMAGE_STAGE))
+	$(call xfb_openroad,image,image,XFB_IMAGE_STAGE=$(XFB_IMAGE_STAGE))
+	$(PYTHON_EXE) flow/image.py $(XFB_BUILD)/reports/$(XFB_IMAGE_STAGE).shapes $(XFB_BUILD)/reports/$(XFB_IMAGE_STAGE).png
+
+clean-flow:
+	rm -rf $(XFB_BUILD)

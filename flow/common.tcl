@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# common.tcl : shared loading and reporting for the OpenROAD stages
+# ----------------------------------------------------------------------------
+source $::env(XFB_SETTINGS)
+
+set build $::env(XFB_BUILD)
+set_thread_count $::env(XFB_THREADS)
+
+# Two corners, each with the macros' typical view
+proc xfb_read_libs {} {
+  define_corners slow fast
+  foreach lib $::env(XFB_SLOW_CELL_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(XFB_FAST_CELL_LIBS) {
+    read_liberty -corner fast $lib
+  }
+  foreach lib $::env(XFB_MACRO_LIBS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+  }
+}
+
+proc xfb_read_lefs {} {
+  read_lef $::env(XFB_TECH_LEF)
+  foreach lef [concat $::env(XFB_CELL_LEFS) $::env(XFB_MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+# The SDC is read again after the clock tree with ::clock_tree_built set, so
+# that at_mean_arrival gives the port budgets a reference pin.
+proc xfb_read_sdc {{mode func} {tree_built 0}} {
+  set ::clock_tree_built $tree_built
+  read_sdc constraints/xfb_${mode}.sdc
+}
+
+proc xfb_wires {} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_routing_layers -signal [join $::xfb(signal_layers) -] -clock [join $::xfb(clock_layers) -]
+}
+
+# Resizing a flop before the tree changes a pin of an unbuffered clock net of
+# thousands of sinks, whose parasitics are then estimated again after every
+# move, which stalls repair. Flops keep their synthesized size until the tree.
+proc xfb_dont_use {} {
+  foreach pattern [concat $::xfb(dont_use) $::xfb(dont_use_before_tree)] {
+    set_dont_use [get_lib_cells $pattern]
+  }
+}
+
+# A stage starts from the database of the one before it
+proc xfb_open {stage {timing 1}} {
+  read_db $::build/$stage.odb
+  if {$timing} {
+    xfb_read_libs
+    xfb_read_sdc
+    xfb_wires
+    xfb_dont_use
+  }
+}
+
+proc xfb_save {stage} {
+  write_db $::build/$stage.odb
+}
+
+# Setup at the slow corner, hold at the fast one
+proc xfb_report_timing {stage} {
+  set file $::build/reports/$stage.timing.txt
+  set handle [open $file w]
+  foreach {corner side} {slow max fast min} {
+    puts $handle [format "%-5s %-4s worst slack %9.1f ps  total negative slack %11.1f ps" $corner $side \
+      [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+  }
+  close $handle
+  report_checks -corner slow -path_delay max -group_path_count 10 -format end >> $file
+  report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -corner fast -path_delay min -group_path_count 10 -format end >> $file
+  report_checks -corner fast -path_delay min -digits 1 >> $file
+  report_design_area >> $file
+  puts [exec head -n 4 $file]
+}

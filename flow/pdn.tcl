@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl : power grid from M1 rails to the M9 supply pins
+# ----------------------------------------------------------------------------
+source flow/common.tcl
+
+xfb_open taps 0
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+proc xfb_stripe {grid layer key args} {
+  dict with ::xfb(pdn,$key) {
+    add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing \
+      -pitch $pitch -offset $offset {*}$args
+  }
+}
+
+# ------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------
+# M5 and M6 straps are sparse enough to leave those layers to signals. The M8
+# and M9 mesh carries the current, and its M9 straps are the block's pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+xfb_stripe core M5 m5
+xfb_stripe core M6 m6
+xfb_stripe core M8 m8
+xfb_stripe core M9 m9
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The kit's default via arrays break the deck's cut spacing above M6
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $xfb(pdn,v6_pitch) $xfb(pdn,v6_pitch)]
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $xfb(pdn,v8_pitch) $xfb(pdn,v8_pitch)]
+
+# ------------------------------------------------------------------
+# Macro grid
+# ------------------------------------------------------------------
+# M5 straps cross each register file and join its M4 supply bars
+define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
+  -orient {R0 MY} -halo {0 0 0 0} -voltage_domains CORE
+xfb_stripe macros M5 macro_m5
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+xfb_save pdn
