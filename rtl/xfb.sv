@@ -224,8 +224,8 @@ module xfb #(
   logic [15:0]                    line_mask;
   logic [511:0]                   line_data;
   logic                           queue_room;
-  logic [1:0]                     err_stride;
-  logic [3:0]                     err_overflow;
+  logic [3:0]                     err_stride;
+  logic [3:0][1:0]                err_overflow;
 
   xfb_prim_asm #(
     .RETIRE_WIDTH (RETIRE_WIDTH)

@@ -31,8 +31,8 @@ module xfb_packer #(
   input  logic                              queue_room,
 
   // Error events
-  output logic [1:0]                        err_stride,
-  output logic [3:0]                        err_overflow
+  output logic [3:0]                        err_stride,
+  output logic [3:0][1:0]                   err_overflow
 );
 
   localparam int W      = RETIRE_WIDTH;
@@ -289,31 +289,12 @@ module xfb_packer #(
   assign wp = wp_q;
 
   // Error events
-  logic [1:0] stride_events;
-
-  always_comb begin
-    stride_events = 2'd0;
-    for (int v = 0; v < W; v++) begin
-      stride_events = stride_events + {1'b0, |stride_error[v]};
-    end
-  end
-
-  logic [3:0] overflow_events;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      overflow_events[b] = 1'b0;
-      for (int v = 0; v < W; v++) begin
-        overflow_events[b] = overflow_events[b] | overflow[v][b];
-      end
-    end
-  end
-
-  // The events are held with the K1 register and shown for the one cycle
-  // after the load, so the late load decision drives no event logic.
-  logic       k1_loaded;
-  logic [1:0] k1_stride_events;
-  logic [3:0] k1_overflow_events;
+  // Every pair of list vertex and buffer counts once. The pairs in error are
+  // held with the K1 register and counted in the cycle after the load, so the
+  // late load decision drives no event logic.
+  logic                         k1_loaded;
+  logic [W-1:0][3:0]            k1_stride_error;
+  logic [W-1:0][3:0]            k1_overflow;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -323,8 +304,16 @@ module xfb_packer #(
     end
   end
 
-  assign err_stride   = k1_stride_events & {2{k1_loaded}};
-  assign err_overflow = k1_overflow_events & {4{k1_loaded}};
+  always_comb begin
+    err_stride = 4'd0;
+    for (int b = 0; b < 4; b++) begin
+      err_overflow[b] = 2'd0;
+      for (int v = 0; v < W; v++) begin
+        err_stride      = err_stride + 4'(k1_stride_error[v][b] & k1_loaded);
+        err_overflow[b] = err_overflow[b] + 2'(k1_overflow[v][b] & k1_loaded);
+      end
+    end
+  end
 
   // K1 register
   logic                         k1_flush;
@@ -349,8 +338,8 @@ module xfb_packer #(
     k1_index           <= dword_index;
     k1_count           <= ki_count;
     k1_rotate          <= rotate_select;
-    k1_stride_events   <= stride_events;
-    k1_overflow_events <= overflow_events;
+    k1_stride_error    <= stride_error;
+    k1_overflow        <= overflow;
   end
 
   always_ff @(posedge clk) begin

@@ -29,8 +29,8 @@ module xfb_regs (
   input  logic [1:0]        err_window,
   input  logic [1:0]        err_duplicate,
   input  logic [1:0]        err_descriptor,
-  input  logic [1:0]        err_stride,
-  input  logic [3:0]        err_overflow,
+  input  logic [3:0]        err_stride,
+  input  logic [3:0][1:0]   err_overflow,
   input  logic              err_axi_response,
   input  logic              err_axi_unexpected,
 
@@ -179,17 +179,17 @@ module xfb_regs (
   // ---------------------------------------------------------------------------
 
   // Events and counts are registered first, since they come from every band
-  logic [3:0]     err_beat_order_q;
-  logic [3:0]     err_credit_q;
-  logic [1:0]     err_window_q;
-  logic [1:0]     err_duplicate_q;
-  logic [1:0]     err_descriptor_q;
-  logic [1:0]     err_stride_q;
-  logic [3:0]     err_overflow_q;
-  logic           err_axi_response_q;
-  logic           err_axi_unexpected_q;
-  logic [1:0]     retired_count_q;
-  logic           aw_handshake_q;
+  logic [3:0]      err_beat_order_q;
+  logic [3:0]      err_credit_q;
+  logic [1:0]      err_window_q;
+  logic [1:0]      err_duplicate_q;
+  logic [1:0]      err_descriptor_q;
+  logic [3:0]      err_stride_q;
+  logic [3:0][1:0] err_overflow_q;
+  logic            err_axi_response_q;
+  logic            err_axi_unexpected_q;
+  logic [1:0]      retired_count_q;
+  logic            aw_handshake_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -225,8 +225,8 @@ module xfb_regs (
   logic [31:0]    records_q;
   logic [31:0]    lines_q;
   logic [31:0]    errors_q;
-  logic [4:0]     error_count;
-  logic [4:0]     error_count_q;
+  logic [5:0]     error_count;
+  logic [5:0]     error_count_q;
 
   assign status_set[0]    = |err_beat_order_q;
   assign status_set[1]    = |err_window_q;
@@ -236,20 +236,23 @@ module xfb_regs (
   assign status_set[5]    = |err_stride_q;
   assign status_set[6]    = err_axi_response_q;
   assign status_set[7]    = err_axi_unexpected_q;
-  assign status_set[11:8] = err_overflow_q;
+  assign status_set[8]    = |err_overflow_q[0];
+  assign status_set[9]    = |err_overflow_q[1];
+  assign status_set[10]   = |err_overflow_q[2];
+  assign status_set[11]   = |err_overflow_q[3];
 
   assign status_clear = (write_enable && (access_addr_q == 8'h01)) ? access_wdata_q[11:0] : 12'd0;
 
   // Events of one cycle, added one cycle later to keep the adder short
   always_comb begin
-    error_count = 5'(err_stride_q);
+    error_count = 6'(err_stride_q);
     for (int i = 0; i < 4; i++) begin
-      error_count = error_count + 5'(err_beat_order_q[i]) + 5'(err_credit_q[i]) + 5'(err_overflow_q[i]);
+      error_count = error_count + 6'(err_beat_order_q[i]) + 6'(err_credit_q[i]) + 6'(err_overflow_q[i]);
     end
     for (int i = 0; i < 2; i++) begin
-      error_count = error_count + 5'(err_window_q[i]) + 5'(err_duplicate_q[i]) + 5'(err_descriptor_q[i]);
+      error_count = error_count + 6'(err_window_q[i]) + 6'(err_duplicate_q[i]) + 6'(err_descriptor_q[i]);
     end
-    error_count = error_count + 5'(err_axi_response_q) + 5'(err_axi_unexpected_q);
+    error_count = error_count + 6'(err_axi_response_q) + 6'(err_axi_unexpected_q);
   end
 
   // A flag set in the cycle of its clearing write stays set
