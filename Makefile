@@ -25,7 +25,15 @@ include flow.mk
 # CI
 # ------------------------------------------------------------------
 
-ci: ci-signoff ci-flow
+ci: ci-signoff ci-flow ci-early ci-xcheck
 
 ci-signoff:
-	$(SIGNOFF) run signoff/xfb.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function
+	$(SIGNOFF) run signoff/xfb.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-function
+
+# Constraints and taps on the database that CI placed
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/xfb.toml --early $(BUILD)/xfb/ci/scan_stitch.odb -j $(THREADS) --out $(BUILD)/signoff/ci-early
+
+# Four-state simulation: no control output unknown after reset
+ci-xcheck:
+	bash tests/xcheck.sh

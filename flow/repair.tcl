@@ -19,7 +19,12 @@ foreach port {scan_en scan_mode} {
   }
 }
 
+# Scan enable and scan mode are constants under case analysis, so the timer
+# gives their nets no slew and repair would leave each chain's enable driving
+# thousands of pins. They are released for repair and held again after it.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $xfb(slew_margin) -cap_margin $xfb(cap_margin)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 estimate_parasitics -placement
 xfb_report_timing repair
