@@ -75,7 +75,7 @@ cited are those of *Forsythia-XFB specification* (spec) and
        record 6 last, at edge 6, and its line reaches the queue at edge 13.
      - high
      - A record whose sequence number is ``rp`` or ``rp+1`` wins its bank,
-       and round-robin decides the rest (spec 3.2).
+       and the offer nearest to ``rp`` decides the rest (spec 3.2).
      - ``errors``, four records in one bank with the pointer's record on
        each port in turn, under the latency assertion; the ingress sizing
        model
@@ -206,3 +206,12 @@ cited are those of *Forsythia-XFB specification* (spec) and
      - A queue of 3 x ``RETIRE_WIDTH`` records, with the ready formula of
        spec 4.3.
      - ``workload`` and ``topology``
+   * - 18
+     - Round-robin across ports writes records far ahead of the pointer first.
+       At two records a cycle, seq 83 of the workload was written five
+       cycles after it arrived, behind 77, 87, 89, 81, 93 and 91, and lines
+       reached the W channel 15 to 16 cycles after E(s) against 14.
+     - high
+     - Past the pointer's own record, the offer nearest to ``rp`` wins its
+       bank (spec 3.2). Every judged line now takes 11 cycles.
+     - ``workload``, ``lines`` and ``reset_ring`` under the latency bound

@@ -117,10 +117,14 @@ a choice among 24 records at a depth of 5. A port offers the record of
 ``rp`` or ``rp+1`` if it holds one, and otherwise its oldest buffered record
 of that parity, and the record in its input register only after every
 buffered record of that parity. Across the ports, the lowest port that
-offers the record of ``rp`` or ``rp+1`` wins, and round-robin decides the
-rest. The round-robin pointer moves past a port only when that port wins by
-round-robin, not by pointer priority. Bank contention therefore does not
-delay the record that retire is waiting for. A port can free two credits in
+offers the record of ``rp`` or ``rp+1`` wins. Otherwise a record to be
+dropped goes first, and then the offer nearest to ``rp``, so the bank writes
+records in about the order in which retire needs them. Offers in the window
+differ by less than 256, so bit 8 of their 9-bit difference orders them
+without ``rp``. Bank contention therefore does not delay the record that
+retire is waiting for. The plan's round-robin across ports was replaced,
+because at two records a cycle it wrote records far ahead of the pointer
+first and left retirement waiting (run record *Bench 1*). A port can free two credits in
 one cycle, one in each bank, so each port counts its freed credits and
 ``crd_ing[p]`` pulses from that count register, at most once a cycle.
 
@@ -736,8 +740,10 @@ exact, and the model's delay of 16 keeps a margin of 5 (section 6.5 gives
 the block's own figures). Senders and the allocator are reset with the
 block (section 6.5). The duplicate check covers the record in the bank's
 write register, not just the valid bit, and a copy is told apart only while
-``rp`` is at most 256 past its original (section 3.2). Round-robin advances
-past a port only on a round-robin win (section 3.2).
+``rp`` is at most 256 past its original (section 3.2). The model's bank
+choice is round-robin among non-pointer records, which the design has since
+replaced by the offer nearest to ``rp`` (section 3.2); the model was not run
+again with that choice.
 
 The models carry no payload beyond a tag, no error flags or counters, no
 beat-order errors and no ring, stop at R2, and treat ``pa_ready`` as a free

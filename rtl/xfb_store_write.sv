@@ -103,6 +103,8 @@ module xfb_store_write #(
   logic [3:0]                    port_outside;
   logic [3:0]                    port_copy;
   logic [3:0][6:0]               port_row;
+  logic [3:0][8:0]               port_seq;
+  logic [3:0]                    port_drop;
   logic [3:0][447:0]             port_data;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -124,6 +126,7 @@ module xfb_store_write #(
     logic                                  offer_outside;
     logic                                  offer_copy;
     logic [6:0]                            offer_row;
+    logic [8:0]                            offer_seq;
     logic [447:0]                          offer_data;
 
     for (genvar i = 0; i < INGRESS_DEPTH; i++) begin : g_slot
@@ -175,6 +178,17 @@ module xfb_store_write #(
       end
     end
 
+    // The order across ports takes only the fast window check of an arrival,
+    // since its copy check waits for the row table.
+    always_comb begin
+      offer_seq = arrival_pick ? arrival_seq[p] : 9'd0;
+      for (int i = 0; i < INGRESS_DEPTH; i++) begin
+        offer_seq = offer_seq | (slot_pick[i] ? slot_seq[p][i] : 9'd0);
+      end
+    end
+    assign port_seq[p]  = offer_seq;
+    assign port_drop[p] = offer_outside | (|(slot_pick & copy_flags));
+
     assign port_outside[p] = offer_outside;
     assign port_copy[p]    = offer_copy;
     assign port_row[p]     = offer_row;
@@ -185,12 +199,13 @@ module xfb_store_write #(
   // Choice across ports
   // ------------------------------------------------------------------
   // The lowest port with an urgent record wins, so of two copies of the record that
-  // retire waits for, the lower port's goes first. Round-robin decides the rest.
-  logic [1:0] round_robin;
+  // retire waits for, the lower port's goes first. Otherwise the offer nearest to rp
+  // wins, so the bank writes records in about the order that retire needs them; at
+  // two records a cycle a turn-based choice leaves the pointer waiting. Offers in the
+  // window differ by less than 256, so bit 8 of their difference orders them without
+  // rp. Records to be dropped go first, so that they never wait for long.
   logic [3:0] urgent_grant;
-  logic [3:0] rotation_grant;
-  logic [1:0] rotation_port;
-  logic       rotation_found;
+  logic [3:0] nearest_grant;
   logic [3:0] grant;
   logic       any_urgent;
   logic       take;
@@ -200,27 +215,22 @@ module xfb_store_write #(
   assign urgent_grant = port_urgent & (~port_urgent + 1'b1);
 
   always_comb begin
-    rotation_grant = '0;
-    rotation_port  = round_robin;
-    rotation_found = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      if (~rotation_found & port_valid[2'(round_robin + k)]) begin
-        rotation_grant[2'(round_robin + k)] = 1'b1;
-        rotation_port  = 2'(round_robin + k);
-        rotation_found = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      nearest_grant[p] = port_valid[p];
+      for (int q = 0; q < 4; q++) begin
+        if (q != p) begin
+          logic [8:0] distance;
+          logic       ahead;
+          distance = port_seq[p] - port_seq[q];
+          ahead    = (port_drop[p] & ~port_drop[q]) |
+                     ((port_drop[p] == port_drop[q]) & (distance[8] | ((distance == 9'd0) & (p < q))));
+          nearest_grant[p] = nearest_grant[p] & (~port_valid[q] | ahead);
+        end
       end
     end
   end
 
-  assign grant = any_urgent ? urgent_grant : rotation_grant;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      round_robin <= '0;
-    end else if (take & ~any_urgent) begin
-      round_robin <= rotation_port + 1'b1;
-    end
-  end
+  assign grant = any_urgent ? urgent_grant : nearest_grant;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
