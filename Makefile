@@ -28,7 +28,7 @@ include flow.mk
 ci: ci-signoff ci-flow ci-early ci-xcheck
 
 ci-signoff:
-	$(SIGNOFF) run signoff/xfb.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-function
+	$(SIGNOFF) run signoff/xfb.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
 
 # Constraints and taps on the database that CI placed
 ci-early: ci-flow
@@ -37,3 +37,12 @@ ci-early: ci-flow
 # Four-state simulation: no control output unknown after reset
 ci-xcheck:
 	bash tests/xcheck.sh
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+# The flow ends at detailed placement for now, so the whole run reports the
+# routed database, GDS and netlists as missing; those rows stand in
+# signoff/pending.
+signoff: place ci-xcheck
+	$(SIGNOFF) run signoff/xfb.toml -j $(THREADS)

@@ -26,8 +26,7 @@ only once it is exactly rp or rp+1, and otherwise round-robin over ports
 writes records far ahead first (bank 1 wrote 77, 87, 89, 81, 93 and 91
 before 83, five cycles late). A choice of the offer nearest to rp, with the
 pointer's record still first, puts every line of every run at 11 cycles in a
-trial copy of the RTL. It is not in the RTL yet, because the store write unit
-is being reworked for timing at the same time.
+trial copy of the RTL, and was taken in commit 0dbe926.
 
 Error counts. ERRORS counted OVERFLOW once per buffer and cycle, which an
 observer at the ports cannot predict, since it depends on how vertices pair
@@ -38,12 +37,16 @@ passes.
 
 Table 1 gives the runs before and after.
 
-====================  ==========  =================
-Run                   Bench 1     After error fix
-====================  ==========  =================
-workload              FAIL (19)   FAIL (16)
-lines, seed 3         FAIL        FAIL (latency 15)
-errors, seed 5        FAIL        PASS
-reset_ring, seed 8    FAIL (15)   FAIL (15)
-other six             PASS        PASS
-====================  ==========  =================
+====================  ==========  =================  ===================
+Run                   Bench 1     After error fix    Nearest choice
+====================  ==========  =================  ===================
+workload              FAIL (19)   FAIL (16)          PASS (11, 1.000)
+lines, seed 3         FAIL        FAIL (latency 15)  PASS
+errors, seed 5        FAIL        PASS               PASS
+reset_ring, seed 8    FAIL (15)   FAIL (15)          PASS
+other six             PASS        PASS               PASS
+====================  ==========  =================  ===================
+
+Figures in parentheses are the worst latency in cycles after E(s) (after
+arrival for bench 1) and the lines a cycle; ``bash tests/bench.sh`` at each
+commit.
