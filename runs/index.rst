@@ -54,6 +54,16 @@ there is no DRC count yet.
      - not routed
      - 35,001 with macros
      - ``03-scan-enable-repair.rst``
+   * - 4
+     - 0dbe926
+     - detailed placement
+     - -659.9
+     - -855.9
+     - -9.4
+     - not read
+     - not routed
+     - 35,491 with macros
+     - ``05-placement-0dbe926.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

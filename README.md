@@ -11,7 +11,7 @@ is hardened flat in ASAP7 at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C.
 
 ![Placement at detailed placement](runs/xfb_place.png)
 
-The picture is the detailed placement of the first full-size run (run 2 in
+The picture is the detailed placement of commit 0dbe926 (run 4 in
 `runs/index.rst`): the fourteen store macros stand as one facing pair at the
 west, the line queue pair at the east, and the packer fills the centre.
 
@@ -20,22 +20,23 @@ west, the line queue pair at the east, and the packer fills the centre.
 The block is **not signed off**. The RTL, bench, protocol models, constraints
 and the flow through detailed placement exist at full size; clock tree,
 routing, GDS and the whole sign-off run have not been run yet. Figures below
-come from commit 75e6aa1 unless stated, with the run named in each row.
+come from commit 0dbe926, with the run named in each row (`runs/index.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 937.5 ps at SS with 5% OCV, 30 ps setup uncertainty | WNS -431 ps, TNS -791 ns after detailed placement (not met) | run 2 |
-| Hold at FF | 5 ps uncertainty | WNS -9.0 ps after detailed placement, before hold repair | run 2 |
-| Cells | about 50,000 planned; sign-off ceiling 150,000 logic cells | 165,769 cells, 148,875 of them logic (corrected plan in the specification) | run 1 |
-| Outline | 1.5:1 tall, 48% at the floorplan | core 201.6 x 302.4 um, 47.99% | run 2 |
-| Sustained rate | 0.98 lines a cycle (`bench_lines_per_cycle`) | 0.9989 in the workload run (run not passing, see below) | bench |
-| Latency | 12 cycles ingress to line queue | 16 cycles to W valid against 14 (12 + 2), open | bench |
-| Max transition | 150 ps data, 80 ps clock | scan-enable net unbuffered after placement, open | run 2 |
+| Core clock | 937.5 ps at SS with 5% OCV, 30 ps setup uncertainty | WNS -660 ps, TNS -856 ns after detailed placement, ideal clocks (not met) | run 4 |
+| Hold at FF | 5 ps uncertainty | WNS -9.4 ps after detailed placement, before hold repair | run 4 |
+| Cells | about 50,000 planned; sign-off ceiling 150,000 logic cells | 169,427 cells, 152,661 of them logic (over the ceiling; plan corrected in the specification) | run 4 |
+| Outline | 1.5:1 tall, 48% at the floorplan | core 203.1 x 304.6 um, 48.01% | run 4 |
+| Sustained rate | 0.98 lines a cycle (`bench_lines_per_cycle`) | 1.000 in the workload run | `signoff --only bench` at 0dbe926 |
+| Latency | 12 cycles ingress to line queue | 11 cycles from E(s) to W valid (9 to the queue), every judged line | same |
+| Max transition | 150 ps data, 80 ps clock | 11 data pins over, 203 ps worst; clock not built | run 4 |
 | Insertion, skew | 350 ps, 80 ps | not measured, no clock tree yet | -- |
-| SLVT share | at most 28% of cells | 20.0% of synthesized cells | run 1 |
+| SLVT share | at most 28% of cells | 17.7% of synthesized cells | run 4 |
 | Hold buffers | under 10% of cell area | not measured, no hold repair yet | -- |
 | IR drop | 3% per rail at 2.5 mW a macro | not measured | -- |
-| Ports and constraints | locked limits, both modes | `signoff run --early` PARTIAL with lock, placement, sdc, constrained and exceptions passing | run 2 |
+| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%), control passes | `signoff --only mutants` at 0dbe926 |
+| Ports and constraints | locked limits, both modes | `signoff run --early` PARTIAL: lock, placement, sdc, constrained and exceptions pass | CI at 75e6aa1 |
 
 RETIRE_WIDTH is 2, which the throughput needs; INGRESS_DEPTH is 5 from the
 sizing model. The planned size was corrected from the first synthesis: the
@@ -44,15 +45,18 @@ most of the cells (specification, section Size).
 
 ### Open
 
-- Timing after placement is 431 ps short; the worst paths are the retire
-  pointer's long wire to the ingress window check, the bank choice into the
-  store write registers, and packer stages K1 and K2 (`runs/02-first-placement.rst`).
-- Bench runs `workload`, `lines` and `reset_ring` fail and are listed in
-  `tb/pending`: latency over the bound and error counting of STRIDE and
-  OVERFLOW. Mutants and coverage are not in CI until the bench passes.
-- Clock tree, routing, GDS, the scan shift simulation, B0 trial and the whole
-  sign-off run are not written yet. The block is flat, so flat timing across a
-  hierarchy does not apply.
+- Timing after placement is 660 ps short. The retire pointer's long wire
+  into the bank choice and the ingress window check leads, and the bank
+  choice's ordering of port offers now sits on it too
+  (`runs/05-placement-0dbe926.rst`).
+- The synthesized netlist has 152,661 logic cells against the ceiling of
+  150,000.
+- Mutants: 24 of 30 caught against 26; the six survivors are listed in
+  `signoff/pending` and need directed cases.
+- Clock tree, routing, GDS, the scan shift simulation, the B0 trial and the
+  whole sign-off run are not written yet, so every layout check stands in
+  `signoff/pending`. The block is flat, so flat timing across a hierarchy
+  does not apply. RTL is not frozen and coverage is not in CI yet.
 
 ## Use
 
