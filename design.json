@@ -63,7 +63,9 @@
       "+test=reset_clk +seed=7",
       "+test=reset_ring +seed=8",
       "+test=reset_sweep +seed=9",
-      "+test=reset_random +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=reset_random +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=duplicates +seed=11",
+      "+test=descriptors +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

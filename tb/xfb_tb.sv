@@ -1918,6 +1918,227 @@ module xfb_tb;
   endtask
 
   // ==========================================================================
+  // Test: copies judged at arrival, in the ingress buffers and at the pointer
+  // ==========================================================================
+
+  // Brings the retire pointer to the given parity with a vertex that writes nothing
+  task automatic align_pointer(input bit parity);
+    if (model.rp[0] != parity) begin
+      traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b0), xfb_traffic::ROUTE_POLICY);
+      wait_quiet("pointer alignment");
+    end
+  endtask
+
+  // Records that could not retire while their copies came in are sent last
+  task automatic send_rest(input logic [8:0] first, input int count);
+    for (int i = 0; i < count; i++) begin
+      if (traffic.held_valid[first + 9'(i)]) traffic.send_held(first + 9'(i), traffic.range(0, 3));
+    end
+  endtask
+
+  // A changed payload, so that a copy written over its original shows in the lines
+  function automatic logic [447:0] altered(logic [8:0] seq, int tag);
+    return traffic.held_record[seq] ^ {32'(tag) + 32'h5a5a_0000, 384'h0, 32'h0, 32'h0};
+  endfunction
+
+  // Brings the retire pointer to the given value modulo 256 with vertices that write nothing
+  task automatic advance_pointer(input logic [7:0] target);
+    int steps;
+    steps = int'(target - model.rp[7:0]);
+    for (int i = 0; i < steps; i++) begin
+      traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b0), xfb_traffic::ROUTE_POLICY);
+    end
+    if (steps != 0) wait_quiet("pointer advance");
+  endtask
+
+  // One copy that waits in slot far of copy_port; port 0 sends the record itself in the same cycle
+  task automatic queued_copy(input int copy_port, input int far, input bit pointer, input bit parity,
+                             input logic [63:0] descriptor);
+    logic [8:0] first;
+    logic [8:0] s;
+    int         near;
+    // The pointer's copy comes four records before a multiple of 256, whose record is then among those queued
+    advance_pointer(pointer ? 8'(252 + int'(parity)) : 8'(traffic.range(0, 127) * 2 + int'(parity)));
+    hold_records(110, descriptor, first);
+    near = 0;
+    for (int round = 0; round < far; round++) begin
+      traffic.script_held(copy_port, first + 9'(100 + 2 * round), 0);
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != copy_port) begin
+          traffic.script_held(p, first + 9'(2 + 2 * near), 0);
+          near++;
+        end
+      end
+    end
+    s = pointer ? first : first + 9'd60;
+    traffic.script_held(0, s, 0);
+    traffic.script_record(copy_port, s, altered(s, 20 + copy_port), 0);
+    wait_cycles(30);
+    send_rest(first, 110);
+    wait_quiet($sformatf("%s copy in slot %0d of port %0d, bank %0d", pointer ? "pointer" : "waiting", far,
+                         copy_port, parity));
+  endtask
+
+  task automatic test_duplicates();
+    logic [63:0]  descriptor;
+    logic [8:0]   first;
+    logic [8:0]   s;
+    int           copy_port;
+    int           near_port;
+
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd12, 24'd0);
+    descriptor = traffic.descriptor(4'b0001, 16'h000c, 24'h0, POINT_LIST, 1'b0, 1'b0);
+    traffic.policy       = 1;
+    traffic.idle_percent = 0;
+    traffic.gap_max      = 0;
+
+    // Later copies in both banks on each port, while the pointer waits for the record before them
+    for (int q = 0; q < PORTS; q++) begin
+      hold_records(3, descriptor, first);
+      traffic.script_held((q + 1) % PORTS, first + 9'd1, 0);
+      traffic.script_held((q + 2) % PORTS, first + 9'd2, 0);
+      wait_cycles(20);
+      traffic.script_record(q, first + 9'd1, altered(first + 9'd1, 1), 0);
+      traffic.script_record(q, first + 9'd2, altered(first + 9'd2, 2), 0);
+      wait_cycles(20);
+      traffic.send_held(first, q);
+      wait_quiet($sformatf("later copies on port %0d", q));
+    end
+    check_registers();
+    clear_status();
+
+    // Copies in one cycle on every pair of ports: the higher port's copy waits in its buffer a cycle
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = p + 1; q < PORTS; q++) begin
+        hold_records(3, descriptor, first);
+        for (int k = 1; k <= 2; k++) begin
+          s = first + 9'(k);
+          traffic.script_record(q, s, altered(s, 10 + k), 0);
+          traffic.script_held(p, s, 0);
+          wait_cycles(20);
+        end
+        traffic.send_held(first, traffic.range(0, 3));
+        wait_quiet($sformatf("copies on ports %0d and %0d", p, q));
+      end
+    end
+    check_registers();
+    clear_status();
+
+    // A record and its copy in one cycle while the copy's port holds zero to four far records of the same
+    // bank behind a queue from the other ports, so that the copy waits in each buffer slot in turn. Either
+    // the copy is of a record that cannot retire yet, or of the pointer's record with the record of store
+    // row 0 already stored.
+    for (int pointer = 0; pointer < 2; pointer++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (copy_port = 1; copy_port < PORTS; copy_port++) begin
+          for (int far = 0; far < INGRESS_DEPTH; far++) begin
+            queued_copy(copy_port, far, pointer == 1, parity[0], descriptor);
+          end
+        end
+      end
+    end
+    check_registers();
+    clear_status();
+
+    // A port holds five far records behind a queue from the other ports. The middle one becomes the
+    // pointer's record and leaves first, and the next record refills its slot, so the port's records
+    // must then leave in arrival order and not by slot.
+    for (int slow = 0; slow < PORTS; slow++) begin
+      align_pointer(1'b0);
+      hold_records(120, descriptor, first);
+      near_port = 0;
+      for (int i = 4; i < 100; i += 2) begin
+        if (near_port == slow) near_port = (near_port + 1) % PORTS;
+        traffic.send_held(first + 9'(i), near_port);
+        near_port = (near_port + 1) % PORTS;
+      end
+      traffic.script_held(slow, first + 9'd100, 0);
+      traffic.script_held(slow, first + 9'd102, 0);
+      traffic.script_held(slow, first + 9'd2, 0);
+      traffic.script_held(slow, first + 9'd104, 0);
+      traffic.script_held(slow, first + 9'd106, 0);
+      while (traffic.script[slow].size() != 0 || traffic.phase[slow] != 0) @(edge_done);
+      traffic.send_held(first, (slow + 1) % PORTS, 1'b1);
+      traffic.send_held(first + 9'd108, slow);
+      wait_cycles(80);
+      send_rest(first, 120);
+      wait_quiet($sformatf("refilled slot on port %0d", slow));
+    end
+    check_registers();
+    clear_status();
+  endtask
+
+  // ==========================================================================
+  // Test: descriptor count sums and strips around discarded vertices
+  // ==========================================================================
+
+  task automatic test_descriptors();
+    logic [15:0] counts;
+    logic [2:0]  topology;
+    logic [63:0] descriptor;
+    int          sum;
+    int          strips;
+
+    // Every split of 12 and of 13 dwords over four buffers, three times over so that each meets both
+    // retire lanes
+    for (int b = 0; b < BUFFERS; b++) configure_buffer(b, traffic.random_base(), 24'hff_ffff, 7'd12, 24'd0);
+    traffic.policy       = 0;
+    traffic.idle_percent = 0;
+    traffic.gap_max      = 0;
+    for (int total = 12; total <= 13; total++) begin
+      for (int c0 = 0; c0 <= 12; c0++) begin
+        for (int c1 = 0; c1 <= 12 && c0 + c1 <= total; c1++) begin
+          for (int c2 = 0; c2 <= 12 && c0 + c1 + c2 <= total; c2++) begin
+            sum = total - c0 - c1 - c2;
+            if (sum > 12) continue;
+            counts = {4'(sum), 4'(c2), 4'(c1), 4'(c0)};
+            for (int r = 0; r < 3; r++) begin
+              traffic.push_vertex(traffic.descriptor(4'b1111, counts, 24'h0, POINT_LIST, 1'b0, 1'b0), xfb_traffic::ROUTE_POLICY);
+            end
+          end
+          while (traffic.stream.size() > 64) @(edge_done);
+        end
+      end
+    end
+    traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b1), xfb_traffic::ROUTE_POLICY);
+    wait_quiet("count sums", 20000);
+    check_registers();
+    clear_status();
+
+    // Triangle strips, fans and line strips with discarded vertices, the L2 sometimes not ready
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd9, 24'd0);
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd4, 24'd0);
+    configure_buffer(2, traffic.random_base(), 24'hff_ffff, 7'd12, 24'd0);
+    configure_buffer(3, traffic.random_base(), 24'hff_ffff, 7'd6, 24'd0);
+    traffic.policy       = 1;
+    aw_ready_percent     = 70;
+    w_ready_percent      = 70;
+    for (strips = 0; strips < 60; strips++) begin
+      topology = (strips % 4 == 3) ? TRIANGLE_FAN : ((strips % 4 == 2) ? LINE_STRIP : TRIANGLE_STRIP);
+      for (int i = 0; i < 14; i++) begin
+        if (traffic.chance(30)) begin
+          // Counts over 12, or a topology of 6 or 7
+          if (traffic.chance(70)) begin
+            counts     = {4'(traffic.range(0, 12)), 4'(traffic.range(0, 4)), 4'(traffic.range(4, 12)),
+                          4'(traffic.range(9, 12))};
+            descriptor = traffic.descriptor(4'b0111, counts, 24'h0, topology, 1'b0, 1'b0);
+          end else begin
+            descriptor = traffic.descriptor(4'b0001, 16'h0004, 24'h0, 3'(traffic.range(6, 7)), 1'b0, 1'b0);
+          end
+        end else begin
+          descriptor = traffic.random_descriptor(topology, 1'b0, i == 13, 4'b1111);
+        end
+        traffic.push_vertex(descriptor, xfb_traffic::ROUTE_POLICY);
+      end
+    end
+    traffic.push_vertex(traffic.descriptor(4'b0001, 16'h0004, 24'h0, POINT_LIST, 1'b0, 1'b1), xfb_traffic::ROUTE_POLICY);
+    wait_quiet("strips with discarded vertices", 20000);
+    aw_ready_percent = 100;
+    w_ready_percent  = 100;
+    check_registers();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1944,6 +2165,8 @@ module xfb_tb;
       "reset_ring":   edge_limit = 60000;
       "reset_sweep":  edge_limit = 60000;
       "reset_random": edge_limit = 30000;
+      "duplicates":   edge_limit = 60000;
+      "descriptors":  edge_limit = 60000;
       default:        edge_limit = 1000;
     endcase
 
@@ -1969,6 +2192,8 @@ module xfb_tb;
       "reset_ring":   test_reset_ring();
       "reset_sweep":  test_reset_sweep();
       "reset_random": test_reset_random();
+      "duplicates":   test_duplicates();
+      "descriptors":  test_descriptors();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -213,7 +213,8 @@ class xfb_traffic;
   // Directed sends
   // ==========================================================================
 
-  function void send_held(logic [8:0] seq, int port);
+  // With ahead set, the record goes before the rest of the port's queue
+  function void send_held(logic [8:0] seq, int port, bit ahead = 0);
     port_record_t item;
     if (!held_valid[seq]) failures.push_back($sformatf("bench: seq %0d is not held", seq));
     item.seq    = seq;
@@ -221,7 +222,8 @@ class xfb_traffic;
     item.gap    = 8'(range(0, gap_max));
     held_valid[seq] = 0;
     held_count--;
-    send_queue[port].push_back(item);
+    if (ahead) send_queue[port].push_front(item);
+    else send_queue[port].push_back(item);
   endfunction
 
   function void script_beat(int port, bit last, logic [8:0] seq, logic [223:0] data, bit use_credit,

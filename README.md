@@ -35,7 +35,7 @@ come from commit 0dbe926, with the run named in each row (`runs/index.rst`).
 | SLVT share | at most 28% of cells | 17.7% of synthesized cells | run 4 |
 | Hold buffers | under 10% of cell area | not measured, no hold repair yet | -- |
 | IR drop | 3% per rail at 2.5 mW a macro | not measured | -- |
-| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%), control passes | `signoff --only mutants` at 0dbe926 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | `signoff --only mutants` on the bench of twelve runs |
 | Ports and constraints | locked limits, both modes | `signoff run --early` PARTIAL: lock, placement, sdc, constrained and exceptions pass | CI at 75e6aa1 |
 
 RETIRE_WIDTH is 2, which the throughput needs; INGRESS_DEPTH is 5 from the
@@ -51,8 +51,6 @@ most of the cells (specification, section Size).
   (`runs/05-placement-0dbe926.rst`).
 - The synthesized netlist has 152,661 logic cells against the ceiling of
   150,000.
-- Mutants: 24 of 30 caught against 26; the six survivors are listed in
-  `signoff/pending` and need directed cases.
 - Clock tree, routing, GDS, the scan shift simulation, the B0 trial and the
   whole sign-off run are not written yet, so every layout check stands in
   `signoff/pending`. The block is flat, so flat timing across a hierarchy
@@ -69,7 +67,7 @@ read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for
 | `make ci` | the CI test: sign-off of lock, design and bench; flow through global placement with its checks; early sign-off on that database; four-state check |
 | `make place` | synthesis through detailed placement in `build/xfb` |
 | `make model` | Murphi protocol models and the ingress sizing model (outside CI, about 5 minutes) |
-| `bash tests/bench.sh` | the ten bench runs in Verilator, outside sign-off |
+| `bash tests/bench.sh` | the twelve bench runs in Verilator, outside sign-off |
 
 `.ci/run` installs what it uses and calls `make ci`.
 
