@@ -8,7 +8,7 @@ THREADS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-signoff signoff model help
+.PHONY: all ci ci-signoff ci-xcheck ci-latency signoff model help
 
 all: place
 
@@ -25,7 +25,7 @@ include flow.mk
 # CI
 # ------------------------------------------------------------------
 
-ci: ci-signoff ci-flow ci-early ci-xcheck
+ci: ci-signoff ci-flow ci-early ci-xcheck ci-latency
 
 ci-signoff:
 	$(SIGNOFF) run signoff/xfb.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
@@ -37,6 +37,10 @@ ci-early: ci-flow
 # Four-state simulation: no control output unknown after reset
 ci-xcheck:
 	bash tests/xcheck.sh
+
+# The bench's latency check, seen to fail under a bound one below the worst
+ci-latency:
+	bash tests/latency_bad.sh
 
 # ------------------------------------------------------------------
 # Sign-off

@@ -166,6 +166,10 @@ module xfb_tb;
   longint         ring_rise_edge    = 0;
   bit             garbage_enable    = 1;
 
+  // Edges added by each reset synchronizer as the reset starts, none in scan mode
+  int             clk_sync_lag      = 2;
+  int             ring_sync_lag     = 2;
+
   // Grant after reset and the first record after it
   int             grant_state         = 0;
   longint         grant_start         = 0;
@@ -198,6 +202,8 @@ module xfb_tb;
   bit             deferred  [BUFFERS];
   line_q_t        dut_lines [BUFFERS];
   bit             latency_check       = 0;
+  bit             latency_used        = 0;
+  int             latency_bound       = 14;   // the specification's, from E(s) to the W channel
   int             latency_worst       = 0;
   longint         latency_count [32]  = '{default: 0};
   longint         latency_lines       = 0;
@@ -275,7 +281,7 @@ module xfb_tb;
   endfunction
 
   function automatic bit domain_active(longint edge_number);
-    return rst_n && (edge_number >= rst_rise_edge + 2);
+    return rst_n && (edge_number >= rst_rise_edge + longint'(clk_sync_lag));
   endfunction
 
   function automatic void l2_drive();
@@ -331,7 +337,8 @@ module xfb_tb;
   // ==========================================================================
 
   function automatic bit in_reset_window(longint edge_number);
-    return (edge_number >= rst_fall_edge + 3) && (!rst_n || edge_number <= rst_rise_edge + 2);
+    return (edge_number >= rst_fall_edge + 1 + longint'(clk_sync_lag)) &&
+           (!rst_n || edge_number <= rst_rise_edge + longint'(clk_sync_lag));
   endfunction
 
   function automatic void grant_monitor(longint edge_number);
@@ -340,12 +347,13 @@ module xfb_tb;
       if (crd_ing != 4'b0 || crd_slot != 2'd0) begin
         // The synchronizer output changes at the second edge after the rise (R); the grant is high after R+16
         offset = edge_number - rst_rise_edge;
-        if (offset != 18) begin
-          fail($sformatf("grant first seen at the edge %0d after rst_n rises, expected 19", offset + 1));
+        if (offset != 16 + clk_sync_lag) begin
+          fail($sformatf("grant first seen at the edge %0d after rst_n rises, expected %0d", offset + 1,
+                         17 + clk_sync_lag));
         end
         grant_start = edge_number;
         grant_state = 2;
-      end else if (edge_number - rst_rise_edge >= 18) begin
+      end else if (edge_number - rst_rise_edge >= 16 + clk_sync_lag) begin
         fail("no grant after reset");
       end
     end
@@ -413,6 +421,7 @@ module xfb_tb;
       group_seen[longint'(expected.ref_edge)] = 1;
       judged = expected.full;
     end
+    if (latency_check) latency_used = 1;
     if (latency_check && l2_always_ready() && judged) begin
       latency = longint'(w.present_edge) - longint'(expected.ref_edge);
       latency_lines++;
@@ -422,12 +431,12 @@ module xfb_tb;
         phase_worst[phase_name] = int'(latency);
       end
       // Counted to the end of the run, so that the figures are still printed
-      if (latency > 14) begin
+      if (latency > longint'(latency_bound)) begin
         latency_over++;
         if (latency_first == "") begin
-          latency_first = $sformatf("%s: buffer %0d line at %h presented at edge %0d, %0d cycles after E = %0d of its last record seq %0d (taken at edge %0d), bound 14",
+          latency_first = $sformatf("%s: buffer %0d line at %h presented at edge %0d, %0d cycles after E = %0d of its last record seq %0d (taken at edge %0d), bound %0d",
                                     phase_name, b, aw.address, w.present_edge, latency, expected.ref_edge,
-                                    expected.last_seq, expected.last_arrival);
+                                    expected.last_seq, expected.last_arrival, latency_bound);
         end
       end
     end
@@ -445,7 +454,7 @@ module xfb_tb;
     aw_handshake = axi_awvalid && axi_awready;
     w_handshake  = axi_wvalid && axi_wready;
     b_handshake  = axi_bvalid && axi_bready;
-    steady       = rst_n && (edge_number >= rst_rise_edge + 3);
+    steady       = rst_n && (edge_number >= rst_rise_edge + 1 + longint'(clk_sync_lag));
 
     // A valid stays up, with its payload, until its handshake
     if (steady && aw_waiting && (!axi_awvalid || aw_payload != {axi_awaddr, axi_awid, axi_awlen, axi_awsize,
@@ -527,12 +536,12 @@ module xfb_tb;
     // bready may already be high in the cycle after R.
     if (e >= 4 && in_reset_window(e)) begin
       if (crd_ing != 4'b0 || crd_slot != 2'd0 || axi_awvalid || axi_wvalid ||
-          (axi_bready && !(rst_n && e == rst_rise_edge + 2))) begin
+          (axi_bready && !(rst_n && e == rst_rise_edge + longint'(clk_sync_lag)))) begin
         fail($sformatf("in reset: crd_ing %b crd_slot %0d awvalid %b wvalid %b bready %b", crd_ing, crd_slot,
                        axi_awvalid, axi_wvalid, axi_bready));
       end
     end
-    if (rst_n && e >= rst_rise_edge + 3 && axi_bready !== 1'b1) fail("bready low outside reset");
+    if (rst_n && e >= rst_rise_edge + 1 + longint'(clk_sync_lag) && axi_bready !== 1'b1) fail("bready low outside reset");
     if (e >= 4 && crd_slot == 2'd3) fail("crd_slot returns 3 slots");
 
     grant_monitor(e);
@@ -601,7 +610,8 @@ module xfb_tb;
     ring_frame_t frame;
     bit          in_reset;
     r        = ring_edge_count;
-    in_reset = (r >= ring_fall_edge + 3) && (!ring_rst_n || r <= ring_rise_edge + 2);
+    in_reset = (r >= ring_fall_edge + 1 + longint'(ring_sync_lag)) &&
+               (!ring_rst_n || r <= ring_rise_edge + longint'(ring_sync_lag));
 
     if (r >= 4 && in_reset && ring_out_valid) fail("ring_out_valid high in ring reset");
 
@@ -717,9 +727,13 @@ module xfb_tb;
     rst_n          = 1'b0;
     rst_fall_edge  = edge_count;
     rst_fall_ps    = now_ps();
+    clk_sync_lag   = scan_mode ? 0 : 2;
     garbage_enable = 1;
     clear_clk_side();
-    repeat (length) @(edge_done);
+    repeat (length - 1) @(edge_done);
+    // In scan mode the domain leaves reset at the edge that first sees rst_n high, so no noise is driven for it
+    if (clk_sync_lag == 0) garbage_enable = 0;
+    @(edge_done);
     rst_n            = 1'b1;
     rst_rise_edge    = edge_count;
     rst_rise_ps      = now_ps();
@@ -728,10 +742,13 @@ module xfb_tb;
     first_beat_check = 1;
   endtask
 
-  task automatic ring_reset(input int length);
+  // With drop_words the ring master stops sending as the reset begins
+  task automatic ring_reset(input int length, input bit drop_words = 0);
     @(ring_done);
     ring_rst_n     = 1'b0;
     ring_fall_edge = ring_edge_count;
+    ring_sync_lag  = scan_mode ? 0 : 2;
+    if (drop_words) ring_tx_queue.delete();
     ring_forward_queue.delete();
     repeat (length) @(ring_done);
     ring_rst_n     = 1'b1;
@@ -1587,6 +1604,9 @@ module xfb_tb;
 
   // No latency bound in this run: the L2 is not always ready and all topologies are mixed
   task automatic test_reset_clk();
+    logic [31:0] read_data;
+    int          result;
+    int          latency;
     for (int round = 0; round < 4; round++) begin
       configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
       configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd6, 24'd0);
@@ -1632,6 +1652,40 @@ module xfb_tb;
     end
     for (int p = 0; p < PORTS; p++) traffic.release_delay[p] = 0;
     traffic.alloc_release = 0;
+
+    // Scan mode bypasses both synchronizers, so each reset pin acts at the next edge of its clock. Traffic
+    // and forwarded frames run into the resets, and the outputs must be low from the edge after.
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd6, 24'd0);
+    aw_ready_percent     = 70;
+    w_ready_percent      = 70;
+    traffic.idle_percent = 10;
+    traffic.push_random_draws(40, 4, 20, 4'b0011, 1'b0);
+    wait_cycles(traffic.range(150, 300));
+    scan_mode = 1'b1;
+    clk_reset(64);
+    traffic.idle_percent = 0;
+    traffic.push_list_draw(8, POINT_LIST, 4'b0000, 16'h0, 24'h0, 1'b0);
+    wait_grant();
+    check_first_beat();
+
+    ring_loose = 1;
+    for (int i = 0; i < 12; i++) begin
+      ring_send({2'd0, 6'd63, 8'(i)}, 16'(traffic.rand32()), 16'(traffic.rand32()), 1'b1, 1'b0);
+    end
+    wait_ring_cycles(traffic.range(3, 20));
+    ring_reset(4, 1'b1);
+    ring_access(1'b0, REG_ID, '0, 0, result, read_data, latency);
+    if (result != RESULT_OK || read_data != ID_VALUE) fail("first access after a ring reset in scan mode failed");
+    ring_loose = 0;
+    scan_mode  = 1'b0;
+
+    traffic.idle_percent = 10;
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd6, 24'd0);
+    traffic.push_random_draws(16, 4, 20, 4'b0011, 1'b0);
+    wait_quiet("traffic after resets in scan mode", 10000);
+    check_registers();
   endtask
 
   // ==========================================================================
@@ -2148,6 +2202,7 @@ module xfb_tb;
     if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
     if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
     keep_going = $test$plusargs("keep_going");
+    if (!$value$plusargs("latency_bound=%d", latency_bound)) latency_bound = 14;
     phase_name = test_name;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.9375;
     model   = new();
@@ -2199,8 +2254,9 @@ module xfb_tb;
 
     if (traffic.held_count != 0) fail("held records never sent");
     if (latency_over != 0) fail($sformatf("%0d lines over the latency bound, first: %s", latency_over, latency_first));
-    $display("note: %0d lines checked, %0d with the latency bound, worst %0d cycles, %0d edges", lines_checked,
-             latency_lines, latency_worst, edge_count);
+    if (latency_used && latency_lines == 0) fail("the latency bound judged no line");
+    $display("note: %0d lines checked, %0d with the latency bound of %0d cycles, worst %0d cycles, %0d edges",
+             lines_checked, latency_lines, latency_bound, latency_worst, edge_count);
     if (latency_lines != 0) begin
       string text;
       text = "note: lines by latency";

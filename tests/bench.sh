@@ -32,6 +32,7 @@ if [ "${1:-}" != "--no-build" ]; then
     tb/xfb_ref.sv tb/xfb_traffic.sv rtl/*.sv tb/macros/*.v tb/ICGx1_ASAP7_75t_L.sv $kit_seq tb/xfb_tb.sv \
     > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
 fi
+[ "${1:-}" = "--build-only" ] && exit 0
 
 # Runs, one after another
 status=0
