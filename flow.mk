@@ -11,6 +11,7 @@ XFB_BUILD     ?= build/xfb
 XFB_PERIOD_PS ?= 937.5
 XFB_THREADS   ?= 8
 XFB_SETTINGS  ?= flow/settings.tcl
+XFB_ROUTE_SETTINGS ?= flow/settings_route.tcl
 XFB_GPL_FAST  ?= 0
 
 YOSYS    ?= yosys
@@ -33,9 +34,10 @@ xfb_libs = $(foreach vt,$(XFB_VT), \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 
-export XFB_TOP XFB_RTL XFB_BUILD XFB_PERIOD_PS XFB_THREADS XFB_SETTINGS XFB_GPL_FAST
+export XFB_TOP XFB_RTL XFB_BUILD XFB_PERIOD_PS XFB_THREADS XFB_SETTINGS XFB_ROUTE_SETTINGS XFB_GPL_FAST
 export XFB_SLOW_CELL_LIBS := $(strip $(call xfb_libs,SS))
 export XFB_FAST_CELL_LIBS := $(strip $(call xfb_libs,FF))
+export XFB_TYP_CELL_LIBS  := $(strip $(call xfb_libs,TT))
 export XFB_MACRO_LIBS     := $(ASAP7_LIB)/fakeregfile_128x64.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
 export XFB_TECH_LEF       := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 export XFB_CELL_LEFS      := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -54,10 +56,15 @@ export XFB_ABC_LOAD_FF := 3.898
 # ------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------
+# A stage runs again when the content of its inputs changes, not their dates:
+# each has a stamp holding the checksum of its script, the shared scripts and
+# the constraints, which is rewritten only when that checksum moves.
 XFB_SCRIPTS  := flow/common.tcl $(XFB_SETTINGS)
 XFB_SDC      := $(wildcard constraints/*.sdc)
-XFB_STAGES   := floorplan pins macros taps pdn scan_swap global_place scan_stitch repair detail_place
+XFB_STAGES   := floorplan pins macros taps pdn scan_swap global_place scan_stitch repair detail_place \
+                cts cts_repair global_route detail_route final
 XFB_ODB       = $(XFB_BUILD)/$(1).odb
+XFB_STAMP     = $(XFB_BUILD)/stamps/$(1).sha
 
 # $(1) is the stage script, $(2) an optional log name and $(3) its environment
 xfb_openroad = mkdir -p $(XFB_BUILD)/logs $(XFB_BUILD)/reports && \
@@ -65,42 +72,82 @@ xfb_openroad = mkdir -p $(XFB_BUILD)/logs $(XFB_BUILD)/reports && \
     flow/$(1).tcl > $(XFB_BUILD)/logs/$(or $(2),$(1)).log 2>&1 || \
   { tail -n 40 $(XFB_BUILD)/logs/$(or $(2),$(1)).log; echo "flow: $(1) failed, see $(XFB_BUILD)/logs/$(or $(2),$(1)).log"; exit 1; }
 
-.PHONY: synth floorplan pins macros taps pdn scan_swap global_place scan_stitch repair detail_place \
-        place ci-flow ci-flow-checks ci-checks-bad check-floorplan check-floorplan-bad congestion image clean-flow
+.PHONY: synth $(XFB_STAGES) gds place route only \
+        ci-flow ci-flow-checks ci-checks-bad check-floorplan check-floorplan-bad congestion image clean-flow xfb-force
+
+xfb-force:
+
+$(XFB_BUILD)/stamps/%.sha: xfb-force
+	@mkdir -p $(@D)
+	@cat $(filter-out xfb-force,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(XFB_BUILD)/stamps/synth.sha: $(XFB_RTL) flow/synth.tcl flow/synth_report.tcl
+$(foreach stage,$(XFB_STAGES),$(eval $(call XFB_STAMP,$(stage)): flow/$(stage).tcl $(XFB_SCRIPTS) $(XFB_SDC)))
+$(foreach stage,cts cts_repair global_route detail_route final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_ROUTE_SETTINGS)))
+$(call XFB_STAMP,cts): flow/icg_split.tcl
+$(XFB_BUILD)/stamps/gds.sha: flow.mk
 
 synth: $(XFB_BUILD)/synth.v
 
-$(XFB_BUILD)/synth.v: $(XFB_RTL) flow/synth.tcl flow/synth_report.tcl
+$(XFB_BUILD)/synth.v: $(call XFB_STAMP,synth)
 	mkdir -p $(XFB_BUILD)/logs $(XFB_BUILD)/reports
 	$(YOSYS) -q -l $(XFB_BUILD)/logs/synth.log -c flow/synth.tcl > /dev/null || \
 	  { tail -n 40 $(XFB_BUILD)/logs/synth.log; exit 1; }
 	$(call xfb_openroad,synth_report)
 	cat $(XFB_BUILD)/reports/synth_units.txt
 
-$(call XFB_ODB,floorplan):    $(XFB_BUILD)/synth.v flow/floorplan.tcl $(XFB_SCRIPTS) $(XFB_SDC)
-	$(call xfb_openroad,floorplan)
-$(call XFB_ODB,pins):         $(call XFB_ODB,floorplan) flow/pins.tcl $(XFB_SCRIPTS)
-	$(call xfb_openroad,pins)
-$(call XFB_ODB,macros):       $(call XFB_ODB,pins) flow/macros.tcl $(XFB_SCRIPTS)
-	$(call xfb_openroad,macros)
-$(call XFB_ODB,taps):         $(call XFB_ODB,macros) flow/taps.tcl $(XFB_SCRIPTS)
-	$(call xfb_openroad,taps)
-$(call XFB_ODB,pdn):          $(call XFB_ODB,taps) flow/pdn.tcl $(XFB_SCRIPTS)
-	$(call xfb_openroad,pdn)
-$(call XFB_ODB,scan_swap):    $(call XFB_ODB,pdn) flow/scan_swap.tcl $(XFB_SCRIPTS)
-	$(call xfb_openroad,scan_swap)
-$(call XFB_ODB,global_place): $(call XFB_ODB,scan_swap) flow/global_place.tcl $(XFB_SCRIPTS) $(XFB_SDC)
-	$(call xfb_openroad,global_place)
-$(call XFB_ODB,scan_stitch):  $(call XFB_ODB,global_place) flow/scan_stitch.tcl $(XFB_SCRIPTS)
-	$(call xfb_openroad,scan_stitch)
-$(call XFB_ODB,repair):       $(call XFB_ODB,scan_stitch) flow/repair.tcl $(XFB_SCRIPTS) $(XFB_SDC)
-	$(call xfb_openroad,repair)
-$(call XFB_ODB,detail_place): $(call XFB_ODB,repair) flow/detail_place.tcl $(XFB_SCRIPTS) $(XFB_SDC)
-	$(call xfb_openroad,detail_place)
+# Each stage reads the database of the one before it
+xfb_previous_floorplan    := synth.v
+xfb_previous_pins         := floorplan.odb
+xfb_previous_macros       := pins.odb
+xfb_previous_taps         := macros.odb
+xfb_previous_pdn          := taps.odb
+xfb_previous_scan_swap    := pdn.odb
+xfb_previous_global_place := scan_swap.odb
+xfb_previous_scan_stitch  := global_place.odb
+xfb_previous_repair       := scan_stitch.odb
+xfb_previous_detail_place := repair.odb
+xfb_previous_cts          := detail_place.odb
+xfb_previous_cts_repair   := cts.odb
+xfb_previous_global_route := cts_repair.odb
+xfb_previous_detail_route := global_route.odb
+xfb_previous_final        := detail_route.odb
 
-$(foreach stage,$(XFB_STAGES),$(eval $(stage): $(call XFB_ODB,$(stage))))
+define xfb_stage_rule
+$(call XFB_ODB,$(1)): $(XFB_BUILD)/$(xfb_previous_$(1)) $(call XFB_STAMP,$(1))
+	$$(call xfb_openroad,$(1))
+$(1): $(call XFB_ODB,$(1))
+endef
+$(foreach stage,$(XFB_STAGES),$(eval $(call xfb_stage_rule,$(stage))))
 
 place: detail_place
+route: final gds
+
+# One stage on the database that is already there, for work on that stage
+only:
+	$(call xfb_openroad,$(STAGE))
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+# The technology file names its LEFs relative to the DEF's folder, so it is
+# written next to the DEF. The register files have no layout in the kit and
+# stay empty cells in the stream.
+XFB_CELL_GDS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(XFB_BUILD)/final.gds
+
+$(XFB_BUILD)/final.gds: $(call XFB_ODB,final) $(call XFB_STAMP,gds)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(XFB_BUILD)/klayout.lyt --lef-files $(XFB_TECH_LEF) $(XFB_CELL_LEFS) $(XFB_MACRO_LEFS) \
+	  --reference-dir $(XFB_BUILD) > $(XFB_BUILD)/logs/klayout_tech.log 2>&1
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(XFB_TOP) -rd in_def=$(XFB_BUILD)/final.def \
+	  -rd in_files="$(XFB_CELL_GDS)" -rd seal_file="" -rd out_file=$@.new \
+	  -rd tech_file=$(XFB_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(XFB_BUILD)/logs/gds.log 2>&1 || \
+	  { tail -n 30 $(XFB_BUILD)/logs/gds.log; echo "flow: gds failed"; exit 1; }
+	mv $@.new $@
 
 # ------------------------------------------------------------------
 # Checks

@@ -2,6 +2,7 @@
 # common.tcl : shared loading and reporting for the OpenROAD stages
 # ----------------------------------------------------------------------------
 source $::env(XFB_SETTINGS)
+source $::env(XFB_ROUTE_SETTINGS)
 
 set build $::env(XFB_BUILD)
 set_thread_count $::env(XFB_THREADS)
@@ -43,20 +44,27 @@ proc xfb_wires {} {
 # Resizing a flop before the tree changes a pin of an unbuffered clock net of
 # thousands of sinks, whose parasitics are then estimated again after every
 # move, which stalls repair. Flops keep their synthesized size until the tree.
-proc xfb_dont_use {} {
-  foreach pattern [concat $::xfb(dont_use) $::xfb(dont_use_before_tree)] {
+proc xfb_dont_use {{tree_built 0}} {
+  set patterns $::xfb(dont_use)
+  if {!$tree_built} {
+    lappend patterns {*}$::xfb(dont_use_before_tree)
+  }
+  foreach pattern $patterns {
     set_dont_use [get_lib_cells $pattern]
   }
 }
 
 # A stage starts from the database of the one before it
-proc xfb_open {stage {timing 1}} {
+proc xfb_open {stage {timing 1} {tree_built 0}} {
   read_db $::build/$stage.odb
   if {$timing} {
     xfb_read_libs
-    xfb_read_sdc
+    xfb_read_sdc func $tree_built
     xfb_wires
-    xfb_dont_use
+    if {$tree_built} {
+      set_wire_rc -clock -layer $::xfb(cts_wire_layer)
+    }
+    xfb_dont_use $tree_built
   }
 }
 

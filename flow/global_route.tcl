@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl : global route, repair on its parasitics, antennas
+# ----------------------------------------------------------------------------
+source flow/common.tcl
+
+xfb_open cts_repair 1 1
+
+# Route
+set_global_routing_layer_adjustment [join $xfb(signal_layers) -] $xfb(grt_adjustment)
+pin_access
+global_route -congestion_iterations $xfb(grt_iterations) -verbose \
+  -congestion_report_file $build/reports/global_route.congestion.rpt
+estimate_parasitics -global_routing
+xfb_report_timing global_route_first
+
+# Repair on the routed parasitics
+# Every repair moves cells, and the moved nets are routed again incrementally.
+global_route -start_incremental
+repair_design -slew_margin $xfb(slew_margin) -cap_margin $xfb(cap_margin)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route.repair_design.rpt
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $xfb(grt_setup_margin) -repair_tns 0 \
+  -max_iterations $xfb(cts_repair_iterations)
+repair_timing -hold -hold_margin $xfb(grt_hold_margin) -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route.repair_timing.rpt
+
+# Antennas
+repair_antennas -iterations $xfb(antenna_iterations)
+check_placement -verbose
+
+estimate_parasitics -global_routing
+xfb_report_timing global_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/global_route.electrical.txt
+xfb_save global_route

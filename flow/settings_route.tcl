@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# settings_route.tcl : xfb flow settings from the clock tree on
+# ----------------------------------------------------------------------------
+# Kept apart from the placement settings so that a change here reruns only the
+# stages from the tree on.
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# SLVT buffers keep the insertion delay of a 36,000-sink tree under 350 ps.
+# Clock wires are estimated on M5, where the tree is routed, not at the
+# platform's 51 ohm/um average.
+set xfb(cts_buffers)       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set xfb(cts_root_buffer)   BUFx16f_ASAP7_75t_SL
+set xfb(cts_wire_layer)    M5
+set xfb(cts_cluster_size)  30
+set xfb(cts_cluster_diameter) 50
+# Gates are cloned down to one a leaf cluster and drive their registers
+# directly, so that the tree reaches gates and free registers alike.
+set xfb(icg_group_sinks)   30
+set xfb(icg_cell)          ICGx2_ASAP7_75t_L
+
+# Limits of the own clock check, from the plan's clocking targets
+set xfb(clock_max_insertion) 350
+set xfb(clock_max_skew)    80
+set xfb(clock_max_slew)    80
+set xfb(macro_clock_pins)  {rclk wclk}
+set xfb(cts_setup_margin)  0
+set xfb(cts_hold_margin)   10
+set xfb(cts_repair_iterations) 2000
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+set xfb(grt_adjustment)    0.45
+set xfb(grt_iterations)    30
+set xfb(grt_setup_margin)  0
+set xfb(grt_hold_margin)   5
+set xfb(antenna_iterations) 3
+set xfb(drt_end_iteration) 64
+set xfb(fill_cells)        {DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set xfb(rcx_rules)         $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
