@@ -120,6 +120,7 @@ foreach clock_port {clk ring_clk} {
   set latest_pin {}
   set earliest_pin {}
   set count 0
+  set arrivals {}
   foreach entry $sinks {
     lassign $entry port name
     if {$port ne $clock_port} {
@@ -133,6 +134,7 @@ foreach clock_port {clk ring_clk} {
       continue
     }
     incr count
+    lappend arrivals [list $late $name]
     if {$late > $latest} {
       set latest $late
       set latest_pin $name
@@ -148,6 +150,12 @@ foreach clock_port {clk ring_clk} {
     continue
   }
   set skew [expr {$latest - $earliest}]
+  set ordered [lsort -real -index 0 $arrivals]
+  foreach fraction {0.0 0.01 0.1 0.5 0.9 0.99 1.0} {
+    set index [expr {min([llength $ordered] - 1, int($fraction * [llength $ordered]))}]
+    lassign [lindex $ordered $index] value name
+    puts $handle [format "%-8s  arrival at %4.0f%% of sinks %6.1f ps (%s)" $clock_port [expr {$fraction * 100}] $value $name]
+  }
   puts $handle [format "%-8s  insertion %6.1f ps at %s (limit %s)" $clock_port $latest $latest_pin $xfb(clock_max_insertion)]
   puts $handle [format "%-8s  skew      %6.1f ps, earliest %.1f ps at %s (limit %s)" $clock_port $skew $earliest $earliest_pin $xfb(clock_max_skew)]
   if {$latest > $xfb(clock_max_insertion)} {

@@ -105,9 +105,23 @@ foreach entry $macro_pins {
   if {$best eq {}} {
     $iterm connect [$block findNet $net_name]
     puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] stays on $net_name, which has no leaf"
-  } else {
-    $iterm connect $best
+    continue
   }
+
+  # One buffer a macro, beside its clock pins, fed from the leaf
+  set macro [$iterm getInst]
+  set buffer_name clkbuf_macro_[regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
+  set buffer [$block findInst $buffer_name]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $xfb(macro_clock_buffer)] $buffer_name]
+    set net [odb::dbNet_create $block ${buffer_name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+  $iterm connect [[$buffer findITerm Y] getNet]
 }
 
 # Propagated clocks from here on

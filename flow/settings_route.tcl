@@ -15,10 +15,11 @@ set xfb(cts_root_buffer)   BUFx16f_ASAP7_75t_SL
 set xfb(cts_wire_layer)    M5
 set xfb(cts_cluster_size)  30
 set xfb(cts_cluster_diameter) 50
-# Gates are cloned down to one a leaf cluster and drive their registers
-# directly, so that the tree reaches gates and free registers alike.
+# Gates are cloned down to one a leaf cluster, so that the tree reaches gates
+# and free registers at about the same depth.
 set xfb(icg_group_sinks)   30
 set xfb(icg_cell)          ICGx2_ASAP7_75t_L
+set xfb(macro_clock_buffer) BUFx4_ASAP7_75t_SL
 
 # Limits of the own clock check, from the plan's clocking targets
 set xfb(clock_max_insertion) 350
