@@ -72,7 +72,7 @@ xfb_openroad = mkdir -p $(XFB_BUILD)/logs $(XFB_BUILD)/reports && \
     flow/$(1).tcl > $(XFB_BUILD)/logs/$(or $(2),$(1)).log 2>&1 || \
   { tail -n 40 $(XFB_BUILD)/logs/$(or $(2),$(1)).log; echo "flow: $(1) failed, see $(XFB_BUILD)/logs/$(or $(2),$(1)).log"; exit 1; }
 
-.PHONY: synth $(XFB_STAGES) gds place route only \
+.PHONY: synth $(XFB_STAGES) gds place route only power-sources clock-check \
         ci-flow ci-flow-checks ci-checks-bad check-floorplan check-floorplan-bad congestion image clean-flow xfb-force
 
 xfb-force:
@@ -148,6 +148,38 @@ $(XFB_BUILD)/final.gds: $(call XFB_ODB,final) $(call XFB_STAMP,gds)
 	  -r $(FLOW_HOME)/util/def2stream.py > $(XFB_BUILD)/logs/gds.log 2>&1 || \
 	  { tail -n 30 $(XFB_BUILD)/logs/gds.log; echo "flow: gds failed"; exit 1; }
 	mv $@.new $@
+
+# ------------------------------------------------------------------
+# Supply feed for sign-off
+# ------------------------------------------------------------------
+# Written into the sign-off configuration, since the points must lie on the
+# routed database's straps
+power-sources: $(call XFB_ODB,final)
+	XFB_CHECK_ODB=$(call XFB_ODB,final) XFB_POWER_FRAGMENT=signoff/xfb_power.toml \
+	  $(OPENROAD) -no_init -no_splash -exit flow/power_sources.tcl > $(XFB_BUILD)/logs/power_sources.log 2>&1 || \
+	  { tail -n 20 $(XFB_BUILD)/logs/power_sources.log; echo "flow: power_sources failed"; exit 1; }
+	grep "^power_sources" $(XFB_BUILD)/logs/power_sources.log
+
+# ------------------------------------------------------------------
+# Clock tree check
+# ------------------------------------------------------------------
+# Insertion delay, skew and slew of the routed trees with their extracted
+# parasitics, each mode at each corner in a session of its own
+XFB_CLOCK_CASES := func-slow func-typ func-fast shift-slow shift-typ shift-fast
+
+clock-check: $(call XFB_ODB,final)
+	@mkdir -p $(XFB_BUILD)/reports/clock $(XFB_BUILD)/logs
+	@status=0; for case in $(XFB_CLOCK_CASES); do \
+	  XFB_CLOCK_MODE=$${case%-*} XFB_CLOCK_CORNER=$${case#*-} XFB_CHECK_ODB=$(call XFB_ODB,final) \
+	    XFB_CHECK_SPEF=$(XFB_BUILD)/final.spef XFB_CLOCK_REPORT=$(XFB_BUILD)/reports/clock/$$case.txt XFB_THREADS=2 \
+	    $(OPENROAD) -no_init -no_splash -exit flow/clock_check.tcl > $(XFB_BUILD)/logs/clock_$$case.log 2>&1 & \
+	done; wait; \
+	for case in $(XFB_CLOCK_CASES); do \
+	  report=$(XFB_BUILD)/reports/clock/$$case.txt; \
+	  if [ -s $$report ] && tail -n 1 $$report | grep -q "^CLOCK CHECK PASS"; then echo "$$case: pass"; \
+	  else status=1; echo "$$case:"; grep -h "FAIL\|insertion\|skew\|worst" $$report 2>/dev/null | grep -v "^FAIL slew " || \
+	    tail -n 5 $(XFB_BUILD)/logs/clock_$$case.log; fi; \
+	done; exit $$status
 
 # ------------------------------------------------------------------
 # Checks

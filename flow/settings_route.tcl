@@ -41,3 +41,10 @@ set xfb(antenna_iterations) 3
 set xfb(drt_end_iteration) 64
 set xfb(fill_cells)        {DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set xfb(rcx_rules)         $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# ------------------------------------------------------------------
+# Supply feed
+# ------------------------------------------------------------------
+# The top's bumps, one a rail every 43.2 um, which is two M9 strap pitches
+set xfb(bump_layer)        M9
+set xfb(bump_pitch)        43.2

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # xfb.toml : sign-off configuration of the A0 block
 # ----------------------------------------------------------------------------
-include = "signoff/xfb.limits.toml"
+include = ["signoff/xfb.limits.toml", "signoff/xfb_power.toml"]
 design  = "design.json"
 
 [files]
