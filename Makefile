@@ -8,14 +8,15 @@ THREADS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-signoff ci-xcheck ci-latency signoff model help
+.PHONY: all ci ci-signoff ci-xcheck ci-latency signoff b0-trial model help
 
 all: place
 
 help:
 	@echo "make ci         CI subset: lock, design, bench, mutants, flow to global placement, early sign-off, floorplan check"
 	@echo "make place      synthesis to detailed placement"
-	@echo "make signoff    every level from a clean checkout, sign-off and the own checks"
+	@echo "make route      clock tree, routing, fill and GDS"
+	@echo "make signoff    every result from a clean checkout to GDS, the own checks, B0 trial and sign-off"
 	@echo "make model      protocol models (outside CI)"
 
 include flow.mk
@@ -45,8 +46,23 @@ ci-latency:
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
-# The flow ends at detailed placement for now, so the whole run reports the
-# routed database, GDS and netlists as missing; those rows stand in
-# signoff/pending.
-signoff: place ci-xcheck
-	$(SIGNOFF) run signoff/xfb.toml -j $(THREADS)
+# Every result from a clean checkout: the flow to GDS, the supply feed, the own
+# checks and the B0 trial, then the whole sign-off run. Each step runs even
+# when one before it fails, and the target fails if any did.
+XFB_SIGNOFF_STEPS := power-sources clock-check own-checks ci-xcheck ci-latency b0-trial
+
+signoff: route
+	@status=0; for step in $(XFB_SIGNOFF_STEPS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step failed"; }; \
+	done; \
+	$(SIGNOFF) run signoff/xfb.toml -j $(THREADS) || status=1; exit $$status
+
+# B0's hold and transition margins on the A0 routed database
+b0-trial: $(XFB_BUILD)/final.odb
+	XFB_CHECK_ODB=$(XFB_BUILD)/final.odb XFB_CHECK_SPEF=$(XFB_BUILD)/final.spef \
+	  XFB_B0_REPORT=$(XFB_BUILD)/reports/b0_trial.txt \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/b0_trial.tcl > $(XFB_BUILD)/logs/b0_trial.log 2>&1 || \
+	  { tail -n 20 $(XFB_BUILD)/logs/b0_trial.log; echo "flow: b0_trial failed"; exit 1; }
+	cat $(XFB_BUILD)/reports/b0_trial.txt
+
+include own_checks.mk
