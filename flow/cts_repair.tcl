@@ -6,6 +6,15 @@ source flow/common.tcl
 xfb_open cts 1 1
 estimate_parasitics -placement
 
+# Electrical repair first: the cloned gates gave their enables and the scan
+# enable hundreds of new loads. Scan enable and scan mode are released from
+# case analysis for it, as at placement.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $xfb(slew_margin) -cap_margin $xfb(cap_margin)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+estimate_parasitics -placement
+
 # Setup, then hold with the fast corner's margin
 repair_timing -setup -setup_margin $xfb(cts_setup_margin) -repair_tns 0 \
   -max_iterations $xfb(cts_repair_iterations)
