@@ -4,6 +4,9 @@
 include = ["signoff/xfb.limits.toml", "signoff/xfb_power.toml"]
 design  = "design.json"
 
+# 190,000 placed cells: every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/xfb/synth.v"
 odb   = "build/xfb/final.odb"
