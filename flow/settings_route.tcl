@@ -28,7 +28,9 @@ set xfb(clock_max_slew)    80
 set xfb(macro_clock_pins)  {rclk wclk}
 set xfb(cts_setup_margin)  0
 set xfb(cts_hold_margin)   10
-set xfb(cts_repair_iterations) 2000
+# Setup repair after the tree is held to the worst paths: a pass slowed to
+# minutes an iteration on the gate enables of a tree with -660 ps to go.
+set xfb(cts_repair_iterations) 100
 
 # ------------------------------------------------------------------
 # Routing
