@@ -41,8 +41,8 @@ Unit                 Count  Function
                             ``INGRESS_DEPTH`` records held as one queue for each bank,
                             beat-order and credit checks, ingress credit count
 ``xfb_store_write``  2      one a bank (``seq[0]``), window and duplicate checks on
-                            arrival, choice among the bank's complete records, write
-                            register
+                            arrival, the bank's view of the port buffers, choice among
+                            its complete records, write register
 ``xfb_store``        1      2 banks of 7 ``fakeregfile_128x64``, one record a row at row
                             ``seq[7:1]``, read registers
 ``xfb_retire``       1      valid bitmap of 256 flops, retire pointer ``rp``, read rows,
@@ -92,17 +92,18 @@ from the edge at which its input register takes beat 1.
 Edge  Stage  Action
 ====  =====  ==================================================================
 0     I1     input register takes beat 1, window and duplicate checks, bank request
-1     W1     bank choice, write register loaded, the record's credit freed
-2     W2     macro write, valid bit set
-3     R1     retire advances ``rp``, macros take the rows of ``rp`` and ``rp+1``
-4     R2     read registers take the records
-5     P1     primitive assembly emits list vertices
-6     K1     line addresses and dword slots
-7     K2     dwords aligned to their slots
-8     K3     dwords merged, a finished line moves to its buffer's holding line
-9     Q1     oldest holding line written into the line queue macros
-10           AW slice loaded from the descriptor FIFO, ``axi_awvalid`` high
-11           W slice loaded from the line queue macros, ``axi_wvalid`` high
+1     W1     bank choice registered as ``take_slot``, record written to its port slot
+2     W2     write register loaded from the slot, slot cleared, the record's credit freed
+3     W3     macro write, valid bit set
+4     R1     retire advances ``rp``, macros take the rows of ``rp`` and ``rp+1``
+5     R2     read registers take the records
+6     P1     primitive assembly emits list vertices
+7     K1     line addresses and dword slots
+8     K2     pieces of each buffer grouped by line, group addresses
+9     K3     dwords rotated to their slots and merged, a finished line moves to its holding line
+10    Q1     oldest holding line written into the line queue macros
+11           AW slice loaded from the descriptor FIFO, ``axi_awvalid`` high
+12           W slice loaded from the line queue macros, ``axi_wvalid`` high
 ====  =====  ==================================================================
 
 Records and descriptors have the layout of *Forsythia-XFB interface*,
@@ -121,25 +122,46 @@ offers the record of ``rp`` or ``rp+1`` wins. Otherwise a record to be
 dropped goes first, and then the offer nearest to ``rp``, so the bank writes
 records in about the order in which retire needs them. Offers in the window
 differ by less than 256, so bit 8 of their 9-bit difference orders them
-without ``rp``. Bank contention therefore does not delay the record that
-retire is waiting for. The plan's round-robin across ports was replaced,
-because at two records a cycle it wrote records far ahead of the pointer
-first and left retirement waiting (run record *Bench 1*). A port can free two credits in
-one cycle, one in each bank, so each port counts its freed credits and
-``crd_ing[p]`` pulses from that count register, at most once a cycle.
+without ``rp``. The plan's round-robin across ports was replaced, because at
+two records a cycle it wrote records far ahead of the pointer first and left
+retirement waiting (run record *Bench 1*).
+
+Every record is written to a slot of its port buffer at W1, also one that
+is chosen at once, and the choice is registered as a one-hot ``take_slot``
+for each port. The write register is loaded from that slot at W2, and the
+port clears the slot and frees its credit at the same edge. Each bank keeps
+its own copy of what the choice reads from the buffers: the slots that hold
+its records not yet taken, their sequence numbers, drop flags and arrival
+order, and a flag for the record of ``rp`` or ``rp+1``. It also copies each
+port's sequence number at beat 0, so the only late input to the choice is a
+beat-1 valid that leaves out the sequence compare. A record that then fails
+that compare is never written, and a bank that chose it loads nothing. The
+choice knows the pointer one cycle late for an arrival (see below) and two
+cycles late for a buffered record, so bank contention can delay the record
+that retire is waiting for by up to two cycles after the pointer reaches it.
+
+A port can free two credits in one cycle, one in each bank, so each port
+counts its freed credits. ``crd_ing[p]`` pulses at most once a cycle, when
+the count is not zero or a take arrives in that cycle.
 
 The window and duplicate checks judge a record at its I1 edge, against
-``rp`` of that cycle. Each bank keeps a table of 128 rows, one a store row,
-holding bit 8 of the sequence number last accepted into the row. A record in
-the window whose bit 8 equals its row's entry is a copy of a record that is
-still buffered, in the write register or stored, and of two copies that
-arrive in one cycle the one on the higher port is the copy. The first copy
-to arrive is thus kept. Checking the valid bit alone is not enough, because
-a copy one cycle behind its original would reach the store before the
-original's valid bit is set. A record that fails a check still takes its
-turn in the bank choice, which then writes nothing, and its credit is freed
-at that edge. The errors and their outcomes are those of *Forsythia-XFB
-interface*, section 7.
+``rp`` of the cycle before. A sequence number is sent only after
+``crd_slot`` has returned its slot, at least two edges before its I1 edge, so
+every record in the window of ``rp`` is also in the window of the older
+pointer. A late copy of a record that retired at the last edge is dropped as
+a duplicate rather than as outside the window.
+
+Each bank keeps a table of 128 rows, one a store row, holding bit 8 of the
+sequence number last accepted into the row. A record in the window whose bit
+8 equals its row's entry is a copy of a record that is still buffered, in
+the write register or stored, and of two copies that arrive in one cycle the
+one on the higher port is the copy. The first copy to arrive is thus kept.
+Checking the valid bit alone is not enough, because a copy one cycle behind
+its original would reach the store before the original's valid bit is set. A
+record that fails a check still takes its turn in the bank choice, which
+then writes nothing, and its credit is freed at W2 as for any other record.
+The errors and their outcomes are those of *Forsythia-XFB interface*,
+section 7.
 
 A copy is told apart from the next record of its slot only while ``rp`` is
 at most 256 past its original. After that its sequence number is in the
@@ -221,8 +243,8 @@ gives the round trip, counted from the W1 edge that frees a credit.
 ====  ===============================================================================
 Edge  Event
 ====  ===============================================================================
-0     record loaded into its bank's write register, port's freed count incremented
-1     ``crd_ing[p]`` register pulses from the count
+0     bank choice registered as ``take_slot``
+1     ``crd_ing[p]`` register pulses from the take or the freed count, slot cleared
 2     sender samples the pulse
 3     sender launches beat 0 of a new record
 4     input register takes beat 0
@@ -253,8 +275,9 @@ B    Lines/cycle  Sender idle, no credit   Most records buffered, all ports
 ``INGRESS_DEPTH`` is 5, the round trip's 3 records plus 2 of backlog. The
 port buffers then hold 4 x 5 x 448 = 8,960 flops. The model also shows that
 the record that ``rp`` waits for retires at most 3 cycles after the later of
-its I1 edge and the pointer reaching it, at every depth, which is the
-uncontended I1 to R1 path.
+its I1 edge and the pointer reaching it, at every depth. That is the
+model's uncontended I1 to R1 path, and the W2 stage of Table 3, which the
+model does not hold, adds one edge to it.
 
 The rates of Table 5 hold only with this balanced dealing, which is the
 condition that *Forsythia-XFB interface*, section 4.5 states for the
@@ -330,22 +353,22 @@ records a cycle in order. Table 6 builds it from the stages of Table 3.
 =========================================================  ======
 Step                                                       Edges
 =========================================================  ======
-E(s) to the R1 edge of record s                            3
+E(s) to the R1 edge of record s                            4
 R1 to line queue write (Q1)                                6
 three more holding lines ahead of the line                 3
 line queue write to ``axi_wvalid``                         2
-Total                                                      14
+Total                                                      15
 =========================================================  ======
 
-The first three rows are the requirement's 12 cycles from ingress to the
-line queue. Retire takes two records a cycle in order, and a record's own
-path from I1 to R1 is 3 edges, so record s retires no later than E(s) + 3
-while primitive assembly and the packer keep up. The sizing model finds the
-same 3 cycles from the later of a record's I1 edge and the pointer reaching
-it (section 4.1). A bound counted from arrival alone cannot hold at the full
-input rate. Arrival and retirement then both run at two records a cycle, so
-the backlog that a late record leaves never drains, and E(s) carries it
-forward.
+The first three rows give 13 cycles from ingress to the line queue, one more
+than the requirement's 12. Retire takes two records a cycle in order, and a
+record's own path from I1 to R1 is 4 edges, so record s retires no later
+than E(s) + 4 while primitive assembly and the packer keep up. The sizing
+model, which does not hold the W2 stage, finds 3 cycles from the later of a
+record's I1 edge and the pointer reaching it (section 4.1). A bound counted
+from arrival alone cannot hold at the full input rate. Arrival and
+retirement then both run at two records a cycle, so the backlog that a late
+record leaves never drains, and E(s) carries it forward.
 
 The bound applies to lines whose vertices pass the packer without a waiting
 step (section 3.4). The sustained workload of section 12 never makes the
@@ -526,7 +549,7 @@ macro read to read register                             907.5 ps   240 ps read  
 write register to macro                                                         50 ps setup and 50 ps hold at every corner
 ``rp`` to the read rows of 14 macros                    907.5 ps   600 ps       before the macro's 50 ps setup
 retire loop, ``rp`` to ``rp``                           907.5 ps   850 ps       one cycle by requirement
-input register to bank write register (W1)              907.5 ps   800 ps       includes the choice among buffered records
+input register to bank choice register (W1)             907.5 ps   800 ps       includes the choice among buffered records
 packer stages K1, K2 and K3                             907.5 ps   800 ps each  routes over the macro columns on M5 to M7
 ============================================  ========  =========  ===========  ==============================================
 

@@ -81,17 +81,11 @@ module xfb #(
   // ------------------------------------------------------------------
   // Ingress ports
   // ------------------------------------------------------------------
+  logic [3:0]                                        record_start;
+  logic [3:0]                                        arrival_early;
   logic [3:0]                                        arrival_valid;
   logic [3:0][8:0]                                   arrival_seq;
-  logic [3:0][447:0]                                 arrival_data;
-  logic [1:0][3:0]                                   arrival_outside;
-  logic [1:0][3:0]                                   arrival_copy;
-  logic [1:0][3:0]                                   take_arrival;
-  logic [3:0][INGRESS_DEPTH-1:0]                     slot_valid;
-  logic [3:0][INGRESS_DEPTH-1:0][8:0]                slot_seq;
-  logic [3:0][INGRESS_DEPTH-1:0]                     slot_outside;
-  logic [3:0][INGRESS_DEPTH-1:0]                     slot_copy;
-  logic [3:0][INGRESS_DEPTH-1:0][INGRESS_DEPTH-1:0]  slot_older;
+  logic [3:0][INGRESS_DEPTH-1:0]                     arrival_slot;
   logic [3:0][INGRESS_DEPTH-1:0][447:0]              slot_data;
   logic [1:0][3:0][INGRESS_DEPTH-1:0]                take_slot;
   logic [3:0]                                        err_beat_order;
@@ -109,17 +103,11 @@ module xfb #(
       .ing_seq         (ing_seq[9*port +: 9]),
       .ing_data        (ing_data[224*port +: 224]),
       .crd_ing         (crd_ing[port]),
+      .record_start    (record_start[port]),
+      .arrival_early   (arrival_early[port]),
       .arrival_valid   (arrival_valid[port]),
       .arrival_seq     (arrival_seq[port]),
-      .arrival_data    (arrival_data[port]),
-      .arrival_outside ({arrival_outside[1][port], arrival_outside[0][port]}),
-      .arrival_copy    ({arrival_copy[1][port], arrival_copy[0][port]}),
-      .take_arrival    ({take_arrival[1][port], take_arrival[0][port]}),
-      .slot_valid      (slot_valid[port]),
-      .slot_seq        (slot_seq[port]),
-      .slot_outside    (slot_outside[port]),
-      .slot_copy       (slot_copy[port]),
-      .slot_older      (slot_older[port]),
+      .arrival_slot    (arrival_slot[port]),
       .slot_data       (slot_data[port]),
       .take_slot       ({take_slot[1][port], take_slot[0][port]}),
       .err_beat_order  (err_beat_order[port]),
@@ -157,17 +145,11 @@ module xfb #(
       .scan_en         (scan_en),
       .rp              (rp),
       .wanted_seq      (wanted_seq[bank]),
+      .record_start    (record_start),
+      .arrival_early   (arrival_early),
       .arrival_valid   (arrival_valid),
       .arrival_seq     (arrival_seq),
-      .arrival_data    (arrival_data),
-      .arrival_outside (arrival_outside[bank]),
-      .arrival_copy    (arrival_copy[bank]),
-      .take_arrival    (take_arrival[bank]),
-      .slot_valid      (slot_valid),
-      .slot_seq        (slot_seq),
-      .slot_outside    (slot_outside),
-      .slot_copy       (slot_copy),
-      .slot_older      (slot_older),
+      .arrival_slot    (arrival_slot),
       .slot_data       (slot_data),
       .take_slot       (take_slot[bank]),
       .write_valid     (write_valid[bank]),

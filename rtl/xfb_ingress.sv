@@ -15,20 +15,14 @@ module xfb_ingress #(
   input  logic [223:0]                                 ing_data,
   output logic                                         crd_ing,
 
-  // Record completed in the input register
+  // Record started and completed in the input register
+  output logic                                         record_start,
+  output logic                                         arrival_early,
   output logic                                         arrival_valid,
   output logic [8:0]                                   arrival_seq,
-  output logic [447:0]                                 arrival_data,
-  input  logic [1:0]                                   arrival_outside,
-  input  logic [1:0]                                   arrival_copy,
-  input  logic [1:0]                                   take_arrival,
+  output logic [INGRESS_DEPTH-1:0]                     arrival_slot,
 
-  // Record buffer, offered to both banks
-  output logic [INGRESS_DEPTH-1:0]                     slot_valid,
-  output logic [INGRESS_DEPTH-1:0][8:0]                slot_seq,
-  output logic [INGRESS_DEPTH-1:0]                     slot_outside,
-  output logic [INGRESS_DEPTH-1:0]                     slot_copy,
-  output logic [INGRESS_DEPTH-1:0][INGRESS_DEPTH-1:0]  slot_older,
+  // Record buffer, read by both banks
   output logic [INGRESS_DEPTH-1:0][447:0]              slot_data,
   input  logic [1:0][INGRESS_DEPTH-1:0]                take_slot,
 
@@ -76,6 +70,7 @@ module xfb_ingress #(
   logic                  order_error;
   logic                  credit_error;
   logic                  consume;
+  logic [447:0]          arrival_data;
 
   assign beat0            = in_valid & ~in_last;
   assign beat1            = in_valid & in_last;
@@ -85,9 +80,14 @@ module xfb_ingress #(
   assign credit_error     = beat0 & ~credit_available;
   assign consume          = beat0 & credit_available;
 
-  // A record whose beat 0 had no credit is dropped here, its error already counted
+  // A record whose beat 0 had no credit is dropped here, its error already counted.
+  // The banks keep their own copy of held_seq from record_start and may offer a
+  // record on arrival_early, which leaves out the sequence compare. A record that
+  // then fails it is never written, so a bank that chose it takes nothing.
   assign arrival_valid = beat1 & seq_match & held_credit;
+  assign arrival_early = beat1 & held & held_credit;
   assign arrival_seq   = in_seq;
+  assign record_start  = beat0;
   assign arrival_data  = {in_data, held_data};
 
   // Beat-0 register
@@ -130,34 +130,31 @@ module xfb_ingress #(
   // ------------------------------------------------------------------
   // Record buffer
   // ------------------------------------------------------------------
+  logic [INGRESS_DEPTH-1:0] slot_valid;
   logic [INGRESS_DEPTH-1:0] free_slot;
   logic [INGRESS_DEPTH-1:0] write_slot;
   logic [INGRESS_DEPTH-1:0] taken_slot;
-  logic                     keep_arrival;
-  logic                     arrival_bank;
 
   // Lowest empty slot. The credit check leaves one free for every record that completes.
   assign free_slot    = ~slot_valid & (slot_valid + 1'b1);
   assign write_slot   = arrival_valid ? free_slot : '0;
+  assign arrival_slot = write_slot;
   assign taken_slot   = take_slot[0] | take_slot[1];
-  assign keep_arrival = arrival_valid & ~(|take_arrival);
-  assign arrival_bank = in_seq[0];
 
+  // Every record is written to a slot, also one that a bank takes at once. The
+  // banks' takes come from registers and clear the slot one edge later, after the
+  // bank has read the record's data from it.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;
     end else begin
-      slot_valid <= (slot_valid & ~taken_slot) | (keep_arrival ? free_slot : '0);
+      slot_valid <= (slot_valid & ~taken_slot) | write_slot;
     end
   end
 
-  // Slot storage, one clock gate a slot. A record taken straight from the input
-  // register is still written into its free slot, which stays empty.
+  // Slot data, one clock gate a slot
   for (genvar i = 0; i < INGRESS_DEPTH; i++) begin : g_slot
     logic         slot_clk;
-    logic [8:0]   seq_q;
-    logic         outside_q;
-    logic         copy_q;
     logic [447:0] data_q;
 
     xfb_icg u_gate (
@@ -168,40 +165,10 @@ module xfb_ingress #(
     );
 
     always_ff @(posedge slot_clk) begin
-      seq_q     <= in_seq;
-      outside_q <= arrival_outside[arrival_bank];
-      copy_q    <= arrival_copy[arrival_bank];
-      data_q    <= arrival_data;
+      data_q <= arrival_data;
     end
 
-    assign slot_seq[i]     = seq_q;
-    assign slot_outside[i] = outside_q;
-    assign slot_copy[i]    = copy_q;
-    assign slot_data[i]    = data_q;
-  end
-
-  // Arrival order
-  // One bit per pair of slots, set when the higher slot is written. Pairs with an
-  // empty slot are never read, so the bits need no reset.
-  for (genvar i = 0; i < INGRESS_DEPTH; i++) begin : g_age_row
-    for (genvar j = 0; j < INGRESS_DEPTH; j++) begin : g_age
-      if (i < j) begin : g_pair
-        logic older_q;
-
-        always_ff @(posedge clk) begin
-          if (write_slot[j]) begin
-            older_q <= 1'b1;
-          end else if (write_slot[i]) begin
-            older_q <= 1'b0;
-          end
-        end
-
-        assign slot_older[i][j] = older_q;
-        assign slot_older[j][i] = ~older_q;
-      end else if (i == j) begin : g_self
-        assign slot_older[i][j] = 1'b0;
-      end
-    end
+    assign slot_data[i] = data_q;
   end
 
   // ------------------------------------------------------------------
@@ -216,18 +183,22 @@ module xfb_ingress #(
   logic [3:0]            grant_timer;
   logic                  grant;
 
-  // Every beat 0 that took a credit returns it once: when its record leaves for a
-  // bank, or when the record is dropped here for beat order.
-  assign bank_taken[0] = (|take_slot[0]) | take_arrival[0];
-  assign bank_taken[1] = (|take_slot[1]) | take_arrival[1];
+  // Every beat 0 that took a credit returns it once: when its record leaves its
+  // slot for a bank, or when the record is dropped here for beat order.
+  assign bank_taken[0] = |take_slot[0];
+  assign bank_taken[1] = |take_slot[1];
   assign held_dropped  = order_error & held & held_credit;
   assign beat_dropped  = beat0 & held & credit_available;
 
   assign freed = COUNT_BITS'(bank_taken[0]) + COUNT_BITS'(bank_taken[1]) + COUNT_BITS'(held_dropped) + COUNT_BITS'(beat_dropped);
 
   // The grant of INGRESS_DEPTH credits starts at the 16th edge after reset
-  assign grant        = (grant_timer == 4'd14);
-  assign credit_pulse = (credit_count != '0);
+  assign grant = (grant_timer == 4'd14);
+
+  // The banks' takes arrive from registers one edge after the choice, so a credit
+  // freed in this cycle pulses at once instead of passing through the count. That
+  // keeps the credit loop as short as when the count was loaded at the choice.
+  assign credit_pulse = (credit_count != '0) | (freed != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -67,41 +67,80 @@ module xfb_packer #(
   logic                 k1_in_valid;
 
   // The K1 input select is registered one-hot from the next skid state,
-  // with one copy for each group of 128 entry bits, because it fans out to
-  // every bit of the entry.
+  // with one copy for each group of 128 dword bits, because it fans out to
+  // every bit of the entry. The descriptors, vertex valids and flush have a
+  // copy of their own, which sits by the K1 pointer logic.
   localparam int CHUNK  = 128;
-  localparam int COPIES = (EW + CHUNK - 1) / CHUNK;
+  localparam int COPIES = (W * 384 + CHUNK - 1) / CHUNK + 1;
 
+  function automatic int copy_of(input int e);
+    if ((e >= W * 428) || (e % 428 >= 384)) begin
+      return COPIES - 1;
+    end
+    return ((e / 428) * 384 + e % 428) / CHUNK;
+  endfunction
+
+  function automatic logic [2:0] select_of(input logic [1:0] count, input logic pointer);
+    return {(count != 2'd0) & pointer, (count != 2'd0) & ~pointer, count == 2'd0};
+  endfunction
+
+  logic                       k1_taking;
+  logic [2:0]                 control_select;
+  logic [COPIES-2:0][2:0]     taken_select;
+  logic [COPIES-2:0][2:0]     held_select;
+  logic                       taken;
   logic [COPIES-1:0][2:0]     read_select;
-  logic [2:0]                 read_select_next;
+  logic [1:0]                 taken_count;
+  logic [1:0]                 held_count;
   logic                       skid_rd_ptr_next;
 
   assign skid_rd_ptr_next = skid_pop ? ~skid_rd_ptr : skid_rd_ptr;
-  assign read_select_next = {(skid_count_next != 2'd0) & skid_rd_ptr_next,
-                             (skid_count_next != 2'd0) & ~skid_rd_ptr_next,
-                             skid_count_next == 2'd0};
 
-  for (genvar c = 0; c < COPIES; c++) begin : g_read_select
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        read_select[c] <= 3'b001;
-      end else begin
-        read_select[c] <= read_select_next;
-      end
+  // Skid state after this edge for each outcome of the K1 load decision
+  assign taken_count = (skid_count != 2'd0) ? skid_count + {1'b0, in_valid} - 2'd1 : 2'd0;
+  assign held_count  = skid_count + {1'b0, in_valid};
+
+  // The dword copies hold the select for both outcomes, and one register of
+  // the decision picks between them, so the late decision drives a single
+  // flop instead of every copy.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control_select <= 3'b001;
+      taken          <= 1'b0;
+    end else begin
+      control_select <= select_of(skid_count_next, skid_rd_ptr_next);
+      taken          <= k1_taking;
     end
   end
 
+  for (genvar c = 0; c < COPIES - 1; c++) begin : g_read_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        taken_select[c] <= 3'b001;
+        held_select[c]  <= 3'b001;
+      end else begin
+        taken_select[c] <= select_of(taken_count, skid_rd_ptr ^ (skid_count != 2'd0));
+        held_select[c]  <= select_of(held_count, skid_rd_ptr);
+      end
+    end
+
+    assign read_select[c] = taken ? taken_select[c] : held_select[c];
+  end
+
+  assign read_select[COPIES-1] = control_select;
+
   always_comb begin
     for (int e = 0; e < EW; e++) begin
-      k1_in_entry[e] = (in_entry[e] & read_select[e / CHUNK][0]) |
-                       (skid_entry[0][e] & read_select[e / CHUNK][1]) |
-                       (skid_entry[1][e] & read_select[e / CHUNK][2]);
+      k1_in_entry[e] = (in_entry[e] & read_select[copy_of(e)][0]) |
+                       (skid_entry[0][e] & read_select[copy_of(e)][1]) |
+                       (skid_entry[1][e] & read_select[copy_of(e)][2]);
     end
   end
 
   assign k1_in_valid = (skid_count != 2'd0) | in_valid;
-  assign k1_load     = k1_in_valid & (~k1_valid | k1_advance);
+  assign k1_taking   = ~k1_valid | k1_advance;
+  assign k1_load     = k1_in_valid & k1_taking;
 
   assign skid_pop  = (skid_count != 2'd0) & k1_load;
   assign skid_push = in_valid & ((skid_count != 2'd0) | ~k1_load);
@@ -140,13 +179,13 @@ module xfb_packer #(
       .gated_clk   (skid_gclk[e])
     );
 
-    logic [EW-1:0] entry;
+    logic [EW-1:0] entry_inverted;
 
     always_ff @(posedge skid_gclk[e]) begin
-      entry <= in_entry;
+      entry_inverted <= ~in_entry;
     end
 
-    assign skid_entry[e] = entry;
+    assign skid_entry[e] = ~entry_inverted;
   end
 
   // ==========================================================================
@@ -353,10 +392,9 @@ module xfb_packer #(
   end
 
   // ==========================================================================
-  // K2: dwords rotated to their slots, line addresses, line groups
+  // K2: line addresses, line groups
   // ==========================================================================
 
-  logic [W-1:0][3:0][15:0][31:0]  aligned;
   logic [3:0][PIECES-1:0][33:0]   group_addr;
   logic [3:0][PIECES-1:0][15:0]   group_mask;
   logic [3:0][PIECES-1:0][15:0]   group_second;
@@ -366,35 +404,13 @@ module xfb_packer #(
   logic [3:0][33:0]               last_addr;
   logic [3:0][33:0]               tail_addr;
 
-  // Slot s takes record dword (s - rotate) mod 16; dwords 12 to 15 are zero
-  always_comb begin
-    for (int v = 0; v < W; v++) begin
-      for (int b = 0; b < 4; b++) begin
-        logic [15:0][31:0] source;
-        logic [15:0][31:0] first;
-        logic [15:0][31:0] second;
-        for (int s = 0; s < 16; s++) begin
-          source[s] = (s < 12) ? k1_dwords[v][32*s +: 32] : 32'd0;
-        end
-        for (int s = 0; s < 16; s++) begin
-          first[s] = '0;
-          for (int k = 0; k < 3; k++) begin
-            first[s] = first[s] | (source[(s + 16 - k) % 16] & {32{k1_rotate[v][b][k]}});
-          end
-        end
-        for (int s = 0; s < 16; s++) begin
-          second[s] = '0;
-          for (int k = 0; k < 3; k++) begin
-            second[s] = second[s] | (first[(s + 16 - 3 * k) % 16] & {32{k1_rotate[v][b][3 + k]}});
-          end
-        end
-        for (int s = 0; s < 16; s++) begin
-          aligned[v][b][s] = (second[s] & {32{k1_rotate[v][b][6]}}) |
-                             (second[(s + 16 - 9) % 16] & {32{k1_rotate[v][b][7]}});
-        end
-      end
-    end
-  end
+  // The line after a given one, tested bit by bit from the carry that each
+  // bit must receive, so the compare does not wait for an incrementer
+  function automatic logic line_follows(input logic [19:0] line, input logic [19:0] later);
+    logic [19:0] carry;
+    carry = {line[19:1] & ~later[19:1], line[0] | ~later[0]};
+    return (line ^ later ^ 20'd1) == {carry[18:0], 1'b0};
+  endfunction
 
   // Pieces in address order: each vertex gives its first line and the next
   always_comb begin
@@ -405,24 +421,28 @@ module xfb_packer #(
       logic [PIECES-1:0][33:0]      piece_addr;
       logic [PIECES-1:0][2:0]       piece_group;
       logic [19:0]                  last_line;
+      logic                         last_crosses;
       logic                         have_last;
       logic [2:0]                   count;
 
       have_last    = 1'b0;
       last_line    = 20'd0;
+      last_crosses = 1'b0;
       last_addr[b] = tail_addr[b];
       for (int v = 0; v < W; v++) begin
         logic [31:0] span;
         logic [19:0] line;
         logic [15:0] ones;
         logic        crosses;
+        logic        follows;
         ones    = 16'((17'd1 << k1_count[v][b]) - 17'd1);
         span    = {16'd0, ones} << k1_index[v][b][3:0];
         line    = k1_index[v][b][23:4];
         crosses = |span[31:16];
         piece_used[2*v]     = k1_write[v][b];
         piece_used[2*v+1]   = k1_write[v][b] & crosses;
-        piece_join[2*v]     = k1_write[v][b] & have_last & (line == last_line);
+        follows             = line_follows(last_line, line);
+        piece_join[2*v]     = k1_write[v][b] & have_last & (last_crosses ? follows : line == last_line);
         piece_join[2*v+1]   = 1'b0;
         piece_mask[2*v]     = span[15:0];
         piece_mask[2*v+1]   = span[31:16];
@@ -430,7 +450,8 @@ module xfb_packer #(
         piece_addr[2*v+1]   = cfg_base[b] + {14'd0, line} + 34'd1;
         if (k1_write[v][b]) begin
           have_last    = 1'b1;
-          last_line    = line + {19'd0, crosses};
+          last_line    = line;
+          last_crosses = crosses;
           last_addr[b] = crosses ? piece_addr[2*v+1] : piece_addr[2*v];
         end
       end
@@ -471,7 +492,9 @@ module xfb_packer #(
   // K2 register
   logic                           k2_valid;
   logic                           k2_flush;
-  logic [W-1:0][3:0][15:0][31:0]  k2_aligned;
+  logic [W-1:0][383:0]            k2_dwords;
+  logic [W-1:0][383:0]            k2_dwords_inverted;
+  logic [W-1:0][3:0][7:0]         k2_rotate;
   logic [3:0][PIECES-1:0][33:0]   k2_group_addr;
   logic [3:0][PIECES-1:0][15:0]   k2_group_mask;
   logic [3:0][PIECES-1:0][15:0]   k2_group_second;
@@ -491,16 +514,21 @@ module xfb_packer #(
   );
 
   always_ff @(posedge k2_gclk) begin
-    k2_flush        <= k1_flush;
-    k2_aligned      <= aligned;
-    k2_group_addr   <= group_addr;
-    k2_group_mask   <= group_mask;
-    k2_group_second <= group_second;
-    k2_group_full   <= group_full;
-    k2_group_count  <= group_count;
-    k2_continue     <= group_continue;
-    tail_addr       <= last_addr;
+    k2_flush           <= k1_flush;
+    k2_dwords_inverted <= ~k1_dwords;
+    k2_rotate          <= k1_rotate;
+    k2_group_addr      <= group_addr;
+    k2_group_mask      <= group_mask;
+    k2_group_second    <= group_second;
+    k2_group_full      <= group_full;
+    k2_group_count     <= group_count;
+    k2_continue        <= group_continue;
+    tail_addr          <= last_addr;
   end
+
+  // Wide data registers hold their dwords inverted. The kit's flops have an
+  // inverted output only, so this saves an inverter on every bit.
+  assign k2_dwords = ~k2_dwords_inverted;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -513,8 +541,42 @@ module xfb_packer #(
   end
 
   // ==========================================================================
-  // K3: merge into assembly lines, finished lines to holding lines
+  // K3: dwords rotated to their slots, merged into assembly lines
   // ==========================================================================
+
+  // The record dwords cross K2 unrotated, which keeps one copy of each
+  // vertex in the K2 register instead of one for every buffer.
+  logic [W-1:0][3:0][15:0][31:0]  aligned;
+
+  // Slot s takes record dword (s - rotate) mod 16; dwords 12 to 15 are zero
+  always_comb begin
+    for (int v = 0; v < W; v++) begin
+      for (int b = 0; b < 4; b++) begin
+        logic [15:0][31:0] source;
+        logic [15:0][31:0] first;
+        logic [15:0][31:0] second;
+        for (int s = 0; s < 16; s++) begin
+          source[s] = (s < 12) ? k2_dwords[v][32*s +: 32] : 32'd0;
+        end
+        for (int s = 0; s < 16; s++) begin
+          first[s] = '0;
+          for (int k = 0; k < 3; k++) begin
+            first[s] = first[s] | (source[(s + 16 - k) % 16] & {32{k2_rotate[v][b][k]}});
+          end
+        end
+        for (int s = 0; s < 16; s++) begin
+          second[s] = '0;
+          for (int k = 0; k < 3; k++) begin
+            second[s] = second[s] | (first[(s + 16 - 3 * k) % 16] & {32{k2_rotate[v][b][3 + k]}});
+          end
+        end
+        for (int s = 0; s < 16; s++) begin
+          aligned[v][b][s] = (second[s] & {32{k2_rotate[v][b][6]}}) |
+                             (second[(s + 16 - 9) % 16] & {32{k2_rotate[v][b][7]}});
+        end
+      end
+    end
+  end
 
   // A step finishes at most one line in each buffer. It is taken only when
   // every buffer that finishes a line has its holding line empty or leaving
@@ -653,24 +715,26 @@ module xfb_packer #(
       take           = ~{16{valid_copy}} | ({16{continues_copy}} & entry_mask[b][0]);
       second         = entry_second[b][at];
       second_install = entry_second[b][install_copy];
-      // The finish decision is the latest select, so it goes last
+      // The finish decision is the latest select. It picks between two
+      // one-hot selects of each slot, so every data bit sees one and-or.
       for (int s = 0; s < 16; s++) begin
         logic [2:0]   hold_select;
-        logic [1:0]   install_select;
-        logic [31:0]  install_data;
+        logic [2:0]   install_select;
+        logic [2:0]   asm_select;
         if (W > 1) begin
           hold_select    = {~take[s], take[s] & second[s], take[s] & ~second[s]};
-          install_select = {second_install[s], ~second_install[s]};
+          install_select = {1'b0, second_install[s], ~second_install[s]};
         end else begin
           hold_select    = {~take[s], 1'b0, take[s]};
-          install_select = 2'b01;
+          install_select = 3'b001;
         end
-        hold_data_next[b][s] = (k2_aligned[0][b][s] & {32{hold_select[0]}}) |
-                               (k2_aligned[W-1][b][s] & {32{hold_select[1]}}) |
+        asm_select           = finish_copy ? install_select : hold_select;
+        hold_data_next[b][s] = (aligned[0][b][s] & {32{hold_select[0]}}) |
+                               (aligned[W-1][b][s] & {32{hold_select[1]}}) |
                                (asm_data[b][s] & {32{hold_select[2]}});
-        install_data         = (k2_aligned[0][b][s] & {32{install_select[0]}}) |
-                               (k2_aligned[W-1][b][s] & {32{install_select[1]}});
-        asm_data_next[b][s]  = finish_copy ? install_data : hold_data_next[b][s];
+        asm_data_next[b][s]  = (aligned[0][b][s] & {32{asm_select[0]}}) |
+                               (aligned[W-1][b][s] & {32{asm_select[1]}}) |
+                               (asm_data[b][s] & {32{asm_select[2]}});
       end
     end
   end
@@ -704,30 +768,30 @@ module xfb_packer #(
 
     logic [33:0]        asm_addr_q;
     logic [15:0]        asm_mask_q;
-    logic [15:0][31:0]  asm_data_q;
+    logic [15:0][31:0]  asm_data_inverted;
     logic [33:0]        hold_addr_q;
     logic [15:0]        hold_mask_q;
-    logic [15:0][31:0]  hold_data_q;
+    logic [15:0][31:0]  hold_data_inverted;
 
     // The mask is read only while the line is valid, so it needs no reset
     always_ff @(posedge asm_gclk) begin
-      asm_addr_q  <= asm_addr_next[b];
-      asm_mask_q  <= asm_mask_next[b];
-      asm_data_q  <= asm_data_next[b];
+      asm_addr_q        <= asm_addr_next[b];
+      asm_mask_q        <= asm_mask_next[b];
+      asm_data_inverted <= ~asm_data_next[b];
     end
 
     always_ff @(posedge hold_gclk) begin
-      hold_addr_q <= hold_addr_next[b];
-      hold_mask_q <= hold_mask_next[b];
-      hold_data_q <= hold_data_next[b];
+      hold_addr_q        <= hold_addr_next[b];
+      hold_mask_q        <= hold_mask_next[b];
+      hold_data_inverted <= ~hold_data_next[b];
     end
 
     assign asm_addr[b]  = asm_addr_q;
     assign asm_mask[b]  = asm_mask_q;
-    assign asm_data[b]  = asm_data_q;
+    assign asm_data[b]  = ~asm_data_inverted;
     assign hold_addr[b] = hold_addr_q;
     assign hold_mask[b] = hold_mask_q;
-    assign hold_data[b] = hold_data_q;
+    assign hold_data[b] = ~hold_data_inverted;
 
     (* keep *)
     always_ff @(posedge clk) begin

@@ -69,9 +69,9 @@ module xfb_prim_asm #(
       end
       low_pair  = pair_at_most(counted[0], counted[1]);
       high_pair = pair_at_most(counted[2], counted[3]);
-      fits      = low_pair[0] & high_pair[12];
-      for (int n = 1; n <= 12; n++) begin
-        fits = fits | (low_pair[n] & ~low_pair[n - 1] & high_pair[12 - n]);
+      fits      = 1'b0;
+      for (int n = 0; n <= 12; n++) begin
+        fits = fits | (low_pair[n] & high_pair[12 - n]);
       end
       shape_ok[k]    = rec_valid[k] & (rec_data[k][430:428] < 3'd6);
       count_ok[k]    = fits;
@@ -149,9 +149,9 @@ module xfb_prim_asm #(
   // Window position k reads queue entry head + k while k < count, and
   // arriving record k - count after that. The one-hot selects are
   // registered from the next head and count, so the window mux starts from
-  // flops. Each group of 64 data bits has its own select copy.
+  // flops. Each half of the data bits has its own select copy.
   localparam int SOURCES = DEPTH + W;
-  localparam int CHUNK   = 64;
+  localparam int CHUNK   = 216;
   localparam int COPIES  = (428 + CHUNK - 1) / CHUNK;
 
   logic [SOURCES-1:0][RB-1:0]             source_record;
@@ -584,10 +584,17 @@ module xfb_prim_asm #(
     .gated_clk   (history_gclk)
   );
 
+  // Held inverted, as the output register below
+  logic [427:0] history_first_inverted;
+  logic [427:0] history_second_inverted;
+
   always_ff @(posedge history_gclk) begin
-    history_first  <= pick(source_data, first_select);
-    history_second <= pick(source_data, second_select);
+    history_first_inverted  <= ~pick(source_data, first_select);
+    history_second_inverted <= ~pick(source_data, second_select);
   end
+
+  assign history_first  = ~history_first_inverted;
+  assign history_second = ~history_second_inverted;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -669,11 +676,17 @@ module xfb_prim_asm #(
     .gated_clk   (output_gclk)
   );
 
+  // The data registers hold their bits inverted. The kit's flops have an
+  // inverted output only, so this saves an inverter on every bit.
+  logic [W-1:0][427:0] vtx_data_inverted;
+
   always_ff @(posedge output_gclk) begin
     for (int j = 0; j < W; j++) begin
-      vtx_data[j] <= pick(source_data, slot_select[j]);
+      vtx_data_inverted[j] <= ~pick(source_data, slot_select[j]);
     end
   end
+
+  assign vtx_data = ~vtx_data_inverted;
 
   always_ff @(posedge clk) begin
     if (rst) begin

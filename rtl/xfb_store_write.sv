@@ -11,20 +11,14 @@ module xfb_store_write #(
   input  logic [8:0]                                        rp,
   input  logic [8:1]                                        wanted_seq,
 
-  // Records just completed on the four ports
+  // Records started and completed on the four ports, and the slots they are written to
+  input  logic [3:0]                                        record_start,
+  input  logic [3:0]                                        arrival_early,
   input  logic [3:0]                                        arrival_valid,
   input  logic [3:0][8:0]                                   arrival_seq,
-  input  logic [3:0][447:0]                                 arrival_data,
-  output logic [3:0]                                        arrival_outside,
-  output logic [3:0]                                        arrival_copy,
-  output logic [3:0]                                        take_arrival,
+  input  logic [3:0][INGRESS_DEPTH-1:0]                     arrival_slot,
 
   // Buffered records of the four ports
-  input  logic [3:0][INGRESS_DEPTH-1:0]                     slot_valid,
-  input  logic [3:0][INGRESS_DEPTH-1:0][8:0]                slot_seq,
-  input  logic [3:0][INGRESS_DEPTH-1:0]                     slot_outside,
-  input  logic [3:0][INGRESS_DEPTH-1:0]                     slot_copy,
-  input  logic [3:0][INGRESS_DEPTH-1:0][INGRESS_DEPTH-1:0]  slot_older,
   input  logic [3:0][INGRESS_DEPTH-1:0][447:0]              slot_data,
   output logic [3:0][INGRESS_DEPTH-1:0]                     take_slot,
 
@@ -39,44 +33,93 @@ module xfb_store_write #(
 );
 
   // ------------------------------------------------------------------
+  // Pointer copies
+  // ------------------------------------------------------------------
+  // The bank works from rp and wanted_seq as they were one edge earlier, which
+  // keeps the pointer's wire across the die out of the choice. Retire moves on by
+  // two records at most, so an old wanted_seq only costs an urgent pick now and
+  // then, and the nearest order still favours the right record.
+  logic [8:0] rp_last;
+  logic [8:1] wanted_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rp_last     <= '0;
+      wanted_last <= '0;
+    end else begin
+      rp_last     <= rp;
+      wanted_last <= wanted_seq;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Records in the input registers
+  // ------------------------------------------------------------------
+  // Each port's sequence number is copied here from beat 0, as the port does for
+  // its own beat-1 compare, so the choice needs only arrival_early from the port.
+  logic [3:0][8:0] pending_seq;
+  logic [3:0]      pending_mine;
+  logic [3:0]      pending_outside;
+  logic [3:0]      pending_urgent;
+  logic [3:0]      mine;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (record_start[p]) begin
+        pending_seq[p] <= arrival_seq[p];
+      end
+    end
+  end
+
+  // Bit 8 of seq - rp_last, the borrow of the low byte folded into the top bit
+  for (genvar p = 0; p < 4; p++) begin : g_pending
+    logic [8:0] seq;
+
+    assign seq                = pending_seq[p];
+    assign pending_mine[p]    = (seq[0] == BANK[0]);
+    assign pending_outside[p] = seq[8] ^ rp_last[8] ^ (seq[7:0] < rp_last[7:0]);
+    assign pending_urgent[p]  = (seq[8:1] == wanted_last);
+    assign mine[p]            = arrival_valid[p] & pending_mine[p];
+  end
+
+  // ------------------------------------------------------------------
   // Arrival checks
   // ------------------------------------------------------------------
   // Copies are judged in arrival order. Each row keeps seq[8] of the last record
   // accepted into it, so an arrival in the window with the same seq[8] copies a
   // record still buffered, being written or stored. Rows start at 1 because the
   // first window holds seqs 0 to 255 only.
-  logic [127:0]    lap;
-  logic [3:0]      mine;
-  logic [3:0]      accept;
-  logic [3:0][6:0] arrival_row;
-  logic [3:0]      arrival_lap;
+  //
+  // The window is judged against rp_last. A seq is sent only after crd_slot has
+  // returned its slot, which leaves the register at least one edge after the
+  // retirement that freed it, and beat 1 reaches the input register two edges
+  // later still. So every record sent in the window of rp lies in the window of
+  // rp_last. A late copy of a record retired at the last edge is dropped as a
+  // duplicate instead of as outside the window.
+  logic [127:0] lap;
+  logic [3:0]   accept;
+  logic [3:0]   arrival_outside;
+  logic [3:0]   arrival_copy;
 
   for (genvar p = 0; p < 4; p++) begin : g_arrival
     logic [8:0] seq;
-    logic       outside;
     logic       lap_hit;
     logic [3:0] same;
 
-    assign seq            = arrival_seq[p];
-    assign arrival_row[p] = seq[7:1];
-    assign arrival_lap[p] = seq[8];
-    assign mine[p]        = arrival_valid[p] & (seq[0] == BANK[0]);
-
-    // Bit 8 of seq - rp, the borrow of the low byte folded into the top bit
-    assign outside = seq[8] ^ rp[8] ^ (seq[7:0] < rp[7:0]);
+    assign seq     = pending_seq[p];
     assign lap_hit = (lap[seq[7:1]] == seq[8]);
 
     for (genvar q = 0; q < 4; q++) begin : g_lower
       if (q < p) begin : g_compare
-        assign same[q] = arrival_valid[q] & (arrival_seq[q] == seq);
+        assign same[q] = arrival_valid[q] & (pending_seq[q] == seq);
       end else begin : g_none
         assign same[q] = 1'b0;
       end
     end
 
-    assign arrival_outside[p] = mine[p] & outside;
-    assign arrival_copy[p]    = mine[p] & ~outside & (lap_hit | (|same));
-    assign accept[p]          = mine[p] & ~outside & ~lap_hit & ~(|same);
+    assign arrival_outside[p] = mine[p] & pending_outside[p];
+    assign arrival_copy[p]    = mine[p] & ~pending_outside[p] & (lap_hit | (|same));
+    assign accept[p]          = mine[p] & ~pending_outside[p] & ~lap_hit & ~(|same);
   end
 
   always_ff @(posedge clk) begin
@@ -85,7 +128,79 @@ module xfb_store_write #(
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (accept[p]) begin
-          lap[arrival_row[p]] <= arrival_lap[p];
+          lap[pending_seq[p][7:1]] <= pending_seq[p][8];
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Buffered records
+  // ------------------------------------------------------------------
+  // The bank keeps its own view of the port buffers: which slots hold its records
+  // and have not been taken, their seq[8:1], drop flags and arrival order, and
+  // whether each is the record of wanted_seq. The ports write their slots at the
+  // same edges through arrival_slot. Only valid slots are read, so the rest need
+  // no reset.
+  logic [3:0][INGRESS_DEPTH-1:0]                    slot_valid;
+  logic [3:0][INGRESS_DEPTH-1:0][8:1]               slot_seq;
+  logic [3:0][INGRESS_DEPTH-1:0]                    slot_outside;
+  logic [3:0][INGRESS_DEPTH-1:0]                    slot_copy;
+  logic [3:0][INGRESS_DEPTH-1:0]                    slot_urgent;
+  logic [3:0][INGRESS_DEPTH-1:0][INGRESS_DEPTH-1:0] slot_older;
+  logic [3:0][INGRESS_DEPTH-1:0]                    next_take;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < INGRESS_DEPTH; i++) begin
+        if (arrival_slot[p][i]) begin
+          slot_seq[p][i]     <= pending_seq[p][8:1];
+          slot_outside[p][i] <= arrival_outside[p];
+          slot_copy[p][i]    <= arrival_copy[p];
+        end
+      end
+    end
+  end
+
+  // Urgent flags, registered from wanted_last. A slot's flag thus lags the pointer
+  // by two cycles and the arrival's compare by one, which only delays an urgent pick.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < INGRESS_DEPTH; i++) begin
+        slot_urgent[p][i] <= ((arrival_slot[p][i] ? pending_seq[p][8:1] : slot_seq[p][i]) == wanted_last);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        slot_valid[p] <= (slot_valid[p] | (pending_mine[p] ? arrival_slot[p] : '0)) & ~next_take[p];
+      end
+    end
+  end
+
+  // Arrival order, one bit per pair of slots, set when the higher slot is written
+  for (genvar p = 0; p < 4; p++) begin : g_age_port
+    for (genvar i = 0; i < INGRESS_DEPTH; i++) begin : g_age_row
+      for (genvar j = 0; j < INGRESS_DEPTH; j++) begin : g_age
+        if (i < j) begin : g_pair
+          logic older_q;
+
+          always_ff @(posedge clk) begin
+            if (arrival_slot[p][j]) begin
+              older_q <= 1'b1;
+            end else if (arrival_slot[p][i]) begin
+              older_q <= 1'b0;
+            end
+          end
+
+          assign slot_older[p][i][j] = older_q;
+          assign slot_older[p][j][i] = ~older_q;
+        end else if (i == j) begin : g_self
+          assign slot_older[p][i][j] = 1'b0;
         end
       end
     end
@@ -96,47 +211,32 @@ module xfb_store_write #(
   // ------------------------------------------------------------------
   // The bank's record of rp or rp+1 (wanted_seq) is urgent. A port offers its lowest
   // urgent slot, else an urgent arrival, else its oldest slot, else its arrival.
+  // The slot offer is formed first, and the arrival, known late, replaces it.
   logic [3:0][INGRESS_DEPTH-1:0] pick_slot;
   logic [3:0]                    pick_arrival;
   logic [3:0]                    port_valid;
   logic [3:0]                    port_urgent;
-  logic [3:0]                    port_outside;
-  logic [3:0]                    port_copy;
-  logic [3:0][6:0]               port_row;
-  logic [3:0][8:0]               port_seq;
-  logic [3:0]                    port_drop;
-  logic [3:0][447:0]             port_data;
+  logic [3:0][8:1]               port_slot_seq;
+  logic [3:0]                    port_slot_drop;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
-    logic [INGRESS_DEPTH-1:0]              candidate;
-    logic [INGRESS_DEPTH-1:0]              urgent;
-    logic [INGRESS_DEPTH-1:0]              first_urgent;
-    logic [INGRESS_DEPTH-1:0]              oldest;
-    logic [INGRESS_DEPTH-1:0][6:0]         row;
-    logic [INGRESS_DEPTH-1:0]              slot_pick;
-    logic                                  arrival_pick;
-    logic [INGRESS_DEPTH-1:0]              outside_flags;
-    logic [INGRESS_DEPTH-1:0]              copy_flags;
-    logic [INGRESS_DEPTH-1:0][447:0]       slot_record;
-    logic                                  urgent_arrival;
-    logic                                  arrival_outside_pick;
-    logic                                  arrival_copy_pick;
-    logic [6:0]                            arrival_row_pick;
-    logic [447:0]                          arrival_data_pick;
-    logic                                  offer_outside;
-    logic                                  offer_copy;
-    logic [6:0]                            offer_row;
-    logic [8:0]                            offer_seq;
-    logic [447:0]                          offer_data;
+    logic [INGRESS_DEPTH-1:0] candidate;
+    logic [INGRESS_DEPTH-1:0] urgent;
+    logic [INGRESS_DEPTH-1:0] first_urgent;
+    logic [INGRESS_DEPTH-1:0] oldest;
+    logic [INGRESS_DEPTH-1:0] slot_offer;
+    logic [8:1]               slot_offer_seq;
+    logic                     slot_offer_drop;
+    logic                     offered;
+    logic                     urgent_arrival;
+    logic                     arrival_offer;
+    logic                     arrival_pick;
+
+    assign candidate = slot_valid[p];
+    assign urgent    = candidate & slot_urgent[p];
 
     for (genvar i = 0; i < INGRESS_DEPTH; i++) begin : g_slot
-      logic [8:0]               seq;
       logic [INGRESS_DEPTH-1:0] older;
-
-      assign seq          = slot_seq[p][i];
-      assign row[i]       = seq[7:1];
-      assign candidate[i] = slot_valid[p][i] & (seq[0] == BANK[0]);
-      assign urgent[i]    = candidate[i] & (seq[8:1] == wanted_seq);
 
       for (genvar j = 0; j < INGRESS_DEPTH; j++) begin : g_older
         assign older[j] = slot_older[p][j][i];
@@ -145,54 +245,31 @@ module xfb_store_write #(
       assign oldest[i] = candidate[i] & ~(|(candidate & older));
     end
 
-    assign urgent_arrival = mine[p] & (arrival_row[p] == wanted_seq[7:1]) & (arrival_lap[p] == wanted_seq[8]);
-    assign first_urgent   = urgent & (~urgent + 1'b1);
-
-    assign slot_pick     = (|urgent) ? first_urgent : (urgent_arrival ? '0 : oldest);
-    assign arrival_pick  = mine[p] & ~(|urgent) & (urgent_arrival | ~(|candidate));
-    assign outside_flags = slot_outside[p];
-    assign copy_flags    = slot_copy[p];
-    assign slot_record   = slot_data[p];
-
-    assign pick_slot[p]    = slot_pick;
-    assign pick_arrival[p] = arrival_pick;
-    assign port_valid[p]   = (|candidate) | mine[p];
-    assign port_urgent[p]  = (|urgent) | urgent_arrival;
-
-    // Offered record
-    assign arrival_outside_pick = arrival_pick & arrival_outside[p];
-    assign arrival_copy_pick    = arrival_pick & arrival_copy[p];
-    assign arrival_row_pick     = arrival_pick ? arrival_row[p] : 7'd0;
-    assign arrival_data_pick    = arrival_pick ? arrival_data[p] : 448'd0;
+    assign first_urgent = urgent & (~urgent + 1'b1);
+    assign slot_offer   = (|urgent) ? first_urgent : oldest;
+    assign offered      = |candidate;
 
     always_comb begin
-      offer_outside = arrival_outside_pick;
-      offer_copy    = arrival_copy_pick;
-      offer_row     = arrival_row_pick;
-      offer_data    = arrival_data_pick;
+      slot_offer_seq  = '0;
+      slot_offer_drop = 1'b0;
       for (int i = 0; i < INGRESS_DEPTH; i++) begin
-        offer_outside = offer_outside | (slot_pick[i] & outside_flags[i]);
-        offer_copy    = offer_copy | (slot_pick[i] & copy_flags[i]);
-        offer_row     = offer_row | (slot_pick[i] ? row[i] : 7'd0);
-        offer_data    = offer_data | (slot_pick[i] ? slot_record[i] : 448'd0);
+        slot_offer_seq  = slot_offer_seq | (slot_offer[i] ? slot_seq[p][i] : 8'd0);
+        slot_offer_drop = slot_offer_drop | (slot_offer[i] & (slot_outside[p][i] | slot_copy[p][i]));
       end
     end
 
     // The order across ports takes only the fast window check of an arrival,
     // since its copy check waits for the row table.
-    always_comb begin
-      offer_seq = arrival_pick ? arrival_seq[p] : 9'd0;
-      for (int i = 0; i < INGRESS_DEPTH; i++) begin
-        offer_seq = offer_seq | (slot_pick[i] ? slot_seq[p][i] : 9'd0);
-      end
-    end
-    assign port_seq[p]  = offer_seq;
-    assign port_drop[p] = offer_outside | (|(slot_pick & copy_flags));
+    assign arrival_offer  = arrival_early[p] & pending_mine[p];
+    assign urgent_arrival = arrival_offer & pending_urgent[p];
+    assign arrival_pick   = arrival_offer & ~(|urgent) & (urgent_arrival | ~offered);
 
-    assign port_outside[p] = offer_outside;
-    assign port_copy[p]    = offer_copy;
-    assign port_row[p]     = offer_row;
-    assign port_data[p]    = offer_data;
+    assign pick_slot[p]    = slot_offer;
+    assign pick_arrival[p] = arrival_pick;
+    assign port_valid[p]   = offered | arrival_offer;
+    assign port_urgent[p]  = (|urgent) | urgent_arrival;
+    assign port_slot_seq[p]  = slot_offer_seq;
+    assign port_slot_drop[p] = slot_offer_drop;
   end
 
   // ------------------------------------------------------------------
@@ -202,29 +279,57 @@ module xfb_store_write #(
   // retire waits for, the lower port's goes first. Otherwise the offer nearest to rp
   // wins, so the bank writes records in about the order that retire needs them; at
   // two records a cycle a turn-based choice leaves the pointer waiting. Offers in the
-  // window differ by less than 256, so bit 8 of their difference orders them without
-  // rp. Records to be dropped go first, so that they never wait for long.
-  logic [3:0] urgent_grant;
-  logic [3:0] nearest_grant;
-  logic [3:0] grant;
-  logic       any_urgent;
-  logic       take;
+  // window differ by less than 256, so the top bit of the difference of their
+  // seq[8:1] orders them without rp. Records to be dropped go first, so that they
+  // never wait for long.
+  //
+  // Each pair of ports is ordered four times ahead of the arrivals, for a slot or an
+  // arrival offered on either side, and the late arrival picks select the result.
+  // The lower port's result decides both directions, so two offers never both win.
+  logic [3:0][3:0] ahead;
+  logic [3:0]      urgent_grant;
+  logic [3:0]      nearest_grant;
+  logic [3:0]      grant;
+  logic            any_urgent;
 
   assign any_urgent   = |port_urgent;
-  assign take         = |port_valid;
   assign urgent_grant = port_urgent & (~port_urgent + 1'b1);
+
+  for (genvar p = 0; p < 4; p++) begin : g_order
+    for (genvar q = 0; q < 4; q++) begin : g_other
+      if (p < q) begin : g_pair
+        logic [3:0] ahead_case;
+
+        always_comb begin
+          for (int c = 0; c < 4; c++) begin
+            logic [8:1] seq_p;
+            logic [8:1] seq_q;
+            logic       drop_p;
+            logic       drop_q;
+            logic [8:1] distance;
+            seq_p         = c[1] ? pending_seq[p][8:1] : port_slot_seq[p];
+            seq_q         = c[0] ? pending_seq[q][8:1] : port_slot_seq[q];
+            drop_p        = c[1] ? pending_outside[p] : port_slot_drop[p];
+            drop_q        = c[0] ? pending_outside[q] : port_slot_drop[q];
+            distance      = seq_p - seq_q;
+            ahead_case[c] = (drop_p & ~drop_q) | ((drop_p == drop_q) & (distance[8] | (distance == 8'd0)));
+          end
+        end
+
+        assign ahead[p][q] = ahead_case[{pick_arrival[p], pick_arrival[q]}];
+        assign ahead[q][p] = ~ahead[p][q];
+      end else if (p == q) begin : g_self
+        assign ahead[p][q] = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       nearest_grant[p] = port_valid[p];
       for (int q = 0; q < 4; q++) begin
         if (q != p) begin
-          logic [8:0] distance;
-          logic       ahead;
-          distance = port_seq[p] - port_seq[q];
-          ahead    = (port_drop[p] & ~port_drop[q]) |
-                     ((port_drop[p] == port_drop[q]) & (distance[8] | ((distance == 9'd0) & (p < q))));
-          nearest_grant[p] = nearest_grant[p] & (~port_valid[q] | ahead);
+          nearest_grant[p] = nearest_grant[p] & (~port_valid[q] | ahead[p][q]);
         end
       end
     end
@@ -232,44 +337,70 @@ module xfb_store_write #(
 
   assign grant = any_urgent ? urgent_grant : nearest_grant;
 
+  // An arrival is written to its slot at the edge that takes it, so the take names
+  // a slot in every case. The record's row, data and drop flags are read from that
+  // slot in the next cycle.
+  //
+  // The take is registered twice: take_slot for the ports and take_select beside
+  // the data select, so that neither load pulls the other's register across the
+  // die. take_select has no reset to keep the two apart in synthesis. It is zero
+  // from the second edge of reset, once no slot is valid and no arrival offered.
+  logic [3:0][INGRESS_DEPTH-1:0] take_select;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      take_slot[p]    = grant[p] ? pick_slot[p] : '0;
-      take_arrival[p] = grant[p] & pick_arrival[p];
+      next_take[p] = grant[p] ? (pick_arrival[p] ? arrival_slot[p] : pick_slot[p]) : '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_slot <= '0;
+    end else begin
+      take_slot <= next_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_select <= next_take;
   end
 
   // ------------------------------------------------------------------
   // Write register
   // ------------------------------------------------------------------
-  logic         next_outside;
-  logic         next_copy;
-  logic [6:0]   next_row;
-  logic [447:0] next_data;
+  logic         taken;
+  logic         taken_outside;
+  logic         taken_copy;
+  logic [6:0]   taken_row;
+  logic [447:0] taken_data;
 
   always_comb begin
-    next_outside = 1'b0;
-    next_copy    = 1'b0;
-    next_row     = '0;
-    next_data    = '0;
+    taken_outside = 1'b0;
+    taken_copy    = 1'b0;
+    taken_row     = '0;
+    taken_data    = '0;
     for (int p = 0; p < 4; p++) begin
-      next_outside = next_outside | (grant[p] & port_outside[p]);
-      next_copy    = next_copy | (grant[p] & port_copy[p]);
-      next_row     = next_row | (grant[p] ? port_row[p] : 7'd0);
-      next_data    = next_data | (grant[p] ? port_data[p] : 448'd0);
+      for (int i = 0; i < INGRESS_DEPTH; i++) begin
+        taken_outside = taken_outside | (take_select[p][i] & slot_outside[p][i]);
+        taken_copy    = taken_copy | (take_select[p][i] & slot_copy[p][i]);
+        taken_row     = taken_row | (take_select[p][i] ? slot_seq[p][i][7:1] : 7'd0);
+        taken_data    = taken_data | (take_select[p][i] ? slot_data[p][i] : 448'd0);
+      end
     end
   end
 
-  // A record taken for a drop leaves the write register empty and returns its credit
+  assign taken = |take_select;
+
+  // A record taken for a drop leaves the write register empty
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid   <= 1'b0;
       err_window    <= 1'b0;
       err_duplicate <= 1'b0;
     end else begin
-      write_valid   <= take & ~next_outside & ~next_copy;
-      err_window    <= next_outside;
-      err_duplicate <= next_copy;
+      write_valid   <= taken & ~taken_outside & ~taken_copy;
+      err_window    <= taken_outside;
+      err_duplicate <= taken_copy;
     end
   end
 
@@ -277,14 +408,14 @@ module xfb_store_write #(
 
   xfb_icg u_write_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (taken),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    write_row  <= next_row;
-    write_data <= next_data;
+    write_row  <= taken_row;
+    write_data <= taken_data;
   end
 
 endmodule
