@@ -23,7 +23,9 @@ read_sdc constraints/xfb_${mode}.sdc
 if {$spef ne ""} {
   read_spef $spef
 } else {
+  # Clock wires as the flow estimates them, on the tree's own layer
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer $xfb(cts_wire_layer)
   estimate_parasitics -placement
 }
 

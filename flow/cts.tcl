@@ -5,124 +5,86 @@ source flow/common.tcl
 
 xfb_open detail_place
 set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
 
 # Macro clock pins off the tree builder
 # The builder would put the register files on a macro tree of their own, whose
 # arrival then differs from the flops' by over 100 ps. Their pins are taken off
-# and hung on the register tree's nearest leaf afterwards.
-set macro_pins {}
+# here and get a leaf buffer of their own once the gates are cloned.
+set macro_pins [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach name $xfb(macro_clock_pins) {
     set iterm [$inst findITerm $name]
-    set net [$iterm getNet]
-    lappend macro_pins [list $iterm [$net getName]]
+    dict lappend macro_pins $inst [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
 }
-puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
+puts "cts: [llength [dict values $macro_pins]] macros' clock pins taken off the tree"
 
 source flow/icg_split.tcl
+
+# One buffer at each macro clock pin
+# The two clock pins of a register file lie far apart, and a buffer between
+# them would drive the wire to both.
+set buffer_master [[ord::get_db] findMaster $xfb(macro_clock_buffer)]
+dict for {macro pins} $macro_pins {
+  foreach entry $pins {
+    lassign $entry iterm clock_net
+    set buffer_name clkbuf_macro_[regsub -all {[^A-Za-z0-9_]} [$macro getName] _]_[[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    set net [odb::dbNet_create $block ${buffer_name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+}
 detailed_placement
 
 # Tree
+# Only the port nets get a tree, to the leaf drivers, so nothing is built
+# below a gate or a leaf buffer. Without -repair_clock_nets the port's wire
+# to the root gets no buffers ahead of the tree.
 set_wire_rc -clock -layer $xfb(cts_wire_layer)
 repair_clock_inverters
 # The dummy loads that would balance gated branches stop the builder with
 # CTS-0118 on this kit, so none are used.
-clock_tree_synthesis -root_buf $xfb(cts_root_buffer) -buf_list $xfb(cts_buffers) \
+clock_tree_synthesis -clk_nets {clk ring_clk} -root_buf $xfb(cts_root_buffer) -buf_list $xfb(cts_buffers) \
   -sink_clustering_enable -sink_clustering_size $xfb(cts_cluster_size) \
-  -sink_clustering_max_diameter $xfb(cts_cluster_diameter) -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_max_diameter $xfb(cts_cluster_diameter) \
+  -sink_clustering_buffer $xfb(cts_cluster_buffer) -dont_use_dummy_load
 
-# Leaves of the tree that grew from a net, those that drive registers
-proc xfb_leaf_drivers {net_name} {
-  set block [ord::get_db_block]
-  set leaves {}
-  set queue [list [$block findNet $net_name]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set buffers {}
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        lappend buffers [$iterm getInst]
-      } elseif {![string match ICG* [$master getName]]} {
-        incr sinks
-      }
-    }
-    if {$sinks} {
-      lappend leaves $net
-    }
-    foreach inst $buffers {
-      foreach output [$inst getITerms] {
-        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
+# Port buffers and trunk
+# The builder puts its root at the middle of the sinks, so the port's weak
+# driver would see the whole wire from the pin. A root-sized buffer at each
+# clock pin drives that wire instead, with repeaters along it so that the root
+# sees a slew within the limit.
+set segment [expr {$xfb(cts_trunk_segment) * [$block getDbUnitsPerMicron]}]
+foreach port {clk ring_clk} {
+  set bterm [$block findBTerm $port]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net [$bterm getNet]
+  set root [lindex [$net getITerms] 0]
+  lassign [[$root getInst] getLocation] x1 y1
+  set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($segment)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / $count}]
+    insert_buffer -buffer_cell $xfb(cts_root_buffer) -net [[$root getNet] getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_trunk_${port}_$index -net_name ${port}_trunk_$index
   }
-  return $leaves
 }
 
-proc xfb_net_driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  return {}
-}
-
-# Macro clock pins onto the nearest leaf of their own tree
-set leaves_of [dict create]
-foreach entry $macro_pins {
-  lassign $entry iterm net_name
-  if {![dict exists $leaves_of $net_name]} {
-    dict set leaves_of $net_name [xfb_leaf_drivers $net_name]
-  }
-  lassign [$iterm getAvgXY] found x y
-  set best {}
-  set best_distance 1e18
-  foreach leaf [dict get $leaves_of $net_name] {
-    set location [xfb_net_driver_location $leaf]
-    if {$location eq {}} {
-      continue
-    }
-    lassign $location lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq {}} {
-    $iterm connect [$block findNet $net_name]
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] stays on $net_name, which has no leaf"
-    continue
-  }
-
-  # One buffer a macro, beside its clock pins, fed from the leaf
-  set macro [$iterm getInst]
-  set buffer_name clkbuf_macro_[regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
-  set buffer [$block findInst $buffer_name]
-  if {$buffer eq "NULL"} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $xfb(macro_clock_buffer)] $buffer_name]
-    set net [odb::dbNet_create $block ${buffer_name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-  }
-  $iterm connect [[$buffer findITerm Y] getNet]
-}
+puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the tree, clones and leaf buffers included"
 
 # Propagated clocks from here on
 xfb_read_sdc func 1
@@ -131,4 +93,3 @@ detailed_placement
 estimate_parasitics -placement
 xfb_report_timing cts
 xfb_save cts
-
