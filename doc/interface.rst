@@ -266,9 +266,12 @@ queue plus 2 cycles from the queue to ``axi_wvalid``, counted once the
 record's turn to retire has come. Arrival and retirement both run at two
 records a cycle at full input rate, so a record that arrives late leaves a
 backlog that E(s) carries forward. Each bank writes one record a cycle, so
-the bound also needs records to arrive at no more than one a cycle for each
-bank. It holds for lines whose vertices pass the packer without a stall, that is, while no buffer finishes a line
-before its previous finished line has left for the line queue.
+the bound also needs E(s) to make no more than one record a cycle due in
+each bank. Records may arrive ahead of their E(s) faster than that, and the
+bank then writes first the records that fall due first. The bound holds for
+lines whose vertices pass the packer without a stall, that is, while no
+buffer finishes a line before its previous finished line has left for the
+line queue.
 
 5 AXI4 write master
 ===================

@@ -234,6 +234,11 @@ module xfb_tb;
   bit             traffic_on          = 0;
   logic [63:0]    traffic_descriptor  = '0;
 
+  // Window check: the model's pointer as it stood after the last edge, and the beats sent in the window
+  logic [8:0]     window_pointer      = '0;
+  logic [3:0]     window_meant        = '0;
+  longint         window_checked      = 0;
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -241,6 +246,9 @@ module xfb_tb;
   // With +keep_going a run reports its first twenty failures and goes on; it still fails
   bit             keep_going          = 0;
   int             failures_seen       = 0;
+
+  // With +seq_shift=N the allocator breaks the window once, so that the window check is seen to fail
+  int             traffic_seq_shift   = 0;
 
   function automatic void fail(string message);
     if (failures_seen < 20) begin
@@ -322,6 +330,7 @@ module xfb_tb;
       end
       valid[p]          = beat.valid;
       last[p]           = beat.last;
+      window_meant[p]   = beat.valid && beat.in_window;
       seq[9*p +: 9]     = beat.seq;
       data[224*p +: 224] = beat.valid ? beat.data : traffic.random_beat();
     end
@@ -564,6 +573,22 @@ module xfb_tb;
       end
     end
 
+    // Window one edge old: a record that the allocator sent lies in the window of the pointer held in the
+    // cycle that ends at the edge taking its beat 1, the pointer that the block judges it against. Copies
+    // and deliberate errors are left out, because the model retires at once and its pointer can pass a copy
+    // that the block still holds in the window.
+    if (domain_active(e)) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (ing_valid[p] && ing_last[p] && window_meant[p]) begin
+          window_checked++;
+          if (9'(ing_seq[9*p +: 9] - window_pointer) >= 9'd256) begin
+            fail($sformatf("seq %0d on port %0d is outside the window of the pointer %0d one edge earlier",
+                           ing_seq[9*p +: 9], p, window_pointer));
+          end
+        end
+      end
+    end
+
     // Beats in port order
     if (domain_active(e)) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -573,6 +598,8 @@ module xfb_tb;
         end
       end
     end
+
+    window_pointer = model.rp;
 
     axi_observe(e);
 
@@ -717,6 +744,7 @@ module xfb_tb;
       dut_lines[b].delete();
     end
     model.reset();
+    window_pointer = '0;
     group_seen.delete();
     grant_state = 0;
   endfunction
@@ -2033,6 +2061,34 @@ module xfb_tb;
                          copy_port, parity));
   endtask
 
+  // One bank is flooded on three ports with the records that retire needs next, each port's in ascending
+  // order, while the other bank's records are already stored. E(s) then rises by one a cycle over the
+  // bank's records, and the records arrive ahead of it, so the bank must write one of them at every edge,
+  // nearest first. The fourth port sends far records of the same bank with an idle cycle between their
+  // beats, so that they settle in each slot of its buffer in turn. They must wait: each one written ahead
+  // of a nearer record delays every later line of the burst by a cycle, and two take a line past the bound.
+  task automatic bank_burst(input bit bank, input int far_port);
+    logic [63:0] descriptor;
+    logic [8:0]  first;
+    int          port;
+    descriptor = traffic.descriptor(4'b0001, 16'h0008, 24'h0, POINT_LIST, 1'b0, 1'b0);
+    align_pointer(bank);
+    phase_name = $sformatf("burst in bank %0d, far records on port %0d", bank, far_port);
+    hold_records(120, descriptor, first);
+    for (int i = 1; i < 120; i += 2) traffic.send_held(first + 9'(i), traffic.range(0, 3));
+    wait_cycles(60);
+    port = 0;
+    for (int k = 0; k < 48; k++) begin
+      if (port == far_port) port = (port + 1) % PORTS;
+      traffic.send_held(first + 9'(2 * k), port);
+      port = (port + 1) % PORTS;
+    end
+    for (int j = 0; j < 10; j++) traffic.send_held(first + 9'(96 + 2 * j), far_port, 1'b0, 1);
+    wait_cycles(100);
+    send_rest(first, 120);
+    wait_quiet($sformatf("burst in bank %0d, far records on port %0d", bank, far_port));
+  endtask
+
   task automatic test_duplicates();
     logic [63:0]  descriptor;
     logic [8:0]   first;
@@ -2120,6 +2176,20 @@ module xfb_tb;
     end
     check_registers();
     clear_status();
+
+    // Bursts into each bank with far records on each port, under the latency bound. The open line is
+    // flushed first, so that it does not finish inside the first burst.
+    traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b1), xfb_traffic::ROUTE_POLICY);
+    wait_quiet("flush before bursts");
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    latency_check = 1;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int far_port = 0; far_port < PORTS; far_port++) bank_burst(bank[0], far_port);
+    end
+    traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b1), xfb_traffic::ROUTE_POLICY);
+    wait_quiet("bursts end");
+    latency_check = 0;
+    check_registers();
   endtask
 
   // ==========================================================================
@@ -2202,11 +2272,13 @@ module xfb_tb;
     if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
     if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
     keep_going = $test$plusargs("keep_going");
+    if (!$value$plusargs("seq_shift=%d", traffic_seq_shift)) traffic_seq_shift = 0;
     if (!$value$plusargs("latency_bound=%d", latency_bound)) latency_bound = 14;
     phase_name = test_name;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.9375;
     model   = new();
     traffic = new(seed, model);
+    traffic.seq_shift = traffic_seq_shift;
     for (int b = 0; b < BUFFERS; b++) deferred[b] = 0;
 
     case (test_name)
@@ -2255,8 +2327,10 @@ module xfb_tb;
     if (traffic.held_count != 0) fail("held records never sent");
     if (latency_over != 0) fail($sformatf("%0d lines over the latency bound, first: %s", latency_over, latency_first));
     if (latency_used && latency_lines == 0) fail("the latency bound judged no line");
+    if (window_checked == 0) fail("the window check judged no record");
     $display("note: %0d lines checked, %0d with the latency bound of %0d cycles, worst %0d cycles, %0d edges",
              lines_checked, latency_lines, latency_bound, latency_worst, edge_count);
+    $display("note: %0d records judged against the window of the pointer one edge earlier", window_checked);
     if (latency_lines != 0) begin
       string text;
       text = "note: lines by latency";

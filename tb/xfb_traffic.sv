@@ -14,6 +14,7 @@ class xfb_traffic;
     logic [223:0] data;
     logic         use_credit;
     logic         wait_no_credit;
+    logic         in_window;
   } beat_t;
 
   typedef beat_t beat_q_t [$];
@@ -67,6 +68,9 @@ class xfb_traffic;
   bit             held_valid  [512];
   int             held_count;
 
+  // Fault for the window check: the allocator skips seq_shift sequence numbers after its 64th record
+  int             seq_shift;
+
   function new(int seed, xfb_ref_pkg::xfb_ref reference);
     prng  = {32'(seed) ^ 32'h5bd1_e995, 32'(seed) * 32'h9e37_79b9 + 32'h7f4a_7c15};
     for (int i = 0; i < 8; i++) void'(rand32());
@@ -77,6 +81,7 @@ class xfb_traffic;
     alloc_release   = 0;
     alloc_per_cycle = 4;
     policy          = 0;
+    seq_shift       = 0;
     clear();
   endfunction
 
@@ -213,21 +218,23 @@ class xfb_traffic;
   // Directed sends
   // ==========================================================================
 
-  // With ahead set, the record goes before the rest of the port's queue
-  function void send_held(logic [8:0] seq, int port, bit ahead = 0);
+  // With ahead set, the record goes before the rest of the port's queue. A gap of 0 or more replaces the
+  // random one between its beats.
+  function void send_held(logic [8:0] seq, int port, bit ahead = 0, int gap = -1);
     port_record_t item;
     if (!held_valid[seq]) failures.push_back($sformatf("bench: seq %0d is not held", seq));
     item.seq    = seq;
     item.record = held_record[seq];
-    item.gap    = 8'(range(0, gap_max));
+    item.gap    = (gap >= 0) ? 8'(gap) : 8'(range(0, gap_max));
     held_valid[seq] = 0;
     held_count--;
     if (ahead) send_queue[port].push_front(item);
     else send_queue[port].push_back(item);
   endfunction
 
+  // in_window marks a record that the allocator sent in the window, as opposed to a copy or a deliberate error
   function void script_beat(int port, bit last, logic [8:0] seq, logic [223:0] data, bit use_credit,
-                            bit wait_no_credit);
+                            bit wait_no_credit, bit in_window = 0);
     beat_t beat;
     beat.valid          = 1'b1;
     beat.last           = last;
@@ -235,6 +242,7 @@ class xfb_traffic;
     beat.data           = data;
     beat.use_credit     = use_credit;
     beat.wait_no_credit = wait_no_credit;
+    beat.in_window      = in_window;
     script[port].push_back(beat);
   endfunction
 
@@ -244,10 +252,10 @@ class xfb_traffic;
     for (int i = 0; i < cycles; i++) script[port].push_back(beat);
   endfunction
 
-  function void script_record(int port, logic [8:0] seq, logic [447:0] record, int delay);
+  function void script_record(int port, logic [8:0] seq, logic [447:0] record, int delay, bit in_window = 0);
     script_idle(port, delay);
-    script_beat(port, 1'b0, seq, record[223:0], 1'b1, 1'b0);
-    script_beat(port, 1'b1, seq, record[447:224], 1'b0, 1'b0);
+    script_beat(port, 1'b0, seq, record[223:0], 1'b1, 1'b0, in_window);
+    script_beat(port, 1'b1, seq, record[447:224], 1'b0, 1'b0, in_window);
   endfunction
 
   // A held record sent by script, so that its beats fall in chosen cycles
@@ -255,7 +263,7 @@ class xfb_traffic;
     if (!held_valid[seq]) failures.push_back($sformatf("bench: seq %0d is not held", seq));
     held_valid[seq] = 0;
     held_count--;
-    script_record(port, seq, held_record[seq], delay);
+    script_record(port, seq, held_record[seq], delay, 1'b1);
   endfunction
 
   // ==========================================================================
@@ -301,6 +309,7 @@ class xfb_traffic;
         send_queue[port].push_back(entry);
       end
       next_seq = next_seq + 9'd1;
+      if (seq_shift != 0 && allocated_total == 64) next_seq = next_seq + 9'(seq_shift);
     end
   endfunction
 
@@ -327,11 +336,12 @@ class xfb_traffic;
         gap_left[port]--;
         return beat;
       end
-      beat.valid  = 1'b1;
-      beat.last   = 1'b1;
-      beat.seq    = current[port].seq;
-      beat.data   = current[port].record[447:224];
-      phase[port] = 0;
+      beat.valid     = 1'b1;
+      beat.last      = 1'b1;
+      beat.seq       = current[port].seq;
+      beat.data      = current[port].record[447:224];
+      beat.in_window = 1'b1;
+      phase[port]    = 0;
       return beat;
     end
 
@@ -342,6 +352,7 @@ class xfb_traffic;
       beat.last      = 1'b0;
       beat.seq       = current[port].seq;
       beat.data      = current[port].record[223:0];
+      beat.in_window = 1'b1;
       phase[port]    = 1;
       gap_left[port] = int'(current[port].gap);
     end
