@@ -47,12 +47,12 @@ Unit                 Count  Function
                             ``seq[7:1]``, read registers
 ``xfb_retire``       1      valid bitmap of 256 flops, retire pointer ``rp``, read rows,
                             store credit count
-``xfb_prim_asm``     1      queue of 3 x ``RETIRE_WIDTH`` records, topology state, two
+``xfb_prim_asm``     1      queue of 4 x ``RETIRE_WIDTH`` records, topology state, two
                             history vertices, up to ``RETIRE_WIDTH`` list vertices a cycle
 ``xfb_packer``       1      input skid, buffer address and checks, dword alignment, one
                             assembly line and one holding line for each buffer, flush
 ``xfb_line_queue``   1      8 ``fakeregfile_64x64`` holding 64 lines, line descriptor FIFO
-                            in flops (line address, dword mask, buffer)
+                            in flops (line address, dword mask, buffer), read bypass
 ``xfb_axi_wr``       1      AW slice of 2 entries, W slice of 3, outstanding count, B check
 ``xfb_ring_node``    1      ``ring_clk`` domain, frame decode and forwarding, request
                             handshake into the ``clk`` domain
@@ -97,13 +97,14 @@ Edge  Stage  Action
 3     W3     macro write, valid bit set
 4     R1     retire advances ``rp``, macros take the rows of ``rp`` and ``rp+1``
 5     R2     read registers take the records
-6     P1     primitive assembly emits list vertices
-7     K1     line addresses and dword slots
-8     K2     pieces of each buffer grouped by line, group addresses
-9     K3     dwords rotated to their slots and merged, a finished line moves to its holding line
-10    Q1     oldest holding line written into the line queue macros
-11           AW slice loaded from the descriptor FIFO, ``axi_awvalid`` high
-12           W slice loaded from the line queue macros, ``axi_wvalid`` high
+6     P1     records written into the primitive assembly queue, descriptor check
+7     P2     primitive assembly emits list vertices
+8     K1     write pointers, size and stride checks, dword indices
+9     K2     pieces of each buffer grouped by line, group addresses, dword rotation
+10    K3     line decisions and slot selects, a finished line moves to its holding line
+11    K4/Q1  dwords rotated and merged into the lines, oldest holding line pushed
+12           line data written into the line queue macros, AW slice loaded
+13           W slice loaded from the macros or the read bypass, ``axi_wvalid`` high
 ====  =====  ==================================================================
 
 Records and descriptors have the layout of *Forsythia-XFB interface*,
@@ -192,8 +193,10 @@ at the same edge. Each retired record returns one store slot on
 ---------------------------------
 
 Primitive assembly follows *Forsythia-XFB interface*, section 4.2. It holds
-retired records in a queue of 3 x ``RETIRE_WIDTH`` records (section 4.3)
-and emits up to ``RETIRE_WIDTH`` list vertices a cycle. A strip or fan
+retired records in a queue of 4 x ``RETIRE_WIDTH`` records (section 4.3)
+and emits up to ``RETIRE_WIDTH`` list vertices a cycle. Every record is
+written into the queue and checked at P1 and read from it at P2, so the
+descriptor check stays out of the emission logic. A strip or fan
 emits more list vertices than it takes in, and ``pa_ready`` then falls to
 slow retirement.
 
@@ -205,6 +208,13 @@ falls in another line, or at the end of a draw. A finished line moves to
 its holding line, and the buffer goes on filling its assembly line. Holding
 lines enter the line queue one a cycle while ``queue_room`` is high, oldest
 first, and lines loaded at the same edge enter in ascending buffer order.
+
+K3 decides each step from the line masks and registers a select for every
+dword slot, and K4 moves the dwords one edge later. The lines span the
+whole packer band, and a select decided and used in one cycle cannot reach
+every bit in time. The line data therefore reaches the line queue one cycle
+after its descriptor, and the queue writes its macros one edge after the
+push (section 4.4).
 
 Lines can finish faster than one a cycle, for example with four buffers of
 stride 16 and 2 dwords a vertex (every vertex finishes four lines), or with
@@ -309,15 +319,19 @@ after the ``pa_ready`` that let retire take it, one edge each for the retire
 decision, the macro read and the read register. When ``pa_ready`` is loaded,
 up to ``RETIRE_WIDTH`` records are on their way for each of the two cycles
 already granted, and as many again for the cycle that the new value grants.
-Primitive assembly therefore holds a queue of 3 x ``RETIRE_WIDTH`` records
-(6 at a width of 2) and loads its ready at edge e as
+A record also stays in the queue for at least the cycle after its arrival,
+so at the full rate the queue holds the ``RETIRE_WIDTH`` records that
+arrived at the last edge. Primitive assembly therefore holds a queue of
+4 x ``RETIRE_WIDTH`` records (8 at a width of 2) and loads its ready at
+edge e as
 
-   pa_ready(e) = count(e) + RETIRE_WIDTH x (pa_ready(e-1) + pa_ready(e-2) + 1) <= 3 x RETIRE_WIDTH
+   pa_ready(e) = count(e) + RETIRE_WIDTH x (pa_ready(e-1) + pa_ready(e-2) + 1) <= 4 x RETIRE_WIDTH
 
-where count(e) is the number of records held after edge e. With the queue
-empty, ``pa_ready`` stays high and retirement runs at ``RETIRE_WIDTH``
-records a cycle. A smaller queue cannot keep the ready high in three
-consecutive cycles, and retirement then falls below that rate.
+where count(e) is the number of records held after edge e. At the full
+rate count(e) is ``RETIRE_WIDTH``, so ``pa_ready`` stays high and
+retirement runs at ``RETIRE_WIDTH`` records a cycle. A smaller queue cannot
+keep the ready high in three consecutive cycles, and retirement then falls
+below that rate.
 
 The packer's ready ``pk_ready`` closes a shorter loop into primitive
 assembly. Its input skid holds two entries, each the list vertices of one
@@ -334,6 +348,12 @@ side by side give one 512-bit line a row. At one line a cycle it rides out
 must stop. ``queue_room`` is a register that the queue lowers while fewer
 than two entries are free, which covers the push of the cycle in which it
 falls. Holding lines enter the queue only while ``queue_room`` is high.
+
+A line's data arrives one cycle after its descriptor, and the macros are
+written at the edge after the push. A line can be read at that same edge,
+when it is the only one in the queue, and a macro read at the edge of its
+own write returns the old row. The queue then takes the line from a bypass
+register loaded at that edge instead of the macro output.
 
 4.5 Outstanding writes
 ----------------------
@@ -550,7 +570,7 @@ write register to macro                                                         
 ``rp`` to the read rows of 14 macros                    907.5 ps   600 ps       before the macro's 50 ps setup
 retire loop, ``rp`` to ``rp``                           907.5 ps   850 ps       one cycle by requirement
 input register to bank choice register (W1)             907.5 ps   800 ps       includes the choice among buffered records
-packer stages K1, K2 and K3                             907.5 ps   800 ps each  routes over the macro columns on M5 to M7
+packer stages K1 to K4                                  907.5 ps   800 ps each  routes over the macro columns on M5 to M7
 ============================================  ========  =========  ===========  ==============================================
 
 The macro read figure is the 218 ps access time derated by 10%.

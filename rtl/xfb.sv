@@ -189,7 +189,8 @@ module xfb #(
   // Primitive assembly and packer
   // ------------------------------------------------------------------
   logic [RETIRE_WIDTH-1:0]        vtx_valid;
-  logic [RETIRE_WIDTH-1:0][427:0] vtx_data;
+  logic [RETIRE_WIDTH-1:0][383:0] vtx_data;
+  logic [RETIRE_WIDTH-1:0][43:0]  vtx_descriptor;
   logic                           vtx_flush;
   logic                           pk_ready;
   logic [RETIRE_WIDTH-1:0]        err_descriptor_slot;
@@ -221,6 +222,7 @@ module xfb #(
     .err_descriptor (err_descriptor_slot),
     .vtx_valid      (vtx_valid),
     .vtx_data       (vtx_data),
+    .vtx_descriptor (vtx_descriptor),
     .vtx_flush      (vtx_flush),
     .pk_ready       (pk_ready)
   );
@@ -230,27 +232,28 @@ module xfb #(
   xfb_packer #(
     .RETIRE_WIDTH (RETIRE_WIDTH)
   ) u_packer (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .vtx_valid     (vtx_valid),
-    .vtx_data      (vtx_data),
-    .vtx_flush     (vtx_flush),
-    .pk_ready      (pk_ready),
-    .cfg_base      (cfg_base),
-    .cfg_size      (cfg_size),
-    .cfg_stride    (cfg_stride),
-    .wp_load       (wp_load),
-    .wp_load_value (wp_load_value),
-    .wp            (wp),
-    .line_valid    (line_valid),
-    .line_buffer   (line_buffer),
-    .line_addr     (line_addr),
-    .line_mask     (line_mask),
-    .line_data     (line_data),
-    .queue_room    (queue_room),
-    .err_stride    (err_stride),
-    .err_overflow  (err_overflow)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .vtx_valid      (vtx_valid),
+    .vtx_data       (vtx_data),
+    .vtx_descriptor (vtx_descriptor),
+    .vtx_flush      (vtx_flush),
+    .pk_ready       (pk_ready),
+    .cfg_base       (cfg_base),
+    .cfg_size       (cfg_size),
+    .cfg_stride     (cfg_stride),
+    .wp_load        (wp_load),
+    .wp_load_value  (wp_load_value),
+    .wp             (wp),
+    .line_valid     (line_valid),
+    .line_buffer    (line_buffer),
+    .line_addr      (line_addr),
+    .line_mask      (line_mask),
+    .line_data      (line_data),
+    .queue_room     (queue_room),
+    .err_stride     (err_stride),
+    .err_overflow   (err_overflow)
   );
 
   // ------------------------------------------------------------------

@@ -8,7 +8,7 @@ module xfb_line_queue #(
   input  logic           rst,
   input  logic           scan_en,
 
-  // Push from the packer
+  // Push from the packer, data one cycle after the rest
   input  logic           line_valid,
   input  logic [1:0]     line_buffer,
   input  logic [39:6]    line_addr,
@@ -52,23 +52,70 @@ module xfb_line_queue #(
   logic                    w_take;
   logic [WIDTH-1:0]        push_entry;
   logic [DEPTH-1:0][WIDTH-1:0] entries;
+  logic                    data_valid_q;
+  logic [5:0]              data_ptr_q;
+  logic [511:0]            stored_data;
 
   // ---------------------------------------------------------------------------
   // Line store
   // ---------------------------------------------------------------------------
 
   // A queue slot is one row across the eight macros, and macro m holds dwords
-  // 2m and 2m+1 of the line
+  // 2m and 2m+1 of the line. The data is written one edge after the push.
   for (genvar m = 0; m < 8; m++) begin : g_macro
     xfb_sram_64x64 u_sram (
       .clk     (clk),
       .rd_en   (w_take),
       .rd_addr (w_ptr_q),
-      .rd_data (w_data[64*m +: 64]),
-      .wr_en   (line_valid),
-      .wr_addr (write_ptr_q),
+      .rd_data (stored_data[64*m +: 64]),
+      .wr_en   (data_valid_q),
+      .wr_addr (data_ptr_q),
       .wr_data (line_data[64*m +: 64])
     );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_valid_q <= 1'b0;
+    end else begin
+      data_valid_q <= line_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_valid) begin
+      data_ptr_q <= write_ptr_q;
+    end
+  end
+
+  // Read bypass
+  // A read of the row written at the same edge would return the old row, so
+  // the line is taken from a bypass register instead. This happens whenever
+  // a line is read in the first cycle after its push.
+  logic         bypass_hit_q;
+  logic         bypass_gclk;
+  logic [511:0] bypass_data_q;
+  logic         bypass_hit;
+
+  assign bypass_hit = w_take && data_valid_q && (w_ptr_q == data_ptr_q);
+
+  xfb_icg u_bypass_icg (
+    .clk         (clk),
+    .enable      (bypass_hit),
+    .test_enable (scan_en),
+    .gated_clk   (bypass_gclk)
+  );
+
+  always_ff @(posedge bypass_gclk) begin
+    bypass_data_q <= line_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bypass_hit_q <= 1'b0;
+    end else begin
+      bypass_hit_q <= bypass_hit;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -142,6 +189,7 @@ module xfb_line_queue #(
   assign aw_addr    = entries[aw_ptr_q][ADDR_LSB +: 34];
   assign aw_buffer  = entries[aw_ptr_q][BUFFER_LSB +: 2];
   assign w_valid    = w_valid_q;
+  assign w_data     = bypass_hit_q ? bypass_data_q : stored_data;
   assign w_mask     = w_mask_q;
 
 endmodule

@@ -10,7 +10,8 @@ module xfb_packer #(
 
   // List vertices from primitive assembly
   input  logic [RETIRE_WIDTH-1:0]           vtx_valid,
-  input  logic [RETIRE_WIDTH-1:0][427:0]    vtx_data,
+  input  logic [RETIRE_WIDTH-1:0][383:0]    vtx_data,
+  input  logic [RETIRE_WIDTH-1:0][43:0]     vtx_descriptor,
   input  logic                              vtx_flush,
   output logic                              pk_ready,
 
@@ -22,7 +23,7 @@ module xfb_packer #(
   input  logic [23:0]                       wp_load_value,
   output logic [3:0][23:0]                  wp,
 
-  // Line queue push
+  // Line queue push, data one cycle after the rest
   output logic                              line_valid,
   output logic [1:0]                        line_buffer,
   output logic [39:6]                       line_addr,
@@ -57,7 +58,12 @@ module xfb_packer #(
   logic [1:0]           skid_count_next;
   logic [1:0]           skid_gclk;
 
-  assign in_entry = {vtx_flush, vtx_valid, vtx_data};
+  always_comb begin
+    in_entry[EW-1 -: W + 1] = {vtx_flush, vtx_valid};
+    for (int v = 0; v < W; v++) begin
+      in_entry[v*428 +: 428] = {vtx_descriptor[v], vtx_data[v]};
+    end
+  end
   assign in_valid = (|vtx_valid) | vtx_flush;
 
   logic                 k1_valid;
@@ -218,6 +224,7 @@ module xfb_packer #(
   logic [W-1:0][3:0]            overflow;
   logic [W-1:0][3:0]            write;
   logic [W-1:0][3:0][23:0]      dword_index;
+  logic [W-1:0][3:0][3:0]       start;
 
   // Rotation in three one-hot steps: by 0, 1 or 2, then 0, 3 or 6, then 0 or 9
   function automatic logic [7:0] rotation_select(input logic [3:0] rotate);
@@ -232,21 +239,22 @@ module xfb_packer #(
             rest == 4'd0 || rest == 4'd3 || rest == 4'd6};
   endfunction
 
-  logic [W-1:0][3:0][7:0] rotate_select;
-
   // Pointer chain across the vertices of one cycle. The count of strides
-  // taken so far is kept one-hot, so each vertex selects among sums, size
-  // checks and rotations that are all formed in parallel from the pointer
-  // register. The size check folds the limit into one three-input sum, so
-  // only its sign needs a carry chain.
+  // taken so far is kept one-hot, so each vertex selects among sums and
+  // size checks that are all formed in parallel from the pointer register.
+  // The size check folds the limit into one three-input sum, so only its
+  // sign needs a carry chain.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [W:0][24:0]       reach;
-      logic [W:0]             beyond;
-      logic [W:0]             taken;
-      logic [W:0]             taken_next;
-      logic [6:0]             span;
-      logic [W-1:0][3:0]      start;
+      logic [W:0][24:0]                 reach;
+      logic [W:0]                       beyond;
+      logic [W:0]                       taken;
+      logic [6:0]                       span;
+      logic [W-1:0]                     active;
+      logic [W-1:0]                     wide;
+      logic [(1 << W)-1:0][W-1:0]       guess_far;
+      logic [(1 << W)-1:0][W-1:0][W:0]  guess_taken;
+      logic [(1 << W)-1:0][W:0]         guess_end;
 
       for (int k = 0; k <= W; k++) begin
         logic [25:0] margin;
@@ -257,36 +265,63 @@ module xfb_packer #(
 
       // dword slot of the first dword, less its place in the record
       for (int v = 0; v < W; v++) begin
-        start[v] = 4'd0;
+        start[v][b] = 4'd0;
         for (int c = 0; c < b; c++) begin
-          start[v] = start[v] + (ki_mask[v][c] ? ki_count[v][c] : 4'd0);
+          start[v][b] = start[v][b] + (ki_mask[v][c] ? ki_count[v][c] : 4'd0);
         end
       end
 
-      taken    = '0;
-      taken[0] = 1'b1;
+      // The stride checks come last, as each needs a sum of the record's
+      // fields. The chain is worked out for every outcome of the checks
+      // and the checks pick one.
       for (int v = 0; v < W; v++) begin
-        logic active;
-        logic advance;
-        logic too_far;
-        active  = ki_vertex[v] & ki_mask[v][b];
-        span    = {1'b0, ki_offset[v][b]} + {3'b000, ki_count[v][b]};
-        too_far = 1'b0;
-        dword_index[v][b]   = '0;
-        rotate_select[v][b] = '0;
-        for (int k = 0; k <= v; k++) begin
-          too_far             = too_far | (taken[k] & beyond[k + 1]);
-          dword_index[v][b]   = dword_index[v][b] |
-                                ((reach[k][23:0] + {18'd0, ki_offset[v][b]}) & {24{taken[k]}});
-          rotate_select[v][b] = rotate_select[v][b] |
-                                (rotation_select(reach[k][3:0] + ki_offset[v][b][3:0] - start[v]) & {8{taken[k]}});
+        active[v] = ki_vertex[v] & ki_mask[v][b];
+        span      = {1'b0, ki_offset[v][b]} + {3'b000, ki_count[v][b]};
+        wide[v]   = span > cfg_stride[b];
+      end
+
+      for (int g = 0; g < (1 << W); g++) begin
+        taken    = '0;
+        taken[0] = 1'b1;
+        for (int v = 0; v < W; v++) begin
+          logic advance;
+          guess_far[g][v]   = 1'b0;
+          guess_taken[g][v] = taken;
+          for (int k = 0; k <= v; k++) begin
+            guess_far[g][v] = guess_far[g][v] | (taken[k] & beyond[k + 1]);
+          end
+          advance = active[v] & (g[v] | ~guess_far[g][v]);
+          taken   = advance ? {taken[W-1:0], 1'b0} : taken;
         end
-        stride_error[v][b] = active & (span > cfg_stride[b]);
-        overflow[v][b]     = active & ~stride_error[v][b] & too_far;
-        advance            = active & ~overflow[v][b];
-        write[v][b]        = advance & ~stride_error[v][b] & (ki_count[v][b] != 4'd0);
-        taken_next         = advance ? {taken[W-1:0], 1'b0} : taken;
-        taken              = taken_next;
+        guess_end[g] = taken;
+      end
+
+      taken = '0;
+      for (int g = 0; g < (1 << W); g++) begin
+        if (wide == W'(g)) begin
+          taken = taken | guess_end[g];
+        end
+      end
+
+      for (int v = 0; v < W; v++) begin
+        logic       too_far;
+        logic [W:0] earlier;
+        too_far = 1'b0;
+        earlier  = '0;
+        for (int g = 0; g < (1 << W); g++) begin
+          if (wide == W'(g)) begin
+            too_far = too_far | guess_far[g][v];
+            earlier  = earlier | guess_taken[g][v];
+          end
+        end
+        dword_index[v][b] = '0;
+        for (int k = 0; k <= v; k++) begin
+          dword_index[v][b] = dword_index[v][b] |
+                              ((reach[k][23:0] + {18'd0, ki_offset[v][b]}) & {24{earlier[k]}});
+        end
+        stride_error[v][b] = active[v] & wide[v];
+        overflow[v][b]     = active[v] & ~wide[v] & too_far;
+        write[v][b]        = active[v] & ~wide[v] & ~too_far & (ki_count[v][b] != 4'd0);
       end
 
       wp_next[b] = '0;
@@ -360,7 +395,7 @@ module xfb_packer #(
   logic [W-1:0][3:0]            k1_write;
   logic [W-1:0][3:0][23:0]      k1_index;
   logic [W-1:0][3:0][3:0]       k1_count;
-  logic [W-1:0][3:0][7:0]       k1_rotate;
+  logic [W-1:0][3:0][3:0]       k1_start;
   logic                         k1_gclk;
 
   xfb_icg u_k1_icg (
@@ -376,7 +411,7 @@ module xfb_packer #(
     k1_write           <= write;
     k1_index           <= dword_index;
     k1_count           <= ki_count;
-    k1_rotate          <= rotate_select;
+    k1_start           <= start;
     k1_stride_error    <= stride_error;
     k1_overflow        <= overflow;
   end
@@ -411,6 +446,18 @@ module xfb_packer #(
     carry = {line[19:1] & ~later[19:1], line[0] | ~later[0]};
     return (line ^ later ^ 20'd1) == {carry[18:0], 1'b0};
   endfunction
+
+  // Rotation of each vertex for each buffer, from the low index bits. It is
+  // formed here rather than in K1 to keep it off the write pointer chain.
+  logic [W-1:0][3:0][7:0]         rotate_select;
+
+  always_comb begin
+    for (int v = 0; v < W; v++) begin
+      for (int b = 0; b < 4; b++) begin
+        rotate_select[v][b] = rotation_select(k1_index[v][b][3:0] - k1_start[v][b]);
+      end
+    end
+  end
 
   // Pieces in address order: each vertex gives its first line and the next
   always_comb begin
@@ -516,7 +563,7 @@ module xfb_packer #(
   always_ff @(posedge k2_gclk) begin
     k2_flush           <= k1_flush;
     k2_dwords_inverted <= ~k1_dwords;
-    k2_rotate          <= k1_rotate;
+    k2_rotate          <= rotate_select;
     k2_group_addr      <= group_addr;
     k2_group_mask      <= group_mask;
     k2_group_second    <= group_second;
@@ -541,11 +588,35 @@ module xfb_packer #(
   end
 
   // ==========================================================================
-  // K3: dwords rotated to their slots, merged into assembly lines
+  // K3: line decisions, K4: dwords rotated and merged into the lines
   // ==========================================================================
 
-  // The record dwords cross K2 unrotated, which keeps one copy of each
-  // vertex in the K2 register instead of one for every buffer.
+  // K3 decides each step from the line masks and registers a select for
+  // every dword slot, and K4 moves the data one edge later. The line data
+  // spans the whole packer band, so a select decided and used in one cycle
+  // would not reach it in time.
+
+  // K2 dwords held for the K4 merge. The record dwords cross K2 unrotated,
+  // which keeps one copy of each vertex instead of one for every buffer.
+  logic [W-1:0][383:0]            k4_dwords;
+  logic [W-1:0][383:0]            k4_dwords_inverted;
+  logic [W-1:0][3:0][7:0]         k4_rotate;
+  logic                           k4_gclk;
+
+  xfb_icg u_k4_icg (
+    .clk         (clk),
+    .enable      (k2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (k4_gclk)
+  );
+
+  always_ff @(posedge k4_gclk) begin
+    k4_dwords_inverted <= k2_dwords_inverted;
+    k4_rotate          <= k2_rotate;
+  end
+
+  assign k4_dwords = ~k4_dwords_inverted;
+
   logic [W-1:0][3:0][15:0][31:0]  aligned;
 
   // Slot s takes record dword (s - rotate) mod 16; dwords 12 to 15 are zero
@@ -556,23 +627,23 @@ module xfb_packer #(
         logic [15:0][31:0] first;
         logic [15:0][31:0] second;
         for (int s = 0; s < 16; s++) begin
-          source[s] = (s < 12) ? k2_dwords[v][32*s +: 32] : 32'd0;
+          source[s] = (s < 12) ? k4_dwords[v][32*s +: 32] : 32'd0;
         end
         for (int s = 0; s < 16; s++) begin
           first[s] = '0;
           for (int k = 0; k < 3; k++) begin
-            first[s] = first[s] | (source[(s + 16 - k) % 16] & {32{k2_rotate[v][b][k]}});
+            first[s] = first[s] | (source[(s + 16 - k) % 16] & {32{k4_rotate[v][b][k]}});
           end
         end
         for (int s = 0; s < 16; s++) begin
           second[s] = '0;
           for (int k = 0; k < 3; k++) begin
-            second[s] = second[s] | (first[(s + 16 - 3 * k) % 16] & {32{k2_rotate[v][b][3 + k]}});
+            second[s] = second[s] | (first[(s + 16 - 3 * k) % 16] & {32{k4_rotate[v][b][3 + k]}});
           end
         end
         for (int s = 0; s < 16; s++) begin
-          aligned[v][b][s] = (second[s] & {32{k2_rotate[v][b][6]}}) |
-                             (second[(s + 16 - 9) % 16] & {32{k2_rotate[v][b][7]}});
+          aligned[v][b][s] = (second[s] & {32{k4_rotate[v][b][6]}}) |
+                             (second[(s + 16 - 9) % 16] & {32{k4_rotate[v][b][7]}});
         end
       end
     end
@@ -602,9 +673,11 @@ module xfb_packer #(
   logic [3:0]               asm_valid_next;
   logic [3:0][33:0]         asm_addr_next;
   logic [3:0][15:0]         asm_mask_next;
+  logic [3:0][15:0][2:0]    asm_pick;
   logic [3:0][15:0][31:0]   asm_data_next;
   logic [3:0][33:0]         hold_addr_next;
   logic [3:0][15:0]         hold_mask_next;
+  logic [3:0][15:0][2:0]    hold_pick;
   logic [3:0][15:0][31:0]   hold_data_next;
   logic                     step;
 
@@ -699,9 +772,9 @@ module xfb_packer #(
       hold_mask_next[b] = asm_valid[b] ? merged_mask : entry_mask[b][at];
 
       // dword sources: the assembly line, or a vertex's aligned dwords
-      // The dword selects take their own copy of the valid bit, so that the
-      // step decision does not wait for the buffer tree of 512 selects. The
-      // copy ignores the K2 valid bit, as the lines load only while it is set.
+      // The slot selects take their own copy of the valid bit, which keeps
+      // their fan-out off the step decision. The copy ignores the K2 valid
+      // bit, as the lines load only while it is set.
       valid_copy     = asm_valid_copy[b];
       continues_copy = valid_copy & ~(&asm_mask[b]) & (at == 3'd0) & (count != 3'd0) & k2_continue[b];
       if (valid_copy) begin
@@ -715,26 +788,50 @@ module xfb_packer #(
       take           = ~{16{valid_copy}} | ({16{continues_copy}} & entry_mask[b][0]);
       second         = entry_second[b][at];
       second_install = entry_second[b][install_copy];
-      // The finish decision is the latest select. It picks between two
-      // one-hot selects of each slot, so every data bit sees one and-or.
       for (int s = 0; s < 16; s++) begin
-        logic [2:0]   hold_select;
         logic [2:0]   install_select;
-        logic [2:0]   asm_select;
         if (W > 1) begin
-          hold_select    = {~take[s], take[s] & second[s], take[s] & ~second[s]};
-          install_select = {1'b0, second_install[s], ~second_install[s]};
+          hold_pick[b][s] = {~take[s], take[s] & second[s], take[s] & ~second[s]};
+          install_select  = {1'b0, second_install[s], ~second_install[s]};
         end else begin
-          hold_select    = {~take[s], 1'b0, take[s]};
-          install_select = 3'b001;
+          hold_pick[b][s] = {~take[s], 1'b0, take[s]};
+          install_select  = 3'b001;
         end
-        asm_select           = finish_copy ? install_select : hold_select;
-        hold_data_next[b][s] = (aligned[0][b][s] & {32{hold_select[0]}}) |
-                               (aligned[W-1][b][s] & {32{hold_select[1]}}) |
-                               (asm_data[b][s] & {32{hold_select[2]}});
-        asm_data_next[b][s]  = (aligned[0][b][s] & {32{asm_select[0]}}) |
-                               (aligned[W-1][b][s] & {32{asm_select[1]}}) |
-                               (asm_data[b][s] & {32{asm_select[2]}});
+        asm_pick[b][s] = finish_copy ? install_select : hold_pick[b][s];
+      end
+    end
+  end
+
+  // K4 slot selects and line loads
+  logic [3:0][15:0][2:0]    k4_asm_pick;
+  logic [3:0][15:0][2:0]    k4_hold_pick;
+  logic [3:0]               k4_asm_load;
+  logic [3:0]               k4_hold_load;
+
+  always_ff @(posedge clk) begin
+    k4_asm_pick  <= asm_pick;
+    k4_hold_pick <= hold_pick;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      k4_asm_load  <= 4'd0;
+      k4_hold_load <= 4'd0;
+    end else begin
+      k4_asm_load  <= {4{step}} & work;
+      k4_hold_load <= {4{step}} & finish;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < 16; s++) begin
+        hold_data_next[b][s] = (aligned[0][b][s] & {32{k4_hold_pick[b][s][0]}}) |
+                               (aligned[W-1][b][s] & {32{k4_hold_pick[b][s][1]}}) |
+                               (asm_data[b][s] & {32{k4_hold_pick[b][s][2]}});
+        asm_data_next[b][s]  = (aligned[0][b][s] & {32{k4_asm_pick[b][s][0]}}) |
+                               (aligned[W-1][b][s] & {32{k4_asm_pick[b][s][1]}}) |
+                               (asm_data[b][s] & {32{k4_asm_pick[b][s][2]}});
       end
     end
   end
@@ -751,6 +848,8 @@ module xfb_packer #(
   for (genvar b = 0; b < 4; b++) begin : g_line
     logic asm_gclk;
     logic hold_gclk;
+    logic asm_data_gclk;
+    logic hold_data_gclk;
 
     xfb_icg u_asm_icg (
       .clk         (clk),
@@ -766,6 +865,20 @@ module xfb_packer #(
       .gated_clk   (hold_gclk)
     );
 
+    xfb_icg u_asm_data_icg (
+      .clk         (clk),
+      .enable      (k4_asm_load[b]),
+      .test_enable (scan_en),
+      .gated_clk   (asm_data_gclk)
+    );
+
+    xfb_icg u_hold_data_icg (
+      .clk         (clk),
+      .enable      (k4_hold_load[b]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_data_gclk)
+    );
+
     logic [33:0]        asm_addr_q;
     logic [15:0]        asm_mask_q;
     logic [15:0][31:0]  asm_data_inverted;
@@ -775,14 +888,20 @@ module xfb_packer #(
 
     // The mask is read only while the line is valid, so it needs no reset
     always_ff @(posedge asm_gclk) begin
-      asm_addr_q        <= asm_addr_next[b];
-      asm_mask_q        <= asm_mask_next[b];
-      asm_data_inverted <= ~asm_data_next[b];
+      asm_addr_q <= asm_addr_next[b];
+      asm_mask_q <= asm_mask_next[b];
     end
 
     always_ff @(posedge hold_gclk) begin
-      hold_addr_q        <= hold_addr_next[b];
-      hold_mask_q        <= hold_mask_next[b];
+      hold_addr_q <= hold_addr_next[b];
+      hold_mask_q <= hold_mask_next[b];
+    end
+
+    always_ff @(posedge asm_data_gclk) begin
+      asm_data_inverted <= ~asm_data_next[b];
+    end
+
+    always_ff @(posedge hold_data_gclk) begin
       hold_data_inverted <= ~hold_data_next[b];
     end
 
@@ -869,13 +988,31 @@ module xfb_packer #(
     line_buffer = 2'd0;
     line_addr   = '0;
     line_mask   = 16'd0;
-    line_data   = '0;
     for (int b = 0; b < 4; b++) begin
       if (oldest[b]) begin
         line_buffer = line_buffer | 2'(b);
         line_addr   = line_addr | hold_addr[b];
         line_mask   = line_mask | hold_mask[b];
-        line_data   = line_data | hold_data[b];
+      end
+    end
+  end
+
+  // Line data follows its push by one cycle, as the K4 merge does
+  logic [3:0] pushed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pushed <= 4'd0;
+    end else begin
+      pushed <= hold_leave;
+    end
+  end
+
+  always_comb begin
+    line_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (pushed[b]) begin
+        line_data = line_data | hold_data[b];
       end
     end
   end

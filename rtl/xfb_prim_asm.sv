@@ -16,13 +16,14 @@ module xfb_prim_asm #(
 
   // List vertices to the packer
   output logic [RETIRE_WIDTH-1:0]           vtx_valid,
-  output logic [RETIRE_WIDTH-1:0][427:0]    vtx_data,
+  output logic [RETIRE_WIDTH-1:0][383:0]    vtx_data,
+  output logic [RETIRE_WIDTH-1:0][43:0]     vtx_descriptor,
   output logic                              vtx_flush,
   input  logic                              pk_ready
 );
 
   localparam int W     = RETIRE_WIDTH;
-  localparam int ROWS  = 3;
+  localparam int ROWS  = 4;
   localparam int DEPTH = ROWS * W;
   localparam int RB    = 434;
 
@@ -35,8 +36,8 @@ module xfb_prim_asm #(
   // ==========================================================================
 
   // A record with an invalid descriptor still takes its place in the queue,
-  // marked, and is dropped inside the window. Compacting the valid records
-  // instead would put the count sum in front of every window select.
+  // marked, and is dropped inside the window. Arriving records always wait
+  // one cycle in the queue, so the check ends at the entry registers.
   logic [W-1:0]           shape_ok;
   logic [W-1:0]           count_ok;
   logic [W-1:0]           accept;
@@ -96,7 +97,7 @@ module xfb_prim_asm #(
   // Entry i of the ring sits in bank i mod W, row i / W, so the W records
   // written in one cycle always go to different banks.
   logic [2:0]                     head;
-  logic [2:0]                     count;
+  logic [3:0]                     count;
   logic [1:0]                     begun;
   logic [W-1:0][ROWS-1:0][RB-1:0] entry;
 
@@ -104,8 +105,6 @@ module xfb_prim_asm #(
     return 3'(place % DEPTH);
   endfunction
 
-  // Writes land at the tail whether or not the record leaves at once: a
-  // record taken straight from the window frees its place at the same edge.
   for (genvar bank = 0; bank < W; bank++) begin : g_bank
     logic [RB-1:0] write_data;
     logic [ROWS-1:0] write_rows;
@@ -146,12 +145,11 @@ module xfb_prim_asm #(
   // Window
   // ==========================================================================
 
-  // Window position k reads queue entry head + k while k < count, and
-  // arriving record k - count after that. The one-hot selects are
-  // registered from the next head and count, so the window mux starts from
-  // flops. Each half of the data bits has its own select copy.
-  localparam int SOURCES = DEPTH + W;
-  localparam int CHUNK   = 216;
+  // Window position k reads queue entry head + k. The one-hot selects are
+  // registered from the next head, so the window mux starts from flops.
+  // Each half of the dwords and the descriptor have a select copy of their own.
+  localparam int SOURCES = DEPTH;
+  localparam int CHUNK   = 192;
   localparam int COPIES  = (428 + CHUNK - 1) / CHUNK;
 
   logic [SOURCES-1:0][RB-1:0]             source_record;
@@ -159,15 +157,11 @@ module xfb_prim_asm #(
   logic [W-1:0][SOURCES-1:0]              window_select_next;
   logic [W-1:0][427:0]                    window;
 
-  function automatic logic [W-1:0][SOURCES-1:0] window_map(input logic [2:0] first, input int held);
+  function automatic logic [W-1:0][SOURCES-1:0] window_map(input logic [2:0] first);
     logic [W-1:0][SOURCES-1:0] map;
     map = '0;
     for (int k = 0; k < W; k++) begin
-      if (k < held) begin
-        map[k][int'(ring(int'(first) + k))] = 1'b1;
-      end else if (held >= 0) begin
-        map[k][DEPTH + k - held] = 1'b1;
-      end
+      map[k][int'(ring(int'(first) + k))] = 1'b1;
     end
     return map;
   endfunction
@@ -175,9 +169,6 @@ module xfb_prim_asm #(
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       source_record[i] = entry[i % W][i / W];
-    end
-    for (int j = 0; j < W; j++) begin
-      source_record[DEPTH + j] = arriving[j];
     end
   end
 
@@ -201,7 +192,7 @@ module xfb_prim_asm #(
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
-        window_select[c] <= window_map(3'd0, 0);
+        window_select[c] <= window_map(3'd0);
       end else begin
         window_select[c] <= window_select_next;
       end
@@ -234,8 +225,7 @@ module xfb_prim_asm #(
     logic [W-1:0]          ending;
     logic [W-1:0]          restart;
     logic [W-1:0][2:0]     topology;
-    logic [W-1:0]          kept_queued;
-    logic [W-1:0][W-1:0]   kept_arriving;
+    logic [W-1:0]          kept;
     logic                  first_of_strip;
     logic [2:0]            topology_q;
     logic [1:0]            index_q;
@@ -249,7 +239,7 @@ module xfb_prim_asm #(
     logic [1:0]            index_q;
     logic                  odd_q;
     logic [1:0]            begun;
-    logic [2:0]            count;
+    logic [3:0]            count;
   } state_t;
 
   logic               first_of_strip;
@@ -280,24 +270,18 @@ module xfb_prim_asm #(
       v.odd_q          = held.odd_q;
       v.begun          = held.begun;
       for (int k = 0; k < W; k++) begin
-        v.valid[k]         = 32'(k) < 32'(held.count) + 32'(incoming_count);
-        v.ending[k]        = 1'b0;
-        v.restart[k]       = 1'b0;
-        v.topology[k]      = 3'd0;
-        v.kept_queued[k]   = 1'b0;
-        v.kept_arriving[k] = '0;
+        v.valid[k]    = 32'(k) < 32'(held.count);
+        v.ending[k]   = 1'b0;
+        v.restart[k]  = 1'b0;
+        v.topology[k] = 3'd0;
+        v.kept[k]     = 1'b0;
         for (int s = 0; s < SOURCES; s++) begin
           if (window_select[c][k][s]) begin
+            v.kept[k]     = v.kept[k] | source_record[s][RB-1];
             v.ending[k]   = v.ending[k] | source_record[s][432];
             v.restart[k]  = v.restart[k] | source_record[s][431];
             v.topology[k] = v.topology[k] | source_record[s][430:428];
           end
-        end
-        for (int i = 0; i < DEPTH; i++) begin
-          v.kept_queued[k] = v.kept_queued[k] | (window_select[c][k][i] & source_record[i][RB-1]);
-        end
-        for (int j = 0; j < W; j++) begin
-          v.kept_arriving[k][j] = window_select[c][k][DEPTH + j] & shape_ok[j];
         end
       end
       view[c] = v;
@@ -333,12 +317,12 @@ module xfb_prim_asm #(
     endcase
   endfunction
 
-  // Emission for one guess of the count checks of the arriving records.
-  // Both window records are worked out side by side: the second one takes
-  // the strip state that the first one leaves, and the slots are filled
-  // from the first record's remaining vertices, then from the second's.
-  // Counts are kept as thermometer codes to keep the decision shallow.
-  function automatic outcome_t emission(input logic [W-1:0] guess, input view_t v);
+  // Emission of the window. Both window records are worked out side by
+  // side: the second one takes the strip state that the first one leaves,
+  // and the slots are filled from the first record's remaining vertices,
+  // then from the second's. Counts are kept as thermometer codes to keep the
+  // decision shallow.
+  function automatic outcome_t emission(input view_t v);
     outcome_t         result;
     logic [W-1:0]     kept;
     logic [2:0]       begun_hot;
@@ -370,9 +354,7 @@ module xfb_prim_asm #(
     logic [1:0]       second_code_1;
 
     result = '0;
-    for (int k = 0; k < W; k++) begin
-      kept[k] = v.kept_queued[k] | (|(v.kept_arriving[k] & guess));
-    end
+    kept   = v.kept;
     begun_hot = {v.begun == 2'd2, v.begun == 2'd1, v.begun == 2'd0};
 
     // first window record, from the strip state registers
@@ -448,15 +430,22 @@ module xfb_prim_asm #(
             code = code | (source_0[b + j] & {2{begun_hot[b]}});
           end
         end
-        result.slot_used[j] = go_0;
       end else if ((j == 0) || from_first[0]) begin
-        code                = source_1[0];
-        result.slot_used[j] = go_1 & emits_1[1];
+        code = source_1[0];
       end else begin
-        code                = source_1[W-1];
-        result.slot_used[j] = go_1 & emits_1[2];
+        code = source_1[W-1];
       end
       result.slot_select[j][int'(code)] = 1'b1;
+    end
+
+    // Slot valids are formed as terms gated by go_0 rather than in the if
+    // chain above. Window records past the count can be entries never
+    // written since reset, and a four-state simulation would carry their
+    // unknown fields through the chain into the valids.
+    for (int j = 0; j < W; j++) begin
+      logic later;
+      later               = ((j == 0) || from_first[0]) ? emits_1[1] : emits_1[2];
+      result.slot_used[j] = go_0 & (from_first[j] | (go_1 & later));
     end
 
     // Records consumed and the state they leave
@@ -495,8 +484,6 @@ module xfb_prim_asm #(
     return result;
   endfunction
 
-  // Every guess is worked out in parallel and the count checks pick one
-  // late, because the sum of the dword counts is the slowest input.
   typedef struct packed {
     logic [W-1:0][CODES-1:0]   slot_select;
     logic [CODES-1:0]          first_select;
@@ -514,18 +501,11 @@ module xfb_prim_asm #(
   outcome_t                               outcome;
 
   always_comb begin
-    logic [(1 << W)-1:0][$bits(outcome_t)-1:0] guess_outcome;
     for (int c = 0; c < COPIES - 1; c++) begin
-      for (int g = 0; g < (1 << W); g++) begin
-        guess_outcome[g] = emission(W'(g), view[c]);
-      end
-      select_copy[c] = selects_of(guess_outcome[count_ok]);
+      select_copy[c] = selects_of(emission(view[c]));
     end
-    for (int g = 0; g < (1 << W); g++) begin
-      guess_outcome[g] = emission(W'(g), view[COPIES-1]);
-    end
-    outcome                = guess_outcome[count_ok];
-    select_copy[COPIES-1]  = {outcome.slot_select, outcome.first_select, outcome.second_select};
+    outcome               = emission(view[COPIES-1]);
+    select_copy[COPIES-1] = {outcome.slot_select, outcome.first_select, outcome.second_select};
   end
 
   logic [1:0]         consumed;
@@ -614,21 +594,20 @@ module xfb_prim_asm #(
   // Queue pointers and ready
   // ==========================================================================
 
-  // Records reach the window three edges after the ready register that let
+  // Records reach the queue three edges after the ready register that let
   // retire take them, so the ready register leaves room for W records for
   // each of the two cycles already granted and for the next one.
   logic [3:0] count_next;
   logic       pa_ready_last;
 
-  assign count_next = {1'b0, count} + {2'b00, incoming_count} - {2'b00, consumed};
+  assign count_next = count + {2'b00, incoming_count} - {2'b00, consumed};
 
   // Next window selects for each possible number of consumed records
   always_comb begin
     window_select_next = '0;
     for (int c = 0; c <= W; c++) begin
       if (consumed == 2'(c)) begin
-        window_select_next = window_select_next |
-                             window_map(ring(int'(head) + c), int'(count) + int'(incoming_count) - c);
+        window_select_next = window_select_next | window_map(ring(int'(head) + c));
       end
     end
   end
@@ -636,13 +615,13 @@ module xfb_prim_asm #(
   always_ff @(posedge clk) begin
     if (rst) begin
       head          <= 3'd0;
-      count         <= 3'd0;
+      count         <= 4'd0;
       begun         <= 2'd0;
       pa_ready      <= 1'b0;
       pa_ready_last <= 1'b0;
     end else begin
       head          <= ring(int'(head) + int'(consumed));
-      count         <= count_next[2:0];
+      count         <= count_next;
       begun         <= outcome.begun_next;
       pa_ready      <= (32'(count_next) + W * (32'(pa_ready) + 32'(pa_ready_last) + 1)) <= DEPTH;
       pa_ready_last <= pa_ready;
@@ -653,18 +632,18 @@ module xfb_prim_asm #(
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
-        state_copy[c] <= {1'b1, 3'd0, 2'd0, 1'b0, 2'd0, 3'd0};
+        state_copy[c] <= {1'b1, 3'd0, 2'd0, 1'b0, 2'd0, 4'd0};
       end else if (consumed != 2'd0) begin
         state_copy[c] <= {outcome.strip_first, outcome.strip_topology, outcome.strip_index, outcome.strip_odd,
-                          outcome.begun_next, count_next[2:0]};
+                          outcome.begun_next, count_next};
       end else begin
-        state_copy[c] <= {first_of_strip, topology_q, index_q, odd_q, outcome.begun_next, count_next[2:0]};
+        state_copy[c] <= {first_of_strip, topology_q, index_q, odd_q, outcome.begun_next, count_next};
       end
     end
   end
 
   // ==========================================================================
-  // P1 output register
+  // P2 output register
   // ==========================================================================
 
   logic output_gclk;
@@ -678,15 +657,28 @@ module xfb_prim_asm #(
 
   // The data registers hold their bits inverted. The kit's flops have an
   // inverted output only, so this saves an inverter on every bit.
-  logic [W-1:0][427:0] vtx_data_inverted;
+  logic [W-1:0][427:0] slot_data;
+  logic [W-1:0][383:0] vtx_data_inverted;
 
-  always_ff @(posedge output_gclk) begin
+  always_comb begin
     for (int j = 0; j < W; j++) begin
-      vtx_data_inverted[j] <= ~pick(source_data, slot_select[j]);
+      slot_data[j] = pick(source_data, slot_select[j]);
     end
   end
 
-  assign vtx_data = ~vtx_data_inverted;
+  // Descriptors have a register of their own, so that placement can put
+  // it beside the packer's pointer logic and the dwords beside the skid.
+  logic [W-1:0][43:0]  vtx_descriptor_inverted;
+
+  always_ff @(posedge output_gclk) begin
+    for (int j = 0; j < W; j++) begin
+      vtx_data_inverted[j]       <= ~slot_data[j][383:0];
+      vtx_descriptor_inverted[j] <= ~slot_data[j][427:384];
+    end
+  end
+
+  assign vtx_data       = ~vtx_data_inverted;
+  assign vtx_descriptor = ~vtx_descriptor_inverted;
 
   always_ff @(posedge clk) begin
     if (rst) begin
