@@ -374,14 +374,19 @@ records a cycle in order. Table 6 builds it from the stages of Table 3.
 Step                                                       Edges
 =========================================================  ======
 E(s) to the R1 edge of record s                            4
-R1 to line queue write (Q1)                                6
+R1 to line queue push (Q1)                                 7
 three more holding lines ahead of the line                 3
-line queue write to ``axi_wvalid``                         2
-Total                                                      15
+line queue push to ``axi_wvalid``                          2
+Total                                                      16
 =========================================================  ======
 
-The first three rows give 13 cycles from ingress to the line queue, one more
-than the requirement's 12. Retire takes two records a cycle in order, and a
+The first three rows give 14 cycles from ingress to the line queue, two more
+than the requirement's 12, and the total is two over the interface's bound
+of 14. The write stage W2 and the stages P2 and K4 were added to meet the
+clock period, and the requirement is not met in this worst case, where
+four buffers finish a line at the same edge. A line that waits behind no
+other holding line takes 11 cycles to the queue and 13 to ``axi_wvalid``,
+which is the bench's worst figure. Retire takes two records a cycle in order, and a
 record's own path from I1 to R1 is 4 edges, so record s retires no later
 than E(s) + 4 while primitive assembly and the packer keep up. The sizing
 model, which does not hold the W2 stage, finds 3 cycles from the later of a
