@@ -7,9 +7,10 @@ Forsythia-XFB runs
 ==================
 
 Table 1 lists the runs that decided something. Slack is at SS for setup and
-FF for hold, with ideal clocks, 5% OCV and the specification's uncertainty;
-overflow is the global placement estimate. No run has reached routing, so
-there is no DRC count yet.
+FF for hold, with 5% OCV and the specification's uncertainty, and with ideal
+clocks up to detailed placement and the built tree after it. Overflow is the
+global placement estimate, or the global router's where a run reached it.
+No run has finished detailed routing, so there is no DRC count yet.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -64,6 +65,46 @@ there is no DRC count yet.
      - not routed
      - 35,491 with macros
      - ``05-placement-0dbe926.rst``
+   * - 5 to 7
+     - run 1's placed database, flow of 1a99843 for run 7
+     - clock tree
+     - --
+     - --
+     - -39.1 before repair (run 7)
+     - --
+     - not routed
+     - 2,318 tree cells added (run 7)
+     - ``06-clock-tree.rst``
+   * - 8
+     - 8045b7a
+     - detailed placement
+     - -86.4
+     - -28.6
+     - -9.1
+     - not read
+     - not routed
+     - 28,123 with macros
+     - ``07-placement-8045b7a.rst``
+   * - 9
+     - 8045b7a, flow of 1a99843
+     - tree and its repair; global route stopped
+     - -111.1
+     - -22.4
+     - +7.1 after 13,257 hold buffers
+     - see record
+     - not routed
+     - 35,981 with macros
+     - ``09-route-trials.rst``
+   * - 10
+     - a5f1a39
+     - detailed placement
+     - -2.2
+     - -0.003
+     - -9.5
+     - not read
+     - not routed
+     - 28,765 with macros
+     - ``08-placement-a5f1a39.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs
