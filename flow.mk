@@ -11,6 +11,7 @@ XFB_BUILD     ?= build/xfb
 XFB_PERIOD_PS ?= 937.5
 XFB_THREADS   ?= 8
 XFB_SETTINGS  ?= flow/settings.tcl
+XFB_CTS_SETTINGS ?= flow/settings_cts.tcl
 XFB_ROUTE_SETTINGS ?= flow/settings_route.tcl
 XFB_GPL_FAST  ?= 0
 
@@ -34,7 +35,7 @@ xfb_libs = $(foreach vt,$(XFB_VT), \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 
-export XFB_TOP XFB_RTL XFB_BUILD XFB_PERIOD_PS XFB_THREADS XFB_SETTINGS XFB_ROUTE_SETTINGS XFB_GPL_FAST
+export XFB_TOP XFB_RTL XFB_BUILD XFB_PERIOD_PS XFB_THREADS XFB_SETTINGS XFB_CTS_SETTINGS XFB_ROUTE_SETTINGS XFB_GPL_FAST
 export XFB_SLOW_CELL_LIBS := $(strip $(call xfb_libs,SS))
 export XFB_FAST_CELL_LIBS := $(strip $(call xfb_libs,FF))
 export XFB_TYP_CELL_LIBS  := $(strip $(call xfb_libs,TT))
@@ -84,7 +85,8 @@ $(XFB_BUILD)/stamps/%.sha: xfb-force
 
 $(XFB_BUILD)/stamps/synth.sha: $(XFB_RTL) flow/synth.tcl flow/synth_report.tcl
 $(foreach stage,$(XFB_STAGES),$(eval $(call XFB_STAMP,$(stage)): flow/$(stage).tcl $(XFB_SCRIPTS) $(XFB_SDC)))
-$(foreach stage,cts cts_repair global_route detail_route final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_ROUTE_SETTINGS)))
+$(foreach stage,cts cts_repair global_route detail_route final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_CTS_SETTINGS)))
+$(foreach stage,cts_repair global_route detail_route final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_ROUTE_SETTINGS)))
 $(call XFB_STAMP,cts): flow/icg_split.tcl
 $(XFB_BUILD)/stamps/gds.sha: flow.mk
 

@@ -14,6 +14,7 @@ if {$::env(XFB_CHECK_SPEF) ne ""} {
   read_spef -corner fast $::env(XFB_CHECK_SPEF)
 } else {
   xfb_wires
+  set_wire_rc -clock -layer $xfb(cts_wire_layer)
   estimate_parasitics -placement
 }
 

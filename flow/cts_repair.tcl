@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # enable hundreds of new loads. Scan enable and scan mode are released from
 # case analysis for it, as at placement.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin $xfb(slew_margin) -cap_margin $xfb(cap_margin)
+repair_design -slew_margin $xfb(route_slew_margin) -cap_margin $xfb(route_cap_margin)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 estimate_parasitics -placement

@@ -16,7 +16,7 @@ xfb_report_timing global_route_first
 # Repair on the routed parasitics
 # Every repair moves cells, and the moved nets are routed again incrementally.
 global_route -start_incremental
-repair_design -slew_margin $xfb(slew_margin) -cap_margin $xfb(cap_margin)
+repair_design -slew_margin $xfb(route_slew_margin) -cap_margin $xfb(route_cap_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route.repair_design.rpt
 estimate_parasitics -global_routing
