@@ -758,6 +758,13 @@ model, and the duplicate check without the write-register compare, the bank
 choice without pointer priority, read rows taken from the next pointer, the
 grant at reset release and a grant delay of 10 in the cycle model.
 
+The cycle model holds the pipeline of commit 0dbe926, before the stages W2
+and P2 were added. Its pointer-priority check no longer describes the RTL,
+in which the record of ``rp`` or ``rp+1`` can wait up to two cycles behind
+another record of its bank, because the bank choice sees the pointer one or
+two cycles late (section 3.2). The bench's latency bound covers that wait.
+Bringing the model to the new pipeline is open.
+
 ``make model`` runs every configuration, outside CI, in about 5 minutes. A
 run passes only on "No error found", or, for a broken variant, on its
 expected error, and a run that does not finish in 300 s fails. Table 13
