@@ -94,7 +94,7 @@ No run has finished detailed routing, so there is no DRC count yet.
      - see record
      - not routed
      - 35,981 with macros
-     - ``09-route-trials.rst``
+     - ``09-tree-route.rst``
    * - 10
      - a5f1a39
      - detailed placement
@@ -105,6 +105,16 @@ No run has finished detailed routing, so there is no DRC count yet.
      - not routed
      - 28,765 with macros
      - ``08-placement-a5f1a39.rst``
+   * - 11
+     - a5f1a39, flow of 41126b9
+     - tree and its repair; global route not finished
+     - -102.2
+     - -9.8
+     - -21.1 after 11,592 hold buffers
+     - overflow after the first pass
+     - not routed
+     - 30,298 cells without macros
+     - ``09-tree-route.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

@@ -19,8 +19,9 @@ west, the line queue pair at the east, and the packer fills the centre.
 
 The block is **not signed off**. The RTL, bench, protocol models, constraints
 and the flow to GDS exist at full size, and placed timing meets the plan's
-entry bar. The clock tree has been built on the current RTL; global and
-detailed routing, GDS and the whole sign-off run have not completed yet.
+entry bar. The clock tree has been built and repaired on the current RTL;
+global routing leaves overflow that its iterations remove slowly, and
+detailed routing, GDS and the whole sign-off run have not been done.
 Figures below come from commit a5f1a39 (the RTL of the current main), with
 the run named in each row (`runs/index.rst`).
 
@@ -34,8 +35,10 @@ the run named in each row (`runs/index.rst`).
 | Latency | 12 cycles ingress to line queue | 13 cycles from E(s) to W valid (11 to the queue) in every judged line; 14 to the queue in the worst case of the specification (not met) | same |
 | Max transition | 150 ps data, 80 ps clock | 0 data pins over after detailed placement | run 10 |
 | Insertion, skew, clock slew | 350 ps, 80 ps, 80 ps | 351.6 ps, 58.5 ps, 64.1 ps at SS and 244.1 ps, 43.5 ps, 50.4 ps at FF with placement parasitics (insertion 1.6 ps over); routed figures not yet measured | run 11 |
-| SLVT share | at most 28% of cells | see run 11 | run 11 |
-| Hold buffers | under 10% of cell area | see run 11 | run 11 |
+| SLVT share | at most 28% of cells | 17.95% after the tree and its repair (own check) | run 11 |
+| Hold buffers | under 10% of cell area | 2.79% (11,592 buffers) after the tree's repair, hold WNS -21.1 ps left (own check) | run 11 |
+| Setup after the tree | as above | WNS -102.2 ps, TNS -9.8 ns with propagated clocks, led by cloned clock gates' enables | run 11 |
+| Scan | 16 chains, shift simulation | 16 chains, 36,274 scan flops; shift simulation passes after the tree and hold repair, fails on a cut chain | run 11 |
 | IR drop | 3% per rail at 2.5 mW a macro | not measured, no routed database | -- |
 | Coverage | 90% of lines and branches | 100% and 100%, two exclusions with reasons | `signoff --only coverage` at 73e2078 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | `signoff --only mutants` at a5f1a39 |
@@ -58,11 +61,21 @@ of the cells (specification, section Size).
 
 ### Open
 
-- Detailed routing, fill, GDS and the whole sign-off run in both modes have
-  not completed on the current RTL, so every layout, decks, power and
-  netlist check stands in `signoff/pending`. The own clock check, scan shift
+- Global routing of run 11 leaves overflow after its first pass at 61% of
+  the core (48% at the floorplan before the tree and 11,592 hold buffers),
+  and its iterations take two to three minutes each; a lower floorplan
+  utilization is the next trial, judged at global route
+  (`runs/09-tree-route.rst`). Detailed routing, fill, GDS and the whole
+  sign-off run in both modes have therefore not run, so every layout,
+  decks, power and netlist check stands in `signoff/pending`.
+- After the tree, cloned clock gates' enables miss their gating check by
+  about 100 ps (setup WNS -102.2 ps), and hold repair stops at -21.1 ps. The own clock check, scan shift
   simulation, SLVT and hold-buffer checks and the B0 trial are written and
-  run by `make signoff`, but have not run on a routed database.
+  run by `make signoff`, but have not run on a routed database. A B0 trial
+  on run 11's repaired tree (placement parasitics) counted 15,107 pins over
+  110 ps and 1,095 hold endpoints, against a budget of 3,867 changed
+  instances, so A0's repair after the tree now targets 110 ps of slew and
+  10 ps of hold margin (flow/settings_route.tcl).
 - Latency: the stages added for timing (W2, P2, K4) put the worst case at
   14 cycles from ingress to the line queue, two over the requirement, when
   four buffers finish a line at the same edge (specification, section 5).
