@@ -29,7 +29,7 @@ include flow.mk
 ci: ci-signoff ci-flow ci-early ci-xcheck ci-latency
 
 ci-signoff:
-	$(SIGNOFF) run signoff/xfb.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
+	$(SIGNOFF) run signoff/xfb.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci-function
 
 # Constraints and taps on the database that CI placed
 ci-early: ci-flow

@@ -63,7 +63,7 @@ export XFB_ABC_LOAD_FF := 3.898
 XFB_SCRIPTS  := flow/common.tcl $(XFB_SETTINGS)
 XFB_SDC      := $(wildcard constraints/*.sdc)
 XFB_STAGES   := floorplan pins macros taps pdn scan_swap global_place scan_stitch repair detail_place \
-                cts cts_repair global_route detail_route final
+                cts cts_repair global_route detail_route eco final
 XFB_ODB       = $(XFB_BUILD)/$(1).odb
 XFB_STAMP     = $(XFB_BUILD)/stamps/$(1).sha
 
@@ -85,8 +85,8 @@ $(XFB_BUILD)/stamps/%.sha: xfb-force
 
 $(XFB_BUILD)/stamps/synth.sha: $(XFB_RTL) flow/synth.tcl flow/synth_report.tcl
 $(foreach stage,$(XFB_STAGES),$(eval $(call XFB_STAMP,$(stage)): flow/$(stage).tcl $(XFB_SCRIPTS) $(XFB_SDC)))
-$(foreach stage,cts cts_repair global_route detail_route final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_CTS_SETTINGS)))
-$(foreach stage,cts_repair global_route detail_route final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_ROUTE_SETTINGS)))
+$(foreach stage,cts cts_repair global_route detail_route eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_CTS_SETTINGS)))
+$(foreach stage,cts_repair global_route detail_route eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_ROUTE_SETTINGS)))
 $(call XFB_STAMP,cts): flow/icg_split.tcl
 $(XFB_BUILD)/stamps/gds.sha: flow.mk
 
@@ -114,7 +114,8 @@ xfb_previous_cts          := detail_place.odb
 xfb_previous_cts_repair   := cts.odb
 xfb_previous_global_route := cts_repair.odb
 xfb_previous_detail_route := global_route.odb
-xfb_previous_final        := detail_route.odb
+xfb_previous_eco          := detail_route.odb
+xfb_previous_final        := eco.odb
 
 define xfb_stage_rule
 $(call XFB_ODB,$(1)): $(XFB_BUILD)/$(xfb_previous_$(1)) $(call XFB_STAMP,$(1))

@@ -30,6 +30,9 @@ set xfb(grt_setup_margin)  0
 set xfb(grt_hold_margin)   10
 set xfb(antenna_iterations) 3
 set xfb(drt_end_iteration) 64
+
+# Repair on the routed database, from its own extraction
+set xfb(eco_setup_iterations) 50
 set xfb(fill_cells)        {DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set xfb(rcx_rules)         $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 

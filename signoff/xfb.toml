@@ -95,8 +95,3 @@ reason = "register address, data and answer are held stable while the request or
 module = "xfb_ring_node"
 text   = ["end else if (!ack_sync) begin"]
 reason = "the acknowledge is always low in CHECK, so only the arm to WAIT is taken; it falls within three ring_clk edges after the request falls, and the node needs at least five edges (two response words and three request words) or a four-cycle ring reset before it checks the next request"
-
-[[coverage.exclude]]
-module = "xfb_prim_asm"
-text   = ["end else if (held >= 0) begin"]
-reason = "the window map is built only for the number of records consumed, which never exceeds those held and arriving, so held is never negative and the arm that leaves a window position empty is never taken"

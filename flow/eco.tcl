@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : repair on the routed database from its own extraction
+# ----------------------------------------------------------------------------
+source flow/common.tcl
+
+xfb_open detail_route 1 1
+set block [ord::get_db_block]
+
+# Routed parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $xfb(rcx_rules)
+write_spef $build/eco.spef
+read_spef -corner slow $build/eco.spef
+read_spef -corner fast $build/eco.spef
+xfb_report_timing eco_before
+report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_before.electrical.txt
+
+# Cells as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repairs
+# Slew and capacitance first, then the last setup paths, then hold with the
+# margin of the repair after the tree.
+global_route -start_incremental
+repair_design -slew_margin $xfb(route_slew_margin) -cap_margin $xfb(route_cap_margin)
+repair_timing -setup -setup_margin $xfb(grt_setup_margin) -repair_tns 0 \
+  -max_iterations $xfb(eco_setup_iterations)
+repair_timing -hold -hold_margin $xfb(grt_hold_margin) -max_buffer_percent 2
+
+# Legalize only what the repairs added or resized
+# Untouched cells are locked, so their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose cells changed
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name]} {
+    if {[dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $added cells added, $changed resized or moved, wires of $destroyed nets removed"
+global_route -end_incremental -congestion_report_file $build/reports/eco.congestion.rpt
+
+# Route what the repairs changed
+detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter $xfb(drt_end_iteration) -verbose 1
+check_antennas -report_file $build/reports/eco.antenna.txt
+
+xfb_save eco
