@@ -386,7 +386,12 @@ of 14. The write stage W2 and the stages P2 and K4 were added to meet the
 clock period, and the requirement is not met in this worst case, where
 four buffers finish a line at the same edge. A line that waits behind no
 other holding line takes 11 cycles to the queue and 13 to ``axi_wvalid``,
-which is the bench's worst figure. Retire takes two records a cycle in order, and a
+which is the bench's worst judged figure. The
+run ``lines`` of the bench also sends one record that finishes a line in
+each of four buffers at one edge, and measures 16 edges from its last beat
+to ``axi_wvalid`` for the last of the four lines
+(``FIGURE latency_worst_case_cycles``), as Table 6 gives. The run prints
+that figure and does not judge it, since it is a known miss. Retire takes two records a cycle in order, and a
 record's own path from I1 to R1 is 4 edges, so record s retires no later
 than E(s) + 4 while primitive assembly and the packer keep up. The sizing
 model, which does not hold the W2 stage, finds 3 cycles from the later of a

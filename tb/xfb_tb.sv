@@ -218,6 +218,12 @@ module xfb_tb;
   longint         rate_from_edge      = 0;
   longint         rate_to_edge        = 0;
 
+  // Four lines finished at one edge: last beat of the line's last record to axi_wvalid
+  bit             together_check      = 0;
+  longint         together_lines      = 0;
+  int             together_first      = 0;
+  int             together_worst      = 0;
+
   // Register ring
   ring_word_t     ring_tx_queue [$];
   ring_forward_t  ring_forward_queue [$];
@@ -422,6 +428,14 @@ module xfb_tb;
       end
     end
     lines_checked++;
+
+    if (together_check && expected.full) begin
+      latency = longint'(w.present_edge) - longint'(expected.last_arrival);
+      if (expected.ref_edge != expected.last_arrival) fail("four lines at one edge: E of the last record is late");
+      if (together_lines % BUFFERS == 0 && latency > longint'(together_first)) together_first = int'(latency);
+      if (latency > longint'(together_worst)) together_worst = int'(latency);
+      together_lines++;
+    end
 
     // Latency bound: a full line that met an empty line queue, or the first one sent of those that finished
     // together with the queue empty. The rest waited behind another line.
@@ -1139,7 +1153,9 @@ module xfb_tb;
 
   // Every phase has list topologies and the L2 always ready, so the latency bound applies throughout
   task automatic test_lines();
-    real rate;
+    real        rate;
+    real        crossing_worst;
+    logic [8:0] first;
     traffic.policy        = 0;
     traffic.idle_percent = 0;
     traffic.gap_max      = 0;
@@ -1153,6 +1169,27 @@ module xfb_tb;
     wait_quiet("four buffers of 2 dwords");
     rate = real'(rate_to_count - rate_from_count) / real'(rate_to_edge - rate_from_edge);
     $display("FIGURE four_buffer_lines_per_cycle %0.4f", rate);
+
+    // Four lines finished at one edge with every holding line empty. Seven vertices leave each line two
+    // dwords short, and the eighth goes alone on each port in turn once the seven have retired, so its E is the
+    // edge of its own last beat. The requirement's 12 cycles to the line queue are not met in this case, so the
+    // figure is printed and not judged.
+    for (int b = 0; b < BUFFERS; b++) configure_buffer(b, traffic.random_base(), 24'hff_ffff, 7'd2, 24'd0);
+    for (int port = 0; port < PORTS; port++) begin
+      traffic.push_list_draw(7, TRIANGLE_LIST, 4'b1111, 16'h2222, 24'h0, 1'b0);
+      wait_quiet("seven vertices");
+      hold_records(1, traffic.descriptor(4'b1111, 16'h2222, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0), first);
+      together_check = 1;
+      traffic.script_held(port, first, 0);
+      wait_quiet("four lines at one edge");
+      together_check = 0;
+    end
+    if (together_lines != longint'(BUFFERS * PORTS)) begin
+      fail($sformatf("%0d lines measured finishing together, expected %0d", together_lines, BUFFERS * PORTS));
+    end
+    $display("note: four lines at one edge, last beat of the last record to axi_wvalid: first line %0d, last %0d",
+             together_first, together_worst);
+    $display("FIGURE latency_worst_case_cycles %0d", together_worst);
 
     // Two buffers of 4 dwords
     configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd4, 24'd0);
@@ -1170,6 +1207,22 @@ module xfb_tb;
     configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd2, 24'd0);
     traffic.push_list_draw(1000, TRIANGLE_LIST, 4'b0011, 16'h0027, 24'h0, 1'b1);
     wait_quiet("dense 14 + 4");
+
+    // Two lines a vertex in one buffer at a time: 12 dwords at offset 8 of a 32-dword stride cross a line
+    // boundary. No step waits, because each finishes one line and the holding line leaves in the same cycle,
+    // so the packer must write one line a cycle.
+    crossing_worst = 1.0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      configure_buffer(b, traffic.random_base(), 24'hff_ffff, 7'd32, 24'd0);
+      rate_from_count = w_total + 100;
+      rate_to_count   = w_total + 700;
+      traffic.push_list_draw(400, TRIANGLE_LIST, 4'(1 << b), 16'(12 << (4 * b)), 24'(8 << (6 * b)), 1'b1);
+      wait_quiet($sformatf("buffer %0d crossing lines", b));
+      rate = real'(rate_to_count - rate_from_count) / real'(rate_to_edge - rate_from_edge);
+      if (rate < crossing_worst) crossing_worst = rate;
+      if (rate < 0.98) fail($sformatf("buffer %0d writes %0.4f lines a cycle with one line a step", b, rate));
+    end
+    $display("FIGURE crossing_lines_per_cycle %0.4f", crossing_worst);
 
     // Addresses wrap at 2^40
     configure_buffer(2, 40'hff_ffff_ff80, 24'hff_ffff, 7'd8, 24'd0);
