@@ -83,14 +83,17 @@ proc xfb_place {inst x y orient} {
 
 # Stack a column from north to south, centred on the core. The macro heights
 # are no multiple of the grid, so each macro is placed on the next grid line.
-proc xfb_column {insts x orient} {
+proc xfb_column {insts x orient gap} {
   set pitches {}
   foreach inst $insts {
     set height [expr {[[$inst getMaster] getHeight] / double($::dbu)}]
-    lappend pitches [expr {ceil($height / $::xfb(macro_y_grid) - 1e-6) * $::xfb(macro_y_grid)}]
+    lappend pitches [expr {ceil(($height + $gap) / $::xfb(macro_y_grid) - 1e-6) * $::xfb(macro_y_grid)}]
   }
   set span [expr {[tcl::mathop::+ {*}[lrange $pitches 0 end-1]] + $height}]
   set bottom [xfb_snap_y [expr {($::core_y0 + $::core_y1 - $span) / 2.0}]]
+  if {$bottom < $::core_y0} {
+    error "macros: a column of [llength $insts] needs [format %.2f $span] um, more than the core's height"
+  }
   set y [expr {$bottom + $span - $height}]
   foreach inst $insts pitch $pitches {
     xfb_place $inst $x $y $orient
@@ -126,8 +129,8 @@ foreach pair $pairs {
   }
   set channel_x0 [expr {$x + $store_width}]
   set channel_x1 [xfb_snap_x [expr {$channel_x0 + $xfb(store_channel)}]]
-  lassign [xfb_column $bank0 $x MY] bottom top
-  xfb_column $bank1 $channel_x1 R0
+  lassign [xfb_column $bank0 $x MY $xfb(store_gap)] bottom top
+  xfb_column $bank1 $channel_x1 R0 $xfb(store_gap)
   lappend channels [list $channel_x0 $channel_x1 $bottom $top]
   set x [xfb_snap_x [expr {$channel_x1 + $store_width}]]
 }
@@ -147,8 +150,8 @@ for {set index 0} {$index < 4} {incr index} {
 }
 set channel_x0 [expr {$x + $queue_width}]
 set channel_x1 [xfb_snap_x [expr {$channel_x0 + $xfb(queue_channel)}]]
-lassign [xfb_column $column0 $x R0] bottom top
-xfb_column $column1 $channel_x1 MY
+lassign [xfb_column $column0 $x R0 $xfb(queue_gap)] bottom top
+xfb_column $column1 $channel_x1 MY $xfb(queue_gap)
 lappend channels [list $channel_x0 $channel_x1 $bottom $top]
 set queue_west $x
 

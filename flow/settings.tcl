@@ -56,6 +56,13 @@ set xfb(band,ingress)      20.0
 set xfb(band,axi)          6.0
 set xfb(store_channel)     10.0
 set xfb(queue_channel)     10.0
+# Gaps between the macros of a column
+# Over a macro only M6 runs east and west, and the congestion map of run 12's
+# placement overflowed there, where ingress records, write data and read data
+# cross the store pair and line data crosses the queue pair. Each gap gives
+# those routes M2 and M4 as well.
+set xfb(store_gap)         6.48
+set xfb(queue_gap)         15.12
 set xfb(store_pair_a)      4
 set xfb(single_pair_height) 249.0
 set xfb(macro_y_grid)      2.16

@@ -24,7 +24,10 @@ set xfb(cts_repair_iterations) 100
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
-set xfb(grt_adjustment)    0.45
+# The platform's adjustment. At 0.45 the router's extra iterations took two
+# to three minutes each on run 11 without ending, and run 13's placement
+# overflowed only at the queue and the packer's east end at 0.25.
+set xfb(grt_adjustment)    0.25
 set xfb(grt_iterations)    30
 set xfb(grt_setup_margin)  0
 set xfb(grt_hold_margin)   10
