@@ -10,7 +10,7 @@ MODEL_CYCLE   := model/murphi/reorder_cycle.m
 
 .PHONY: model model-message model-cycle model-sizing model-tools
 
-model: model-message model-cycle
+model: model-message model-sizing model-cycle
 
 model-tools:
 	apt-get install -y rumur
@@ -25,16 +25,27 @@ model-message:
 
 # Cycle level
 # The drain check runs without copies, and with one copy at depth 1, to stay
-# under five minutes a run.
+# under five minutes a run. Two ports at half a record a cycle never hold
+# more than two records of one bank, so the wait bound is checked with three
+# ports fed straight into their input registers, two of which send only late
+# copies.
+CONTENTION := PORTS=3 COPIES=0 DIRECT_FEED=true DROP_PORTS=2 READY_FREE=false
+
 model-cycle:
-	$(MODEL_CHECK) cycle_copy        $(MODEL_CYCLE) pass
-	$(MODEL_CHECK) cycle_drain       $(MODEL_CYCLE) pass COPIES=0 DRAIN_CHECK=true
-	$(MODEL_CHECK) cycle_copy_drain  $(MODEL_CYCLE) pass DEPTH=1 DRAIN_CHECK=true
-	$(MODEL_CHECK) cycle_duplicate   $(MODEL_CYCLE) "slot that holds a record|set and cleared at one edge" FAULT=1
-	$(MODEL_CHECK) cycle_priority    $(MODEL_CYCLE) "while the pointer's record waits" FAULT=2 COPIES=0
-	$(MODEL_CHECK) cycle_read_next   $(MODEL_CYCLE) "not the one written at this seq" FAULT=3 COPIES=0
-	$(MODEL_CHECK) cycle_grant       $(MODEL_CYCLE) "in reset" FAULT=4 COPIES=0
-	$(MODEL_CHECK) cycle_grant_short $(MODEL_CYCLE) "in reset" GRANT_DELAY=10 COPIES=0
+	$(MODEL_CHECK) cycle_copy         $(MODEL_CYCLE) pass
+	$(MODEL_CHECK) cycle_drain        $(MODEL_CYCLE) pass COPIES=0 DRAIN_CHECK=true
+	$(MODEL_CHECK) cycle_copy_drain   $(MODEL_CYCLE) pass DEPTH=1 DRAIN_CHECK=true
+	$(MODEL_CHECK) cycle_contention   $(MODEL_CYCLE) pass $(CONTENTION)
+	$(MODEL_CHECK) cycle_duplicate    $(MODEL_CYCLE) "slot that holds a record|set and cleared at one edge" FAULT=1
+	$(MODEL_CHECK) cycle_priority     $(MODEL_CYCLE) "waits beyond the bound" FAULT=2 $(CONTENTION)
+	$(MODEL_CHECK) cycle_wait_late    $(MODEL_CYCLE) "waits beyond the bound" FAULT=5 $(CONTENTION)
+	$(MODEL_CHECK) cycle_wait_one     $(MODEL_CYCLE) "waits beyond the bound" WAIT_BOUND=1 $(CONTENTION)
+	$(MODEL_CHECK) cycle_read_next    $(MODEL_CYCLE) "not the one written at this seq" FAULT=3 COPIES=0
+	$(MODEL_CHECK) cycle_grant        $(MODEL_CYCLE) "in reset" FAULT=4 COPIES=0
+	$(MODEL_CHECK) cycle_grant_short  $(MODEL_CYCLE) "in reset" GRANT_DELAY=10 COPIES=0
+# This run fails. A copy of the pointer's record on a lower port is urgent
+# as well and goes first, so the record waits a third cycle.
+	$(MODEL_CHECK) cycle_pointer_copy $(MODEL_CYCLE) pass DROP_RECENT=true $(CONTENTION)
 
 model-sizing:
 	python3 model/sizing/ingress_depth.py --generator balanced

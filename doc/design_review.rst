@@ -14,7 +14,8 @@ through it and recomputing its budgets. The changed architecture was then
 reviewed again. Table 1 lists every failing case found, the fix that the
 design takes, and the testbench run (``+test=NAME``) or flow run that covers
 it. Cases 1 to 10 come from the first review, cases 11 to 13 from the
-second, and cases 14 to 17 were found after the RTL was written. Sections
+second, and cases 14 to 21 were found after the RTL was written. Cases 19
+to 21 are open. Sections
 cited are those of *Forsythia-XFB specification* (spec) and
 *Forsythia-XFB interface* (interface).
 
@@ -215,3 +216,38 @@ cited are those of *Forsythia-XFB specification* (spec) and
      - Past the pointer's own record, the offer nearest to ``rp`` wins its
        bank (spec 3.2). Every judged line now takes 11 cycles.
      - ``workload``, ``lines`` and ``reset_ring`` under the latency bound
+   * - 19
+     - The record of ``rp`` or ``rp+1`` can wait without bound. A late copy
+       of a record counts as urgent in the bank choice, and the lowest
+       urgent port wins, so copies arriving on lower ports keep the
+       pointer's record out of its bank. The cycle-level model waits three
+       cycles with copies of records 0 and 2 on ports 0 and 1, and seven
+       under a bound of six.
+     - medium
+     - Open. Copies are DUPLICATE errors (interface 7), but neither the
+       bank choice (spec 3.2) nor the latency bound (interface 4.5)
+       excludes them. The RTL must stop treating a copy as urgent, or the
+       interface must except error traffic from the bound.
+     - cycle model run ``cycle_pointer_copy`` (fails, a listed miss of
+       ``make model``); no bench run yet
+   * - 20
+     - When one record finishes a line in each of four buffers, the four
+       lines enter the line queue one a cycle, and the last reaches it 14
+       cycles after ingress against the requirement's 12 (spec 5, Table 6).
+     - medium
+     - Open. The stages W2, P2 and K4 were added to meet the clock period,
+       and the queue takes one line a cycle.
+     - ``lines``, which prints 16 edges to ``axi_wvalid`` and does not judge
+       them
+   * - 21
+     - After the clock tree, enables of cloned clock gates miss their
+       gating check by up to 147 ps at SS. A clone's clock pin sees the
+       clock about 60 ps before its registers, the gate asks 68 ps of setup,
+       and the enables of the primitive assembly's output, the packer's
+       K1, K2, skid and write-pointer stages and the south port's slots come
+       from deep logic.
+     - high
+     - Open. The enables must come from registers, computed a cycle ahead,
+       or the gate must give way to a hold select where the specification
+       does not require one (spec 6.1).
+     - flow run 13 (``runs/10-macro-gaps.rst``)

@@ -269,32 +269,35 @@ the count adder behind the bank choice on the W1 path, and that path has no
 room left in its budget (section 9).
 
 The backlog was sized with a cycle model of the ports, banks, retire and
-both credit loops (``model/sizing``). It runs four seeds of 50,000 cycles
-after 2,000 cycles of warm-up, with the allocator dealing every group of
-eight consecutive sequence numbers two to each port, in random order.
+both credit loops (``model/sizing``). It follows Table 3 from I1 to R1. A
+record is taken at W1 by the bank choice of section 3.2, with its urgent
+flags one and two cycles behind the pointer, and it holds its port slot
+until W2, when its credit is freed. The model runs four seeds of 50,000
+cycles after 2,000 cycles of warm-up, with the allocator dealing every group
+of eight consecutive sequence numbers two to each port, in random order.
 Table 5 gives the result.
 
 ===  ===========  =======================  =================================
 B    Lines/cycle  Sender idle, no credit   Most records buffered, all ports
 ===  ===========  =======================  =================================
-4    0.9827       1.73%                    6
-5    0.9998       0.02%                    5
+4    0.9852       1.48%                    5
+5    1.0000       0                        5
 6    1.0000       0                        5
 ===  ===========  =======================  =================================
 
 ``INGRESS_DEPTH`` is 5, the round trip's 3 records plus 2 of backlog. The
 port buffers then hold 4 x 5 x 448 = 8,960 flops. The model also shows that
-the record that ``rp`` waits for retires at most 3 cycles after the later of
-its I1 edge and the pointer reaching it, at every depth. That is the
-model's uncontended I1 to R1 path, and the W2 stage of Table 3, which the
-model does not hold, adds one edge to it.
+the record that ``rp`` waits for retires at most 4 cycles after the later of
+its I1 edge and the pointer reaching it, at every depth, which is the
+uncontended I1 to R1 path of Table 3. In these runs the late view of the
+pointer in the bank choice never delayed that record further.
 
 The rates of Table 5 hold only with this balanced dealing, which is the
 condition that *Forsythia-XFB interface*, section 4.5 states for the
 sustained rate. When every sequence number goes to a port drawn
 independently, the port that runs ahead sends its whole share of the
-256-slot window and then idles. About 2% of port cycles are lost at any
-depth, and the rate levels off at 0.980 to 0.982 lines a cycle from B = 11
+256-slot window and then idles. About 2% of port cycles are lost in this
+way, and the rate levels off at 0.979 to 0.980 lines a cycle from B = 11
 on. This is a limit of the window and the port rate, not of the buffer.
 
 4.2 Output slices
@@ -394,7 +397,7 @@ to ``axi_wvalid`` for the last of the four lines
 that figure and does not judge it, since it is a known miss. Retire takes two records a cycle in order, and a
 record's own path from I1 to R1 is 4 edges, so record s retires no later
 than E(s) + 4 while primitive assembly and the packer keep up. The sizing
-model, which does not hold the W2 stage, finds 3 cycles from the later of a
+model, which holds the W2 stage, finds 4 cycles from the later of a
 record's I1 edge and the pointer reaching it (section 4.1). A bound counted
 from arrival alone cannot hold at the full input rate. Arrival and
 retirement then both run at two records a cycle, so the backlog that a late
@@ -600,8 +603,13 @@ area.
 The outline is a rectangle 1.5 times as tall as it is wide, at 48% starting
 utilization, and it is fixed at RTL freeze. Its core area is the synthesized
 cell area plus the 5,805 um2 of macros, divided by 0.48. The first
-synthesis (section 11) gives 23,604.5 um2 of cells and a core of 202.1 x
-303.2 um at 47.99%. Signals use M1 to M7, and M8 and M9 carry power.
+synthesis (section 11) gave 23,604.5 um2 of cells and a core of 202.1 x
+303.2 um at 47.99%. The RTL is frozen at the RTL of commit a5f1a39, whose
+synthesis gives 22,959.9 um2 of cells. The fixed outline is therefore a
+core of 199.9 x 299.7 um inside a die of 202.0 x 302.9 um, at 48.02%.
+A later RTL change needs a reason from a report, a review finding or a
+failing test, and leaves the outline as it is. Signals use M1 to M7, and
+M8 and M9 carry power.
 
 The floorplan follows the data from west to east. Table 11 gives the width
 budget at 202.1 um.
@@ -625,15 +633,21 @@ A column pair is two macros of 8.36 um with a 10 um channel between them,
 each other across the channel, bank 0 mirrored with its pins east and bank 1
 with its pins west, so that the same dwords of both records leave the
 macros at the same height. A single pair of seven is 235.2 um of macros and
-needs a core of at least 249 um, and the outline of the first synthesis is
-303.2 um tall, so the store is one pair of seven, centred vertically. The
+needs a core of at least 249 um, and the outline is 299.7 um tall, so the
+store is one pair of seven, centred vertically. The macros of a column
+stand 41.04 um apart in the store and 43.2 um apart in the line queue,
+which leaves gaps of 7.4 um and 15.2 um between them. Over a macro only M6
+runs east and west, and without the gaps the global router overflowed
+where records, write data and read data cross the store pair and line
+data crosses the queue pair. The gaps give those routes M2 and M4 as well. The
 channel holds the pin escape, the hold buffers on write pins and the read
-registers, and write and read data cross the macros on M5 to M7.
+registers. Write and read data cross the column pair on M6 over the
+macros and on M2, M4 and M6 in the gaps.
 
-Retire fills the free height above and below the store pair, and primitive
+Retire fills the gaps and the free height of the store pair, and primitive
 assembly the west end of the packer band, next to the store's read
 registers. The packer is placed at 70% local density or less. The line
-queue pair (112 um tall, 37% of the height) is centred vertically,
+queue pair (157.6 um tall with its gaps, 53% of the height) is centred vertically,
 with the pins of its first column facing west toward the packer and those
 of its second facing east toward the AXI band. The ring node and registers
 sit at the north edge by the ring pins, and the test pins are on the south
@@ -745,78 +759,119 @@ smallest sizes at which requests collide. The message-level model holds the
 allocator, two senders, the credit wires, the port buffers, the store slots
 and retire, with the reset release and one block reset in traffic. It may
 write buffered records in any order, which covers every bank choice. The
-cycle-level model fires one rule a ``clk`` edge through I1, W1, W2, R1 and
-R2, with the input registers, buffers, bank choice, write registers, valid
-bitmap, macro rows, read registers and both credit counts.
+cycle-level model fires one rule a ``clk`` edge through the stages I1 to W3,
+R1 and R2 of Table 3. It holds the input registers, the port buffer entries,
+each bank's view of them with arrival order, the row table, the pointer
+copies, the take and write registers, the valid bitmap, the macro rows, the
+read registers and both credit counts. Its bank choice is that of section
+3.2, with urgent flags for arrivals against ``rp`` one edge old and for
+buffered records against ``rp`` two edges old.
 
 Both models check that a slot is written only when free and that every valid
 slot holds a record of its own window, that records retire in order with
 their own data, that every ingress credit and every store slot is held
 exactly once, that no credit reaches a sender or the allocator in reset, and
 that traffic drains with every credit returned and no deadlock. The cycle
-model also checks that the record of ``rp`` or ``rp+1`` never waits while
-its bank loads another record, and that no row is read at the edge of its
-own write while its data is marked valid. Each check was seen to fail on a
-deliberately broken variant: the grant at reset release, a copy with no
-bound on its lag and a block reset without the senders in the message
-model, and the duplicate check without the write-register compare, the bank
-choice without pointer priority, read rows taken from the next pointer, the
-grant at reset release and a grant delay of 10 in the cycle model.
+model also checks that no row is read at the edge of its own write while its
+data is marked valid, and that the record of ``rp`` or ``rp+1`` waits at most
+two cycles behind other records of its bank. A cycle counts as a wait when
+the bank's record of ``rp`` or ``rp+1`` is complete in a port buffer or an
+input register, has passed the window and duplicate checks, and the bank
+takes another record. Two cycles is the lag of the urgent flag of a buffered
+record.
 
-The cycle model holds the pipeline of commit 0dbe926, before the stages W2
-and P2 were added. Its pointer-priority check no longer describes the RTL,
-in which the record of ``rp`` or ``rp+1`` can wait up to two cycles behind
-another record of its bank, because the bank choice sees the pointer one or
-two cycles late (section 3.2). The bench's latency bound covers that wait.
-Bringing the model to the new pipeline is open.
+Each check was seen to fail on a deliberately broken variant. In the message
+model these are the grant at reset release, a copy with no bound on its lag
+and a block reset without the senders. In the cycle model they are the
+duplicate check on the valid bit in place of the row table, the bank choice
+without pointer priority, urgent flags one cycle later, read rows taken from
+the next pointer, the grant at reset release and a grant delay of 10. A wait
+bound of one cycle also fails, so the bound of two is reached.
 
-``make model`` runs every configuration, outside CI, in about 5 minutes. A
-run passes only on "No error found", or, for a broken variant, on its
-expected error, and a run that does not finish in 300 s fails. Table 13
-gives the runs and, for each broken variant, the error that it reported.
+At its base size the cycle model has 2 ports at half a record a cycle.
+Together they complete at most one record a cycle, so a bank never has more
+than two complete records in one cycle and no record can wait twice,
+whatever the choice. The wait bound is therefore checked in a contention
+run with 3 ports, whose input registers take records straight from the
+window whenever the port has room. This run leaves out the credit loops,
+which allows every arrival order that they allow and more, and holds
+``pa_ready`` high. With a window of 4 slots no later record of a bank can
+wait in a buffer ahead of the pointer's record while its urgent flag is
+stale, so the two lower ports send only late copies of the record of
+``rp-1``, and these drops make the contention.
 
-=================  =======================================  =========  ========  ===========================================
-Run                Size                                     States     Time (s)  Result
-=================  =======================================  =========  ========  ===========================================
-message            2 ports, depth 2, 2 slots, seq modulo 4  479,584    8         no error, drain proved
-message_grant      as message, grant at reset release       354        < 1       credit pulse to a sender in reset
-message_late_copy  as message, no bound on a copy's lag     44,246     < 1       valid slot holds a record of another window
-message_reset      as message, block reset without senders  12,455     < 1       an ingress credit held twice
-cycle_copy         2 ports, depth 2, 4 slots, one copy      1,816,402  138       no error
-cycle_drain        as cycle_copy without the copy           160,850    43        no error, drain proved
-cycle_copy_drain   depth 1, 4 slots, one copy               284,364    54        no error, drain proved
-cycle_duplicate    no write-register compare                47,914     1         write to a slot that holds a record
-cycle_priority     no pointer priority                      6,684      < 1       pointer's record waits while its bank loads
-cycle_read_next    read rows from the next pointer          25,452     1         read record is not the one written
-cycle_grant        grant at reset release                   922        < 1       credit pulse to a sender in reset
-cycle_grant_short  grant delay 10, releases up to 12        2,904      < 1       slot credit to the allocator in reset
-=================  =======================================  =========  ========  ===========================================
+The bound does not hold when a copy of the record that retire waits for
+arrives on a lower port. Such a copy is urgent as well, because the copy
+check of an arrival comes too late for the order across ports, and the
+lowest urgent port wins. In the counterexample of run ``cycle_pointer_copy``,
+record 2 completes on port 2 in the cycle after ``rp`` reaches 1. It waits
+behind a late copy of record 0, still urgent against the old pointer, then
+behind a late copy that is outside the window, and in the third cycle behind
+its own copy on port 1. The lower ports can repeat such copies, and the same
+run with a bound of 6 reached a wait of 7 cycles, so the wait has no bound
+while copies of the record keep arriving. Copies are errors (*Forsythia-XFB
+interface*, section 7), but neither section 3.2 nor the latency bound of
+*Forsythia-XFB interface*, section 4.5 excludes them. The run stays in
+``make model`` and fails until the design or the interface is changed.
 
-The specification takes five rules from the models. A sender or the
+``make model`` runs every configuration and the sizing model of section 4.1,
+outside CI, in about 8 minutes. A run passes only on "No error found", or,
+for a broken variant, on its expected error, and a run that does not finish
+in 300 s fails. Broken variants run on one thread, so each reports the same
+first error every time. Table 13 gives the runs and, for each broken
+variant, the error that it reported.
+
+==================  ===========================================  =========  ========  ===========================================
+Run                 Size                                         States     Time (s)  Result
+==================  ===========================================  =========  ========  ===========================================
+message             2 ports, depth 2, 2 slots, seq modulo 4      479,584    9         no error, drain proved
+message_grant       as message, grant at reset release           354        < 1       credit pulse to a sender in reset
+message_late_copy   as message, no bound on a copy's lag         29,932     1         valid slot holds a record of another window
+message_reset       as message, block reset without senders      15,021     < 1       an ingress credit held twice
+cycle_copy          2 ports, depth 2, 4 slots, one copy          530,882    56        no error
+cycle_drain         as cycle_copy without the copy               65,542     18        no error, drain proved
+cycle_copy_drain    depth 1, 4 slots, one copy                   75,000     22        no error, drain proved
+cycle_contention    3 ports, depth 2, 4 slots, two sending late  1,448,625  203       no error
+                    copies, no credit loops
+cycle_duplicate     valid bit in place of the row table          83,676     7         write to a slot that holds a record
+cycle_priority      as cycle_contention, no pointer priority     3,691      1         pointer's record waits beyond the bound
+cycle_wait_late     as cycle_contention, urgent flags one cycle  92,712     17        pointer's record waits beyond the bound
+                    later
+cycle_wait_one      as cycle_contention, bound of one cycle      54,184     10        pointer's record waits beyond the bound
+cycle_read_next     read rows from the next pointer              35,130     3         read record is not the one written
+cycle_grant         grant at reset release                       6,202      < 1       slot credit to the allocator in reset
+cycle_grant_short   grant delay 10, releases up to 12            14,916     1         slot credit to the allocator in reset
+cycle_pointer_copy  as cycle_contention, lower ports also send   335,220    34        fails: pointer's record waits beyond the
+                    copies of the records of ``rp`` and                               bound (the counterexample above)
+                    ``rp+1``
+==================  ===========================================  =========  ========  ===========================================
+
+The specification takes these rules from the models. A sender or the
 allocator must sample the credit outputs from the second edge after the
 counts are loaded. In the cycle model, with releases up to 12 edges after
 the block's reset, a grant delay of 11 passes and 10 fails, so the bound is
 exact, and the model's delay of 16 keeps a margin of 5 (section 6.5 gives
 the block's own figures). Senders and the allocator are reset with the
-block (section 6.5). The duplicate check covers the record in the bank's
-write register, not just the valid bit, and a copy is told apart only while
-``rp`` is at most 256 past its original (section 3.2). The model's bank
-choice is round-robin among non-pointer records, which the design has since
-replaced by the offer nearest to ``rp`` (section 3.2); the model was not run
-again with that choice.
+block (section 6.5). The duplicate check must catch a copy that arrives
+before its original reaches the store, which the row table does and the
+valid bit alone does not, and a copy is told apart only while ``rp`` is at
+most 256 past its original (section 3.2).
 
 The models carry no payload beyond a tag, no error flags or counters, no
-beat-order errors and no ring, stop at R2, and treat ``pa_ready`` as a free
-input. The message model has no clock and no banks, and one block reset a
-run. The cycle model has 2 ports at half a record a cycle, so a port never
-frees two slots at one edge, and 2 rows a bank, so four-way bank contention
-is reduced to two records, which already makes the pointer-priority check
-fail. It assumes that a copy reaches its check before ``rp`` is a window
-past its original, the bound whose need the message model shows. Larger
-message configurations (3 ports, or depth 3) found no error, and 4 slots
-did not finish in 10 minutes.
+beat-order errors and no ring, and they stop at R2. The message model has no
+clock and no banks, and one block reset a run. The cycle model treats
+``pa_ready`` as a free input except in the contention runs. Its base runs
+have 2 rows a bank, and the contention runs have 3 ports without the credit
+loops, so four ports at the full rate and records of one bank that wait in
+a buffer far ahead of the pointer, which a window of 256 allows, are not
+explored. The model assumes that a copy reaches its check before ``rp`` is
+a window past its original, the bound whose need the message model shows.
+Larger message configurations (3 ports, or depth 3) found no error, and 4
+slots did not finish in 10 minutes. A contention run with 6 slots, with or
+without the credit loops, was stopped unfinished after 7 minutes.
 
-Each counterexample became a directed bench case. The ``errors`` run sends
+Each counterexample became a directed bench case, except that of
+``cycle_pointer_copy``, which has none yet. The ``errors`` run sends
 two copies in one cycle and a copy one cycle behind with ``rp`` at their
 number, a copy while its original cannot yet retire, four records that
 complete in one bank at once with the pointer's record on each port in turn,
@@ -827,6 +882,7 @@ limit, and the bench checks the grant's timing after every reset.
 traffic with the senders and the allocator reset alongside. ``errors`` also
 sends a copy after its original has retired and a record exactly 256 ahead
 of ``rp``, but a copy arriving with ``rp`` exactly 256 past its original is
-not yet covered. Two slots of one port freed at one edge, which only the
-sizing model shows, happen in about 5% of port cycles of ``workload``,
-where every credit is counted, and have no directed case yet.
+not yet covered. A port frees two slots at one edge in the contention run,
+which has no credit count, and in the sizing model. This happens in about
+5% of port cycles of ``workload``, where every credit is counted, and has no
+directed case yet.

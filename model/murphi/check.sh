@@ -29,7 +29,14 @@ for setting in "$@"; do
   sed -i "s/^\(  $key *: \).*;/\1$value;/" "$model"
 done
 
-rumur --quiet --colour off --threads 2 --output "$out/$name.c" "$model"
+# Unpacked states and a large first seen set trade memory for time. Fault
+# runs take one thread, so that each finds the same first error every time.
+threads=2
+if [ "$expect" != pass ]; then
+  threads=1
+fi
+rumur --quiet --colour off --threads $threads --pack-state off --set-capacity 268435456 \
+  --output "$out/$name.c" "$model"
 cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 
 start=$(date +%s)
@@ -54,7 +61,8 @@ if [ "$expect" = pass ]; then
     echo "PASS $name: $states states, ${seconds} s"
     exit 0
   fi
-  echo "FAIL $name: $(grep -m1 -E 'failed|error' "$out/$name.log" | sed 's/^[[:space:]]*//')"
+  reason=$(grep -m1 -E 'failed' "$out/$name.log" || grep -m1 -iE 'error|deadlock' "$out/$name.log" || true)
+  echo "FAIL $name: $(echo "$reason" | sed 's/^[[:space:]]*//')"
   exit 1
 fi
 if [ "$status" -ne 0 ] && grep -qE "$expect" "$out/$name.log"; then

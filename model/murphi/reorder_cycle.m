@@ -2,8 +2,8 @@
 -- reorder_cycle.m : write and retire pipeline, cycle by cycle
 -- ----------------------------------------------------------------------------
 
--- One rule firing is one clk edge. PORTS stays 2, because the clock rule
--- takes one launch choice for each port.
+-- One rule firing is one clk edge, with one launch choice for each of up
+-- to four ports.
 const
   PORTS       : 2;
   DEPTH       : 2;
@@ -13,12 +13,24 @@ const
   GRANT_DELAY : 16;
   RELEASE_MAX : 12;
   COPIES      : 1;
+  WAIT_BOUND  : 2;
+  READY_FREE  : true;    -- pa_ready free, else held high
+  DIRECT_FEED : false;
+  DROP_PORTS  : 0;
+  DROP_RECENT : false;
   DRAIN_CHECK : false;
 
-  -- 0 none, 1 duplicate check without the write register, 2 no pointer
-  -- priority in the bank choice, 3 read rows from the next pointer,
-  -- 4 grant at reset release
+  -- With DIRECT_FEED the input registers take records straight from the
+  -- window whenever the port has room, and the lowest DROP_PORTS ports send
+  -- only late copies of the record at rp-1, and with DROP_RECENT also copies
+  -- of the records of rp and rp+1 once these have been sent.
+
+  -- 0 none, 1 duplicate check on the valid bit instead of the row table,
+  -- 2 no pointer priority in the bank choice, 3 read rows from the next
+  -- pointer, 4 grant at reset release, 5 urgent flags one cycle later
   FAULT       : 0;
+
+  LAUNCHES    : (COPIES > 0 ? 2 * SLOTS : SLOTS);
 
 type
   port_t    : 0..PORTS-1;
@@ -30,7 +42,11 @@ type
   index_t   : 0..DEPTH-1;
   release_t : 0..RELEASE_MAX;
   time_t    : 0..GRANT_DELAY+RELEASE_MAX;
-  choice_t  : 0..2*SLOTS;
+  choice_t  : 0..LAUNCHES;
+  third_t   : 0..(PORTS > 2 ? LAUNCHES : 0);
+  fourth_t  : 0..(PORTS > 3 ? LAUNCHES : 0);
+  step_t    : 0..2;
+  age_t     : 1..3;
 
   -- the tag is the sequence number modulo TAGS, one bit wider than the
   -- hardware's, so a record in the wrong generation of a slot is caught
@@ -41,14 +57,15 @@ type
     copy  : boolean;
   end;
 
-  record_t : record
-    tag  : tag_t;
-    copy : boolean;
-  end;
+  -- a taken entry is the registered take, read into the write register at
+  -- the next edge, when the port clears the entry
+  entry_state_t : enum { free, queued, taken };
 
-  queue_t : record
-    count : count_t;
-    entry : array [index_t] of record_t;
+  entry_t : record
+    state : entry_state_t;
+    tag   : tag_t;
+    drop  : boolean;
+    copy  : boolean;
   end;
 
   write_t : record
@@ -74,13 +91,16 @@ var
 
   -- ingress
   input_reg      : array [port_t] of beat_t;
-  buffer         : array [port_t] of queue_t;
-  freed          : array [port_t] of count_t;
+  buffer         : array [port_t] of array [index_t] of entry_t;
+  older          : array [port_t] of array [index_t] of array [index_t] of boolean;
+  credit_count   : array [port_t] of count_t;
   crd_ing        : array [port_t] of boolean;
 
   -- store write
+  history        : array [age_t] of step_t;
+  lap            : array [slot_t] of boolean;
   write_reg      : array [bank_t] of write_t;
-  round_robin    : array [bank_t] of port_t;
+  wait           : array [bank_t] of 0..WAIT_BOUND;
 
   -- store and retire
   valid          : array [slot_t] of boolean;
@@ -103,6 +123,11 @@ begin
   return (tag + TAGS - base) % TAGS;
 end;
 
+function down(tag : tag_t; shift : step_t) : tag_t;
+begin
+  return (tag + TAGS - shift) % TAGS;
+end;
+
 function slot_tag(slot : slot_t) : tag_t;
 begin
   return (rp + (slot + SLOTS - rp % SLOTS) % SLOTS) % TAGS;
@@ -110,17 +135,66 @@ end;
 
 function allocated(slot : slot_t) : boolean;
 begin
+  if DIRECT_FEED then return true; endif;
   return ahead(slot_tag(slot), rp) < ahead(alloc_next, rp);
 end;
 
-function in_window(tag : tag_t) : boolean;
+function in_window(tag : tag_t; base : tag_t) : boolean;
 begin
-  return (tag % SEQS + SEQS - rp % SEQS) % SEQS < SLOTS;
+  return (tag % SEQS + SEQS - base % SEQS) % SEQS < SLOTS;
 end;
 
-function pointer_record(tag : tag_t) : boolean;
+function pointer_record(tag : tag_t; base : tag_t) : boolean;
 begin
-  return tag % SEQS = rp % SEQS | tag % SEQS = (rp + 1) % SEQS;
+  return tag % SEQS = base % SEQS | tag % SEQS = (base + 1) % SEQS;
+end;
+
+-- bit 8 of the sequence number, as the row table keeps it
+function lap_bit(tag : tag_t) : boolean;
+begin
+  return tag % SEQS >= SLOTS;
+end;
+
+function candidate(p : port_t; i : index_t; b : bank_t) : boolean;
+begin
+  return buffer[p][i].state = queued & buffer[p][i].tag % 2 = b;
+end;
+
+function is_older(p : port_t; i : index_t; j : index_t) : boolean;
+begin
+  if i < j then
+    return older[p][i][j];
+  endif;
+  return !older[p][j][i];
+end;
+
+function queued_count(p : port_t) : count_t;
+var count : count_t;
+begin
+  count := 0;
+  for i : index_t do
+    if buffer[p][i].state = queued then count := count + 1; endif;
+  endfor;
+  return count;
+end;
+
+function choice_pending() : boolean;
+begin
+  for p : port_t do
+    if input_reg[p].valid & input_reg[p].last then return true; endif;
+    if queued_count(p) > 0 then return true; endif;
+  endfor;
+  return false;
+end;
+
+function held(p : port_t) : count_t;
+var count : count_t;
+begin
+  count := 0;
+  for i : index_t do
+    if buffer[p][i].state != free then count := count + 1; endif;
+  endfor;
+  return count;
 end;
 
 function copy_live() : boolean;
@@ -129,7 +203,7 @@ begin
     if sender_out[p].valid & sender_out[p].copy then return true; endif;
     if input_reg[p].valid & input_reg[p].copy then return true; endif;
     for i : index_t do
-      if i < buffer[p].count & buffer[p].entry[i].copy then return true; endif;
+      if buffer[p][i].state != free & buffer[p][i].copy then return true; endif;
     endfor;
   endfor;
   return false;
@@ -148,24 +222,19 @@ begin
     if sender_out[p].valid & behind_too_far(sender_out[p].tag) then return false; endif;
     if input_reg[p].valid & behind_too_far(input_reg[p].tag) then return false; endif;
     for i : index_t do
-      if i < buffer[p].count then
-        if behind_too_far(buffer[p].entry[i].tag) then return false; endif;
+      if buffer[p][i].state != free then
+        if behind_too_far(buffer[p][i].tag) then return false; endif;
       endif;
     endfor;
   endfor;
   return true;
 end;
 
-function down(tag : tag_t; shift : 0..2) : tag_t;
-begin
-  return (tag + TAGS - shift) % TAGS;
-end;
-
 -- The pipeline looks the same after every tag moves down by two and the
 -- slot tables rotate with them, so states are kept with rp at 0 or 1.
 procedure normalize();
-var shift : 0..2; old_valid : array [slot_t] of boolean; old_store : array [slot_t] of tag_t;
-    old_sent : array [slot_t] of boolean;
+var shift : step_t; old_valid : array [slot_t] of boolean; old_store : array [slot_t] of tag_t;
+    old_sent : array [slot_t] of boolean; old_lap : array [slot_t] of boolean;
 begin
   shift := rp - rp % 2;
   if shift = 0 then return; endif;
@@ -183,17 +252,21 @@ begin
     if sender_out[q].valid then sender_out[q].tag := down(sender_out[q].tag, shift); endif;
     if input_reg[q].valid then input_reg[q].tag := down(input_reg[q].tag, shift); endif;
     for i : index_t do
-      if i < buffer[q].count then buffer[q].entry[i].tag := down(buffer[q].entry[i].tag, shift); endif;
+      if buffer[q][i].state != free then buffer[q][i].tag := down(buffer[q][i].tag, shift); endif;
     endfor;
   endfor;
   for b : bank_t do
     if write_reg[b].valid then write_reg[b].tag := down(write_reg[b].tag, shift); endif;
   endfor;
+
+  -- slot tables, and the row table whose bit flips where a slot wraps
   old_valid := valid;
   old_store := store;
   old_sent := sent;
+  old_lap := lap;
   for t : slot_t do
     valid[t] := old_valid[(t + shift) % SLOTS];
+    lap[t] := old_lap[(t + shift) % SLOTS] != (t + shift >= SLOTS);
     if isundefined(old_store[(t + shift) % SLOTS]) then
       undefine store[t];
     else
@@ -215,15 +288,25 @@ begin
   undefine b.copy;
 end;
 
-procedure remove(var q : queue_t; i : index_t);
+procedure clear_entry(var e : entry_t);
 begin
-  for j : index_t do
-    if j >= i & j + 1 < q.count then
-      q.entry[j] := q.entry[j + 1];
-    endif;
+  e.state := free;
+  undefine e.tag;
+  undefine e.drop;
+  undefine e.copy;
+end;
+
+-- arrival order is kept only between queued entries of one bank
+procedure tidy_order(p : port_t);
+begin
+  for i : index_t do
+    for j : index_t do
+      if !(i < j & buffer[p][i].state = queued & buffer[p][j].state = queued
+           & buffer[p][i].tag % 2 = buffer[p][j].tag % 2) then
+        undefine older[p][i][j];
+      endif;
+    endfor;
   endfor;
-  q.count := q.count - 1;
-  undefine q.entry[q.count];
 end;
 
 -- ----------------------------------------------------------------------------
@@ -241,22 +324,26 @@ startstate "reset"
     sampled[p] := false;
     clear_beat(sender_out[p]);
     clear_beat(input_reg[p]);
-    buffer[p].count := 0;
-    undefine buffer[p].entry;
-    freed[p] := 0;
+    for i : index_t do clear_entry(buffer[p][i]); endfor;
+    undefine older[p];
+    credit_count[p] := 0;
     crd_ing[p] := false;
   endfor;
   alloc_on := false;
   undefine alloc_release;
   alloc_next := 0;
   undefine sent;
+  for k : age_t do history[k] := 0; endfor;
   for b : bank_t do
     write_reg[b].valid := false;
     undefine write_reg[b].tag;
-    round_robin[b] := 0;
+    wait[b] := 0;
   endfor;
+
+  -- rows start at 1, since the first window holds generation 0 only
   for s : slot_t do
     valid[s] := false;
+    lap[s] := true;
   endfor;
   undefine store;
   rp := 0;
@@ -268,8 +355,17 @@ startstate "reset"
   undefine read_data;
   undefine read_clash;
   if FAULT = 4 then
-    for p : port_t do freed[p] := DEPTH; endfor;
+    for p : port_t do credit_count[p] := DEPTH; endfor;
     slot_count := SLOTS;
+  endif;
+
+  -- records straight into the input registers, every credit at hand
+  if DIRECT_FEED then
+    choosing := false;
+    time := GRANT_DELAY;
+    for p : port_t do sender_on[p] := true; endfor;
+    alloc_on := true;
+    for s : slot_t do sent[s] := false; endfor;
   endif;
 endstartstate;
 
@@ -314,49 +410,146 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Each port's choice for this edge: 0 idle, 1 to SLOTS launch the record of
--- slot c-1, above SLOTS launch a copy of the record of slot c-SLOTS-1.
-function launch_legal(p : port_t; c : choice_t; other : choice_t) : boolean;
+-- slot c-1, above SLOTS launch a copy of the record of slot c-SLOTS-1. The
+-- checks are split so that the guard stays cheap.
+function launch_ok(p : port_t; c : choice_t) : boolean;
 var slot : slot_t;
 begin
-  if c = 0 then return true; endif;
-  if !sender_on[p] | credits[p] + (sampled[p] ? 1 : 0) = 0 then return false; endif;
-  if sender_out[p].valid & !sender_out[p].last then return false; endif;
+  if DIRECT_FEED then
+    if input_reg[p].valid & !input_reg[p].last then return false; endif;
+    if (input_reg[p].valid ? 1 : 0) + queued_count(p) >= DEPTH then return false; endif;
+    if p < DROP_PORTS then
+      return c = 1 | (DROP_RECENT & c <= 3 & sent[(rp + c - 2) % SLOTS]);
+    endif;
+  else
+    if !sender_on[p] | credits[p] + (sampled[p] ? 1 : 0) = 0 then return false; endif;
+    if sender_out[p].valid & !sender_out[p].last then return false; endif;
+  endif;
   if c <= SLOTS then
     slot := c - 1;
-    return allocated(slot) & !sent[slot] & other != c;
+    return allocated(slot) & !sent[slot];
   endif;
   slot := c - SLOTS - 1;
-  return copies_left > 0 & allocated(slot) & (sent[slot] | other = slot + 1) & !copy_live() & other <= SLOTS;
+  return copies_left > 0 & allocated(slot) & !copy_live();
 end;
 
-ruleset c0 : choice_t; c1 : choice_t; next_ready : boolean do
+function plain(p : 0..3; c : choice_t) : choice_t;
+begin
+  return (p < DROP_PORTS ? 0 : c);
+end;
+
+-- one launch a slot and one copy an edge
+function pair_ok(a : choice_t; b : choice_t) : boolean;
+begin
+  return a = 0 | b = 0 | (a != b & (a <= SLOTS | b <= SLOTS));
+end;
+
+-- a copy goes with or after its original
+function original_ok(c : choice_t; c0 : choice_t; c1 : choice_t; c2 : choice_t; c3 : choice_t) : boolean;
+begin
+  if c <= SLOTS then return true; endif;
+  return sent[c - SLOTS - 1] | c0 = c - SLOTS | c1 = c - SLOTS | c2 = c - SLOTS | c3 = c - SLOTS;
+end;
+
+-- beat 0 of a record, or of a copy above SLOTS, or nothing
+procedure launch(var beat : beat_t; p : port_t; c : choice_t; tag : tag_t);
+begin
+  if c = 0 then
+    clear_beat(beat);
+    return;
+  endif;
+  beat.valid := true;
+  beat.last := false;
+  beat.tag := tag;
+  beat.copy := c > SLOTS | p < DROP_PORTS;
+  if p < DROP_PORTS then
+    return;
+  endif;
+  if c > SLOTS then
+    copies_left := copies_left - 1;
+  else
+    sent[c - 1] := true;
+  endif;
+end;
+
+-- ahead of the other port in the nearest order, drops first, ties to the
+-- lower port, from the top bit of the difference of seq[8:1]
+function nearer(tag : tag_t; drop : boolean; other_tag : tag_t; other_drop : boolean) : boolean;
+var distance : seq_t;
+begin
+  if drop != other_drop then return drop; endif;
+  distance := (tag % SEQS + SEQS - other_tag % SEQS) % SEQS;
+  return distance = 0 | distance >= SEQS / 2;
+end;
+
+ruleset c0 : choice_t; c1 : choice_t; c2 : third_t; c3 : fourth_t; next_ready : boolean do
   rule "clock"
-    !choosing & launch_legal(0, c0, c1) & launch_legal(1, c1, c0)
+    !choosing & (READY_FREE | next_ready)
+    & (c0 = 0 | launch_ok(0, c0)) & (c1 = 0 | launch_ok(1, c1))
+    & (c2 = 0 | launch_ok(2, c2)) & (c3 = 0 | launch_ok(3, c3))
+    & pair_ok(plain(0, c0), plain(1, c1)) & pair_ok(plain(0, c0), plain(2, c2))
+    & pair_ok(plain(0, c0), plain(3, c3)) & pair_ok(plain(1, c1), plain(2, c2))
+    & pair_ok(plain(1, c1), plain(3, c3)) & pair_ok(plain(2, c2), plain(3, c3))
+    & original_ok(plain(0, c0), plain(0, c0), plain(1, c1), plain(2, c2), plain(3, c3))
+    & original_ok(plain(1, c1), plain(0, c0), plain(1, c1), plain(2, c2), plain(3, c3))
+    & original_ok(plain(2, c2), plain(0, c0), plain(1, c1), plain(2, c2), plain(3, c3))
+    & original_ok(plain(3, c3), plain(0, c0), plain(1, c1), plain(2, c2), plain(3, c3))
   ==>
   var
-    choice      : array [port_t] of choice_t;
-    held        : array [port_t] of count_t;
-    freed_now   : array [port_t] of count_t;
-    new_write   : array [bank_t] of write_t;
-    taken       : array [port_t] of array [0..DEPTH] of boolean;
-    found       : boolean;
-    waiting     : boolean;
-    pick_port   : port_t;
-    pick_index  : 0..DEPTH;
-    pick        : record_t;
-    p           : port_t;
-    seq         : seq_t;
-    slot        : slot_t;
-    advance     : 0..2;
-    retired     : array [slot_t] of boolean;
-    written     : array [slot_t] of boolean;
-    read_rp     : tag_t;
-    avail       : 0..DEPTH+1;
-    pulse       : boolean;
-    r           : record_t;
+    choice        : array [port_t] of choice_t;
+    launch_tag    : array [port_t] of tag_t;
+    rp_last       : tag_t;
+    rp_slot_flag  : tag_t;
+    rp_arrival    : tag_t;
+    arriving      : array [port_t] of boolean;
+    outside       : array [port_t] of boolean;
+    duplicate     : array [port_t] of boolean;
+    hit           : boolean;
+    free_index    : array [port_t] of 0..DEPTH;
+    has_slot      : array [port_t] of boolean;
+    has_urgent    : array [port_t] of boolean;
+    offer_index   : array [port_t] of index_t;
+    pick_arrival  : array [port_t] of boolean;
+    port_valid    : array [port_t] of boolean;
+    port_urgent   : array [port_t] of boolean;
+    offer_tag     : array [port_t] of tag_t;
+    offer_drop    : array [port_t] of boolean;
+    arrival_offer : boolean;
+    oldest_here   : boolean;
+    wins          : boolean;
+    found         : boolean;
+    winner        : port_t;
+    take_index    : array [port_t] of array [index_t] of boolean;
+    take_arrival  : array [port_t] of boolean;
+    present       : boolean;
+    served        : boolean;
+    new_write     : array [bank_t] of write_t;
+    freed         : array [port_t] of 0..2;
+    b             : bank_t;
+    seq           : seq_t;
+    slot          : slot_t;
+    index         : index_t;
+    advance       : 0..2;
+    retired       : array [slot_t] of boolean;
+    written       : array [slot_t] of boolean;
+    read_rp       : tag_t;
+    avail         : 0..DEPTH+1;
+    pulse         : boolean;
+    count         : 0..2*DEPTH+2;
   begin
-    choice[0] := c0;
-    choice[1] := c1;
+    -- launches, named from the pointer before this edge
+    for p : port_t do
+      choice[p] := (p = 0 ? c0 : (p = 1 ? c1 : (p = 2 ? c2 : c3)));
+      if choice[p] = 0 then
+        undefine launch_tag[p];
+      elsif p < DROP_PORTS then
+        launch_tag[p] := (rp + TAGS + choice[p] - 2) % TAGS;
+      elsif choice[p] <= SLOTS then
+        launch_tag[p] := slot_tag(choice[p] - 1);
+      else
+        launch_tag[p] := slot_tag(choice[p] - SLOTS - 1);
+      endif;
+    endfor;
 
     -- R2 read registers hold the records retired at the last edge
     for k : 0..1 do
@@ -369,94 +562,167 @@ ruleset c0 : choice_t; c1 : choice_t; next_ready : boolean do
       endif;
     endfor;
 
-    -- W1 candidates, buffer first then the record complete in the input register
-    for q : port_t do
-      held[q] := buffer[q].count;
-      freed_now[q] := 0;
-      for i : 0..DEPTH do taken[q][i] := false; endfor;
+    -- pointer copies: rp_last for the window and arrival flags, one edge
+    -- older again for the flags of buffered records
+    rp_last := down(rp, history[1]);
+    rp_arrival := rp_last;
+    rp_slot_flag := down(rp_last, history[2]);
+    if FAULT = 5 then
+      rp_arrival := rp_slot_flag;
+      rp_slot_flag := down(rp_slot_flag, history[3]);
+    endif;
+
+    -- I1 arrival checks, in port order
+    for p : port_t do
+      arriving[p] := input_reg[p].valid & input_reg[p].last;
+      for i : index_t do take_index[p][i] := false; endfor;
+      take_arrival[p] := false;
+      freed[p] := 0;
+    endfor;
+    for p : port_t do
+      if arriving[p] then
+        seq := input_reg[p].tag % SEQS;
+        outside[p] := !in_window(input_reg[p].tag, rp_last);
+        if FAULT = 1 then
+          hit := valid[seq % SLOTS];
+        else
+          hit := lap[seq % SLOTS] = lap_bit(input_reg[p].tag);
+        endif;
+        for q : port_t do
+          if q < p & arriving[q] & input_reg[q].tag % SEQS = seq then hit := true; endif;
+        endfor;
+        duplicate[p] := !outside[p] & hit;
+      else
+        undefine outside[p];
+        undefine duplicate[p];
+      endif;
     endfor;
 
-    for b : bank_t do
-      found := false;
-      waiting := false;
+    -- lowest free entry of each port, taken entries still held
+    for p : port_t do
+      free_index[p] := DEPTH;
+      for i : index_t do
+        if free_index[p] = DEPTH & buffer[p][i].state = free then free_index[p] := i; endif;
+      endfor;
+    endfor;
 
-      -- the pointer's records win their bank
-      for step : port_t do
-        p := (round_robin[b] + step) % PORTS;
-        for i : 0..DEPTH do
-          if !found & FAULT != 2 then
-            if i < buffer[p].count then
-              if buffer[p].entry[i].tag % 2 = b & pointer_record(buffer[p].entry[i].tag) then
-                found := true; pick_port := p; pick_index := i; pick := buffer[p].entry[i];
-              endif;
-            elsif i = buffer[p].count & input_reg[p].valid & input_reg[p].last then
-              if input_reg[p].tag % 2 = b & pointer_record(input_reg[p].tag) then
-                found := true; pick_port := p; pick_index := i;
-                pick.tag := input_reg[p].tag; pick.copy := input_reg[p].copy;
-              endif;
+    -- W1 bank choice
+    for bank : bank_t do
+      b := bank;
+
+      -- each port offers its lowest urgent entry, an urgent arrival, its
+      -- oldest entry or its arrival, in that order
+      for p : port_t do
+        has_slot[p] := false;
+        has_urgent[p] := false;
+        undefine offer_index[p];
+        for i : index_t do
+          if candidate(p, i, b) then
+            has_slot[p] := true;
+            if FAULT != 2 & !has_urgent[p] & pointer_record(buffer[p][i].tag, rp_slot_flag) then
+              has_urgent[p] := true;
+              offer_index[p] := i;
             endif;
           endif;
         endfor;
-      endfor;
-
-      -- round-robin over ports, the port's oldest record of this parity
-      if !found then
-        for step : port_t do
-          p := (round_robin[b] + step) % PORTS;
-          for i : 0..DEPTH do
-            if !found then
-              if i < buffer[p].count then
-                if buffer[p].entry[i].tag % 2 = b then
-                  found := true; pick_port := p; pick_index := i; pick := buffer[p].entry[i];
+        if has_slot[p] & !has_urgent[p] then
+          for i : index_t do
+            if candidate(p, i, b) then
+              oldest_here := true;
+              for j : index_t do
+                if j != i & candidate(p, j, b) then
+                  if is_older(p, j, i) then oldest_here := false; endif;
                 endif;
-              elsif i = buffer[p].count & input_reg[p].valid & input_reg[p].last then
-                if input_reg[p].tag % 2 = b then
-                  found := true; pick_port := p; pick_index := i;
-                  pick.tag := input_reg[p].tag; pick.copy := input_reg[p].copy;
-                endif;
-              endif;
+              endfor;
+              if oldest_here then offer_index[p] := i; endif;
             endif;
           endfor;
-        endfor;
-        if found then
-          round_robin[b] := (pick_port + 1) % PORTS;
         endif;
-      endif;
 
-      -- a record of the pointer left waiting while its bank loads another
-      for q : port_t do
-        for i : 0..DEPTH do
-          if i < buffer[q].count then
-            if buffer[q].entry[i].tag % 2 = b & pointer_record(buffer[q].entry[i].tag)
-               & !(found & pointer_record(pick.tag)) then
-              waiting := true;
-            endif;
-          elsif i = buffer[q].count & input_reg[q].valid & input_reg[q].last then
-            if input_reg[q].tag % 2 = b & pointer_record(input_reg[q].tag)
-               & !(found & pointer_record(pick.tag)) then
-              waiting := true;
+        arrival_offer := arriving[p] & input_reg[p].tag % 2 = b;
+        port_urgent[p] := has_urgent[p]
+          | (arrival_offer & FAULT != 2 & pointer_record(input_reg[p].tag, rp_arrival));
+        pick_arrival[p] := arrival_offer & !has_urgent[p] & (port_urgent[p] | !has_slot[p]);
+        port_valid[p] := has_slot[p] | arrival_offer;
+
+        -- an arrival's copy check is too late for the order across ports
+        if pick_arrival[p] then
+          offer_tag[p] := input_reg[p].tag;
+          offer_drop[p] := outside[p];
+        elsif has_slot[p] then
+          offer_tag[p] := buffer[p][offer_index[p]].tag;
+          offer_drop[p] := buffer[p][offer_index[p]].drop;
+        else
+          undefine offer_tag[p];
+          undefine offer_drop[p];
+        endif;
+      endfor;
+
+      -- lowest urgent port, else the offer nearest to rp
+      found := false;
+      undefine winner;
+      for p : port_t do
+        if !found & port_urgent[p] then
+          found := true;
+          winner := p;
+        endif;
+      endfor;
+      if !found then
+        for p : port_t do
+          if port_valid[p] then
+            wins := true;
+            for q : port_t do
+              if q != p & port_valid[q] then
+                if p < q then
+                  if !nearer(offer_tag[p], offer_drop[p], offer_tag[q], offer_drop[q]) then wins := false; endif;
+                else
+                  if nearer(offer_tag[q], offer_drop[q], offer_tag[p], offer_drop[p]) then wins := false; endif;
+                endif;
+              endif;
+            endfor;
+            if wins & !found then
+              found := true;
+              winner := p;
             endif;
           endif;
         endfor;
-      endfor;
-      assert !waiting "bank loads another record while the pointer's record waits";
-
-      -- window and duplicate checks, then load or drop
-      new_write[b].valid := false;
-      undefine new_write[b].tag;
+      endif;
       if found then
-        taken[pick_port][pick_index] := true;
-        freed_now[pick_port] := freed_now[pick_port] + 1;
-        seq := pick.tag % SEQS;
-        if in_window(pick.tag) & !valid[seq % SLOTS]
-           & !(FAULT != 1 & write_reg[b].valid & write_reg[b].tag % SEQS = seq) then
-          new_write[b].valid := true;
-          new_write[b].tag := pick.tag;
+        if pick_arrival[winner] then
+          take_arrival[winner] := true;
+        else
+          take_index[winner][offer_index[winner]] := true;
         endif;
+      endif;
+
+      -- the bank's record of rp or rp+1, complete and not a drop, passed over
+      present := false;
+      served := false;
+      for p : port_t do
+        for i : index_t do
+          if candidate(p, i, b) then
+            if !buffer[p][i].drop & pointer_record(buffer[p][i].tag, rp) then
+              present := true;
+              if take_index[p][i] then served := true; endif;
+            endif;
+          endif;
+        endfor;
+        if arriving[p] & input_reg[p].tag % 2 = b then
+          if !outside[p] & !duplicate[p] & pointer_record(input_reg[p].tag, rp) then
+            present := true;
+            if take_arrival[p] then served := true; endif;
+          endif;
+        endif;
+      endfor;
+      if present & !served then
+        assert wait[b] < WAIT_BOUND "pointer's record waits beyond the bound behind its bank";
+        wait[b] := wait[b] + 1;
+      else
+        wait[b] := 0;
       endif;
     endfor;
 
-    -- W2 macro write and valid set, R1 retire and clear, at one edge
+    -- W3 macro write and valid set, R1 retire and clear, at one edge
     for s : slot_t do
       retired[s] := false;
       written[s] := false;
@@ -469,9 +735,9 @@ ruleset c0 : choice_t; c1 : choice_t; next_ready : boolean do
     for k : 0..1 do
       if k < advance then retired[(rp + k) % SLOTS] := true; endif;
     endfor;
-    for b : bank_t do
-      if write_reg[b].valid then
-        slot := write_reg[b].tag % SLOTS;
+    for bank : bank_t do
+      if write_reg[bank].valid then
+        slot := write_reg[bank].tag % SLOTS;
         assert !valid[slot] | retired[slot] "write to a slot that holds a record";
         written[slot] := true;
       endif;
@@ -509,104 +775,145 @@ ruleset c0 : choice_t; c1 : choice_t; next_ready : boolean do
       if retired[s] then
         valid[s] := false;
         undefine store[s];
-        undefine sent[s];
+        if DIRECT_FEED then
+          sent[s] := false;
+        else
+          undefine sent[s];
+        endif;
       endif;
     endfor;
-    for b : bank_t do
-      if write_reg[b].valid then
-        slot := write_reg[b].tag % SLOTS;
+    for bank : bank_t do
+      if write_reg[bank].valid then
+        slot := write_reg[bank].tag % SLOTS;
         valid[slot] := true;
-        store[slot] := write_reg[b].tag;
+        store[slot] := write_reg[bank].tag;
       endif;
-      write_reg[b] := new_write[b];
     endfor;
+
+    -- W2 write registers from the taken entries, which the ports clear
+    for bank : bank_t do
+      new_write[bank].valid := false;
+      undefine new_write[bank].tag;
+    endfor;
+    for p : port_t do
+      for i : index_t do
+        if buffer[p][i].state = taken then
+          b := buffer[p][i].tag % 2;
+          if !buffer[p][i].drop then
+            new_write[b].valid := true;
+            new_write[b].tag := buffer[p][i].tag;
+          endif;
+          freed[p] := freed[p] + 1;
+          clear_entry(buffer[p][i]);
+        endif;
+      endfor;
+    endfor;
+    write_reg := new_write;
+
+    -- W1 takes, and every arrival written to its lowest free entry
+    for p : port_t do
+      for i : index_t do
+        if take_index[p][i] then buffer[p][i].state := taken; endif;
+      endfor;
+      if arriving[p] then
+        assert free_index[p] < DEPTH "record at a full buffer";
+        index := free_index[p];
+        buffer[p][index].tag := input_reg[p].tag;
+        buffer[p][index].drop := outside[p] | duplicate[p];
+        buffer[p][index].copy := input_reg[p].copy;
+        if take_arrival[p] then
+          buffer[p][index].state := taken;
+        else
+          buffer[p][index].state := queued;
+          for i : index_t do
+            if i != index & candidate(p, i, input_reg[p].tag % 2) then
+              if i < index then
+                older[p][i][index] := true;
+              else
+                older[p][index][i] := false;
+              endif;
+            endif;
+          endfor;
+        endif;
+        if !outside[p] & !duplicate[p] then
+          lap[input_reg[p].tag % SLOTS] := lap_bit(input_reg[p].tag);
+        endif;
+      endif;
+      tidy_order(p);
+    endfor;
+
     rp := (rp + advance) % TAGS;
     ready := next_ready;
+    if FAULT = 5 then history[3] := history[2]; endif;
+    history[2] := history[1];
+    history[1] := advance;
 
     -- store credits, a count returned at up to two a cycle
-    if alloc_on then
-      for k : 0..1 do
-        if k < crd_slot then
-          slot := alloc_next % SLOTS;
-          assert ahead(alloc_next, rp) < SLOTS "slot reissued before its record retired";
-          sent[slot] := false;
-          alloc_next := (alloc_next + 1) % TAGS;
-        endif;
-      endfor;
-    else
-      assert crd_slot = 0 "slot credit to the allocator in reset";
-    endif;
-    if slot_count >= 2 then
-      crd_slot := 2;
-    else
-      crd_slot := slot_count;
-    endif;
-    slot_count := slot_count + advance - crd_slot;
-    if time = GRANT_DELAY - 1 & FAULT != 4 then
-      slot_count := slot_count + SLOTS;
-    endif;
-
-    -- buffers keep the records that were not chosen
-    for q : port_t do
-      for i : 0..DEPTH-1 do
-        if DEPTH - 1 - i < buffer[q].count & taken[q][DEPTH - 1 - i] then
-          remove(buffer[q], DEPTH - 1 - i);
-        endif;
-      endfor;
-      if input_reg[q].valid & input_reg[q].last & !taken[q][held[q]] then
-        assert buffer[q].count < DEPTH "record at a full buffer";
-        r.tag := input_reg[q].tag;
-        r.copy := input_reg[q].copy;
-        buffer[q].entry[buffer[q].count] := r;
-        buffer[q].count := buffer[q].count + 1;
-      endif;
-    endfor;
-
-    -- ingress credits from a registered count of freed slots
-    for q : port_t do
-      pulse := freed[q] > 0;
-      assert freed[q] + freed_now[q] <= DEPTH + (pulse ? 1 : 0) "freed count overflow";
-      freed[q] := freed[q] + freed_now[q] - (pulse ? 1 : 0);
-      if time = GRANT_DELAY - 1 & FAULT != 4 then
-        freed[q] := freed[q] + DEPTH;
-      endif;
-
-      -- sender samples the credit register and launches beat 0 an edge later
-      if sender_on[q] then
-        avail := credits[q] + (sampled[q] ? 1 : 0);
-        assert avail <= DEPTH "credit beyond the buffer depth";
-        sampled[q] := crd_ing[q];
-        input_reg[q] := sender_out[q];
-        if sender_out[q].valid & !sender_out[q].last then
-          sender_out[q].last := true;
-        elsif choice[q] > 0 then
-          sender_out[q].valid := true;
-          sender_out[q].last := false;
-          if choice[q] <= SLOTS then
-            slot := choice[q] - 1;
-            sender_out[q].tag := slot_tag(slot);
-            sender_out[q].copy := false;
-            sent[slot] := true;
-          else
-            slot := choice[q] - SLOTS - 1;
-            sender_out[q].tag := slot_tag(slot);
-            sender_out[q].copy := true;
-            copies_left := copies_left - 1;
+    if !DIRECT_FEED then
+      if alloc_on then
+        for k : 0..1 do
+          if k < crd_slot then
+            slot := alloc_next % SLOTS;
+            assert ahead(alloc_next, rp) < SLOTS "slot reissued before its record retired";
+            sent[slot] := false;
+            alloc_next := (alloc_next + 1) % TAGS;
           endif;
-          avail := avail - 1;
-        else
-          clear_beat(sender_out[q]);
-        endif;
-        credits[q] := avail;
+        endfor;
       else
-        assert !crd_ing[q] "credit pulse to a sender in reset";
-        clear_beat(input_reg[q]);
+        assert crd_slot = 0 "slot credit to the allocator in reset";
       endif;
-      crd_ing[q] := pulse;
+      if slot_count >= 2 then
+        crd_slot := 2;
+      else
+        crd_slot := slot_count;
+      endif;
+      slot_count := slot_count + advance - crd_slot;
+      if time = GRANT_DELAY - 1 & FAULT != 4 then
+        slot_count := slot_count + SLOTS;
+      endif;
+    endif;
+
+    for q : port_t do
+      if DIRECT_FEED then
+        if input_reg[q].valid & !input_reg[q].last then
+          input_reg[q].last := true;
+        else
+          launch(input_reg[q], q, choice[q], launch_tag[q]);
+        endif;
+      else
+
+        -- ingress credits from the count and the entries freed in this cycle
+        pulse := credit_count[q] > 0 | freed[q] > 0;
+        count := credit_count[q] + freed[q] - (pulse ? 1 : 0);
+        if time = GRANT_DELAY - 1 & FAULT != 4 then
+          count := count + DEPTH;
+        endif;
+        assert count <= DEPTH "credit count beyond the buffer depth";
+        credit_count[q] := count;
+
+        -- sender samples the credit register and launches beat 0 an edge later
+        if sender_on[q] then
+          avail := credits[q] + (sampled[q] ? 1 : 0);
+          assert avail <= DEPTH "credit beyond the buffer depth";
+          sampled[q] := crd_ing[q];
+          input_reg[q] := sender_out[q];
+          if sender_out[q].valid & !sender_out[q].last then
+            sender_out[q].last := true;
+          else
+            launch(sender_out[q], q, choice[q], launch_tag[q]);
+            if choice[q] > 0 then avail := avail - 1; endif;
+          endif;
+          credits[q] := avail;
+        else
+          assert !crd_ing[q] "credit pulse to a sender in reset";
+          clear_beat(input_reg[q]);
+        endif;
+        crd_ing[q] := pulse;
+      endif;
     endfor;
 
     -- reset release of senders and allocator
-    if time < GRANT_DELAY | !(alloc_on & sender_on[0] & sender_on[1]) then
+    if !DIRECT_FEED & (time < GRANT_DELAY | !(alloc_on & forall q : port_t do sender_on[q] endforall)) then
       time := time + 1;
       for q : port_t do
         if !sender_on[q] & sender_release[q] = time then
@@ -618,6 +925,12 @@ ruleset c0 : choice_t; c1 : choice_t; next_ready : boolean do
         alloc_on := true;
         undefine alloc_release;
       endif;
+    endif;
+
+    -- the pointer copies matter only while a record can still be chosen
+    if FAULT != 5 & !choice_pending() then
+      history[1] := 0;
+      history[2] := 0;
     endif;
 
     normalize();
@@ -637,12 +950,13 @@ invariant "a valid slot holds a record of its own window"
   endforall;
 
 invariant "every ingress credit is held exactly once"
-  time >= GRANT_DELAY ->
+  !DIRECT_FEED & time >= GRANT_DELAY ->
   forall q : port_t do
-    credits[q] + (sampled[q] ? 1 : 0) + (crd_ing[q] ? 1 : 0) + freed[q]
+    credits[q] + (sampled[q] ? 1 : 0) + (crd_ing[q] ? 1 : 0) + credit_count[q]
     + ((sender_out[q].valid & !sender_out[q].last) ? 1 : 0)
     + (input_reg[q].valid ? 1 : 0)
-    + buffer[q].count = DEPTH
+    + held(q)
+    = DEPTH
   endforall;
 
 -- the drain check is slow, so it is switched off in the run with copies
@@ -653,6 +967,7 @@ liveness "traffic drains and every credit returns"
      & (forall s : slot_t do !valid[s] & !sent[s] endforall)
      & (forall b : bank_t do !write_reg[b].valid endforall)
      & (forall q : port_t do
-          sender_on[q] & credits[q] = DEPTH & !sampled[q] & !crd_ing[q] & freed[q] = 0
-          & !sender_out[q].valid & !input_reg[q].valid & buffer[q].count = 0
+          sender_on[q] & credits[q] = DEPTH & !sampled[q] & !crd_ing[q] & credit_count[q] = 0
+          & !sender_out[q].valid & !input_reg[q].valid
+          & (forall i : index_t do buffer[q][i].state = free endforall)
         endforall));

@@ -15,7 +15,7 @@ ALLOCATOR_RATE = 2
 
 
 class Port:
-    def __init__(self):
+    def __init__(self, depth):
         # sender side
         self.queue = deque()
         self.credits = 0
@@ -26,8 +26,10 @@ class Port:
 
         # block side
         self.input = None
-        self.buffer = []
-        self.freed = 0
+        self.slot = [None] * depth
+        self.queued = [False] * depth
+        self.stamp = [0] * depth
+        self.count = 0
         self.crd = 0
 
 
@@ -42,30 +44,63 @@ def port_sequence(rng, generator):
         yield from group
 
 
-def simulate(depth, cycles, warmup, seed, generator="uniform", credit_from_count_register=True):
+def wanted(bank, pointer):
+    # the bank's record of pointer or pointer+1
+    return pointer if pointer % 2 == bank else (pointer + 1) % SEQ_MOD
+
+
+def choose(bank, ports, rp_last, rp_flag):
+    # Ports offer their lowest urgent slot, an urgent arrival, their oldest
+    # slot or their arrival. The lowest urgent port wins, else the offer
+    # nearest to the pointer. Arrivals are urgent against the pointer one
+    # edge old and buffered records against the pointer two edges old.
+    offers = []
+    for p, port in enumerate(ports):
+        mine = [i for i, seq in enumerate(port.slot) if port.queued[i] and seq % 2 == bank]
+        urgent = [i for i in mine if port.slot[i] == wanted(bank, rp_flag)]
+        arrival = port.input is not None and port.input[1] == 1 and port.input[0] % 2 == bank
+        if urgent:
+            offers.append((True, p, urgent[0], port.slot[urgent[0]]))
+        elif arrival and port.input[0] == wanted(bank, rp_last):
+            offers.append((True, p, None, port.input[0]))
+        elif mine:
+            index = min(mine, key=lambda i: port.stamp[i])
+            offers.append((False, p, index, port.slot[index]))
+        elif arrival:
+            offers.append((False, p, None, port.input[0]))
+    if not offers:
+        return None
+    urgent = [offer for offer in offers if offer[0]]
+    if urgent:
+        return urgent[0]
+    return min(offers, key=lambda offer: ((offer[3] - rp_last) % SEQ_MOD, offer[1]))
+
+
+def simulate(depth, cycles, warmup, seed, generator="uniform", credit_from_take_register=True):
     rng = random.Random(seed)
     destination = port_sequence(rng, generator)
-    ports = [Port() for _ in range(PORTS)]
+    ports = [Port(depth) for _ in range(PORTS)]
     valid = [False] * WINDOW
     rp = 0
+    rp_last = 0
+    rp_flag = 0
+    take_reg = [None, None]
     write_reg = [None, None]
-    round_robin = [0, 0]
     slot_count = 0
     crd_slot = 0
     alloc_sampled = 0
     alloc_credits = 0
     next_seq = 0
+    stamp = 0
     arrival = {}
-    written = {}
     needed = {}
-    retired = 0
     stats = {"retired": 0, "worst_buffer": 0, "worst_retire": 0,
              "worst_head": 0, "max_backlog": 0, "double_free": 0, "max_count": 0}
 
     for edge in range(cycles + warmup):
         measuring = edge >= warmup
 
-        # retire from the registered pointer and bitmap
+        # R1 retire from the registered pointer and bitmap
         needed.setdefault(rp, edge)
         advance = 0
         if valid[rp % WINDOW]:
@@ -77,87 +112,78 @@ def simulate(depth, cycles, warmup, seed, generator="uniform", credit_from_count
             valid[seq % WINDOW] = False
             if measuring:
                 stats["retired"] += 1
-                wait = edge - arrival[seq]
-                stats["worst_retire"] = max(stats["worst_retire"], wait)
+                stats["worst_retire"] = max(stats["worst_retire"], edge - arrival[seq])
                 if k == 0:
                     head = edge - max(arrival[seq], needed[seq])
                     stats["worst_head"] = max(stats["worst_head"], head)
             del arrival[seq]
-            del written[seq]
             needed.pop(seq, None)
-        retired += advance
 
-        # W2 macro write sets the valid bit at the same edge
+        # W1 choice from the buffers, the input registers and old pointers
+        takes = [choose(bank, ports, rp_last, rp_flag) for bank in range(2)]
+
+        # W3 macro write sets the valid bit at the same edge
         for bank in range(2):
             seq = write_reg[bank]
             if seq is not None:
                 valid[seq % WINDOW] = True
 
-        # W1 choice per bank among buffered records and complete input records
-        new_write = [None, None]
-        freed = [0] * PORTS
-        candidates = [[[], [], [], []], [[], [], [], []]]
+        # W2 write register from the slot taken at the last edge, slot cleared
+        arrival_slot = [None] * PORTS
         for p, port in enumerate(ports):
-            for index, seq in enumerate(port.buffer):
-                candidates[seq & 1][p].append((arrival[seq], index, seq))
             if port.input is not None and port.input[1] == 1:
-                seq = port.input[0]
-                candidates[seq & 1][p].append((arrival[seq], len(port.buffer), seq))
-        chosen = set()
+                arrival_slot[p] = port.slot.index(None)
+        freed = [0] * PORTS
         for bank in range(2):
-            pick = None
-            for p in range(PORTS):
-                for entry in candidates[bank][p]:
-                    offset = (entry[2] - rp) % SEQ_MOD
-                    if offset < 2:
-                        pick = (p, entry[2])
-            if pick is None:
-                for step in range(PORTS):
-                    p = (round_robin[bank] + step) % PORTS
-                    if candidates[bank][p]:
-                        pick = (p, min(candidates[bank][p])[2])
-                        round_robin[bank] = (p + 1) % PORTS
-                        break
-            if pick is not None:
-                p, seq = pick
-                new_write[bank] = seq
+            write_reg[bank] = None
+            if take_reg[bank] is not None:
+                p, index = take_reg[bank]
+                write_reg[bank] = ports[p].slot[index]
+                ports[p].slot[index] = None
                 freed[p] += 1
-                chosen.add(seq)
-                written[seq] = edge
+
+        # W1 takes registered, every arrival written to its lowest free slot
+        for bank in range(2):
+            take_reg[bank] = None
+            if takes[bank] is not None:
+                _, p, index, seq = takes[bank]
+                if index is None:
+                    index = arrival_slot[p]
+                ports[p].queued[index] = False
+                take_reg[bank] = (p, index)
                 if measuring:
                     stats["worst_buffer"] = max(stats["worst_buffer"], edge - arrival[seq] - 1)
-        write_reg = new_write
-
-        # buffers keep what was not chosen; input register catches the sender
-        backlog = 0
         for p, port in enumerate(ports):
-            port.buffer = [s for s in port.buffer if s not in chosen]
-            if port.input is not None and port.input[1] == 1 and port.input[0] not in chosen:
-                port.buffer.append(port.input[0])
-            backlog += len(port.buffer)
-            assert len(port.buffer) <= depth
-            port.input = port.out
-            if port.input is not None and port.input[1] == 1:
-                arrival[port.input[0]] = edge
+            index = arrival_slot[p]
+            if index is not None:
+                port.slot[index] = port.input[0]
+                port.queued[index] = not any(take == (p, index) for take in take_reg)
+                port.stamp[index] = stamp
+                stamp += 1
+        backlog = sum(sum(port.queued) for port in ports)
         if measuring:
             stats["max_backlog"] = max(stats["max_backlog"], backlog)
 
-        # credit register from a count of freed slots, then the grant
+        # credit register from the count and the takes of this cycle, then the grant
         for p, port in enumerate(ports):
-            if edge == GRANT_DELAY:
-                port.freed += depth
-            if credit_from_count_register:
-                pulse = 1 if port.freed > 0 else 0
-                port.freed += freed[p] - pulse
+            if credit_from_take_register:
+                returned = freed[p]
             else:
-                port.freed += freed[p]
-                pulse = 1 if port.freed > 0 else 0
-                port.freed -= pulse
+                returned = sum(1 for take in take_reg if take is not None and take[0] == p)
+            pulse = 1 if port.count > 0 or returned > 0 else 0
+            port.count += returned - pulse
+            if edge == GRANT_DELAY:
+                port.count += depth
             crd_now = port.crd
             port.crd = pulse
             if measuring:
-                stats["double_free"] += 1 if freed[p] == 2 else 0
-                stats["max_count"] = max(stats["max_count"], port.freed)
+                stats["double_free"] += 1 if returned == 2 else 0
+                stats["max_count"] = max(stats["max_count"], port.count)
+
+            # input register catches the sender
+            port.input = port.out
+            if port.input is not None and port.input[1] == 1:
+                arrival[port.input[0]] = edge
 
             # sender samples the credit register, launches beat 0 one edge later
             available = port.credits + port.sampled
@@ -176,6 +202,7 @@ def simulate(depth, cycles, warmup, seed, generator="uniform", credit_from_count
                         port.idle_credit += 1
                     else:
                         port.idle_empty += 1
+            assert sum(seq is not None for seq in port.slot) + (port.input is not None) <= depth
 
         # store credits back to the allocator, which hands seqs to random ports
         if edge == GRANT_DELAY:
@@ -190,6 +217,8 @@ def simulate(depth, cycles, warmup, seed, generator="uniform", credit_from_count
             next_seq = (next_seq + 1) % SEQ_MOD
             alloc_credits -= 1
 
+        rp_flag = rp_last
+        rp_last = rp
         rp = (rp + advance) % SEQ_MOD
 
     stats["lines_per_cycle"] = 0.5 * stats["retired"] / cycles
@@ -223,7 +252,7 @@ def main():
     parser.add_argument("--max-depth", type=int, default=16)
     parser.add_argument("--generator", choices=("uniform", "balanced"), default="uniform")
     parser.add_argument("--direct-credit", action="store_true",
-                        help="credit register loaded at the edge that frees the slot")
+                        help="credit register loaded from the choice, at the W1 edge")
     args = parser.parse_args()
 
     seeds = list(range(1, args.seeds + 1))
