@@ -604,12 +604,11 @@ The outline is a rectangle 1.5 times as tall as it is wide, at 48% starting
 utilization, and it is fixed at RTL freeze. Its core area is the synthesized
 cell area plus the 5,805 um2 of macros, divided by 0.48. The first
 synthesis (section 11) gave 23,604.5 um2 of cells and a core of 202.1 x
-303.2 um at 47.99%. The RTL is frozen at the RTL of commit a5f1a39, whose
-synthesis gives 22,959.9 um2 of cells. The fixed outline is therefore a
-core of 199.9 x 299.7 um inside a die of 202.0 x 302.9 um, at 48.02%.
-A later RTL change needs a reason from a report, a review finding or a
-failing test, and leaves the outline as it is. Signals use M1 to M7, and
-M8 and M9 carry power.
+303.2 um at 47.99%. The RTL of commit a5f1a39 gives 22,959.9 um2 of cells,
+a core of 199.9 x 299.7 um and a die of 202.0 x 302.9 um at 48.02%. The
+RTL is not yet frozen, because the clock-gate enables and the bank choice
+of *Forsythia-XFB design review*, cases 19 and 21, call for changes.
+Signals use M1 to M7, and M8 and M9 carry power.
 
 The floorplan follows the data from west to east. Table 11 gives the width
 budget at 202.1 um.

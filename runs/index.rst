@@ -115,6 +115,26 @@ No run has finished detailed routing, so there is no DRC count yet.
      - not routed
      - 30,298 cells without macros
      - ``09-tree-route.rst``
+   * - 12
+     - a5f1a39, flow of cb1d3d4
+     - tree and its repair; global route stopped in its extra iterations
+     - -93.4
+     - -7.8
+     - -21.1 after 11,600 hold buffers
+     - 9,478 on the placed block at 0.25, two extra iterations
+     - not routed
+     - 28,765 with macros at placement
+     - ``10-macro-gaps.rst``
+   * - 13
+     - a5f1a39, flow of 25c4efa (gaps between macros)
+     - tree and its repair, global route
+     - -146.7
+     - -21.5
+     - -18.5
+     - 4,342 on the placed block at 0.25, two extra iterations
+     - not routed
+     - 28,765 with macros at placement
+     - ``10-macro-gaps.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs
