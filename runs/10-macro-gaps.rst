@@ -99,3 +99,43 @@ east end, 28 elsewhere. The stage therefore failed before its repairs::
 The design stood at 61% of the core after the tree, 11,815 hold buffers
 and repair. Detailed routing was not started, since the overflow is not
 zero and setup after the tree misses by 146.7 ps.
+
+Placement density was then tried on run 13's floorplan, each placement
+with four threads and the same two-iteration trial at 0.25. Table 2 gives
+the result. A 0.60 run with four threads repeated run 13 exactly. The
+placer raised 0.50 to 0.55, the uniform density of this core, which
+spread the packer and lengthened its wires. At 0.70, the plan's ceiling for
+the packer, the overflow fell by 43% and placed setup improved, so the flow
+now places at 0.70 (run 14).
+
+.. list-table:: Table 2. Placement density on run 13's floorplan
+   :header-rows: 1
+
+   * - Density
+     - Placed WNS (ps)
+     - Placed TNS (ps)
+     - Store
+     - Queue and packer east
+     - Rest
+     - Total overflow
+   * - 0.55 (0.50 asked)
+     - -32.9
+     - -678.4
+     - 250
+     - 5,824
+     - 4,309
+     - 10,383
+   * - 0.60 (run 13)
+     - -4.7
+     - -17.2
+     - 208
+     - 3,392
+     - 742
+     - 4,342
+   * - 0.70
+     - -2.0
+     - -2.0
+     - 206
+     - 1,792
+     - 495
+     - 2,493
