@@ -94,6 +94,8 @@ timing across a hierarchy does not apply.
   `cycle_pointer_copy`, a listed miss of `make model`). No bench run
   reproduces it yet.
 - RTL freeze waits for the changes of cases 19 and 21.
+- The scripted ECO stage on the routed database (`flow/eco.tcl`) has never
+  run, since no routed database exists yet.
 
 ## Use
 
