@@ -229,7 +229,8 @@ cited are those of *Forsythia-XFB specification* (spec) and
        excludes them. The RTL must stop treating a copy as urgent, or the
        interface must except error traffic from the bound.
      - cycle model run ``cycle_pointer_copy`` (fails, a listed miss of
-       ``make model``); no bench run yet
+       ``make model``); ``errors``, which prints a wait of 3 cycles and does
+       not judge it
    * - 20
      - When one record finishes a line in each of four buffers, the four
        lines enter the line queue one a cycle, and the last reaches it 14

@@ -869,8 +869,11 @@ Larger message configurations (3 ports, or depth 3) found no error, and 4
 slots did not finish in 10 minutes. A contention run with 6 slots, with or
 without the credit loops, was stopped unfinished after 7 minutes.
 
-Each counterexample became a directed bench case, except that of
-``cycle_pointer_copy``, which has none yet. The ``errors`` run sends
+Each counterexample became a directed bench case. The ``errors`` run
+replays that of ``cycle_pointer_copy`` with a copy of the pointer's record
+on port 1, one outside the window on port 0 and a copy of the next record
+on port 1, and prints the extra cycles of its slot return as ``FIGURE
+copy_wait_cycles`` (3, as in the model) without judging them. It also sends
 two copies in one cycle and a copy one cycle behind with ``rp`` at their
 number, a copy while its original cannot yet retire, four records that
 complete in one bank at once with the pointer's record on each port in turn,

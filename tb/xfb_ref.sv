@@ -213,6 +213,9 @@ package xfb_ref_pkg;
     logic [8:0]    retired_seq         [STORE_SLOTS];
     logic [63:0]   retired_edge        [STORE_SLOTS];
     logic [63:0]   retired_first_edge  [STORE_SLOTS];
+    bit            retire_hint_valid   [STORE_SLOTS];
+    logic [8:0]    retire_hint_seq     [STORE_SLOTS];
+    logic [63:0]   retire_hint_edge    [STORE_SLOTS];
     logic [8:0]    rp;
     longint        retired_total;
 
@@ -290,6 +293,9 @@ package xfb_ref_pkg;
         retired_seq[s]        = '0;
         retired_edge[s]       = '0;
         retired_first_edge[s] = '0;
+        retire_hint_valid[s]  = 0;
+        retire_hint_seq[s]    = '0;
+        retire_hint_edge[s]   = '0;
       end
       rp                = '0;
       retired_total     = 0;
@@ -381,15 +387,26 @@ package xfb_ref_pkg;
     // Store, window and duplicates (interface sections 3.1, 4.1 and 7)
     // ------------------------------------------------------------------------
 
+    // The edge at which the block's rp passes seq, for a directed case that places it
+    function void retire_edge_hint(logic [8:0] seq, logic [63:0] edge_number);
+      retire_hint_valid[int'(seq[7:0])] = 1;
+      retire_hint_seq[int'(seq[7:0])]   = seq;
+      retire_hint_edge[int'(seq[7:0])]  = edge_number;
+    endfunction
+
     function void arrive(logic [8:0] seq, logic [447:0] record, logic [63:0] edge_number);
       int slot;
       slot = int'(seq[7:0]);
 
       if (!in_window(seq)) begin
-        // The model retires at once, so a copy of a just-retired record is judged by its distance in time
+        // The model retires at once, so a copy of a just-retired record is judged by its distance in time.
+        // The block retires a record 4 edges after its beat 1 at the earliest, so up to then rp of the
+        // cycle before is still at or behind it.
         if (slot_retired[slot] && retired_seq[slot] == seq) begin
-          if (edge_number - retired_first_edge[slot] <= 1) begin
+          if (edge_number - retired_first_edge[slot] <= 4) begin
             add_bank_event(BIT_DUPLICATE, seq, edge_number);
+          end else if (retire_hint_valid[slot] && retire_hint_seq[slot] == seq) begin
+            add_bank_event((edge_number <= retire_hint_edge[slot]) ? BIT_DUPLICATE : BIT_WINDOW, seq, edge_number);
           end else if (edge_number - retired_edge[slot] >= 40) begin
             add_bank_event(BIT_WINDOW, seq, edge_number);
           end else begin

@@ -134,6 +134,17 @@ module xfb_tb;
     logic [63:0] time_ps;
   } ring_frame_t;
 
+  typedef struct packed {
+    logic [1:0]  port;
+    logic [8:0]  seq;
+    logic [63:0] edge_number;
+  } arrival_t;
+
+  typedef struct packed {
+    logic [1:0]  count;
+    logic [63:0] edge_number;
+  } slot_return_t;
+
   localparam int RESULT_OK    = 0;
   localparam int RESULT_ERROR = 1;
   localparam int RESULT_NONE  = 2;
@@ -223,6 +234,13 @@ module xfb_tb;
   longint         together_lines      = 0;
   int             together_first      = 0;
   int             together_worst      = 0;
+
+  // Arrivals, slot returns and one line's W edge seen while a directed case watches the ports
+  bit             watch_on            = 0;
+  arrival_t       watch_arrivals [$];
+  slot_return_t   watch_returns  [$];
+  logic [8:0]     watch_line_seq      = '0;
+  longint         watch_line_edge     = -1;
 
   // Register ring
   ring_word_t     ring_tx_queue [$];
@@ -428,6 +446,7 @@ module xfb_tb;
       end
     end
     lines_checked++;
+    if (watch_on && expected.full && expected.last_seq == watch_line_seq) watch_line_edge = longint'(w.present_edge);
 
     if (together_check && expected.full) begin
       latency = longint'(w.present_edge) - longint'(expected.last_arrival);
@@ -611,6 +630,14 @@ module xfb_tb;
           model.beat(p, ing_last[p], ing_seq[9*p +: 9], ing_data[224*p +: 224], 64'(e));
         end
       end
+    end
+
+    // Watched arrivals and slot returns
+    if (watch_on) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (ing_valid[p] && ing_last[p]) watch_arrivals.push_back({2'(p), ing_seq[9*p +: 9], 64'(e)});
+      end
+      if (crd_slot != 2'd0) watch_returns.push_back({crd_slot, 64'(e)});
     end
 
     window_pointer = model.rp;
@@ -1331,6 +1358,96 @@ module xfb_tb;
   endtask
 
   // ==========================================================================
+  // Copies that contend with the pointer's record
+  // ==========================================================================
+
+  // Record r of the pointer arrives alone, with beat 1 at edge A, and retires at A+4, which moves rp to
+  // r+1. Records r+1 and r+2 arrive at A+4 on ports 3 and 2, so r+2 is the record of rp+1 in its first
+  // cycle of choice. With copies, late copies of r arrive on port 1 at A+4 and on port 0 at A+5, and a
+  // copy of r+2 on port 1 at A+6. Records r+1 and r+2 fill one line, r and r+3 write nothing, and r+3 is
+  // held back until the slot returns have been counted.
+  task automatic pointer_copy_case(input bit copies, input logic [63:0] descriptor, output longint arrival,
+                                   output longint pointer_return, output longint next_return,
+                                   output longint record_return, output longint line_edge);
+    logic [63:0] empty;
+    logic [8:0]  first;
+    arrival_t    planned [$];
+    int          returned;
+    bit          found;
+
+    align_pointer(1'b0);
+    empty = traffic.descriptor(4'b0000, 16'h0, 24'h0, descriptor[46:44], 1'b0, 1'b0);
+    while (traffic.stream.size() != 0) @(edge_done);
+    first = traffic.next_seq;
+    traffic.push_vertex(empty, xfb_traffic::ROUTE_HOLD);
+    traffic.push_vertex(descriptor, xfb_traffic::ROUTE_HOLD);
+    traffic.push_vertex(descriptor, xfb_traffic::ROUTE_HOLD);
+    traffic.push_vertex(empty, xfb_traffic::ROUTE_HOLD);
+    while (traffic.stream.size() != 0) @(edge_done);
+    watch_arrivals.delete();
+    watch_returns.delete();
+    watch_line_seq  = first + 9'd2;
+    watch_line_edge = -1;
+    watch_on        = 1;
+
+    // Scripts start at the next edge, so beat 1 of r lands one edge later
+    arrival = edge_count + 2;
+    traffic.script_held(2, first, 0);
+    traffic.script_held(2, first + 9'd2, 2);
+    traffic.script_held(3, first + 9'd1, 4);
+    planned.delete();
+    planned.push_back({2'd2, first, 64'(arrival)});
+    planned.push_back({2'd2, first + 9'd2, 64'(arrival + 4)});
+    planned.push_back({2'd3, first + 9'd1, 64'(arrival + 4)});
+    if (copies) begin
+      // The first copy meets rp of the cycle before the move, the second the moved rp
+      model.retire_edge_hint(first, 64'(arrival + 4));
+      traffic.script_record(1, first, altered(first, 41), 4);
+      traffic.script_record(1, first + 9'd2, altered(first + 9'd2, 42), 0);
+      traffic.script_record(0, first, altered(first, 43), 5);
+      planned.push_back({2'd1, first, 64'(arrival + 4)});
+      planned.push_back({2'd0, first, 64'(arrival + 5)});
+      planned.push_back({2'd1, first + 9'd2, 64'(arrival + 6)});
+    end
+    wait_cycles(40);
+    watch_on = 0;
+
+    // Every beat 1 in its planned cycle and no other
+    if (watch_arrivals.size() != planned.size()) begin
+      fail($sformatf("pointer copies: %0d records arrived, %0d planned", watch_arrivals.size(), planned.size()));
+    end
+    foreach (planned[i]) begin
+      found = 0;
+      foreach (watch_arrivals[k]) if (watch_arrivals[k] == planned[i]) found = 1;
+      if (!found) begin
+        fail($sformatf("pointer copies: seq %0d did not arrive on port %0d at edge %0d", planned[i].seq,
+                       planned[i].port, planned[i].edge_number));
+      end
+    end
+
+    // Slot returns in retire order
+    pointer_return = -1;
+    next_return    = -1;
+    record_return  = -1;
+    returned       = 0;
+    foreach (watch_returns[i]) begin
+      for (int k = 0; k < int'(watch_returns[i].count); k++) begin
+        returned++;
+        if (returned == 1) pointer_return = longint'(watch_returns[i].edge_number);
+        if (returned == 2) next_return = longint'(watch_returns[i].edge_number);
+        if (returned == 3) record_return = longint'(watch_returns[i].edge_number);
+      end
+    end
+    if (returned != 3) fail($sformatf("pointer copies: %0d slots returned, 3 expected", returned));
+    line_edge = watch_line_edge;
+    if (line_edge < 0) fail($sformatf("pointer copies: no full line ending at seq %0d", first + 9'd2));
+
+    traffic.send_held(first + 9'd3, 3);
+    traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b1), xfb_traffic::ROUTE_POLICY);
+    wait_quiet(copies ? "pointer copies" : "pointer copies, none sent");
+  endtask
+
+  // ==========================================================================
   // Test: ingress errors
   // ==========================================================================
 
@@ -1342,6 +1459,14 @@ module xfb_tb;
     logic [447:0] copy;
     int           evens;
     int           others [$];
+    longint       copy_arrival        [2];
+    longint       copy_pointer_return [2];
+    longint       copy_next_return    [2];
+    longint       copy_record_return  [2];
+    longint       copy_line_edge      [2];
+    longint       lag;
+    longint       wait_extra;
+    longint       line_extra;
 
     // A sender that starts a record after the reset but before its credits arrive
     clk_reset(64);
@@ -1520,6 +1645,46 @@ module xfb_tb;
     traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b1), xfb_traffic::ROUTE_POLICY);
     wait_quiet("same bank end");
     check_registers();
+    clear_status();
+
+    // Copies on lower ports against the record of rp+1, once without the copies as the reference. The
+    // wait is a known miss (Forsythia-XFB design review, case 19), so it is printed and not judged.
+    latency_check = 0;
+    configure_buffer(2, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    descriptor = traffic.descriptor(4'b0100, 16'h0800, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
+    for (int copies = 0; copies < 2; copies++) begin
+      pointer_copy_case(copies != 0, descriptor, copy_arrival[copies], copy_pointer_return[copies],
+                        copy_next_return[copies], copy_record_return[copies], copy_line_edge[copies]);
+      check_registers();
+      clear_status();
+    end
+    latency_check = 1;
+
+    // Without copies r+1 and r+2 retire together, as r does, 4 edges after their beat 1
+    lag = copy_pointer_return[0] - copy_arrival[0];
+    if (copy_next_return[0] != copy_record_return[0] || copy_record_return[0] - copy_arrival[0] != lag + 4) begin
+      fail($sformatf("pointer copies: without copies slots return at %0d, %0d and %0d after beat 1 of r",
+                     lag, copy_next_return[0] - copy_arrival[0], copy_record_return[0] - copy_arrival[0]));
+    end
+
+    // With copies rp moves at the same edge and r+1 in the other bank is not held up
+    if (copy_pointer_return[1] - copy_arrival[1] != lag || copy_next_return[1] - copy_arrival[1] != lag + 4) begin
+      fail($sformatf("pointer copies: slots of r and r+1 return %0d and %0d edges after beat 1 of r, not %0d and %0d",
+                     copy_pointer_return[1] - copy_arrival[1], copy_next_return[1] - copy_arrival[1], lag,
+                     lag + 4));
+    end
+
+    wait_extra = (copy_record_return[1] - copy_arrival[1]) - (copy_record_return[0] - copy_arrival[0]);
+    line_extra = (copy_line_edge[1] - copy_arrival[1]) - (copy_line_edge[0] - copy_arrival[0]);
+    if (wait_extra < 0) fail($sformatf("pointer copies: r+2 retires %0d edges early", -wait_extra));
+    if (line_extra != wait_extra) begin
+      fail($sformatf("pointer copies: r+2 retires %0d edges late but its line reaches axi_wvalid %0d late",
+                     wait_extra, line_extra));
+    end
+    $display("note: pointer copies: slots of r, r+1 and r+2 return %0d, %0d and %0d edges after beat 1 of r",
+             copy_pointer_return[1] - copy_arrival[1], copy_next_return[1] - copy_arrival[1],
+             copy_record_return[1] - copy_arrival[1]);
+    $display("FIGURE copy_wait_cycles %0d", wait_extra);
   endtask
 
   // ==========================================================================

@@ -91,8 +91,9 @@ timing across a hierarchy does not apply.
   requirement, when one record finishes a line in four buffers.
 - Bank choice (review case 19): the cycle-level model shows the pointer's
   record waiting without bound behind late copies on lower ports (run
-  `cycle_pointer_copy`, a listed miss of `make model`). No bench run
-  reproduces it yet.
+  `cycle_pointer_copy`, a listed miss of `make model`). The bench run
+  `errors` replays it and prints a wait of 3 cycles (`FIGURE
+  copy_wait_cycles`), which it does not judge.
 - RTL freeze waits for the changes of cases 19 and 21.
 - The scripted ECO stage on the routed database (`flow/eco.tcl`) has never
   run, since no routed database exists yet.
