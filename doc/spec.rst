@@ -430,7 +430,14 @@ register tree after it is built, so that each macro and its registers see
 one arrival. Clock gates are ICG cells behind ``xfb_icg``, with the test
 enable driven by ``scan_en``. They gate each ingress port, each bank's write
 register, the history registers, each assembly line and the descriptor
-FIFO.
+FIFO. The tree clones each gate beside its registers, and a clone's clock
+pin sees the clock about 60 ps before them, so the enables of the ingress
+slots, the bank write registers, the primitive assembly's output and the
+packer's input skid come from registers through a few gates. Such a
+gate can open in a cycle that loads nothing that is used (a record that
+fails its checks, an offer that no bank takes, data without a vertex
+valid), and the valid bits beside the data mark it unused. The packer's
+write pointers have no gate.
 
 6.2 Register crossing
 ---------------------

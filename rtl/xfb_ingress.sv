@@ -131,15 +131,17 @@ module xfb_ingress #(
   // Record buffer
   // ------------------------------------------------------------------
   logic [INGRESS_DEPTH-1:0] slot_valid;
+  logic [INGRESS_DEPTH-1:0] slot_valid_next;
   logic [INGRESS_DEPTH-1:0] free_slot;
   logic [INGRESS_DEPTH-1:0] write_slot;
   logic [INGRESS_DEPTH-1:0] taken_slot;
 
-  // Lowest empty slot. The credit check leaves one free for every record that completes.
-  assign free_slot    = ~slot_valid & (slot_valid + 1'b1);
-  assign write_slot   = arrival_valid ? free_slot : '0;
-  assign arrival_slot = write_slot;
-  assign taken_slot   = take_slot[0] | take_slot[1];
+  // Lowest empty slot, registered from the next slot state. The credit check
+  // leaves one free for every record that completes.
+  assign write_slot      = arrival_valid ? free_slot : '0;
+  assign arrival_slot    = write_slot;
+  assign taken_slot      = take_slot[0] | take_slot[1];
+  assign slot_valid_next = (slot_valid & ~taken_slot) | write_slot;
 
   // Every record is written to a slot, also one that a bank takes at once. The
   // banks' takes come from registers and clear the slot one edge later, after the
@@ -147,19 +149,24 @@ module xfb_ingress #(
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;
+      free_slot  <= INGRESS_DEPTH'(1);
     end else begin
-      slot_valid <= (slot_valid & ~taken_slot) | write_slot;
+      slot_valid <= slot_valid_next;
+      free_slot  <= ~slot_valid_next & (slot_valid_next + 1'b1);
     end
   end
 
   // Slot data, one clock gate a slot
+  // The gate opens for every beat 1 and leaves out the sequence and credit
+  // checks, so that its enable is one gate from registers. A record that
+  // fails them only fills the free slot, which stays empty.
   for (genvar i = 0; i < INGRESS_DEPTH; i++) begin : g_slot
     logic         slot_clk;
     logic [447:0] data_q;
 
     xfb_icg u_gate (
       .clk         (clk),
-      .enable      (write_slot[i]),
+      .enable      (beat1 & free_slot[i]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );

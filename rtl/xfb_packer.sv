@@ -67,6 +67,7 @@ module xfb_packer #(
   assign in_valid = (|vtx_valid) | vtx_flush;
 
   logic                 k1_valid;
+  logic                 k2_valid;
   logic                 k1_load;
   logic                 k1_advance;
   logic [EW-1:0]        k1_in_entry;
@@ -177,10 +178,18 @@ module xfb_packer #(
     end
   end
 
+  // Each entry's gate opens for any input that could be pushed into it, which
+  // leaves the late K1 load decision out of the enable. It differs from the
+  // push only while the skid is empty, when the entry under the write pointer
+  // holds nothing.
+  logic skid_may_push;
+
+  assign skid_may_push = in_valid & ((skid_count != 2'd0) | (k1_valid & k2_valid));
+
   for (genvar e = 0; e < 2; e++) begin : g_skid
     xfb_icg u_icg (
       .clk         (clk),
-      .enable      (skid_push & (skid_wr_ptr == e[0])),
+      .enable      (skid_may_push & (skid_wr_ptr == e[0])),
       .test_enable (scan_en),
       .gated_clk   (skid_gclk[e])
     );
@@ -333,31 +342,39 @@ module xfb_packer #(
 
   // Write pointers
   // A register write wins over the vertices of the same cycle, which used
-  // the old value. The pointers are clock gated so that the late load
-  // decision drives four gates instead of every pointer bit.
+  // the old value. Each buffer keeps its pointer both as it stands after the
+  // vertices of this cycle and as it stood before them, and a register of the
+  // K1 load decision picks one. The late decision thus drives four flops
+  // instead of a clock gate or every pointer bit.
+  logic [3:0] wp_advanced;
+
   for (genvar b = 0; b < 4; b++) begin : g_wp
-    logic wp_gclk;
+    logic [23:0] advanced;
+    logic [23:0] held;
 
-    xfb_icg u_wp_icg (
-      .clk         (clk),
-      .enable      (rst | wp_load[b] | k1_load),
-      .test_enable (scan_en),
-      .gated_clk   (wp_gclk)
-    );
-
-    logic [23:0] pointer;
-
-    always_ff @(posedge wp_gclk) begin
+    (* keep *)
+    always_ff @(posedge clk) begin
       if (rst) begin
-        pointer <= 24'd0;
-      end else if (wp_load[b]) begin
-        pointer <= wp_load_value;
+        wp_advanced[b] <= 1'b0;
       end else begin
-        pointer <= wp_next[b];
+        wp_advanced[b] <= k1_load;
       end
     end
 
-    assign wp_q[b] = pointer;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        advanced <= 24'd0;
+        held     <= 24'd0;
+      end else if (wp_load[b]) begin
+        advanced <= wp_load_value;
+        held     <= wp_load_value;
+      end else begin
+        advanced <= wp_next[b];
+        held     <= wp_q[b];
+      end
+    end
+
+    assign wp_q[b] = wp_advanced[b] ? advanced : held;
   end
 
   assign wp = wp_q;
@@ -537,7 +554,6 @@ module xfb_packer #(
   end
 
   // K2 register
-  logic                           k2_valid;
   logic                           k2_flush;
   logic [W-1:0][383:0]            k2_dwords;
   logic [W-1:0][383:0]            k2_dwords_inverted;

@@ -646,14 +646,23 @@ module xfb_prim_asm #(
   // P2 output register
   // ==========================================================================
 
-  logic output_gclk;
+  // The output gates open whenever a record is in the window and the packer
+  // is ready, a superset of the cycles that emit a vertex, so that each
+  // enable is one gate from registers. Data loaded without a vertex is never
+  // used, since the packer reads a slot's dwords and descriptor only while its
+  // vertex valid is set. Each gate has its own copy of the queue state.
+  logic [2*W-1:0] filled;
 
-  xfb_icg u_output_icg (
-    .clk         (clk),
-    .enable      (|outcome.slot_used),
-    .test_enable (scan_en),
-    .gated_clk   (output_gclk)
-  );
+  for (genvar g = 0; g < 2 * W; g++) begin : g_filled
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        filled[g] <= 1'b0;
+      end else begin
+        filled[g] <= count_next != 4'd0;
+      end
+    end
+  end
 
   // The data registers hold their bits inverted. The kit's flops have an
   // inverted output only, so this saves an inverter on every bit.
@@ -670,9 +679,29 @@ module xfb_prim_asm #(
   // it beside the packer's pointer logic and the dwords beside the skid.
   logic [W-1:0][43:0]  vtx_descriptor_inverted;
 
-  always_ff @(posedge output_gclk) begin
-    for (int j = 0; j < W; j++) begin
-      vtx_data_inverted[j]       <= ~slot_data[j][383:0];
+  for (genvar j = 0; j < W; j++) begin : g_output
+    logic data_gclk;
+    logic descriptor_gclk;
+
+    xfb_icg u_data_icg (
+      .clk         (clk),
+      .enable      (filled[2*j] & pk_ready),
+      .test_enable (scan_en),
+      .gated_clk   (data_gclk)
+    );
+
+    xfb_icg u_descriptor_icg (
+      .clk         (clk),
+      .enable      (filled[2*j+1] & pk_ready),
+      .test_enable (scan_en),
+      .gated_clk   (descriptor_gclk)
+    );
+
+    always_ff @(posedge data_gclk) begin
+      vtx_data_inverted[j] <= ~slot_data[j][383:0];
+    end
+
+    always_ff @(posedge descriptor_gclk) begin
       vtx_descriptor_inverted[j] <= ~slot_data[j][427:384];
     end
   end

@@ -346,10 +346,23 @@ module xfb_store_write #(
   // die. take_select has no reset to keep the two apart in synthesis. It is zero
   // from the second edge of reset, once no slot is valid and no arrival offered.
   logic [3:0][INGRESS_DEPTH-1:0] take_select;
+  logic                          offered_any;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       next_take[p] = grant[p] ? (pick_arrival[p] ? arrival_slot[p] : pick_slot[p]) : '0;
+    end
+  end
+
+  // The write register's gate is driven from a flop of whether any port
+  // offered a record, which is known well before the choice. A cycle with an
+  // offer and no take then loads an empty record, which write_valid marks
+  // as unused.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offered_any <= 1'b0;
+    end else begin
+      offered_any <= |port_valid;
     end
   end
 
@@ -408,7 +421,7 @@ module xfb_store_write #(
 
   xfb_icg u_write_gate (
     .clk         (clk),
-    .enable      (taken),
+    .enable      (offered_any),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
