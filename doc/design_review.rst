@@ -15,7 +15,7 @@ reviewed again. Table 1 lists every failing case found, the fix that the
 design takes, and the testbench run (``+test=NAME``) or flow run that covers
 it. Cases 1 to 10 come from the first review, cases 11 to 13 from the
 second, and cases 14 to 21 were found after the RTL was written. Cases 19
-to 21 are open. Sections
+and 20 are open and case 21 is partly fixed. Sections
 cited are those of *Forsythia-XFB specification* (spec) and
 *Forsythia-XFB interface* (interface).
 
@@ -248,7 +248,11 @@ cited are those of *Forsythia-XFB specification* (spec) and
        K1, K2, skid and write-pointer stages and the south port's slots come
        from deep logic.
      - high
-     - Open. The enables must come from registers, computed a cycle ahead,
-       or the gate must give way to a hold select where the specification
-       does not require one (spec 6.1).
-     - flow run 13 (``runs/10-macro-gaps.rst``)
+     - Partly fixed. The enables of the primitive assembly's output, the
+       skid, the ingress slots and the bank write registers come from
+       registers, and the write pointers have no gate (spec 6.1). The K1
+       and K2 gates still miss by 53.8 and 27.6 ps, since their enables
+       need the K3 step decision of the same cycle; registering it changes
+       the packer's ready loop.
+     - flow runs 13 and 15 (``runs/10-macro-gaps.rst``,
+       ``runs/11-gate-enables.rst``)

@@ -135,6 +135,26 @@ No run has finished detailed routing, so there is no DRC count yet.
      - not routed
      - 28,765 with macros at placement
      - ``10-macro-gaps.rst``
+   * - 14
+     - a5f1a39, flow of 5b1b756 (density 0.70)
+     - tree and its repair; global route not finished in the session
+     - -202.7
+     - -16.5
+     - -32.1 after 11,868 hold buffers
+     - 2,493 on the placed block at 0.25, two extra iterations
+     - not routed
+     - 28,765 with macros at placement
+     - ``11-gate-enables.rst``
+   * - 15
+     - c94f771, flow of 25c4efa
+     - tree and its repair
+     - -53.8
+     - -1.5
+     - -55.7 after 11,899 hold buffers
+     - not read
+     - not routed
+     - 158,614 cells at placement
+     - ``11-gate-enables.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

@@ -20,23 +20,23 @@ packer fills the centre.
 
 The block is **not signed off**, and its RTL is **not frozen**. The RTL,
 bench, protocol models, constraints and the flow to GDS exist at full size,
-and placed timing meets the plan's entry bar. On run 13 the clock tree was
-built and repaired and the global router ended with 72 of overflow, but
-setup after the tree misses by 146.7 ps on clock-gate enables, so detailed
-routing, GDS and the whole sign-off run have not been done. Figures below
-come from the RTL of commit a5f1a39 (the RTL of the current main), with
-the run named in each row (`runs/index.rst`). Run 13 used the flow of
-commit 25c4efa.
+and placed timing meets the plan's entry bar. After the clock tree, setup
+misses by 53.8 ps on two clock-gate enables of the packer (run 15), and the
+global router's last complete run ended with 72 of overflow (run 13), so
+detailed routing, GDS and the whole sign-off run have not been done.
+Figures below come from the RTL of commit c94f771 (the current main) where
+the row names run 15, and from the RTL of commit a5f1a39 elsewhere, with the
+run named in each row (`runs/index.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -4.7 ps, TNS -17.2 ps after detailed placement, ideal clocks (met) | run 13 |
-| Hold at FF | 5 ps uncertainty | WNS -9.2 ps after detailed placement, before hold repair | run 13 |
-| Cells | about 50,000 planned; sign-off ceiling 150,000 logic cells | 158,187 cells, 142,007 of them logic, 36,274 flops (under the ceiling; plan corrected in the specification) | run 10 |
+| Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -3.2 ps, TNS -3.7 ps after detailed placement, ideal clocks (met) | run 15 |
+| Hold at FF | 5 ps uncertainty | WNS -9.3 ps after detailed placement, before hold repair | run 15 |
+| Cells | about 50,000 planned; sign-off ceiling 150,000 logic cells | 158,614 cells and 36,393 flops at placement (run 15); 142,007 logic cells of 158,187 on the RTL of a5f1a39 (run 10), under the ceiling; plan corrected in the specification | runs 10 and 15 |
 | Outline | 1.5:1 tall, 48% at the floorplan | core 199.9 x 299.7 um, die 202.0 x 302.9 um, 48.02% (fixed at the freeze, which is not yet declared) | runs 10 and 13 |
 | Global route | no overflow before detailed routing | 72 after 30 extra iterations at a 0.25 adjustment, 61% of the core used (not met) | run 13 |
-| Setup after the tree | as placed timing, propagated clocks | WNS -146.7 ps, TNS -21.5 ns at SS with placement parasitics, led by cloned clock gates' enables (not met) | run 13 |
-| Hold after the tree | 5 ps uncertainty at FF | WNS -18.5 ps after 11,815 hold buffers | run 13 |
+| Setup after the tree | as placed timing, propagated clocks | WNS -53.8 ps, TNS -1.5 ns at SS with placement parasitics, led by the packer's K1 and K2 gate enables (not met; -146.7 ps before the RTL change, run 13) | run 15 |
+| Hold after the tree | 5 ps uncertainty at FF | WNS -55.7 ps after 11,899 hold buffers, at the south port's input registers (not met) | run 15 |
 | Sustained rate | 0.98 lines a cycle (`bench_lines_per_cycle`) | 1.000 in the workload run | CI at 5adc050 |
 | Latency | 12 cycles ingress to line queue | 11 cycles in every judged line (13 edges from E(s) to W valid); 14 to the queue when one record finishes four lines, measured as 16 edges to W valid by the bench run `lines` (not met) | CI at 5adc050; bench run `lines` at cb1d3d4 |
 | Max transition | 150 ps data, 80 ps clock | 0 data pins over after detailed placement | run 10 |
@@ -45,8 +45,8 @@ commit 25c4efa.
 | Hold buffers | under 10% of cell area | 2.79% (11,592 buffers) after the tree's repair (own check) | run 11 |
 | Scan | 16 chains, shift simulation | 16 chains, 36,274 scan flops; shift simulation passes after the tree and hold repair, fails on a cut chain | run 11 |
 | IR drop | 3% per rail at 2.5 mW a macro | not measured, no routed database | -- |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason; in CI | `signoff --only coverage` at 4db559a |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | `signoff --only bench,mutants` on the bench of cb1d3d4 |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason; in CI | `signoff --only design,bench,mutants,coverage` at c94f771 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 on the RTL of c94f771 (survivor `g_ingress[1].u_ingress.credit_error` stuck at 0, no test yet); 30 of 30 on the RTL of a5f1a39 | `signoff --only design,bench,mutants,coverage` at c94f771 |
 | Ports and constraints | locked limits, both modes | `signoff run --early` PARTIAL: lock, placement, sdc, constrained and exceptions pass | CI at 5adc050 |
 
 RETIRE_WIDTH is 2, which the throughput needs; INGRESS_DEPTH is 5 from the
@@ -62,20 +62,19 @@ timing across a hierarchy does not apply.
 - Congestion at the store's column pair: gaps between the macros of each
   column took the placed block's overflow there from about 3,500 to 208 at
   the platform's adjustment (`runs/10-macro-gaps.rst`).
-- Coverage of 100% of lines and branches, run in CI; 30 of 30 mutants
-  killed. The bench's latency check, the scan shift simulation, the SLVT
+- Coverage of 100% of lines and branches, run in CI; the packer survivor
+  `group_full[11]` is killed by the bench run `lines`. The bench's latency check, the scan shift simulation, the SLVT
   and hold-buffer checks and the four-state check each fail once on a bad
   input, the first and the last in CI.
 
 ### Open
 
 - Clock-gate enables (review case 21): after the tree the enables of the
-  primitive assembly's output gate, the packer's K1, K2, skid and
-  write-pointer gates and the south port's slot gates miss their gating
-  check by up to 146.7 ps at SS. They come from deep logic, and a clone's
-  clock pin sees the clock about 60 ps before its registers. A buffer tree
-  for the enables did not help (-145.5 ps); the enables must come from
-  registers, which is an RTL change.
+  packer's K1 and K2 gates miss their gating check by 53.8 and 27.6 ps at
+  SS (run 15), since they need the K3 step decision of the same cycle;
+  registering it changes the packer's ready loop. The other gates were
+  fixed in commit c94f771 (from -146.7 ps in run 13). Hold after the tree
+  misses by 55.7 ps at the south port's input registers.
 - Global routing ends with 72 of overflow, mostly at the line queue and
   the packer's east end. Detailed routing, fill, GDS and the whole sign-off
   run in both modes have therefore not run, so every layout, decks, power
@@ -94,7 +93,7 @@ timing across a hierarchy does not apply.
   `cycle_pointer_copy`, a listed miss of `make model`). The bench run
   `errors` replays it and prints a wait of 3 cycles (`FIGURE
   copy_wait_cycles`), which it does not judge.
-- RTL freeze waits for the changes of cases 19 and 21.
+- RTL freeze waits for the changes of cases 19 and 21 (K1 and K2).
 - The scripted ECO stage on the routed database (`flow/eco.tcl`) has never
   run, since no routed database exists yet.
 
