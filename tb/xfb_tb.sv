@@ -1467,13 +1467,30 @@ module xfb_tb;
     longint       lag;
     longint       wait_extra;
     longint       line_extra;
+    int           credit_order [3] = '{1, 0, 3};
 
     // A sender that starts a record after the reset but before its credits arrive
     clk_reset(64);
     while (edge_count < rst_rise_edge + 6) @(edge_done);
     traffic.script_beat(2, 1'b0, 9'd0, traffic.random_beat(), 1'b0, 1'b0);
     traffic.script_beat(2, 1'b1, 9'd0, traffic.random_beat(), 1'b0, 1'b0);
+
+    // The other ports in turn, one record each, all before the grant
+    foreach (credit_order[k]) begin
+      traffic.script_idle(credit_order[k], 2 * (k + 1));
+      traffic.script_beat(credit_order[k], 1'b0, 9'(credit_order[k]), traffic.random_beat(), 1'b0, 1'b0);
+      traffic.script_beat(credit_order[k], 1'b1, 9'(credit_order[k]), traffic.random_beat(), 1'b0, 1'b0);
+    end
     wait_grant();
+
+    // Dropped records neither take nor return a credit
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      if (traffic.credits[p] != INGRESS_DEPTH) begin
+        fail($sformatf("credit drop: port %0d holds %0d credits after the grant, %0d expected", p,
+                       traffic.credits[p], INGRESS_DEPTH));
+      end
+    end
     configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
     configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
     check_registers();

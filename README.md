@@ -46,7 +46,7 @@ run named in each row (`runs/index.rst`).
 | Scan | 16 chains, shift simulation | 16 chains, 36,274 scan flops; shift simulation passes after the tree and hold repair, fails on a cut chain | run 11 |
 | IR drop | 3% per rail at 2.5 mW a macro | not measured, no routed database | -- |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason; in CI | `signoff --only design,bench,mutants,coverage` at c94f771 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 on the RTL of c94f771 (survivor `g_ingress[1].u_ingress.credit_error` stuck at 0, no test yet); 30 of 30 on the RTL of a5f1a39 | `signoff --only design,bench,mutants,coverage` at c94f771 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 on the RTL of c94f771, after the bench run `errors` sent a record without credit on each port (29 of 30 before, survivor `g_ingress[1].u_ingress.credit_error` stuck at 0) | `signoff --only bench,mutants` at c94f771 with the bench of this commit |
 | Ports and constraints | locked limits, both modes | `signoff run --early` PARTIAL: lock, placement, sdc, constrained and exceptions pass | CI at 5adc050 |
 
 RETIRE_WIDTH is 2, which the throughput needs; INGRESS_DEPTH is 5 from the
@@ -62,8 +62,9 @@ timing across a hierarchy does not apply.
 - Congestion at the store's column pair: gaps between the macros of each
   column took the placed block's overflow there from about 3,500 to 208 at
   the platform's adjustment (`runs/10-macro-gaps.rst`).
-- Coverage of 100% of lines and branches, run in CI; the packer survivor
-  `group_full[11]` is killed by the bench run `lines`. The bench's latency check, the scan shift simulation, the SLVT
+- Coverage of 100% of lines and branches, run in CI; 30 of 30 mutants
+  killed, the survivors `group_full[11]` by the bench run `lines` and
+  `credit_error` by the run `errors`. The bench's latency check, the scan shift simulation, the SLVT
   and hold-buffer checks and the four-state check each fail once on a bad
   input, the first and the last in CI.
 
