@@ -45,7 +45,7 @@ uses at the same tree.
 
 Global routing (``make global_route``: pin access, then the router with 30
 congestion iterations and a 0.45 capacity adjustment on M2 to M7) did not
-finish in this session. On run 9 the first pass left overflow, and the
+finish and was stopped. On run 9 the first pass left overflow, and the
 extra iterations ran at one every two to three minutes. Pin access alone
 took 10 to 25 minutes with several runs sharing the machine. A trial with
 an adjustment of 0.30 on run 11's tree also needed extra iterations, so the

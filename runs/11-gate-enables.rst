@@ -95,3 +95,20 @@ registers did not change, and the tree's arrival there decides the miss,
 which stays open. The new RTL was compared with the previous one in a
 lockstep simulation of all twelve bench runs outside the repository, with
 no difference at the ports in 190,000 compared cycles.
+
+Run 14's global route took its 30 extra iterations and stopped with 102 of
+overflow, at most 3 on any edge, against 72 and at most 5 in run 13. The
+denser placement shortened the routed wire from 2,768,683 um to 2,624,240 um
+and the usage from 47.0% to 44.0%, but did not clear the last overflow::
+
+   M2             1300117        593015           45.61%             1 /  0 / 11
+   M3             1960472       1226575           62.57%             0 /  1 /  7
+   M4             1493432        613744           41.10%             1 /  0 / 20
+   M5             1512884        742538           49.08%             0 /  1 /  7
+   M6             1051731        254507           24.20%             1 /  0 / 56
+   M7             1127261        288138           25.56%             0 /  1 /  1
+   Total          8445897       3718517           44.03%             3 /  3 / 102
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Most of it is on M6, the only east-west layer over the macros. Neither
+run's global route reached zero, so detailed routing was not started.

@@ -127,21 +127,21 @@ No run has finished detailed routing, so there is no DRC count yet.
      - ``10-macro-gaps.rst``
    * - 13
      - a5f1a39, flow of 25c4efa (gaps between macros)
-     - tree and its repair, global route
+     - tree, its repair and global route (72 overflow left)
      - -146.7
      - -21.5
      - -18.5
-     - 4,342 on the placed block at 0.25, two extra iterations
+     - 72 after 30 extra iterations (4,342 on the placed block)
      - not routed
      - 28,765 with macros at placement
      - ``10-macro-gaps.rst``
    * - 14
      - a5f1a39, flow of 5b1b756 (density 0.70)
-     - tree and its repair; global route not finished in the session
+     - tree, its repair and global route (102 overflow left)
      - -202.7
      - -16.5
      - -32.1 after 11,868 hold buffers
-     - 2,493 on the placed block at 0.25, two extra iterations
+     - 102 after 30 extra iterations (2,493 on the placed block)
      - not routed
      - 28,765 with macros at placement
      - ``11-gate-enables.rst``

@@ -34,7 +34,7 @@ run named in each row (`runs/index.rst`).
 | Hold at FF | 5 ps uncertainty | WNS -9.3 ps after detailed placement, before hold repair | run 15 |
 | Cells | about 50,000 planned; sign-off ceiling 150,000 logic cells | 158,614 cells and 36,393 flops at placement (run 15); 142,007 logic cells of 158,187 on the RTL of a5f1a39 (run 10), under the ceiling; plan corrected in the specification | runs 10 and 15 |
 | Outline | 1.5:1 tall, 48% at the floorplan | core 199.9 x 299.7 um, die 202.0 x 302.9 um, 48.02% (fixed at the freeze, which is not yet declared) | runs 10 and 13 |
-| Global route | no overflow before detailed routing | 72 after 30 extra iterations at a 0.25 adjustment, 61% of the core used (not met) | run 13 |
+| Global route | no overflow before detailed routing | 72 after 30 extra iterations at a 0.25 adjustment, 61% of the core used (run 13); 102 at a placement density of 0.70, with 5% less wire (run 14) (not met) | runs 13 and 14 |
 | Setup after the tree | as placed timing, propagated clocks | WNS -53.8 ps, TNS -1.5 ns at SS with placement parasitics, led by the packer's K1 and K2 gate enables (not met; -146.7 ps before the RTL change, run 13) | run 15 |
 | Hold after the tree | 5 ps uncertainty at FF | WNS -55.7 ps after 11,899 hold buffers, at the south port's input registers (not met) | run 15 |
 | Sustained rate | 0.98 lines a cycle (`bench_lines_per_cycle`) | 1.000 in the workload run | CI at 5adc050 |
@@ -76,8 +76,9 @@ timing across a hierarchy does not apply.
   registering it changes the packer's ready loop. The other gates were
   fixed in commit c94f771 (from -146.7 ps in run 13). Hold after the tree
   misses by 55.7 ps at the south port's input registers.
-- Global routing ends with 72 of overflow, mostly at the line queue and
-  the packer's east end. Detailed routing, fill, GDS and the whole sign-off
+- Global routing ends with 72 of overflow (run 13) and 102 at a placement
+  density of 0.70 (run 14), mostly on M6 at the line queue and the
+  packer's east end. Detailed routing, fill, GDS and the whole sign-off
   run in both modes have therefore not run, so every layout, decks, power
   and netlist check stands in `signoff/pending`, and the own clock check,
   SLVT and hold-buffer checks, scan shift simulation and the B0 trial have
