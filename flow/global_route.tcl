@@ -6,7 +6,9 @@ source flow/common.tcl
 xfb_open cts_repair 1 1
 
 # Route
-set_global_routing_layer_adjustment [join $xfb(signal_layers) -] $xfb(grt_adjustment)
+foreach {layer adjustment} $xfb(grt_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations $xfb(grt_iterations) -verbose \
   -congestion_report_file $build/reports/global_route.congestion.rpt

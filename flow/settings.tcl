@@ -96,10 +96,7 @@ set xfb(scan_enable_buffer) BUFx12f_ASAP7_75t_L
 # ------------------------------------------------------------------
 # Placement and repair
 # ------------------------------------------------------------------
-# The plan's ceiling for the packer. On run 13's floorplan the placed block
-# overflowed the global router by 2,493 at 0.70 against 4,342 at 0.60 and
-# 10,383 at the uniform 0.55, since a denser packer has shorter wires.
-set xfb(place_density)     0.70
+set xfb(place_density)     0.60
 set xfb(gpl_timing_driven) 0
 set xfb(reweight_overflow) 64
 set xfb(slew_margin)       10

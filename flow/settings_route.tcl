@@ -24,10 +24,11 @@ set xfb(cts_repair_iterations) 100
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
-# The platform's adjustment. At 0.45 the router's extra iterations took two
-# to three minutes each on run 11 without ending, and run 13's placement
-# overflowed only at the queue and the packer's east end at 0.25.
-set xfb(grt_adjustment)    0.25
+# Capacity held back on each layer. Run 14 ended with single-track overflow
+# in gcells over the store column, where only M6 crosses a macro, and at the
+# queue's mouth, while M6 and M7 carried a quarter of their tracks. The upper
+# layers, with few pins and wide pitches, give back most of their share.
+set xfb(grt_adjustment)    {M2 0.25 M3 0.25 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
 set xfb(grt_iterations)    30
 set xfb(grt_setup_margin)  0
 set xfb(grt_hold_margin)   10
