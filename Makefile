@@ -15,7 +15,7 @@ all: place
 help:
 	@echo "make ci         CI subset: lock, design, bench, mutants, flow to global placement, early sign-off, floorplan check"
 	@echo "make place      synthesis to detailed placement"
-	@echo "make route      clock tree, routing, fill and GDS"
+	@echo "make route      clock tree, routing, fill, GDS and the hand-off views"
 	@echo "make signoff    every result from a clean checkout to GDS, the own checks, B0 trial and sign-off"
 	@echo "make model      protocol models (outside CI)"
 

@@ -74,8 +74,9 @@ word (*Forsythia-XFB interface*, section 6.1).
 ======
 
 Table 1 gives the pin sides. Ingress pins run from port 0 at the north end
-to port 3 at the south end. The pin order file for the GPU top and the LEF
-abstract are written by the same script that places the pins.
+to port 3 at the south end. The pin order file for the GPU top is written
+by the script that places the pins, and the abstract comes from the routed
+database (section 6.1).
 
 =====  ============================================================================
 Side   Pins
@@ -122,3 +123,57 @@ not pass through a macro. The macros have only a typical timing view, which
 is derated by 10% at every corner, and their power is taken as 2.5 mW each.
 Every figure that rests on them, the block's internal timing, its power and
 its IR drop, is therefore an estimate.
+
+6.1 Files
+---------
+
+The abstract, the pin order file, the netlist and the timing models are
+written by ``make views`` once the final stage has written the routed
+database. Table 3 lists the files.
+
+================  ===========================================================
+File              Content
+================  ===========================================================
+``xfb.lef``       abstract of the routed database by ``write_abstract_lef``,
+                  with the pins and the obstructions as OpenROAD gives them
+``xfb.pins``      pin order file of the pin placement, compared pin by pin
+                  with the routed database before it is copied
+``xfb.v``         Verilog netlist of the routed database, tap cells included
+``xfb_slow.lib``  timing model at SS
+``xfb_typ.lib``   timing model at TT
+``xfb_fast.lib``  timing model at FF
+================  ===========================================================
+
+6.2 Timing models
+-----------------
+
+Table 4 gives the corners of the timing models. Each model is a cell named
+``xfb`` in a library of its own name.
+
+=========  ============  =======  ===========  ==============
+Corner     Library       Supply   Temperature  Cells
+=========  ============  =======  ===========  ==============
+slow       ``xfb_slow``  0.63 V   100 C        SS
+typical    ``xfb_typ``   0.70 V   25 C         TT
+fast       ``xfb_fast``  0.77 V   0 C          FF
+=========  ============  =======  ===========  ==============
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of
+its own, which loads only that corner's cells, the macros' typical view, the
+routed block's extracted parasitics and the ``func`` constraints. One
+extraction serves all three corners. A session with more than one corner
+would give the fast model the slow corner's clock to output, which hides
+hold misses at the top. The constraints are read without their
+``set_driving_cell`` lines, because the model writer adds the clock port's
+driving cell to every arc. ``make views`` then reads each model back into
+OpenSTA under a probe of the block and fails unless the fast model's clock
+to output at ``axi_awvalid`` and ``crd_ing[0]`` is below the slow model's.
+
+The clock latency of the block's trees is in the views. Every arc counts
+from the ``clk`` or ``ring_clk`` port, and each clock port carries the
+tree's earliest and latest insertion delay as its minimum and maximum clock
+tree path. The top must time the block with propagated clocks, because with
+an ideal clock OpenSTA takes the insertion delay out of the arcs. The top's
+tree allows for this latency as section 1 describes. The models list
+``VDD`` and ``VSS`` as inputs without arcs, and the netlist has no supply
+ports, so the top's timing netlist leaves them open.

@@ -109,7 +109,7 @@ read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, bench, mutants and coverage; flow through global placement with its checks; early sign-off on that database; four-state check; latency check |
 | `make place` | synthesis through detailed placement in `build/xfb` |
-| `make route` | clock tree, repair, global and detailed routing, the ECO repair on the routed database, fill and GDS |
+| `make route` | clock tree, repair, global and detailed routing, the ECO repair on the routed database, fill, GDS and the hand-off views (abstract, netlist, pin order, a timing model a corner) |
 | `make signoff` | every result from a clean checkout to GDS, the own checks, the B0 trial and the whole sign-off run |
 | `make model` | Murphi protocol models and the ingress sizing model (outside CI, about 8 minutes; fails on the listed miss `cycle_pointer_copy`) |
 | `bash tests/bench.sh` | the twelve bench runs in Verilator, outside sign-off |
