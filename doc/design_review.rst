@@ -14,8 +14,8 @@ through it and recomputing its budgets. The changed architecture was then
 reviewed again. Table 1 lists every failing case found, the fix that the
 design takes, and the testbench run (``+test=NAME``) or flow run that covers
 it. Cases 1 to 10 come from the first review, cases 11 to 13 from the
-second, and cases 14 to 21 were found after the RTL was written. Cases 19
-and 20 are open and case 21 is partly fixed. Sections
+second, and cases 14 to 21 were found after the RTL was written. Case 20
+is open. Sections
 cited are those of *Forsythia-XFB specification* (spec) and
 *Forsythia-XFB interface* (interface).
 
@@ -224,13 +224,15 @@ cited are those of *Forsythia-XFB specification* (spec) and
        cycles with copies of records 0 and 2 on ports 0 and 1, and seven
        under a bound of six.
      - medium
-     - Open. Copies are DUPLICATE errors (interface 7), but neither the
-       bank choice (spec 3.2) nor the latency bound (interface 4.5)
-       excludes them. The RTL must stop treating a copy as urgent, or the
-       interface must except error traffic from the bound.
-     - cycle model run ``cycle_pointer_copy`` (fails, a listed miss of
-       ``make model``); ``errors``, which prints a wait of 3 cycles and does
-       not judge it
+     - Across ports an urgent buffered record wins over an urgent record in
+       an input register, and a buffered record flagged for a drop is never
+       urgent (spec 3.2). A copy that arrives later finds its original
+       buffered, and of two copies in one cycle the lower port's is the
+       original, so only the two-cycle lag of the urgent flags remains.
+       Traffic without copies is unchanged.
+     - cycle model run ``cycle_pointer_copy``, with its bank choice as in
+       spec 3.2; ``errors``, which prints a wait of 2 cycles (3 before) and
+       does not judge it
    * - 20
      - When one record finishes a line in each of four buffers, the four
        lines enter the line queue one a cycle, and the last reaches it 14
@@ -248,11 +250,16 @@ cited are those of *Forsythia-XFB specification* (spec) and
        K1, K2, skid and write-pointer stages and the south port's slots come
        from deep logic.
      - high
-     - Partly fixed. The enables of the primitive assembly's output, the
-       skid, the ingress slots and the bank write registers come from
+     - Fixed in the RTL. The enables of the primitive assembly's output,
+       the skid, the ingress slots and the bank write registers come from
        registers, and the write pointers have no gate (spec 6.1). The K1
-       and K2 gates still miss by 53.8 and 27.6 ps, since their enables
-       need the K3 step decision of the same cycle; registering it changes
-       the packer's ready loop.
-     - flow runs 13 and 15 (``runs/10-macro-gaps.rst``,
-       ``runs/11-gate-enables.rst``)
+       and K2 gates, which missed by 53.8 and 27.6 ps in run 15, waited for
+       the K3 step decision of the same cycle. K2 now holds two entries and
+       K1 moves on from a registered full flag, so those enables come from
+       flops too (spec 3.4). The ready counts a K1 entry that waits behind
+       two full entries as still in the skid, so vertices enter and lines
+       leave in the same cycles as before (spec 4.3).
+     - flow runs 13 and 15 (run records *Runs 12 and 13: congestion at the
+       macros, gaps in columns* and *Runs 14 and 15: density 0.70 and gate
+       enables*); ``topology``, ``lines`` and ``axi``, which fill both K2
+       entries; the fix has not yet been through the clock tree

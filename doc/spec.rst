@@ -100,7 +100,7 @@ Edge  Stage  Action
 6     P1     records written into the primitive assembly queue, descriptor check
 7     P2     primitive assembly emits list vertices
 8     K1     write pointers, size and stride checks, dword indices
-9     K2     pieces of each buffer grouped by line, group addresses, dword rotation
+9     K2     pieces of each buffer grouped by line, group addresses, dword rotation, free K2 entry loaded
 10    K3     line decisions and slot selects, a finished line moves to its holding line
 11    K4/Q1  dwords rotated and merged into the lines, oldest holding line pushed
 12           line data written into the line queue macros, AW slice loaded
@@ -115,17 +115,28 @@ section 2. A record is stored as {beat 1, beat 0}.
 
 Each bank chooses at W1 among the complete records of its parity, both those
 waiting in the four port buffers and those in the input registers, which is
-a choice among 24 records at a depth of 5. A port offers the record of
-``rp`` or ``rp+1`` if it holds one, and otherwise its oldest buffered record
-of that parity, and the record in its input register only after every
-buffered record of that parity. Across the ports, the lowest port that
-offers the record of ``rp`` or ``rp+1`` wins. Otherwise a record to be
-dropped goes first, and then the offer nearest to ``rp``, so the bank writes
-records in about the order in which retire needs them. Offers in the window
-differ by less than 256, so bit 8 of their 9-bit difference orders them
-without ``rp``. The plan's round-robin across ports was replaced, because at
-two records a cycle it wrote records far ahead of the pointer first and left
+a choice among 24 records at a depth of 5. The bank's record of ``rp`` or
+``rp+1`` is urgent, except in a buffer slot that is flagged for a drop. A
+port offers its urgent record if it holds one, and otherwise its oldest
+buffered record of that parity, and the record in its input register only
+after every buffered record of that parity. Across the ports, an urgent
+buffered record wins over an urgent record in an input register, and among
+either kind the lowest port wins. Otherwise a record to be dropped goes
+first, and then the offer nearest to ``rp``, so the bank writes records in
+about the order in which retire needs them. Offers in the window differ by
+less than 256, so bit 8 of their 9-bit difference orders them without
+``rp``. The plan's round-robin across ports was replaced, because at two
+records a cycle it wrote records far ahead of the pointer first and left
 retirement waiting (run record *Bench 1*).
+
+The duplicate check of a record in its input register finishes too late for
+the order across ports, so a late copy of the urgent record is urgent there
+as well. It cannot displace its original, because the original is already
+buffered with its checks done when a later copy arrives, and of two copies
+that arrive in one cycle the one on the lower port is the original (see
+below). A copy that has been buffered carries its drop flag and is not
+urgent. Without this order a stream of copies on lower ports could keep the
+urgent record out of its bank for any number of cycles (section 14).
 
 Every record is written to a slot of its port buffer at W1, also one that
 is chosen at once, and the choice is registered as a one-hot ``take_slot``
@@ -139,7 +150,8 @@ beat-1 valid that leaves out the sequence compare. A record that then fails
 that compare is never written, and a bank that chose it loads nothing. The
 choice knows the pointer one cycle late for an arrival (see below) and two
 cycles late for a buffered record, so bank contention can delay the record
-that retire is waiting for by up to two cycles after the pointer reaches it.
+that retire is waiting for by up to two cycles after the pointer reaches it,
+whatever copies of it or of other records arrive meanwhile.
 
 A port can free two credits in one cycle, one in each bank, so each port
 counts its freed credits. ``crd_ing[p]`` pulses at most once a cycle, when
@@ -230,6 +242,16 @@ is occupied, so the queue still takes a line every cycle while
 packer waits often and still writes one line a cycle. The wait backs up
 through K2 and K1 into the packer's input skid (section 4.3).
 
+K2 holds two entries, and K3 works on the older one. K1 passes its vertices
+into K2 whenever an entry was free after the last edge, and takes new ones
+on the same condition. Both loads, and the clock gates of the K1 register
+and the K2 entries, are therefore decided from registers, and the K3 step
+decision of a cycle drives only the entry count and the read pointers. Each
+buffer's K3 logic reads the older entry through a select driven by its own
+copy of the read pointer. The second entry adds about 1,700 flops and 6,700
+cells to the packer, and keeps the gate enables of section 6.1 off the K3
+decision.
+
 3.5 Ready loops
 ---------------
 
@@ -238,6 +260,8 @@ the macro read cycle included. Each boundary uses a registered ready with
 enough entries, or an almost-full threshold, to cover the loop, and section
 4 derives each size. No combinational ready path spans two units, and
 ``axi_awready`` and ``axi_wready`` drive only their own channel's slice.
+Inside the packer, K1 moves on from a registered full flag of the K2
+entries rather than from the K3 decision (section 3.4).
 
 4 Buffer and queue sizes
 ========================
@@ -340,7 +364,14 @@ The packer's ready ``pk_ready`` closes a shorter loop into primitive
 assembly. Its input skid holds two entries, each the list vertices of one
 cycle, and
 
-   pk_ready(e) = skid_count(e) + pk_ready(e-1) <= 1
+   pk_ready(e) = skid_count(e) + waiting(e) + pk_ready(e-1) <= 1
+
+where waiting(e) is 1 when K1 holds vertices and both K2 entries are full
+after edge e. With a single K2 entry those vertices would still be in the
+skid, so the packer takes vertices, and finishes lines, in exactly the
+cycles that it would with one entry (section 3.4). Only the K1 work of a
+vertex, its write pointer update and its STRIDE and OVERFLOW events, can
+take place earlier than with one entry, in the cycles while K3 waits.
 
 4.4 Line queue
 --------------
@@ -432,8 +463,11 @@ enable driven by ``scan_en``. They gate each ingress port, each bank's write
 register, the history registers, each assembly line and the descriptor
 FIFO. The tree clones each gate beside its registers, and a clone's clock
 pin sees the clock about 60 ps before them, so the enables of the ingress
-slots, the bank write registers, the primitive assembly's output and the
-packer's input skid come from registers through a few gates. Such a
+slots, the bank write registers, the primitive assembly's output, the
+packer's input skid, its K1 register and its K2 entries come from registers
+through a few gates. The K1 and K2 enables would otherwise wait for the K3
+step decision of the same cycle, and the packer holds a second K2 entry to
+avoid that (section 3.4). Such a
 gate can open in a cycle that loads nothing that is used (a record that
 fails its checks, an offer that no bank takes, data without a vertex
 valid), and the valid bits beside the data mark it unused. The packer's
@@ -769,9 +803,9 @@ cycle-level model fires one rule a ``clk`` edge through the stages I1 to W3,
 R1 and R2 of Table 3. It holds the input registers, the port buffer entries,
 each bank's view of them with arrival order, the row table, the pointer
 copies, the take and write registers, the valid bitmap, the macro rows, the
-read registers and both credit counts. Its bank choice is that of section
-3.2, with urgent flags for arrivals against ``rp`` one edge old and for
-buffered records against ``rp`` two edges old.
+read registers and both credit counts. Its bank choice must be that of
+section 3.2, with urgent flags for arrivals against ``rp`` one edge old and
+for buffered records against ``rp`` two edges old.
 
 Both models check that a slot is written only when free and that every valid
 slot holds a record of its own window, that records retire in order with
@@ -806,19 +840,22 @@ wait in a buffer ahead of the pointer's record while its urgent flag is
 stale, so the two lower ports send only late copies of the record of
 ``rp-1``, and these drops make the contention.
 
-The bound does not hold when a copy of the record that retire waits for
-arrives on a lower port. Such a copy is urgent as well, because the copy
-check of an arrival comes too late for the order across ports, and the
-lowest urgent port wins. In the counterexample of run ``cycle_pointer_copy``,
-record 2 completes on port 2 in the cycle after ``rp`` reaches 1. It waits
-behind a late copy of record 0, still urgent against the old pointer, then
-behind a late copy that is outside the window, and in the third cycle behind
-its own copy on port 1. The lower ports can repeat such copies, and the same
-run with a bound of 6 reached a wait of 7 cycles, so the wait has no bound
-while copies of the record keep arriving. Copies are errors (*Forsythia-XFB
-interface*, section 7), but neither section 3.2 nor the latency bound of
-*Forsythia-XFB interface*, section 4.5 excludes them. The run stays in
-``make model`` and fails until the design or the interface is changed.
+Run ``cycle_pointer_copy`` led to the order across ports of section 3.2.
+With the earlier choice, in which the lowest urgent port won and a buffered
+copy could be urgent, the bound did not hold when copies of the record that
+retire waits for arrived on lower ports. Such a copy is urgent as well,
+because the copy check of an arrival comes too late for the order across
+ports. In the counterexample, record 2 completes on port 2 in the cycle
+after ``rp`` reaches 1. It waits behind a late copy of record 0, still
+urgent against the old pointer, then behind a late copy that is outside the
+window, and in the third cycle behind its own copy on port 1. The same run
+with a bound of 6 reached a wait of 7 cycles, so the wait had no bound while
+copies kept arriving. The model's bank choice must follow the rule of
+section 3.2, in which an urgent buffered record wins over an urgent record
+in an input register and a buffered record flagged for a drop is never
+urgent. In the counterexample record 2 then wins its bank in the third
+cycle, and only the two cycles of the urgent flags' lag remain. Table 13
+gives the result of the run with the earlier choice.
 
 ``make model`` runs every configuration and the sizing model of section 4.1,
 outside CI, in about 8 minutes. A run passes only on "No error found", or,
@@ -847,9 +884,9 @@ cycle_wait_one      as cycle_contention, bound of one cycle      54,184     10  
 cycle_read_next     read rows from the next pointer              35,130     3         read record is not the one written
 cycle_grant         grant at reset release                       6,202      < 1       slot credit to the allocator in reset
 cycle_grant_short   grant delay 10, releases up to 12            14,916     1         slot credit to the allocator in reset
-cycle_pointer_copy  as cycle_contention, lower ports also send   335,220    34        fails: pointer's record waits beyond the
-                    copies of the records of ``rp`` and                               bound (the counterexample above)
-                    ``rp+1``
+cycle_pointer_copy  as cycle_contention, lower ports also send   335,220    34        with the earlier bank choice, pointer's
+                    copies of the records of ``rp`` and                               record waits beyond the bound (the
+                    ``rp+1``                                                          counterexample above)
 ==================  ===========================================  =========  ========  ===========================================
 
 The specification takes these rules from the models. A sender or the
@@ -880,7 +917,9 @@ Each counterexample became a directed bench case. The ``errors`` run
 replays that of ``cycle_pointer_copy`` with a copy of the pointer's record
 on port 1, one outside the window on port 0 and a copy of the next record
 on port 1, and prints the extra cycles of its slot return as ``FIGURE
-copy_wait_cycles`` (3, as in the model) without judging them. It also sends
+copy_wait_cycles`` without judging them. The figure is 2 with the bank
+choice of section 3.2, within the bound of two cycles, and was 3 with the
+earlier choice, as in the model. It also sends
 two copies in one cycle and a copy one cycle behind with ``rp`` at their
 number, a copy while its original cannot yet retire, four records that
 complete in one bank at once with the pointer's record on each port in turn,

@@ -67,7 +67,10 @@ module xfb_packer #(
   assign in_valid = (|vtx_valid) | vtx_flush;
 
   logic                 k1_valid;
+  logic                 k1_valid_next;
   logic                 k2_valid;
+  logic                 k2_full;
+  logic                 k2_full_next;
   logic                 k1_load;
   logic                 k1_advance;
   logic [EW-1:0]        k1_in_entry;
@@ -91,51 +94,21 @@ module xfb_packer #(
     return {(count != 2'd0) & pointer, (count != 2'd0) & ~pointer, count == 2'd0};
   endfunction
 
-  logic                       k1_taking;
-  logic [2:0]                 control_select;
-  logic [COPIES-2:0][2:0]     taken_select;
-  logic [COPIES-2:0][2:0]     held_select;
-  logic                       taken;
   logic [COPIES-1:0][2:0]     read_select;
-  logic [1:0]                 taken_count;
-  logic [1:0]                 held_count;
   logic                       skid_rd_ptr_next;
 
   assign skid_rd_ptr_next = skid_pop ? ~skid_rd_ptr : skid_rd_ptr;
 
-  // Skid state after this edge for each outcome of the K1 load decision
-  assign taken_count = (skid_count != 2'd0) ? skid_count + {1'b0, in_valid} - 2'd1 : 2'd0;
-  assign held_count  = skid_count + {1'b0, in_valid};
-
-  // The dword copies hold the select for both outcomes, and one register of
-  // the decision picks between them, so the late decision drives a single
-  // flop instead of every copy.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      control_select <= 3'b001;
-      taken          <= 1'b0;
-    end else begin
-      control_select <= select_of(skid_count_next, skid_rd_ptr_next);
-      taken          <= k1_taking;
-    end
-  end
-
-  for (genvar c = 0; c < COPIES - 1; c++) begin : g_read_select
+  for (genvar c = 0; c < COPIES; c++) begin : g_read_select
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
-        taken_select[c] <= 3'b001;
-        held_select[c]  <= 3'b001;
+        read_select[c] <= 3'b001;
       end else begin
-        taken_select[c] <= select_of(taken_count, skid_rd_ptr ^ (skid_count != 2'd0));
-        held_select[c]  <= select_of(held_count, skid_rd_ptr);
+        read_select[c] <= select_of(skid_count_next, skid_rd_ptr_next);
       end
     end
-
-    assign read_select[c] = taken ? taken_select[c] : held_select[c];
   end
-
-  assign read_select[COPIES-1] = control_select;
 
   always_comb begin
     for (int e = 0; e < EW; e++) begin
@@ -146,8 +119,7 @@ module xfb_packer #(
   end
 
   assign k1_in_valid = (skid_count != 2'd0) | in_valid;
-  assign k1_taking   = ~k1_valid | k1_advance;
-  assign k1_load     = k1_in_valid & k1_taking;
+  assign k1_load     = k1_in_valid & ~(k1_valid & k2_full);
 
   assign skid_pop  = (skid_count != 2'd0) & k1_load;
   assign skid_push = in_valid & ((skid_count != 2'd0) | ~k1_load);
@@ -162,6 +134,14 @@ module xfb_packer #(
     end
   end
 
+  // The ready counts a K1 entry that waits behind two full K2 entries as if
+  // it were still in the skid. The packer then takes vertices in exactly the
+  // cycles that it would with one K2 entry, and the second entry only lets K1
+  // move on without the K3 decision.
+  logic [1:0] skid_equivalent;
+
+  assign skid_equivalent = skid_count_next + {1'b0, k1_valid_next & k2_full_next};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_count  <= 2'd0;
@@ -174,22 +154,15 @@ module xfb_packer #(
         skid_wr_ptr <= ~skid_wr_ptr;
       end
       skid_rd_ptr <= skid_rd_ptr_next;
-      pk_ready <= ({1'b0, skid_count_next} + {2'b00, pk_ready}) <= 3'd1;
+      pk_ready <= ({1'b0, skid_equivalent} + {2'b00, pk_ready}) <= 3'd1;
     end
   end
 
-  // Each entry's gate opens for any input that could be pushed into it, which
-  // leaves the late K1 load decision out of the enable. It differs from the
-  // push only while the skid is empty, when the entry under the write pointer
-  // holds nothing.
-  logic skid_may_push;
-
-  assign skid_may_push = in_valid & ((skid_count != 2'd0) | (k1_valid & k2_valid));
-
+  // Skid entries
   for (genvar e = 0; e < 2; e++) begin : g_skid
     xfb_icg u_icg (
       .clk         (clk),
-      .enable      (skid_may_push & (skid_wr_ptr == e[0])),
+      .enable      (skid_push & (skid_wr_ptr == e[0])),
       .test_enable (scan_en),
       .gated_clk   (skid_gclk[e])
     );
@@ -342,47 +315,24 @@ module xfb_packer #(
 
   // Write pointers
   // A register write wins over the vertices of the same cycle, which used
-  // the old value. Each buffer keeps its pointer both as it stands after the
-  // vertices of this cycle and as it stood before them, and a register of the
-  // K1 load decision picks one. The late decision thus drives four flops
-  // instead of a clock gate or every pointer bit.
-  logic [3:0] wp_advanced;
-
-  for (genvar b = 0; b < 4; b++) begin : g_wp
-    logic [23:0] advanced;
-    logic [23:0] held;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
+  // the old value.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
       if (rst) begin
-        wp_advanced[b] <= 1'b0;
-      end else begin
-        wp_advanced[b] <= k1_load;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        advanced <= 24'd0;
-        held     <= 24'd0;
+        wp_q[b] <= 24'd0;
       end else if (wp_load[b]) begin
-        advanced <= wp_load_value;
-        held     <= wp_load_value;
-      end else begin
-        advanced <= wp_next[b];
-        held     <= wp_q[b];
+        wp_q[b] <= wp_load_value;
+      end else if (k1_load) begin
+        wp_q[b] <= wp_next[b];
       end
     end
-
-    assign wp_q[b] = wp_advanced[b] ? advanced : held;
   end
 
   assign wp = wp_q;
 
   // Error events
   // Every pair of list vertex and buffer counts once. The pairs in error are
-  // held with the K1 register and counted in the cycle after the load, so the
-  // late load decision drives no event logic.
+  // held with the K1 register and counted in the cycle after the load.
   logic                         k1_loaded;
   logic [W-1:0][3:0]            k1_stride_error;
   logic [W-1:0][3:0]            k1_overflow;
@@ -433,13 +383,13 @@ module xfb_packer #(
     k1_overflow        <= overflow;
   end
 
+  assign k1_valid_next = k1_load | (k1_valid & ~k1_advance);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       k1_valid <= 1'b0;
-    end else if (k1_load) begin
-      k1_valid <= 1'b1;
-    end else if (k1_advance) begin
-      k1_valid <= 1'b0;
+    end else begin
+      k1_valid <= k1_valid_next;
     end
   end
 
@@ -553,9 +503,87 @@ module xfb_packer #(
     end
   end
 
-  // K2 register
+  // K2 entries
+  // K2 holds two entries and K3 works on the older one. K1 moves on whenever
+  // an entry was free after the last edge, so the K1 and K2 gates open on
+  // flops, and the K3 step decision of the cycle reaches only the entry count
+  // and the read pointers.
+  logic [1:0]                           k2_entry_flush;
+  logic [1:0][W-1:0][383:0]             k2_entry_dwords_inverted;
+  logic [1:0][W-1:0][3:0][7:0]          k2_entry_rotate;
+  logic [1:0][3:0][PIECES-1:0][33:0]    k2_entry_group_addr;
+  logic [1:0][3:0][PIECES-1:0][15:0]    k2_entry_group_mask;
+  logic [1:0][3:0][PIECES-1:0][15:0]    k2_entry_group_second;
+  logic [1:0][3:0][PIECES-1:0]          k2_entry_group_full;
+  logic [1:0][3:0][2:0]                 k2_entry_group_count;
+  logic [1:0][3:0]                      k2_entry_continue;
+  logic                                 k2_write_ptr;
+  logic                                 tail_gclk;
+
+  assign k1_advance = k1_valid & ~k2_full;
+
+  // Wide data registers hold their dwords inverted. The kit's flops have an
+  // inverted output only, so this saves an inverter on every bit.
+  for (genvar e = 0; e < 2; e++) begin : g_k2_entry
+    logic                         k2_gclk;
+    logic                         flush;
+    logic [W-1:0][383:0]          dwords_inverted;
+    logic [W-1:0][3:0][7:0]       rotate;
+    logic [3:0][PIECES-1:0][33:0] addr;
+    logic [3:0][PIECES-1:0][15:0] mask;
+    logic [3:0][PIECES-1:0][15:0] second;
+    logic [3:0][PIECES-1:0]       full;
+    logic [3:0][2:0]              count;
+    logic [3:0]                   continues;
+
+    xfb_icg u_k2_icg (
+      .clk         (clk),
+      .enable      (k1_advance & (k2_write_ptr == e[0])),
+      .test_enable (scan_en),
+      .gated_clk   (k2_gclk)
+    );
+
+    always_ff @(posedge k2_gclk) begin
+      flush           <= k1_flush;
+      dwords_inverted <= ~k1_dwords;
+      rotate          <= rotate_select;
+      addr            <= group_addr;
+      mask            <= group_mask;
+      second          <= group_second;
+      full            <= group_full;
+      count           <= group_count;
+      continues       <= group_continue;
+    end
+
+    assign k2_entry_flush[e]           = flush;
+    assign k2_entry_dwords_inverted[e] = dwords_inverted;
+    assign k2_entry_rotate[e]          = rotate;
+    assign k2_entry_group_addr[e]      = addr;
+    assign k2_entry_group_mask[e]      = mask;
+    assign k2_entry_group_second[e]    = second;
+    assign k2_entry_group_full[e]      = full;
+    assign k2_entry_group_count[e]     = count;
+    assign k2_entry_continue[e]        = continues;
+  end
+
+  xfb_icg u_tail_icg (
+    .clk         (clk),
+    .enable      (k1_advance),
+    .test_enable (scan_en),
+    .gated_clk   (tail_gclk)
+  );
+
+  always_ff @(posedge tail_gclk) begin
+    tail_addr <= last_addr;
+  end
+
+  // Older entry
+  // Each buffer's K3 logic, each vertex's dwords and the flush have their
+  // own copy of the read pointer, so that the select reaches K3 no later
+  // than the entry data.
+  localparam int HEADS = 4 + W + 1;
+
   logic                           k2_flush;
-  logic [W-1:0][383:0]            k2_dwords;
   logic [W-1:0][383:0]            k2_dwords_inverted;
   logic [W-1:0][3:0][7:0]         k2_rotate;
   logic [3:0][PIECES-1:0][33:0]   k2_group_addr;
@@ -565,41 +593,54 @@ module xfb_packer #(
   logic [3:0][2:0]                k2_group_count;
   logic [3:0]                     k2_continue;
   logic                           k2_retire;
-  logic                           k2_gclk;
+  logic [HEADS-1:0]               k2_read_ptr;
 
-  assign k1_advance = k1_valid & (~k2_valid | k2_retire);
-
-  xfb_icg u_k2_icg (
-    .clk         (clk),
-    .enable      (k1_advance),
-    .test_enable (scan_en),
-    .gated_clk   (k2_gclk)
-  );
-
-  always_ff @(posedge k2_gclk) begin
-    k2_flush           <= k1_flush;
-    k2_dwords_inverted <= ~k1_dwords;
-    k2_rotate          <= rotate_select;
-    k2_group_addr      <= group_addr;
-    k2_group_mask      <= group_mask;
-    k2_group_second    <= group_second;
-    k2_group_full      <= group_full;
-    k2_group_count     <= group_count;
-    k2_continue        <= group_continue;
-    tail_addr          <= last_addr;
+  for (genvar h = 0; h < HEADS; h++) begin : g_k2_read_ptr
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        k2_read_ptr[h] <= 1'b0;
+      end else if (k2_retire) begin
+        k2_read_ptr[h] <= ~k2_read_ptr[h];
+      end
+    end
   end
 
-  // Wide data registers hold their dwords inverted. The kit's flops have an
-  // inverted output only, so this saves an inverter on every bit.
-  assign k2_dwords = ~k2_dwords_inverted;
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      k2_group_addr[b]   = k2_entry_group_addr[k2_read_ptr[b]][b];
+      k2_group_mask[b]   = k2_entry_group_mask[k2_read_ptr[b]][b];
+      k2_group_second[b] = k2_entry_group_second[k2_read_ptr[b]][b];
+      k2_group_full[b]   = k2_entry_group_full[k2_read_ptr[b]][b];
+      k2_group_count[b]  = k2_entry_group_count[k2_read_ptr[b]][b];
+      k2_continue[b]     = k2_entry_continue[k2_read_ptr[b]][b];
+    end
+    for (int v = 0; v < W; v++) begin
+      k2_dwords_inverted[v] = k2_entry_dwords_inverted[k2_read_ptr[4 + v]][v];
+      k2_rotate[v]          = k2_entry_rotate[k2_read_ptr[4 + v]][v];
+    end
+    k2_flush = k2_entry_flush[k2_read_ptr[HEADS-1]];
+  end
+
+  // Entry count
+  logic [1:0] k2_count;
+  logic [1:0] k2_count_next;
+
+  assign k2_count      = {k2_full, k2_valid & ~k2_full};
+  assign k2_count_next = k2_count + {1'b0, k1_advance} - {1'b0, k2_retire};
+  assign k2_full_next  = k2_count_next == 2'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      k2_valid <= 1'b0;
-    end else if (k1_advance) begin
-      k2_valid <= 1'b1;
-    end else if (k2_retire) begin
-      k2_valid <= 1'b0;
+      k2_valid     <= 1'b0;
+      k2_full      <= 1'b0;
+      k2_write_ptr <= 1'b0;
+    end else begin
+      k2_valid <= k2_count_next != 2'd0;
+      k2_full  <= k2_full_next;
+      if (k1_advance) begin
+        k2_write_ptr <= ~k2_write_ptr;
+      end
     end
   end
 

@@ -164,10 +164,16 @@ module xfb_store_write #(
 
   // Urgent flags, registered from wanted_last. A slot's flag thus lags the pointer
   // by two cycles and the arrival's compare by one, which only delays an urgent pick.
+  // A record to be dropped never gets the flag, so a buffered copy cannot hold its
+  // original out of the bank.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < INGRESS_DEPTH; i++) begin
-        slot_urgent[p][i] <= ((arrival_slot[p][i] ? pending_seq[p][8:1] : slot_seq[p][i]) == wanted_last);
+        if (arrival_slot[p][i]) begin
+          slot_urgent[p][i] <= (pending_seq[p][8:1] == wanted_last) & ~arrival_outside[p] & ~arrival_copy[p];
+        end else begin
+          slot_urgent[p][i] <= (slot_seq[p][i] == wanted_last) & ~slot_outside[p][i] & ~slot_copy[p][i];
+        end
       end
     end
   end
@@ -209,13 +215,15 @@ module xfb_store_write #(
   // ------------------------------------------------------------------
   // Choice within each port
   // ------------------------------------------------------------------
-  // The bank's record of rp or rp+1 (wanted_seq) is urgent. A port offers its lowest
-  // urgent slot, else an urgent arrival, else its oldest slot, else its arrival.
-  // The slot offer is formed first, and the arrival, known late, replaces it.
+  // The bank's record of rp or rp+1 (wanted_seq) is urgent, except in a slot flagged
+  // for a drop. A port offers its lowest urgent slot, else an urgent arrival, else
+  // its oldest slot, else its arrival. The slot offer is formed first, and the
+  // arrival, known late, replaces it.
   logic [3:0][INGRESS_DEPTH-1:0] pick_slot;
   logic [3:0]                    pick_arrival;
   logic [3:0]                    port_valid;
-  logic [3:0]                    port_urgent;
+  logic [3:0]                    port_held_urgent;
+  logic [3:0]                    port_arrival_urgent;
   logic [3:0][8:1]               port_slot_seq;
   logic [3:0]                    port_slot_drop;
 
@@ -264,36 +272,46 @@ module xfb_store_write #(
     assign urgent_arrival = arrival_offer & pending_urgent[p];
     assign arrival_pick   = arrival_offer & ~(|urgent) & (urgent_arrival | ~offered);
 
-    assign pick_slot[p]    = slot_offer;
-    assign pick_arrival[p] = arrival_pick;
-    assign port_valid[p]   = offered | arrival_offer;
-    assign port_urgent[p]  = (|urgent) | urgent_arrival;
-    assign port_slot_seq[p]  = slot_offer_seq;
-    assign port_slot_drop[p] = slot_offer_drop;
+    assign pick_slot[p]           = slot_offer;
+    assign pick_arrival[p]        = arrival_pick;
+    assign port_valid[p]          = offered | arrival_offer;
+    assign port_held_urgent[p]    = |urgent;
+    assign port_arrival_urgent[p] = urgent_arrival;
+    assign port_slot_seq[p]       = slot_offer_seq;
+    assign port_slot_drop[p]      = slot_offer_drop;
   end
 
   // ------------------------------------------------------------------
   // Choice across ports
   // ------------------------------------------------------------------
-  // The lowest port with an urgent record wins, so of two copies of the record that
-  // retire waits for, the lower port's goes first. Otherwise the offer nearest to rp
-  // wins, so the bank writes records in about the order that retire needs them; at
-  // two records a cycle a turn-based choice leaves the pointer waiting. Offers in the
-  // window differ by less than 256, so the top bit of the difference of their
-  // seq[8:1] orders them without rp. Records to be dropped go first, so that they
-  // never wait for long.
+  // An urgent buffered record wins over an urgent arrival, and among either kind the
+  // lowest port wins. The copy check of an arrival comes too late for this order, so
+  // a late copy would otherwise beat its original from a lower port. The original is
+  // already buffered when its copy arrives, and of two copies arriving together the
+  // lower port's is the original.
+  //
+  // Without an urgent record the offer nearest to rp wins, so the bank writes records
+  // in about the order that retire needs them; at two records a cycle a turn-based
+  // choice leaves the pointer waiting. Offers in the window differ by less than 256,
+  // so the top bit of the difference of their seq[8:1] orders them without rp.
+  // Records to be dropped go first, so that they never wait for long.
   //
   // Each pair of ports is ordered four times ahead of the arrivals, for a slot or an
   // arrival offered on either side, and the late arrival picks select the result.
   // The lower port's result decides both directions, so two offers never both win.
   logic [3:0][3:0] ahead;
+  logic [3:0]      urgent_request;
   logic [3:0]      urgent_grant;
   logic [3:0]      nearest_grant;
   logic [3:0]      grant;
+  logic            any_held_urgent;
   logic            any_urgent;
 
-  assign any_urgent   = |port_urgent;
-  assign urgent_grant = port_urgent & (~port_urgent + 1'b1);
+  // The buffered side comes from flops and selects early
+  assign any_held_urgent = |port_held_urgent;
+  assign urgent_request  = any_held_urgent ? port_held_urgent : port_arrival_urgent;
+  assign any_urgent      = |urgent_request;
+  assign urgent_grant    = urgent_request & (~urgent_request + 1'b1);
 
   for (genvar p = 0; p < 4; p++) begin : g_order
     for (genvar q = 0; q < 4; q++) begin : g_other
