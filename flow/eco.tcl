@@ -28,7 +28,7 @@ global_route -start_incremental
 repair_design -slew_margin $xfb(route_slew_margin) -cap_margin $xfb(route_cap_margin)
 repair_timing -setup -setup_margin $xfb(grt_setup_margin) -repair_tns 0 \
   -max_iterations $xfb(eco_setup_iterations)
-repair_timing -hold -hold_margin $xfb(grt_hold_margin) -max_buffer_percent 2
+repair_timing -hold -hold_margin $xfb(grt_hold_margin) -max_buffer_percent $xfb(eco_hold_buffer_percent)
 
 # Legalize only what the repairs added or resized
 # Untouched cells are locked, so their wires stay valid.

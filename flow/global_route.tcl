@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# global_route.tcl : global route, repair on its parasitics, antennas
+# global_route.tcl : global route and antennas
 # ----------------------------------------------------------------------------
 source flow/common.tcl
 
@@ -12,26 +12,13 @@ foreach {layer adjustment} $xfb(grt_adjustment) {
 pin_access
 global_route -congestion_iterations $xfb(grt_iterations) -verbose \
   -congestion_report_file $build/reports/global_route.congestion.rpt
-estimate_parasitics -global_routing
-xfb_report_timing global_route_first
 
-# Repair on the routed parasitics
-# The repairs run outside incremental routing, which would reroute after every
-# inserted buffer (run 16 spent 35 minutes there without finishing its
-# first progress step). A changed net is estimated from placement until the
-# incremental route around detailed placement routes it again.
-repair_design -slew_margin $xfb(route_slew_margin) -cap_margin $xfb(route_cap_margin)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/global_route.repair_design.rpt
-estimate_parasitics -global_routing
-
-repair_timing -setup -setup_margin $xfb(grt_setup_margin) -repair_tns 0 \
-  -max_iterations $xfb(cts_repair_iterations)
-repair_timing -hold -hold_margin $xfb(grt_hold_margin) -max_buffer_percent 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/global_route.repair_timing.rpt
+# No repair here
+# With global-route parasitics every buffer that the resizer inserts reroutes
+# its net through the whole router, and run 16's repair_design had not ended
+# its first progress step after 35 minutes, inside incremental routing or out
+# of it. Slew, setup and hold are repaired on the routed database from its
+# own extraction (eco.tcl).
 
 # Antennas
 repair_antennas -iterations $xfb(antenna_iterations)

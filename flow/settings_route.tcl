@@ -37,6 +37,9 @@ set xfb(drt_end_iteration) 64
 
 # Repair on the routed database, from its own extraction
 set xfb(eco_setup_iterations) 50
+# The ECO is the only repair after the tree, and run 16's global route left
+# hold at -58.3 ps with 13.5 ns of TNS at the ports and the packer.
+set xfb(eco_hold_buffer_percent) 4
 set xfb(fill_cells)        {DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set xfb(rcx_rules)         $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
