@@ -643,15 +643,27 @@ area.
 
 The outline is a rectangle 1.5 times as tall as it is wide, at 48% starting
 utilization, and it is fixed at RTL freeze. Its core area is the synthesized
-cell area plus the 5,805 um2 of macros, divided by 0.48. The first
-synthesis (section 11) gave 23,604.5 um2 of cells and a core of 202.1 x
-303.2 um at 47.99%. The RTL of commit a5f1a39 gives 22,959.9 um2 of cells,
-a core of 199.9 x 299.7 um and a die of 202.0 x 302.9 um at 48.02%. The
-RTL is not yet frozen, because the clock-gate enables and the bank choice
-of *Forsythia-XFB design review*, cases 19 and 21, call for changes.
+cell area plus the 5,805 um2 of macros, divided by 0.48. The RTL is frozen
+at commit f91eb4d, whose synthesis gives 24,033.5 um2 of cells. Table 11
+gives the outline that follows, which the flow now takes as fixed
+(``core_size`` in its settings). Any later RTL change needs a reason from
+a report, a review case or a failing test.
+
+.. table:: Table 11. Outline at RTL freeze
+
+   ========  ===============  ==============  ==============
+   Outline   Width (um)       Height (um)     Area (um2)
+   ========  ===============  ==============  ==============
+   Core      203.580          305.370         62,167
+   Die       205.740          308.610         63,493
+   ========  ===============  ==============  ==============
+
+The utilization at the floorplan is 48.00%. Earlier RTL gave a core of
+202.1 x 303.2 um (first synthesis, section 11) and 199.9 x 299.7 um (commit
+a5f1a39).
 Signals use M1 to M7, and M8 and M9 carry power.
 
-The floorplan follows the data from west to east. Table 11 gives the width
+The floorplan follows the data from west to east. Table 12 gives the width
 budget at 202.1 um.
 
 ==========  ===============================================================  ==========
@@ -719,7 +731,7 @@ planned size of about 50,000 cells is corrected to these figures. Sign-off
 allows 150,000 logic cells, 1.5 times the specification's limit of 100,000
 cells, with buffers and ties left out, and the block has 148,875.
 
-Table 12 gives the cells of each unit in the first synthesis and the
+Table 13 gives the cells of each unit in the first synthesis and the
 structures that take them.
 
 ======================  ============  ===============================================================
@@ -854,14 +866,14 @@ copies kept arriving. The model's bank choice must follow the rule of
 section 3.2, in which an urgent buffered record wins over an urgent record
 in an input register and a buffered record flagged for a drop is never
 urgent. In the counterexample record 2 then wins its bank in the third
-cycle, and only the two cycles of the urgent flags' lag remain. Table 13
+cycle, and only the two cycles of the urgent flags' lag remain. Table 14
 gives the result of the run with the earlier choice.
 
 ``make model`` runs every configuration and the sizing model of section 4.1,
 outside CI, in about 8 minutes. A run passes only on "No error found", or,
 for a broken variant, on its expected error, and a run that does not finish
 in 300 s fails. Broken variants run on one thread, so each reports the same
-first error every time. Table 13 gives the runs and, for each broken
+first error every time. Table 14 gives the runs and, for each broken
 variant, the error that it reported.
 
 ==================  ===========================================  =========  ========  ===========================================

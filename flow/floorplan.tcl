@@ -32,6 +32,11 @@ set row_height  [expr {[$site getHeight] / 1000.0}]
 set core_area   [expr {($cell_area + $macro_area) / $xfb(utilization)}]
 set core_width  [expr {round(sqrt($core_area / $xfb(aspect)) / $site_width) * $site_width}]
 set core_height [expr {round($core_width * $xfb(aspect) / $row_height) * $row_height}]
+
+# The outline fixed at RTL freeze
+if {[info exists xfb(core_size)]} {
+  lassign $xfb(core_size) core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $xfb(core_margin_x)}]
 set die_height  [expr {$core_height + 2 * $xfb(core_margin_y)}]
 

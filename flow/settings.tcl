@@ -30,6 +30,8 @@ set xfb(utilization)       0.48
 set xfb(aspect)            1.5
 set xfb(core_margin_x)     1.08
 set xfb(core_margin_y)     1.62
+# Core of the frozen RTL (run 17), whose synthesized area gave 48.00%
+set xfb(core_size)         {203.580 305.370}
 
 # ------------------------------------------------------------------
 # Pins
