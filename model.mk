@@ -31,6 +31,11 @@ model-message:
 # copies.
 CONTENTION := PORTS=3 COPIES=0 DIRECT_FEED=true DROP_PORTS=2 READY_FREE=false
 
+# The copy ports also send copies of records already sent. Without a limit
+# this run does not finish in five minutes, so it allows four copies and
+# the third port sends the window in order.
+POINTER_COPY := $(CONTENTION) DROP_SENT=true DROP_LIMIT=4 IN_ORDER=true
+
 model-cycle:
 	$(MODEL_CHECK) cycle_copy         $(MODEL_CYCLE) pass
 	$(MODEL_CHECK) cycle_drain        $(MODEL_CYCLE) pass COPIES=0 DRAIN_CHECK=true
@@ -43,9 +48,9 @@ model-cycle:
 	$(MODEL_CHECK) cycle_read_next    $(MODEL_CYCLE) "not the one written at this seq" FAULT=3 COPIES=0
 	$(MODEL_CHECK) cycle_grant        $(MODEL_CYCLE) "in reset" FAULT=4 COPIES=0
 	$(MODEL_CHECK) cycle_grant_short  $(MODEL_CYCLE) "in reset" GRANT_DELAY=10 COPIES=0
-# This run fails. A copy of the pointer's record on a lower port is urgent
-# as well and goes first, so the record waits a third cycle.
-	$(MODEL_CHECK) cycle_pointer_copy $(MODEL_CYCLE) pass DROP_RECENT=true $(CONTENTION)
+	$(MODEL_CHECK) cycle_pointer_copy $(MODEL_CYCLE) pass $(POINTER_COPY)
+	$(MODEL_CHECK) cycle_port_order   $(MODEL_CYCLE) "waits beyond the bound" FAULT=6 $(POINTER_COPY)
+	$(MODEL_CHECK) cycle_drop_urgent  $(MODEL_CYCLE) "waits beyond the bound" FAULT=7 $(POINTER_COPY)
 
 model-sizing:
 	python3 model/sizing/ingress_depth.py --generator balanced

@@ -837,8 +837,10 @@ model these are the grant at reset release, a copy with no bound on its lag
 and a block reset without the senders. In the cycle model they are the
 duplicate check on the valid bit in place of the row table, the bank choice
 without pointer priority, urgent flags one cycle later, read rows taken from
-the next pointer, the grant at reset release and a grant delay of 10. A wait
-bound of one cycle also fails, so the bound of two is reached.
+the next pointer, the grant at reset release, a grant delay of 10, the lowest
+urgent port winning whether its record is buffered or arriving, and urgent
+flags on buffered records to be dropped. A wait bound of one cycle also
+fails, so the bound of two is reached.
 
 At its base size the cycle model has 2 ports at half a record a cycle.
 Together they complete at most one record a cycle, so a bank never has more
@@ -852,53 +854,59 @@ wait in a buffer ahead of the pointer's record while its urgent flag is
 stale, so the two lower ports send only late copies of the record of
 ``rp-1``, and these drops make the contention.
 
-Run ``cycle_pointer_copy`` led to the order across ports of section 3.2.
-With the earlier choice, in which the lowest urgent port won and a buffered
-copy could be urgent, the bound did not hold when copies of the record that
-retire waits for arrived on lower ports. Such a copy is urgent as well,
-because the copy check of an arrival comes too late for the order across
-ports. In the counterexample, record 2 completes on port 2 in the cycle
-after ``rp`` reaches 1. It waits behind a late copy of record 0, still
-urgent against the old pointer, then behind a late copy that is outside the
-window, and in the third cycle behind its own copy on port 1. The same run
-with a bound of 6 reached a wait of 7 cycles, so the wait had no bound while
-copies kept arriving. The model's bank choice must follow the rule of
-section 3.2, in which an urgent buffered record wins over an urgent record
-in an input register and a buffered record flagged for a drop is never
-urgent. In the counterexample record 2 then wins its bank in the third
-cycle, and only the two cycles of the urgent flags' lag remain. Table 14
-gives the result of the run with the earlier choice.
+In run ``cycle_pointer_copy`` the two lower ports also send copies of
+records already sent, so a copy of the record that retire waits for can
+arrive on a lower port. Such a copy is urgent, because the copy check of an
+arrival comes too late for the order across ports. When the lowest urgent
+port won, buffered or arriving (run ``cycle_port_order``), record 2
+completed on port 2 in the cycle after ``rp`` reached 1. It waited behind a
+late copy of record 0, still urgent against the old pointer, then behind a
+late copy outside the window, and in the third cycle behind its own copy
+arriving on port 1. The choice of section 3.2 puts every urgent buffered
+record ahead of every urgent arrival and never flags a buffered record to be
+dropped. The only buffered record of a bank that can then be urgent is the
+one that retire waits for, and it wins once its flag has caught up with
+``rp``, at most two cycles after ``rp`` reaches it. Both parts of the rule
+are needed. When a buffered copy can be urgent (run ``cycle_drop_urgent``),
+record 2 waits behind a buffered copy of record 0 and then behind a copy of
+itself arriving on port 0. A second copy, sent on port 1 in the same cycle
+while ``rp`` was still 0, waits in its buffer, and in the third cycle its
+urgent flag wins over record 2.
 
 ``make model`` runs every configuration and the sizing model of section 4.1,
-outside CI, in about 8 minutes. A run passes only on "No error found", or,
+outside CI, in about 11 minutes. A run passes only on "No error found", or,
 for a broken variant, on its expected error, and a run that does not finish
 in 300 s fails. Broken variants run on one thread, so each reports the same
-first error every time. Table 14 gives the runs and, for each broken
-variant, the error that it reported.
+first error every time. Table 14 gives the figures of one run of ``make
+model`` and, for each broken variant, the error that it reported.
 
 ==================  ===========================================  =========  ========  ===========================================
 Run                 Size                                         States     Time (s)  Result
 ==================  ===========================================  =========  ========  ===========================================
 message             2 ports, depth 2, 2 slots, seq modulo 4      479,584    9         no error, drain proved
 message_grant       as message, grant at reset release           354        < 1       credit pulse to a sender in reset
-message_late_copy   as message, no bound on a copy's lag         29,932     1         valid slot holds a record of another window
+message_late_copy   as message, no bound on a copy's lag         29,932     < 1       valid slot holds a record of another window
 message_reset       as message, block reset without senders      15,021     < 1       an ingress credit held twice
-cycle_copy          2 ports, depth 2, 4 slots, one copy          530,882    56        no error
-cycle_drain         as cycle_copy without the copy               65,542     18        no error, drain proved
-cycle_copy_drain    depth 1, 4 slots, one copy                   75,000     22        no error, drain proved
-cycle_contention    3 ports, depth 2, 4 slots, two sending late  1,448,625  203       no error
+cycle_copy          2 ports, depth 2, 4 slots, one copy          530,882    57        no error
+cycle_drain         as cycle_copy without the copy               65,542     19        no error, drain proved
+cycle_copy_drain    depth 1, 4 slots, one copy                   75,000     23        no error, drain proved
+cycle_contention    3 ports, depth 2, 4 slots, two sending late  1,448,625  212       no error
                     copies, no credit loops
 cycle_duplicate     valid bit in place of the row table          83,676     7         write to a slot that holds a record
-cycle_priority      as cycle_contention, no pointer priority     3,691      1         pointer's record waits beyond the bound
-cycle_wait_late     as cycle_contention, urgent flags one cycle  92,712     17        pointer's record waits beyond the bound
+cycle_priority      as cycle_contention, no pointer priority     3,691      < 1       pointer's record waits beyond the bound
+cycle_wait_late     as cycle_contention, urgent flags one cycle  92,712     18        pointer's record waits beyond the bound
                     later
-cycle_wait_one      as cycle_contention, bound of one cycle      54,184     10        pointer's record waits beyond the bound
+cycle_wait_one      as cycle_contention, bound of one cycle      54,184     11        pointer's record waits beyond the bound
 cycle_read_next     read rows from the next pointer              35,130     3         read record is not the one written
 cycle_grant         grant at reset release                       6,202      < 1       slot credit to the allocator in reset
 cycle_grant_short   grant delay 10, releases up to 12            14,916     1         slot credit to the allocator in reset
-cycle_pointer_copy  as cycle_contention, lower ports also send   335,220    34        with the earlier bank choice, pointer's
-                    copies of the records of ``rp`` and                               record waits beyond the bound (the
-                    ``rp+1``                                                          counterexample above)
+cycle_pointer_copy  as cycle_contention, lower ports also send   697,057    119       no error
+                    copies of records already sent, at most 4
+                    copies, port 2 sends in order
+cycle_port_order    as cycle_pointer_copy, lowest urgent port    46,455     11        pointer's record waits beyond the bound
+                    wins, buffered or arriving
+cycle_drop_urgent   as cycle_pointer_copy, buffered records to   49,043     12        pointer's record waits beyond the bound
+                    be dropped can be urgent
 ==================  ===========================================  =========  ========  ===========================================
 
 The specification takes these rules from the models. A sender or the
@@ -923,21 +931,31 @@ explored. The model assumes that a copy reaches its check before ``rp`` is
 a window past its original, the bound whose need the message model shows.
 Larger message configurations (3 ports, or depth 3) found no error, and 4
 slots did not finish in 10 minutes. A contention run with 6 slots, with or
-without the credit loops, was stopped unfinished after 7 minutes.
+without the credit loops, was stopped unfinished after 7 minutes. The
+pointer-copy runs allow four copies a run, and port 2 sends the window in
+order. Out of order with three copies, ``cycle_pointer_copy`` found no error
+in 5,282,561 states (617 s on three threads). With no limit on copies and
+the window out of order, but copies of only the records of ``rp`` and
+``rp+1``, it was stopped unfinished after 39 minutes at 17.0 million states,
+with no error found.
 
 Each counterexample became a directed bench case. The ``errors`` run
-replays that of ``cycle_pointer_copy`` with a copy of the pointer's record
-on port 1, one outside the window on port 0 and a copy of the next record
-on port 1, and prints the extra cycles of its slot return as ``FIGURE
-copy_wait_cycles`` without judging them. The figure is 2 with the bank
-choice of section 3.2, within the bound of two cycles, and was 3 with the
-earlier choice, as in the model. It also sends
-two copies in one cycle and a copy one cycle behind with ``rp`` at their
-number, a copy while its original cannot yet retire, four records that
-complete in one bank at once with the pointer's record on each port in turn,
-and a pointer that waits for a lone record whose successor is already
-stored. ``reset_clk`` releases senders and the allocator up to the 12-cycle
-limit, and the bench checks the grant's timing after every reset.
+replays those of ``cycle_port_order`` and ``cycle_drop_urgent`` against the
+record of ``rp+1``. The first sends a copy of the pointer's record on port
+1, one outside the window on port 0 and a copy of the next record on port
+1. The second sends copies of the pointer's record on ports 0 and 1 in one
+cycle, and copies of the next record on both ports two cycles later. The run
+prints the longer of the two extra waits of that record's slot return as
+``FIGURE copy_wait_cycles`` and fails when either exceeds the two cycles of
+section 3.2. The RTL in which the lowest urgent port wins and buffered
+records to be dropped are urgent waits 3 cycles in both cases, as the model
+does, and fails the run. ``errors`` also sends two copies in one cycle and a
+copy one cycle behind with ``rp`` at their number, a copy while its
+original cannot yet retire, four records that complete in one bank at once
+with the pointer's record on each port in turn, and a pointer that waits for
+a lone record whose successor is already stored. ``reset_clk`` releases
+senders and the allocator up to the 12-cycle limit, and the bench checks
+the grant's timing after every reset.
 ``reset_clk``, ``reset_sweep`` and ``reset_random`` reset the block in
 traffic with the senders and the allocator reset alongside. ``errors`` also
 sends a copy after its original has retired and a record exactly 256 ahead

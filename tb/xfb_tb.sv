@@ -1363,10 +1363,11 @@ module xfb_tb;
 
   // Record r of the pointer arrives alone, with beat 1 at edge A, and retires at A+4, which moves rp to
   // r+1. Records r+1 and r+2 arrive at A+4 on ports 3 and 2, so r+2 is the record of rp+1 in its first
-  // cycle of choice. With copies, late copies of r arrive on port 1 at A+4 and on port 0 at A+5, and a
-  // copy of r+2 on port 1 at A+6. Records r+1 and r+2 fill one line, r and r+3 write nothing, and r+3 is
-  // held back until the slot returns have been counted.
-  task automatic pointer_copy_case(input bit copies, input logic [63:0] descriptor, output longint arrival,
+  // cycle of choice. Records r+1 and r+2 fill one line, r and r+3 write nothing, and r+3 is held back
+  // until the slot returns have been counted. Copies, by pattern:
+  //   1  late copies of r on port 1 at A+4 and on port 0 at A+5, a copy of r+2 on port 1 at A+6
+  //   2  copies of r on ports 0 and 1 at A+3, copies of r+2 on ports 0 and 1 at A+5
+  task automatic pointer_copy_case(input int pattern, input logic [63:0] descriptor, output longint arrival,
                                    output longint pointer_return, output longint next_return,
                                    output longint record_return, output longint line_edge);
     logic [63:0] empty;
@@ -1399,7 +1400,7 @@ module xfb_tb;
     planned.push_back({2'd2, first, 64'(arrival)});
     planned.push_back({2'd2, first + 9'd2, 64'(arrival + 4)});
     planned.push_back({2'd3, first + 9'd1, 64'(arrival + 4)});
-    if (copies) begin
+    if (pattern == 1) begin
       // The first copy meets rp of the cycle before the move, the second the moved rp
       model.retire_edge_hint(first, 64'(arrival + 4));
       traffic.script_record(1, first, altered(first, 41), 4);
@@ -1408,6 +1409,16 @@ module xfb_tb;
       planned.push_back({2'd1, first, 64'(arrival + 4)});
       planned.push_back({2'd0, first, 64'(arrival + 5)});
       planned.push_back({2'd1, first + 9'd2, 64'(arrival + 6)});
+    end
+
+    // The copy of r+2 on port 1 loses to the one on port 0 and waits in its buffer to be dropped
+    if (pattern == 2) begin
+      for (int p = 0; p < 2; p++) begin
+        traffic.script_record(p, first, altered(first, 44 + p), 3);
+        traffic.script_record(p, first + 9'd2, altered(first + 9'd2, 46 + p), 0);
+        planned.push_back({2'(p), first, 64'(arrival + 3)});
+        planned.push_back({2'(p), first + 9'd2, 64'(arrival + 5)});
+      end
     end
     wait_cycles(40);
     watch_on = 0;
@@ -1444,12 +1455,14 @@ module xfb_tb;
 
     traffic.send_held(first + 9'd3, 3);
     traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b1), xfb_traffic::ROUTE_POLICY);
-    wait_quiet(copies ? "pointer copies" : "pointer copies, none sent");
+    wait_quiet($sformatf("pointer copies, pattern %0d", pattern));
   endtask
 
   // ==========================================================================
   // Test: ingress errors
   // ==========================================================================
+
+  localparam int COPY_WAIT_BOUND = 2;
 
   task automatic test_errors();
     logic [63:0]  descriptor;
@@ -1459,13 +1472,14 @@ module xfb_tb;
     logic [447:0] copy;
     int           evens;
     int           others [$];
-    longint       copy_arrival        [2];
-    longint       copy_pointer_return [2];
-    longint       copy_next_return    [2];
-    longint       copy_record_return  [2];
-    longint       copy_line_edge      [2];
+    longint       copy_arrival        [3];
+    longint       copy_pointer_return [3];
+    longint       copy_next_return    [3];
+    longint       copy_record_return  [3];
+    longint       copy_line_edge      [3];
     longint       lag;
     longint       wait_extra;
+    longint       wait_worst;
     longint       line_extra;
     int           credit_order [3] = '{1, 0, 3};
 
@@ -1664,14 +1678,13 @@ module xfb_tb;
     check_registers();
     clear_status();
 
-    // Copies on lower ports against the record of rp+1, once without the copies as the reference. The
-    // wait is a known miss (Forsythia-XFB design review, case 19), so it is printed and not judged.
+    // Copies on lower ports against the record of rp+1, once without the copies as the reference
     latency_check = 0;
     configure_buffer(2, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
     descriptor = traffic.descriptor(4'b0100, 16'h0800, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
-    for (int copies = 0; copies < 2; copies++) begin
-      pointer_copy_case(copies != 0, descriptor, copy_arrival[copies], copy_pointer_return[copies],
-                        copy_next_return[copies], copy_record_return[copies], copy_line_edge[copies]);
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      pointer_copy_case(pattern, descriptor, copy_arrival[pattern], copy_pointer_return[pattern],
+                        copy_next_return[pattern], copy_record_return[pattern], copy_line_edge[pattern]);
       check_registers();
       clear_status();
     end
@@ -1685,23 +1698,37 @@ module xfb_tb;
     end
 
     // With copies rp moves at the same edge and r+1 in the other bank is not held up
-    if (copy_pointer_return[1] - copy_arrival[1] != lag || copy_next_return[1] - copy_arrival[1] != lag + 4) begin
-      fail($sformatf("pointer copies: slots of r and r+1 return %0d and %0d edges after beat 1 of r, not %0d and %0d",
-                     copy_pointer_return[1] - copy_arrival[1], copy_next_return[1] - copy_arrival[1], lag,
-                     lag + 4));
-    end
+    wait_worst = 0;
+    for (int pattern = 1; pattern < 3; pattern++) begin
+      if (copy_pointer_return[pattern] - copy_arrival[pattern] != lag
+          || copy_next_return[pattern] - copy_arrival[pattern] != lag + 4) begin
+        fail($sformatf("pointer copies %0d: slots of r and r+1 return %0d and %0d edges after beat 1 of r, not %0d and %0d",
+                       pattern, copy_pointer_return[pattern] - copy_arrival[pattern],
+                       copy_next_return[pattern] - copy_arrival[pattern], lag, lag + 4));
+      end
 
-    wait_extra = (copy_record_return[1] - copy_arrival[1]) - (copy_record_return[0] - copy_arrival[0]);
-    line_extra = (copy_line_edge[1] - copy_arrival[1]) - (copy_line_edge[0] - copy_arrival[0]);
-    if (wait_extra < 0) fail($sformatf("pointer copies: r+2 retires %0d edges early", -wait_extra));
-    if (line_extra != wait_extra) begin
-      fail($sformatf("pointer copies: r+2 retires %0d edges late but its line reaches axi_wvalid %0d late",
-                     wait_extra, line_extra));
+      wait_extra = (copy_record_return[pattern] - copy_arrival[pattern]) - (copy_record_return[0] - copy_arrival[0]);
+      line_extra = (copy_line_edge[pattern] - copy_arrival[pattern]) - (copy_line_edge[0] - copy_arrival[0]);
+      if (wait_extra < 0) fail($sformatf("pointer copies %0d: r+2 retires %0d edges early", pattern, -wait_extra));
+      if (line_extra != wait_extra) begin
+        fail($sformatf("pointer copies %0d: r+2 retires %0d edges late but its line reaches axi_wvalid %0d late",
+                       pattern, wait_extra, line_extra));
+      end
+      $display("note: pointer copies %0d: slots of r, r+1 and r+2 return %0d, %0d and %0d edges after beat 1 of r",
+               pattern, copy_pointer_return[pattern] - copy_arrival[pattern],
+               copy_next_return[pattern] - copy_arrival[pattern], copy_record_return[pattern] - copy_arrival[pattern]);
+      if (wait_extra > wait_worst) wait_worst = wait_extra;
     end
-    $display("note: pointer copies: slots of r, r+1 and r+2 return %0d, %0d and %0d edges after beat 1 of r",
-             copy_pointer_return[1] - copy_arrival[1], copy_next_return[1] - copy_arrival[1],
-             copy_record_return[1] - copy_arrival[1]);
-    $display("FIGURE copy_wait_cycles %0d", wait_extra);
+    $display("FIGURE copy_wait_cycles %0d", wait_worst);
+
+    // A buffered record's urgent flag lags rp by two edges, so the record of rp+1 may wait two cycles
+    for (int pattern = 1; pattern < 3; pattern++) begin
+      wait_extra = (copy_record_return[pattern] - copy_arrival[pattern]) - (copy_record_return[0] - copy_arrival[0]);
+      if (wait_extra > COPY_WAIT_BOUND) begin
+        fail($sformatf("pointer copies %0d: r+2 waits %0d cycles behind copies, bound %0d", pattern, wait_extra,
+                       COPY_WAIT_BOUND));
+      end
+    end
   endtask
 
   // ==========================================================================

@@ -17,20 +17,26 @@ const
   READY_FREE  : true;    -- pa_ready free, else held high
   DIRECT_FEED : false;
   DROP_PORTS  : 0;
-  DROP_RECENT : false;
+  DROP_BEHIND : true;
+  DROP_SENT   : false;
+  DROP_LIMIT  : 0;
+  IN_ORDER    : false;
   DRAIN_CHECK : false;
 
   -- With DIRECT_FEED the input registers take records straight from the
   -- window whenever the port has room, and the lowest DROP_PORTS ports send
-  -- only late copies of the record at rp-1, and with DROP_RECENT also copies
-  -- of the records of rp and rp+1 once these have been sent.
+  -- only copies: with DROP_BEHIND late copies of the record at rp-1, and
+  -- with DROP_SENT copies of any record of the window already sent. A
+  -- DROP_LIMIT above 0 caps the copies that they send in a run, and with
+  -- IN_ORDER the other ports send the window in sequence order.
 
   -- 0 none, 1 duplicate check on the valid bit instead of the row table,
   -- 2 no pointer priority in the bank choice, 3 read rows from the next
-  -- pointer, 4 grant at reset release, 5 urgent flags one cycle later
+  -- pointer, 4 grant at reset release, 5 urgent flags one cycle later,
+  -- 6 lowest urgent port wins, buffered or arriving, 7 buffered drops urgent
   FAULT       : 0;
 
-  LAUNCHES    : (COPIES > 0 ? 2 * SLOTS : SLOTS);
+  LAUNCHES    : (COPIES > 0 ? 2 * SLOTS : (DROP_SENT ? SLOTS + 1 : SLOTS));
 
 type
   port_t    : 0..PORTS-1;
@@ -76,6 +82,7 @@ type
 var
   choosing       : boolean;
   copies_left    : 0..COPIES;
+  drops_left     : 0..DROP_LIMIT;
   time           : time_t;
 
   -- senders and allocator
@@ -316,6 +323,7 @@ end;
 startstate "reset"
   choosing := true;
   copies_left := COPIES;
+  drops_left := DROP_LIMIT;
   time := 0;
   for p : port_t do
     sender_on[p] := false;
@@ -419,7 +427,7 @@ begin
     if input_reg[p].valid & !input_reg[p].last then return false; endif;
     if (input_reg[p].valid ? 1 : 0) + queued_count(p) >= DEPTH then return false; endif;
     if p < DROP_PORTS then
-      return c = 1 | (DROP_RECENT & c <= 3 & sent[(rp + c - 2) % SLOTS]);
+      return (DROP_BEHIND & c = 1) | (DROP_SENT & c >= 2 & sent[(rp + c - 2) % SLOTS]);
     endif;
   else
     if !sender_on[p] | credits[p] + (sampled[p] ? 1 : 0) = 0 then return false; endif;
@@ -427,6 +435,11 @@ begin
   endif;
   if c <= SLOTS then
     slot := c - 1;
+    if IN_ORDER then
+      for k : slot_t do
+        if !sent[k] & ahead(slot_tag(k), rp) < ahead(slot_tag(slot), rp) then return false; endif;
+      endfor;
+    endif;
     return allocated(slot) & !sent[slot];
   endif;
   slot := c - SLOTS - 1;
@@ -436,6 +449,12 @@ end;
 function plain(p : 0..3; c : choice_t) : choice_t;
 begin
   return (p < DROP_PORTS ? 0 : c);
+end;
+
+function drops_ok(c0 : choice_t; c1 : choice_t) : boolean;
+begin
+  if DROP_LIMIT = 0 then return true; endif;
+  return ((DROP_PORTS > 0 & c0 != 0) ? 1 : 0) + ((DROP_PORTS > 1 & c1 != 0) ? 1 : 0) <= drops_left;
 end;
 
 -- one launch a slot and one copy an edge
@@ -463,6 +482,7 @@ begin
   beat.tag := tag;
   beat.copy := c > SLOTS | p < DROP_PORTS;
   if p < DROP_PORTS then
+    if DROP_LIMIT > 0 then drops_left := drops_left - 1; endif;
     return;
   endif;
   if c > SLOTS then
@@ -486,7 +506,7 @@ ruleset c0 : choice_t; c1 : choice_t; c2 : third_t; c3 : fourth_t; next_ready : 
   rule "clock"
     !choosing & (READY_FREE | next_ready)
     & (c0 = 0 | launch_ok(0, c0)) & (c1 = 0 | launch_ok(1, c1))
-    & (c2 = 0 | launch_ok(2, c2)) & (c3 = 0 | launch_ok(3, c3))
+    & (c2 = 0 | launch_ok(2, c2)) & (c3 = 0 | launch_ok(3, c3)) & drops_ok(c0, c1)
     & pair_ok(plain(0, c0), plain(1, c1)) & pair_ok(plain(0, c0), plain(2, c2))
     & pair_ok(plain(0, c0), plain(3, c3)) & pair_ok(plain(1, c1), plain(2, c2))
     & pair_ok(plain(1, c1), plain(3, c3)) & pair_ok(plain(2, c2), plain(3, c3))
@@ -619,7 +639,8 @@ ruleset c0 : choice_t; c1 : choice_t; c2 : third_t; c3 : fourth_t; next_ready : 
         for i : index_t do
           if candidate(p, i, b) then
             has_slot[p] := true;
-            if FAULT != 2 & !has_urgent[p] & pointer_record(buffer[p][i].tag, rp_slot_flag) then
+            if FAULT != 2 & !has_urgent[p] & (!buffer[p][i].drop | FAULT = 7)
+               & pointer_record(buffer[p][i].tag, rp_slot_flag) then
               has_urgent[p] := true;
               offer_index[p] := i;
             endif;
@@ -658,9 +679,16 @@ ruleset c0 : choice_t; c1 : choice_t; c2 : third_t; c3 : fourth_t; next_ready : 
         endif;
       endfor;
 
-      -- lowest urgent port, else the offer nearest to rp
+      -- lowest port with an urgent entry, else the lowest urgent arrival,
+      -- else the offer nearest to rp
       found := false;
       undefine winner;
+      for p : port_t do
+        if !found & (has_urgent[p] | (FAULT = 6 & port_urgent[p])) then
+          found := true;
+          winner := p;
+        endif;
+      endfor;
       for p : port_t do
         if !found & port_urgent[p] then
           found := true;

@@ -51,9 +51,10 @@ def wanted(bank, pointer):
 
 def choose(bank, ports, rp_last, rp_flag):
     # Ports offer their lowest urgent slot, an urgent arrival, their oldest
-    # slot or their arrival. The lowest urgent port wins, else the offer
-    # nearest to the pointer. Arrivals are urgent against the pointer one
-    # edge old and buffered records against the pointer two edges old.
+    # slot or their arrival. The lowest port with an urgent slot wins, then
+    # the lowest urgent arrival, else the offer nearest to the pointer.
+    # Arrivals are urgent against the pointer one edge old and buffered
+    # records against the pointer two edges old.
     offers = []
     for p, port in enumerate(ports):
         mine = [i for i, seq in enumerate(port.slot) if port.queued[i] and seq % 2 == bank]
@@ -72,7 +73,7 @@ def choose(bank, ports, rp_last, rp_flag):
         return None
     urgent = [offer for offer in offers if offer[0]]
     if urgent:
-        return urgent[0]
+        return min(urgent, key=lambda offer: (offer[2] is None, offer[1]))
     return min(offers, key=lambda offer: ((offer[3] - rp_last) % SEQ_MOD, offer[1]))
 
 
