@@ -1249,6 +1249,20 @@ module xfb_tb;
       if (rate < crossing_worst) crossing_worst = rate;
       if (rate < 0.98) fail($sformatf("buffer %0d writes %0.4f lines a cycle with one line a step", b, rate));
     end
+
+    // Three lines a vertex pair: 12 dwords at offset 8 of a 24-dword stride cross a line boundary at every
+    // other vertex, so each cycle's pair ends in a line of its own that the next pair finishes. Three steps
+    // take the pair, each finishing one line, so again the packer must write one line a cycle.
+    for (int b = 0; b < BUFFERS; b++) begin
+      configure_buffer(b, traffic.random_base(), 24'hff_ffff, 7'd24, 24'd0);
+      rate_from_count = w_total + 100;
+      rate_to_count   = w_total + 500;
+      traffic.push_list_draw(400, TRIANGLE_LIST, 4'(1 << b), 16'(12 << (4 * b)), 24'(8 << (6 * b)), 1'b1);
+      wait_quiet($sformatf("buffer %0d three lines a pair", b));
+      rate = real'(rate_to_count - rate_from_count) / real'(rate_to_edge - rate_from_edge);
+      if (rate < crossing_worst) crossing_worst = rate;
+      if (rate < 0.98) fail($sformatf("buffer %0d writes %0.4f lines a cycle at three lines a pair", b, rate));
+    end
     $display("FIGURE crossing_lines_per_cycle %0.4f", crossing_worst);
 
     // Addresses wrap at 2^40
