@@ -10,7 +10,8 @@ Table 1 lists the runs that decided something. Slack is at SS for setup and
 FF for hold, with 5% OCV and the specification's uncertainty, and with ideal
 clocks up to detailed placement and the built tree after it. Overflow is the
 global placement estimate, or the global router's where a run reached it.
-No run has finished detailed routing, so there is no DRC count yet.
+No run had finished detailed routing when this table was last written, so
+there is no DRC count yet.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -155,6 +156,26 @@ No run has finished detailed routing, so there is no DRC count yet.
      - not routed
      - 158,614 cells at placement
      - ``11-gate-enables.rst``
+   * - 16
+     - c94f771, flow of 84048c9 from run 15's tree
+     - global route; stopped in its repair
+     - -253.9 at global route, before repair
+     - -18.5
+     - -58.3
+     - 0 after 15 extra iterations
+     - not routed
+     - as run 15
+     - ``12-route.rst``
+   * - 17
+     - f91eb4d (frozen), flow of c929f12
+     - global route, detailed routing started
+     - -66.7 at global route, before repair
+     - -2.8
+     - -55.9
+     - 0 after 9 extra iterations
+     - not yet routed
+     - 185,888 cells at placement
+     - ``12-route.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

@@ -1,0 +1,116 @@
+.. ----------------------------------------------------------------------------
+.. 12-route.rst : global route without overflow, frozen RTL, runs 16 and 17
+.. ----------------------------------------------------------------------------
+
+=========================================================
+Runs 16 and 17: global route without overflow, frozen RTL
+=========================================================
+
+1 Global route of run 16
+========================
+
+Run 16 started from run 15's repaired tree (RTL of commit c94f771) with the
+flow of commit 84048c9, which set the placement density back to 0.60 and
+gave each layer its own global-route adjustment. Run 14 had ended with
+single-track overflow in gcells over the store column, where only M6
+crosses a macro, and at the mouth of the line queue, while M6 and M7 used a
+quarter of their tracks. The adjustment is now 0.25 on M2 and M3, 0.20 on M4
+and 0.10 on M5 to M7. The router converged after 15 of its 30 extra
+iterations::
+
+   M6             1051731        254507           24.20%             1 /  0 / 56   (run 14)
+   Total          9336736       3607810           38.64%             0 /  0 /  0   (run 16)
+   [INFO GRT-0018] Total wirelength: 2512620 um
+
+With the routed parasitics and before any repair, setup was -253.9 ps (TNS
+-18.5 ns) and hold -58.3 ps. The worst setup paths ended at the packer's
+line registers, with one detoured net (``wire5182``, 47.7 fF) costing
+320.7 ps.
+
+The stage then stalled in ``repair_design``. After 35 minutes it had not
+printed its first progress step, and a stack sample showed every inserted
+repeater rerouting through the whole router::
+
+   grt::FastRouteCore::run()
+   grt::GlobalRouter::updateDirtyRoutes(bool)
+   est::EstimateParasitics::ensureWireParasitic(...)
+   rsz::Resizer::resizeToTargetSlew(...)
+   rsz::RepairDesign::makeRepeater(...)
+
+Moving the repairs outside incremental routing, as the platform's own flow
+does, changed nothing, because global-route parasitics reroute a changed
+net in either case. The repairs at global route were therefore removed
+(commit 135b657), and slew, setup and hold are repaired on the
+routed database from its own extraction (``flow/eco.tcl``) with 4% of the
+cells allowed for hold buffers. Run 16 was stopped there, because the RTL
+of run 17 was ready.
+
+2 Run 17, the frozen RTL
+========================
+
+Run 17 took the RTL of commit f91eb4d (review cases 19 and 21 fixed) from
+synthesis through the tree and its repair on four threads in 46 minutes,
+and then through routing on ten threads. The first synthesis of this RTL set
+the outline that the freeze fixes (Table 1).
+
+.. list-table:: Table 1. Run 17 against run 15
+   :header-rows: 1
+
+   * - Figure
+     - Run 15 (c94f771)
+     - Run 17 (f91eb4d)
+   * - Synthesized cells, flops
+     - 158,139, 36,399
+     - 165,906, 38,079
+   * - Core (um)
+     - 200.178 x 300.240
+     - 203.580 x 305.370
+   * - Placed setup WNS, TNS (ps)
+     - -3.2, -3.7
+     - -2.3, -17.4
+   * - Setup after the tree and its repair (ps, ns)
+     - -53.8, -1.5 (``u_packer.u_k1_icg``)
+     - -10.0, -0.45 (``u_axi_wr.w_data_q``)
+   * - Hold after the tree and its repair (ps)
+     - -55.7 after 11,899 buffers
+     - -49.9 after 12,604 buffers
+   * - Global route overflow
+     - not routed
+     - 0 (2,540,015 um, 37.7% of the tracks)
+   * - Setup and hold at global route (ps)
+     - --
+     - -66.7 (TNS -2.8 ns), -55.9
+
+No gate enable is among the worst endpoints after the tree any more. The
+setup misses left are data paths into ``u_axi_wr.w_data_q`` after the tree,
+and the packer's line registers at global route. Hold misses at FF stay at
+the ports' input registers (``in_data``) and at scan inputs of the ingress
+slots. The input registers sit on tree branches whose last wire is long
+(77 um from ``clkbuf_6_0__f_clk`` to the south-west leaves in run 15), which
+at FF makes them late against the mean arrival that the port budgets count
+from.
+
+3 Tree trials for the input registers
+=====================================
+
+Two tree variants were built on run 15's placement and judged at the tree
+stage by the worst input hold at FF. Neither was kept.
+
+.. list-table:: Table 2. Tree variants (run 15's placement, before repair)
+   :header-rows: 1
+
+   * - Variant
+     - Worst input hold at FF (ps)
+     - Setup at the tree (ps)
+   * - as built (run 15)
+     - -79.5
+     - -777.7
+   * - buffers at most 30 um apart
+     - -70.5
+     - -785.0
+   * - and leaf span 30 um in place of 60
+     - -57.1
+     - -1,671.5
+
+The shorter leaf span also cut the clock gates into more clones, whose
+enables then missed by far more, so the gain at the ports does not pay.
