@@ -114,3 +114,43 @@ stage by the worst input hold at FF. Neither was kept.
 
 The shorter leaf span also cut the clock gates into more clones, whose
 enables then missed by far more, so the gain at the ports does not pay.
+
+4 Detailed routing of run 17
+============================
+
+The first detailed route ran on ten threads and was stopped 5.5 minutes
+into its first iteration, when it held 40.7 GB of the machine's 47 GB and
+was still growing::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:02:29, memory = 22428.12 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:05:31, memory = 40669.33 (MB).
+
+On six threads the router held the same 21.8 GB at 10%, so its memory
+follows the routed share of the block, not the thread count. An 80 GB swap
+file was added to the machine, and the route went on. Its footprint
+levelled at about 63 GB (48 GB resident and 15 GB in swap) from 70% of the
+first iteration on, and the pin access alone took 18.7 minutes. The first
+iteration took 72 minutes, of which the part run beside a CI run was slowed
+by swapping, and left 108,293 violations, most of them end-of-line keep-outs
+and shorts on M2::
+
+   [INFO DRT-0199]   Number of violations = 108293.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0   9655    511   3535     69    981     58    950
+   eolKeepOut           0  39039      0   6563      0   3172      0    655
+   Total wire length = 2138819 um.
+
+The route was still in its second iteration when this record was written,
+so no routed database, DRC count, GDS or sign-off run exists for run 17.
+Each early iteration sweeps the whole block, so at about an hour each the
+route does not end within a working session on this machine. A route that
+saves its database every few iterations, so that a later session can go on
+from it, is the next step.
+
+The notes of the platform's users give 19 GB for a flat block of 59,000
+cells, and run 17 places 185,888, so about 60 GB is what this router needs
+here. Detailed routing of this block therefore needs a machine with about
+64 GB of memory and swap, which the README states.

@@ -22,9 +22,12 @@ The block is **not signed off**. Its RTL is **frozen** at commit f91eb4d,
 with the outline in Table 11 of the specification: die 205.740 x 308.610 um
 (63,493 um2), core 203.580 x 305.370 um, at 48.00% (run 17). Later RTL
 changes need a reason from a report, a review case or a failing test. Run 17
-took the frozen RTL through the tree and a global route without overflow;
-its detailed routing, ECO, GDS and whole sign-off run are reported in
-`runs/12-route.rst` and below where they exist. Figures name their run
+took the frozen RTL through the tree and a global route without overflow.
+Its detailed routing needs about 63 GB of memory, more than this machine's
+47 GB, and ran on swap; it had finished one iteration (108,293 violations)
+and not ended when this commit was made. So there is still no routed
+database, GDS or whole sign-off run, and every layout, decks and netlist
+check stays in `signoff/pending`. Figures name their run
 (`runs/index.rst`); runs 16 and 17 use the flow of commit c929f12, run 16
 on the RTL of commit c94f771.
 
@@ -78,7 +81,20 @@ timing across a hierarchy does not apply.
   requirement, when one record finishes a line in four buffers.
 - Global route no longer repairs: with its parasitics, every inserted buffer
   rerouted the block, and run 16 stalled there. All repair after the tree
-  is done on the routed database from its extraction (`flow/eco.tcl`).
+  is done on the routed database from its extraction (`flow/eco.tcl`),
+  which has therefore not run yet.
+- Detailed routing: the router holds about 63 GB for this block (run 17),
+  and its early iterations take about an hour each on six threads with part
+  of that in swap, so a route does not end within one working session. The
+  route should save its database every few iterations. Until a routed
+  database exists, the ECO stage, fill, GDS, the hand-off views on it, the
+  own clock, scan, SLVT and hold-buffer checks on it, the B0 trial on it and
+  the whole sign-off run in both modes have not run. A B0 trial on run 11's
+  repaired tree (placement parasitics) counted 15,107 pins over 110 ps and
+  1,095 hold endpoints against a budget of 3,867 changed instances, so A0's
+  repair after the tree targets 110 ps of slew and 10 ps of hold margin
+  (`flow/settings_route.tcl`); that count is to be taken again on the
+  routed database.
 
 ## Use
 
@@ -96,7 +112,8 @@ read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for
 | `bash tests/bench.sh` | the twelve bench runs in Verilator, outside sign-off |
 
 A stage of the flow runs again when the content of its script, the settings
-or the constraints changes, not their dates. `make only STAGE=name` runs one
+or the constraints changes, not their dates. Detailed routing needs about
+64 GB of memory and swap (run 17), against 7.4 GB for the global route (run 16). `make only STAGE=name` runs one
 stage on the database already there.
 
 `.ci/run` installs what it uses and calls `make ci`.
