@@ -11,10 +11,11 @@ is hardened flat in ASAP7 at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C.
 
 ![Placement at detailed placement](runs/xfb_place.png)
 
-The picture is the detailed placement of run 13 (`runs/index.rst`): the
-fourteen store macros stand as one facing pair at the west and the line
-queue pair at the east, each column with gaps between its macros, and the
-packer fills the centre.
+The picture is the detailed placement of run 17, the frozen RTL
+(`runs/index.rst`): the fourteen store macros stand as one facing pair at
+the west and the line queue pair at the east, each column with gaps between
+its macros, and the packer fills the centre. Flops are blue, logic green,
+buffers orange and clock gates red.
 
 ## Status
 
@@ -113,8 +114,8 @@ read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for
 
 A stage of the flow runs again when the content of its script, the settings
 or the constraints changes, not their dates. Detailed routing needs about
-64 GB of memory and swap (run 17), against 7.4 GB for the global route (run 16). `make only STAGE=name` runs one
-stage on the database already there.
+64 GB of memory and swap (run 17), against 7.4 GB for the global route (run
+16). `make only STAGE=name` runs one stage on the database already there.
 
 `.ci/run` installs what it uses and calls `make ci`.
 
