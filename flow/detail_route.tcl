@@ -1,13 +1,47 @@
 # ----------------------------------------------------------------------------
-# detail_route.tcl : detailed route and antenna repair
+# detail_route.tcl : detailed route in saved rounds, antenna repair
 # ----------------------------------------------------------------------------
 source flow/common.tcl
 
-xfb_open global_route 1 1
+# Rounds with a save after each
+# The router holds about 63 GB for this block and its first iterations take
+# about an hour each (run 17), longer than a working session allows. Each
+# round therefore ends with a save, and a later run goes on from it without
+# a new pin access. A save counts only for the global route and the stage
+# settings that it was made from.
+set partial $build/detail_route.partial.odb
+set origin  [exec sha256sum $build/global_route.odb $build/stamps/detail_route.sha]
+set origin  [lmap {sum file} $origin {set sum}]
+set saved   {}
+if {[file exists $partial.origin]} {
+  set handle [open $partial.origin]
+  set saved  [string trim [read $handle]]
+  close $handle
+}
+if {[file exists $partial] && $saved eq $origin} {
+  puts "detail_route: going on from $partial"
+  xfb_open detail_route.partial 1 1
+  set access -no_pin_access
+} else {
+  file delete -force $partial $partial.origin
+  xfb_open global_route 1 1
+  set access {}
+}
 
-set route_args [list -output_drc $build/reports/detail_route.drc.rpt \
-  -droute_end_iter $xfb(drt_end_iteration) -verbose 1]
-detailed_route {*}$route_args
+set route_args [list -output_drc $build/reports/detail_route.drc.rpt -verbose 1]
+foreach end_iteration $xfb(drt_rounds) {
+  detailed_route {*}$route_args {*}$access -droute_end_iter $end_iteration
+  set access -no_pin_access
+  write_db $partial
+  set handle [open $partial.origin w]
+  puts $handle $origin
+  close $handle
+  puts "detail_route: saved after a round to iteration $end_iteration, [detailed_route_num_drvs] violations"
+  if {[detailed_route_num_drvs] == 0} {
+    break
+  }
+}
+lappend route_args -no_pin_access -droute_end_iter [lindex $xfb(drt_rounds) end]
 
 # Antennas left by the router, then a route of the repaired nets
 for {set round 0} {$round < $xfb(antenna_iterations)} {incr round} {

@@ -80,7 +80,7 @@ puts "eco: $added cells added, $changed resized or moved, wires of $destroyed ne
 global_route -end_incremental -congestion_report_file $build/reports/eco.congestion.rpt
 
 # Route what the repairs changed
-detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter $xfb(drt_end_iteration) -verbose 1
+detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter [lindex $xfb(drt_rounds) end] -verbose 1
 check_antennas -report_file $build/reports/eco.antenna.txt
 
 xfb_save eco
