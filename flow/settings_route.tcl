@@ -34,7 +34,7 @@ set xfb(grt_setup_margin)  0
 set xfb(grt_hold_margin)   10
 set xfb(antenna_iterations) 3
 # Last iteration of each round of detailed routing, which saves after each
-set xfb(drt_rounds)        {1 64}
+set xfb(drt_rounds)        {0 2 64}
 
 # Repair on the routed database, from its own extraction
 set xfb(eco_setup_iterations) 50
