@@ -143,12 +143,15 @@ and shorts on M2::
    eolKeepOut           0  39039      0   6563      0   3172      0    655
    Total wire length = 2138819 um.
 
-The route was still in its second iteration when this record was written,
-so no routed database, DRC count, GDS or sign-off run exists for run 17.
-Each early iteration sweeps the whole block, so at about an hour each the
-route does not end within a working session on this machine. A route that
-saves its database every few iterations, so that a later session can go on
-from it, is the next step.
+That route had no save before its end, so it was stopped in its second
+iteration, and detailed routing now runs in rounds that each end with a
+save (after the first iteration, after three more and at the end). A later
+run goes on from the last save without a new pin access, provided the
+global route and the stage's settings are unchanged. On the platform's
+small gcd design a route saved after two iterations with 9 violations went
+on from its save in a new session and ended with none. Run 17's routing was
+started again that way on eight threads, and no routed database, DRC count,
+GDS or sign-off run existed for it when this record was written.
 
 The notes of the platform's users give 19 GB for a flat block of 59,000
 cells, and run 17 places 185,888, so about 60 GB is what this router needs

@@ -25,8 +25,9 @@ with the outline in Table 11 of the specification: die 205.740 x 308.610 um
 changes need a reason from a report, a review case or a failing test. Run 17
 took the frozen RTL through the tree and a global route without overflow.
 Its detailed routing needs about 63 GB of memory, more than this machine's
-47 GB, and ran on swap; it had finished one iteration (108,293 violations)
-and not ended when this commit was made. So there is still no routed
+47 GB, and ran on swap. Its first attempt finished one iteration (108,293
+violations) without a save; it was started again with a save after each
+round and had not ended when this commit was made. So there is still no routed
 database, GDS or whole sign-off run, and every layout, decks and netlist
 check stays in `signoff/pending`. Figures name their run
 (`runs/index.rst`); runs 16 and 17 use the flow of commit c929f12, run 16
@@ -86,8 +87,9 @@ timing across a hierarchy does not apply.
   which has therefore not run yet.
 - Detailed routing: the router holds about 63 GB for this block (run 17),
   and its early iterations take about an hour each on six threads with part
-  of that in swap, so a route does not end within one working session. The
-  route should save its database every few iterations. Until a routed
+  of that in swap, so a route does not end within one working session.
+  The stage now saves after its first iteration, after three more and at
+  the end, and a later run goes on from the last save. Until a routed
   database exists, the ECO stage, fill, GDS, the hand-off views on it, the
   own clock, scan, SLVT and hold-buffer checks on it, the B0 trial on it and
   the whole sign-off run in both modes have not run. A B0 trial on run 11's
