@@ -6,32 +6,29 @@ source flow/common.tcl
 # Rounds with a save after each
 # The router holds about 63 GB for this block and its first iterations take
 # about an hour each (run 17), longer than a working session allows. Each
-# round therefore ends with a save, and a later run goes on from it without
-# a new pin access. A save counts only for the global route and the stage
-# settings that it was made from.
+# round therefore ends with a save, and a later run goes on from it. Every
+# round finds its pin access again, since a round without it left pins of
+# run 17 without an access point (DRT-1231). A save counts only for the
+# global route that it was made from, whose checksum leads its origin file.
 set partial $build/detail_route.partial.odb
-set origin  [exec sha256sum $build/global_route.odb $build/stamps/detail_route.sha]
-set origin  [lmap {sum file} $origin {set sum}]
+set origin  [lindex [exec sha256sum $build/global_route.odb] 0]
 set saved   {}
 if {[file exists $partial.origin]} {
   set handle [open $partial.origin]
-  set saved  [string trim [read $handle]]
+  set saved  [lindex [read $handle] 0]
   close $handle
 }
 if {[file exists $partial] && $saved eq $origin} {
   puts "detail_route: going on from $partial"
   xfb_open detail_route.partial 1 1
-  set access -no_pin_access
 } else {
   file delete -force $partial $partial.origin
   xfb_open global_route 1 1
-  set access {}
 }
 
 set route_args [list -output_drc $build/reports/detail_route.drc.rpt -verbose 1]
 foreach end_iteration $xfb(drt_rounds) {
-  detailed_route {*}$route_args {*}$access -droute_end_iter $end_iteration
-  set access -no_pin_access
+  detailed_route {*}$route_args -droute_end_iter $end_iteration
   write_db $partial
   set handle [open $partial.origin w]
   puts $handle $origin
@@ -41,7 +38,7 @@ foreach end_iteration $xfb(drt_rounds) {
     break
   }
 }
-lappend route_args -no_pin_access -droute_end_iter [lindex $xfb(drt_rounds) end]
+lappend route_args -droute_end_iter [lindex $xfb(drt_rounds) end]
 
 # Antennas left by the router, then a route of the repaired nets
 for {set round 0} {$round < $xfb(antenna_iterations)} {incr round} {

@@ -50,7 +50,7 @@ of run 17 was ready.
 
 Run 17 took the RTL of commit f91eb4d (review cases 19 and 21 fixed) from
 synthesis through the tree and its repair on four threads in 46 minutes,
-and then through routing on ten threads. The first synthesis of this RTL set
+and then through global routing on ten threads. The first synthesis of this RTL set
 the outline that the freeze fixes (Table 1).
 
 .. list-table:: Table 1. Run 17 against run 15
@@ -150,8 +150,22 @@ run goes on from the last save without a new pin access, provided the
 global route and the stage's settings are unchanged. On the platform's
 small gcd design a route saved after two iterations with 9 violations went
 on from its save in a new session and ended with none. Run 17's routing was
-started again that way on eight threads, and no routed database, DRC count,
-GDS or sign-off run existed for it when this record was written.
+started again that way on eight threads. Its pin access took 15 minutes and
+its first iteration 42 minutes, with the same 108,293 violations, and its
+save (``build/xfb/detail_route.partial.odb``, 361 MB) was written after
+about an hour. Its footprint reached about 86 GB on eight threads (47 GB
+resident, 39 GB in swap). The second round reused the first round's pin
+access and reported pins without an access point::
+
+   [ERROR DRT-1231] Pin u_prim_asm.g_bank\[1\].g_row\[3\].entry_q\[426\]$_DFF_P_/D does not have access point
+
+so every round now finds its pin access again, and a save is matched to
+its global route by the checksum that leads its origin file. The stamps
+of the stages up to global route were renewed by hand after the settings
+gained the fixed core and the rounds, which no stage up to global route
+reads differently (the floorplan was rebuilt from the new settings and matched
+byte for byte). No routed database, DRC count, GDS or sign-off run existed
+for run 17 when this record was written.
 
 The notes of the platform's users give 19 GB for a flat block of 59,000
 cells, and run 17 places 185,888, so about 60 GB is what this router needs

@@ -26,8 +26,10 @@ changes need a reason from a report, a review case or a failing test. Run 17
 took the frozen RTL through the tree and a global route without overflow.
 Its detailed routing needs about 63 GB of memory, more than this machine's
 47 GB, and ran on swap. Its first attempt finished one iteration (108,293
-violations) without a save; it was started again with a save after each
-round and had not ended when this commit was made. So there is still no routed
+violations) without a save. Started again in rounds, it saved its database
+after the first iteration (`build/xfb/detail_route.partial.odb`, 108,293
+violations), from which a later run goes on, and had not ended when this
+commit was made. So there is still no routed
 database, GDS or whole sign-off run, and every layout, decks and netlist
 check stays in `signoff/pending`. Figures name their run
 (`runs/index.rst`); runs 16 and 17 use the flow of commit c929f12, run 16
