@@ -168,12 +168,12 @@ there is no DRC count yet.
      - ``12-route.rst``
    * - 17
      - f91eb4d (frozen), flow of c929f12
-     - global route, detailed routing started
+     - detailed routing, saved after its first iteration
      - -66.7 at global route, before repair
      - -2.8
      - -55.9
      - 0 after 9 extra iterations
-     - not yet routed
+     - 108,293 router violations after the first iteration (no DRC run)
      - 185,888 cells at placement
      - ``12-route.rst``
    * - bench 1
