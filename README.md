@@ -24,14 +24,15 @@ with the outline in Table 11 of the specification: die 205.740 x 308.610 um
 (63,493 um2), core 203.580 x 305.370 um, at 48.00% (run 17). Later RTL
 changes need a reason from a report, a review case or a failing test. Run 17
 took the frozen RTL through the tree and a global route without overflow.
-Its detailed routing needs about 63 GB of memory, more than this machine's
-47 GB, and ran on swap. Its first attempt finished one iteration (108,293
+Its detailed routing needs about 63 GB of memory on six threads and 86 GB
+on eight, more than this machine's 47 GB, and ran on swap. Its first attempt finished one iteration (108,293
 violations) without a save. Started again in rounds, it saved its database
 after the first iteration (`build/xfb/detail_route.partial.odb`, 108,293
-violations), from which a later run goes on, and had not ended when this
-commit was made. So there is still no routed
-database, GDS or whole sign-off run, and every layout, decks and netlist
-check stays in `signoff/pending`. Figures name their run
+violations), from which a later run goes on. A second round stopped on
+pins without an access point, and the route was started again from the
+save, with a pin access for every round; it had not ended when this commit
+was made. So there is still no routed database, GDS or whole sign-off run,
+and every layout, decks and netlist check stays in `signoff/pending`. Figures name their run
 (`runs/index.rst`); runs 16 and 17 use the flow of commit c929f12, run 16
 on the RTL of commit c94f771.
 
@@ -87,7 +88,7 @@ timing across a hierarchy does not apply.
   rerouted the block, and run 16 stalled there. All repair after the tree
   is done on the routed database from its extraction (`flow/eco.tcl`),
   which has therefore not run yet.
-- Detailed routing: the router holds about 63 GB for this block (run 17),
+- Detailed routing: the router holds 63 to 86 GB for this block (run 17),
   and its early iterations take about an hour each on six threads with part
   of that in swap, so a route does not end within one working session.
   The stage now saves after its first iteration, after three more and at
@@ -117,8 +118,8 @@ read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for
 | `bash tests/bench.sh` | the twelve bench runs in Verilator, outside sign-off |
 
 A stage of the flow runs again when the content of its script, the settings
-or the constraints changes, not their dates. Detailed routing needs about
-64 GB of memory and swap (run 17), against 7.4 GB for the global route (run
+or the constraints changes, not their dates. Detailed routing needs 63 to
+86 GB of memory and swap (run 17), against 7.4 GB for the global route (run
 16). `make only STAGE=name` runs one stage on the database already there.
 
 `.ci/run` installs what it uses and calls `make ci`.
