@@ -159,7 +159,9 @@ access and reported pins without an access point::
 
    [ERROR DRT-1231] Pin u_prim_asm.g_bank\[1\].g_row\[3\].entry_q\[426\]$_DFF_P_/D does not have access point
 
-so every round now finds its pin access again, and a save is matched to
+and the stage stopped there (``Error: detail_route.tcl, 43 DRT-1231``).
+Every round now finds its pin access again, the route was started again
+from the save, and a save is matched to
 its global route by the checksum that leads its origin file. The stamps
 of the stages up to global route were renewed by hand after the settings
 gained the fixed core and the rounds, which no stage up to global route
