@@ -89,6 +89,7 @@ $(foreach stage,$(XFB_STAGES),$(eval $(call XFB_STAMP,$(stage)): flow/$(stage).t
 $(foreach stage,cts cts_repair global_route detail_route eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_CTS_SETTINGS)))
 $(foreach stage,cts_repair global_route detail_route eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_ROUTE_SETTINGS)))
 $(call XFB_STAMP,cts): flow/icg_split.tcl
+$(call XFB_STAMP,detail_route) $(call XFB_STAMP,eco): flow/route_access.tcl
 $(XFB_BUILD)/stamps/gds.sha: flow.mk
 
 synth: $(XFB_BUILD)/synth.v
@@ -118,9 +119,16 @@ xfb_previous_detail_route := global_route.odb
 xfb_previous_eco          := detail_route.odb
 xfb_previous_final        := eco.odb
 
+# The detailed router allocates from many threads at once; with the C
+# library's allocator it held about 63 GB on six threads in run 17. It runs
+# with jemalloc (Debian package libjemalloc2) where that is installed.
+XFB_JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/libjemalloc.so.2))
+xfb_env_detail_route := $(if $(XFB_JEMALLOC),LD_PRELOAD=$(XFB_JEMALLOC))
+xfb_env_eco          := $(xfb_env_detail_route)
+
 define xfb_stage_rule
 $(call XFB_ODB,$(1)): $(XFB_BUILD)/$(xfb_previous_$(1)) $(call XFB_STAMP,$(1))
-	$$(call xfb_openroad,$(1))
+	$$(call xfb_openroad,$(1),,$$(xfb_env_$(1)))
 $(1): $(call XFB_ODB,$(1))
 endef
 $(foreach stage,$(XFB_STAGES),$(eval $(call xfb_stage_rule,$(stage))))

@@ -2,6 +2,7 @@
 # eco.tcl : repair on the routed database from its own extraction
 # ----------------------------------------------------------------------------
 source flow/common.tcl
+source flow/route_access.tcl
 
 xfb_open detail_route 1 1
 set block [ord::get_db_block]
@@ -80,7 +81,8 @@ puts "eco: $added cells added, $changed resized or moved, wires of $destroyed ne
 global_route -end_incremental -congestion_report_file $build/reports/eco.congestion.rpt
 
 # Route what the repairs changed
-detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter [lindex $xfb(drt_rounds) end] -verbose 1
+xfb_detailed_route $build/logs/eco.log 3 -output_drc $build/reports/eco.drc.rpt \
+  -droute_end_iter [lindex $xfb(drt_rounds) end] -verbose 1
 check_antennas -report_file $build/reports/eco.antenna.txt
 
 xfb_save eco

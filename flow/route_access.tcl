@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# route_access.tcl : detailed routing on a database that already has wires
+# ----------------------------------------------------------------------------
+# On a routed database the router can stop with DRT-1231, a pin without an
+# access point, on nets that the change did not touch (run 17's second round
+# met it on untouched flops). The wires of every net so named are removed and
+# the router runs again; a stop for any other reason, or DRT-1231 again after
+# the last attempt, stays an error.
+#
+# log is the stage's own log file, where the router prints the pins.
+proc xfb_detailed_route {log attempts args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set start [expr {[file exists $log] ? [file size $log] : 0}]
+    if {![catch {detailed_route {*}$args} message]} {
+      return
+    }
+    if {![string match "*DRT-1231*" $message] || $attempt >= $attempts} {
+      error "detailed routing stopped: $message"
+    }
+    flush stdout
+    if {![file readable $log]} {
+      error "detailed routing stopped on DRT-1231 and its log $log cannot be read"
+    }
+    set handle [open $log]
+    seek $handle $start
+    set text [read $handle]
+    close $handle
+    set nets [dict create]
+    foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      # The router writes the pin as instance/terminal, with the database's
+      # escaped brackets
+      set cut  [string last / $pin]
+      set name [string range $pin 0 [expr {$cut - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, whose instance is not in the database"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin, which has no net"
+      }
+      set net [$iterm getNet]
+      dict set nets [$net getName] $net
+    }
+    if {[dict size $nets] == 0} {
+      error "detailed routing stopped on DRT-1231 but no pin was read from $log"
+    }
+    set removed 0
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+      }
+    }
+    puts "route_access: attempt $attempt stopped on DRT-1231 at [dict size $nets] nets; wires of $removed removed, routing again"
+  }
+}
