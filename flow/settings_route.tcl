@@ -34,10 +34,11 @@ set xfb(grt_setup_margin)  0
 set xfb(grt_hold_margin)   10
 set xfb(antenna_iterations) 3
 # Last iteration of each round of detailed routing, which saves after each.
-# Each call of the router starts again on the first iterations' schedule,
-# whose first rounds reroute widely, so a save is kept only after the first
-# iteration (about 40 minutes on eight threads in run 17) and at the end.
-set xfb(drt_rounds)        {0 64}
+# One round: a second call of the router on run 17's first iteration (108,293
+# violations) found its pin access again (15 minutes), spent about half an
+# hour in a pass over the unchanged wires, and found no access point for pins
+# under the first iteration's shorts (DRT-1231), twice.
+set xfb(drt_rounds)        {64}
 
 # Repair on the routed database, from its own extraction
 set xfb(eco_setup_iterations) 50
