@@ -90,6 +90,7 @@ $(foreach stage,cts cts_repair global_route detail_route eco final,$(eval $(call
 $(foreach stage,cts_repair global_route detail_route eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_ROUTE_SETTINGS)))
 $(call XFB_STAMP,cts): flow/icg_split.tcl
 $(call XFB_STAMP,detail_route) $(call XFB_STAMP,eco): flow/route_access.tcl
+$(call XFB_STAMP,eco): flow/eco_extract.tcl
 $(XFB_BUILD)/stamps/gds.sha: flow.mk
 
 synth: $(XFB_BUILD)/synth.v

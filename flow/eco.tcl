@@ -8,9 +8,11 @@ xfb_open detail_route 1 1
 set block [ord::get_db_block]
 
 # Routed parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $xfb(rcx_rules)
-write_spef $build/eco.spef
+# Extraction rewrites the wires of the database that it reads, and the router
+# then finds nets broken (DRT-0206, on a routed test design). It runs in a
+# process of its own.
+exec openroad -no_init -no_splash -exit -threads $::env(XFB_THREADS) flow/eco_extract.tcl \
+  > $build/logs/eco_extract.log 2>@1
 read_spef -corner slow $build/eco.spef
 read_spef -corner fast $build/eco.spef
 xfb_report_timing eco_before
@@ -27,8 +29,10 @@ foreach inst [$block getInsts] {
 # margin of the repair after the tree.
 global_route -start_incremental
 repair_design -slew_margin $xfb(route_slew_margin) -cap_margin $xfb(route_cap_margin)
+# On a routed database the buffering and cloning moves stop on RSZ-0074 (no
+# tree from the global routes), so setup is repaired by sizing and swaps.
 repair_timing -setup -setup_margin $xfb(grt_setup_margin) -repair_tns 0 \
-  -max_iterations $xfb(eco_setup_iterations)
+  -max_iterations $xfb(eco_setup_iterations) -sequence sizeup,swap
 repair_timing -hold -hold_margin $xfb(grt_hold_margin) -max_buffer_percent $xfb(eco_hold_buffer_percent)
 
 # Legalize only what the repairs added or resized
@@ -42,7 +46,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# Where a new cell finds no gap among the locked ones (DPL-0036), every cell
+# is freed; the wires of whatever moved are removed below.
+if {[catch {detailed_placement} message]} {
+  puts "eco: legalization among locked cells failed ($message), legalizing with every cell free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
