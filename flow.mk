@@ -118,7 +118,10 @@ xfb_previous_cts_repair   := cts.odb
 xfb_previous_global_route := cts_repair.odb
 xfb_previous_detail_route := global_route.odb
 xfb_previous_eco          := detail_route.odb
-xfb_previous_final        := eco.odb
+# XFB_ECO=0 takes the routed database to fill and GDS without the ECO, for a
+# sign-off run while the ECO's own routing is still to come
+XFB_ECO                   ?= 1
+xfb_previous_final        := $(if $(filter 0,$(XFB_ECO)),detail_route.odb,eco.odb)
 
 # The detailed router allocates from many threads at once; with the C
 # library's allocator it held about 63 GB on six threads in run 17. It runs
@@ -126,6 +129,7 @@ xfb_previous_final        := eco.odb
 XFB_JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/libjemalloc.so.2))
 xfb_env_detail_route := $(if $(XFB_JEMALLOC),LD_PRELOAD=$(XFB_JEMALLOC))
 xfb_env_eco          := $(xfb_env_detail_route)
+xfb_env_final        := XFB_FINAL_FROM=$(basename $(xfb_previous_final))
 
 define xfb_stage_rule
 $(call XFB_ODB,$(1)): $(XFB_BUILD)/$(xfb_previous_$(1)) $(call XFB_STAMP,$(1))

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/common.tcl
 
-xfb_open eco 1 1
+xfb_open $::env(XFB_FINAL_FROM) 1 1
 
 # Fill and supplies
 filler_placement $xfb(fill_cells)
