@@ -28,6 +28,10 @@ foreach inst [$block getInsts] {
 # Slew and capacitance first, then the last setup paths, then hold with the
 # margin of the repair after the tree.
 global_route -start_incremental
+# No parasitics are estimated here: the routed nets keep their extraction.
+# The slew repair stacks buffers without end on a driver that cannot meet
+# the target even into one BUFx2 (adder outputs on a routed test design, until
+# memory ran out); this netlist has no adder cells.
 repair_design -slew_margin $xfb(route_slew_margin) -cap_margin $xfb(route_cap_margin)
 # On a routed database the buffering and cloning moves stop on RSZ-0074 (no
 # tree from the global routes), so setup is repaired by sizing and swaps.
