@@ -150,7 +150,8 @@ only:
 # ------------------------------------------------------------------
 # The technology file names its LEFs relative to the DEF's folder, so it is
 # written next to the DEF. The register files have no layout in the kit and
-# stay empty cells in the stream.
+# stay empty cells in the stream. The stream's format follows the file's
+# extension, so the file being written ends in .gds too.
 XFB_CELL_GDS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 gds: $(XFB_BUILD)/final.gds
@@ -160,11 +161,11 @@ $(XFB_BUILD)/final.gds: $(call XFB_ODB,final) $(call XFB_STAMP,gds)
 	  --output $(XFB_BUILD)/klayout.lyt --lef-files $(XFB_TECH_LEF) $(XFB_CELL_LEFS) $(XFB_MACRO_LEFS) \
 	  --reference-dir $(XFB_BUILD) > $(XFB_BUILD)/logs/klayout_tech.log 2>&1
 	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(XFB_TOP) -rd in_def=$(XFB_BUILD)/final.def \
-	  -rd in_files="$(XFB_CELL_GDS)" -rd seal_file="" -rd out_file=$@.new \
+	  -rd in_files="$(XFB_CELL_GDS)" -rd seal_file="" -rd out_file=$(basename $@).new.gds \
 	  -rd tech_file=$(XFB_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(XFB_BUILD)/logs/gds.log 2>&1 || \
 	  { tail -n 30 $(XFB_BUILD)/logs/gds.log; echo "flow: gds failed"; exit 1; }
-	mv $@.new $@
+	mv $(basename $@).new.gds $@
 
 # ------------------------------------------------------------------
 # Hand-off views

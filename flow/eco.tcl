@@ -25,19 +25,21 @@ foreach inst [$block getInsts] {
 }
 
 # Repairs
-# Slew and capacitance first, then the last setup paths, then hold with the
-# margin of the repair after the tree.
+# Setup by sizing, then hold with the margin of the repair after the tree,
+# then slew and capacitance. The timing repairs come first because
+# repair_timing crashed in Search::endpoints after the slew repair's 3,292
+# buffers (run 17).
+# On a routed database the buffering and cloning moves stop on RSZ-0074 (no
+# tree from the global routes), so setup is repaired by sizing and swaps.
 global_route -start_incremental
+repair_timing -setup -setup_margin $xfb(grt_setup_margin) -repair_tns 0 \
+  -max_iterations $xfb(eco_setup_iterations) -sequence sizeup,swap
+repair_timing -hold -hold_margin $xfb(grt_hold_margin) -max_buffer_percent $xfb(eco_hold_buffer_percent)
 # No parasitics are estimated here: the routed nets keep their extraction.
 # The slew repair stacks buffers without end on a driver that cannot meet
 # the target even into one BUFx2 (adder outputs on a routed test design, until
 # memory ran out); this netlist has no adder cells.
 repair_design -slew_margin $xfb(route_slew_margin) -cap_margin $xfb(route_cap_margin)
-# On a routed database the buffering and cloning moves stop on RSZ-0074 (no
-# tree from the global routes), so setup is repaired by sizing and swaps.
-repair_timing -setup -setup_margin $xfb(grt_setup_margin) -repair_tns 0 \
-  -max_iterations $xfb(eco_setup_iterations) -sequence sizeup,swap
-repair_timing -hold -hold_margin $xfb(grt_hold_margin) -max_buffer_percent $xfb(eco_hold_buffer_percent)
 
 # Legalize only what the repairs added or resized
 # Untouched cells are locked, so their wires stay valid.

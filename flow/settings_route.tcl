@@ -45,7 +45,14 @@ set xfb(eco_setup_iterations) 50
 # The ECO is the only repair after the tree, and run 16's global route left
 # hold at -58.3 ps with 13.5 ns of TNS at the ports and the packer.
 set xfb(eco_hold_buffer_percent) 4
-set xfb(fill_cells)        {DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill of every threshold flavour, since a gap takes the implant of the cells
+# beside it (DPL-0050 with the LVT fill alone, run 17)
+set xfb(fill_cells)        {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend xfb(fill_cells) ${cell}_ASAP7_75t_$flavour
+  }
+}
 set xfb(rcx_rules)         $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # ------------------------------------------------------------------
