@@ -63,7 +63,7 @@ export XFB_ABC_LOAD_FF := 3.898
 XFB_SCRIPTS  := flow/common.tcl $(XFB_SETTINGS)
 XFB_SDC      := $(wildcard constraints/*.sdc)
 XFB_STAGES   := floorplan pins macros taps pdn scan_swap global_place scan_stitch repair detail_place \
-                cts cts_repair global_route detail_route eco final
+                cts cts_repair global_route detail_route eco_design eco final
 XFB_ODB       = $(XFB_BUILD)/$(1).odb
 XFB_STAMP     = $(XFB_BUILD)/stamps/$(1).sha
 
@@ -86,11 +86,11 @@ $(XFB_BUILD)/stamps/%.sha: xfb-force
 
 $(XFB_BUILD)/stamps/synth.sha: $(XFB_RTL) flow/synth.tcl flow/synth_report.tcl
 $(foreach stage,$(XFB_STAGES),$(eval $(call XFB_STAMP,$(stage)): flow/$(stage).tcl $(XFB_SCRIPTS) $(XFB_SDC)))
-$(foreach stage,cts cts_repair global_route detail_route eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_CTS_SETTINGS)))
-$(foreach stage,cts_repair global_route detail_route eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_ROUTE_SETTINGS)))
+$(foreach stage,cts cts_repair global_route detail_route eco_design eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_CTS_SETTINGS)))
+$(foreach stage,cts_repair global_route detail_route eco_design eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_ROUTE_SETTINGS)))
 $(call XFB_STAMP,cts): flow/icg_split.tcl
-$(call XFB_STAMP,detail_route) $(call XFB_STAMP,eco): flow/route_access.tcl
-$(call XFB_STAMP,eco): flow/eco_extract.tcl
+$(call XFB_STAMP,detail_route) $(call XFB_STAMP,eco_design) $(call XFB_STAMP,eco): flow/route_access.tcl
+$(call XFB_STAMP,eco_design): flow/eco_extract.tcl
 $(XFB_BUILD)/stamps/gds.sha: flow.mk
 
 synth: $(XFB_BUILD)/synth.v
@@ -117,7 +117,8 @@ xfb_previous_cts          := detail_place.odb
 xfb_previous_cts_repair   := cts.odb
 xfb_previous_global_route := cts_repair.odb
 xfb_previous_detail_route := global_route.odb
-xfb_previous_eco          := detail_route.odb
+xfb_previous_eco_design   := detail_route.odb
+xfb_previous_eco          := eco_design.odb
 # XFB_ECO=0 takes the routed database to fill and GDS without the ECO, for a
 # sign-off run while the ECO's own routing is still to come
 XFB_ECO                   ?= 1
@@ -128,6 +129,7 @@ xfb_previous_final        := $(if $(filter 0,$(XFB_ECO)),detail_route.odb,eco.od
 # with jemalloc (Debian package libjemalloc2) where that is installed.
 XFB_JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /usr/lib/libjemalloc.so.2))
 xfb_env_detail_route := $(if $(XFB_JEMALLOC),LD_PRELOAD=$(XFB_JEMALLOC))
+xfb_env_eco_design   := $(xfb_env_detail_route)
 xfb_env_eco          := $(xfb_env_detail_route)
 xfb_env_final        := XFB_FINAL_FROM=$(basename $(xfb_previous_final))
 

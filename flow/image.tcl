@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" :
                   [string match TAP* $name] ? "tap" :
+                  [string match FILLER* $name] || [string match DECAP* $name] ? "fill" :
                   [string match SDF* $name] ? "flop" :
                   [string match ICG* $name] ? "gate" :
                   [string match BUF* $name] ? "buffer" : "logic"}]

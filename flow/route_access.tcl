@@ -60,3 +60,73 @@ proc xfb_detailed_route {log attempts args} {
     puts "route_access: attempt $attempt stopped on DRT-1231 at [dict size $nets] nets; wires of $removed removed, routing again"
   }
 }
+
+# Cells of the routed database, by name, with master and location
+proc xfb_cells_as_routed {} {
+  set routed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $routed
+}
+
+# Legalizes what a repair added or resized, removes the wires of every net
+# whose cells changed, and routes those nets globally. Untouched cells are
+# locked, so their wires stay valid.
+proc xfb_legalize_changes {routed stage} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  # Where a new cell finds no gap among the locked ones (DPL-0036), every
+  # cell is freed; the wires of whatever moved are removed below.
+  if {[catch {detailed_placement} message]} {
+    puts "$stage: legalization among locked cells failed ($message), legalizing with every cell free"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched [dict create]
+  set added 0
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name]} {
+      if {[dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+      }
+      incr changed
+    } else {
+      incr added
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "$stage: $added cells added, $changed resized or moved, wires of $destroyed nets removed"
+  global_route -end_incremental -congestion_report_file $::build/reports/$stage.congestion.rpt
+}

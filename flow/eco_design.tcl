@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# eco_design.tcl : slew and capacitance repair on the routed database
+# ----------------------------------------------------------------------------
+source flow/common.tcl
+source flow/route_access.tcl
+
+xfb_open detail_route 1 1
+
+# Routed parasitics
+# Extraction rewrites the wires of the database that it reads, and the router
+# then finds nets broken (DRT-0206, on a routed test design). It runs in a
+# process of its own.
+exec openroad -no_init -no_splash -exit -threads $::env(XFB_THREADS) flow/eco_extract.tcl \
+  > $build/logs/eco_extract.log 2>@1
+read_spef -corner slow $build/eco.spef
+read_spef -corner fast $build/eco.spef
+xfb_report_timing eco_before
+report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_before.electrical.txt
+
+# Slew and capacitance
+# This repair runs in a session of its own. After it, repair_timing crashed in
+# Search::endpoints (run 17), and after repair_timing it stopped on RSZ-0074,
+# a net that the hold repair had changed without a global route.
+# No parasitics are estimated here: the routed nets keep their extraction.
+# The slew repair stacks buffers without end on a driver that cannot meet
+# the target even into one BUFx2 (adder outputs on a routed test design, until
+# memory ran out); this netlist has no adder cells.
+set routed [xfb_cells_as_routed]
+global_route -start_incremental
+repair_design -slew_margin $xfb(route_slew_margin) -cap_margin $xfb(route_cap_margin)
+xfb_legalize_changes $routed eco_design
+
+xfb_save eco_design
