@@ -10,8 +10,8 @@ Table 1 lists the runs that decided something. Slack is at SS for setup and
 FF for hold, with 5% OCV and the specification's uncertainty, and with ideal
 clocks up to detailed placement and the built tree after it. Overflow is the
 global placement estimate, or the global router's where a run reached it.
-No run had finished detailed routing when this table was last written, so
-there is no DRC count yet.
+Run 17 is the first routed run; its DRC count is sign-off's, on the windows
+that its deck ran.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -167,15 +167,15 @@ there is no DRC count yet.
      - as run 15
      - ``12-route.rst``
    * - 17
-     - f91eb4d (frozen), flow of c929f12
-     - detailed routing, saved after its first iteration
-     - -66.7 at global route, before repair
-     - -2.8
-     - -55.9
+     - f91eb4d (frozen), flow of c929f12 to global route, 40fd46f to detailed route
+     - detailed routing, fill, GDS and a whole sign-off run, without the ECO
+     - -157.8 routed (-66.7 at global route)
+     - -41.2
+     - -56.2
      - 0 after 9 extra iterations
-     - 108,293 router violations after the first iteration (no DRC run)
+     - router 0 after 33 iterations; sign-off 137 markers in 2 rules (131 of 651 windows)
      - 185,888 cells at placement
-     - ``12-route.rst``
+     - ``12-route.rst``, ``13-routed.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

@@ -72,12 +72,6 @@ modes  = ["func"]
 reason = "each reset pin enters its domains through two-flop synchronizers"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "in scan mode the tester drives both resets directly past their synchronizers"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_node.req_q", "u_regs.reg_ack_q", "u_rst_sync.stage2"]
 reason = "request and acknowledge levels of the four-phase register handshake, and the clk domain's reset state for the ring node"

@@ -9,48 +9,64 @@ the L2 through a 512-bit AXI4 write master, with eight 64x64 register files as
 the line queue. Configuration arrives over a 100 MHz register ring. The block
 is hardened flat in ASAP7 at 937.5 ps (1.0667 GHz) at SS, 0.63 V, 100 C.
 
-![Placement at detailed placement](runs/xfb_place.png)
+![Run 17 routed](runs/xfb_route.png)
 
-The picture is the detailed placement of run 17, the frozen RTL
+The picture is run 17 after detailed routing and fill, the frozen RTL
 (`runs/index.rst`): the fourteen store macros stand as one facing pair at
-the west and the line queue pair at the east, each column with gaps between
-its macros, and the packer fills the centre. Flops are blue, logic green,
-buffers orange and clock gates red.
+the west and the line queue pair at the east, and the packer fills the
+centre. Flops are blue, logic green, buffers orange and clock gates red;
+fill is left out.
 
 ## Status
 
 The block is **not signed off**. Its RTL is **frozen** at commit f91eb4d,
 with the outline in Table 11 of the specification: die 205.740 x 308.610 um
 (63,493 um2), core 203.580 x 305.370 um, at 48.00% (run 17). Later RTL
-changes need a reason from a report, a review case or a failing test. Run 17
-took the frozen RTL through the tree and a global route without overflow.
-Its detailed routing needs about 63 GB of memory on six threads and 86 GB
-on eight, more than this machine's 47 GB, and ran on swap. Its first attempt finished one iteration (108,293
-violations) without a save. Started again in rounds, it saved its database
-after the first iteration (`build/xfb/detail_route.partial.odb`, 108,293
-violations), from which a later run goes on. A second round stopped on
-pins without an access point, and the route was started again from the
-save, with a pin access for every round; it had not ended when this commit
-was made. So there is still no routed database, GDS or whole sign-off run,
-and every layout, decks and netlist check stays in `signoff/pending`. Figures name their run
-(`runs/index.rst`); runs 16 and 17 use the flow of commit c929f12, run 16
-on the RTL of commit c94f771.
+changes need a reason from a report, a review case or a failing test.
+
+Run 17 is routed: detailed routing of the flow of commit 40fd46f ended with
+no violations after 33 iterations (3 h 36 min on eight threads, 2,137,843
+um of wire). Fill, GDS, the hand-off views and the first whole sign-off run
+were made from that route without the repair on the routed database
+(`XFB_ECO=0`), because the ECO stage met three tool faults on its first
+runs and had not finished routing its changes at this commit
+(`runs/13-routed.rst`). The sign-off results below come from that run, as
+far as it had come at this commit (`build/signoff/run17`, signoff 1.6d).
+Figures name their run (`runs/index.rst`); runs 16 and 17 use the flow of
+commit c929f12 up to global route, run 16 on the RTL of commit c94f771.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -2.3 ps, TNS -17.4 ps after detailed placement, ideal clocks (met) | run 17 |
-| Hold at FF | 5 ps uncertainty | WNS -9.4 ps after detailed placement, before hold repair | run 17 |
-| Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 165,906 cells and 38,079 flops at synthesis; `signoff --only size` passes (165,910) | run 17 |
+| Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 165,906 cells and 38,079 flops at synthesis; `signoff` size passes | run 17 |
 | Outline | 1.5:1 tall, 48% at the floorplan | die 205.740 x 308.610 um, core 203.580 x 305.370 um, 48.00%, fixed at the freeze | run 17 |
-| Setup after the tree | as placed timing, propagated clocks | WNS -10.0 ps, TNS -0.45 ns at SS with placement parasitics, on `u_axi_wr.w_data_q`; no gate enable misses (-53.8 ps on the K1 gate in run 15) | run 17 |
-| Hold after the tree | 5 ps uncertainty at FF | WNS -49.9 ps after 12,604 hold buffers, at the ports' input registers (not met) | run 17 |
-| Global route | no overflow before detailed routing | 0 after 9 extra iterations, 2,540,015 um, 37.7% of the tracks; setup -66.7 ps and hold -55.9 ps on its parasitics, before repair | run 17 |
+| Detailed routing | no violations | 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation | run 17 |
+| Setup, routed | 937.5 ps at SS | WNS -157.8 ps, TNS -41.2 ns before the ECO (flow's extraction); the ECO's sizing reached -71.0 ps before it stopped (not met) | run 17 |
+| Hold, routed | 5 ps uncertainty at FF | WNS -53.3 ps, 976 endpoints before the ECO; the ECO's hold repair reached +5.0 ps with 20 buffers before it stopped (not met) | run 17 |
+| Slew, routed | 150 ps | 1,838 pins over, worst 406.6 ps before the ECO, whose slew repair inserted 3,292 buffers (not met) | run 17 |
+| Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps | at SS 392.4 ps, 111.4 ps and 176.5 ps at `clkbuf_leaf_129_clk/A`; skew and slew over at every corner (not met) | run 17 |
+| SLVT share | at most 28% of cells | 18.22% of 204,832 | run 17 |
+| Hold buffers | under 10% of cell area | 2.89% (12,604 buffers) before the ECO | run 17 |
+| B0 trial | B0's changes within 2% of instances | 1,886 hold endpoints at 10 ps and 20,269 pins over 110 ps before the ECO: 22,155 cells against 4,097 (not met; to be counted after the ECO) | run 17 |
 | Sustained rate | 0.98 lines a cycle (`bench_lines_per_cycle`) | 1.000 in the workload run | CI at c929f12 |
 | Latency | 12 cycles ingress to line queue | 11 cycles in every judged line (13 edges from E(s) to W valid); 14 to the queue when one record finishes four lines, measured as 16 edges to W valid by the bench run `lines` (not met) | bench at 09be76d |
 | Copy wait | the pointer's record waits at most two cycles (specification 3.2) | 2 cycles in the bench run `errors` (judged); the cycle model's `cycle_pointer_copy` passes | bench at 09be76d; `make model` at 61e4464 |
-| Coverage | 90% of lines and branches | 100% of 1,240 lines and 100% of 402 branches, one exclusion with its reason; in CI | `signoff --only bench,coverage` at 09be76d |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 on the frozen RTL | `signoff --only mutants` at 09be76d |
-| Ports and constraints | locked limits, both modes | `signoff run --early` PARTIAL: placement, sdc, constrained and exceptions pass | CI at c929f12 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one exclusion with its reason; in CI | sign-off run of run 17 |
+| Mutants | 85% of 30, 70% of 20 in control | passes | sign-off run of run 17 |
+
+The whole sign-off run on run 17 without the ECO gave these results. A
+check marked "row stale" failed only because its pending row no
+longer had a miss under it; those rows are removed at this commit.
+
+| Checks | Result |
+|---|---|
+| lock, size, design, bench, coverage, mutants | pass |
+| antenna, structure, equiv, placement, gatesim, rtl, grid, macros, parasitics, corners, power, lvs | pass (row stale); equivalence compares with scan disabled, LVS traces metal to the cells' pins since the kit has no LVS deck |
+| crossings | the entry for the resets in shift mode matched nothing, since shift mode is not searched; removed, and `signoff run --only crossings` then passes but for its stale row |
+| drc | open: 117 markers of M6.W.2 and 20 of V7.M7.EN.1 at the supply straps' via stacks, on 131 of 651 windows |
+| electrical | open: 1,832 pins over 150 ps at SS |
+| slack | open: setup -157.8 ps at SS; hold -56.2 ps at FF, -29.5 ps at SS on scan paths |
+| ir, routing, clocks, goals, sdc, constrained, exceptions, levels, faults, record | still running at this commit |
 
 RETIRE_WIDTH is 2, which the throughput needs; INGRESS_DEPTH is 5 from the
 sizing model. The planned size was corrected from the first synthesis: the
@@ -62,51 +78,54 @@ timing across a hierarchy does not apply.
 
 - RTL freeze with the outline (above), after the changes that the runs and
   models called for: the K1 and K2 gate enables come from flops (review
-  case 21; setup after the tree from -53.8 to -10.0 ps, runs 15 and 17),
-  and a copy never keeps the pointer's record out of its bank (review case
-  19; the cycle model passes its two-cycle bound and the bench judges it).
+  case 21) and a copy never keeps the pointer's record out of its bank
+  (review case 19).
 - Placed timing at SS within the entry bar, and the cells within the
   sign-off ceiling (run 17).
-- Global route without overflow, with the adjustment set by layer from run
-  14's congestion map (runs 16 and 17).
-- Coverage of 100% of lines and branches and 30 of 30 and 20 of 20 mutants,
-  both run in CI. The bench's latency and copy-wait checks, the scan shift
-  simulation, the SLVT and hold-buffer checks, the four-state check and the
-  view check each fail once on a bad input.
+- Global route without overflow (runs 16 and 17) and detailed routing
+  without violations (run 17), with GDS and hand-off views whose check
+  passes.
+- Scan: sixteen chains, each shifted through the routed netlist by the own
+  simulation, which rejects a broken chain.
+- Coverage of 100% of lines and branches and the mutant bars, both run in
+  CI. The bench's latency and copy-wait checks, the scan shift simulation,
+  the SLVT and hold-buffer checks, the four-state check and the view check
+  each fail once on a bad input.
 
 ### Open
 
+- Repair on the routed database (`flow/eco_design.tcl`, `flow/eco.tcl`).
+  Its first runs met three tool faults: extraction in the ECO's session
+  broke wires (now in a process of its own), repair_timing crashed after
+  the slew repair's buffers, and the slew repair stopped on RSZ-0074 after
+  the hold repair. The two repairs now run in separate sessions, and that
+  split had not reached its detailed routing at this commit. Until it
+  does, setup, hold and slew stand at the routed figures above.
+- DRC: the supply grid's via stacks from the M6 straps to the M8 straps
+  leave M6 shapes 1.536 um tall (M6.W.2 allows 640 nm) and V7 cuts without
+  their M7 enclosure (V7.M7.EN.1). The grid's connection has to change,
+  which needs a new place and route.
+- Clock tree: after routing, skew and the slew at the tree's pins are over
+  their limits at every corner, and insertion at SS. The ECO leaves clock
+  nets alone, so the tree has to be built again with shorter leaf wires,
+  followed by a new detailed route (about 3.6 hours).
 - Hold at the ports' input registers: the registers of the south-west
   ports hang on tree branches whose last wire is long, so at FF they are
   clocked up to 80 ps after the mean arrival that the port budgets count
-  from (-49.9 ps after the tree's repair, run 17). Two tree variants that
-  shorten those wires were tried and not kept (`runs/12-route.rst`).
+  from. Two tree variants that shorten those wires were tried and not kept
+  (`runs/12-route.rst`).
 - Latency (review case 20): the stages added for timing (W2, P2, K4) put the
   worst case at 14 cycles from ingress to the line queue, two over the
   requirement, when one record finishes a line in four buffers.
-- Global route no longer repairs: with its parasitics, every inserted buffer
-  rerouted the block, and run 16 stalled there. All repair after the tree
-  is done on the routed database from its extraction (`flow/eco.tcl`),
-  which has therefore not run yet.
-- Detailed routing: the router holds 63 to 86 GB for this block (run 17),
-  and its early iterations take about an hour each on six threads with part
-  of that in swap, so a route does not end within one working session.
-  The stage now saves after its first iteration, after three more and at
-  the end, and a later run goes on from the last save. Until a routed
-  database exists, the ECO stage, fill, GDS, the hand-off views on it, the
-  own clock, scan, SLVT and hold-buffer checks on it, the B0 trial on it and
-  the whole sign-off run in both modes have not run. A B0 trial on run 11's
-  repaired tree (placement parasitics) counted 15,107 pins over 110 ps and
-  1,095 hold endpoints against a budget of 3,867 changed instances, so A0's
-  repair after the tree targets 110 ps of slew and 10 ps of hold margin
-  (`flow/settings_route.tcl`); that count is to be taken again on the
-  routed database.
+- The B0 trial is over its change budget on the database without the ECO,
+  and is to be taken again after it.
 
 ## Use
 
 Tools: the `signoff` command (the project's sign-off, required), Yosys with
 read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for
-`make model` only) and the ASAP7 platform in `$FLOW_HOME`.
+`make model` only), jemalloc (for detailed routing, optional) and the ASAP7
+platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
@@ -118,9 +137,12 @@ read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for
 | `bash tests/bench.sh` | the twelve bench runs in Verilator, outside sign-off |
 
 A stage of the flow runs again when the content of its script, the settings
-or the constraints changes, not their dates. Detailed routing needs 63 to
-86 GB of memory and swap (run 17), against 7.4 GB for the global route (run
-16). `make only STAGE=name` runs one stage on the database already there.
+or the constraints changes, not their dates. Detailed routing runs with
+jemalloc (Debian package libjemalloc2) where it is installed, and then
+peaked at 47.8 GB on eight threads (run 17); with the C library's allocator
+it held 63 GB or more, so a machine with less memory needs swap.
+`make only STAGE=name` runs one stage on the database already there, and
+`XFB_ECO=0` takes the route to fill and GDS without the ECO.
 
 `.ci/run` installs what it uses and calls `make ci`.
 
