@@ -98,8 +98,10 @@ timing across a hierarchy does not apply.
   Its first runs met three tool faults: extraction in the ECO's session
   broke wires (now in a process of its own), repair_timing crashed after
   the slew repair's buffers, and the slew repair stopped on RSZ-0074 after
-  the hold repair. The two repairs now run in separate sessions, and that
-  split had not reached its detailed routing at this commit. Until it
+  the hold repair. The two repairs now run in separate sessions. The first
+  (slew repair, 3,292 buffers) was still in its incremental global route
+  after an hour at this commit, so the split has not reached its detailed
+  routing. Until it
   does, setup, hold and slew stand at the routed figures above.
 - DRC: the supply grid's via stacks from the M6 straps to the M8 straps
   leave M6 shapes 1.536 um tall (M6.W.2 allows 640 nm) and V7 cuts without
