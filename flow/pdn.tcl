@@ -34,8 +34,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The kit's default via arrays break the deck's cut spacing above M6
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $xfb(pdn,v6_pitch) $xfb(pdn,v6_pitch)]
+# The kit's default via arrays break the deck's cut spacing above M6. The M6
+# and M7 pads of a stack follow its cut array, and with a row of cuts across
+# the whole M8 strap the M6 pad is 1.536 um tall, over the deck's 640 nm limit
+# across M6. Seven rows at the 78 nm pitch keep it at 522 nm.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $xfb(pdn,v6_pitch) $xfb(pdn,v6_pitch)] \
+  -max_rows $xfb(pdn,stack_rows)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $xfb(pdn,v8_pitch) $xfb(pdn,v8_pitch)]
 
 # ------------------------------------------------------------------

@@ -82,6 +82,7 @@ set xfb(pdn,m9)            {width 1.600 spacing 1.600 pitch 21.60 offset 5.40}
 set xfb(pdn,macro_m5)      {width 0.120 spacing 0.072 pitch 2.160 offset 0.50}
 set xfb(pdn,v6_pitch)      0.078
 set xfb(pdn,v8_pitch)      0.114
+set xfb(pdn,stack_rows)    7
 
 # ------------------------------------------------------------------
 # Taps
