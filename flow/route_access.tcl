@@ -70,18 +70,73 @@ proc xfb_cells_as_routed {} {
   return $routed
 }
 
+# The drawn footprint of a master: size, and every pin and obstruction shape
+# on a routing or cut layer. Threshold flavours of one cell share it, so a threshold swap
+# leaves the cell's wires valid.
+proc xfb_footprint {master} {
+  global xfb_footprints
+  set name [$master getName]
+  if {[info exists xfb_footprints($name)]} {
+    return $xfb_footprints($name)
+  }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [list [$mterm getName] [lsort $boxes]]
+  }
+  # Implant layers mark the flavour and are no obstruction to a wire
+  set boxes {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} {
+      continue
+    }
+    lappend boxes [list [expr {$layer eq "NULL" ? "-" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend shapes [lsort $boxes]
+  set xfb_footprints($name) $shapes
+  return $shapes
+}
+
+# True where a cell has its routed location and a master of the same
+# footprint as the routed one: its wires stay valid.
+proc xfb_same_as_routed {routed inst} {
+  set name [$inst getName]
+  if {![dict exists $routed $name]} {
+    return 0
+  }
+  lassign [dict get $routed $name] master location
+  if {$location ne [$inst getLocation]} {
+    return 0
+  }
+  set now [$inst getMaster]
+  if {$master eq [$now getName]} {
+    return 1
+  }
+  set before [[ord::get_db] findMaster $master]
+  return [expr {$before ne "NULL" && [xfb_footprint $before] eq [xfb_footprint $now]}]
+}
+
 # Legalizes what a repair added or resized, removes the wires of every net
-# whose cells changed, and routes those nets globally. Untouched cells are
+# whose cells changed, and routes those nets globally. Untouched cells, and
+# cells swapped to a master of the same footprint (threshold swaps), are
 # locked, so their wires stay valid.
 proc xfb_legalize_changes {routed stage} {
   set block [ord::get_db_block]
   set locked {}
+  set swapped 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[xfb_same_as_routed $routed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+      if {[lindex [dict get $routed [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+        incr swapped
+      }
     }
   }
   # Where a new cell finds no gap among the locked ones (DPL-0036), every
@@ -105,7 +160,7 @@ proc xfb_legalize_changes {routed stage} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $routed $name]} {
-      if {[dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      if {[xfb_same_as_routed $routed $inst]} {
         continue
       }
       incr changed
@@ -127,6 +182,6 @@ proc xfb_legalize_changes {routed stage} {
       incr destroyed
     }
   }
-  puts "$stage: $added cells added, $changed resized or moved, wires of $destroyed nets removed"
+  puts "$stage: $added cells added, $changed resized or moved, $swapped swapped in place to a master of the same footprint, wires of $destroyed nets removed"
   global_route -end_incremental -congestion_report_file $::build/reports/$stage.congestion.rpt
 }
