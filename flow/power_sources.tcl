@@ -30,7 +30,8 @@ foreach name {VDD VSS} {
   set last -1e9
   foreach strap $straps {
     lassign $strap x low high
-    if {$x - $last < $pitch} {
+    # Strap centres are sums of decimal pitches, so compare with a tolerance
+    if {$x - $last < $pitch - 0.001} {
       continue
     }
     set last $x
