@@ -20,8 +20,9 @@ proc xfb_stripe {grid layer key args} {
 # ------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------
-# M5 and M6 straps are sparse enough to leave those layers to signals. The M8
-# and M9 mesh carries the current, and its M9 straps are the block's pins.
+# M8 and M9 carry no signals, so their straps are at the deck's 2 um maximum
+# width with the 1 um wide-metal spacing. The top feeds only every sixth M9
+# strap of a net, and this mesh spreads each bump's current to the M5 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -45,12 +46,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $xfb(pdn,v8_pitch) $
 # ------------------------------------------------------------------
 # Macro grid
 # ------------------------------------------------------------------
-# M5 straps cross each register file and join its M4 supply bars
+# M5 straps cross each register file and join its M4 supply bars. They drop
+# straight to M8 as well, because the M6 straps cross a macro only three times.
 define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
   -orient {R0 MY} -halo {0 0 0 0} -voltage_domains CORE
 xfb_stripe macros M5 macro_m5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch [list $xfb(pdn,v6_pitch) $xfb(pdn,v6_pitch)] \
+  -max_rows $xfb(pdn,stack_rows)
 
 pdngen
 

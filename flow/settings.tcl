@@ -75,10 +75,11 @@ set xfb(row_min_width)     14.0
 # ------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------
-set xfb(pdn,m5)            {width 0.120 spacing 0.072 pitch 10.80 offset 2.70}
+set xfb(pdn,m5)            {width 0.120 spacing 0.072 pitch 5.400 offset 2.70}
 set xfb(pdn,m6)            {width 0.288 spacing 0.096 pitch 10.80 offset 2.70}
-set xfb(pdn,m8)            {width 1.600 spacing 1.600 pitch 21.60 offset 5.40}
-set xfb(pdn,m9)            {width 1.600 spacing 1.600 pitch 21.60 offset 5.40}
+set xfb(pdn,m8)            {width 2.000 spacing 1.000 pitch 6.000 offset 5.40}
+# M9 pitch is a sixth of the bump pitch, so the top's bumps stay on the straps
+set xfb(pdn,m9)            {width 2.000 spacing 1.200 pitch 7.200 offset 5.40}
 set xfb(pdn,macro_m5)      {width 0.120 spacing 0.072 pitch 2.160 offset 0.50}
 set xfb(pdn,v6_pitch)      0.078
 set xfb(pdn,v8_pitch)      0.114

@@ -58,6 +58,6 @@ set xfb(rcx_rules)         $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # ------------------------------------------------------------------
 # Supply feed
 # ------------------------------------------------------------------
-# The top's bumps, one a rail every 43.2 um, which is two M9 strap pitches
+# The top's bumps, one a rail every 43.2 um, which is six M9 strap pitches
 set xfb(bump_layer)        M9
 set xfb(bump_pitch)        43.2
