@@ -589,13 +589,18 @@ simulation runs through every chain.
 8 Power
 =======
 
-The grid has M1 rails, M5 and M6 straps shared with signals, and a mesh on
-M8 and M9 whose M9 straps are the block's supply pins. M5 straps cross each
-macro and join its M4 supply pins.
+The grid has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every
+10.8 um shared with signals, and a mesh of 2 um straps on M8 (6.0 um pitch)
+and M9 (7.2 um pitch), which carry no signals. The M9 straps are the block's
+supply pins. M5 straps cross each macro, join its M4 supply pins and are
+stacked up to M8. The stacks from M5 to M8 have at most seven rows of cuts,
+which keeps their M6 pads within the 640 nm that the kit allows across M6.
 
 Static IR drop must stay within 3% of the supply on each rail at the
 sustained workload's power, with 2.5 mW for each macro. The 22 macros give
-55 mW, and the logic is expected to add about as much. The drop is judged
+55 mW. The logic was expected to add about as much, but the sign-off's
+power analysis of run 17 gives 283 mW for the whole block at the workload's
+activity, and the grid is sized for that figure. The drop is judged
 at the typical corner, at the kit's nominal 0.7 V, so the limit is 21 mV.
 The SS timing corner is characterized at 0.63 V, and the static drop is not
 subtracted from it. The block is one level, so the whole 3% is its own, and

@@ -175,7 +175,17 @@ that its deck ran.
      - 0 after 9 extra iterations
      - router 0 after 33 iterations; sign-off 137 markers in 2 rules (131 of 651 windows)
      - 185,888 cells at placement
-     - ``12-route.rst``, ``13-routed.rst``
+     - ``12-route.rst``, ``13-routed.rst``, ``14-tree-grid.rst``
+   * - 18
+     - f91eb4d (frozen), flow of 96885e6 (new grid and tree)
+     - global route
+     - -117.3 at global route
+     - -5.1
+     - -46.2
+     - 0 after 14 extra iterations
+     - not routed
+     - cell area as reported at global route: 38,707 um2
+     - ``14-tree-grid.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

@@ -24,49 +24,51 @@ with the outline in Table 11 of the specification: die 205.740 x 308.610 um
 (63,493 um2), core 203.580 x 305.370 um, at 48.00% (run 17). Later RTL
 changes need a reason from a report, a review case or a failing test.
 
-Run 17 is routed: detailed routing of the flow of commit 40fd46f ended with
-no violations after 33 iterations (3 h 36 min on eight threads, 2,137,843
-um of wire). Fill, GDS, the hand-off views and the first whole sign-off run
-were made from that route without the repair on the routed database
-(`XFB_ECO=0`), because the ECO stage met three tool faults on its first
-runs and had not finished routing its changes at this commit
-(`runs/13-routed.rst`). The sign-off results below come from that run, as
-far as it had come at this commit (`build/signoff/run17`, signoff 1.6d).
-Figures name their run (`runs/index.rst`); runs 16 and 17 use the flow of
-commit c929f12 up to global route, run 16 on the RTL of commit c94f771.
+Run 17 is routed (flow of commit 40fd46f, no router violations after 33
+iterations), and its fill, GDS and views were made without a repair on the
+routed database. The whole sign-off run on it (`build/signoff/run17b`,
+signoff 1.6d, configuration of commit 4f83167) ended in 10,091 s with 21
+checks passed and every miss listed in `signoff/pending`. The ECO on run 17
+was stopped in its detailed route, which had 332,482 violations after its
+first iteration and would have taken as long as a new route. Run 18 carries
+a new supply grid and a new clock tree (commits 7885da3 to 96885e6) and is
+taken to global route only (`runs/14-tree-grid.rst`). Figures name their
+run (`runs/index.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -2.3 ps, TNS -17.4 ps after detailed placement, ideal clocks (met) | run 17 |
+| Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -2.3 ps, TNS -17.4 ps after detailed placement, ideal clocks (met); run 18 -4.9 ps | run 17, run 18 |
 | Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 165,906 cells and 38,079 flops at synthesis; `signoff` size passes | run 17 |
 | Outline | 1.5:1 tall, 48% at the floorplan | die 205.740 x 308.610 um, core 203.580 x 305.370 um, 48.00%, fixed at the freeze | run 17 |
 | Detailed routing | no violations | 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation | run 17 |
-| Setup, routed | 937.5 ps at SS | WNS -157.8 ps, TNS -41.2 ns before the ECO (flow's extraction); the ECO's sizing reached -71.0 ps before it stopped (not met) | run 17 |
-| Hold, routed | 5 ps uncertainty at FF | WNS -53.3 ps, 976 endpoints before the ECO; the ECO's hold repair reached +5.0 ps with 20 buffers before it stopped (not met) | run 17 |
-| Slew, routed | 150 ps | 1,838 pins over, worst 406.6 ps before the ECO, whose slew repair inserted 3,292 buffers (not met) | run 17 |
-| Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps | at SS 392.4 ps, 111.4 ps and 176.5 ps at `clkbuf_leaf_129_clk/A`; skew and slew over at every corner (not met) | run 17 |
+| Setup, routed | 937.5 ps at SS | WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 18 at global route -117.3 ps | run17b; run 18 |
+| Hold, routed | 5 ps uncertainty at FF | WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met) | run17b |
+| Slew, routed | 150 ps | 1,832 pins over at SS, worst 406.6 ps (not met) | run17b |
+| Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); run 18 with estimated wires: 335.1 ps, 42.3 ps, 64.3 ps | run 17, run17b; run 18 |
+| Static IR drop | 3% (21 mV) on each rail | 19.26% on VDD, 21.4% on VSS at 283 mW (not met); run 18's grid 2.30% and 2.88% in an own estimate that read about 20% low on the old grid | run17b; own estimate |
+| DRC | no violation | 117 M6.W.2 and 20 V7.M7.EN.1 at the grid's via stacks (not met); run 18's grid alone is clean under the kit's M4-M9 rules | run17b |
 | SLVT share | at most 28% of cells | 18.22% of 204,832 | run 17 |
-| Hold buffers | under 10% of cell area | 2.89% (12,604 buffers) before the ECO | run 17 |
-| B0 trial | B0's changes within 2% of instances | 1,886 hold endpoints at 10 ps and 20,269 pins over 110 ps before the ECO: 22,155 cells against 4,097 (not met; to be counted after the ECO) | run 17 |
-| Sustained rate | 0.98 lines a cycle (`bench_lines_per_cycle`) | 1.000 in the workload run | CI at c929f12 |
+| Hold buffers | under 10% of cell area | 2.89% (12,604 buffers) | run 17 |
+| B0 trial | B0's changes within 2% of instances | 1,886 hold endpoints at 10 ps and 20,269 pins over 110 ps without an ECO: 22,155 cells against 4,097 (not met) | run 17 |
+| Sustained rate | 0.98 lines a cycle (`bench_lines_per_cycle`) | 1.000 in the workload run | run17b |
 | Latency | 12 cycles ingress to line queue | 11 cycles in every judged line (13 edges from E(s) to W valid); 14 to the queue when one record finishes four lines, measured as 16 edges to W valid by the bench run `lines` (not met) | bench at 09be76d |
 | Copy wait | the pointer's record waits at most two cycles (specification 3.2) | 2 cycles in the bench run `errors` (judged); the cycle model's `cycle_pointer_copy` passes | bench at 09be76d; `make model` at 61e4464 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, one exclusion with its reason; in CI | sign-off run of run 17 |
-| Mutants | 85% of 30, 70% of 20 in control | passes | sign-off run of run 17 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one exclusion with its reason; in CI | run17b |
+| Mutants | 85% of 30, 70% of 20 in control | passes | run17b |
 
-The whole sign-off run on run 17 without the ECO gave these results. A
-check marked "row stale" failed only because its pending row no
-longer had a miss under it; those rows are removed at this commit.
+The whole sign-off run on run 17 gave these results.
 
 | Checks | Result |
 |---|---|
-| lock, size, design, bench, coverage, mutants | pass |
-| antenna, structure, equiv, placement, gatesim, rtl, grid, macros, parasitics, corners, power, lvs | pass (row stale); equivalence compares with scan disabled, LVS traces metal to the cells' pins since the kit has no LVS deck |
-| crossings | the entry for the resets in shift mode matched nothing, since shift mode is not searched; removed, and `signoff run --only crossings` then passes but for its stale row |
-| drc | open: 117 markers of M6.W.2 and 20 of V7.M7.EN.1 at the supply straps' via stacks, on 131 of 651 windows |
-| electrical | open: 1,832 pins over 150 ps at SS |
+| lock, size, design, structure, bench, coverage, equiv, crossings, grid, mutants, gatesim, rtl, macros, lvs, placement, power, parasitics, corners, exceptions, constrained, sdc | pass; equivalence compares with scan disabled, LVS traces metal to the cells' pins since the kit has no LVS deck |
+| routing, goals | pass but for their stale pending rows, removed at this commit |
 | slack | open: setup -157.8 ps at SS; hold -56.2 ps at FF, -29.5 ps at SS on scan paths |
-| ir, routing, clocks, goals, sdc, constrained, exceptions, levels, faults, record | still running at this commit |
+| electrical | open: 1,832 pins over 150 ps at SS |
+| clocks | open: clock pin slew at TT 105.2 ps against 60 ps, 494 pins |
+| ir | open: 19.26% on VDD, 21.4% on VSS |
+| drc | open: 137 markers at the grid's via stacks, on 131 of 651 windows |
+| record | open: `runs/signoff.csv` is written by a run with `--record` |
+| frozen, rebuilt, antenna, levels, faults | not applicable: nothing frozen or rebuilt is listed, the kit has no antenna rules, the block is flat, no fault is listed |
 
 RETIRE_WIDTH is 2, which the throughput needs; INGRESS_DEPTH is 5 from the
 sizing model. The planned size was corrected from the first synthesis: the
@@ -81,10 +83,12 @@ timing across a hierarchy does not apply.
   case 21) and a copy never keeps the pointer's record out of its bank
   (review case 19).
 - Placed timing at SS within the entry bar, and the cells within the
-  sign-off ceiling (run 17).
-- Global route without overflow (runs 16 and 17) and detailed routing
+  sign-off ceiling (runs 17 and 18).
+- Global route without overflow (runs 16, 17 and 18) and detailed routing
   without violations (run 17), with GDS and hand-off views whose check
   passes.
+- A whole sign-off run in both modes on the routed run 17, with every miss
+  in `signoff/pending`.
 - Scan: sixteen chains, each shifted through the routed netlist by the own
   simulation, which rejects a broken chain.
 - Coverage of 100% of lines and branches and the mutant bars, both run in
@@ -94,33 +98,33 @@ timing across a hierarchy does not apply.
 
 ### Open
 
-- Repair on the routed database (`flow/eco_design.tcl`, `flow/eco.tcl`).
-  Its first runs met three tool faults: extraction in the ECO's session
-  broke wires (now in a process of its own), repair_timing crashed after
-  the slew repair's buffers, and the slew repair stopped on RSZ-0074 after
-  the hold repair. The two repairs now run in separate sessions. The first
-  (slew repair, 3,292 buffers) was still in its incremental global route
-  after an hour at this commit, so the split has not reached its detailed
-  routing. Until it
-  does, setup, hold and slew stand at the routed figures above.
-- DRC: the supply grid's via stacks from the M6 straps to the M8 straps
-  leave M6 shapes 1.536 um tall (M6.W.2 allows 640 nm) and V7 cuts without
-  their M7 enclosure (V7.M7.EN.1). The grid's connection has to change,
-  which needs a new place and route.
-- Clock tree: after routing, skew and the slew at the tree's pins are over
-  their limits at every corner, and insertion at SS. The ECO leaves clock
-  nets alone, so the tree has to be built again with shorter leaf wires,
-  followed by a new detailed route (about 3.6 hours).
-- Hold at the ports' input registers: the registers of the south-west
-  ports hang on tree branches whose last wire is long, so at FF they are
-  clocked up to 80 ps after the mean arrival that the port budgets count
-  from. Two tree variants that shorten those wires were tried and not kept
-  (`runs/12-route.rst`).
+- Timing closure. Run 17 misses setup, hold and slew when routed, and its
+  repair on the routed database could not be routed in reasonable time: the
+  ECO's detailed route had three times the first-iteration violations of a
+  whole route. Run 18 is at -117.3 ps setup and has about 900 pins over the
+  slew limit at global route, where the flow does not repair. The repair has
+  to move ahead of detailed routing, with wire estimates that match the
+  router, before run 18 or a successor is routed (3.6 hours).
+- Clock tree: run 17's tree misses every limit when routed. Run 18's tree
+  meets them with estimated wires (insertion 335.1 ps at SS, 15 ps under
+  the limit); the routed figure is not known yet.
+- Static IR drop: run 18's grid is sized from an own estimate, which read
+  about 20% below the sign-off on the old grid, so VSS may still be over
+  3%. The supply feed written for sign-off (`signoff/xfb_power.toml`) is
+  still the one from run 17 with the generator's spacing fault (28 points a
+  rail); it is written again from the next routed database.
+- DRC at the grid's via stacks: fixed in run 18's grid, to be confirmed on
+  a routed layout; V7.M7.EN.1 did not appear on the grid alone.
+- Hold at the ports' input registers (south-west ports), which the new
+  tree's shorter last-level nets are meant to fix; not yet routed.
 - Latency (review case 20): the stages added for timing (W2, P2, K4) put the
   worst case at 14 cycles from ingress to the line queue, two over the
   requirement, when one record finishes a line in four buffers.
-- The B0 trial is over its change budget on the database without the ECO,
-  and is to be taken again after it.
+- The B0 trial is over its change budget on run 17 without an ECO, and is
+  to be taken again on a repaired route.
+- A weakness found on a test design: the slew repair stacks buffers without
+  end behind a driver that cannot meet the target into one BUFx2; this
+  netlist has no adder cells, but nothing in the flow guards against it.
 
 ## Use
 
