@@ -92,7 +92,10 @@ sign-off's power analysis gives 283 mW. The rails ran 10.8 um between M5
 straps, and the M8 and M9 mesh was 7% copper fed at single points. The
 supply feed generator also skipped every third bump column, since strap
 centres summed from decimal pitches fell a hair short of the bump pitch
-(28 points a rail instead of 35); it now compares with a tolerance. The
+(28 points a rail instead of 35); it now compares with a tolerance. With
+the feed written again by the fixed generator, the sign-off's drop on run
+17 is 17.86% on VDD and 17.29% on VSS (``signoff run --only ir``,
+``build/signoff/ir17``), so the feed was not the main cause. The
 grid of run 18 has 2 um M8 and M9 straps at 6.0 and 7.2 um pitch (no
 signals use those layers), M5 straps at 5.4 um, and macro straps stacked to
 M8. An own estimate with OpenROAD's power-grid analysis on run 17's routed
@@ -207,3 +210,52 @@ global route and the routed extraction, and the ECO's route cost as much
 as a new route, so run 18 is not routed in detail yet: the repair has to
 move ahead of the detailed route, with wire estimates that match what the
 router builds, before the 3.6 hours of routing are spent.
+
+6 Wire estimates against the route
+==================================
+
+Run 17's netlist was timed three ways on the same placement to see why the
+repair before routing left so much. The placement estimate with the
+platform's wire values (32.3 ohm/um, 0.173 fF/um) gives setup -18.7 ps and
+TNS -1.2 ns with 9 pins over the slew limit, against -157.8 ps, -41.2 ns
+and 1,838 pins from the extraction. Most nets are routed at their Steiner
+length, at 0.18 to 0.20 fF per routed um. The slew misses sit on 515 nets,
+417 of them driven by OA22x2 and OA222x2 cells in the packer, which run
+1.71 times their Steiner length, half of it on M6 and M7, with 2.12 times
+the estimated capacitance.
+
+.. list-table:: Table 5. Run 17 timed with estimated and extracted wires
+   :header-rows: 1
+
+   * - Parasitics
+     - WNS (ps)
+     - TNS (ns)
+     - Pins over 150 ps
+   * - extraction
+     - -157.8
+     - -41.2
+     - 1,838
+   * - placement estimate, 0.173 fF/um
+     - -18.7
+     - -1.2
+     - 9
+   * - placement estimate, 0.219 fF/um
+     - -87.7
+     - -34.3
+     - 10
+   * - global route, platform layer values
+     - -66.7
+     - -2.8
+     - 566
+   * - global route, layer values fitted to the extraction
+     - -93.2
+     - -8.0
+     - 1,012
+
+A capacitance of 0.219 fF/um (the routed capacitance per Steiner um of the
+20 to 50 um nets) brings the estimate's TNS near the routed figure, but no
+single wire value shows the detoured nets without making the rest far too
+pessimistic. The global route does see the detours (routed capacitance 1.14
+times its estimate on those nets with fitted layer values). Neither setting
+has been run through the repair and a route, so they stay out of the flow
+until a run shows their effect.

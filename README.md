@@ -45,7 +45,7 @@ run (`runs/index.rst`).
 | Hold, routed | 5 ps uncertainty at FF | WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met) | run17b |
 | Slew, routed | 150 ps | 1,832 pins over at SS, worst 406.6 ps (not met) | run17b |
 | Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); run 18 with estimated wires: 335.1 ps, 42.3 ps, 64.3 ps | run 17, run17b; run 18 |
-| Static IR drop | 3% (21 mV) on each rail | 19.26% on VDD, 21.4% on VSS at 283 mW (not met); run 18's grid 2.30% and 2.88% in an own estimate that read about 20% low on the old grid | run17b; own estimate |
+| Static IR drop | 3% (21 mV) on each rail | 17.86% on VDD, 17.29% on VSS at 283 mW with 35 feed points a rail (19.26% and 21.4% with 28) (not met); run 18's grid 2.30% and 2.88% in an own estimate that read about 20% low on the old grid | ir17, run17b; own estimate |
 | DRC | no violation | 117 M6.W.2 and 20 V7.M7.EN.1 at the grid's via stacks (not met); run 18's grid alone is clean under the kit's M4-M9 rules | run17b |
 | SLVT share | at most 28% of cells | 18.22% of 204,832 | run 17 |
 | Hold buffers | under 10% of cell area | 2.89% (12,604 buffers) | run 17 |
@@ -65,7 +65,7 @@ The whole sign-off run on run 17 gave these results.
 | slack | open: setup -157.8 ps at SS; hold -56.2 ps at FF, -29.5 ps at SS on scan paths |
 | electrical | open: 1,832 pins over 150 ps at SS |
 | clocks | open: clock pin slew at TT 105.2 ps against 60 ps, 494 pins |
-| ir | open: 19.26% on VDD, 21.4% on VSS |
+| ir | open: 19.26% on VDD, 21.4% on VSS with 28 feed points a rail; 17.86% and 17.29% with 35 (`signoff run --only ir`, build/signoff/ir17) |
 | drc | open: 137 markers at the grid's via stacks, on 131 of 651 windows |
 | record | open: `runs/signoff.csv` is written by a run with `--record` |
 | frozen, rebuilt, antenna, levels, faults | not applicable: nothing frozen or rebuilt is listed, the kit has no antenna rules, the block is flat, no fault is listed |
@@ -110,9 +110,8 @@ timing across a hierarchy does not apply.
   the limit); the routed figure is not known yet.
 - Static IR drop: run 18's grid is sized from an own estimate, which read
   about 20% below the sign-off on the old grid, so VSS may still be over
-  3%. The supply feed written for sign-off (`signoff/xfb_power.toml`) is
-  still the one from run 17 with the generator's spacing fault (28 points a
-  rail); it is written again from the next routed database.
+  3%. The supply feed for sign-off (`signoff/xfb_power.toml`) was written
+  again from run 17 by the fixed generator (35 points a rail).
 - DRC at the grid's via stacks: fixed in run 18's grid, to be confirmed on
   a routed layout; V7.M7.EN.1 did not appear on the grid alone.
 - Hold at the ports' input registers (south-west ports), which the new
