@@ -184,9 +184,10 @@ run 17 at the same stages.
    * - Hold WNS at FF after the tree's repair
      - -49.9 ps
      - +6.5 ps (13,275 hold buffers)
-   * - Own clock check at SS, estimated wires
+   * - Own clock check after the tree's repair, SS, estimated wires
      - --
-     - insertion 335.1 ps, skew 42.3 ps, tree slew 64.3 ps (pass; FF
+     - insertion 335.1 ps, skew 42.3 ps, tree slew 64.3 ps; all six
+       corner and mode cases pass (TT 271.2 ps, 36.5 ps, 61.5 ps; FF
        238.5 ps, 34.0 ps, 61.7 ps)
    * - Global route overflow
      - 0
@@ -200,6 +201,10 @@ run 17 at the same stages.
    * - Hold WNS at FF at global route
      - -55.9 ps
      - -46.2 ps
+
+The sign-off judges the clock pins of the registers at TT against 60 ps,
+and the own check's worst tree pin at TT is already at 61.5 ps with
+estimated wires, so that bar is not yet safe.
 
 The worst setup path at global route runs from ``u_packer.k2_read_ptr[3]``
 through the K4 pick logic to ``u_packer.k4_asm_pick[165]``, with a
