@@ -264,3 +264,12 @@ pessimistic. The global route does see the detours (routed capacitance 1.14
 times its estimate on those nets with fitted layer values). Neither setting
 has been run through the repair and a route, so they stay out of the flow
 until a run shows their effect.
+
+A repair on global-route parasitics was tried once more on run 18's global
+route, outside the flow: the route was rebuilt in the same session (pin
+access 12 min, route 9 min, the same -117.3 ps), and ``repair_design`` then
+had not finished its first progress step after 23 minutes, as on run 16,
+so it was stopped. A repair that sees the detoured nets has to come another
+way, for instance from a global route made once, with buffering decided on
+its parasitics and the nets routed again afterwards as a whole.
+
