@@ -43,6 +43,13 @@ removed. Table 1 gives every check that did not pass.
      - ``runs/signoff.csv`` has no row; it is written by a run with
        ``--record``
 
+The record was then written by a run of the checks that give the main
+figures (``signoff run ... --only bench,size,design,placement,power,
+parasitics,routing,slack,sdc,constrained,exceptions,record --record``,
+``build/signoff/rec17``, 8,762 s), which wrote 20 figures to
+``runs/signoff.csv``; its record check failed only on the stale pending
+row, which is removed.
+
 The sign-off's clock check judges the slew at the registers' clock pins at
 TT against 60 ps, a sharper bar than the own check's 80 ps for every tree
 pin. Levels and faults have nothing to judge (the block is flat and lists

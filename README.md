@@ -67,7 +67,7 @@ The whole sign-off run on run 17 gave these results.
 | clocks | open: clock pin slew at TT 105.2 ps against 60 ps, 494 pins |
 | ir | open: 19.26% on VDD, 21.4% on VSS with 28 feed points a rail; 17.86% and 17.29% with 35 (`signoff run --only ir`, build/signoff/ir17) |
 | drc | open: 137 markers at the grid's via stacks, on 131 of 651 windows |
-| record | open: `runs/signoff.csv` is written by a run with `--record` |
+| record | open in run17b (no row yet); `runs/signoff.csv` was then written by `signoff run --record` on the checks that give the main figures (build/signoff/rec17), and its row is committed |
 | frozen, rebuilt, antenna, levels, faults | not applicable: nothing frozen or rebuilt is listed, the kit has no antenna rules, the block is flat, no fault is listed |
 
 RETIRE_WIDTH is 2, which the throughput needs; INGRESS_DEPTH is 5 from the
@@ -148,6 +148,9 @@ peaked at 47.8 GB on eight threads (run 17); with the C library's allocator
 it held 63 GB or more, so a machine with less memory needs swap.
 `make only STAGE=name` runs one stage on the database already there, and
 `XFB_ECO=0` takes the route to fill and GDS without the ECO.
+`runs/signoff.csv` holds the main figures that sign-off's record check
+compares against; it is written by `signoff run signoff/xfb.toml --record`
+and is to be written again after a change that moves them.
 
 `.ci/run` installs what it uses and calls `make ci`.
 
