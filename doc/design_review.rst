@@ -14,10 +14,12 @@ through it and recomputing its budgets. The changed architecture was then
 reviewed again. Table 1 lists every failing case found, the fix that the
 design takes, and the testbench run (``+test=NAME``) or flow run that covers
 it. Cases 1 to 10 come from the first review, cases 11 to 13 from the
-second, and cases 14 to 21 were found after the RTL was written. Case 20
-is open. Sections
-cited are those of *Forsythia-XFB specification* (spec) and
-*Forsythia-XFB interface* (interface).
+second, and cases 14 to 21 were found after the RTL was written. Cases 22 to
+27 come from two reviews of the latency change for case 20, each made from
+the requirements, the specification and the proposed change alone, before
+the RTL was written. Cases 23 and 25 are open. Sections cited are those of
+*Forsythia-XFB specification* (spec) and *Forsythia-XFB interface*
+(interface).
 
 .. list-table:: Table 1. Failing cases
    :header-rows: 1
@@ -238,10 +240,15 @@ cited are those of *Forsythia-XFB specification* (spec) and
        lines enter the line queue one a cycle, and the last reaches it 14
        cycles after ingress against the requirement's 12 (spec 5, Table 6).
      - medium
-     - Open. The stages W2, P2 and K4 were added to meet the clock period,
-       and the queue takes one line a cycle.
-     - ``lines``, which prints 16 edges to ``axi_wvalid`` and does not judge
-       them
+     - Fixed in the RTL. The bank write register and the store's read
+       registers are gone: the macros are written at W2 from the chosen
+       slot, and primitive assembly loads the records from the macro outputs
+       one edge after the read (spec 3.1 to 3.3). Every line moves two edges
+       earlier, and the last of the four reaches the queue 12 cycles after
+       E(s) and ``axi_wvalid`` at 14.
+     - ``lines``, which judges the last of the four lines at 14 edges to
+       ``axi_wvalid``, 12 to the queue and 2 from the queue to W; it failed
+       at 16 on the RTL before the change
    * - 21
      - After the clock tree, enables of cloned clock gates miss their
        gating check by up to 147 ps at SS. A clone's clock pin sees the
@@ -263,3 +270,60 @@ cited are those of *Forsythia-XFB specification* (spec) and
        macros, gaps in columns* and *Runs 14 and 15: density 0.70 and gate
        enables*); ``topology``, ``lines`` and ``axi``, which fill both K2
        entries; the fix has not yet been through the clock tree
+   * - 22
+     - A front stage in the line queue that takes four finished lines at one
+       edge only renames the holding lines. The four lines sit in the same
+       registers for the same cycles, every port event is unchanged edge for
+       edge, and a check that probes the queue's input passes only because
+       the probe moves.
+     - high
+     - The front stage was dropped before any RTL was written. Two register
+       stages were taken out of every line's path instead (case 20).
+     - ``lines``, judged at the ports
+   * - 23
+     - Two records that retire in one cycle can finish five full lines
+       without a waiting step, two of them in buffer 0. The queue takes one
+       line a cycle, so the last reaches it 13 cycles after E(s) and
+       ``axi_wvalid`` at 15 (17 before the change of case 20).
+     - high
+     - Open. A third edge out of every line's path, or a queue that takes
+       two lines a cycle, is needed.
+     - ``tests/latency_five.sh`` (the ``lines`` run with ``+five_lines``,
+       outside the twelve sign-off runs), which fails at 15 against 14
+   * - 24
+     - Written straight from the chosen slot, a bank would also write a
+       record that fails its late beat-1 sequence compare or is taken for a
+       drop, and mark it valid, so a record never delivered would retire.
+     - high
+     - One registered write term, loaded at W1 beside ``take_slot``, holds
+       every reason not to write and drives both the seven write enables of
+       a bank and the valid-bit decode (spec 3.2).
+     - ``errors`` and ``duplicates``; assertions that a write names one slot
+       without a drop flag and never sets a valid bit already set
+   * - 25
+     - The bound has no slack left in the four-line case. A drop taken ahead
+       of the pointer's record, or an earlier record of the same parity
+       buffered on the same port, delays the record's bank write, and the
+       last line then reaches the queue after 12 cycles.
+     - medium
+     - Open. The specification states the condition under which the bound
+       holds (spec 5, interface 4.5).
+     - not judged by a bench run
+   * - 26
+     - With the read registers gone, the descriptor check sits after the
+       macro read on the path into primitive assembly's queue: 726 ps with
+       no wires in the synthesized netlist, the worst path of the design.
+     - medium
+     - The check is made at ingress on beat 1 and carried with the record
+       in a reserved descriptor bit, so primitive assembly only takes the
+       stored bit (spec 3.4).
+     - ``descriptors`` and ``errors``; static timing on the synthesized
+       netlist
+   * - 27
+     - The cycle-level and sizing models held the removed registers, so
+       their proofs covered a longer write.
+     - medium
+     - Both models follow the new stages, with fault runs for a valid bit
+       set one edge before the write and for a dropped record written
+       (spec 14).
+     - ``make model``

@@ -261,17 +261,32 @@ could retire if the store retired two records a cycle in order:
    E(s) = max(A(s), E(s-1), E(s-2) + 1)
 
 where A(s) is the edge at which the block took the last beat of record s,
-and terms for records before the first since reset are left out. This is the requirement's bound of 12 cycles from ingress to the line
-queue plus 2 cycles from the queue to ``axi_wvalid``, counted once the
-record's turn to retire has come. Arrival and retirement both run at two
-records a cycle at full input rate, so a record that arrives late leaves a
-backlog that E(s) carries forward. Each bank writes one record a cycle, so
-the bound also needs E(s) to make no more than one record a cycle due in
-each bank. Records may arrive ahead of their E(s) faster than that, and the
-bank then writes first the records that fall due first. The bound holds for
-lines whose vertices pass the packer without a stall, that is, while no
-buffer finishes a line before its previous finished line has left for the
-line queue.
+and terms for records before the first since reset are left out. This is
+the requirement's bound of 12 cycles from ingress to the line queue plus 2
+cycles from the queue to ``axi_wvalid``, counted once the record's turn to
+retire has come. A line is in the queue once the queue has taken its
+descriptor, which is not visible at the ports. ``axi_awvalid`` rises one
+edge after that and ``axi_wvalid`` two edges after it, so the bound is 13
+cycles to ``axi_awvalid`` as well. A line that waits behind no other line
+reaches ``axi_wvalid`` 11 cycles after E(s). The bound is reached when the
+list vertices of one cycle finish a line in each of the four buffers.
+
+Arrival and retirement both run at two records a cycle at full input rate,
+so a record that arrives late leaves a backlog that E(s) carries forward.
+Each bank writes one record a cycle, so the bound also needs E(s) to make no
+more than one record a cycle due in each bank. It also needs each record to
+be taken by its bank no later than the edge after E(s). A record can wait
+longer when a dropped record is taken ahead of it, or when its port buffered
+before it a record of the same bank that lies farther from ``rp``, and the
+line is then late by that wait. The bound holds for lines whose vertices
+pass the packer without a stall, that is, while no buffer finishes a line
+before its previous finished line has left for the line queue.
+
+The list vertices of one cycle can finish more than four lines, for example
+two lines of one buffer and one line of each other buffer. The line queue
+takes one line a cycle, so each line beyond the fourth adds a cycle, and
+with five lines the last is presented on the W channel 15 cycles after
+E(s). The block does not meet the requirement's bound in that case.
 
 5 AXI4 write master
 ===================
@@ -376,8 +391,8 @@ Bit   Name                 Cause and action
 0     BEAT_ORDER           beat 1 with no beat 0 held, beat 0 while one is held, or beat 1 with
                            another ``seq``: the beats held and the offending beat are dropped
 1     WINDOW               record outside the window: dropped
-2     DUPLICATE            record whose slot is already valid, or whose ``seq`` equals that of the
-                           record being written into its bank: dropped
+2     DUPLICATE            record whose ``seq`` was already accepted and has not yet retired, whether
+                           it is still buffered, taken by its bank or stored: dropped
 3     CREDIT               beat 0 on a port with no credit outstanding: the record is dropped
 4     DESCRIPTOR           retired vertex with an invalid descriptor: discarded
 5     STRIDE               ``offset_b`` + ``count_b`` > ``STRIDE_b``: not written to buffer b

@@ -20,7 +20,7 @@ the L2 through a 512-bit AXI4 write master. Configuration arrives over a
 daisy-chained register ring on its own 100 MHz clock.
 
 The block is hardened flat, as one level, in ASAP7. It holds 22 SRAM macros
-and about 166,000 standard cells (section 11), and its core clock ``clk``
+and about 161,000 standard cells (section 11), and its core clock ``clk``
 runs at 937.5 ps (1.0667 GHz, an eighth of the LPDDR5X-8533 transfer rate)
 at SS, 0.63 V, 100 C. Ports, records, credits, lines, registers and errors as seen from
 outside are specified in *Forsythia-XFB interface*, and this document refers
@@ -42,9 +42,9 @@ Unit                 Count  Function
                             beat-order and credit checks, ingress credit count
 ``xfb_store_write``  2      one a bank (``seq[0]``), window and duplicate checks on
                             arrival, the bank's view of the port buffers, choice among
-                            its complete records, write register
+                            its complete records, write enable and row registers
 ``xfb_store``        1      2 banks of 7 ``fakeregfile_128x64``, one record a row at row
-                            ``seq[7:1]``, read registers
+                            ``seq[7:1]``, bank swap of the read data
 ``xfb_retire``       1      valid bitmap of 256 flops, retire pointer ``rp``, read rows,
                             store credit count
 ``xfb_prim_asm``     1      queue of 4 x ``RETIRE_WIDTH`` records, topology state, two
@@ -92,23 +92,27 @@ from the edge at which its input register takes beat 1.
 Edge  Stage  Action
 ====  =====  ==================================================================
 0     I1     input register takes beat 1, window and duplicate checks, bank request
-1     W1     bank choice registered as ``take_slot``, record written to its port slot
-2     W2     write register loaded from the slot, slot cleared, the record's credit freed
-3     W3     macro write, valid bit set
-4     R1     retire advances ``rp``, macros take the rows of ``rp`` and ``rp+1``
-5     R2     read registers take the records
-6     P1     records written into the primitive assembly queue, descriptor check
-7     P2     primitive assembly emits list vertices
-8     K1     write pointers, size and stride checks, dword indices
-9     K2     pieces of each buffer grouped by line, group addresses, dword rotation, free K2 entry loaded
-10    K3     line decisions and slot selects, a finished line moves to its holding line
-11    K4/Q1  dwords rotated and merged into the lines, oldest holding line pushed
-12           line data written into the line queue macros, AW slice loaded
-13           W slice loaded from the macros or the read bypass, ``axi_wvalid`` high
+1     W1     bank choice registered as ``take_slot`` with the write enable and row,
+             record written to its port slot with its descriptor check
+2     W2     macro write from the slot, valid bit set, slot cleared, the record's
+             credit freed
+3     R1     retire advances ``rp``, macros take the rows of ``rp`` and ``rp+1``
+4     P1     records written into the primitive assembly queue from the macro
+             outputs
+5     P2     primitive assembly emits list vertices
+6     K1     write pointers, size and stride checks, dword indices
+7     K2     pieces of each buffer grouped by line, group addresses, dword rotation,
+             free K2 entry loaded
+8     K3     line decisions and slot selects, a finished line moves to its holding line
+9     K4/Q1  dwords rotated and merged into the lines, oldest holding line pushed
+10           line data written into the line queue macros, AW slice loaded
+11           W slice loaded from the macros or the read bypass, ``axi_wvalid`` high
 ====  =====  ==================================================================
 
 Records and descriptors have the layout of *Forsythia-XFB interface*,
-section 2. A record is stored as {beat 1, beat 0}.
+section 2. A record is stored as {beat 1, beat 0}, except that descriptor
+bit 49 (record bit 433) holds the result of the descriptor check (section
+3.4).
 
 3.2 Store write
 ---------------
@@ -138,20 +142,37 @@ below). A copy that has been buffered carries its drop flag and is not
 urgent. Without this order a stream of copies on lower ports could keep the
 urgent record out of its bank for any number of cycles (section 14).
 
-Every record is written to a slot of its port buffer at W1, also one that
-is chosen at once, and the choice is registered as a one-hot ``take_slot``
-for each port. The write register is loaded from that slot at W2, and the
-port clears the slot and frees its credit at the same edge. Each bank keeps
-its own copy of what the choice reads from the buffers: the slots that hold
-its records not yet taken, their sequence numbers, drop flags and arrival
-order, and a flag for the record of ``rp`` or ``rp+1``. It also copies each
-port's sequence number at beat 0, so the only late input to the choice is a
-beat-1 valid that leaves out the sequence compare. A record that then fails
-that compare is never written, and a bank that chose it loads nothing. The
-choice knows the pointer one cycle late for an arrival (see below) and two
-cycles late for a buffered record, so bank contention can delay the record
-that retire is waiting for by up to two cycles after the pointer reaches it,
-whatever copies of it or of other records arrive meanwhile.
+Every record is written to a slot of its port buffer at W1, also one that is
+chosen at once, and the choice is registered as a one-hot ``take_slot`` for
+each port. At W2 the bank writes the record from that slot straight into its
+seven macros and sets its valid bit, and the port clears the slot and frees
+its credit at the same edge. Each bank keeps its own copy of what the choice
+reads from the buffers: the slots that hold its records not yet taken, their
+sequence numbers, drop flags and arrival order, and a flag for the record of
+``rp`` or ``rp+1``. It also copies each port's sequence number at beat 0, so
+the only late input to the choice is a beat-1 valid that leaves out the
+sequence compare. A record that then fails that compare is never written,
+and a bank that chose it writes nothing. The choice knows the pointer one
+cycle late for an arrival (see below) and two cycles late for a buffered
+record, so bank contention can delay the record that retire is waiting for
+by up to two cycles after the pointer reaches it, whatever copies of it or
+of other records arrive meanwhile.
+
+One registered term decides whether the taken record is stored. The bank
+loads it at W1 beside ``take_slot``, together with the record's row
+(``seq[7:1]``), and both drive the write enable and row of all seven macros
+of the bank and the set of the row's valid bit at W2. The term is high when
+the bank took a record at W1 and that record is not to be dropped. A record
+in an input register qualifies when it passed the beat-1 sequence compare,
+the credit check of its beat 0, the window check and the duplicate check. A
+buffered record qualifies when its slot carries no drop flag. The compare is
+made in the I1 cycle, and a port names a slot for a record
+(``arrival_slot``) only when the record passes it, so the term and
+``take_slot`` both carry the result. The write data is selected at W2 from
+the 20 port slots by a second copy of the take (``take_select``), which
+moves data only. A record that is never delivered, or that is dropped, is
+therefore neither written nor marked valid, and a dropped record whose row
+holds a stored record leaves that record intact.
 
 A port can free two credits in one cycle, one in each bank, so each port
 counts its freed credits. ``crd_ing[p]`` pulses at most once a cycle, when
@@ -166,8 +187,8 @@ a duplicate rather than as outside the window.
 
 Each bank keeps a table of 128 rows, one a store row, holding bit 8 of the
 sequence number last accepted into the row. A record in the window whose bit
-8 equals its row's entry is a copy of a record that is still buffered, in
-the write register or stored, and of two copies that arrive in one cycle the
+8 equals its row's entry is a copy of a record that is still buffered,
+taken by its bank or stored, and of two copies that arrive in one cycle the
 one on the higher port is the copy. The first copy to arrive is thus kept.
 Checking the valid bit alone is not enough, because a copy one cycle behind
 its original would reach the store before the original's valid bit is set. A
@@ -190,27 +211,50 @@ The retire loop closes in one cycle. From ``rp``, the valid bitmap and the
 registered ``pa_ready`` of primitive assembly, retire decides an advance of 0
 to ``RETIRE_WIDTH`` records. The macros take their read rows from ``rp``
 itself (rows of ``rp`` and ``rp+1``, which always lie in different banks),
-and the advance is registered beside the read to mark which read data is
-valid at R2. A record is thus read at the edge that ends the cycle in which
-it retires, one edge after its write, and the read address fan-out stays
-out of the loop.
+and the advance is registered beside the read as ``read_advance``. A record
+is thus read at the edge that ends the cycle in which it retires, one edge
+after its write, and the read address fan-out stays out of the loop.
+
+The read data is used straight from the macro outputs in the cycle after
+the read. Bit 0 of ``rp`` is registered at the read edge beside
+``read_advance`` and swaps the two banks' outputs, so that slot 0 carries
+the older record. The swap must follow the parity of the pointer that gave
+the rows, because ``rp`` itself may already have moved on. ``read_advance``
+marks which of the two records retired, and nothing uses the read data
+where it is clear.
 
 A row read at the edge of its own write returns the old data. That data is
 discarded, because the valid bit was still clear when the advance was
 decided. Valid bits of retired slots clear and those of written slots set
-at the same edge. Each retired record returns one store slot on
-``crd_slot`` through a count register, at most two a cycle.
+at the same edge. A simulation assertion checks that every store write sets
+a valid bit that was clear and that no retirement clears at that edge. Each
+retired record returns one store slot on ``crd_slot`` through a count
+register, at most two a cycle, so ``crd_slot`` shows a retirement one edge
+after R1.
 
 3.4 Primitive assembly and packer
 ---------------------------------
 
 Primitive assembly follows *Forsythia-XFB interface*, section 4.2. It holds
-retired records in a queue of 4 x ``RETIRE_WIDTH`` records (section 4.3)
-and emits up to ``RETIRE_WIDTH`` list vertices a cycle. Every record is
-written into the queue and checked at P1 and read from it at P2, so the
-descriptor check stays out of the emission logic. A strip or fan
-emits more list vertices than it takes in, and ``pa_ready`` then falls to
-slow retirement.
+retired records in a queue of 4 x ``RETIRE_WIDTH`` records (section 4.3) and
+emits up to ``RETIRE_WIDTH`` list vertices a cycle. Every record is written
+into the queue from the store's macro outputs at P1 and read from the queue
+at P2. A strip or fan emits more list vertices than it takes in, and
+``pa_ready`` then falls to slow retirement.
+
+The descriptor check is made at the ingress port in the cycle that ends at
+W1, from the beat 1 held in the input register, and its result is written
+into the port slot with the record. It replaces descriptor bit 49, which the
+interface ignores, so the store carries it to primitive assembly at no cost.
+The check stays off the bank choice, and at P1 the bit is only copied into
+the entry as the record's kept flag. A record with an invalid descriptor still
+takes its queue entry, and the emission logic skips it, so it starts no
+strip. Its DESCRIPTOR event is registered at P1 from ``read_advance`` and
+the stored bit. The entry clock gates and the count of arriving records
+follow ``read_advance`` and the queue pointers alone, so they come from
+registers as section 6.1 requires. Bits 63:49 of a descriptor never leave
+primitive assembly, because the packer takes descriptor bits 43:0 only, so
+the replaced bit cannot reach the L2.
 
 The packer computes buffer addresses as in *Forsythia-XFB interface*,
 section 4.3, and finishes and orders lines by the rules of section 4.4 of
@@ -341,24 +385,30 @@ entries sustain one address a cycle.
 4.3 Primitive assembly queue and packer skid
 --------------------------------------------
 
-``pa_ready`` is a register. A record reaches primitive assembly three edges
-after the ``pa_ready`` that let retire take it, one edge each for the retire
-decision, the macro read and the read register. When ``pa_ready`` is loaded,
-up to ``RETIRE_WIDTH`` records are on their way for each of the two cycles
-already granted, and as many again for the cycle that the new value grants.
-A record also stays in the queue for at least the cycle after its arrival,
-so at the full rate the queue holds the ``RETIRE_WIDTH`` records that
-arrived at the last edge. Primitive assembly therefore holds a queue of
+``pa_ready`` is a register. A record reaches primitive assembly two edges
+after the ``pa_ready`` that let retire take it, one edge for the retire
+decision and one for the macro read. When ``pa_ready`` is loaded, up to
+``RETIRE_WIDTH`` records are on their way for the cycle granted at the
+last edge, and as many again may come in the cycle that the new value
+grants. A record also stays in the queue for at least the cycle after its
+arrival, so at the full rate the queue holds the ``RETIRE_WIDTH`` records
+that arrived at the last edge. Primitive assembly holds a queue of
 4 x ``RETIRE_WIDTH`` records (8 at a width of 2) and loads its ready at
 edge e as
 
    pa_ready(e) = count(e) + RETIRE_WIDTH x (pa_ready(e-1) + pa_ready(e-2) + 1) <= 4 x RETIRE_WIDTH
 
-where count(e) is the number of records held after edge e. At the full
-rate count(e) is ``RETIRE_WIDTH``, so ``pa_ready`` stays high and
-retirement runs at ``RETIRE_WIDTH`` records a cycle. A smaller queue cannot
-keep the ready high in three consecutive cycles, and retirement then falls
-below that rate.
+where count(e) is the number of records held after edge e. The records
+granted by pa_ready(e-2) are already in count(e), so the formula reserves
+room for one cycle of records more than the loop needs. It is kept because
+the queue still keeps the ready high at the full rate, where count(e) is
+``RETIRE_WIDTH`` and the sum is 4 x ``RETIRE_WIDTH``, so retirement runs at
+``RETIRE_WIDTH`` records a cycle. The exact condition,
+count(e) + ``RETIRE_WIDTH`` x (pa_ready(e-1) + 1), would need only
+3 x ``RETIRE_WIDTH`` entries. Leaving out the pa_ready(e-1) term instead
+overflows the queue, for example after a packer stall with 6 records held.
+A simulation assertion checks in every cycle that the records held and
+those arriving fit in the queue.
 
 The packer's ready ``pk_ready`` closes a shorter loop into primitive
 assembly. Its input skid holds two entries, each the list vertices of one
@@ -407,36 +457,56 @@ records a cycle in order. Table 6 builds it from the stages of Table 3.
 =========================================================  ======
 Step                                                       Edges
 =========================================================  ======
-E(s) to the R1 edge of record s                            4
-R1 to line queue push (Q1)                                 7
+E(s) to the R1 edge of record s                            3
+R1 to line queue push (Q1)                                 6
 three more holding lines ahead of the line                 3
 line queue push to ``axi_wvalid``                          2
-Total                                                      16
+Total                                                      14
 =========================================================  ======
 
-The first three rows give 14 cycles from ingress to the line queue, two more
-than the requirement's 12, and the total is two over the interface's bound
-of 14. The write stage W2 and the stages P2 and K4 were added to meet the
-clock period, and the requirement is not met in this worst case, where
-four buffers finish a line at the same edge. A line that waits behind no
-other holding line takes 11 cycles to the queue and 13 to ``axi_wvalid``,
-which is the bench's worst judged figure. The
-run ``lines`` of the bench also sends one record that finishes a line in
-each of four buffers at one edge, and measures 16 edges from its last beat
-to ``axi_wvalid`` for the last of the four lines
-(``FIGURE latency_worst_case_cycles``), as Table 6 gives. The run prints
-that figure and does not judge it, since it is a known miss. Retire takes two records a cycle in order, and a
-record's own path from I1 to R1 is 4 edges, so record s retires no later
-than E(s) + 4 while primitive assembly and the packer keep up. The sizing
-model, which holds the W2 stage, finds 4 cycles from the later of a
-record's I1 edge and the pointer reaching it (section 4.1). A bound counted
-from arrival alone cannot hold at the full input rate. Arrival and
-retirement then both run at two records a cycle, so the backlog that a late
-record leaves never drains, and E(s) carries it forward.
+A line enters the line queue at its push, when its descriptor is written
+into the descriptor FIFO. The push is not seen at the ports. With the L2
+ready, ``axi_awvalid`` rises one edge and ``axi_wvalid`` two edges after
+it, and a retirement shows on ``crd_slot`` one edge after R1.
 
-The bound applies to lines whose vertices pass the packer without a waiting
-step (section 3.4). The sustained workload of section 12 never makes the
-packer wait.
+The first three rows give 12 cycles from ingress to the line queue, which is
+the requirement, and the total is the interface's bound of 14. This worst
+case is a record whose list vertices finish a line in each of the four
+buffers at the same edge, and it meets the bound with no slack. A line that
+waits behind no other holding line takes 9 cycles to the queue and 11 to
+``axi_wvalid``. Retire takes two records a cycle in order, and a record's
+own path from I1 to R1 is 3 edges, so record s retires no later than E(s) +
+3 while primitive assembly and the packer keep up and its bank takes it no
+later than the edge after E(s). A bound counted from arrival alone cannot
+hold at the full input rate. Arrival and retirement then both run at two
+records a cycle, so the backlog that a late record leaves never drains, and
+E(s) carries it forward.
+
+The bench judges every full line of the list-topology phases against the
+bound (section 12). The run ``lines`` also sends, on each port in turn, one
+record that finishes a line in each of four buffers at one edge. It judges
+all four lines against the bound and prints the largest figure, 14 edges
+from E(s) to ``axi_wvalid`` for the last line, as
+``FIGURE latency_worst_case_cycles``.
+
+The requirement is missed when the list vertices of one cycle finish more
+than four lines, which needs two lines in one buffer. For example, record
+s-1 finishes a line of buffer 0 and half of the next, and record s finishes
+that next line and a line in each of buffers 1 to 3, and both take their
+last beats at the same edge. Both retire at E(s) + 3 and reach K3 together.
+Buffer 0 then needs a second packer step, which does not wait, since buffer
+0's first line enters the queue in the same cycle. The queue takes one line
+a cycle, so the fifth line is pushed 4 cycles after the first, 13 cycles
+after E(s), and is presented on the W channel at 15. Each further line
+finished in that cycle adds one more. This case is a known miss of the
+requirement. Meeting it needs a third edge out of every line's path.
+
+The bound also assumes that each record is taken by its bank no later than
+the edge after E(s). A record that waits in the bank choice (section 3.2),
+behind a drop or behind a record of the same bank that its port buffered
+earlier and that lies farther from ``rp``, adds its wait. The bound applies
+to lines whose vertices pass the packer without a waiting step (section
+3.4). The sustained workload of section 12 never makes the packer wait.
 
 6 Clocks and resets
 ===================
@@ -459,19 +529,20 @@ insertion delay and 80 ps skew at SS, with no clock slew above 80 ps at any
 corner. The 44 clock pins of the macros are attached to leaves of the
 register tree after it is built, so that each macro and its registers see
 one arrival. Clock gates are ICG cells behind ``xfb_icg``, with the test
-enable driven by ``scan_en``. They gate each ingress port, each bank's write
-register, the history registers, each assembly line and the descriptor
-FIFO. The tree clones each gate beside its registers, and a clone's clock
-pin sees the clock about 60 ps before them, so the enables of the ingress
-slots, the bank write registers, the primitive assembly's output, the
+enable driven by ``scan_en``. They gate each ingress port, the primitive
+assembly queue entries, the history registers, each assembly line and the
+descriptor FIFO. The tree clones each gate beside its registers, and a
+clone's clock pin sees the clock about 60 ps before them, so the enables of
+the ingress slots, the primitive assembly's queue entries and output, the
 packer's input skid, its K1 register and its K2 entries come from registers
 through a few gates. The K1 and K2 enables would otherwise wait for the K3
 step decision of the same cycle, and the packer holds a second K2 entry to
-avoid that (section 3.4). Such a
-gate can open in a cycle that loads nothing that is used (a record that
-fails its checks, an offer that no bank takes, data without a vertex
-valid), and the valid bits beside the data mark it unused. The packer's
-write pointers have no gate.
+avoid that (section 3.4). The queue entry enables follow ``read_advance``
+and never the data on the macro outputs. Such a gate can open in
+a cycle that loads nothing that is used (a record that fails its checks,
+data without a vertex valid), and the valid bits beside the data mark it
+unused. The store macros' write enables are the registered term of section
+3.2, and the packer's write pointers have no gate.
 
 6.2 Register crossing
 ---------------------
@@ -500,14 +571,21 @@ each synchronized reset both asserts and releases two edges after its pin.
 In ``scan_mode`` the synchronized reset follows the pin, so the tester
 controls it.
 
-The clk domain's reset clears the ingress registers and buffers, the bank
-write registers, the valid bitmap and ``rp``, primitive assembly, the
-packer's lines, the queue pointers and descriptor FIFO, the AXI master and
-every register. Macro contents are not reset. They are hidden by the
-cleared valid bits and queue pointers, and read data is used only where its
-valid bit is set, so no control output is unknown after reset. The ring
-reset clears only the ring node. What each reset alone does at the ports is
-given in *Forsythia-XFB interface*, section 8.
+The clk domain's reset clears the ingress registers and buffers, each
+bank's ``take_slot`` and store write term (``write_valid`` and
+``write_row``), the valid bitmap, ``rp`` and ``read_advance``, primitive
+assembly, the packer's lines, the queue pointers and descriptor FIFO, the
+AXI master and every register. The slot flags of the bank choice and
+``take_select`` have no reset, because only valid slots are read and the
+select moves data only. Macro contents are not reset. They are hidden by
+the cleared valid bits and queue pointers, and the store's read data is
+used only where ``read_advance`` is set, so no control output is unknown
+after reset. The ring reset clears only the ring node. What each reset
+alone does at the ports is given in *Forsythia-XFB interface*, section 8.
+
+A record that a bank took in the cycle before the first edge of a reset is
+still written into its macros at that edge, while its valid bit clears.
+The row is hidden like any other, so this is harmless.
 
 The L2 write port must be reset by ``rst_n`` as well. The AW and W channels
 are independent, so an address that the L2 took before the reset would
@@ -624,15 +702,26 @@ credit register to pin                        470 ps    437.5 ps   420 ps       
 AXI ready and B inputs to their slice         375 ps    532.5 ps   490 ps       register at the east edge
 AXI slice to output pin                       375 ps    532.5 ps   515 ps       register at the east edge
 ring ports (``ring_clk``)                     4 ns      5.97 ns    5.9 ns       register near the north edge
-macro read to read register                             907.5 ps   240 ps read  over 500 ps left for the route over the macros
-write register to macro                                                         50 ps setup and 50 ps hold at every corner
+macro read to primitive assembly queue (P1)             907.5 ps   240 ps read  swap, route and entry select in the rest
+port slot to store write data pins (W2)                 907.5 ps   800 ps       20-way select, 50 ps setup and hold at every corner
+write enable and row to macros and bitmap               907.5 ps   600 ps       from the registered write term, 50 ps setup and hold
 ``rp`` to the read rows of 14 macros                    907.5 ps   600 ps       before the macro's 50 ps setup
 retire loop, ``rp`` to ``rp``                           907.5 ps   850 ps       one cycle by requirement
 input register to bank choice register (W1)             907.5 ps   800 ps       includes the choice among buffered records
+input register to port slot (W1)                        907.5 ps   600 ps       descriptor check on bit 433 only
 packer stages K1 to K4                                  907.5 ps   800 ps each  routes over the macro columns on M5 to M7
 ============================================  ========  =========  ===========  ==============================================
 
-The macro read figure is the 218 ps access time derated by 10%.
+The macro read figure is the 218 ps access time derated by 10%. It leaves
+about 610 ps for the bank swap, the route over the macros to primitive
+assembly and the entry select of its queue. The descriptor check is made
+at ingress (section 3.4) to keep it off this path. In the synthesized
+netlist without wires, the check on the macro outputs took the path to
+726 ps from the clock, and without it the path reaches 365 ps. The check at
+ingress reaches the port slot at 345 ps. The write data pins take their
+data through the select from the port slots, so their hold buffers sit on a
+setup path. The macro figures rest on its typical view and are
+estimates.
 Register-to-register paths keep about 55 ps for setup and the clock's
 derate, and the 800 ps paths keep another 50 ps for their long routes. At
 placement, timing at SS with scan flops, clock gates, OCV and uncertainty
@@ -663,7 +752,9 @@ a report, a review case or a failing test.
    Die       205.740          308.610         63,493
    ========  ===============  ==============  ==============
 
-The utilization at the floorplan is 48.00%. Earlier RTL gave a core of
+The utilization at the floorplan was 48.00% at the freeze. The store change
+of section 5 takes the synthesized cell area to 23,335.8 um2 (run 19), a
+utilization of 46.87% in the same outline, which stays. Earlier RTL gave a core of
 202.1 x 303.2 um (first synthesis, section 11) and 199.9 x 299.7 um (commit
 a5f1a39).
 Signals use M1 to M7, and M8 and M9 carry power.
@@ -697,18 +788,21 @@ which leaves gaps of 7.4 um and 15.2 um between them. Over a macro only M6
 runs east and west, and without the gaps the global router overflowed
 where records, write data and read data cross the store pair and line
 data crosses the queue pair. The gaps give those routes M2 and M4 as well. The
-channel holds the pin escape, the hold buffers on write pins and the read
-registers. Write and read data cross the column pair on M6 over the
-macros and on M2, M4 and M6 in the gaps.
+channel holds the pin escape, the hold buffers on write pins and the bank
+swap of the read data, with a copy of its select for each macro pair. Write
+and read data cross the column pair on M6 over the macros and on M2, M4 and
+M6 in the gaps.
 
 Retire fills the gaps and the free height of the store pair, and primitive
-assembly the west end of the packer band, next to the store's read
-registers. The packer is placed at 70% local density or less. The line
-queue pair (157.6 um tall with its gaps, 53% of the height) is centred vertically,
-with the pins of its first column facing west toward the packer and those
-of its second facing east toward the AXI band. The ring node and registers
-sit at the north edge by the ring pins, and the test pins are on the south
-edge, where the chains end.
+assembly the west end of the packer band, against bank 1's column, where the
+read data leaves the store. The read data runs from the macro pins to the
+queue entries without a register, so that route is part of the macro read
+path of Table 10. The packer is placed at 70% local density or less. The
+line queue pair (157.6 um tall with its gaps, 53% of the height) is centred
+vertically, with the pins of its first column facing west toward the packer
+and those of its second facing east toward the AXI band. The ring node and
+registers sit at the north edge by the ring pins, and the test pins are on
+the south edge, where the chains end.
 
 Ingress pins run port 0 to port 3 from north to south, so each port's slice
 sits beside its own pins. Macros stand in R0 or MY only, on the placement
@@ -759,6 +853,30 @@ Ring node               444           frame registers
 The record buffers, the holding lines, the descriptor FIFO and the W slice
 each serve the stated throughput or latency, and logic is neither added nor
 removed to reach a size.
+
+The store's write and read registers of Table 13 were later removed to meet
+the latency requirement (section 5). Table 14 compares ``make synth``
+before and after that change.
+
+.. table:: Table 14. Synthesis before and after the store change
+
+   ==============================  ===========  ===========
+   Figure                          Before       After
+   ==============================  ===========  ===========
+   Cells                           165,597      160,988
+   Flip-flops                      38,109       36,319
+   Clock gates                     127          125
+   Store write, 2 banks (cells)    13,111       11,697
+                                   + 13,424     + 11,686
+   Store (cells)                   3,784        2,002
+   Retire (cells)                  3,871        4,198
+   Cell area (um2)                 23,898.3     23,197.0
+   ==============================  ===========  ===========
+
+The change removes 1,790 flops and 4,609 cells. The descriptor check then
+moved from primitive assembly to the ingress ports (section 3.4). That
+takes about 320 cells out of primitive assembly and adds about 40 to each
+port, and it is not included in the table.
 
 12 Workload and measurement
 ===========================
@@ -882,7 +1000,7 @@ urgent flag wins over record 2.
 outside CI, in about 11 minutes. A run passes only on "No error found", or,
 for a broken variant, on its expected error, and a run that does not finish
 in 300 s fails. Broken variants run on one thread, so each reports the same
-first error every time. Table 14 gives the figures of one run of ``make
+first error every time. Table 15 gives the figures of one run of ``make
 model`` and, for each broken variant, the error that it reported.
 
 ==================  ===========================================  =========  ========  ===========================================

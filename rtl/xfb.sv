@@ -142,7 +142,6 @@ module xfb #(
     ) u_store_write (
       .clk             (clk),
       .rst             (rst),
-      .scan_en         (scan_en),
       .rp              (rp),
       .wanted_seq      (wanted_seq[bank]),
       .record_start    (record_start),

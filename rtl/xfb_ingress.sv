@@ -70,6 +70,7 @@ module xfb_ingress #(
   logic                  order_error;
   logic                  credit_error;
   logic                  consume;
+  logic                  descriptor_ok;
   logic [447:0]          arrival_data;
 
   assign beat0            = in_valid & ~in_last;
@@ -88,7 +89,7 @@ module xfb_ingress #(
   assign arrival_early = beat1 & held & held_credit;
   assign arrival_seq   = in_seq;
   assign record_start  = beat0;
-  assign arrival_data  = {in_data, held_data};
+  assign arrival_data  = {in_data[223:210], descriptor_ok, in_data[208:0], held_data};
 
   // Beat-0 register
   always_ff @(posedge clk) begin
@@ -125,6 +126,26 @@ module xfb_ingress #(
       err_beat_order <= order_error;
       err_credit     <= credit_error;
     end
+  end
+
+  // ------------------------------------------------------------------
+  // Descriptor check
+  // ------------------------------------------------------------------
+  // The check is made here on the beat 1 in the input register, because the
+  // store macro outputs leave primitive assembly no time for it. Its result
+  // replaces descriptor bit 49 (record bit 433), which the interface ignores
+  // and which never leaves primitive assembly.
+  logic [63:0] descriptor;
+  logic [5:0]  count_sum;
+
+  assign descriptor = in_data[223:160];
+
+  always_comb begin
+    count_sum = '0;
+    for (int b = 0; b < 4; b++) begin
+      count_sum = count_sum + (descriptor[b] ? 6'(descriptor[4*b+4 +: 4]) : 6'd0);
+    end
+    descriptor_ok = (descriptor[46:44] < 3'd6) & (count_sum <= 6'd12);
   end
 
   // ------------------------------------------------------------------

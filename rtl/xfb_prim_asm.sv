@@ -8,7 +8,7 @@ module xfb_prim_asm #(
   input  logic                              rst,
   input  logic                              scan_en,
 
-  // Retired records from the store read registers
+  // Retired records, straight from the store macros
   input  logic [RETIRE_WIDTH-1:0]           rec_valid,
   input  logic [RETIRE_WIDTH-1:0][447:0]    rec_data,
   output logic                              pa_ready,
@@ -32,52 +32,23 @@ module xfb_prim_asm #(
   localparam logic [2:0] TOPO_TRIANGLE_FAN   = 3'd5;
 
   // ==========================================================================
-  // Descriptor check
+  // Arriving records
   // ==========================================================================
 
-  // A record with an invalid descriptor still takes its place in the queue,
-  // marked, and is dropped inside the window. Arriving records always wait
-  // one cycle in the queue, so the check ends at the entry registers.
-  logic [W-1:0]           shape_ok;
-  logic [W-1:0]           count_ok;
+  // Ingress has already checked each descriptor and left the result in record
+  // bit 433, which becomes the entry's kept bit. A record with an invalid
+  // descriptor still takes its place in the queue, marked, and is dropped inside
+  // the window. The entry enables and the arrival count follow rec_valid, the
+  // registered advance, alone.
   logic [W-1:0]           accept;
   logic [W-1:0][RB-1:0]   arriving;
   logic [1:0]             incoming_count;
 
-  // The count sum is checked without a carry chain: each pair of buffers
-  // gives a thermometer code of its sum up to 12, and the two codes are
-  // matched against each other.
-  function automatic logic [12:0] pair_at_most(input logic [3:0] first, input logic [3:0] second);
-    logic [12:0] at_most;
-    for (int limit = 0; limit <= 12; limit++) begin
-      at_most[limit] = 1'b0;
-      for (int a = 0; a <= limit; a++) begin
-        at_most[limit] = at_most[limit] | ((first == 4'(a)) & (second <= 4'(limit - a)));
-      end
-    end
-    return at_most;
-  endfunction
-
   always_comb begin
     incoming_count = 2'd0;
     for (int k = 0; k < W; k++) begin
-      logic [3:0][3:0] counted;
-      logic [12:0]     low_pair;
-      logic [12:0]     high_pair;
-      logic            fits;
-      for (int b = 0; b < 4; b++) begin
-        counted[b] = rec_data[k][384 + b] ? rec_data[k][388 + 4*b +: 4] : 4'd0;
-      end
-      low_pair  = pair_at_most(counted[0], counted[1]);
-      high_pair = pair_at_most(counted[2], counted[3]);
-      fits      = 1'b0;
-      for (int n = 0; n <= 12; n++) begin
-        fits = fits | (low_pair[n] & high_pair[12 - n]);
-      end
-      shape_ok[k]    = rec_valid[k] & (rec_data[k][430:428] < 3'd6);
-      count_ok[k]    = fits;
-      accept[k]      = shape_ok[k] & count_ok[k];
-      arriving[k]    = {accept[k], rec_data[k][RB-2:0]};
+      accept[k]      = rec_data[k][RB-1];
+      arriving[k]    = rec_data[k][RB-1:0];
       incoming_count = incoming_count + {1'b0, rec_valid[k]};
     end
   end
@@ -594,9 +565,11 @@ module xfb_prim_asm #(
   // Queue pointers and ready
   // ==========================================================================
 
-  // Records reach the queue three edges after the ready register that let
-  // retire take them, so the ready register leaves room for W records for
-  // each of the two cycles already granted and for the next one.
+  // Records reach the queue two edges after the ready register that let
+  // retire take them, so only the cycle granted at the last edge is in flight.
+  // The ready register still leaves room for W records for each of two
+  // granted cycles and for the next one. The extra cycle costs no rate at a
+  // queue of 4 x W.
   logic [3:0] count_next;
   logic       pa_ready_last;
 
@@ -627,6 +600,23 @@ module xfb_prim_asm #(
       pa_ready_last <= pa_ready;
     end
   end
+
+`ifndef SYNTHESIS
+  // Checked from the first reset on, since the flops start unknown
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  // Arrivals go to the entries past the held ones, so together they must fit
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (32'(count) + 32'(incoming_count) <= DEPTH)
+        else $error("primitive assembly queue holds %0d records and %0d arrive", count, incoming_count);
+    end
+  end
+`endif
 
   for (genvar c = 0; c < COPIES - 1; c++) begin : g_state
     (* keep *)

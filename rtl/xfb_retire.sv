@@ -8,7 +8,7 @@ module xfb_retire #(
   input  logic            rst,
   input  logic            pa_ready,
 
-  // Bank write registers
+  // Bank write terms
   input  logic [1:0]      write_valid,
   input  logic [1:0][6:0] write_row,
 
@@ -62,7 +62,8 @@ module xfb_retire #(
     end
   end
 
-  // Valid bits of retired slots clear and those of written slots set at one edge
+  // Valid bits of retired slots clear and those of written slots set at one edge.
+  // The set is decoded from the same registers that enable the macro writes.
   always_comb begin
     for (int i = 0; i < 256; i++) begin
       set[i] = write_valid[i % 2] & (write_row[i % 2] == 7'(i / 2));
@@ -79,23 +80,39 @@ module xfb_retire #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Checked from the first reset on, since the flops start unknown
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  // A store write marks a row whose bit is clear and that no retirement clears
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert ((set & (valid | clear)) == '0)
+        else $error("store write to a row already marked valid");
+    end
+  end
+`endif
+
   // ------------------------------------------------------------------
   // Read marks
   // ------------------------------------------------------------------
   // The macros read the rows of rp and rp+1 at the edge that retires them, so the
-  // advance is kept beside that read and marks the read registers one edge later.
+  // advance is kept beside that read and marks the macro outputs of the next cycle.
   logic [1:0] read_advance;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_advance <= '0;
-      rec_valid    <= '0;
     end else begin
       read_advance <= {retire_two, retire_one};
-      rec_valid    <= read_advance;
     end
   end
 
+  assign rec_valid     = read_advance;
   assign retired_count = {read_advance[1], read_advance[0] & ~read_advance[1]};
 
   // ------------------------------------------------------------------

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// xfb_store.sv : two-bank reorder store and read registers
+// xfb_store.sv : two-bank reorder store with read swap
 // ----------------------------------------------------------------------------
 module xfb_store (
   input  logic              clk,
@@ -8,12 +8,12 @@ module xfb_store (
   input  logic [7:0]        rp,
   input  logic [7:1]        rp_ahead,
 
-  // Bank write registers
+  // Bank writes, enable and row from registers
   input  logic [1:0]        write_valid,
   input  logic [1:0][6:0]   write_row,
   input  logic [1:0][447:0] write_data,
 
-  // Read registers, slot 0 the older record
+  // Read data in the cycle after the read edge, slot 0 the older record
   output logic [1:0][447:0] rec_data
 );
 
@@ -22,7 +22,6 @@ module xfb_store (
   // row (rp+1)[7:1] and bank 1 row rp[7:1], each straight from a pointer register.
   logic [1:0][6:0]   read_row;
   logic [1:0][447:0] read_data;
-  logic              read_swap;
 
   assign read_row[0] = rp_ahead[7:1];
   assign read_row[1] = rp[7:1];
@@ -42,14 +41,20 @@ module xfb_store (
     end
   end
 
-  // Read registers
-  always_ff @(posedge clk) begin
-    read_swap <= rp[0];
-  end
+  // Read swap
+  // The parity is taken at the read edge from the pointer that gave the rows, so it
+  // names the bank of the older record even when rp moves on at that edge. Each
+  // macro pair has its own copy of the select, placed in the channel beside it.
+  logic [6:0] read_swap;
 
-  always_ff @(posedge clk) begin
-    rec_data[0] <= read_swap ? read_data[1] : read_data[0];
-    rec_data[1] <= read_swap ? read_data[0] : read_data[1];
+  for (genvar k = 0; k < 7; k++) begin : g_swap
+    (* keep *)
+    always_ff @(posedge clk) begin
+      read_swap[k] <= rp[0];
+    end
+
+    assign rec_data[0][64*k +: 64] = read_swap[k] ? read_data[1][64*k +: 64] : read_data[0][64*k +: 64];
+    assign rec_data[1][64*k +: 64] = read_swap[k] ? read_data[0][64*k +: 64] : read_data[1][64*k +: 64];
   end
 
 endmodule

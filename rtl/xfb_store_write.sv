@@ -7,7 +7,6 @@ module xfb_store_write #(
 ) (
   input  logic                                              clk,
   input  logic                                              rst,
-  input  logic                                              scan_en,
   input  logic [8:0]                                        rp,
   input  logic [8:1]                                        wanted_seq,
 
@@ -22,7 +21,7 @@ module xfb_store_write #(
   input  logic [3:0][INGRESS_DEPTH-1:0][447:0]              slot_data,
   output logic [3:0][INGRESS_DEPTH-1:0]                     take_slot,
 
-  // Write register
+  // Store write, enable and row from registers, data from the taken slot
   output logic                                              write_valid,
   output logic [6:0]                                        write_row,
   output logic [447:0]                                      write_data,
@@ -356,31 +355,19 @@ module xfb_store_write #(
   assign grant = any_urgent ? urgent_grant : nearest_grant;
 
   // An arrival is written to its slot at the edge that takes it, so the take names
-  // a slot in every case. The record's row, data and drop flags are read from that
-  // slot in the next cycle.
+  // a slot in every case. The record's data is read from that slot in the next
+  // cycle and written straight into the macros.
   //
   // The take is registered twice: take_slot for the ports and take_select beside
   // the data select, so that neither load pulls the other's register across the
   // die. take_select has no reset to keep the two apart in synthesis. It is zero
-  // from the second edge of reset, once no slot is valid and no arrival offered.
+  // from the second edge of reset, once no slot is valid and no arrival offered,
+  // and it selects only data, which the write enable qualifies.
   logic [3:0][INGRESS_DEPTH-1:0] take_select;
-  logic                          offered_any;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       next_take[p] = grant[p] ? (pick_arrival[p] ? arrival_slot[p] : pick_slot[p]) : '0;
-    end
-  end
-
-  // The write register's gate is driven from a flop of whether any port
-  // offered a record, which is known well before the choice. A cycle with an
-  // offer and no take then loads an empty record, which write_valid marks
-  // as unused.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      offered_any <= 1'b0;
-    end else begin
-      offered_any <= |port_valid;
     end
   end
 
@@ -397,56 +384,82 @@ module xfb_store_write #(
   end
 
   // ------------------------------------------------------------------
-  // Write register
+  // Write term
   // ------------------------------------------------------------------
-  logic         taken;
-  logic         taken_outside;
-  logic         taken_copy;
-  logic [6:0]   taken_row;
-  logic [447:0] taken_data;
+  // One register decides both the macro write and the valid bit, so a record that
+  // is dropped, or that failed the beat-1 sequence compare, is neither written
+  // nor marked. A taken arrival writes only when it passed every check (accept),
+  // which holds the compare through arrival_valid. A taken slot writes unless it
+  // carries a drop flag. The row is registered beside it, so the valid decode and
+  // the macro rows start from flops.
+  logic       next_write;
+  logic [6:0] next_row;
 
   always_comb begin
-    taken_outside = 1'b0;
-    taken_copy    = 1'b0;
-    taken_row     = '0;
-    taken_data    = '0;
+    next_write = 1'b0;
+    next_row   = '0;
     for (int p = 0; p < 4; p++) begin
-      for (int i = 0; i < INGRESS_DEPTH; i++) begin
-        taken_outside = taken_outside | (take_select[p][i] & slot_outside[p][i]);
-        taken_copy    = taken_copy | (take_select[p][i] & slot_copy[p][i]);
-        taken_row     = taken_row | (take_select[p][i] ? slot_seq[p][i][7:1] : 7'd0);
-        taken_data    = taken_data | (take_select[p][i] ? slot_data[p][i] : 448'd0);
+      if (grant[p]) begin
+        next_write = next_write | (pick_arrival[p] ? accept[p] : ~port_slot_drop[p]);
+        next_row   = next_row | (pick_arrival[p] ? pending_seq[p][7:1] : port_slot_seq[p][7:1]);
       end
     end
   end
 
-  assign taken = |take_select;
-
-  // A record taken for a drop leaves the write register empty
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_valid   <= 1'b0;
+      write_valid <= 1'b0;
+      write_row   <= '0;
+    end else begin
+      write_valid <= next_write;
+      write_row   <= next_row;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Write data and error events
+  // ------------------------------------------------------------------
+  logic taken_outside;
+  logic taken_copy;
+
+  always_comb begin
+    taken_outside = 1'b0;
+    taken_copy    = 1'b0;
+    write_data    = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < INGRESS_DEPTH; i++) begin
+        taken_outside = taken_outside | (take_select[p][i] & slot_outside[p][i]);
+        taken_copy    = taken_copy | (take_select[p][i] & slot_copy[p][i]);
+        write_data    = write_data | (take_select[p][i] ? slot_data[p][i] : 448'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       err_window    <= 1'b0;
       err_duplicate <= 1'b0;
     end else begin
-      write_valid   <= taken & ~taken_outside & ~taken_copy;
       err_window    <= taken_outside;
       err_duplicate <= taken_copy;
     end
   end
 
-  logic write_clk;
+`ifndef SYNTHESIS
+  // Checked from the first reset on, since the flops start unknown
+  logic reset_seen;
 
-  xfb_icg u_write_gate (
-    .clk         (clk),
-    .enable      (offered_any),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
+  initial reset_seen = 1'b0;
 
-  always_ff @(posedge write_clk) begin
-    write_row  <= taken_row;
-    write_data <= taken_data;
+  // A write always agrees with the slot that the data select reads
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && write_valid) begin
+      assert ($onehot(take_select) && !taken_outside && !taken_copy)
+        else $error("store write without a single clean slot");
+    end
   end
+`endif
 
 endmodule

@@ -52,6 +52,18 @@ package xfb_ref_pkg;
   localparam int STEP_OVERFLOW = 2;
 
   // ==========================================================================
+  // Timing from the specification
+  // ==========================================================================
+
+  // Uncontended record, edges from I1 to R1 (Forsythia-XFB specification, section 3.1)
+  localparam int ARRIVAL_TO_RETIRE_EDGES = 3;
+
+  // E(s) to axi_wvalid: 12 cycles to the line queue and 2 from it (Forsythia-XFB interface, section 4.5)
+  localparam int INGRESS_TO_QUEUE_EDGES  = 12;
+  localparam int QUEUE_TO_W_EDGES        = 2;
+  localparam int LATENCY_BOUND           = INGRESS_TO_QUEUE_EDGES + QUEUE_TO_W_EDGES;
+
+  // ==========================================================================
   // Types
   // ==========================================================================
 
@@ -400,10 +412,10 @@ package xfb_ref_pkg;
 
       if (!in_window(seq)) begin
         // The model retires at once, so a copy of a just-retired record is judged by its distance in time.
-        // The block retires a record 4 edges after its beat 1 at the earliest, so up to then rp of the
-        // cycle before is still at or behind it.
+        // The block retires a record at its R1 edge at the earliest, so up to then rp of the cycle before
+        // is still at or behind it.
         if (slot_retired[slot] && retired_seq[slot] == seq) begin
-          if (edge_number - retired_first_edge[slot] <= 4) begin
+          if (edge_number - retired_first_edge[slot] <= 64'(ARRIVAL_TO_RETIRE_EDGES)) begin
             add_bank_event(BIT_DUPLICATE, seq, edge_number);
           end else if (retire_hint_valid[slot] && retire_hint_seq[slot] == seq) begin
             add_bank_event((edge_number <= retire_hint_edge[slot]) ? BIT_DUPLICATE : BIT_WINDOW, seq, edge_number);

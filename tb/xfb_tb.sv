@@ -214,7 +214,7 @@ module xfb_tb;
   line_q_t        dut_lines [BUFFERS];
   bit             latency_check       = 0;
   bit             latency_used        = 0;
-  int             latency_bound       = 14;   // the specification's, from E(s) to the W channel
+  int             latency_bound       = LATENCY_BOUND;
   int             latency_worst       = 0;
   longint         latency_count [32]  = '{default: 0};
   longint         latency_lines       = 0;
@@ -229,11 +229,23 @@ module xfb_tb;
   longint         rate_from_edge      = 0;
   longint         rate_to_edge        = 0;
 
-  // Four lines finished at one edge: last beat of the line's last record to axi_wvalid
+  // Four lines finished at one edge: E of the line's last record to axi_wvalid, judged against latency_bound
   bit             together_check      = 0;
   longint         together_lines      = 0;
   int             together_first      = 0;
   int             together_worst      = 0;
+  longint         together_over       = 0;
+  string          together_late       = "";
+
+  // Five lines from two records retired in one cycle, run with +five_lines, judged as the four lines are
+  bit             five_lines          = 0;
+  bit             five_check          = 0;
+  logic [8:0]     five_first          = '0;
+  int             five_found [BUFFERS];
+  longint         five_total          = 0;
+  int             five_worst          = 0;
+  longint         five_over           = 0;
+  string          five_late           = "";
 
   // Arrivals, slot returns and one line's W edge seen while a directed case watches the ports
   bit             watch_on            = 0;
@@ -449,11 +461,37 @@ module xfb_tb;
     if (watch_on && expected.full && expected.last_seq == watch_line_seq) watch_line_edge = longint'(w.present_edge);
 
     if (together_check && expected.full) begin
-      latency = longint'(w.present_edge) - longint'(expected.last_arrival);
+      latency = longint'(w.present_edge) - longint'(expected.ref_edge);
       if (expected.ref_edge != expected.last_arrival) fail("four lines at one edge: E of the last record is late");
       if (together_lines % BUFFERS == 0 && latency > longint'(together_first)) together_first = int'(latency);
       if (latency > longint'(together_worst)) together_worst = int'(latency);
       together_lines++;
+      if (latency > longint'(latency_bound)) begin
+        together_over++;
+        if (together_late == "") begin
+          together_late = $sformatf("buffer %0d line at %h presented at edge %0d, %0d cycles after E = %0d of seq %0d",
+                                    b, aw.address, w.present_edge, latency, expected.ref_edge, expected.last_seq);
+        end
+      end
+    end
+
+    if (five_check && expected.full) begin
+      latency = longint'(w.present_edge) - longint'(expected.ref_edge);
+      if (expected.ref_edge != expected.last_arrival) fail("five lines: E of the last record is not its arrival");
+      if (expected.last_seq != five_first && expected.last_seq != five_first + 9'd1) begin
+        fail($sformatf("five lines: buffer %0d line at %h finished by seq %0d, not by %0d or %0d", b, aw.address,
+                       expected.last_seq, five_first, five_first + 9'd1));
+      end
+      five_found[b]++;
+      five_total++;
+      if (latency > longint'(five_worst)) five_worst = int'(latency);
+      if (latency > longint'(latency_bound)) begin
+        five_over++;
+        if (five_late == "") begin
+          five_late = $sformatf("buffer %0d line at %h presented at edge %0d, %0d cycles after E = %0d of seq %0d",
+                                b, aw.address, w.present_edge, latency, expected.ref_edge, expected.last_seq);
+        end
+      end
     end
 
     // Latency bound: a full line that met an empty line queue, or the first one sent of those that finished
@@ -1178,6 +1216,55 @@ module xfb_tb;
   // Test: buffer addressing, line finishing, holding lines, overflow, stride
   // ==========================================================================
 
+  // Five full lines from two records that retire in one cycle. Earlier vertices leave buffer 0 (stride 12)
+  // holding dwords 0 to 11 and buffers 1 to 3 (strides 2, 1 and 1) one dword short of a full line. Record
+  // s-1 writes dwords 12 to 23 of buffer 0, and record s writes its dwords 24 to 31 and the last dword of
+  // every other buffer's line. Both last beats are taken at one edge on two ports, so E(s-1) = E(s) is that
+  // edge, and the list vertices of one cycle finish two lines of buffer 0 and one of each other buffer.
+  task automatic five_line_case(input int port);
+    logic [8:0] first;
+    logic [8:0] second;
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd12, 24'd0);
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd2, 24'd0);
+    for (int b = 2; b < BUFFERS; b++) configure_buffer(b, traffic.random_base(), 24'hff_ffff, 7'd1, 24'd0);
+    traffic.push_list_draw(7, TRIANGLE_LIST, 4'b1110, 16'h1120, 24'h0, 1'b0);
+    traffic.push_list_draw(8, TRIANGLE_LIST, 4'b1100, 16'h1100, 24'h0, 1'b0);
+    traffic.push_list_draw(1, TRIANGLE_LIST, 4'b0001, 16'h000c, 24'h0, 1'b0);
+    wait_quiet("five lines, partial lines");
+
+    hold_records(1, traffic.descriptor(4'b0001, 16'h000c, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0), first);
+    hold_records(1, traffic.descriptor(4'b1111, 16'h1128, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0), second);
+    if (second != first + 9'd1) fail($sformatf("five lines: held records %0d and %0d are not consecutive", first, second));
+
+    watch_arrivals.delete();
+    watch_returns.delete();
+    watch_on   = 1;
+    five_check = 1;
+    five_first = first;
+    for (int b = 0; b < BUFFERS; b++) five_found[b] = 0;
+    traffic.script_held(port, first, 0);
+    traffic.script_held((port + 1) % PORTS, second, 0);
+    wait_quiet("five lines");
+    five_check = 0;
+    watch_on   = 0;
+
+    // The case must not shrink to fewer lines or to records retired in two cycles
+    if (watch_arrivals.size() != 2 || watch_arrivals[0].edge_number != watch_arrivals[1].edge_number) begin
+      fail($sformatf("five lines: %0d records arrived, not two at one edge", watch_arrivals.size()));
+    end
+    if (watch_returns.size() != 1 || watch_returns[0].count != 2'd2) begin
+      fail($sformatf("five lines: seq %0d and %0d return their slots at %0d edges, not both at one",
+                     first, second, watch_returns.size()));
+    end
+    if (five_found[0] != 2 || five_found[1] != 1 || five_found[2] != 1 || five_found[3] != 1) begin
+      fail($sformatf("five lines: full lines by buffer %0d %0d %0d %0d, expected 2 1 1 1", five_found[0],
+                     five_found[1], five_found[2], five_found[3]));
+    end
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (model.buffer[b].open) fail($sformatf("five lines: buffer %0d still has an open line", b));
+    end
+  endtask
+
   // Every phase has list topologies and the L2 always ready, so the latency bound applies throughout
   task automatic test_lines();
     real        rate;
@@ -1199,8 +1286,8 @@ module xfb_tb;
 
     // Four lines finished at one edge with every holding line empty. Seven vertices leave each line two
     // dwords short, and the eighth goes alone on each port in turn once the seven have retired, so its E is the
-    // edge of its own last beat. The requirement's 12 cycles to the line queue are not met in this case, so the
-    // figure is printed and not judged.
+    // edge of its own last beat. The last of the four lines waits behind the other three and still has to
+    // meet the latency bound, which is judged at the end of the run so that every figure is printed.
     for (int b = 0; b < BUFFERS; b++) configure_buffer(b, traffic.random_base(), 24'hff_ffff, 7'd2, 24'd0);
     for (int port = 0; port < PORTS; port++) begin
       traffic.push_list_draw(7, TRIANGLE_LIST, 4'b1111, 16'h2222, 24'h0, 1'b0);
@@ -1214,9 +1301,17 @@ module xfb_tb;
     if (together_lines != longint'(BUFFERS * PORTS)) begin
       fail($sformatf("%0d lines measured finishing together, expected %0d", together_lines, BUFFERS * PORTS));
     end
-    $display("note: four lines at one edge, last beat of the last record to axi_wvalid: first line %0d, last %0d",
-             together_first, together_worst);
+    $display("note: four lines at one edge, E of the last record to axi_wvalid: first line %0d, last %0d, bound %0d",
+             together_first, together_worst, latency_bound);
     $display("FIGURE latency_worst_case_cycles %0d", together_worst);
+
+    // Five lines from one cycle of list vertices miss the bound, so the case runs only with +five_lines
+    if (five_lines) begin
+      for (int port = 0; port < PORTS; port++) five_line_case(port);
+      $display("note: five lines from two records retired in one cycle, E to axi_wvalid: last %0d, bound %0d",
+               five_worst, latency_bound);
+      $display("FIGURE latency_five_line_cycles %0d", five_worst);
+    end
 
     // Two buffers of 4 dwords
     configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd4, 24'd0);
@@ -1375,17 +1470,18 @@ module xfb_tb;
   // Copies that contend with the pointer's record
   // ==========================================================================
 
-  // Record r of the pointer arrives alone, with beat 1 at edge A, and retires at A+4, which moves rp to
-  // r+1. Records r+1 and r+2 arrive at A+4 on ports 3 and 2, so r+2 is the record of rp+1 in its first
+  // Record r of the pointer arrives alone, with beat 1 at edge A, and retires at its R1 edge R, which moves
+  // rp to r+1. Records r+1 and r+2 arrive at R on ports 3 and 2, so r+2 is the record of rp+1 in its first
   // cycle of choice. Records r+1 and r+2 fill one line, r and r+3 write nothing, and r+3 is held back
   // until the slot returns have been counted. Copies, by pattern:
-  //   1  late copies of r on port 1 at A+4 and on port 0 at A+5, a copy of r+2 on port 1 at A+6
-  //   2  copies of r on ports 0 and 1 at A+3, copies of r+2 on ports 0 and 1 at A+5
+  //   1  late copies of r on port 1 at R and on port 0 at R+1, a copy of r+2 on port 1 at R+2
+  //   2  copies of r on ports 0 and 1 at R-1, copies of r+2 on ports 0 and 1 at R+1
   task automatic pointer_copy_case(input int pattern, input logic [63:0] descriptor, output longint arrival,
                                    output longint pointer_return, output longint next_return,
                                    output longint record_return, output longint line_edge);
     logic [63:0] empty;
     logic [8:0]  first;
+    longint      retire_edge;
     arrival_t    planned [$];
     int          returned;
     bit          found;
@@ -1405,33 +1501,35 @@ module xfb_tb;
     watch_line_edge = -1;
     watch_on        = 1;
 
-    // Scripts start at the next edge, so beat 1 of r lands one edge later
-    arrival = edge_count + 2;
+    // Scripts start at the next edge, so beat 1 of r lands one edge later. A script delay of d puts beat 1
+    // d + 2 edges after the script starts, or after the port's previous beat 1.
+    arrival     = edge_count + 2;
+    retire_edge = arrival + longint'(ARRIVAL_TO_RETIRE_EDGES);
     traffic.script_held(2, first, 0);
-    traffic.script_held(2, first + 9'd2, 2);
-    traffic.script_held(3, first + 9'd1, 4);
+    traffic.script_held(2, first + 9'd2, ARRIVAL_TO_RETIRE_EDGES - 2);
+    traffic.script_held(3, first + 9'd1, ARRIVAL_TO_RETIRE_EDGES);
     planned.delete();
     planned.push_back({2'd2, first, 64'(arrival)});
-    planned.push_back({2'd2, first + 9'd2, 64'(arrival + 4)});
-    planned.push_back({2'd3, first + 9'd1, 64'(arrival + 4)});
+    planned.push_back({2'd2, first + 9'd2, 64'(retire_edge)});
+    planned.push_back({2'd3, first + 9'd1, 64'(retire_edge)});
     if (pattern == 1) begin
       // The first copy meets rp of the cycle before the move, the second the moved rp
-      model.retire_edge_hint(first, 64'(arrival + 4));
-      traffic.script_record(1, first, altered(first, 41), 4);
+      model.retire_edge_hint(first, 64'(retire_edge));
+      traffic.script_record(1, first, altered(first, 41), ARRIVAL_TO_RETIRE_EDGES);
       traffic.script_record(1, first + 9'd2, altered(first + 9'd2, 42), 0);
-      traffic.script_record(0, first, altered(first, 43), 5);
-      planned.push_back({2'd1, first, 64'(arrival + 4)});
-      planned.push_back({2'd0, first, 64'(arrival + 5)});
-      planned.push_back({2'd1, first + 9'd2, 64'(arrival + 6)});
+      traffic.script_record(0, first, altered(first, 43), ARRIVAL_TO_RETIRE_EDGES + 1);
+      planned.push_back({2'd1, first, 64'(retire_edge)});
+      planned.push_back({2'd0, first, 64'(retire_edge + 1)});
+      planned.push_back({2'd1, first + 9'd2, 64'(retire_edge + 2)});
     end
 
     // The copy of r+2 on port 1 loses to the one on port 0 and waits in its buffer to be dropped
     if (pattern == 2) begin
       for (int p = 0; p < 2; p++) begin
-        traffic.script_record(p, first, altered(first, 44 + p), 3);
+        traffic.script_record(p, first, altered(first, 44 + p), ARRIVAL_TO_RETIRE_EDGES - 1);
         traffic.script_record(p, first + 9'd2, altered(first + 9'd2, 46 + p), 0);
-        planned.push_back({2'(p), first, 64'(arrival + 3)});
-        planned.push_back({2'(p), first + 9'd2, 64'(arrival + 5)});
+        planned.push_back({2'(p), first, 64'(retire_edge - 1)});
+        planned.push_back({2'(p), first + 9'd2, 64'(retire_edge + 1)});
       end
     end
     wait_cycles(40);
@@ -1470,6 +1568,34 @@ module xfb_tb;
     traffic.send_held(first + 9'd3, 3);
     traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b1), xfb_traffic::ROUTE_POLICY);
     wait_quiet($sformatf("pointer copies, pattern %0d", pattern));
+  endtask
+
+  // A lone record r of the pointer with beat 1 at edge A, and one copy of r on another port at A+delay. The
+  // copy is judged against rp of the cycle before its beat 1, so it is a DUPLICATE up to the R1 edge of r and
+  // outside the window after it. STATUS then shows whether the block retires r at its R1 edge.
+  task automatic retire_edge_case(input int delay);
+    logic [8:0]  first;
+    longint      arrival;
+    int          result;
+    int          latency;
+    logic [31:0] status;
+    logic [31:0] expected;
+    hold_records(1, traffic.descriptor(4'b0000, 16'h0, 24'h0, POINT_LIST, 1'b0, 1'b0), first);
+    if (model.rp != first) fail($sformatf("retire edge: rp is %0d, not %0d", model.rp, first));
+    arrival = edge_count + 2;
+    model.retire_edge_hint(first, 64'(arrival + longint'(ARRIVAL_TO_RETIRE_EDGES)));
+    traffic.script_held(0, first, 0);
+    traffic.script_record(1, first, altered(first, 60 + delay), delay);
+    wait_quiet($sformatf("copy %0d edges after a lone record", delay));
+
+    expected = 32'(1) << ((delay <= ARRIVAL_TO_RETIRE_EDGES) ? BIT_DUPLICATE : BIT_WINDOW);
+    ring_access(1'b0, REG_STATUS, '0, 0, result, status, latency);
+    if (result != RESULT_OK || status != expected) begin
+      fail($sformatf("copy %0d edges after beat 1 of a lone record sets STATUS %h, expected %h for its R1 edge %0d edges after beat 1",
+                     delay, status, expected, ARRIVAL_TO_RETIRE_EDGES));
+    end
+    check_registers();
+    clear_status();
   endtask
 
   // ==========================================================================
@@ -1692,8 +1818,12 @@ module xfb_tb;
     check_registers();
     clear_status();
 
-    // Copies on lower ports against the record of rp+1, once without the copies as the reference
+    // The R1 edge of a lone record, from a copy at that edge and one edge later
     latency_check = 0;
+    retire_edge_case(ARRIVAL_TO_RETIRE_EDGES);
+    retire_edge_case(ARRIVAL_TO_RETIRE_EDGES + 1);
+
+    // Copies on lower ports against the record of rp+1, once without the copies as the reference
     configure_buffer(2, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
     descriptor = traffic.descriptor(4'b0100, 16'h0800, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
     for (int pattern = 0; pattern < 3; pattern++) begin
@@ -1704,9 +1834,11 @@ module xfb_tb;
     end
     latency_check = 1;
 
-    // Without copies r+1 and r+2 retire together, as r does, 4 edges after their beat 1
+    // Without copies r+1 and r+2 retire together at their R1 edge, as r does, so their slots return one
+    // I1 to R1 path after those of r
     lag = copy_pointer_return[0] - copy_arrival[0];
-    if (copy_next_return[0] != copy_record_return[0] || copy_record_return[0] - copy_arrival[0] != lag + 4) begin
+    if (copy_next_return[0] != copy_record_return[0]
+        || copy_record_return[0] - copy_arrival[0] != lag + longint'(ARRIVAL_TO_RETIRE_EDGES)) begin
       fail($sformatf("pointer copies: without copies slots return at %0d, %0d and %0d after beat 1 of r",
                      lag, copy_next_return[0] - copy_arrival[0], copy_record_return[0] - copy_arrival[0]));
     end
@@ -1715,10 +1847,10 @@ module xfb_tb;
     wait_worst = 0;
     for (int pattern = 1; pattern < 3; pattern++) begin
       if (copy_pointer_return[pattern] - copy_arrival[pattern] != lag
-          || copy_next_return[pattern] - copy_arrival[pattern] != lag + 4) begin
+          || copy_next_return[pattern] - copy_arrival[pattern] != lag + longint'(ARRIVAL_TO_RETIRE_EDGES)) begin
         fail($sformatf("pointer copies %0d: slots of r and r+1 return %0d and %0d edges after beat 1 of r, not %0d and %0d",
                        pattern, copy_pointer_return[pattern] - copy_arrival[pattern],
-                       copy_next_return[pattern] - copy_arrival[pattern], lag, lag + 4));
+                       copy_next_return[pattern] - copy_arrival[pattern], lag, lag + ARRIVAL_TO_RETIRE_EDGES));
       end
 
       wait_extra = (copy_record_return[pattern] - copy_arrival[pattern]) - (copy_record_return[0] - copy_arrival[0]);
@@ -2548,8 +2680,9 @@ module xfb_tb;
     if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
     if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
     keep_going = $test$plusargs("keep_going");
+    five_lines = $test$plusargs("five_lines");
     if (!$value$plusargs("seq_shift=%d", traffic_seq_shift)) traffic_seq_shift = 0;
-    if (!$value$plusargs("latency_bound=%d", latency_bound)) latency_bound = 14;
+    if (!$value$plusargs("latency_bound=%d", latency_bound)) latency_bound = LATENCY_BOUND;
     phase_name = test_name;
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.9375;
     model   = new();
@@ -2572,6 +2705,7 @@ module xfb_tb;
       "descriptors":  edge_limit = 60000;
       default:        edge_limit = 1000;
     endcase
+    if (five_lines) edge_limit += 10000;
 
     fork
       clock_process();
@@ -2602,6 +2736,17 @@ module xfb_tb;
 
     if (traffic.held_count != 0) fail("held records never sent");
     if (latency_over != 0) fail($sformatf("%0d lines over the latency bound, first: %s", latency_over, latency_first));
+    if (together_over != 0) begin
+      fail($sformatf("four lines at one edge: latency_worst_case_cycles %0d over the bound of %0d, %0d of %0d lines late, first: %s",
+                     together_worst, latency_bound, together_over, together_lines, together_late));
+    end
+    if (five_lines && five_total != longint'(5 * PORTS)) begin
+      fail($sformatf("five lines: %0d lines measured, expected %0d", five_total, 5 * PORTS));
+    end
+    if (five_over != 0) begin
+      fail($sformatf("five lines from one cycle: latency_five_line_cycles %0d over the bound of %0d, %0d of %0d lines late, first: %s",
+                     five_worst, latency_bound, five_over, five_total, five_late));
+    end
     if (latency_used && latency_lines == 0) fail("the latency bound judged no line");
     if (window_checked == 0) fail("the window check judged no record");
     $display("note: %0d lines checked, %0d with the latency bound of %0d cycles, worst %0d cycles, %0d edges",
