@@ -58,10 +58,16 @@ set macro_property [odb::dbDoubleProperty_find $block xfb_synth_macro_area]
 if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
   xfb_result FAIL outline "the database carries no synthesized area from the floorplan stage"
 } else {
+  # The outline was sized to the plan's utilization at the RTL freeze and is
+  # held since, so a later netlist may fill it less but never more.
   set utilization [expr {([$cell_property getValue] + [$macro_property getValue]) / ($core_width * $core_height)}]
-  xfb_expect {abs($utilization - $plan(utilization)) <= 0.005} outline \
-    [format "utilization at the floorplan %.2f%%, plan %.0f%%" [expr {100 * $utilization}] [expr {100 * $plan(utilization)}]]
+  xfb_expect {$utilization <= $plan(utilization) + 0.005} outline \
+    [format "utilization at the floorplan %.2f%%, at most the plan's %.0f%% in the frozen outline" \
+      [expr {100 * $utilization}] [expr {100 * $plan(utilization)}]]
 }
+lassign $xfb(core_size) frozen_width frozen_height
+xfb_expect {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001} outline \
+  [format "core %.3f x %.3f um, frozen outline %.3f x %.3f um" $core_width $core_height $frozen_width $frozen_height]
 set aspect [expr {$core_height / $core_width}]
 set die_aspect [expr {[$die dy] / double([$die dx])}]
 xfb_expect {abs($aspect - $plan(aspect)) <= 0.01 && abs($die_aspect - $plan(aspect)) <= 0.01} outline \

@@ -20,7 +20,12 @@ foreach lib [concat $::env(XFB_[string toupper $corner]_CELL_LIBS) $::env(XFB_MA
 }
 set ::clock_tree_built 1
 read_sdc constraints/xfb_${mode}.sdc
-if {$spef ne ""} {
+if {$spef eq "global_route"} {
+  # The router's own parasitics, for a tree that is globally routed
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_routing_layers -signal [join $xfb(signal_layers) -] -clock [join $xfb(clock_layers) -]
+  estimate_parasitics -global_routing
+} elseif {$spef ne ""} {
   read_spef $spef
 } else {
   # Clock wires as the flow estimates them, on the tree's own layer

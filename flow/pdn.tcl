@@ -23,11 +23,14 @@ proc xfb_stripe {grid layer key args} {
 # M8 and M9 carry no signals, so their straps are at the deck's 2 um maximum
 # width with the 1 um wide-metal spacing. The top feeds only every sixth M9
 # strap of a net, and this mesh spreads each bump's current to the M5 straps.
+# M7 straps join M6 to M8 between the stacks, which shortens the path from
+# the mesh down to the M5 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 xfb_stripe core M5 m5
 xfb_stripe core M6 m6
+xfb_stripe core M7 m7
 xfb_stripe core M8 m8
 xfb_stripe core M9 m9
 
@@ -41,6 +44,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # across M6. Seven rows at the 78 nm pitch keep it at 522 nm.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $xfb(pdn,v6_pitch) $xfb(pdn,v6_pitch)] \
   -max_rows $xfb(pdn,stack_rows)
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $xfb(pdn,v6_pitch) $xfb(pdn,v6_pitch)]
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $xfb(pdn,v6_pitch) $xfb(pdn,v6_pitch)]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $xfb(pdn,v8_pitch) $xfb(pdn,v8_pitch)]
 
 # ------------------------------------------------------------------

@@ -75,12 +75,17 @@ set xfb(row_min_width)     14.0
 # ------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------
-set xfb(pdn,m5)            {width 0.120 spacing 0.072 pitch 5.400 offset 2.70}
+# The M5 offset puts a pair just inside the rail ends east of the line-queue
+# macros, where their clock buffers sit. At 2.70 the nearest pair was 3.8 um away.
+set xfb(pdn,m5)            {width 0.120 spacing 0.072 pitch 5.400 offset 4.332}
 set xfb(pdn,m6)            {width 0.288 spacing 0.096 pitch 10.80 offset 2.70}
+# M7 pairs sit midway between the M5 pairs, clear of the M5 to M8 stacks
+set xfb(pdn,m7)            {width 0.544 spacing 0.320 pitch 10.80 offset 6.696}
 set xfb(pdn,m8)            {width 2.000 spacing 1.000 pitch 6.000 offset 5.40}
 # M9 pitch is a sixth of the bump pitch, so the top's bumps stay on the straps
 set xfb(pdn,m9)            {width 2.000 spacing 1.200 pitch 7.200 offset 5.40}
-set xfb(pdn,macro_m5)      {width 0.120 spacing 0.072 pitch 2.160 offset 0.50}
+# Two macro pairs a 2.16 um row, since each register file draws about 8 mW at sign-off
+set xfb(pdn,macro_m5)      {width 0.120 spacing 0.072 pitch 1.080 offset 0.50}
 set xfb(pdn,v6_pitch)      0.078
 set xfb(pdn,v8_pitch)      0.114
 set xfb(pdn,stack_rows)    7

@@ -30,8 +30,31 @@ set xfb(cts_repair_iterations) 100
 # layers, with few pins and wide pitches, give back most of their share.
 set xfb(grt_adjustment)    {M2 0.25 M3 0.25 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
 set xfb(grt_iterations)    30
-set xfb(grt_setup_margin)  0
+# Repair on the global route's parasitics (grt_repair stage). Run 17 lost 91
+# ps of setup from global route to the routed extraction on detoured packer
+# nets, which the route's own parasitics see in part.
+# Layer values fitted to run 17's extraction, net by net against its global
+# route (run record *Run 17 routed*, wire estimates). With them the global
+# route read -93.2 ps of setup where the extraction read -157.8 ps, against
+# -66.7 ps with the platform's values.
+set xfb(grt_layer_rc) {
+  M2 3.015E-02 0.1682
+  M3 3.133E-02 0.1755
+  M4 1.773E-02 0.1670
+  M5 1.814E-02 0.1935
+  M6 1.009E-02 0.1971
+  M7 1.121E-02 0.2118
+}
+set xfb(grt_via_resistance) 1.75E-02
+set xfb(grt_slew_margin)   27
+set xfb(grt_cap_margin)    10
+# Run 17's extraction read 64.6 ps below its global route with the fitted
+# values. The margin covers about half of that loss, and leaves the rest to
+# the small ECO on the routed database rather than sizing every near path.
+set xfb(grt_setup_margin)  30
 set xfb(grt_hold_margin)   10
+set xfb(grt_repair_tns)    100
+set xfb(grt_repair_iterations) 2000
 set xfb(antenna_iterations) 3
 # Last iteration of each round of detailed routing, which saves after each.
 # One round: a second call of the router on run 17's first iteration (108,293
@@ -40,7 +63,11 @@ set xfb(antenna_iterations) 3
 # under the first iteration's shorts (DRT-1231), twice.
 set xfb(drt_rounds)        {64}
 
-# Repair on the routed database, from its own extraction
+# Repair on the routed database, from its own extraction. Its margins only
+# cover the step from the flow's extraction to the sign-off's, since the
+# repair on the global route has taken the rest.
+set xfb(eco_setup_margin)  5
+set xfb(eco_hold_margin)   5
 set xfb(eco_setup_iterations) 50
 # The ECO is the only repair after the tree, and run 16's global route left
 # hold at -58.3 ps with 13.5 ns of TNS at the ports and the packer.

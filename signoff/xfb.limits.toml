@@ -111,3 +111,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lines_per_cycle"
 min    = 0.98
+
+# outline fixed at RTL freeze: die 205.740 x 308.610 um at 48% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 63500
