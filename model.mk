@@ -46,9 +46,14 @@ model-cycle:
 	$(MODEL_CHECK) cycle_wait_late    $(MODEL_CYCLE) "waits beyond the bound" FAULT=5 $(CONTENTION)
 	$(MODEL_CHECK) cycle_wait_one     $(MODEL_CYCLE) "waits beyond the bound" WAIT_BOUND=1 $(CONTENTION)
 	$(MODEL_CHECK) cycle_read_next    $(MODEL_CYCLE) "not the one written at this seq" FAULT=3 COPIES=0
+	$(MODEL_CHECK) cycle_valid_early  $(MODEL_CYCLE) "a valid slot holds a record of its own window" FAULT=8
+	$(MODEL_CHECK) cycle_write_drop   $(MODEL_CYCLE) "write to a slot that holds a record" FAULT=9
 	$(MODEL_CHECK) cycle_grant        $(MODEL_CYCLE) "in reset" FAULT=4 COPIES=0
 	$(MODEL_CHECK) cycle_grant_short  $(MODEL_CYCLE) "in reset" GRANT_DELAY=10 COPIES=0
 	$(MODEL_CHECK) cycle_pointer_copy $(MODEL_CYCLE) pass $(POINTER_COPY)
+# Without the write register, retire keeps up with the in-order sender,
+# and neither broken choice below makes the pointer's record wait a
+# third cycle in this configuration. Both runs are listed misses.
 	$(MODEL_CHECK) cycle_port_order   $(MODEL_CYCLE) "waits beyond the bound" FAULT=6 $(POINTER_COPY)
 	$(MODEL_CHECK) cycle_drop_urgent  $(MODEL_CYCLE) "waits beyond the bound" FAULT=7 $(POINTER_COPY)
 

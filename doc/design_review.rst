@@ -17,7 +17,7 @@ it. Cases 1 to 10 come from the first review, cases 11 to 13 from the
 second, and cases 14 to 21 were found after the RTL was written. Cases 22 to
 27 come from two reviews of the latency change for case 20, each made from
 the requirements, the specification and the proposed change alone, before
-the RTL was written. Cases 23 and 25 are open. Sections cited are those of
+the RTL was written. Cases 23 and 25 are open, and case 27 in part. Sections cited are those of
 *Forsythia-XFB specification* (spec) and *Forsythia-XFB interface*
 (interface).
 
@@ -323,7 +323,9 @@ the RTL was written. Cases 23 and 25 are open. Sections cited are those of
      - The cycle-level and sizing models held the removed registers, so
        their proofs covered a longer write.
      - medium
-     - Both models follow the new stages, with fault runs for a valid bit
-       set one edge before the write and for a dropped record written
-       (spec 14).
+     - Both models follow the new stages, with broken variants for a valid
+       bit set one edge before the write and for a dropped record written,
+       which fail as they must (spec 14). Two older broken variants,
+       ``cycle_port_order`` and ``cycle_drop_urgent``, no longer fail in
+       their configuration and stay as listed misses.
      - ``make model``

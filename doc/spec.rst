@@ -355,7 +355,7 @@ B    Lines/cycle  Sender idle, no credit   Most records buffered, all ports
 
 ``INGRESS_DEPTH`` is 5, the round trip's 3 records plus 2 of backlog. The
 port buffers then hold 4 x 5 x 448 = 8,960 flops. The model also shows that
-the record that ``rp`` waits for retires at most 4 cycles after the later of
+the record that ``rp`` waits for retires at most 3 cycles after the later of
 its I1 edge and the pointer reaching it, at every depth, which is the
 uncontended I1 to R1 path of Table 3. In these runs the late view of the
 pointer in the bank choice never delayed that record further.
@@ -934,11 +934,12 @@ smallest sizes at which requests collide. The message-level model holds the
 allocator, two senders, the credit wires, the port buffers, the store slots
 and retire, with the reset release and one block reset in traffic. It may
 write buffered records in any order, which covers every bank choice. The
-cycle-level model fires one rule a ``clk`` edge through the stages I1 to W3,
-R1 and R2 of Table 3. It holds the input registers, the port buffer entries,
+cycle-level model fires one rule a ``clk`` edge through the stages I1 to W2,
+R1 and P1 of Table 3. It holds the input registers, the port buffer entries,
 each bank's view of them with arrival order, the row table, the pointer
-copies, the take and write registers, the valid bitmap, the macro rows, the
-read registers and both credit counts. Its bank choice must be that of
+copies, the take registers and the write term, the valid bitmap, the macro
+rows, the macro outputs with the advance registered beside the read, and
+both credit counts. Its bank choice must be that of
 section 3.2, with urgent flags for arrivals against ``rp`` one edge old and
 for buffered records against ``rp`` two edges old.
 
@@ -960,10 +961,17 @@ model these are the grant at reset release, a copy with no bound on its lag
 and a block reset without the senders. In the cycle model they are the
 duplicate check on the valid bit in place of the row table, the bank choice
 without pointer priority, urgent flags one cycle later, read rows taken from
-the next pointer, the grant at reset release, a grant delay of 10, the lowest
-urgent port winning whether its record is buffered or arriving, and urgent
-flags on buffered records to be dropped. A wait bound of one cycle also
-fails, so the bound of two is reached.
+the next pointer, the valid bit set at the take one edge before the macro
+write, a write enable without the drop flag, the grant at reset release and
+a grant delay of 10. A wait bound of one cycle also fails, so the bound of
+two is reached. Two broken variants no longer fail since the store change:
+the lowest urgent port winning whether its record is buffered or arriving
+(``cycle_port_order``), and urgent flags on buffered records to be dropped
+(``cycle_drop_urgent``). In their configuration port 2 sends in order, and
+retire now keeps up with that sender, so neither choice makes the pointer's
+record wait a third cycle. Both variants do fail with ``pa_ready`` left free
+(84 s and 106 s), but the correct model did not finish in that configuration
+within 300 s, so the two runs stay in ``make model`` as listed misses.
 
 At its base size the cycle model has 2 ports at half a record a cycle.
 Together they complete at most one record a cycle, so a bank never has more
@@ -980,8 +988,9 @@ stale, so the two lower ports send only late copies of the record of
 In run ``cycle_pointer_copy`` the two lower ports also send copies of
 records already sent, so a copy of the record that retire waits for can
 arrive on a lower port. Such a copy is urgent, because the copy check of an
-arrival comes too late for the order across ports. When the lowest urgent
-port won, buffered or arriving (run ``cycle_port_order``), record 2
+arrival comes too late for the order across ports. With the bank write
+register of the earlier RTL, when the lowest urgent port won, buffered or
+arriving (run ``cycle_port_order``), record 2
 completed on port 2 in the cycle after ``rp`` reached 1. It waited behind a
 late copy of record 0, still urgent against the old pointer, then behind a
 late copy outside the window, and in the third cycle behind its own copy
@@ -1001,34 +1010,38 @@ outside CI, in about 11 minutes. A run passes only on "No error found", or,
 for a broken variant, on its expected error, and a run that does not finish
 in 300 s fails. Broken variants run on one thread, so each reports the same
 first error every time. Table 15 gives the figures of one run of ``make
-model`` and, for each broken variant, the error that it reported.
+model`` (8 min 57 s on two threads, after the store change) and, for each
+broken variant, the error that it reported.
 
 ==================  ===========================================  =========  ========  ===========================================
 Run                 Size                                         States     Time (s)  Result
 ==================  ===========================================  =========  ========  ===========================================
-message             2 ports, depth 2, 2 slots, seq modulo 4      479,584    9         no error, drain proved
+message             2 ports, depth 2, 2 slots, seq modulo 4      479,584    8         no error, drain proved
 message_grant       as message, grant at reset release           354        < 1       credit pulse to a sender in reset
 message_late_copy   as message, no bound on a copy's lag         29,932     < 1       valid slot holds a record of another window
 message_reset       as message, block reset without senders      15,021     < 1       an ingress credit held twice
-cycle_copy          2 ports, depth 2, 4 slots, one copy          530,882    57        no error
-cycle_drain         as cycle_copy without the copy               65,542     19        no error, drain proved
-cycle_copy_drain    depth 1, 4 slots, one copy                   75,000     23        no error, drain proved
-cycle_contention    3 ports, depth 2, 4 slots, two sending late  1,448,625  212       no error
+cycle_copy          2 ports, depth 2, 4 slots, one copy          457,018    48        no error
+cycle_drain         as cycle_copy without the copy               62,678     15        no error, drain proved
+cycle_copy_drain    depth 1, 4 slots, one copy                   65,804     15        no error, drain proved
+cycle_contention    3 ports, depth 2, 4 slots, two sending late  931,649    124       no error
                     copies, no credit loops
-cycle_duplicate     valid bit in place of the row table          83,676     7         write to a slot that holds a record
-cycle_priority      as cycle_contention, no pointer priority     3,691      < 1       pointer's record waits beyond the bound
-cycle_wait_late     as cycle_contention, urgent flags one cycle  92,712     18        pointer's record waits beyond the bound
+cycle_duplicate     valid bit in place of the row table          41,304     3         write to a slot that holds a record
+cycle_priority      as cycle_contention, no pointer priority     3,145      < 1       pointer's record waits beyond the bound
+cycle_wait_late     as cycle_contention, urgent flags one cycle  55,154     9         pointer's record waits beyond the bound
                     later
-cycle_wait_one      as cycle_contention, bound of one cycle      54,184     11        pointer's record waits beyond the bound
-cycle_read_next     read rows from the next pointer              35,130     3         read record is not the one written
+cycle_wait_one      as cycle_contention, bound of one cycle      31,114     6         pointer's record waits beyond the bound
+cycle_read_next     read rows from the next pointer              26,564     1         read record is not the one written
+cycle_valid_early   valid bit set at the take, one edge before   16,620     1         valid slot holds no record of its window
+                    the macro write
+cycle_write_drop    write enable without the drop flag           40,888     4         write to a slot that holds a record
 cycle_grant         grant at reset release                       6,202      < 1       slot credit to the allocator in reset
 cycle_grant_short   grant delay 10, releases up to 12            14,916     1         slot credit to the allocator in reset
-cycle_pointer_copy  as cycle_contention, lower ports also send   697,057    119       no error
+cycle_pointer_copy  as cycle_contention, lower ports also send   218,961    32        no error
                     copies of records already sent, at most 4
                     copies, port 2 sends in order
-cycle_port_order    as cycle_pointer_copy, lowest urgent port    46,455     11        pointer's record waits beyond the bound
+cycle_port_order    as cycle_pointer_copy, lowest urgent port    218,961    68        no error (broken variant not caught, miss)
                     wins, buffered or arriving
-cycle_drop_urgent   as cycle_pointer_copy, buffered records to   49,043     12        pointer's record waits beyond the bound
+cycle_drop_urgent   as cycle_pointer_copy, buffered records to   244,161    74        no error (broken variant not caught, miss)
                     be dropped can be urgent
 ==================  ===========================================  =========  ========  ===========================================
 
@@ -1044,7 +1057,7 @@ valid bit alone does not, and a copy is told apart only while ``rp`` is at
 most 256 past its original (section 3.2).
 
 The models carry no payload beyond a tag, no error flags or counters, no
-beat-order errors and no ring, and they stop at R2. The message model has no
+beat-order errors and no ring, and they stop at P1. The message model has no
 clock and no banks, and one block reset a run. The cycle model treats
 ``pa_ready`` as a free input except in the contention runs. Its base runs
 have 2 rows a bank, and the contention runs have 3 ports without the credit

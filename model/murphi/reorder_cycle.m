@@ -33,7 +33,9 @@ const
   -- 0 none, 1 duplicate check on the valid bit instead of the row table,
   -- 2 no pointer priority in the bank choice, 3 read rows from the next
   -- pointer, 4 grant at reset release, 5 urgent flags one cycle later,
-  -- 6 lowest urgent port wins, buffered or arriving, 7 buffered drops urgent
+  -- 6 lowest urgent port wins, buffered or arriving, 7 buffered drops urgent,
+  -- 8 valid bit set at the take, one edge before the macro write, 9 write
+  -- enable without the drop flag
   FAULT       : 0;
 
   LAUNCHES    : (COPIES > 0 ? 2 * SLOTS : (DROP_SENT ? SLOTS + 1 : SLOTS));
@@ -63,8 +65,8 @@ type
     copy  : boolean;
   end;
 
-  -- a taken entry is the registered take, read into the write register at
-  -- the next edge, when the port clears the entry
+  -- a taken entry is the registered take, written into its macro row at the
+  -- next edge, when the port clears the entry
   entry_state_t : enum { free, queued, taken };
 
   entry_t : record
@@ -72,11 +74,6 @@ type
     tag   : tag_t;
     drop  : boolean;
     copy  : boolean;
-  end;
-
-  write_t : record
-    valid : boolean;
-    tag   : tag_t;
   end;
 
 var
@@ -106,7 +103,6 @@ var
   -- store write
   history        : array [age_t] of step_t;
   lap            : array [slot_t] of boolean;
-  write_reg      : array [bank_t] of write_t;
   wait           : array [bank_t] of 0..WAIT_BOUND;
 
   -- store and retire
@@ -116,7 +112,9 @@ var
   ready          : boolean;
   slot_count     : 0..SLOTS;
   crd_slot       : 0..2;
-  read_count     : 0..2;
+
+  -- macro outputs, marked by the advance registered beside the read
+  read_advance   : 0..2;
   read_base      : tag_t;
   read_data      : array [0..1] of tag_t;
   read_clash     : array [0..1] of boolean;
@@ -247,10 +245,10 @@ begin
   if shift = 0 then return; endif;
   rp := rp - shift;
   alloc_next := down(alloc_next, shift);
-  if read_count > 0 then
+  if read_advance > 0 then
     read_base := down(read_base, shift);
     for k : 0..1 do
-      if k < read_count & !isundefined(read_data[k]) then
+      if k < read_advance & !isundefined(read_data[k]) then
         read_data[k] := down(read_data[k], shift);
       endif;
     endfor;
@@ -261,9 +259,6 @@ begin
     for i : index_t do
       if buffer[q][i].state != free then buffer[q][i].tag := down(buffer[q][i].tag, shift); endif;
     endfor;
-  endfor;
-  for b : bank_t do
-    if write_reg[b].valid then write_reg[b].tag := down(write_reg[b].tag, shift); endif;
   endfor;
 
   -- slot tables, and the row table whose bit flips where a slot wraps
@@ -342,11 +337,7 @@ startstate "reset"
   alloc_next := 0;
   undefine sent;
   for k : age_t do history[k] := 0; endfor;
-  for b : bank_t do
-    write_reg[b].valid := false;
-    undefine write_reg[b].tag;
-    wait[b] := 0;
-  endfor;
+  for b : bank_t do wait[b] := 0; endfor;
 
   -- rows start at 1, since the first window holds generation 0 only
   for s : slot_t do
@@ -358,7 +349,7 @@ startstate "reset"
   ready := false;
   slot_count := 0;
   crd_slot := 0;
-  read_count := 0;
+  read_advance := 0;
   undefine read_base;
   undefine read_data;
   undefine read_clash;
@@ -543,7 +534,7 @@ ruleset c0 : choice_t; c1 : choice_t; c2 : third_t; c3 : fourth_t; next_ready : 
     take_arrival  : array [port_t] of boolean;
     present       : boolean;
     served        : boolean;
-    new_write     : array [bank_t] of write_t;
+    write_enable  : boolean;
     freed         : array [port_t] of 0..2;
     b             : bank_t;
     seq           : seq_t;
@@ -571,9 +562,9 @@ ruleset c0 : choice_t; c1 : choice_t; c2 : third_t; c3 : fourth_t; next_ready : 
       endif;
     endfor;
 
-    -- R2 read registers hold the records retired at the last edge
+    -- P1 takes the records retired at the last edge from the macro outputs
     for k : 0..1 do
-      if k < read_count then
+      if k < read_advance then
         assert !read_clash[k] "read row written at the edge it was read";
         if isundefined(read_data[k]) then
           error "read record is not the one written at this seq";
@@ -750,7 +741,7 @@ ruleset c0 : choice_t; c1 : choice_t; c2 : third_t; c3 : fourth_t; next_ready : 
       endif;
     endfor;
 
-    -- W3 macro write and valid set, R1 retire and clear, at one edge
+    -- W2 macro write and valid set, R1 retire and clear, at one edge
     for s : slot_t do
       retired[s] := false;
       written[s] := false;
@@ -763,12 +754,20 @@ ruleset c0 : choice_t; c1 : choice_t; c2 : third_t; c3 : fourth_t; next_ready : 
     for k : 0..1 do
       if k < advance then retired[(rp + k) % SLOTS] := true; endif;
     endfor;
-    for bank : bank_t do
-      if write_reg[bank].valid then
-        slot := write_reg[bank].tag % SLOTS;
-        assert !valid[slot] | retired[slot] "write to a slot that holds a record";
-        written[slot] := true;
-      endif;
+
+    -- One registered term, the take without any drop reason, drives both
+    -- the macro write enable and the valid bit of the row.
+    for p : port_t do
+      for i : index_t do
+        if buffer[p][i].state = taken then
+          write_enable := !buffer[p][i].drop | FAULT = 9;
+          if write_enable then
+            slot := buffer[p][i].tag % SLOTS;
+            assert !valid[slot] | retired[slot] "write to a slot that holds a record";
+            written[slot] := true;
+          endif;
+        endif;
+      endfor;
     endfor;
 
     -- the macros read the rows of the pointer register at this edge
@@ -777,7 +776,7 @@ ruleset c0 : choice_t; c1 : choice_t; c2 : third_t; c3 : fourth_t; next_ready : 
     else
       read_rp := rp;
     endif;
-    read_count := advance;
+    read_advance := advance;
     if advance > 0 then
       read_base := rp;
     else
@@ -810,38 +809,30 @@ ruleset c0 : choice_t; c1 : choice_t; c2 : third_t; c3 : fourth_t; next_ready : 
         endif;
       endif;
     endfor;
-    for bank : bank_t do
-      if write_reg[bank].valid then
-        slot := write_reg[bank].tag % SLOTS;
-        valid[slot] := true;
-        store[slot] := write_reg[bank].tag;
-      endif;
-    endfor;
 
-    -- W2 write registers from the taken entries, which the ports clear
-    for bank : bank_t do
-      new_write[bank].valid := false;
-      undefine new_write[bank].tag;
-    endfor;
+    -- rows and valid bits written, taken entries cleared, credits freed
     for p : port_t do
       for i : index_t do
         if buffer[p][i].state = taken then
-          b := buffer[p][i].tag % 2;
-          if !buffer[p][i].drop then
-            new_write[b].valid := true;
-            new_write[b].tag := buffer[p][i].tag;
+          write_enable := !buffer[p][i].drop | FAULT = 9;
+          if write_enable then
+            slot := buffer[p][i].tag % SLOTS;
+            valid[slot] := true;
+            store[slot] := buffer[p][i].tag;
           endif;
           freed[p] := freed[p] + 1;
           clear_entry(buffer[p][i]);
         endif;
       endfor;
     endfor;
-    write_reg := new_write;
 
     -- W1 takes, and every arrival written to its lowest free entry
     for p : port_t do
       for i : index_t do
-        if take_index[p][i] then buffer[p][i].state := taken; endif;
+        if take_index[p][i] then
+          buffer[p][i].state := taken;
+          if FAULT = 8 & !buffer[p][i].drop then valid[buffer[p][i].tag % SLOTS] := true; endif;
+        endif;
       endfor;
       if arriving[p] then
         assert free_index[p] < DEPTH "record at a full buffer";
@@ -851,6 +842,7 @@ ruleset c0 : choice_t; c1 : choice_t; c2 : third_t; c3 : fourth_t; next_ready : 
         buffer[p][index].copy := input_reg[p].copy;
         if take_arrival[p] then
           buffer[p][index].state := taken;
+          if FAULT = 8 & !buffer[p][index].drop then valid[input_reg[p].tag % SLOTS] := true; endif;
         else
           buffer[p][index].state := queued;
           for i : index_t do
@@ -974,7 +966,7 @@ assume "a copy is checked before the pointer is a window past it"
 
 invariant "a valid slot holds a record of its own window"
   forall s : slot_t do
-    valid[s] -> (store[s] % SLOTS = s & ahead(store[s], rp) < SLOTS)
+    valid[s] -> (!isundefined(store[s]) & store[s] % SLOTS = s & ahead(store[s], rp) < SLOTS)
   endforall;
 
 invariant "every ingress credit is held exactly once"
@@ -991,9 +983,8 @@ invariant "every ingress credit is held exactly once"
 liveness "traffic drains and every credit returns"
   !DRAIN_CHECK
   | (time >= GRANT_DELAY & alloc_on & ahead(alloc_next, rp) = SLOTS & crd_slot = 0 & slot_count = 0
-     & read_count = 0
+     & read_advance = 0
      & (forall s : slot_t do !valid[s] & !sent[s] endforall)
-     & (forall b : bank_t do !write_reg[b].valid endforall)
      & (forall q : port_t do
           sender_on[q] & credits[q] = DEPTH & !sampled[q] & !crd_ing[q] & credit_count[q] = 0
           & !sender_out[q].valid & !input_reg[q].valid

@@ -86,7 +86,6 @@ def simulate(depth, cycles, warmup, seed, generator="uniform", credit_from_take_
     rp_last = 0
     rp_flag = 0
     take_reg = [None, None]
-    write_reg = [None, None]
     slot_count = 0
     crd_slot = 0
     alloc_sampled = 0
@@ -95,8 +94,9 @@ def simulate(depth, cycles, warmup, seed, generator="uniform", credit_from_take_
     stamp = 0
     arrival = {}
     needed = {}
-    stats = {"retired": 0, "worst_buffer": 0, "worst_retire": 0,
-             "worst_head": 0, "max_backlog": 0, "double_free": 0, "max_count": 0}
+    due_last = [None, None]
+    stats = {"retired": 0, "worst_buffer": 0, "worst_retire": 0, "worst_head": 0,
+             "worst_due": 0, "max_backlog": 0, "double_free": 0, "max_count": 0}
 
     for edge in range(cycles + warmup):
         measuring = edge >= warmup
@@ -111,7 +111,16 @@ def simulate(depth, cycles, warmup, seed, generator="uniform", credit_from_take_
         for k in range(advance):
             seq = (rp + k) % SEQ_MOD
             valid[seq % WINDOW] = False
+
+            # E(s) = max(A(s), E(s-1), E(s-2) + 1), with retirement in order
+            due = arrival[seq]
+            if due_last[0] is not None:
+                due = max(due, due_last[0])
+            if due_last[1] is not None:
+                due = max(due, due_last[1] + 1)
+            due_last = [due, due_last[0]]
             if measuring:
+                stats["worst_due"] = max(stats["worst_due"], edge - due)
                 stats["retired"] += 1
                 stats["worst_retire"] = max(stats["worst_retire"], edge - arrival[seq])
                 if k == 0:
@@ -123,23 +132,17 @@ def simulate(depth, cycles, warmup, seed, generator="uniform", credit_from_take_
         # W1 choice from the buffers, the input registers and old pointers
         takes = [choose(bank, ports, rp_last, rp_flag) for bank in range(2)]
 
-        # W3 macro write sets the valid bit at the same edge
-        for bank in range(2):
-            seq = write_reg[bank]
-            if seq is not None:
-                valid[seq % WINDOW] = True
-
-        # W2 write register from the slot taken at the last edge, slot cleared
+        # W2 macro write and valid bit from the slot taken at the last edge,
+        # slot cleared at the same edge
         arrival_slot = [None] * PORTS
         for p, port in enumerate(ports):
             if port.input is not None and port.input[1] == 1:
                 arrival_slot[p] = port.slot.index(None)
         freed = [0] * PORTS
         for bank in range(2):
-            write_reg[bank] = None
             if take_reg[bank] is not None:
                 p, index = take_reg[bank]
-                write_reg[bank] = ports[p].slot[index]
+                valid[ports[p].slot[index] % WINDOW] = True
                 ports[p].slot[index] = None
                 freed[p] += 1
 
@@ -230,12 +233,13 @@ def simulate(depth, cycles, warmup, seed, generator="uniform", credit_from_take_
 
 def run_depth(depth, cycles, warmup, seeds, generator, registered):
     total = {"retired": 0, "worst_buffer": 0, "worst_retire": 0, "worst_head": 0,
-             "max_backlog": 0, "idle_empty": 0.0, "idle_credit": 0.0, "double_free": 0,
-             "max_count": 0}
+             "worst_due": 0, "max_backlog": 0, "idle_empty": 0.0, "idle_credit": 0.0,
+             "double_free": 0, "max_count": 0}
     for seed in seeds:
         s = simulate(depth, cycles, warmup, seed, generator, registered)
         total["retired"] += s["retired"]
-        for key in ("worst_buffer", "worst_retire", "worst_head", "max_backlog", "max_count"):
+        for key in ("worst_buffer", "worst_retire", "worst_head", "worst_due", "max_backlog",
+                    "max_count"):
             total[key] = max(total[key], s[key])
         total["double_free"] += s["double_free"]
         total["idle_empty"] += s["idle_empty"] / len(seeds)
@@ -271,13 +275,13 @@ def main():
         depth += 1
 
     print(f"{'B':>3} {'lines/cycle':>12} {'idle empty':>11} {'idle credit':>12} "
-          f"{'buffer wait':>12} {'retire wait':>12} {'head wait':>10} {'backlog':>8} "
-          f"{'two frees':>10} {'count':>6}")
+          f"{'buffer wait':>12} {'retire wait':>12} {'head wait':>10} {'due wait':>9} "
+          f"{'backlog':>8} {'two frees':>10} {'count':>6}")
     for depth, r in results.items():
         print(f"{depth:>3} {r['lines_per_cycle']:>12.4f} {r['idle_empty']:>11.4f} "
               f"{r['idle_credit']:>12.4f} {r['worst_buffer']:>12} {r['worst_retire']:>12} "
-              f"{r['worst_head']:>10} {r['max_backlog']:>8} {r['double_free']:>10} "
-              f"{r['max_count']:>6}")
+              f"{r['worst_head']:>10} {r['worst_due']:>9} {r['max_backlog']:>8} "
+              f"{r['double_free']:>10} {r['max_count']:>6}")
     if found is None:
         print(f"RESULT no depth up to {args.max_depth} reaches {args.goal} lines per cycle")
         return 1
