@@ -74,8 +74,7 @@ xfb_openroad = mkdir -p $(XFB_BUILD)/logs $(XFB_BUILD)/reports && \
   { tail -n 40 $(XFB_BUILD)/logs/$(or $(2),$(1)).log; echo "flow: $(1) failed, see $(XFB_BUILD)/logs/$(or $(2),$(1)).log"; exit 1; }
 
 .PHONY: synth $(XFB_STAGES) gds place route only power-sources clock-check clock-check-grt \
-        ci-flow ci-flow-checks ci-checks-bad check-floorplan check-floorplan-bad congestion image clean-flow xfb-force \
-        views views-write views-check views-check-bad
+        ci-flow ci-flow-checks ci-checks-bad check-floorplan check-floorplan-bad congestion image clean-flow xfb-force
 
 xfb-force:
 
@@ -142,7 +141,11 @@ endef
 $(foreach stage,$(XFB_STAGES),$(eval $(call xfb_stage_rule,$(stage))))
 
 place: detail_place
-route: final gds views
+
+# The views read the build folder's files without rules of their own, so they
+# follow the final stage and the GDS rather than depend on them
+route: final gds
+	$(MAKE) --no-print-directory views
 
 # One stage on the database that is already there, for work on that stage
 only:
@@ -173,54 +176,7 @@ $(XFB_BUILD)/final.gds: $(call XFB_ODB,final) $(call XFB_STAMP,gds)
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
-# Abstract, netlist and pin order file, then a timing model for each corner
-# in a session of its own. The models are written from the functional SDC
-# without its driving cells, because the model writer adds the clock port's
-# driver to every arc. An empty XFB_VIEWS_SPEF estimates the parasitics from
-# placement, for a database that is not routed yet.
-STA ?= sta
-
-XFB_VIEWS        ?= $(XFB_BUILD)/views
-XFB_VIEWS_ODB    ?= $(call XFB_ODB,final)
-XFB_VIEWS_SPEF   ?= $(XFB_BUILD)/final.spef
-XFB_VIEW_CORNERS := slow typ fast
-XFB_VIEWS_MODELS := $(foreach corner,$(XFB_VIEW_CORNERS),$(corner) $(XFB_VIEWS)/xfb_$(corner).lib)
-
-xfb_views_env = XFB_VIEWS=$(XFB_VIEWS) XFB_VIEWS_ODB=$(XFB_VIEWS_ODB) XFB_VIEWS_SPEF=$(XFB_VIEWS_SPEF) \
-  XFB_VIEWS_SDC=$(XFB_VIEWS)/model_sdc/xfb_func.sdc
-
-views: $(call XFB_ODB,final)
-	$(MAKE) --no-print-directory views-write views-check views-check-bad
-
-views-write:
-	mkdir -p $(XFB_VIEWS)/model_sdc
-	for sdc in $(XFB_SDC); do grep -v '^[[:space:]]*set_driving_cell' $$sdc > $(XFB_VIEWS)/model_sdc/$$(basename $$sdc); done
-	! grep -n set_driving_cell $(XFB_VIEWS)/model_sdc/*.sdc
-	$(call xfb_openroad,views,views_abstract,$(xfb_views_env) XFB_VIEW=abstract)
-	for corner in $(XFB_VIEW_CORNERS); do \
-	  $(call xfb_openroad,views,views_$$corner,$(xfb_views_env) XFB_VIEW=$$corner); \
-	done
-	grep -h "^views:" $(addprefix $(XFB_BUILD)/logs/views_,$(addsuffix .log,abstract $(XFB_VIEW_CORNERS)))
-	ls -l $(XFB_VIEWS)/xfb.lef $(XFB_VIEWS)/xfb.v $(XFB_VIEWS)/xfb.pins $(XFB_VIEWS)/xfb_*.lib
-
-# Each model read back in OpenSTA under a probe of the block, with the clock
-# to output of two ports compared between the slow and the fast model
-views-check:
-	@XFB_VIEW=check XFB_VIEWS=$(XFB_VIEWS) XFB_VIEWS_CHECK="$(XFB_VIEWS_MODELS)" \
-	  $(STA) -no_init -no_splash -exit flow/views.tcl > $(XFB_BUILD)/logs/views_check.log 2>&1; status=$$?; \
-	  grep "^views:\|^FAIL\|^VIEWS\|^Error" $(XFB_BUILD)/logs/views_check.log; \
-	  tail -n 1 $(XFB_BUILD)/logs/views_check.log | grep -q "^VIEWS CHECK PASS" || status=1; exit $$status
-
-# The slow model given as the fast one must fail the comparison, so a pass
-# or a failure for another reason is the error
-views-check-bad:
-	@if XFB_VIEW=check XFB_VIEWS=$(XFB_VIEWS) XFB_VIEWS_CHECK="slow $(XFB_VIEWS)/xfb_slow.lib fast $(XFB_VIEWS)/xfb_slow.lib" \
-	    $(STA) -no_init -no_splash -exit flow/views.tcl > $(XFB_BUILD)/logs/views_check_bad.log 2>&1; then \
-	  cat $(XFB_BUILD)/logs/views_check_bad.log; echo "views: check passed the slow model as the fast one"; exit 1; \
-	elif ! grep -q "^FAIL  clock to output" $(XFB_BUILD)/logs/views_check_bad.log; then \
-	  tail -n 20 $(XFB_BUILD)/logs/views_check_bad.log; echo "views: check failed for another reason"; exit 1; \
-	else grep "^FAIL" $(XFB_BUILD)/logs/views_check_bad.log; \
-	  echo "views: check rejected the slow model as the fast one, as it must"; fi
+include views.mk
 
 # ------------------------------------------------------------------
 # Supply feed for sign-off
