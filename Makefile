@@ -8,7 +8,7 @@ THREADS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-signoff ci-xcheck ci-latency signoff b0-trial model help
+.PHONY: all ci ci-signoff ci-xcheck ci-latency latency-five signoff b0-trial model help
 
 all: place
 
@@ -43,19 +43,27 @@ ci-xcheck:
 ci-latency:
 	bash tests/latency_bad.sh
 
+# Five lines from one cycle against the latency bound: a listed miss, which
+# fails until the queue takes the fifth line within 12 cycles
+latency-five:
+	bash tests/latency_five.sh
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
-# Every result from a clean checkout: the flow to GDS, the supply feed, the own
-# checks and the B0 trial, then the whole sign-off run. Each step runs even
-# when one before it fails, and the target fails if any did.
-XFB_SIGNOFF_STEPS := power-sources clock-check own-checks ci-xcheck ci-latency b0-trial
+# Every result from a clean checkout: A0's flow to GDS and its views, the
+# supply feed and the own checks, then B0's ECO on a copy of A0's database
+# with its budget count and views, and both whole sign-off runs. Each step
+# runs even when one before it fails, and the target fails if any did.
+XFB_SIGNOFF_STEPS    := power-sources clock-check own-checks ci-xcheck ci-latency latency-five
+XFB_B0_SIGNOFF_STEPS := b0 b0-count b0-count-bad views-b0
 
 signoff: route
-	@status=0; for step in $(XFB_SIGNOFF_STEPS); do \
+	@status=0; for step in $(XFB_SIGNOFF_STEPS) $(XFB_B0_SIGNOFF_STEPS); do \
 	  echo "== $$step"; $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step failed"; }; \
 	done; \
-	$(SIGNOFF) run signoff/xfb.toml -j $(THREADS) || status=1; exit $$status
+	$(SIGNOFF) run signoff/xfb.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/xfb_b0.toml -j $(THREADS) || status=1; exit $$status
 
 # B0's hold and transition margins on the A0 routed database
 b0-trial: $(XFB_BUILD)/final.odb
@@ -66,3 +74,4 @@ b0-trial: $(XFB_BUILD)/final.odb
 	cat $(XFB_BUILD)/reports/b0_trial.txt
 
 include own_checks.mk
+include b0.mk
