@@ -63,7 +63,7 @@ export XFB_ABC_LOAD_FF := 3.898
 XFB_SCRIPTS  := flow/common.tcl $(XFB_SETTINGS)
 XFB_SDC      := $(wildcard constraints/*.sdc)
 XFB_STAGES   := floorplan pins macros taps pdn scan_swap global_place scan_stitch repair detail_place \
-                cts cts_repair global_route grt_repair detail_route eco_design eco final
+                cts cts_repair global_route grt_repair grt_repair2 detail_route eco_design eco final
 XFB_ODB       = $(XFB_BUILD)/$(1).odb
 XFB_STAMP     = $(XFB_BUILD)/stamps/$(1).sha
 
@@ -85,8 +85,8 @@ $(XFB_BUILD)/stamps/%.sha: xfb-force
 
 $(XFB_BUILD)/stamps/synth.sha: $(XFB_RTL) flow/synth.tcl flow/synth_report.tcl
 $(foreach stage,$(XFB_STAGES),$(eval $(call XFB_STAMP,$(stage)): flow/$(stage).tcl $(XFB_SCRIPTS) $(XFB_SDC)))
-$(foreach stage,cts cts_repair global_route grt_repair detail_route eco_design eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_CTS_SETTINGS)))
-$(foreach stage,cts_repair global_route grt_repair detail_route eco_design eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_ROUTE_SETTINGS)))
+$(foreach stage,cts cts_repair global_route grt_repair grt_repair2 detail_route eco_design eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_CTS_SETTINGS)))
+$(foreach stage,cts_repair global_route grt_repair grt_repair2 detail_route eco_design eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_ROUTE_SETTINGS)))
 $(call XFB_STAMP,cts): flow/icg_split.tcl
 $(call XFB_STAMP,detail_route) $(call XFB_STAMP,eco_design) $(call XFB_STAMP,eco): flow/route_access.tcl
 $(call XFB_STAMP,eco_design): flow/eco_extract.tcl
@@ -116,7 +116,8 @@ xfb_previous_cts          := detail_place.odb
 xfb_previous_cts_repair   := cts.odb
 xfb_previous_global_route := cts_repair.odb
 xfb_previous_grt_repair   := global_route.odb
-xfb_previous_detail_route := grt_repair.odb
+xfb_previous_grt_repair2  := grt_repair.odb
+xfb_previous_detail_route := grt_repair2.odb
 xfb_previous_eco_design   := detail_route.odb
 xfb_previous_eco          := eco_design.odb
 # XFB_ECO=0 takes the routed database to fill and GDS without the ECO, for a
@@ -213,10 +214,10 @@ clock-check: $(call XFB_ODB,final)
 # The same check on the repaired global route, with the router's parasitics,
 # which read the tree about 50 ps later than the placement estimate did in
 # run 18. It is a report for judging a tree before detailed routing.
-clock-check-grt: $(call XFB_ODB,grt_repair)
+clock-check-grt: $(call XFB_ODB,grt_repair2)
 	@mkdir -p $(XFB_BUILD)/reports/clock_grt $(XFB_BUILD)/logs
 	@status=0; for case in $(XFB_CLOCK_CASES); do \
-	  XFB_CLOCK_MODE=$${case%-*} XFB_CLOCK_CORNER=$${case#*-} XFB_CHECK_ODB=$(call XFB_ODB,grt_repair) \
+	  XFB_CLOCK_MODE=$${case%-*} XFB_CLOCK_CORNER=$${case#*-} XFB_CHECK_ODB=$(call XFB_ODB,grt_repair2) \
 	    XFB_CHECK_SPEF=global_route XFB_CLOCK_REPORT=$(XFB_BUILD)/reports/clock_grt/$$case.txt XFB_THREADS=2 \
 	    $(OPENROAD) -no_init -no_splash -exit flow/clock_check.tcl > $(XFB_BUILD)/logs/clock_grt_$$case.log 2>&1 & \
 	done; wait; \

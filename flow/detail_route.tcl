@@ -14,7 +14,7 @@ source flow/route_access.tcl
 # the round that it ended follows. A call of the router starts its iterations
 # again from the first, so a later run skips the rounds that the save holds.
 set partial $build/detail_route.partial.odb
-set origin  [lindex [exec sha256sum $build/grt_repair.odb] 0]
+set origin  [lindex [exec sha256sum $build/grt_repair2.odb] 0]
 set saved   {}
 set done    -1
 if {[file exists $partial.origin]} {
@@ -32,7 +32,7 @@ if {[file exists $partial] && $saved eq $origin && $done >= 0} {
 } else {
   file delete -force $partial $partial.origin
   set done -1
-  xfb_open grt_repair 1 1
+  xfb_open grt_repair2 1 1
 }
 
 set route_args [list -output_drc $build/reports/detail_route.drc.rpt -verbose 1]
