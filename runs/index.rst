@@ -186,6 +186,66 @@ that its deck ran.
      - not routed
      - cell area as reported at global route: 38,707 um2
      - ``14-tree-grid.rst``
+   * - 18a
+     - run 18's netlist, timing-driven global placement
+     - global placement (stopped)
+     - --
+     - --
+     - --
+     - --
+     - not routed
+     - 6,373 buffers kept at the first timing iteration
+     - ``15-latency-grt-repair.rst``
+   * - 18b
+     - run 18's netlist, routability from the global router, 0.219 fF/um, 30 ps margin after the tree
+     - tree repair (stopped)
+     - -157.0 after the tree's repair
+     - -29.9
+     - +7.0
+     - not reached
+     - not routed
+     - --
+     - ``15-latency-grt-repair.rst``
+   * - 18c
+     - run 18's netlist, packer registers fenced
+     - global placement (stopped)
+     - -2,112.9 at global placement
+     - -6,779
+     - -13.3
+     - --
+     - not routed
+     - --
+     - ``15-latency-grt-repair.rst``
+   * - 18d
+     - run 18b's tree with clock trunk rules
+     - global route (failed, GRT-0116)
+     - --
+     - --
+     - --
+     - congestion after 30 extra iterations
+     - not routed
+     - --
+     - ``15-latency-grt-repair.rst``
+   * - 19
+     - 294f854 (latency change), flow of 7a36153
+     - second repair on the global route; detailed route started
+     - -234.4 at global route, -116.7 after the first repair, -22.8 after the second
+     - -47.0, -1.6, -0.09
+     - -4.8, +2.3, +5.0
+     - 0
+     - routing
+     - --
+     - ``15-latency-grt-repair.rst``
+   * - 19a
+     - run 19's placement with the K4 dword registers moved to their loads
+     - global route
+     - -204.3 at global route
+     - -7.1
+     - -5.5
+     - 0
+     - not routed
+     - --
+     - ``15-latency-grt-repair.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

@@ -19,42 +19,46 @@ fill is left out.
 
 ## Status
 
-The block is **not signed off**. Its RTL is **frozen** at commit f91eb4d,
-with the outline in Table 11 of the specification: die 205.740 x 308.610 um
-(63,493 um2), core 203.580 x 305.370 um, at 48.00% (run 17). Later RTL
-changes need a reason from a report, a review case or a failing test.
+The block is **not signed off**. The RTL was changed after the freeze for
+the latency bound (review case 20, commit 294f854): the bank write register
+and the store's read registers are gone, so every line reaches the line
+queue two edges earlier. The freeze is restated at that commit with the
+outline of Table 11 of the specification unchanged: die 205.740 x 308.610 um
+(63,493 um2), core 203.580 x 305.370 um, now at 46.87% utilization (run
+19's synthesis). Later RTL changes need a reason from a report, a review
+case or a failing test.
 
-Run 17 is routed (flow of commit 40fd46f, no router violations after 33
-iterations), and its fill, GDS and views were made without a repair on the
-routed database. The whole sign-off run on it (`build/signoff/run17b`,
-signoff 1.6d, configuration of commit 4f83167) ended in 10,091 s with 21
-checks passed and every miss listed in `signoff/pending`. The ECO on run 17
-was stopped in its detailed route, which had 332,482 violations after its
-first iteration and would have taken as long as a new route. Run 18 carries
-a new supply grid and a new clock tree (commits 7885da3 to 96885e6) and is
-taken to global route only (`runs/14-tree-grid.rst`). Figures name their
-run (`runs/index.rst`).
+Run 17 (RTL before the change) is the only routed run. The whole sign-off
+run on it (`build/signoff/run17b`, signoff 1.6d, configuration of commit
+4f83167) ended in 10,091 s with 21 checks passed and every miss in
+`signoff/pending`. Run 19 carries the new RTL, a supply grid with M7 straps,
+a clock trunk at twice the width and spacing, and a repair on the global
+route's parasitics before detailed routing (`grt_repair`); its state is
+given below and in `runs/15-latency-grt-repair.rst`. Figures name their run
+(`runs/index.rst`); run 19's come from the RTL of commit 294f854 and the
+flow of commit 7a36153, the bench's and the functional sign-off's from
+commit 294f854, and run 17's from the commits named with them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -2.3 ps, TNS -17.4 ps after detailed placement, ideal clocks (met); run 18 -4.9 ps | run 17, run 18 |
-| Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 165,906 cells and 38,079 flops at synthesis; `signoff` size passes | run 17 |
-| Outline | 1.5:1 tall, 48% at the floorplan | die 205.740 x 308.610 um, core 203.580 x 305.370 um, 48.00%, fixed at the freeze | run 17 |
-| Detailed routing | no violations | 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation | run 17 |
-| Setup, routed | 937.5 ps at SS | WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 18 at global route -117.3 ps | run17b; run 18 |
-| Hold, routed | 5 ps uncertainty at FF | WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met) | run17b |
+| Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -2.7 ps, TNS -27.0 ps after detailed placement, ideal clocks (met) | run 19 |
+| Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 162,059 cells and 36,319 flops at synthesis (165,906 and 38,079 at the freeze, where `signoff` size passed) | run 19; run17b |
+| Outline | 1.5:1 tall, 48% at the floorplan, fixed at RTL freeze | die 205.740 x 308.610 um, core 203.580 x 305.370 um; 48.00% at the freeze, 46.87% for the RTL of 294f854 in the same outline | run 17, run 19 |
+| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 19 routing | run 17; run 19 |
+| Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 19 at global route after two repair passes: -22.8 ps, 89 ps TNS on seven endpoints, being routed | run17b; run 19 |
+| Hold, routed | 5 ps uncertainty at FF | run 17: WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met); run 19 at global route +5.0 ps | run17b; run 19 |
 | Slew, routed | 150 ps | 1,832 pins over at SS, worst 406.6 ps (not met) | run17b |
-| Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); run 18 with estimated wires: 335.1 ps, 42.3 ps, 64.3 ps | run 17, run17b; run 18 |
-| Static IR drop | 3% (21 mV) on each rail | 17.86% on VDD, 17.29% on VSS at 283 mW with 35 feed points a rail (19.26% and 21.4% with 28) (not met); run 18's grid 2.30% and 2.88% in an own estimate that read about 20% low on the old grid | ir17, run17b; own estimate |
-| DRC | no violation | 117 M6.W.2 and 20 V7.M7.EN.1 at the grid's via stacks (not met); run 18's grid alone is clean under the kit's M4-M9 rules | run17b |
+| Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | run 17 routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); run 19 on the global route's parasitics: 320.7 ps, 50.3 ps, 63.0 ps at SS, worst register clock pin 56.4 ps at TT (own check passes at SS, TT and FF; routed figure to come) | run17b; run 19 |
+| Static IR drop | 3% (21 mV) on each rail | 17.86% on VDD, 17.29% on VSS at 283 mW on run 17's old grid (not met); run 19's grid 2.35% and 2.52% in an own estimate that reads run 17 exactly as the sign-off does (16.5 and 17.6 mV, on run 17's cells) | ir17; own estimate |
+| DRC | no violation | run 17: 117 M6.W.2 and 20 V7.M7.EN.1 at the grid's via stacks (not met); run 19's grid alone counts no marker under the kit's M4-M9 rules, with 21 V7.AUX.1 slivers left uncounted | run17b; own deck subset |
 | SLVT share | at most 28% of cells | 18.22% of 204,832 | run 17 |
 | Hold buffers | under 10% of cell area | 2.89% (12,604 buffers) | run 17 |
-| B0 trial | B0's changes within 2% of instances | 1,886 hold endpoints at 10 ps and 20,269 pins over 110 ps without an ECO: 22,155 cells against 4,097 (not met) | run 17 |
+| B0 ECO | B0's changes within 2% of instances | B0's ECO script on run 17: 9,437 added, 1,565 resized in place, 565 moved, 10,002 (4.88%) against 4,097 before its route (not met; run 17 misses A0's own limits) | run 17 (`b0.mk`) |
 | Sustained rate | 0.98 lines a cycle (`bench_lines_per_cycle`) | 1.000 in the workload run | run17b |
-| Latency | 12 cycles ingress to line queue | 11 cycles in every judged line (13 edges from E(s) to W valid); 14 to the queue when one record finishes four lines, measured as 16 edges to W valid by the bench run `lines` (not met) | bench at 09be76d |
-| Copy wait | the pointer's record waits at most two cycles (specification 3.2) | 2 cycles in the bench run `errors` (judged); the cycle model's `cycle_pointer_copy` passes | bench at 09be76d; `make model` at 61e4464 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, one exclusion with its reason; in CI | run17b |
-| Mutants | 85% of 30, 70% of 20 in control | passes | run17b |
+| Latency | 12 cycles ingress to line queue | 9 cycles to the queue for a line that meets an empty queue (11 edges to W valid, `latency_cycles`); 12 for the last of four lines finished at one edge (14 edges, judged by `lines`, met); 13 for the last of five lines from two records retiring in one cycle (15 edges, `tests/latency_five.sh`, not met) | bench at 294f854 |
+| Copy wait | the pointer's record waits at most two cycles (specification 3.2) | 2 cycles in the bench run `errors` (judged); the cycle model's `cycle_pointer_copy` passes, but its broken variants `cycle_port_order` and `cycle_drop_urgent` no longer fail (listed misses) | bench at 294f854; `make model` at 8647120 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one exclusion with its reason; in CI | fn19 |
+| Mutants | 85% of 30, 70% of 20 in control | passes | fn19 |
 
 The whole sign-off run on run 17 gave these results.
 
@@ -78,49 +82,62 @@ timing across a hierarchy does not apply.
 
 ### Closed
 
-- RTL freeze with the outline (above), after the changes that the runs and
-  models called for: the K1 and K2 gate enables come from flops (review
-  case 21) and a copy never keeps the pointer's record out of its bank
-  (review case 19).
+- Latency in the documented worst case: the last of four lines finished at
+  one edge reaches the queue 12 cycles after E(s), judged by the bench run
+  `lines` (review case 20), after two reviews of the change (cases 22 to
+  27). The functional sign-off passes on the new RTL (fn19).
 - Placed timing at SS within the entry bar, and the cells within the
-  sign-off ceiling (runs 17 and 18).
-- Global route without overflow (runs 16, 17 and 18) and detailed routing
-  without violations (run 17), with GDS and hand-off views whose check
-  passes.
-- A whole sign-off run in both modes on the routed run 17, with every miss
-  in `signoff/pending`.
+  sign-off ceiling (run 19).
+- Repair on the global route's parasitics, in sessions of their own
+  (`grt_repair`, `grt_repair2`): run 19 from -234.4 ps and 47.0 ns of TNS
+  to -22.8 ps and 89 ps, hold +5.0 ps.
+- Clock tree on run 19's global route within the own limits at SS, TT and
+  FF, with the trunk at twice the width and spacing.
+- Global route without overflow (runs 16 to 19) and detailed routing
+  without violations (run 17).
+- Hand-off views for A0 and B0 from one target, with a check that fails on
+  four planted faults (run 17). B0's ECO script, constraints, budget count
+  (seen to fail on its bad input) and sign-off configuration.
 - Scan: sixteen chains, each shifted through the routed netlist by the own
   simulation, which rejects a broken chain.
 - Coverage of 100% of lines and branches and the mutant bars, both run in
-  CI. The bench's latency and copy-wait checks, the scan shift simulation,
-  the SLVT and hold-buffer checks, the four-state check and the view check
-  each fail once on a bad input.
+  CI. The bench's latency checks, the scan shift simulation, the SLVT and
+  hold-buffer checks, the four-state check, the view check and the B0
+  count each fail once on a bad input.
 
 ### Open
 
-- Timing closure. Run 17 misses setup, hold and slew when routed, and its
-  repair on the routed database could not be routed in reasonable time: the
-  ECO's detailed route had three times the first-iteration violations of a
-  whole route. Run 18 is at -117.3 ps setup and has about 900 pins over the
-  slew limit at global route, where the flow does not repair. The repair has
-  to move ahead of detailed routing, with wire estimates that match the
-  router, before run 18 or a successor is routed (3.6 hours).
-- Clock tree: run 17's tree misses every limit when routed. Run 18's tree
-  meets them with estimated wires (insertion 335.1 ps at SS, 15 ps under
-  the limit); the routed figure is not known yet.
-- Static IR drop: run 18's grid is sized from an own estimate, which read
-  about 20% below the sign-off on the old grid, so VSS may still be over
-  3%. The supply feed for sign-off (`signoff/xfb_power.toml`) was written
-  again from run 17 by the fixed generator (35 points a rail).
-- DRC at the grid's via stacks: fixed in run 18's grid, to be confirmed on
-  a routed layout; V7.M7.EN.1 did not appear on the grid alone.
-- Hold at the ports' input registers (south-west ports), which the new
-  tree's shorter last-level nets are meant to fix; not yet routed.
-- Latency (review case 20): the stages added for timing (W2, P2, K4) put the
-  worst case at 14 cycles from ingress to the line queue, two over the
-  requirement, when one record finishes a line in four buffers.
-- The B0 trial is over its change budget on run 17 without an ECO, and is
-  to be taken again on a repaired route.
+- Latency: two records retiring in one cycle can finish five lines, and the
+  last reaches the queue 13 cycles after E(s) (15 edges to W valid,
+  `tests/latency_five.sh`, review case 23), one over the requirement. The
+  bound also has no slack left when the bank choice delays the record
+  (review case 25). A third edge out of every line's path, or a queue that
+  takes two lines a cycle, is needed.
+- Two broken variants of the cycle model, `cycle_port_order` and
+  `cycle_drop_urgent`, no longer fail in their configuration, so the model
+  no longer shows that those rules are needed (`make model`).
+- Run 19 is being routed (started from `grt_repair2` with seven endpoints
+  below zero); setup, hold, slew, the tree's routed figures, DRC, IR and the
+  B0 count on it are not known yet. No routed database of the current RTL
+  has been through the sign-off.
+- Static IR drop: run 19's grid reads 2.35% and 2.52% in the own estimate
+  that matches the sign-off on run 17; the sign-off has not read it routed.
+  The sign-off's power adds 2.5 mW a register file on top of its Liberty
+  power (185 of 283 mW are the macros); whether the specification's figure
+  means that is not settled.
+- The packer's K4 dword registers follow their sources the whole height of
+  the packer while their loads lie in the south; moving them to their loads
+  took global-route TNS from 47.0 to 7.1 ns (run 19a), not yet in the flow.
+- B0: the ECO script has run on run 17 up to its detailed route only, where
+  it was stopped; it counts 10,002 changes (4.88%) against 4,097 there,
+  because run 17 misses A0's own limits. It repairs hold in the functional
+  mode only, and shift-mode hold (-67.5 ps at FF on run 17) is not repaired.
+- The B0 constraints sit in `constraints/`, whose files are inputs of every
+  A0 stage, so a change there rebuilds A0.
+- `grt_repair2.tcl` repeats `grt_repair.tcl` on its own route; the two
+  passes are to become one script.
+- Timing-driven global placement stays off: its first timing iteration took
+  over an hour on run 18's netlist (run 18a).
 - A weakness found on a test design: the slew repair stacks buffers without
   end behind a driver that cannot meet the target into one BUFx2; this
   netlist has no adder cells, but nothing in the flow guards against it.
@@ -136,10 +153,13 @@ platform in `$FLOW_HOME`.
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, bench, mutants and coverage; flow through global placement with its checks; early sign-off on that database; four-state check; latency check |
 | `make place` | synthesis through detailed placement in `build/xfb` |
-| `make route` | clock tree, repair, global and detailed routing, the ECO repair on the routed database, fill, GDS and the hand-off views (abstract, netlist, pin order, a timing model a corner) |
-| `make signoff` | every result from a clean checkout to GDS, the own checks, the B0 trial and the whole sign-off run |
-| `make model` | Murphi protocol models and the ingress sizing model (outside CI, about 11 minutes) |
+| `make route` | clock tree, repair, global route, two repair passes on the global route's parasitics, detailed routing, the ECO repair on the routed database, fill, GDS and the hand-off views |
+| `make signoff` | every result from a clean checkout: A0 to GDS with its views and own checks, then B0's ECO on a copy of A0's database with its budget count and views, and both whole sign-off runs |
+| `make model` | Murphi protocol models and the ingress sizing model (outside CI, about 9 minutes) |
 | `bash tests/bench.sh` | the twelve bench runs in Verilator, outside sign-off |
+| `bash tests/latency_five.sh` | the five-line latency case against the bound (a listed miss, fails) |
+| `make views`, `make views-b0` | the hand-off views of A0 (`build/xfb`) or B0 (`build/xfb_b0`) and their check |
+| `make b0`, `make b0-count` | B0's ECO on a copy of A0's routed database, and its change count against 2% |
 
 A stage of the flow runs again when the content of its script, the settings
 or the constraints changes, not their dates. Detailed routing runs with
