@@ -667,12 +667,15 @@ simulation runs through every chain.
 8 Power
 =======
 
-The grid has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every
-10.8 um shared with signals, and a mesh of 2 um straps on M8 (6.0 um pitch)
-and M9 (7.2 um pitch), which carry no signals. The M9 straps are the block's
-supply pins. M5 straps cross each macro, join its M4 supply pins and are
-stacked up to M8. The stacks from M5 to M8 have at most seven rows of cuts,
-which keeps their M6 pads within the 640 nm that the kit allows across M6.
+The grid has M1 and M2 rails, M5 straps every 5.4 um, M6 straps every
+10.8 um and M7 straps of 0.544 um every 10.8 um, all shared with signals,
+and a mesh of 2 um straps on M8 (6.0 um pitch) and M9 (7.2 um pitch), which
+carry no signals. The M9 straps are the block's supply pins. M5 straps
+cross each macro at 1.08 um pitch, join its M4 supply pins and are stacked
+up to M8. The stacks from M5 to M8 have at most seven rows of cuts, which
+keeps their M6 pads within the 640 nm that the kit allows across M6. The
+core M5 straps are offset so that a pair lies just inside the rail ends east
+of the line-queue macros, where the drop of the earlier grid collected.
 
 Static IR drop must stay within 3% of the supply on each rail at the
 sustained workload's power, with 2.5 mW for each macro. The 22 macros give
@@ -683,6 +686,14 @@ at the typical corner, at the kit's nominal 0.7 V, so the limit is 21 mV.
 The SS timing corner is characterized at 0.63 V, and the static drop is not
 subtracted from it. The block is one level, so the whole 3% is its own, and
 the GPU top's drop to the M9 pins is budgeted separately.
+
+The sign-off's power of run 17 puts 185 of its 283 mW in the 22 register
+files: each draws about 5.9 mW from its Liberty view, and the sign-off adds
+the 2.5 mW above on top. An own estimate that reads the sign-off's instance
+power table and the kit's sheet resistances gives run 17's sign-off figures
+exactly (17.86% and 17.29%). On run 17's cells it reads this grid at 16.5 mV
+(2.35%) on VDD and 17.6 mV (2.52%) on VSS; the sign-off has not yet read it
+on a routed database.
 
 9 Timing budget
 ===============
