@@ -157,6 +157,33 @@ only buffers and gates now gets twice the width and spacing (842 nets in
 run 18's tree). At the register clock pins the TT slew reads 32.5 ps with
 the placement estimate, against the sign-off's 60 ps.
 
+Run 19's tree, with those rules, on the global route after both repairs
+(``clock_check.tcl`` with ``XFB_CHECK_SPEF=global_route``, functional mode):
+
+.. list-table:: Table 3a. Run 19's tree on its global route
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Worst tree slew (ps)
+   * - SS
+     - 320.7
+     - 50.3
+     - 63.0
+   * - TT
+     - 252.2
+     - 41.0
+     - 56.4
+   * - FF
+     - 216.2
+     - 37.1
+     - 55.0
+
+The own check passes at all three corners. The worst slew is at a register
+clock pin (``g_k2_entry[0].second[94]``), so the TT figure of 56.4 ps is also
+the sign-off's measure, 3.6 ps under its 60 ps before detailed routing.
+
 5 Supply grid
 =============
 
@@ -251,6 +278,37 @@ the worst path was a BUFx3 that drove 44 fF at 239 ps of slew, sized for the
 placement estimate of a net that the new route made longer. The second pass
 saw it with its own route.
 
+Table 6 gives the time of each stage on eight threads, from the logs. The
+stages up to the second repair took 2 h 54 min. With the route (3 h 36 min
+in run 17), the ECO, fill and views, and the whole sign-off run (2 h 48 min
+in run 17), one ``make signoff`` is about ten hours, over the six hours
+aimed at. The repairs on the global route take 95 minutes of it, most of
+that in the setup repair of the first pass.
+
+.. list-table:: Table 6. Stage times of run 19
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - synthesis
+     - 10
+   * - floorplan to scan swap
+     - 1
+   * - global placement
+     - 4.3
+   * - stitching, repair, detailed placement
+     - 6.2
+   * - clock tree
+     - 3.1
+   * - repair after the tree (12,078 hold buffers)
+     - 30.7
+   * - global route
+     - 23.1
+   * - first repair on the global route and its new route
+     - 63.4
+   * - second repair and its new route
+     - 31.9
+
 Detailed routing started from the second pass with seven endpoints below
 zero (-22.8 ps, 89 ps in all), which is more than the few picoseconds
 aimed at. The residue is left to the ECO on the routed database, because
@@ -263,7 +321,7 @@ Run 19a takes run 19's global placement, moves each of the 768
 ``k4_dwords_inverted`` registers to the centre of its loads (48 um on
 average) and runs the rest of the flow to global route on six threads.
 
-.. list-table:: Table 6. Run 19 and run 19a
+.. list-table:: Table 7. Run 19 and run 19a
    :header-rows: 1
 
    * - Stage

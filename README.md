@@ -136,6 +136,9 @@ timing across a hierarchy does not apply.
   A0 stage, so a change there rebuilds A0.
 - `grt_repair2.tcl` repeats `grt_repair.tcl` on its own route; the two
   passes are to become one script.
+- One `make signoff` is about ten hours on this machine (stages to the
+  second repair 2 h 54 min in run 19, the route 3 h 36 min and the whole
+  sign-off 2 h 48 min in run 17), over the six hours aimed at.
 - Timing-driven global placement stays off: its first timing iteration took
   over an hour on run 18's netlist (run 18a).
 - A weakness found on a test design: the slew repair stacks buffers without
