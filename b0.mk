@@ -31,7 +31,9 @@ $(XFB_B0_SPEF): $(call XFB_ODB,final)
 # As in flow.mk, a stage runs again when the content of its scripts,
 # constraints or start database changes. The repair and the routing run in
 # sessions of their own, because the repair needs the incremental global
-# router, and ending that router on this change crashed.
+# router, and ending that router on this change crashed. Shift hold is
+# repaired in a second session under the shift constraints, on the
+# functional repair's database.
 $(XFB_B0_BUILD)/stamps/%.sha: xfb-force
 	@mkdir -p $(@D)
 	@cat $(filter-out xfb-force,$^) | sha256sum > $@.new
@@ -39,6 +41,7 @@ $(XFB_B0_BUILD)/stamps/%.sha: xfb-force
 
 XFB_B0_SCRIPTS := flow/settings_b0.tcl flow/route_access.tcl $(XFB_SCRIPTS) $(XFB_CTS_SETTINGS) $(XFB_ROUTE_SETTINGS)
 $(call XFB_B0_STAMP,b0_eco): flow/b0_eco.tcl $(XFB_B0_SCRIPTS) $(XFB_SDC) $(XFB_B0_SDC) $(XFB_B0_START) $(XFB_B0_SPEF)
+$(call XFB_B0_STAMP,b0_shift): flow/b0_shift.tcl $(XFB_B0_SCRIPTS) $(XFB_SDC) $(XFB_B0_SDC) $(XFB_B0_SPEF)
 $(call XFB_B0_STAMP,b0_route): flow/b0_route.tcl $(XFB_B0_SCRIPTS)
 $(call XFB_B0_STAMP,gds): b0.mk
 
@@ -58,11 +61,15 @@ xfb_b0_timing = status=0; for mode in func shift; do \
   done; for job in $$(jobs -p); do wait $$job || status=1; done; \
   for mode in func shift; do sed -n 2,5p $(XFB_B0_BUILD)/reports/b0_$(1)_$$mode.txt; done; exit $$status
 
-$(XFB_B0_BUILD)/b0_eco.odb: $(XFB_B0_START) $(XFB_B0_SPEF) $(call XFB_B0_STAMP,b0_eco)
+$(XFB_B0_BUILD)/b0_func.odb: $(XFB_B0_START) $(XFB_B0_SPEF) $(call XFB_B0_STAMP,b0_eco)
 	mkdir -p $(XFB_B0_BUILD)/logs $(XFB_B0_BUILD)/reports
 	$(call xfb_b0_timing,before,$(XFB_B0_START),$(XFB_B0_SPEF))
 	$(call xfb_b0_openroad,b0_eco,XFB_B0_START=$(XFB_B0_START) XFB_B0_START_SPEF=$(XFB_B0_SPEF))
 	grep "^b0_eco:" $(XFB_B0_BUILD)/logs/b0_eco.log
+
+$(XFB_B0_BUILD)/b0_eco.odb: $(XFB_B0_BUILD)/b0_func.odb $(XFB_B0_SPEF) $(call XFB_B0_STAMP,b0_shift)
+	$(call xfb_b0_openroad,b0_shift,XFB_B0_START_SPEF=$(XFB_B0_SPEF))
+	grep "^b0_shift:" $(XFB_B0_BUILD)/logs/b0_shift.log
 
 # The detailed router allocates from many threads, hence jemalloc
 $(XFB_B0_BUILD)/final.odb: $(XFB_B0_BUILD)/b0_eco.odb $(call XFB_B0_STAMP,b0_route)

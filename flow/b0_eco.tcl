@@ -112,4 +112,4 @@ dict for {name net} $touched {
 }
 puts "b0_eco: $added cells added, $changed resized or moved, wires of $destroyed nets removed"
 
-write_db $build/b0_eco.odb
+write_db $build/b0_func.odb

@@ -19,6 +19,8 @@ set xfb_b0(cap_margin)        10
 set xfb_b0(hold_margin)       5
 # Hold buffers stop at the whole change budget, since each one is an added cell
 set xfb_b0(hold_buffer_percent) 2
+# Shift hold buffers, in percent of cells, on top of the functional ones
+set xfb_b0(shift_buffer_percent) 1
 # Setup is repaired by sizing and pin swaps only, on the worst paths: a new
 # buffer on a routed database stops on RSZ-0074.
 set xfb_b0(setup_sequence)    sizeup,swap
