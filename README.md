@@ -130,8 +130,10 @@ timing across a hierarchy does not apply.
   took global-route TNS from 47.0 to 7.1 ns (run 19a), not yet in the flow.
 - B0: the ECO script has run on run 17 up to its detailed route only, where
   it was stopped; it counts 10,002 changes (4.88%) against 4,097 there,
-  because run 17 misses A0's own limits. It repairs hold in the functional
-  mode only, and shift-mode hold (-67.5 ps at FF on run 17) is not repaired.
+  because run 17 misses A0's own limits; its slew buffers for 110 ps
+  alone (5,019) are over 2% there. The shift-mode hold repair (stage
+  `b0_shift`, for -67.5 ps at FF on run 17) is written but has not run past
+  loading the design.
 - The B0 constraints sit in `constraints/`, whose files are inputs of every
   A0 stage, so a change there rebuilds A0.
 - `grt_repair2.tcl` repeats `grt_repair.tcl` on its own route; the two
