@@ -33,8 +33,10 @@ CONTENTION := PORTS=3 COPIES=0 DIRECT_FEED=true DROP_PORTS=2 READY_FREE=false
 
 # The copy ports also send copies of records already sent. Without a limit
 # this run does not finish in five minutes, so it allows four copies and
-# the third port sends the window in order.
-POINTER_COPY := $(CONTENTION) DROP_SENT=true DROP_LIMIT=4 IN_ORDER=true
+# the third port sends the window in order. Retire keeps up with that sender
+# while pa_ready is high, and each of its records then arrives urgent, so
+# pa_ready may be low at one edge to let the pointer lag behind it.
+POINTER_COPY := $(CONTENTION) DROP_SENT=true DROP_LIMIT=4 IN_ORDER=true STALL_LIMIT=1
 
 model-cycle:
 	$(MODEL_CHECK) cycle_copy         $(MODEL_CYCLE) pass
@@ -51,9 +53,6 @@ model-cycle:
 	$(MODEL_CHECK) cycle_grant        $(MODEL_CYCLE) "in reset" FAULT=4 COPIES=0
 	$(MODEL_CHECK) cycle_grant_short  $(MODEL_CYCLE) "in reset" GRANT_DELAY=10 COPIES=0
 	$(MODEL_CHECK) cycle_pointer_copy $(MODEL_CYCLE) pass $(POINTER_COPY)
-# Without the write register, retire keeps up with the in-order sender,
-# and neither broken choice below makes the pointer's record wait a
-# third cycle in this configuration. Both runs are listed misses.
 	$(MODEL_CHECK) cycle_port_order   $(MODEL_CYCLE) "waits beyond the bound" FAULT=6 $(POINTER_COPY)
 	$(MODEL_CHECK) cycle_drop_urgent  $(MODEL_CYCLE) "waits beyond the bound" FAULT=7 $(POINTER_COPY)
 

@@ -326,6 +326,8 @@ the RTL was written. Cases 23 and 25 are open, and case 27 in part. Sections cit
      - Both models follow the new stages, with broken variants for a valid
        bit set one edge before the write and for a dropped record written,
        which fail as they must (spec 14). Two older broken variants,
-       ``cycle_port_order`` and ``cycle_drop_urgent``, no longer fail in
-       their configuration and stay as listed misses.
+       ``cycle_port_order`` and ``cycle_drop_urgent``, stopped failing once
+       retire kept up with the in-order sender. Their configuration now lets
+       ``pa_ready`` fall at one edge, so the pointer lags its record, and
+       both fail again.
      - ``make model``

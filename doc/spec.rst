@@ -971,18 +971,12 @@ Each check was seen to fail on a deliberately broken variant. In the message
 model these are the grant at reset release, a copy with no bound on its lag
 and a block reset without the senders. In the cycle model they are the
 duplicate check on the valid bit in place of the row table, the bank choice
-without pointer priority, urgent flags one cycle later, read rows taken from
-the next pointer, the valid bit set at the take one edge before the macro
-write, a write enable without the drop flag, the grant at reset release and
-a grant delay of 10. A wait bound of one cycle also fails, so the bound of
-two is reached. Two broken variants no longer fail since the store change:
-the lowest urgent port winning whether its record is buffered or arriving
-(``cycle_port_order``), and urgent flags on buffered records to be dropped
-(``cycle_drop_urgent``). In their configuration port 2 sends in order, and
-retire now keeps up with that sender, so neither choice makes the pointer's
-record wait a third cycle. Both variants do fail with ``pa_ready`` left free
-(84 s and 106 s), but the correct model did not finish in that configuration
-within 300 s, so the two runs stay in ``make model`` as listed misses.
+without pointer priority, urgent flags one cycle later, the lowest urgent
+port winning whether its record is buffered or arriving, urgent flags on
+buffered records to be dropped, read rows taken from the next pointer, the
+valid bit set at the take one edge before the macro write, a write enable
+without the drop flag, the grant at reset release and a grant delay of 10. A
+wait bound of one cycle also fails, so the bound of two is reached.
 
 At its base size the cycle model has 2 ports at half a record a cycle.
 Together they complete at most one record a cycle, so a bank never has more
@@ -999,10 +993,14 @@ stale, so the two lower ports send only late copies of the record of
 In run ``cycle_pointer_copy`` the two lower ports also send copies of
 records already sent, so a copy of the record that retire waits for can
 arrive on a lower port. Such a copy is urgent, because the copy check of an
-arrival comes too late for the order across ports. With the bank write
-register of the earlier RTL, when the lowest urgent port won, buffered or
-arriving (run ``cycle_port_order``), record 2
-completed on port 2 in the cycle after ``rp`` reached 1. It waited behind a
+arrival comes too late for the order across ports. Port 2 sends the window
+in order. With ``pa_ready`` high, retire keeps up with that sender and each
+of its records arrives already urgent, so neither broken choice below makes
+it wait a third cycle. The run therefore lets ``pa_ready`` be low at one
+edge. When that edge holds back the retirement of record 0, ``rp`` reaches 1
+in the cycle before record 2 completes on port 2, and the arrival's urgent
+flag still compares against ``rp`` 0. When the lowest urgent port wins,
+buffered or arriving (run ``cycle_port_order``), record 2 waits behind a
 late copy of record 0, still urgent against the old pointer, then behind a
 late copy outside the window, and in the third cycle behind its own copy
 arriving on port 1. The choice of section 3.2 puts every urgent buffered
@@ -1017,42 +1015,43 @@ while ``rp`` was still 0, waits in its buffer, and in the third cycle its
 urgent flag wins over record 2.
 
 ``make model`` runs every configuration and the sizing model of section 4.1,
-outside CI, in about 11 minutes. A run passes only on "No error found", or,
-for a broken variant, on its expected error, and a run that does not finish
-in 300 s fails. Broken variants run on one thread, so each reports the same
-first error every time. Table 15 gives the figures of one run of ``make
-model`` (8 min 57 s on two threads, after the store change) and, for each
-broken variant, the error that it reported.
+outside CI. A run passes only on "No error found", or, for a broken variant,
+on its expected error, and a run that does not finish in 300 s fails. Broken
+variants run on one thread, so each reports the same first error every time.
+Table 15 gives the figures of one run of ``make model`` (15 min 53 s on two
+threads, on a shared machine) and, for each broken variant, the error that
+it reported.
 
 ==================  ===========================================  =========  ========  ===========================================
 Run                 Size                                         States     Time (s)  Result
 ==================  ===========================================  =========  ========  ===========================================
-message             2 ports, depth 2, 2 slots, seq modulo 4      479,584    8         no error, drain proved
+message             2 ports, depth 2, 2 slots, seq modulo 4      479,584    11        no error, drain proved
 message_grant       as message, grant at reset release           354        < 1       credit pulse to a sender in reset
 message_late_copy   as message, no bound on a copy's lag         29,932     < 1       valid slot holds a record of another window
 message_reset       as message, block reset without senders      15,021     < 1       an ingress credit held twice
-cycle_copy          2 ports, depth 2, 4 slots, one copy          457,018    48        no error
-cycle_drain         as cycle_copy without the copy               62,678     15        no error, drain proved
-cycle_copy_drain    depth 1, 4 slots, one copy                   65,804     15        no error, drain proved
-cycle_contention    3 ports, depth 2, 4 slots, two sending late  931,649    124       no error
+cycle_copy          2 ports, depth 2, 4 slots, one copy          457,018    73        no error
+cycle_drain         as cycle_copy without the copy               62,678     21        no error, drain proved
+cycle_copy_drain    depth 1, 4 slots, one copy                   65,804     21        no error, drain proved
+cycle_contention    3 ports, depth 2, 4 slots, two sending late  931,649    167       no error
                     copies, no credit loops
-cycle_duplicate     valid bit in place of the row table          41,304     3         write to a slot that holds a record
+cycle_duplicate     valid bit in place of the row table          41,304     4         write to a slot that holds a record
 cycle_priority      as cycle_contention, no pointer priority     3,145      < 1       pointer's record waits beyond the bound
-cycle_wait_late     as cycle_contention, urgent flags one cycle  55,154     9         pointer's record waits beyond the bound
+cycle_wait_late     as cycle_contention, urgent flags one cycle  55,154     11        pointer's record waits beyond the bound
                     later
 cycle_wait_one      as cycle_contention, bound of one cycle      31,114     6         pointer's record waits beyond the bound
 cycle_read_next     read rows from the next pointer              26,564     1         read record is not the one written
-cycle_valid_early   valid bit set at the take, one edge before   16,620     1         valid slot holds no record of its window
+cycle_valid_early   valid bit set at the take, one edge before   16,620     2         valid slot holds no record of its window
                     the macro write
-cycle_write_drop    write enable without the drop flag           40,888     4         write to a slot that holds a record
+cycle_write_drop    write enable without the drop flag           40,888     5         write to a slot that holds a record
 cycle_grant         grant at reset release                       6,202      < 1       slot credit to the allocator in reset
 cycle_grant_short   grant delay 10, releases up to 12            14,916     1         slot credit to the allocator in reset
-cycle_pointer_copy  as cycle_contention, lower ports also send   218,961    32        no error
+cycle_pointer_copy  as cycle_contention, lower ports also send   958,897    233       no error
                     copies of records already sent, at most 4
-                    copies, port 2 sends in order
-cycle_port_order    as cycle_pointer_copy, lowest urgent port    218,961    68        no error (broken variant not caught, miss)
+                    copies, port 2 sends in order, pa_ready low
+                    at one edge
+cycle_port_order    as cycle_pointer_copy, lowest urgent port    94,533     33        pointer's record waits beyond the bound
                     wins, buffered or arriving
-cycle_drop_urgent   as cycle_pointer_copy, buffered records to   244,161    74        no error (broken variant not caught, miss)
+cycle_drop_urgent   as cycle_pointer_copy, buffered records to   120,017    42        pointer's record waits beyond the bound
                     be dropped can be urgent
 ==================  ===========================================  =========  ========  ===========================================
 
@@ -1070,21 +1069,24 @@ most 256 past its original (section 3.2).
 The models carry no payload beyond a tag, no error flags or counters, no
 beat-order errors and no ring, and they stop at P1. The message model has no
 clock and no banks, and one block reset a run. The cycle model treats
-``pa_ready`` as a free input except in the contention runs. Its base runs
-have 2 rows a bank, and the contention runs have 3 ports without the credit
-loops, so four ports at the full rate and records of one bank that wait in
-a buffer far ahead of the pointer, which a window of 256 allows, are not
-explored. The model assumes that a copy reaches its check before ``rp`` is
-a window past its original, the bound whose need the message model shows.
+``pa_ready`` as a free input except in the contention runs, which hold it
+high, and the pointer-copy runs, which let it be low at one edge. Its base
+runs have 2 rows a bank, and the contention runs have 3 ports without the
+credit loops, so four ports at the full rate and records of one bank that
+wait in a buffer far ahead of the pointer, which a window of 256 allows, are
+not explored. The model assumes that a copy reaches its check before ``rp``
+is a window past its original, the bound whose need the message model shows.
 Larger message configurations (3 ports, or depth 3) found no error, and 4
 slots did not finish in 10 minutes. A contention run with 6 slots, with or
 without the credit loops, was stopped unfinished after 7 minutes. The
 pointer-copy runs allow four copies a run, and port 2 sends the window in
-order. Out of order with three copies, ``cycle_pointer_copy`` found no error
-in 5,282,561 states (617 s on three threads). With no limit on copies and
-the window out of order, but copies of only the records of ``rp`` and
-``rp+1``, it was stopped unfinished after 39 minutes at 17.0 million states,
-with no error found.
+order. With ``pa_ready`` low at up to two edges, ``cycle_pointer_copy``
+found no error in 2,496,785 states (513 s on three threads). Out of order
+with three copies and ``pa_ready`` high, it found no error in 5,282,561
+states (617 s on three threads). With no limit on copies and the window out
+of order, but copies of only the records of ``rp`` and ``rp+1``, it was
+stopped unfinished after 39 minutes at 17.0 million states, with no error
+found.
 
 Each counterexample became a directed bench case. The ``errors`` run
 replays those of ``cycle_port_order`` and ``cycle_drop_urgent`` against the

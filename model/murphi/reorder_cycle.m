@@ -14,7 +14,8 @@ const
   RELEASE_MAX : 12;
   COPIES      : 1;
   WAIT_BOUND  : 2;
-  READY_FREE  : true;    -- pa_ready free, else held high
+  READY_FREE  : true;    -- pa_ready free, else high
+  STALL_LIMIT : 0;       -- edges at which it may still be low
   DIRECT_FEED : false;
   DROP_PORTS  : 0;
   DROP_BEHIND : true;
@@ -80,6 +81,7 @@ var
   choosing       : boolean;
   copies_left    : 0..COPIES;
   drops_left     : 0..DROP_LIMIT;
+  stalls_left    : 0..STALL_LIMIT;
   time           : time_t;
 
   -- senders and allocator
@@ -319,6 +321,7 @@ startstate "reset"
   choosing := true;
   copies_left := COPIES;
   drops_left := DROP_LIMIT;
+  stalls_left := STALL_LIMIT;
   time := 0;
   for p : port_t do
     sender_on[p] := false;
@@ -495,7 +498,7 @@ end;
 
 ruleset c0 : choice_t; c1 : choice_t; c2 : third_t; c3 : fourth_t; next_ready : boolean do
   rule "clock"
-    !choosing & (READY_FREE | next_ready)
+    !choosing & (READY_FREE | next_ready | stalls_left > 0)
     & (c0 = 0 | launch_ok(0, c0)) & (c1 = 0 | launch_ok(1, c1))
     & (c2 = 0 | launch_ok(2, c2)) & (c3 = 0 | launch_ok(3, c3)) & drops_ok(c0, c1)
     & pair_ok(plain(0, c0), plain(1, c1)) & pair_ok(plain(0, c0), plain(2, c2))
@@ -864,6 +867,7 @@ ruleset c0 : choice_t; c1 : choice_t; c2 : third_t; c3 : fourth_t; next_ready : 
 
     rp := (rp + advance) % TAGS;
     ready := next_ready;
+    if !READY_FREE & !next_ready then stalls_left := stalls_left - 1; endif;
     if FAULT = 5 then history[3] := history[2]; endif;
     history[2] := history[1];
     history[1] := advance;

@@ -56,7 +56,7 @@ commit 294f854, and run 17's from the commits named with them.
 | B0 ECO | B0's changes within 2% of instances | B0's ECO script on run 17: 9,437 added, 1,565 resized in place, 565 moved, 10,002 (4.88%) against 4,097 before its route (not met; run 17 misses A0's own limits) | run 17 (`b0.mk`) |
 | Sustained rate | 0.98 lines a cycle (`bench_lines_per_cycle`) | 1.000 in the workload run | run17b |
 | Latency | 12 cycles ingress to line queue | 9 cycles to the queue for a line that meets an empty queue (11 edges to W valid, `latency_cycles`); 12 for the last of four lines finished at one edge (14 edges, judged by `lines`, met); 13 for the last of five lines from two records retiring in one cycle (15 edges, `tests/latency_five.sh`, not met) | bench at 294f854 |
-| Copy wait | the pointer's record waits at most two cycles (specification 3.2) | 2 cycles in the bench run `errors` (judged); the cycle model's `cycle_pointer_copy` passes, but its broken variants `cycle_port_order` and `cycle_drop_urgent` no longer fail (listed misses) | bench at 294f854; `make model` at 8647120 |
+| Copy wait | the pointer's record waits at most two cycles (specification 3.2) | 2 cycles in the bench run `errors` (judged); the cycle model's `cycle_pointer_copy` passes with `pa_ready` low at one edge, and its broken variants `cycle_port_order` and `cycle_drop_urgent` fail as they must | bench at 294f854; `make model` (this commit) |
 | Coverage | 90% of lines and branches | 100% of lines and branches, one exclusion with its reason; in CI | fn19 |
 | Mutants | 85% of 30, 70% of 20 in control | passes | fn19 |
 
@@ -113,9 +113,10 @@ timing across a hierarchy does not apply.
   bound also has no slack left when the bank choice delays the record
   (review case 25). A third edge out of every line's path, or a queue that
   takes two lines a cycle, is needed.
-- Two broken variants of the cycle model, `cycle_port_order` and
-  `cycle_drop_urgent`, no longer fail in their configuration, so the model
-  no longer shows that those rules are needed (`make model`).
+- `cycle_pointer_copy` takes about 230 s of the model runner's 300 s
+  time-out on a busy machine, and allows one low `pa_ready` edge (two were
+  checked once by hand, 513 s); more low edges or an out-of-order window
+  are not covered within the time-out.
 - Run 19 is being routed (started from `grt_repair2` with seven endpoints
   below zero); setup, hold, slew, the tree's routed figures, DRC, IR and the
   B0 count on it are not known yet. No routed database of the current RTL
