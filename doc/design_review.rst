@@ -17,7 +17,8 @@ it. Cases 1 to 10 come from the first review, cases 11 to 13 from the
 second, and cases 14 to 21 were found after the RTL was written. Cases 22 to
 27 come from two reviews of the latency change for case 20, each made from
 the requirements, the specification and the proposed change alone, before
-the RTL was written. Cases 23 and 25 are open, and case 27 in part. Sections cited are those of
+the RTL was written. Case 28 was found while a fix for case 23 was worked
+out. Cases 23, 25 and 28 are open. Sections cited are those of
 *Forsythia-XFB specification* (spec) and *Forsythia-XFB interface*
 (interface).
 
@@ -331,3 +332,21 @@ the RTL was written. Cases 23 and 25 are open, and case 27 in part. Sections cit
        ``pa_ready`` fall at one edge, so the pointer lags its record, and
        both fail again.
      - ``make model``
+   * - 28
+     - A cycle of list vertices that finishes two lines in one buffer takes
+       two packer steps and holds the next cycle's vertices at K3 for one
+       edge, with no waiting step and ``pk_ready`` high. When that next
+       cycle finishes five lines, the last reaches the queue 14 cycles
+       after E(s) (16 edges to ``axi_wvalid``), and 16 cycles when the
+       first cycle finishes four lines in one buffer. No fixed number of
+       removed edges covers this, since the queue takes one line a cycle.
+     - high
+     - Open. Whether interface 4.5's condition, that no buffer finishes a
+       line before its previous line has left, excludes this case is not
+       settled. A proposed change (direct path from the store macros to
+       primitive assembly, ``doc/proposals/latency-direct-path.patch``)
+       takes one edge from every list line and meets case 23 at 12 cycles
+       in the bench, leaving this case at 13 and 15. It states the bound
+       with a line-rate condition and has not been reviewed, placed or
+       merged.
+     - throwaway bench runs of the proposal only; no committed test

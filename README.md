@@ -111,8 +111,18 @@ timing across a hierarchy does not apply.
   last reaches the queue 13 cycles after E(s) (15 edges to W valid,
   `tests/latency_five.sh`, review case 23), one over the requirement. The
   bound also has no slack left when the bank choice delays the record
-  (review case 25). A third edge out of every line's path, or a queue that
-  takes two lines a cycle, is needed.
+  (review case 25). A queue that takes two lines a cycle is ruled out,
+  since each line queue macro writes one 64-bit word a cycle. A proposed
+  change takes one edge from every list line by a direct path from the
+  store macros to primitive assembly and meets the five-line case at 12
+  cycles in the bench (`doc/proposals/latency-direct-path.patch`, 6 flops,
+  not reviewed, placed or merged).
+- Latency when the packer lags (review case 28): a cycle that finishes two
+  lines in one buffer holds the next cycle's vertices for an edge, and if
+  that cycle finishes five lines the last reaches the queue 14 cycles after
+  E(s) today (13 with the proposal). The queue's rate of one line a cycle
+  sets this, so the bound needs a line-rate condition; whether the
+  interface's present condition already excludes the case is not settled.
 - `cycle_pointer_copy` takes about 230 s of the model runner's 300 s
   time-out on a busy machine, and allows one low `pa_ready` edge (two were
   checked once by hand, 513 s); more low edges or an out-of-order window
