@@ -18,7 +18,9 @@ second, and cases 14 to 21 were found after the RTL was written. Cases 22 to
 27 come from two reviews of the latency change for case 20, each made from
 the requirements, the specification and the proposed change alone, before
 the RTL was written. Case 28 was found while a fix for case 23 was worked
-out. Cases 23, 25 and 28 are open. Sections cited are those of
+out, and cases 29 to 31 come from a review of that proposed fix made from
+the requirements, the specification and the proposed change alone. Cases
+23, 25 and 28 to 31 are open, and cases 29 to 31 are worked by hand only. Sections cited are those of
 *Forsythia-XFB specification* (spec) and *Forsythia-XFB interface*
 (interface).
 
@@ -350,3 +352,39 @@ out. Cases 23, 25 and 28 are open. Sections cited are those of
        with a line-rate condition and has not been reviewed, placed or
        merged.
      - throwaway bench runs of the proposal only; no committed test
+   * - 29
+     - In the proposed direct path, an end-of-draw record retiring in slot 0
+       beside a partner leaves the partner in the primitive assembly queue.
+       At full input rate the queue then never empties, every later pair
+       leaves at P2, and a later five-line case reaches the queue 13 cycles
+       after E(s). A strip record or one cycle of ``pk_ready`` low does the
+       same.
+     - high
+     - Open, in the proposal. Carry the flush per slot so that an end
+       record does not stop the direct take, and state in interface 4.5
+       which events put the block behind.
+     - none yet (planned ``latency_lag_end``)
+   * - 30
+     - A packer step count above one holds the next cycle's vertices at K3,
+       and at full input rate K3 never catches up. One buffer that finishes
+       two lines every tenth cycle (0.2 lines a cycle) adds an edge of lag
+       each time, which moves into primitive assembly and then into
+       retirement, where E(s) does not count it. After about five such
+       events a lone line misses the bound. This holds for the present RTL
+       as well as the proposal.
+     - high
+     - Open. Two holding lines a buffer, so that two finished lines of one
+       buffer take one step, or the lag stated as a known miss.
+     - none yet (planned ``latency_lag_steps``)
+   * - 31
+     - One cycle can finish six lines (three in one buffer, two of them not
+       full, and one in each other buffer); with the waiting step that
+       follows, the last full line reaches ``axi_wvalid`` 15 edges after
+       E(s). The line-rate condition of the proposal also leaves E0
+       undefined for lines that are not full, and its allowance of five is
+       the pipeline's own slack rather than the requirement's.
+     - medium
+     - Open. Keep the requirement's bound as written, state the excluded
+       cases with their figures, and take E0 from the record that finishes
+       each line.
+     - none yet (planned ``latency_six``, ``latency_stale``)

@@ -123,6 +123,11 @@ timing across a hierarchy does not apply.
   E(s) today (13 with the proposal). The queue's rate of one line a cycle
   sets this, so the bound needs a line-rate condition; whether the
   interface's present condition already excludes the case is not settled.
+  A review of the proposal, worked by hand from the documents, found that
+  one slip at full input rate loses its direct path for good (case 29),
+  that packer lag accumulates at 0.2 lines a cycle in the present RTL too
+  (case 30), and that one cycle can finish six lines (case 31). None of the
+  three has a bench run yet.
 - `cycle_pointer_copy` takes about 230 s of the model runner's 300 s
   time-out on a busy machine, and allows one low `pa_ready` edge (two were
   checked once by hand, 513 s); more low edges or an out-of-order window
