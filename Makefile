@@ -8,7 +8,7 @@ THREADS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-signoff ci-xcheck ci-latency latency-five signoff b0-trial model help
+.PHONY: all ci ci-signoff ci-xcheck ci-latency latency-five latency-lag signoff b0-trial model help
 
 all: place
 
@@ -48,6 +48,12 @@ ci-latency:
 latency-five:
 	bash tests/latency_five.sh
 
+# Lines behind cycles that take two packer steps at the full input rate, and
+# five lines one cycle after such a cycle: a listed miss, which fails while
+# each such cycle delays every later line by one more cycle
+latency-lag:
+	bash tests/latency_lag.sh
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
@@ -55,7 +61,7 @@ latency-five:
 # supply feed and the own checks, then B0's ECO on a copy of A0's database
 # with its budget count and views, and both whole sign-off runs. Each step
 # runs even when one before it fails, and the target fails if any did.
-XFB_SIGNOFF_STEPS    := power-sources clock-check own-checks ci-xcheck ci-latency latency-five
+XFB_SIGNOFF_STEPS    := power-sources clock-check own-checks ci-xcheck ci-latency latency-five latency-lag
 XFB_B0_SIGNOFF_STEPS := b0 b0-count b0-count-bad views-b0
 
 signoff: route

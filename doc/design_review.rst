@@ -20,7 +20,8 @@ the requirements, the specification and the proposed change alone, before
 the RTL was written. Case 28 was found while a fix for case 23 was worked
 out, and cases 29 to 31 come from a review of that proposed fix made from
 the requirements, the specification and the proposed change alone. Cases
-23, 25 and 28 to 31 are open, and cases 29 to 31 are worked by hand only. Sections cited are those of
+23, 25 and 28 to 31 are open. Cases 28 and 30 are measured in the bench on
+the present RTL, cases 29 and 31 are worked by hand only. Sections cited are those of
 *Forsythia-XFB specification* (spec) and *Forsythia-XFB interface*
 (interface).
 
@@ -351,7 +352,8 @@ the requirements, the specification and the proposed change alone. Cases
        in the bench, leaving this case at 13 and 15. It states the bound
        with a line-rate condition and has not been reviewed, placed or
        merged.
-     - throwaway bench runs of the proposal only; no committed test
+     - ``make latency-lag`` (bench run ``lag``, listed miss): 14 cycles to
+       the queue, 16 edges to ``axi_wvalid``
    * - 29
      - In the proposed direct path, an end-of-draw record retiring in slot 0
        beside a partner leaves the partner in the primitive assembly queue.
@@ -371,11 +373,13 @@ the requirements, the specification and the proposed change alone. Cases
        each time, which moves into primitive assembly and then into
        retirement, where E(s) does not count it. After about five such
        events a lone line misses the bound. This holds for the present RTL
-       as well as the proposal.
+       as well as the proposal, and the bench shows the miss after four.
      - high
      - Open. Two holding lines a buffer, so that two finished lines of one
        buffer take one step, or the lag stated as a known miss.
-     - none yet (planned ``latency_lag_steps``)
+     - ``make latency-lag`` (listed miss): a lone line reaches the queue
+       13 cycles after E(s) behind four such cycles and 19 behind ten, and
+       ``pk_ready`` falls for one cycle at each
    * - 31
      - One cycle can finish six lines (three in one buffer, two of them not
        full, and one in each other buffer); with the waiting step that

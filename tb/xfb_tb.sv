@@ -145,6 +145,16 @@ module xfb_tb;
     logic [63:0] edge_number;
   } slot_return_t;
 
+  typedef struct packed {
+    logic [1:0]  buffer;
+    logic        full;
+    logic [8:0]  last_seq;
+    logic [63:0] ref_edge;
+    logic [63:0] last_arrival;
+    logic [63:0] aw_edge;
+    logic [63:0] w_edge;
+  } lag_line_t;
+
   localparam int RESULT_OK    = 0;
   localparam int RESULT_ERROR = 1;
   localparam int RESULT_NONE  = 2;
@@ -246,6 +256,13 @@ module xfb_tb;
   int             five_worst          = 0;
   longint         five_over           = 0;
   string          five_late           = "";
+
+  // Packer lag, run lag: every line of a directed stream at the full input rate
+  bit             lag_check           = 0;
+  lag_line_t      lag_lines [$];
+  logic [63:0]    lag_plan  [$];
+  logic [8:0]     lag_first           = '0;
+  longint         lag_arrival [$];
 
   // Arrivals, slot returns and one line's W edge seen while a directed case watches the ports
   bit             watch_on            = 0;
@@ -492,6 +509,12 @@ module xfb_tb;
                                 b, aw.address, w.present_edge, latency, expected.ref_edge, expected.last_seq);
         end
       end
+    end
+
+    if (lag_check) begin
+      lag_lines.push_back('{buffer: 2'(b), full: expected.full, last_seq: expected.last_seq,
+                            ref_edge: expected.ref_edge, last_arrival: expected.last_arrival,
+                            aw_edge: aw.edge_number, w_edge: w.present_edge});
     end
 
     // Latency bound: a full line that met an empty line queue, or the first one sent of those that finished
@@ -2671,6 +2694,314 @@ module xfb_tb;
   endtask
 
   // ==========================================================================
+  // Test: packer lag at the full input rate
+  // ==========================================================================
+
+  localparam int LAG_LEAD    = 12;
+  localparam int LAG_SPACING = 10;
+  localparam int LAG_TAIL    = 6;
+
+  // Index 0 counts the lines of the streams with two-step cycles, index 1 those of the five-line cases after one
+  int             lag_queue_bound     = 0;
+  int             lag_lines_judged [2];
+  int             lag_worst_queue  [2];
+  int             lag_worst_w      [2];
+  int             lag_over         [2];
+  string          lag_late         [2];
+
+  // The records of lag_plan go out two an edge in order. Ports port and port+1 take the last beats of
+  // records 4j and 4j+1 at one edge, and the other two ports those of 4j+2 and 4j+3 at the next. Every
+  // record before them has retired, so E(s) is the arrival of s.
+  task automatic lag_send(input int port, input string where);
+    while (traffic.stream.size() != 0) @(edge_done);
+    lag_first = traffic.next_seq;
+    foreach (lag_plan[i]) traffic.push_vertex(lag_plan[i], xfb_traffic::ROUTE_HOLD);
+    while (traffic.stream.size() != 0) @(edge_done);
+
+    watch_arrivals.delete();
+    watch_returns.delete();
+    lag_lines.delete();
+    watch_on  = 1;
+    lag_check = 1;
+    for (int i = 0; i < lag_plan.size(); i++) begin
+      traffic.script_held((port + i) % PORTS, lag_first + 9'(i), (i == 2 || i == 3) ? 1 : 0);
+    end
+    wait_quiet(where);
+    lag_check = 0;
+    watch_on  = 0;
+
+    // The stream must not fall below two records an edge
+    lag_arrival.delete();
+    for (int i = 0; i < lag_plan.size(); i++) lag_arrival.push_back(-1);
+    foreach (watch_arrivals[k]) begin
+      int index;
+      index = int'(9'(watch_arrivals[k].seq - lag_first));
+      if (index < lag_plan.size()) lag_arrival[index] = longint'(watch_arrivals[k].edge_number);
+    end
+    if (watch_arrivals.size() != lag_plan.size()) begin
+      fail($sformatf("%s: %0d arrivals for %0d records", where, watch_arrivals.size(), lag_plan.size()));
+    end
+    for (int i = 0; i < lag_plan.size(); i++) begin
+      if (lag_arrival[i] != lag_arrival[0] + longint'(i / 2)) begin
+        fail($sformatf("%s: seq %0d arrived at edge %0d, not at %0d", where, lag_first + 9'(i), lag_arrival[i],
+                       lag_arrival[0] + longint'(i / 2)));
+      end
+    end
+    foreach (lag_lines[k]) begin
+      if (lag_lines[k].ref_edge != lag_lines[k].last_arrival) begin
+        fail($sformatf("%s: E of seq %0d is not its arrival", where, lag_lines[k].last_seq));
+      end
+    end
+  endtask
+
+  // R1 of the record at index from the first of the stream, from the slot returns that crd_slot shows one
+  // edge after R1
+  function automatic longint lag_retire_edge(int index);
+    int returned;
+    returned = 0;
+    foreach (watch_returns[k]) begin
+      returned += int'(watch_returns[k].count);
+      if (returned > index) return longint'(watch_returns[k].edge_number) - 2;
+    end
+    return -1;
+  endfunction
+
+  // The push is not seen at the ports. With the L2 ready, axi_awvalid rises one edge after it.
+  function automatic void lag_measure(lag_line_t line, output int queue, output int w);
+    queue = int'(longint'(line.aw_edge) - 2 - longint'(line.ref_edge));
+    w     = int'(longint'(line.w_edge) - longint'(line.ref_edge));
+  endfunction
+
+  function automatic void lag_judge(int which, lag_line_t line, string where);
+    int    queue;
+    int    w;
+    string full_text;
+    string partial_text;
+    full_text    = "full";
+    partial_text = "partial";
+    lag_measure(line, queue, w);
+    lag_lines_judged[which]++;
+    if (queue > lag_worst_queue[which]) lag_worst_queue[which] = queue;
+    if (w > lag_worst_w[which]) lag_worst_w[which] = w;
+    if (queue > lag_queue_bound || w > latency_bound) begin
+      lag_over[which]++;
+      if (lag_late[which] == "") begin
+        lag_late[which] = $sformatf("%s, %s line of buffer %0d finished by seq %0d: %0d cycles to the queue, %0d to axi_wvalid",
+                                    where, line.full ? full_text : partial_text, line.buffer, line.last_seq, queue, w);
+      end
+    end
+  endfunction
+
+  // Two count-1 vertices of buffer 0 at a 64-dword stride finish two lines, so their cycle takes two packer
+  // steps. Such a cycle comes every tenth cycle between cycles of records with no captured dwords. Five
+  // cycles after the last of them, two 8-dword vertices of buffer 1 at a stride of 8 finish one full line
+  // alone.
+  task automatic lag_steps_case(input int events);
+    logic [63:0] idle;
+    logic [63:0] crossing;
+    logic [63:0] lone;
+    logic [63:0] descriptor;
+    int          lone_cycle;
+    int          queue;
+    int          w;
+    int          lone_queue;
+    int          lone_w;
+    int          lone_lines;
+    int          event_lines;
+    longint      retire_late;
+    string       where;
+    string       text;
+
+    idle       = traffic.descriptor(4'b0000, 16'h0000, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
+    crossing   = traffic.descriptor(4'b0001, 16'h0001, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
+    lone       = traffic.descriptor(4'b0010, 16'h0080, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
+    lone_cycle = (events == 0) ? LAG_LEAD : LAG_LEAD + LAG_SPACING * (events - 1) + LAG_SPACING / 2;
+    lag_plan.delete();
+    for (int c = 0; c <= lone_cycle + LAG_TAIL; c++) begin
+      descriptor = idle;
+      if (c >= LAG_LEAD && (c - LAG_LEAD) % LAG_SPACING == 0 && (c - LAG_LEAD) / LAG_SPACING < events) begin
+        descriptor = crossing;
+      end
+      if (c == lone_cycle) descriptor = lone;
+      lag_plan.push_back(descriptor);
+      lag_plan.push_back(descriptor);
+    end
+    where = $sformatf("packer lag, %0d two-step cycles", events);
+    lag_send(0, where);
+
+    lone_lines  = 0;
+    event_lines = 0;
+    lone_queue  = 0;
+    lone_w      = 0;
+    text        = "";
+    foreach (lag_lines[k]) begin
+      lag_judge(0, lag_lines[k], where);
+      lag_measure(lag_lines[k], queue, w);
+      if (lag_lines[k].buffer == 2'd1) begin
+        lone_lines++;
+        lone_queue = queue;
+        lone_w     = w;
+        if (!lag_lines[k].full || lag_lines[k].last_seq != lag_first + 9'(2 * lone_cycle + 1)) begin
+          fail($sformatf("%s: buffer 1 line of seq %0d is not the lone full line", where, lag_lines[k].last_seq));
+        end
+      end else begin
+        event_lines++;
+        text = {text, $sformatf(" %0d/%0d", queue, w)};
+      end
+    end
+    if (lone_lines != 1 || event_lines != 2 * events) begin
+      fail($sformatf("%s: %0d lone lines and %0d two-step lines, expected 1 and %0d", where, lone_lines,
+                     event_lines, 2 * events));
+    end
+    retire_late = lag_retire_edge(2 * lone_cycle + 1) - lag_arrival[2 * lone_cycle + 1] -
+                  longint'(ARRIVAL_TO_RETIRE_EDGES);
+    $display("note: after %0d two-step cycles the lone line takes %0d cycles to the queue and %0d to axi_wvalid, and its record retires %0d edges after E(s) + 3; two-step lines (queue/W):%s",
+             events, lone_queue, lone_w, retire_late, (text == "") ? " none" : text);
+    $display("FIGURE latency_lag_lone_m%0d_queue_cycles %0d", events, lone_queue);
+    $display("FIGURE latency_lag_lone_m%0d_w_cycles %0d", events, lone_w);
+  endtask
+
+  // Five full lines from records q-1 and q of one cycle, as in the five-line case of the lines run, one
+  // cycle after records p-1 and p finish two lines of buffer 0. Buffer 0 has a 12-dword stride. Without
+  // the lines before, it starts at WP 48 with dwords 48 to 59 open, and p-1 and p capture nothing. With
+  // them, it starts at WP 24 with dword 24 open, p-1 writes 36 to 47 and p 48 to 59, so each finishes a
+  // line. Either way q-1 then writes 60 to 71 and q 72 to 79 and the last dword of buffers 1 to 3.
+  int lag_alone_queue = 0;
+  int lag_alone_w     = 0;
+
+  task automatic lag_five_case(input int port, input bit lines_before);
+    logic [63:0] twelve;
+    logic [63:0] first_pair;
+    int          found [BUFFERS];
+    int          before_lines;
+    int          queue;
+    int          w;
+    int          last_queue;
+    int          last_w;
+    int          index;
+    string       where;
+    string       text;
+    string       with_text;
+    string       without_text;
+
+    with_text    = "with";
+    without_text = "without";
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd12, lines_before ? 24'd24 : 24'd48);
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd2, 24'd0);
+    for (int b = 2; b < BUFFERS; b++) configure_buffer(b, traffic.random_base(), 24'hff_ffff, 7'd1, 24'd0);
+    traffic.push_list_draw(7, TRIANGLE_LIST, 4'b1110, 16'h1120, 24'h0, 1'b0);
+    traffic.push_list_draw(8, TRIANGLE_LIST, 4'b1100, 16'h1100, 24'h0, 1'b0);
+    traffic.push_vertex(traffic.descriptor(4'b0001, lines_before ? 16'h0001 : 16'h000c, 24'h0, TRIANGLE_LIST,
+                                           1'b0, 1'b0), xfb_traffic::ROUTE_POLICY);
+    wait_quiet("packer lag, partial lines");
+
+    twelve = traffic.descriptor(4'b0001, 16'h000c, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
+    first_pair = lines_before ? twelve : traffic.descriptor(4'b0000, 16'h0000, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0);
+    lag_plan.delete();
+    lag_plan.push_back(first_pair);
+    lag_plan.push_back(first_pair);
+    lag_plan.push_back(twelve);
+    lag_plan.push_back(traffic.descriptor(4'b1111, 16'h1128, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0));
+    where = $sformatf("packer lag, five lines %s two lines before, port %0d",
+                      lines_before ? with_text : without_text, port);
+    lag_send(port, where);
+
+    for (int b = 0; b < BUFFERS; b++) found[b] = 0;
+    before_lines = 0;
+    last_queue   = 0;
+    last_w       = 0;
+    text         = "";
+    foreach (lag_lines[k]) begin
+      if (lines_before) lag_judge(1, lag_lines[k], where);
+      lag_measure(lag_lines[k], queue, w);
+      index = int'(9'(lag_lines[k].last_seq - lag_first));
+      if (index >= 2 && lag_lines[k].full) begin
+        found[lag_lines[k].buffer]++;
+        if (queue > last_queue) last_queue = queue;
+        if (w > last_w) last_w = w;
+      end else if (index < 2 && !lag_lines[k].full && lag_lines[k].buffer == 2'd0) begin
+        before_lines++;
+        text = {text, $sformatf(" %0d/%0d", queue, w)};
+      end else begin
+        fail($sformatf("%s: unexpected line of buffer %0d, seq %0d", where, lag_lines[k].buffer,
+                       lag_lines[k].last_seq));
+      end
+    end
+
+    // The case must not shrink to fewer lines or to records retired in more cycles
+    if (found[0] != 2 || found[1] != 1 || found[2] != 1 || found[3] != 1) begin
+      fail($sformatf("%s: full lines by buffer %0d %0d %0d %0d, expected 2 1 1 1", where, found[0], found[1],
+                     found[2], found[3]));
+    end
+    if (before_lines != (lines_before ? 2 : 0)) fail($sformatf("%s: %0d lines before", where, before_lines));
+    if (lag_retire_edge(2) != lag_retire_edge(3) || lag_retire_edge(0) != lag_retire_edge(1)) begin
+      fail($sformatf("%s: a pair of records retires in two cycles", where));
+    end
+
+    if (lines_before) begin
+      $display("note: %s: last of the five lines %0d cycles to the queue, %0d to axi_wvalid; lines of the cycle before (queue/W):%s",
+               where, last_queue, last_w, text);
+    end else begin
+      if (last_queue > lag_alone_queue) lag_alone_queue = last_queue;
+      if (last_w > lag_alone_w) lag_alone_w = last_w;
+      $display("note: %s: last of the five lines %0d cycles to the queue, %0d to axi_wvalid", where, last_queue,
+               last_w);
+    end
+  endtask
+
+  task automatic test_lag();
+    int events [7] = '{0, 1, 2, 3, 4, 5, 10};
+    traffic.policy       = 0;
+    traffic.idle_percent = 0;
+    traffic.gap_max      = 0;
+    lag_queue_bound      = latency_bound - QUEUE_TO_W_EDGES;
+    for (int i = 0; i < 2; i++) begin
+      lag_lines_judged[i] = 0;
+      lag_worst_queue[i]  = 0;
+      lag_worst_w[i]      = 0;
+      lag_over[i]         = 0;
+      lag_late[i]         = "";
+    end
+
+    // Two-step cycles every tenth cycle, with buffer 0's line left open between runs so that the first
+    // cycle of each run also finishes two lines
+    configure_buffer(0, traffic.random_base(), 24'hff_ffff, 7'd64, 24'd0);
+    configure_buffer(1, traffic.random_base(), 24'hff_ffff, 7'd8, 24'd0);
+    traffic.push_vertex(traffic.descriptor(4'b0001, 16'h0001, 24'h0, TRIANGLE_LIST, 1'b0, 1'b0),
+                        xfb_traffic::ROUTE_POLICY);
+    wait_quiet("packer lag, open line");
+    foreach (events[i]) lag_steps_case(events[i]);
+    traffic.push_vertex(traffic.descriptor(4'b0000, 16'h0000, 24'h0, POINT_LIST, 1'b0, 1'b1),
+                        xfb_traffic::ROUTE_POLICY);
+    wait_quiet("packer lag, flush");
+    $display("note: two-step cycles: worst of %0d lines %0d cycles to the queue and %0d to axi_wvalid, bound %0d and %0d, %s",
+             lag_lines_judged[0], lag_worst_queue[0], lag_worst_w[0], lag_queue_bound, latency_bound,
+             (lag_over[0] == 0) ? "met" : $sformatf("missed by %0d lines", lag_over[0]));
+    $display("FIGURE latency_lag_queue_cycles %0d", lag_worst_queue[0]);
+    $display("FIGURE latency_lag_w_cycles %0d", lag_worst_w[0]);
+
+    // Five lines one cycle after two lines of one buffer, and alone for comparison
+    for (int port = 0; port < PORTS; port++) begin
+      lag_five_case(port, 1'b0);
+      lag_five_case(port, 1'b1);
+    end
+    $display("note: five lines after two lines of one buffer: worst of %0d lines %0d cycles to the queue and %0d to axi_wvalid, bound %0d and %0d, %s; five lines alone, not judged here: %0d and %0d",
+             lag_lines_judged[1], lag_worst_queue[1], lag_worst_w[1], lag_queue_bound, latency_bound,
+             (lag_over[1] == 0) ? "met" : $sformatf("missed by %0d lines", lag_over[1]), lag_alone_queue,
+             lag_alone_w);
+    $display("FIGURE latency_lag_five_queue_cycles %0d", lag_worst_queue[1]);
+    $display("FIGURE latency_lag_five_w_cycles %0d", lag_worst_w[1]);
+    $display("FIGURE latency_lag_five_alone_queue_cycles %0d", lag_alone_queue);
+    check_registers();
+
+    if (lag_over[0] != 0 || lag_over[1] != 0) begin
+      fail($sformatf("packer lag: lines over the bound of %0d cycles to the queue: %0d of %0d in two-step cycles, %0d of %0d after two lines of one buffer; first: %s",
+                     lag_queue_bound, lag_over[0], lag_lines_judged[0], lag_over[1], lag_lines_judged[1],
+                     (lag_over[0] != 0) ? lag_late[0] : lag_late[1]));
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2703,6 +3034,7 @@ module xfb_tb;
       "reset_random": edge_limit = 30000;
       "duplicates":   edge_limit = 60000;
       "descriptors":  edge_limit = 60000;
+      "lag":          edge_limit = 40000;
       default:        edge_limit = 1000;
     endcase
     if (five_lines) edge_limit += 10000;
@@ -2731,6 +3063,7 @@ module xfb_tb;
       "reset_random": test_reset_random();
       "duplicates":   test_duplicates();
       "descriptors":  test_descriptors();
+      "lag":          test_lag();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -55,7 +55,7 @@ commit 294f854, and run 17's from the commits named with them.
 | Hold buffers | under 10% of cell area | 2.89% (12,604 buffers) | run 17 |
 | B0 ECO | B0's changes within 2% of instances | B0's ECO script on run 17: 9,437 added, 1,565 resized in place, 565 moved, 10,002 (4.88%) against 4,097 before its route (not met; run 17 misses A0's own limits) | run 17 (`b0.mk`) |
 | Sustained rate | 0.98 lines a cycle (`bench_lines_per_cycle`) | 1.000 in the workload run | run17b |
-| Latency | 12 cycles ingress to line queue | 9 cycles to the queue for a line that meets an empty queue (11 edges to W valid, `latency_cycles`); 12 for the last of four lines finished at one edge (14 edges, judged by `lines`, met); 13 for the last of five lines from two records retiring in one cycle (15 edges, `tests/latency_five.sh`, not met) | bench at 294f854 |
+| Latency | 12 cycles ingress to line queue | 9 cycles to the queue for a line that meets an empty queue (11 edges to W valid, `latency_cycles`); 12 for the last of four lines finished at one edge (14 edges, judged by `lines`, met); 13 for the last of five lines from two records retiring in one cycle (15 edges, `tests/latency_five.sh`, not met); 13 to 19 behind four to ten cycles that take two packer steps at full input rate (`tests/latency_lag.sh`, not met) | bench at 294f854; `lag` run at this commit |
 | Copy wait | the pointer's record waits at most two cycles (specification 3.2) | 2 cycles in the bench run `errors` (judged); the cycle model's `cycle_pointer_copy` passes with `pa_ready` low at one edge, and its broken variants `cycle_port_order` and `cycle_drop_urgent` fail as they must | bench at 294f854; `make model` (this commit) |
 | Coverage | 90% of lines and branches | 100% of lines and branches, one exclusion with its reason; in CI | fn19 |
 | Mutants | 85% of 30, 70% of 20 in control | passes | fn19 |
@@ -126,8 +126,13 @@ timing across a hierarchy does not apply.
   A review of the proposal, worked by hand from the documents, found that
   one slip at full input rate loses its direct path for good (case 29),
   that packer lag accumulates at 0.2 lines a cycle in the present RTL too
-  (case 30), and that one cycle can finish six lines (case 31). None of the
-  three has a bench run yet.
+  (case 30), and that one cycle can finish six lines (case 31). Cases 28
+  and 30 are measured on the present RTL by `make latency-lag` (bench run
+  `lag`, a listed miss): 14 cycles for case 28, and for case 30 a lone line
+  reaches the queue 13 cycles after E(s) behind four two-step cycles and 19
+  behind ten, since each such cycle drops `pk_ready` for one cycle and the
+  delay never drains at full input rate. Two holding lines a buffer, so
+  that a buffer finishes two lines in one step, is the fix proposed for it.
 - `cycle_pointer_copy` takes about 230 s of the model runner's 300 s
   time-out on a busy machine, and allows one low `pa_ready` edge (two were
   checked once by hand, 513 s); more low edges or an out-of-order window
@@ -179,6 +184,7 @@ platform in `$FLOW_HOME`.
 | `make model` | Murphi protocol models and the ingress sizing model (outside CI, about 9 minutes) |
 | `bash tests/bench.sh` | the twelve bench runs in Verilator, outside sign-off |
 | `bash tests/latency_five.sh` | the five-line latency case against the bound (a listed miss, fails) |
+| `bash tests/latency_lag.sh` | lines behind two-step packer cycles at full input rate, and five lines after one, against the bound (a listed miss, fails) |
 | `make views`, `make views-b0` | the hand-off views of A0 (`build/xfb`) or B0 (`build/xfb_b0`) and their check |
 | `make b0`, `make b0-count` | B0's ECO on a copy of A0's routed database, and its change count against 2% |
 
