@@ -61,7 +61,8 @@ export XFB_ABC_LOAD_FF := 3.898
 # each has a stamp holding the checksum of its script, the shared scripts and
 # the constraints, which is rewritten only when that checksum moves.
 XFB_SCRIPTS  := flow/common.tcl $(XFB_SETTINGS)
-XFB_SDC      := $(wildcard constraints/*.sdc)
+# B0's constraints are read by its ECO only, so they are no input of A0's stages
+XFB_SDC      := $(filter-out constraints/xfb_b0_%,$(wildcard constraints/*.sdc))
 XFB_STAGES   := floorplan pins macros taps pdn scan_swap global_place scan_stitch repair detail_place \
                 cts cts_repair global_route grt_repair grt_repair2 detail_route eco_design eco final
 XFB_ODB       = $(XFB_BUILD)/$(1).odb
@@ -88,6 +89,7 @@ $(foreach stage,$(XFB_STAGES),$(eval $(call XFB_STAMP,$(stage)): flow/$(stage).t
 $(foreach stage,cts cts_repair global_route grt_repair grt_repair2 detail_route eco_design eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_CTS_SETTINGS)))
 $(foreach stage,cts_repair global_route grt_repair grt_repair2 detail_route eco_design eco final,$(eval $(call XFB_STAMP,$(stage)): $(XFB_ROUTE_SETTINGS)))
 $(call XFB_STAMP,cts): flow/icg_split.tcl
+$(call XFB_STAMP,grt_repair2): flow/grt_repair.tcl
 $(call XFB_STAMP,detail_route) $(call XFB_STAMP,eco_design) $(call XFB_STAMP,eco): flow/route_access.tcl
 $(call XFB_STAMP,eco_design): flow/eco_extract.tcl
 $(XFB_BUILD)/stamps/gds.sha: flow.mk

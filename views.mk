@@ -19,6 +19,7 @@ XFB_VIEWS_IR      ?= build/signoff/$(notdir $(XFB_BUILD))-ir
 XFB_VIEWS_SIGNOFF ?= signoff/$(notdir $(XFB_BUILD)).toml
 
 XFB_VIEW_CORNERS := slow typ fast
+XFB_VIEWS_SDC    := $(wildcard constraints/*.sdc)
 XFB_VIEW_MODES   := func shift
 
 # A corner's own extraction where the build folder has one. The kit's
@@ -77,9 +78,9 @@ $(foreach corner,$(XFB_VIEW_CORNERS),$(eval $(XFB_VIEWS)/xfb_$(corner).spef: xfb
 
 # The model SDC drops set_driving_cell, because the model writer adds the
 # clock port's driving cell to every arc
-$(XFB_VIEWS)/model_sdc/$(XFB_VIEWS_SDC_NAME)_func.sdc: $(XFB_SDC)
+$(XFB_VIEWS)/model_sdc/$(XFB_VIEWS_SDC_NAME)_func.sdc: $(XFB_VIEWS_SDC)
 	mkdir -p $(@D)
-	for sdc in $(XFB_SDC); do grep -v '^[[:space:]]*set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
+	for sdc in $(XFB_VIEWS_SDC); do grep -v '^[[:space:]]*set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
 	! grep -n set_driving_cell $(@D)/*.sdc
 
 # ------------------------------------------------------------------
@@ -100,7 +101,7 @@ $(XFB_VIEWS)/xfb_%.lib: $(XFB_VIEWS)/xfb_%.spef $(XFB_VIEWS)/xfb.odb $(XFB_VIEWS
 # A session for each mode and corner; the slow one writes the mode's SDC
 define xfb_views_timing_rule
 $(XFB_VIEWS)/timing/$(1)_$(2).txt $(if $(filter slow,$(2)),$(XFB_VIEWS)/xfb_$(1).sdc) &: \
-    $(XFB_VIEWS)/xfb_$(2).spef $(XFB_VIEWS)/xfb.odb $(XFB_SDC) flow/views.tcl
+    $(XFB_VIEWS)/xfb_$(2).spef $(XFB_VIEWS)/xfb.odb $(XFB_VIEWS_SDC) flow/views.tcl
 	$$(call xfb_openroad,views,views_$(1)_$(2),$$(xfb_views_env) XFB_VIEW=timing XFB_VIEW_MODE=$(1) \
 	  XFB_VIEW_CORNER=$(2) XFB_VIEWS_SPEF=$(call xfb_views_spef,$(2)))
 endef
