@@ -246,6 +246,26 @@ that its deck ran.
      - not routed
      - --
      - ``15-latency-grt-repair.rst``
+   * - 20
+     - 294f854, flow of 7a36153 (run 19 again on the replacement machine)
+     - first repair on the global route
+     - -234.4 at global route (as run 19)
+     - -47.0
+     - -4.8
+     - 0
+     - not routed
+     - --
+     - ``16-rerun-k4-move.rst``
+   * - 21
+     - 294f854, flow of 114b429 (K4 dword registers moved to their loads)
+     - first repair on the global route
+     - -37.2 after the tree repair, -116.5 at global route
+     - -2.5, -7.8
+     - -0.9, -0.4
+     - 0
+     - not routed
+     - --
+     - ``16-rerun-k4-move.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

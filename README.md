@@ -34,10 +34,18 @@ run on it (`build/signoff/run17b`, signoff 1.6d, configuration of commit
 `signoff/pending`. Run 19 carries the new RTL, a supply grid with M7 straps,
 a clock trunk at twice the width and spacing, and a repair on the global
 route's parasitics before detailed routing (`grt_repair`); its state is
-given below and in `runs/15-latency-grt-repair.rst`. Figures name their run
-(`runs/index.rst`); run 19's come from the RTL of commit 294f854 and the
-flow of commit 7a36153, the bench's and the functional sign-off's from
-commit 294f854, and run 17's from the commits named with them.
+given below and in `runs/15-latency-grt-repair.rst`. Its build folder was
+lost with the machine before its detailed route ended. Run 20 repeats run
+19 on the replacement machine and gives the same figures at every stage it
+reached. Run 21 adds the move of the K4 dword registers to their loads
+(commit 114b429, the flow of this checkout) and halves the global route's
+worst slack (`runs/16-rerun-k4-move.rst`). Neither was routed, because the
+replacement machine runs the flow about two and a half times slower.
+Figures name their run (`runs/index.rst`); runs 19 and 20 come from the RTL
+of commit 294f854 and the flow of commit 7a36153, run 21 from that RTL and
+the flow of commit 114b429, the bench's and the functional sign-off's from
+commit 294f854 (the `lag` run from commit 6cb4c84), and run 17's from the
+commits named with them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,7 +53,7 @@ commit 294f854, and run 17's from the commits named with them.
 | Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 162,059 cells and 36,319 flops at synthesis (165,906 and 38,079 at the freeze, where `signoff` size passed) | run 19; run17b |
 | Outline | 1.5:1 tall, 48% at the floorplan, fixed at RTL freeze | die 205.740 x 308.610 um, core 203.580 x 305.370 um; 48.00% at the freeze, 46.87% for the RTL of 294f854 in the same outline | run 17, run 19 |
 | Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 19 routing | run 17; run 19 |
-| Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 19 at global route after two repair passes: -22.8 ps, 89 ps TNS on seven endpoints, being routed | run17b; run 19 |
+| Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 19 at global route after two repair passes: -22.8 ps, 89 ps TNS on seven endpoints (not routed); run 21 at global route before its repair: -116.5 ps, 7.8 ns TNS (run 19: -234.4 ps, 47.0 ns) | run17b; runs 19, 21 |
 | Hold, routed | 5 ps uncertainty at FF | run 17: WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met); run 19 at global route +5.0 ps | run17b; run 19 |
 | Slew, routed | 150 ps | 1,832 pins over at SS, worst 406.6 ps (not met) | run17b |
 | Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | run 17 routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); run 19 on the global route's parasitics: 320.7 ps, 50.3 ps, 63.0 ps at SS, worst register clock pin 56.4 ps at TT (own check passes at SS, TT and FF; routed figure to come) | run17b; run 19 |
@@ -91,6 +99,11 @@ timing across a hierarchy does not apply.
 - Repair on the global route's parasitics, in sessions of their own
   (`grt_repair`, `grt_repair2`): run 19 from -234.4 ps and 47.0 ns of TNS
   to -22.8 ps and 89 ps, hold +5.0 ps.
+- The K4 dword registers are moved to their loads after global placement
+  (run 21): global route at -116.5 ps and 7.8 ns of TNS against -234.4 ps
+  and 47.0 ns in run 20, with no overflow.
+- The cycle model's broken variants for port order and dropped urgent flags
+  fail again (`make model`), with `pa_ready` low at one edge.
 - Clock tree on run 19's global route within the own limits at SS, TT and
   FF, with the trunk at twice the width and spacing.
 - Global route without overflow (runs 16 to 19) and detailed routing
@@ -137,31 +150,28 @@ timing across a hierarchy does not apply.
   time-out on a busy machine, and allows one low `pa_ready` edge (two were
   checked once by hand, 513 s); more low edges or an out-of-order window
   are not covered within the time-out.
-- Run 19 is being routed (started from `grt_repair2` with seven endpoints
-  below zero); setup, hold, slew, the tree's routed figures, DRC, IR and the
-  B0 count on it are not known yet. No routed database of the current RTL
-  has been through the sign-off.
+- No database of the current RTL has been routed: run 19's was lost with
+  its machine during detailed routing, and runs 20 and 21 reached the
+  repairs on the global route in this session. Setup, hold, slew, the
+  tree's routed figures, DRC, IR and the B0 count on the current RTL are
+  not known.
 - Static IR drop: run 19's grid reads 2.35% and 2.52% in the own estimate
   that matches the sign-off on run 17; the sign-off has not read it routed.
   The sign-off's power adds 2.5 mW a register file on top of its Liberty
   power (185 of 283 mW are the macros); whether the specification's figure
   means that is not settled.
-- The packer's K4 dword registers follow their sources the whole height of
-  the packer while their loads lie in the south; moving them to their loads
-  took global-route TNS from 47.0 to 7.1 ns (run 19a), not yet in the flow.
 - B0: the ECO script has run on run 17 up to its detailed route only, where
   it was stopped; it counts 10,002 changes (4.88%) against 4,097 there,
   because run 17 misses A0's own limits; its slew buffers for 110 ps
   alone (5,019) are over 2% there. The shift-mode hold repair (stage
   `b0_shift`, for -67.5 ps at FF on run 17) is written but has not run past
   loading the design.
-- The B0 constraints sit in `constraints/`, whose files are inputs of every
-  A0 stage, so a change there rebuilds A0.
-- `grt_repair2.tcl` repeats `grt_repair.tcl` on its own route; the two
-  passes are to become one script.
-- One `make signoff` is about ten hours on this machine (stages to the
+- One `make signoff` was about ten hours on the old machine (stages to the
   second repair 2 h 54 min in run 19, the route 3 h 36 min and the whole
-  sign-off 2 h 48 min in run 17), over the six hours aimed at.
+  sign-off 2 h 48 min in run 17), over the six hours aimed at. The
+  replacement machine takes about two and a half times as long for the
+  OpenROAD stages (run 20), so one `make signoff` spans several working
+  sessions and relies on the build folder being kept between them.
 - Timing-driven global placement stays off: its first timing iteration took
   over an hour on run 18's netlist (run 18a).
 - A weakness found on a test design: the slew repair stacks buffers without
