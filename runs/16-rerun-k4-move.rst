@@ -33,6 +33,9 @@ a fixed thread count (Table 1).
    * - global route
      - -234.4 ps, -47.0 ns, hold -4.8 ps, 2,575,018 um, no overflow
      - -234.4 ps, -47.0 ns, hold -4.8 ps, 2,575,018 um, no overflow
+   * - first repair on the global route
+     - -116.7 ps, -1.6 ns, hold +2.3 ps
+     - -116.7 ps, -1.6 ns, hold +2.3 ps
 
 The replacement machine runs OpenROAD's stages about two and a half times
 slower than the old one, while synthesis took the same ten minutes (Table
@@ -69,7 +72,7 @@ point is shared cores.
      - 57.8
    * - first repair on the global route
      - 63.4
-     - RUN20_GRT_REPAIR
+     - 134.8
 
 2 Run 21, K4 dword registers at their loads
 ===========================================
@@ -101,8 +104,9 @@ out of A0's stage inputs, neither of which changes a command.
      - 2,575,018 um, none
      - 2,586,698 um, none
    * - first repair on the global route
-     - RUN20_REPAIR
-     - RUN21_REPAIR
+     - -116.7 ps, -1.6 ns, hold +2.3 ps
+     - running when the session's records were written (its setup repair
+       started from -110.1 ps and 13.9 ns of endpoint TNS)
 
 The move halves the worst slack at global route and cuts TNS by a factor
 of six for 0.45% more wire. The worst paths of run 21 at global route still
@@ -128,3 +132,10 @@ buffers; it was not tried.
 Neither run was routed in this session. The replacement machine's stage
 times put the route at five to eight hours and the whole sign-off run at
 about as long again, so neither fits in the session that started them.
+
+Run 20's second repair and run 21's first repair were still running when
+these records were written, and run 21 was set to go on to its second
+repair and detailed routing on ten threads. Its databases are kept outside
+the checkout's build folder, since run 20 held that folder; a later session
+that finds them goes on from the last saved stage, since the flow of this
+commit gives the same stamps.
