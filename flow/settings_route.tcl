@@ -57,11 +57,14 @@ set xfb(grt_repair_tns)    100
 set xfb(grt_repair_iterations) 2000
 set xfb(antenna_iterations) 3
 # Last iteration of each round of detailed routing, which saves after each.
-# One round: a second call of the router on run 17's first iteration (108,293
-# violations) found its pin access again (15 minutes), spent about half an
-# hour in a pass over the unchanged wires, and found no access point for pins
-# under the first iteration's shorts (DRT-1231), twice.
-set xfb(drt_rounds)        {64}
+# The whole route runs longer than a working session on a machine about 2.5
+# times slower than run 17's, so the first round ends after iteration 3
+# (run 17: 4,206 violations left, against 108,293 after iteration 0). The
+# second call finds its pin access again and passes over the unchanged wires
+# (about 45 minutes on run 17's first iteration). A pin left without an access
+# point under a short (DRT-1231) has its net's wires removed before the router
+# runs again.
+set xfb(drt_rounds)        {4 64}
 
 # Repair on the routed database, from its own extraction. Its margins only
 # cover the step from the flow's extraction to the sign-off's, since the
