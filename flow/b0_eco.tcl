@@ -42,7 +42,12 @@ set routed [xfb_cells_as_routed]
 # minutes and crashed in GlobalRouter::getCongestionNets.
 global_route -start_incremental
 
+# Scan enable and scan mode are released from case analysis, since
+# repair_design skips constant nets: a trial of B0's repair on run 20's global
+# route left 3,704 scan-enable pins up to 163 ps without the release.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $xfb_b0(slew_margin) -cap_margin $xfb_b0(cap_margin)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 xfb_b0_slack slew
 
 # A hold repair that reaches its buffer limit (RSZ-0060) keeps what it added,

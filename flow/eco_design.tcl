@@ -27,7 +27,12 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_be
 # memory ran out); this netlist has no adder cells.
 set routed [xfb_cells_as_routed]
 global_route -start_incremental
+# Scan enable and scan mode are released from case analysis, since
+# repair_design skips constant nets: a trial of B0's repair on run 20's global
+# route left 3,704 scan-enable pins up to 163 ps without the release.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $xfb(route_slew_margin) -cap_margin $xfb(route_cap_margin)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 xfb_legalize_changes $routed eco_design
 
 xfb_save eco_design
