@@ -257,15 +257,15 @@ that its deck ran.
      - --
      - ``16-rerun-k4-move.rst``
    * - 21
-     - 294f854, flow of 114b429 (K4 dword registers moved to their loads)
-     - first repair on the global route
-     - -37.2 after the tree repair, -116.5 at global route
-     - -2.5, -7.8
-     - -0.9, -0.4
+     - 294f854, flow of 114b429 (K4 dword registers moved to their loads), route settings of 86c19b8
+     - second repair on the global route; detailed route started
+     - -37.2 after the tree repair, -116.5 at global route, -142.8 after the second repair
+     - -2.5, -7.8, -0.28
+     - -0.9, -0.4, +3.2
      - 0
      - not routed
      - --
-     - ``16-rerun-k4-move.rst``
+     - ``16-rerun-k4-move.rst``, ``17-run21-repairs.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

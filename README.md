@@ -39,11 +39,15 @@ lost with the machine before its detailed route ended. Run 20 repeats run
 19 on the replacement machine and gives the same figures at every stage it
 reached. Run 21 adds the move of the K4 dword registers to their loads
 (commit 114b429, the flow of this checkout) and halves the global route's
-worst slack (`runs/16-rerun-k4-move.rst`). Neither was routed, because the
-replacement machine runs the flow about two and a half times slower.
+worst slack (`runs/16-rerun-k4-move.rst`). Run 21's two repair passes on
+the global route end at -142.8 ps on one endpoint and 0.28 ns of TNS, with
+hold at +3.2 ps, and its detailed route runs in rounds that save after
+iteration 3, since one call of the router outlasts a working session on the
+replacement machine (`runs/17-run21-repairs.rst`). No run of the current
+RTL is routed yet.
 Figures name their run (`runs/index.rst`); runs 19 and 20 come from the RTL
 of commit 294f854 and the flow of commit 7a36153, run 21 from that RTL and
-the flow of commit 114b429, the bench's and the functional sign-off's from
+the flow of commit 114b429 (route settings of 86c19b8), the bench's and the functional sign-off's from
 commit 294f854 (the `lag` run from commit 6cb4c84), and run 17's from the
 commits named with them.
 
@@ -53,15 +57,15 @@ commits named with them.
 | Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 162,059 cells and 36,319 flops at synthesis (165,906 and 38,079 at the freeze, where `signoff` size passed) | run 19; run17b |
 | Outline | 1.5:1 tall, 48% at the floorplan, fixed at RTL freeze | die 205.740 x 308.610 um, core 203.580 x 305.370 um; 48.00% at the freeze, 46.87% for the RTL of 294f854 in the same outline | run 17, run 19 |
 | Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 19 routing | run 17; run 19 |
-| Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 19 at global route after two repair passes: -22.8 ps, 89 ps TNS on seven endpoints (not routed); run 21 at global route before its repair: -116.5 ps, 7.8 ns TNS (run 19: -234.4 ps, 47.0 ns) | run17b; runs 19, 21 |
-| Hold, routed | 5 ps uncertainty at FF | run 17: WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met); run 19 at global route +5.0 ps | run17b; run 19 |
-| Slew, routed | 150 ps | 1,832 pins over at SS, worst 406.6 ps (not met) | run17b |
+| Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 19 at global route after two repair passes: -22.8 ps, 89 ps TNS on seven endpoints (not routed); run 21 at global route before its repair: -116.5 ps, 7.8 ns TNS (run 19: -234.4 ps, 47.0 ns), after its second repair -142.8 ps on one endpoint, 0.28 ns TNS, three endpoints below -10 ps (not routed) | run17b; runs 19, 21 |
+| Hold, routed | 5 ps uncertainty at FF | run 17: WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met); run 19 at global route +5.0 ps; run 21 at global route after its second repair +3.2 ps | run17b; runs 19, 21 |
+| Slew, routed | 150 ps | 1,832 pins over at SS, worst 406.6 ps (not met); run 21 at global route after its second repair: 106 pins over, worst 393.4 ps, left to the ECO on the routed database | run17b; run 21 |
 | Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | run 17 routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); run 19 on the global route's parasitics: 320.7 ps, 50.3 ps, 63.0 ps at SS, worst register clock pin 56.4 ps at TT (own check passes at SS, TT and FF; routed figure to come) | run17b; run 19 |
 | Static IR drop | 3% (21 mV) on each rail | 17.86% on VDD, 17.29% on VSS at 283 mW on run 17's old grid (not met); run 19's grid 2.35% and 2.52% in an own estimate that reads run 17 exactly as the sign-off does (16.5 and 17.6 mV, on run 17's cells) | ir17; own estimate |
 | DRC | no violation | run 17: 117 M6.W.2 and 20 V7.M7.EN.1 at the grid's via stacks (not met); run 19's grid alone counts no marker under the kit's M4-M9 rules, with 21 V7.AUX.1 slivers left uncounted | run17b; own deck subset |
 | SLVT share | at most 28% of cells | 18.22% of 204,832 | run 17 |
 | Hold buffers | under 10% of cell area | 2.89% (12,604 buffers) | run 17 |
-| B0 ECO | B0's changes within 2% of instances | B0's ECO script on run 17: 9,437 added, 1,565 resized in place, 565 moved, 10,002 (4.88%) against 4,097 before its route (not met; run 17 misses A0's own limits) | run 17 (`b0.mk`) |
+| B0 ECO | B0's changes within 2% of instances | B0's ECO script on run 17: 9,437 added, 1,565 resized in place, 565 moved, 10,002 (4.88%) against 4,097 before its route (not met; run 17 misses A0's own limits); B0's repair tried on run 20's global route with estimated wires adds 2,409 cells against 4,140 (an early trial, no count) | run 17 (`b0.mk`); run 20 |
 | Sustained rate | 0.98 lines a cycle (`bench_lines_per_cycle`) | 1.000 in the workload run | run17b |
 | Latency | 12 cycles ingress to line queue | 9 cycles to the queue for a line that meets an empty queue (11 edges to W valid, `latency_cycles`); 12 for the last of four lines finished at one edge (14 edges, judged by `lines`, met); 13 for the last of five lines from two records retiring in one cycle (15 edges, `tests/latency_five.sh`, not met); 13 to 19 behind four to ten cycles that take two packer steps at full input rate (`tests/latency_lag.sh`, not met) | bench at 294f854; `lag` run at this commit |
 | Copy wait | the pointer's record waits at most two cycles (specification 3.2) | 2 cycles in the bench run `errors` (judged); the cycle model's `cycle_pointer_copy` passes with `pa_ready` low at one edge, and its broken variants `cycle_port_order` and `cycle_drop_urgent` fail as they must | bench at 294f854; `make model` (this commit) |
@@ -151,12 +155,17 @@ timing across a hierarchy does not apply.
   checked once by hand, 513 s); more low edges or an out-of-order window
   are not covered within the time-out.
 - No database of the current RTL has been routed: run 19's was lost with
-  its machine during detailed routing, and runs 20 and 21 reached the
-  repairs on the global route in this session. Setup, hold, slew, the
-  tree's routed figures, DRC, IR and the B0 count on the current RTL are
-  not known.
+  its machine during detailed routing, and run 21's detailed route was
+  running when this commit was made. Setup, hold, slew, the tree's routed
+  figures, DRC, IR and the B0 count on the current RTL are not known.
+- Run 21's second repair on the global route left three endpoints more
+  than 10 ps below zero (worst -142.8 ps) and 106 slew misses, on nets
+  that the new route made longer than the repair's estimate, against the
+  target of a few ps before detailed routing. They are left to the ECO on
+  the routed database.
 - Static IR drop: run 19's grid reads 2.35% and 2.52% in the own estimate
-  that matches the sign-off on run 17; the sign-off has not read it routed.
+  that matches the sign-off on run 17; the sign-off has not read it routed,
+  and its power check stops on a database without routed nets.
   The sign-off's power adds 2.5 mW a register file on top of its Liberty
   power (185 of 283 mW are the macros); whether the specification's figure
   means that is not settled.
