@@ -58,13 +58,13 @@ set xfb(grt_repair_iterations) 2000
 set xfb(antenna_iterations) 3
 # Last iteration of each round of detailed routing, which saves after each.
 # The whole route runs longer than a working session on a machine about 2.5
-# times slower than run 17's, so the first round ends after iteration 3
-# (run 17: 4,206 violations left, against 108,293 after iteration 0). The
-# second call finds its pin access again and passes over the unchanged wires
-# (about 45 minutes on run 17's first iteration). A pin left without an access
-# point under a short (DRT-1231) has its net's wires removed before the router
-# runs again.
-set xfb(drt_rounds)        {4 64}
+# times slower than run 17's, so the first round ends after iteration 1
+# (run 17: 31,425 violations left after 1 h 40 min with its pin access,
+# about half of the route's time). The second call finds its pin access again
+# and passes over the unchanged wires, 45 minutes together on a save of run
+# 17. A pin left without an access point under a short (DRT-1231) has its
+# net's wires removed before the router runs again.
+set xfb(drt_rounds)        {2 64}
 
 # Repair on the routed database, from its own extraction. Its margins only
 # cover the step from the flow's extraction to the sign-off's, since the
