@@ -76,17 +76,18 @@ therefore not met, on three endpoints.
 Run 17's route took 3 h 36 min on eight threads, and this machine takes
 about 2.5 times as long a stage, so one call of the router runs longer than
 a working session and is lost with it. The route now saves after iteration
-3 (run 17: 4,206 violations left) and goes on from that save in a later
-call (commit 86c19b8). A pin that the second call finds without an access
-point under a short (DRT-1231) has its net's wires removed before the
-router runs again.
+1 (run 17: 31,425 violations left after 1 h 40 min, about half of the
+route's time) and goes on from that save in a later call (commits 86c19b8
+and 403bf8f). A pin that the second call finds without an access point
+under a short (DRT-1231) has its net's wires removed before the router runs
+again.
 
-That commit changes ``settings_route.tcl``, which the stages from the tree
+Those commits change ``settings_route.tcl``, which the stages from the tree
 repair on read. The stamps of the tree repair, the global route and both
 repair passes were therefore written again from the new files and their
 databases kept, because no stage before detailed routing reads the rounds
 (only ``detail_route.tcl`` and ``eco.tcl`` name them). Run 21's detailed
-route started at 17:15 on fourteen threads from the second pass's database.
+route started at 17:16 on fourteen threads from the second pass's database.
 
 3 B0's repair before routing
 ============================

@@ -257,7 +257,7 @@ that its deck ran.
      - --
      - ``16-rerun-k4-move.rst``
    * - 21
-     - 294f854, flow of 114b429 (K4 dword registers moved to their loads), route settings of 86c19b8
+     - 294f854, flow of 114b429 (K4 dword registers moved to their loads), route settings of 403bf8f
      - second repair on the global route; detailed route started
      - -37.2 after the tree repair, -116.5 at global route, -142.8 after the second repair
      - -2.5, -7.8, -0.28

@@ -42,12 +42,12 @@ reached. Run 21 adds the move of the K4 dword registers to their loads
 worst slack (`runs/16-rerun-k4-move.rst`). Run 21's two repair passes on
 the global route end at -142.8 ps on one endpoint and 0.28 ns of TNS, with
 hold at +3.2 ps, and its detailed route runs in rounds that save after
-iteration 3, since one call of the router outlasts a working session on the
+iteration 1, since one call of the router outlasts a working session on the
 replacement machine (`runs/17-run21-repairs.rst`). No run of the current
 RTL is routed yet.
 Figures name their run (`runs/index.rst`); runs 19 and 20 come from the RTL
 of commit 294f854 and the flow of commit 7a36153, run 21 from that RTL and
-the flow of commit 114b429 (route settings of 86c19b8), the bench's and the functional sign-off's from
+the flow of commit 114b429 (route settings of 403bf8f), the bench's and the functional sign-off's from
 commit 294f854 (the `lag` run from commit 6cb4c84), and run 17's from the
 commits named with them.
 
