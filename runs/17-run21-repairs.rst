@@ -89,6 +89,43 @@ databases kept, because no stage before detailed routing reads the rounds
 (only ``detail_route.tcl`` and ``eco.tcl`` name them). Run 21's detailed
 route started at 17:16 on fourteen threads from the second pass's database.
 
+Table 3 compares its first iteration with run 17's. The pin access took
+11.6 min. The first iteration used 21.5 h of CPU time in 1 h 39 min, so the
+fourteen threads were kept busy, yet it alone took more CPU time than run
+17's whole route (19.6 h). It also left half as many violations again as
+run 17's, most of them on M2::
+
+   [INFO DRT-0199]   Number of violations = 160845.
+   Short                0      2  12184    715   6792    156   3114    222   2594     46    520     30    384
+   eolKeepOut           0      0  41710      0   9779      0   7817      0   2501      0    453      0    128
+   [INFO DRT-0267] cpu time = 21:30:06, elapsed time = 01:38:50, memory = 4390.25 (MB), peak = 47825.39 (MB)
+
+.. list-table:: Table 3. First iteration of detailed routing
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - Time (min)
+     - Violations after it
+     - Peak memory (GB)
+   * - 17
+     - 8
+     - 42.2
+     - 108,293
+     - 47.8 (whole route)
+   * - 21
+     - 14
+     - 98.8
+     - 160,845
+     - 47.8
+
+If the later iterations keep run 17's proportions, the whole route takes
+about 8.4 h on fourteen threads here, and the part after the save about
+6.5 h with the second call's pin access and pass. Fewer wires on M2 at
+global route would shorten every iteration. That needs a new global route
+and both repair passes (about 3.5 h) and was not started, so that run 21's
+route could go on.
+
 3 B0's repair before routing
 ============================
 

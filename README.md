@@ -180,7 +180,12 @@ timing across a hierarchy does not apply.
   sign-off 2 h 48 min in run 17), over the six hours aimed at. The
   replacement machine takes about two and a half times as long for the
   OpenROAD stages (run 20), so one `make signoff` spans several working
-  sessions and relies on the build folder being kept between them.
+  sessions and relies on the build folder being kept between them. Run
+  21's first iteration of detailed routing took 98.8 min on fourteen
+  threads with 160,845 violations (run 17: 42.2 min on eight, 108,293),
+  which puts its whole route at about 8.4 h, so the route saves after
+  iteration 1 and a later session goes on from the save. M2 holds about
+  half of the violations.
 - Timing-driven global placement stays off: its first timing iteration took
   over an hour on run 18's netlist (run 18a).
 - A weakness found on a test design: the slew repair stacks buffers without
