@@ -57,14 +57,14 @@ set xfb(grt_repair_tns)    100
 set xfb(grt_repair_iterations) 2000
 set xfb(antenna_iterations) 3
 # Last iteration of each round of detailed routing, which saves after each.
-# The whole route runs longer than a working session on a machine about 2.5
-# times slower than run 17's, so the first round ends after iteration 1
-# (run 17: 31,425 violations left after 1 h 40 min with its pin access,
-# about half of the route's time). The second call finds its pin access again
+# The end iteration counts inclusively: run 21 went on to iteration 2 under
+# an end of 2. The whole route runs longer than a working session here, so
+# the first round ends after iteration 1 (run 21: 4 h 15 min with its pin
+# access, 62,277 violations left). The second call finds its pin access again
 # and passes over the unchanged wires, 45 minutes together on a save of run
 # 17. A pin left without an access point under a short (DRT-1231) has its
 # net's wires removed before the router runs again.
-set xfb(drt_rounds)        {2 64}
+set xfb(drt_rounds)        {1 64}
 
 # Repair on the routed database, from its own extraction. Its margins only
 # cover the step from the flow's extraction to the sign-off's, since the

@@ -126,6 +126,13 @@ global route would shorten every iteration. That needs a new global route
 and both repair passes (about 3.5 h) and was not started, so that run 21's
 route could go on.
 
+The router's end iteration counts inclusively: under an end of 2 the route
+went on from iteration 1 (62,277 violations after 143.8 min) into iteration
+2, and the session ended before any save was written. Run 21's route is
+therefore lost, and the first round now ends at an end of 1, after
+iteration 1 (commit of this record), which took 4 h 15 min with the pin
+access in run 21.
+
 3 B0's repair before routing
 ============================
 

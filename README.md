@@ -183,8 +183,11 @@ timing across a hierarchy does not apply.
   sessions and relies on the build folder being kept between them. Run
   21's first iteration of detailed routing took 98.8 min on fourteen
   threads with 160,845 violations (run 17: 42.2 min on eight, 108,293),
-  which puts its whole route at about 8.4 h, so the route saves after
-  iteration 1 and a later session goes on from the save. M2 holds about
+  which puts its whole route at about 8.4 h. The route now saves after
+  iteration 1 (4 h 15 min in run 21) and a later session goes on from the
+  save; run 21's route ran past iteration 1 without a save, because the
+  router's end iteration counts inclusively, and was lost at the session's
+  end. M2 holds about
   half of the violations.
 - Timing-driven global placement stays off: its first timing iteration took
   over an hour on run 18's netlist (run 18a).
