@@ -935,7 +935,14 @@ the first routed A0 database counts the endpoints and nets that B0 must
 touch. The A0 hold and slew repair margins are then set from that count,
 each with its reason, while A0 is still signed off at 5 ps and 150 ps.
 A0 is not repaired to the B0 figures outright, because A0 is delivered at
-its own targets and B0 is the change between the two.
+its own targets and B0 is the change between the two. The repairs before
+routing aim at 110 ps of slew and 10 ps of hold margin, since they move no
+routed wire. The repair on the routed database aims at A0's own limits with
+5% and 5 ps, which cover the step from the flow's extraction to the
+sign-off's, so that it stays a small ECO; B0 then takes the pins between
+110 and 150 ps itself. A trial of B0's repair on a repaired global route
+of the present RTL (run 20, estimated wires) added 2,409 cells against the
+budget of 4,140; the count on a routed A0 database is still to come.
 
 14 Protocol models
 ==================

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/common.tcl
 source flow/route_access.tcl
+source flow/settings_eco.tcl
 
 xfb_open detail_route 1 1
 
@@ -18,6 +19,8 @@ xfb_report_timing eco_before
 report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_before.electrical.txt
 
 # Slew and capacitance
+# To A0's own limit with the small margin of settings_eco.tcl, not to the
+# 110 ps that the repairs before routing aim at.
 # This repair runs in a session of its own. After it, repair_timing crashed in
 # Search::endpoints (run 17), and after repair_timing it stopped on RSZ-0074,
 # a net that the hold repair had changed without a global route.
@@ -31,7 +34,7 @@ global_route -start_incremental
 # repair_design skips constant nets: a trial of B0's repair on run 20's global
 # route left 3,704 scan-enable pins up to 163 ps without the release.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin $xfb(route_slew_margin) -cap_margin $xfb(route_cap_margin)
+repair_design -slew_margin $xfb(eco_slew_margin) -cap_margin $xfb(eco_cap_margin)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 xfb_legalize_changes $routed eco_design
 
