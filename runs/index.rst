@@ -266,6 +266,16 @@ that its deck ran.
      - not routed
      - --
      - ``16-rerun-k4-move.rst``, ``17-run21-repairs.rst``
+   * - 22
+     - 294f854, flow of 864ff31 (run 21 again on a third machine, from a clean build)
+     - second repair on the global route; detailed route started
+     - as run 21 at every stage: -37.2, -116.5, -142.8
+     - -2.5, -7.8, -0.28
+     - -0.9, -0.4, +3.2
+     - 0
+     - not routed
+     - --
+     - ``18-run22-third-machine.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

@@ -43,11 +43,17 @@ worst slack (`runs/16-rerun-k4-move.rst`). Run 21's two repair passes on
 the global route end at -142.8 ps on one endpoint and 0.28 ns of TNS, with
 hold at +3.2 ps, and its detailed route runs in rounds that save after
 iteration 1, since one call of the router outlasts a working session on the
-replacement machine (`runs/17-run21-repairs.rst`). No run of the current
-RTL is routed yet.
+replacement machine (`runs/17-run21-repairs.rst`). Run 21's build folder
+was lost with that machine. Run 22 repeats run 21 on a third machine from a
+clean build folder, with the same figures at every stage up to the second
+repair, and its detailed route was running when this commit was made
+(`runs/18-run22-third-machine.rst`). No run of the current RTL is routed
+yet. From commit f390af2 the repair on the routed database aims at A0's
+150 ps less 5% rather than at 110 ps, so that it stays a small ECO.
 Figures name their run (`runs/index.rst`); runs 19 and 20 come from the RTL
 of commit 294f854 and the flow of commit 7a36153, run 21 from that RTL and
-the flow of commit 114b429 (route settings of 403bf8f), the bench's and the functional sign-off's from
+the flow of commit 114b429 (route settings of 403bf8f), run 22 from that
+RTL and the flow of commit 864ff31, the bench's and the functional sign-off's from
 commit 294f854 (the `lag` run from commit 6cb4c84), and run 17's from the
 commits named with them.
 
@@ -56,11 +62,11 @@ commits named with them.
 | Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -2.7 ps, TNS -27.0 ps after detailed placement, ideal clocks (met) | run 19 |
 | Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 162,059 cells and 36,319 flops at synthesis (165,906 and 38,079 at the freeze, where `signoff` size passed) | run 19; run17b |
 | Outline | 1.5:1 tall, 48% at the floorplan, fixed at RTL freeze | die 205.740 x 308.610 um, core 203.580 x 305.370 um; 48.00% at the freeze, 46.87% for the RTL of 294f854 in the same outline | run 17, run 19 |
-| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 19 routing | run 17; run 19 |
-| Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 19 at global route after two repair passes: -22.8 ps, 89 ps TNS on seven endpoints (not routed); run 21 at global route before its repair: -116.5 ps, 7.8 ns TNS (run 19: -234.4 ps, 47.0 ns), after its second repair -142.8 ps on one endpoint, 0.28 ns TNS, three endpoints below -10 ps (not routed) | run17b; runs 19, 21 |
+| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 22 routing | run 17; run 22 |
+| Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 19 at global route after two repair passes: -22.8 ps, 89 ps TNS on seven endpoints (not routed); run 21 at global route before its repair: -116.5 ps, 7.8 ns TNS (run 19: -234.4 ps, 47.0 ns), after its second repair -142.8 ps on one endpoint, 0.28 ns TNS, three endpoints below -10 ps (not routed); run 22 the same at every stage | run17b; runs 19, 21, 22 |
 | Hold, routed | 5 ps uncertainty at FF | run 17: WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met); run 19 at global route +5.0 ps; run 21 at global route after its second repair +3.2 ps | run17b; runs 19, 21 |
 | Slew, routed | 150 ps | 1,832 pins over at SS, worst 406.6 ps (not met); run 21 at global route after its second repair: 106 pins over, worst 393.4 ps, left to the ECO on the routed database | run17b; run 21 |
-| Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | run 17 routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); run 19 on the global route's parasitics: 320.7 ps, 50.3 ps, 63.0 ps at SS, worst register clock pin 56.4 ps at TT (own check passes at SS, TT and FF; routed figure to come) | run17b; run 19 |
+| Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | run 17 routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); run 19 on the global route's parasitics: 320.7 ps, 50.3 ps, 63.0 ps at SS, worst register clock pin 56.4 ps at TT (own check passes at SS, TT and FF; routed figure to come); run 22 on its first repair: 316.8 ps, 45.3 ps, 78.8 ps at SS, worst register clock pin 74.1 ps at TT (own check passes; the sign-off's 60 ps would not be met) | run17b; runs 19, 22 |
 | Static IR drop | 3% (21 mV) on each rail | 17.86% on VDD, 17.29% on VSS at 283 mW on run 17's old grid (not met); run 19's grid 2.35% and 2.52% in an own estimate that reads run 17 exactly as the sign-off does (16.5 and 17.6 mV, on run 17's cells) | ir17; own estimate |
 | DRC | no violation | run 17: 117 M6.W.2 and 20 V7.M7.EN.1 at the grid's via stacks (not met); run 19's grid alone counts no marker under the kit's M4-M9 rules, with 21 V7.AUX.1 slivers left uncounted | run17b; own deck subset |
 | SLVT share | at most 28% of cells | 18.22% of 204,832 | run 17 |
@@ -155,10 +161,17 @@ timing across a hierarchy does not apply.
   checked once by hand, 513 s); more low edges or an out-of-order window
   are not covered within the time-out.
 - No database of the current RTL has been routed: run 19's was lost with
-  its machine during detailed routing, and run 21's detailed route was
-  running when this commit was made. Setup, hold, slew, the tree's routed
-  figures, DRC, IR and the B0 count on the current RTL are not known.
-- Run 21's second repair on the global route left three endpoints more
+  its machine during detailed routing, run 21's route with the session
+  that ran it and its build folder with the second machine, and run 22's
+  detailed route was running when this commit was made. Setup, hold,
+  slew, the tree's routed figures, DRC, IR and the B0 count on the current
+  RTL are not known.
+- Run 22's tree on its first repair reads 74.1 ps at a register clock pin
+  at TT in the own check on the router's parasitics, against the
+  sign-off's 60 ps (run 19: 56.4 ps), and 78.8 ps of tree slew at SS
+  against the own limit of 80 ps; the cause of the change from run 19 was
+  not analysed.
+- Runs 21 and 22's second repair on the global route left three endpoints more
   than 10 ps below zero (worst -142.8 ps) and 106 slew misses, on nets
   that the new route made longer than the repair's estimate, against the
   target of a few ps before detailed routing. They are left to the ECO on
@@ -188,7 +201,13 @@ timing across a hierarchy does not apply.
   save; run 21's route ran past iteration 1 without a save, because the
   router's end iteration counts inclusively, and was lost at the session's
   end. M2 holds about
-  half of the violations.
+  half of the violations. Holding back more of M2 and M3 at the global
+  route (0.50 and 0.35, or 0.65 and 0.50, against 0.25 and 0.25) did not
+  converge: both variants still had overflow after 39 and 54 minutes of
+  routing, where run 22's own route took 14, since that demand serves the
+  cells' pins
+  (`runs/18-run22-third-machine.rst`). On the third machine (run 22) the
+  stages to the second repair took 4 h 26 min from a clean build folder.
 - Timing-driven global placement stays off: its first timing iteration took
   over an hour on run 18's netlist (run 18a).
 - A weakness found on a test design: the slew repair stacks buffers without
