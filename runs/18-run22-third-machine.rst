@@ -214,7 +214,7 @@ Run 22's detailed route started at 03:05 on fourteen threads from the
 second repair's database, with jemalloc, in the rounds of commit 864ff31:
 the first round ends after iteration 1 and saves
 ``build/xfb/detail_route.partial.odb``, and a later call goes on from that
-save. RUN22_DRT
+save. Its first iteration had not ended when this record was written.
 
 6 Time on this machine
 ======================
