@@ -214,7 +214,19 @@ Run 22's detailed route started at 03:05 on fourteen threads from the
 second repair's database, with jemalloc, in the rounds of commit 864ff31:
 the first round ends after iteration 1 and saves
 ``build/xfb/detail_route.partial.odb``, and a later call goes on from that
-save. Its first iteration had not ended when this record was written.
+save. The pin access took 8.3 min (second machine: 11.6). The first
+iteration took 61.6 min and 12.9 h of CPU time (run 21 on the second
+machine: 98.8 min and 21.5 h) and left the same 160,845 violations as run
+21's, again half of them on M2::
+
+   [INFO DRT-0199]   Number of violations = 160845.
+   Short                0      2  12184    715   6792    156   3114    222   2594     46    520     30    384
+   eolKeepOut           0      0  41710      0   9779      0   7817      0   2501      0    453      0    128
+   [INFO DRT-0267] cpu time = 12:54:39, elapsed time = 01:01:37, memory = 4433.89 (MB), peak = 47813.86 (MB)
+
+At run 21's proportions the whole route takes about 5.2 h on this machine,
+and iteration 1, after which the first round saves, about 1.5 h more. Its
+second iteration was running when this record was written.
 
 6 Time on this machine
 ======================

@@ -46,8 +46,9 @@ iteration 1, since one call of the router outlasts a working session on the
 replacement machine (`runs/17-run21-repairs.rst`). Run 21's build folder
 was lost with that machine. Run 22 repeats run 21 on a third machine from a
 clean build folder, with the same figures at every stage up to the second
-repair, and its detailed route was running when this commit was made
-(`runs/18-run22-third-machine.rst`). No run of the current RTL is routed
+repair, and its detailed route was running when this commit was made: its
+first iteration took 61.6 min on fourteen threads and left the same
+160,845 violations as run 21's (`runs/18-run22-third-machine.rst`). No run of the current RTL is routed
 yet. From commit f390af2 the repair on the routed database aims at A0's
 150 ps less 5% rather than at 110 ps, so that it stays a small ECO.
 Figures name their run (`runs/index.rst`); runs 19 and 20 come from the RTL
