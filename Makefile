@@ -80,4 +80,5 @@ b0-trial: $(XFB_BUILD)/final.odb
 	cat $(XFB_BUILD)/reports/b0_trial.txt
 
 include own_checks.mk
+include reports.mk
 include b0.mk

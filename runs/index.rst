@@ -275,7 +275,7 @@ that its deck ran.
      - 0
      - not routed
      - --
-     - ``18-run22-third-machine.rst``
+     - ``18-run22-third-machine.rst``, ``19-run22-route.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

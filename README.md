@@ -67,7 +67,7 @@ commits named with them.
 | Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 19 at global route after two repair passes: -22.8 ps, 89 ps TNS on seven endpoints (not routed); run 21 at global route before its repair: -116.5 ps, 7.8 ns TNS (run 19: -234.4 ps, 47.0 ns), after its second repair -142.8 ps on one endpoint, 0.28 ns TNS, three endpoints below -10 ps (not routed); run 22 the same at every stage | run17b; runs 19, 21, 22 |
 | Hold, routed | 5 ps uncertainty at FF | run 17: WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met); run 19 at global route +5.0 ps; run 21 at global route after its second repair +3.2 ps | run17b; runs 19, 21 |
 | Slew, routed | 150 ps | 1,832 pins over at SS, worst 406.6 ps (not met); run 21 at global route after its second repair: 106 pins over, worst 393.4 ps, left to the ECO on the routed database | run17b; run 21 |
-| Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | run 17 routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); run 19 on the global route's parasitics: 320.7 ps, 50.3 ps, 63.0 ps at SS, worst register clock pin 56.4 ps at TT (own check passes at SS, TT and FF; routed figure to come); run 22 on its first repair: 316.8 ps, 45.3 ps, 78.8 ps at SS, worst register clock pin 74.1 ps at TT (own check passes; the sign-off's 60 ps would not be met) | run17b; runs 19, 22 |
+| Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | run 17 routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); run 19 on the global route's parasitics: 320.7 ps, 50.3 ps, 63.0 ps at SS, worst register clock pin 56.4 ps at TT (own check passes at SS, TT and FF; routed figure to come); run 22 on its second repair: 316.1 ps, 45.2 ps, 63.8 ps at SS, worst register clock pin 57.1 ps at TT, none of 38,720 over 60 ps (own check passes at SS and TT; routed figure to come) | run17b; runs 19, 22 |
 | Static IR drop | 3% (21 mV) on each rail | 17.86% on VDD, 17.29% on VSS at 283 mW on run 17's old grid (not met); run 19's grid 2.35% and 2.52% in an own estimate that reads run 17 exactly as the sign-off does (16.5 and 17.6 mV, on run 17's cells) | ir17; own estimate |
 | DRC | no violation | run 17: 117 M6.W.2 and 20 V7.M7.EN.1 at the grid's via stacks (not met); run 19's grid alone counts no marker under the kit's M4-M9 rules, with 21 V7.AUX.1 slivers left uncounted | run17b; own deck subset |
 | SLVT share | at most 28% of cells | 18.22% of 204,832 | run 17 |
@@ -167,11 +167,12 @@ timing across a hierarchy does not apply.
   detailed route was running when this commit was made. Setup, hold,
   slew, the tree's routed figures, DRC, IR and the B0 count on the current
   RTL are not known.
-- Run 22's tree on its first repair reads 74.1 ps at a register clock pin
-  at TT in the own check on the router's parasitics, against the
-  sign-off's 60 ps (run 19: 56.4 ps), and 78.8 ps of tree slew at SS
-  against the own limit of 80 ps; the cause of the change from run 19 was
-  not analysed.
+- Run 22's tree before detailed routing, on its second repair and the
+  router's parasitics, reads 316.1 ps insertion, 45.2 ps skew and 63.8 ps
+  tree slew at SS, and 57.1 ps at the worst register clock pin at TT
+  against the sign-off's 60 ps, with 2.9 ps to spare; the routed figures
+  are not known (`runs/19-run22-route.rst`, section 1). The 74.1 ps read
+  earlier was on the first repair's route.
 - Runs 21 and 22's second repair on the global route left three endpoints more
   than 10 ps below zero (worst -142.8 ps) and 106 slew misses, on nets
   that the new route made longer than the repair's estimate, against the
