@@ -61,3 +61,61 @@ These match run 19's second repair (320.7 ps, 50.3 ps and 63.0 ps at SS,
 that the second repair's route changed; it was not a change of the tree
 from run 19. The shift mode and the FF corner were not run on the second
 repair. The routed figures are in section 3 when the route ends.
+
+2 The detailed route's second round
+===================================
+
+The first round (fourteen threads, from 03:05 on 2026-12-27) ended after
+iteration 1 with 62,277 violations and saved
+``build/xfb/detail_route.partial.odb`` with its origin file. The machine
+and the build folder were still there in the next session, so the second
+round was started at 06:09 from the save, in the worktree of run 22 moved
+to commit 1611cd7 (whose changes from 864ff31 touch only the repair on the
+routed database, records and the README, so no stamp up to the detailed
+route moved), with ``make detail_route XFB_THREADS=14``. Its log opens
+with ``detail_route: going on from build/xfb/detail_route.partial.odb,
+saved after a round to iteration 1``. Pin access took 9.6 min.
+
+A second call of the router starts its iterations again from iteration 0.
+Iterations 0 to 2 of that call changed no wire: each left 2,189,226 um of
+wire, and iterations 1 and 2 the same 54,665 violations that iteration 0
+counted on the saved wires (its own count, against the 62,277 that the
+first round reported after its iteration 1). Each still took most of an
+hour, since every worker checked its area:
+
+.. list-table:: Table 2. Second round of run 22's detailed route
+   :header-rows: 1
+
+   * - Iteration of the second call
+     - Violations after it
+     - Wire (um)
+     - Time (min)
+   * - pin access
+     - --
+     - --
+     - 9.6
+   * - 0
+     - 54,665
+     - 2,189,226
+     - 61.0
+   * - 1
+     - 54,665
+     - 2,189,226
+     - 56.6
+   * - 2
+     - 54,665
+     - 2,189,226
+     - 45.3
+
+In a fresh call these three iterations rip up and route every net in each
+worker's area; on a database that is already routed they pass over the
+nets unchanged, and only from iteration 3 on, where the router rips up the
+nets at violations, does the count fall (46,381 at 30% of iteration 3).
+A round that goes on from a save therefore costs about 2.7 h here before
+it makes progress, which is more than the round before it saved. The
+rounds of the flow (a save after iteration 1, ``flow/settings_route.tcl``)
+were meant for sessions shorter than the route; with the build folder kept
+between sessions they lose time, and a route in one call (about 5.2 h
+here) is the better choice where a session can hold it. The setting is
+left as it is for run 22, since settings_route.tcl is an input of every
+stage from the tree's repair on.
