@@ -119,3 +119,94 @@ between sessions they lose time, and a route in one call (about 5.2 h
 here) is the better choice where a session can hold it. The setting is
 left as it is for run 22, since settings_route.tcl is an input of every
 stage from the tree's repair on.
+
+3 Where the violations lie
+==========================
+
+The router writes its violations at the end of each call
+(``build/xfb/reports/detail_route.drc.rpt``). The first round's report,
+written after its iteration 1 (62,277 violations in the router's count),
+lists 46,465 entries. Two new reports read it: ``flow/pin_map.tcl`` writes
+the signal pins, cell area and masters of each 10 um tile of the second
+repair's database, and ``flow/drc_map.py`` maps the violations and joins
+the two (``make drc-map``; both are reports, not checks, and the map
+script fails on a line it can't read and on an empty report, each seen
+once). Excerpt::
+
+   violations 46465
+   by layer: M2 16583, M3 14053, M4 8793, M5 3227, V3 1528, V4 974, M6 555, V2 241, M1 180, M7 137, V5 102, V6 92
+   by type: Lef58EolKeepOut 10000, Metal Spacing 9741, Short 9320, Rect Only 6948, Lef58SpacingEndOfLine 5991, Lef58CutSpacingTable 2593, Recheck 1520, Cut Short 344, NS Metal 5, Corner Spacing 3
+   map of 10 um tiles, north up: '.' under 10 violations, a digit n for 40n to 40n+39, '#' 400 or more
+     300 001.000010...........
+     290 1100000111......1111.
+     280 11.0.000010....01121.
+     270 00.1.00001000.001120.
+     260 03.8..000101..001131.
+     250 1113001100011.000111.
+     240 13.30111001100001200.
+     230 10.1.001001100000000.
+     220 44.2.1.0000000000....
+     210 6312020100.000000.1..
+     200 23020101000000001010.
+     190 34.302010000000011000
+     180 22.00300.00110001.0.0
+     170 25224200000010.00.0..
+     160 23.3.110000000001.00.
+     150 14.2031000012011100..
+     140 24.303.0001121012000.
+     130 34272500001352112.000
+     120 21.2010001646#643.0..
+     110 23.4.21011646##25310.
+     100 32.3.1000177###54310.
+      90 22030101027####77.1..
+      80 24.3.201129832253.1.0
+      70 11.1.1000155431463.0.
+      60 12.3.200003483324100.
+      50 13042100.16#9#52110..
+      40 21.0.000004#3#9471...
+      30 21.30101103#577340...
+      20 10.0.100001221111....
+      10 0211.100101111011....
+       0 ..000000.00000.......
+   worst ten tiles hold 17.7%: (130, 90) 1361, (130, 110) 1181, (130, 100) 991, (120, 100) 813, (120, 90) 809, (110, 40) 761, (110, 50) 604, (140, 100) 584, (130, 40) 574, (130, 50) 560
+   signal pins of a tile against its violations (mean, max):
+         0 to   199 pins:   62 tiles,     3.9,    25
+       200 to   399 pins:   11 tiles,     5.5,    20
+       400 to   599 pins:   21 tiles,    19.6,   137
+       600 to   799 pins:   33 tiles,    31.7,   171
+       800 to   999 pins:   29 tiles,    30.7,   103
+      1000 to  1199 pins:   70 tiles,    55.0,   352
+      1200 to  1399 pins:  162 tiles,    59.7,   423
+      1400 to  1599 pins:  181 tiles,   108.6,  1181
+      1600 to  1799 pins:   44 tiles,   194.3,   761
+      1800 to  1999 pins:    3 tiles,   665.3,  1361
+     median 1314 pins a tile
+   the worst tiles: pins, cell area (um2 of 100) and masters:
+     (130, 90) 1361 violations: 1892 pins, 66 um2, OA222x2:165,BUFx3:122,BUFx2:111,BUFx4f:40,SDFHx1:24,BUFx6f:18
+   the worst tiles: pins, cell area (um2 of 100) and masters:
+     (130, 90) 1361 violations: 1892 pins, 66 um2, OA222x2:165,BUFx3:122,BUFx2:111,BUFx4f:40,SDFHx1:24,BUFx6f:18
+     (130, 110) 1181 violations: 1541 pins, 58 um2, BUFx4f:105,OA222x2:101,BUFx3:94,BUFx2:66,INVx2:40,OA22x2:24
+     (130, 100) 991 violations: 1516 pins, 54 um2, OA222x2:87,BUFx4f:70,BUFx3:69,OA22x2:67,BUFx2:60,INVx2:31
+     (120, 100) 813 violations: 1404 pins, 51 um2, OA222x2:103,BUFx4f:72,BUFx2:51,BUFx3:34,OA22x2:34,SDFHx1:18
+
+Two clusters south of the centre, about x 110 to 150 um at y 80 to 130 um
+and x 100 to 150 um at y 30 to 60 um, hold the worst tiles: ten tiles of
+the 616 hold 17.7% of the violations, up to 1,361 in one tile of 100 um2.
+They are the packer's select and merge logic that the previous records
+found behind the loss of setup between placement and route: each of these
+tiles holds 90 to 180 OA222x2 and OA22x2 cells (eight and six pins) and
+200 to 300 buffers that the repairs added on the long nets into them,
+1,400 to 1,900 signal pins against a median of 1,314, at only 50% to 66%
+cell area. Across the block the violations follow the pins of a tile
+(about 60 a tile up to 1,400 pins, 109 from 1,400 to 1,599, 194 from
+1,600 to 1,799 and 665 above), and most are on M2 to M4, where the pins
+are reached and the long nets' via stacks climb to M6 and M7. The west
+columns beside the store macros and the supply's M3 edges (7,046 entries
+name VDD or VSS) are a second, smaller share.
+
+A placement that spreads the select and merge cells, by padding the OA222
+and OA22 masters or by placing the logic by dword lane beside the line
+registers it feeds (issue of the closure, section 2), is the change that
+these figures point to for a shorter route. It needs a new placement and
+so a new run from global placement; it was not tried in this session,
+whose cores held run 22's route.
