@@ -97,7 +97,7 @@ def main():
     for low in sorted(groups):
         print(f"  {low:5d} to {low + 199:5d} pins: {len(groups[low]):4d} tiles, {statistics.mean(groups[low]):7.1f}, {max(groups[low]):5d}")
     print(f"  median {statistics.median(pins.values()):.0f} pins a tile")
-    print("the worst tiles: pins, cell area (um2 of 100) and masters:")
+    print("the worst tiles: pins, cell area in the tile of 100 um2, and masters:")
     for (i, j), count in worst:
         key = (i, j)
         print(f"  ({i * TILE:.0f}, {j * TILE:.0f}) {count} violations: {pins.get(key, 0)} pins, {area.get(key, 0):.0f} um2, {masters.get(key, '')}")

@@ -181,9 +181,7 @@ once). Excerpt::
       1600 to  1799 pins:   44 tiles,   194.3,   761
       1800 to  1999 pins:    3 tiles,   665.3,  1361
      median 1314 pins a tile
-   the worst tiles: pins, cell area (um2 of 100) and masters:
-     (130, 90) 1361 violations: 1892 pins, 66 um2, OA222x2:165,BUFx3:122,BUFx2:111,BUFx4f:40,SDFHx1:24,BUFx6f:18
-   the worst tiles: pins, cell area (um2 of 100) and masters:
+   the worst tiles: pins, cell area in the tile of 100 um2, and masters:
      (130, 90) 1361 violations: 1892 pins, 66 um2, OA222x2:165,BUFx3:122,BUFx2:111,BUFx4f:40,SDFHx1:24,BUFx6f:18
      (130, 110) 1181 violations: 1541 pins, 58 um2, BUFx4f:105,OA222x2:101,BUFx3:94,BUFx2:66,INVx2:40,OA22x2:24
      (130, 100) 991 violations: 1516 pins, 54 um2, OA222x2:87,BUFx4f:70,BUFx3:69,OA22x2:67,BUFx2:60,INVx2:31
@@ -206,7 +204,7 @@ name VDD or VSS) are a second, smaller share.
 
 A placement that spreads the select and merge cells, by padding the OA222
 and OA22 masters or by placing the logic by dword lane beside the line
-registers it feeds (issue of the closure, section 2), is the change that
+registers it feeds as the closure work plans it, is the change that
 these figures point to for a shorter route. It needs a new placement and
 so a new run from global placement; it was not tried in this session,
 whose cores held run 22's route.
