@@ -208,3 +208,67 @@ registers it feeds as the closure work plans it, is the change that
 these figures point to for a shorter route. It needs a new placement and
 so a new run from global placement; it was not tried in this session,
 whose cores held run 22's route.
+
+4 Spreading the select and merge logic, judged at detailed placement
+=====================================================================
+
+Two trials ran from run 22's scan-swapped database (the same synthesis,
+floorplan, pins, macros, taps and grid) to detailed placement on four
+threads, in worktrees of their own, and were judged by the signal pins of
+each 10 um tile (``flow/pin_map.tcl``) against run 22's detailed
+placement, since the violations follow the pins of a tile (section 3):
+
+* A: global placement at a target density of 0.52 instead of 0.60, and a
+  padding of one site on each side of the OA222x2 and OA22x2 masters in
+  the detailed placement;
+* B: the density alone.
+
+The placer takes no target below the free area's share: it raised 0.52 to
+a uniform 0.54 (``GPL-0302 Target density 0.5200 is too low for the
+available free area. Automatically adjusting to uniform density 0.5400``).
+Its movable area was the same in A as in run 22 (28,670.866 um2), so the
+padding acted in the detailed placement alone.
+
+.. list-table:: Table 3. Signal pins a tile after detailed placement
+   :header-rows: 1
+
+   * - Placement
+     - Worst tile
+     - 99th percentile
+     - Tiles over 1,400
+     - Tiles over 1,600
+     - Setup WNS / TNS at detailed placement
+   * - run 22 (0.60)
+     - 1,832
+     - 1,658
+     - 125
+     - 14
+     - -2.7 ps / -25.6 ps
+   * - A (0.54, padding)
+     - 1,712
+     - 1,579
+     - 53
+     - 5
+     - -21.6 ps / -533.9 ps
+   * - B (0.54)
+     - 1,730
+     - 1,583
+     - 56
+     - 5
+     - -26.6 ps / -139.9 ps
+
+The density moves the pins; the padding of one site changes them by under
+2% and costs 394 ps of TNS, so it is not used. B's worst path at detailed
+placement is a long wire from primitive assembly to the packer's write
+pointer (nine BUFx3 in a row), within the entry bar of -47 ps. The tiles
+that held run 22's worst violations hold 1,060 to 1,641 pins in B against
+1,382 to 1,832. Whether that shortens the route is judged by the next run
+at global route and in detailed routing; from commit of this record the
+flow places at 0.54 (run 23).
+
+Run 22's second round was stopped at 11:13 during iteration 5, after
+iteration 3 (73.7 min) had left 23,351 violations and iteration 4 (46 min)
+16,908. At about a quarter fewer violations an iteration, the route would
+have ended after this session, and a round that is stopped saves nothing,
+so the cores went to run 23. The first round's save stays in run 22's
+build folder.
