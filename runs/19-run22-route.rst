@@ -263,7 +263,7 @@ placement is a long wire from primitive assembly to the packer's write
 pointer (nine BUFx3 in a row), within the entry bar of -47 ps. The tiles
 that held run 22's worst violations hold 1,060 to 1,641 pins in B against
 1,382 to 1,832. Whether that shortens the route is judged by the next run
-at global route and in detailed routing; from commit of this record the
+at global route and in detailed routing; from commit 3c13749 the
 flow places at 0.54 (run 23).
 
 Run 22's second round was stopped at 11:13 during iteration 5, after

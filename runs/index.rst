@@ -268,7 +268,7 @@ that its deck ran.
      - ``16-rerun-k4-move.rst``, ``17-run21-repairs.rst``
    * - 22
      - 294f854, flow of 864ff31 (run 21 again on a third machine, from a clean build)
-     - second repair on the global route; detailed route started
+     - second repair on the global route; detailed route stopped at 16,908 violations after iteration 4 of its second round
      - as run 21 at every stage: -37.2, -116.5, -142.8
      - -2.5, -7.8, -0.28
      - -0.9, -0.4, +3.2
@@ -276,6 +276,16 @@ that its deck ran.
      - not routed
      - --
      - ``18-run22-third-machine.rst``, ``19-run22-route.rst``
+   * - 23
+     - 294f854, flow of 3c13749 (global placement at a density of 0.54)
+     - running when this row was written
+     - --
+     - --
+     - --
+     - --
+     - not routed
+     - --
+     - ``19-run22-route.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

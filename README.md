@@ -46,15 +46,24 @@ iteration 1, since one call of the router outlasts a working session on the
 replacement machine (`runs/17-run21-repairs.rst`). Run 21's build folder
 was lost with that machine. Run 22 repeats run 21 on a third machine from a
 clean build folder, with the same figures at every stage up to the second
-repair, and its detailed route was running when this commit was made: its
-first iteration took 61.6 min on fourteen threads and left the same
-160,845 violations as run 21's (`runs/18-run22-third-machine.rst`). No run of the current RTL is routed
-yet. From commit f390af2 the repair on the routed database aims at A0's
-150 ps less 5% rather than at 110 ps, so that it stays a small ECO.
+repair (`runs/18-run22-third-machine.rst`). Its detailed route went on
+from the save of its first round in the next session, but the router's
+second call changed no wire in its first three iterations (2.7 h) and
+fell only from iteration 3 on, to 16,908 violations after iteration 4;
+it was stopped there, since it would have ended after the session and a
+stopped round saves nothing (`runs/19-run22-route.rst`). Its violations
+lie in two clusters of the packer's select and merge logic, in the tiles
+with the most signal pins. From commit 3c13749 global placement aims at
+a density of 0.54 instead of 0.60, which spreads those tiles (tiles over
+1,400 pins after detailed placement 125 to 56); run 23 carries that change
+and was running when this commit was made. No run of the current RTL is
+routed yet. From commit f390af2 the repair on the routed database aims at
+A0's 150 ps less 5% rather than at 110 ps, so that it stays a small ECO.
 Figures name their run (`runs/index.rst`); runs 19 and 20 come from the RTL
 of commit 294f854 and the flow of commit 7a36153, run 21 from that RTL and
 the flow of commit 114b429 (route settings of 403bf8f), run 22 from that
-RTL and the flow of commit 864ff31, the bench's and the functional sign-off's from
+RTL and the flow of commit 864ff31, run 23 from that RTL and the flow of
+commit 3c13749, the bench's and the functional sign-off's from
 commit 294f854 (the `lag` run from commit 6cb4c84), and run 17's from the
 commits named with them.
 
@@ -63,7 +72,7 @@ commits named with them.
 | Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -2.7 ps, TNS -27.0 ps after detailed placement, ideal clocks (met) | run 19 |
 | Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 162,059 cells and 36,319 flops at synthesis (165,906 and 38,079 at the freeze, where `signoff` size passed) | run 19; run17b |
 | Outline | 1.5:1 tall, 48% at the floorplan, fixed at RTL freeze | die 205.740 x 308.610 um, core 203.580 x 305.370 um; 48.00% at the freeze, 46.87% for the RTL of 294f854 in the same outline | run 17, run 19 |
-| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 22 routing | run 17; run 22 |
+| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 22 stopped at 16,908 violations after iteration 4 of its second round (not routed) | run 17; run 22 |
 | Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 19 at global route after two repair passes: -22.8 ps, 89 ps TNS on seven endpoints (not routed); run 21 at global route before its repair: -116.5 ps, 7.8 ns TNS (run 19: -234.4 ps, 47.0 ns), after its second repair -142.8 ps on one endpoint, 0.28 ns TNS, three endpoints below -10 ps (not routed); run 22 the same at every stage | run17b; runs 19, 21, 22 |
 | Hold, routed | 5 ps uncertainty at FF | run 17: WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met); run 19 at global route +5.0 ps; run 21 at global route after its second repair +3.2 ps | run17b; runs 19, 21 |
 | Slew, routed | 150 ps | 1,832 pins over at SS, worst 406.6 ps (not met); run 21 at global route after its second repair: 106 pins over, worst 393.4 ps, left to the ECO on the routed database | run17b; run 21 |
@@ -210,6 +219,21 @@ timing across a hierarchy does not apply.
   cells' pins
   (`runs/18-run22-third-machine.rst`). On the third machine (run 22) the
   stages to the second repair took 4 h 26 min from a clean build folder.
+- A round of detailed routing that goes on from a save loses about 2.7 h
+  here: the router's first three iterations pass over a routed database
+  without changing a wire (run 22's second round: 54,665 violations and
+  2,189,226 um after each of iterations 0 to 2), and only iteration 3 and
+  later fall (23,351, then 16,908). The save after iteration 1
+  (`flow/settings_route.tcl`) is therefore worth less than a route in one
+  call of about 5.2 h; it was kept for run 23, whose stages read that file
+  (`runs/19-run22-route.rst`, section 2).
+- Run 22's router left its violations in two clusters of the packer's
+  select and merge logic, in 10 um tiles with 1,400 to 1,900 signal pins
+  (up to 1,361 violations a tile). Placing at a density of 0.54 (the
+  placer's floor here) spreads them to at most 1,730 pins a tile; the
+  logic's own shape (OA222 and OA22 trees fed by long nets, with 200 to 300
+  repair buffers a tile) is unchanged, and whether 0.54 shortens the route
+  is not known yet (`runs/19-run22-route.rst`, sections 3 and 4).
 - Timing-driven global placement stays off: its first timing iteration took
   over an hour on run 18's netlist (run 18a).
 - A weakness found on a test design: the slew repair stacks buffers without
