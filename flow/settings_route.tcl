@@ -58,13 +58,16 @@ set xfb(grt_repair_iterations) 2000
 set xfb(antenna_iterations) 3
 # Last iteration of each round of detailed routing, which saves after each.
 # The end iteration counts inclusively: run 21 went on to iteration 2 under
-# an end of 2. The whole route runs longer than a working session here, so
-# the first round ends after iteration 1 (run 21: 4 h 15 min with its pin
-# access, 62,277 violations left). The second call finds its pin access again
-# and passes over the unchanged wires, 45 minutes together on a save of run
-# 17. A pin left without an access point under a short (DRT-1231) has its
-# net's wires removed before the router runs again.
-set xfb(drt_rounds)        {1 64}
+# an end of 2. The route runs in one call: a call on a routed database
+# passes over it in its first three iterations without changing a wire
+# (run 22's second round: 54,665 violations and the same wire length after
+# each of iterations 0 to 2, 2.7 h on fourteen threads), so a round that
+# goes on from a save, in the same session or a later one, costs more than
+# the save gains. A list of several ends is still taken, and a later run
+# goes on from a save whose origin matches. A pin left without an access
+# point under a short (DRT-1231) has its net's wires removed before the
+# router runs again.
+set xfb(drt_rounds)        {64}
 
 # Repair on the routed database, from its own extraction. Its margins only
 # cover the step from the flow's extraction to the sign-off's, since the
