@@ -116,9 +116,9 @@ it makes progress, which is more than the round before it saved. The
 rounds of the flow (a save after iteration 1, ``flow/settings_route.tcl``)
 were meant for sessions shorter than the route; with the build folder kept
 between sessions they lose time, and a route in one call (about 5.2 h
-here) is the better choice where a session can hold it. The setting is
-left as it is for run 22, since settings_route.tcl is an input of every
-stage from the tree's repair on.
+here) is the better choice where a session can hold it. From commit 410dab6
+the route runs in one call (``drt_rounds`` 64); run 23 reads that setting,
+which it took before its tree's repair.
 
 3 Where the violations lie
 ==========================

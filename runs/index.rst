@@ -277,7 +277,7 @@ that its deck ran.
      - --
      - ``18-run22-third-machine.rst``, ``19-run22-route.rst``
    * - 23
-     - 294f854, flow of 3c13749 (global placement at a density of 0.54)
+     - 294f854, flow of 410dab6 (global placement at a density of 0.54, from 3c13749; the route in one call)
      - running when this row was written
      - --
      - --

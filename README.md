@@ -63,7 +63,7 @@ Figures name their run (`runs/index.rst`); runs 19 and 20 come from the RTL
 of commit 294f854 and the flow of commit 7a36153, run 21 from that RTL and
 the flow of commit 114b429 (route settings of 403bf8f), run 22 from that
 RTL and the flow of commit 864ff31, run 23 from that RTL and the flow of
-commit 3c13749, the bench's and the functional sign-off's from
+commit 410dab6 (placement density of 3c13749, the route in one call), the bench's and the functional sign-off's from
 commit 294f854 (the `lag` run from commit 6cb4c84), and run 17's from the
 commits named with them.
 
@@ -225,8 +225,12 @@ timing across a hierarchy does not apply.
   2,189,226 um after each of iterations 0 to 2), and only iteration 3 and
   later fall (23,351, then 16,908). The save after iteration 1
   (`flow/settings_route.tcl`) is therefore worth less than a route in one
-  call of about 5.2 h; it was kept for run 23, whose stages read that file
-  (`runs/19-run22-route.rst`, section 2).
+  call of about 5.2 h, and from commit 410dab6 the route runs in one call
+  (`runs/19-run22-route.rst`, section 2). The same passes would fall on
+  the routes of A0's ECO and of B0 (stages `eco` and `b0_route`), which
+  call the router on a routed database: unless their first iteration
+  leaves no violation, each costs about 2.7 h here however few cells it
+  changed. This is not yet measured on this block.
 - Run 22's router left its violations in two clusters of the packer's
   select and merge logic, in 10 um tiles with 1,400 to 1,900 signal pins
   (up to 1,361 violations a tile). Placing at a density of 0.54 (the
