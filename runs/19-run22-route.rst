@@ -272,3 +272,47 @@ iteration 3 (73.7 min) had left 23,351 violations and iteration 4 (46 min)
 have ended after this session, and a round that is stopped saves nothing,
 so the cores went to run 23. The first round's save stays in run 22's
 build folder.
+
+5 A call of the router on a routed database, on a small design
+==============================================================
+
+The passes of section 2 were tried on the platform's own small ``gcd``
+design, routed by the installed flow (``make -f $FLOW_HOME/Makefile
+DESIGN_CONFIG=$FLOW_HOME/designs/asap7/gcd/config.mk``, two cores, 2.5 min;
+its route ends with no violation after four iterations). Each test below
+is one OpenROAD session on two threads with ``set_routing_layers -signal
+M2-M7``:
+
+.. list-table:: Table 4. Calls of the router on gcd
+   :header-rows: 1
+
+   * - Test
+     - Iterations 0, 1, 2 of the call (violations, wire)
+     - End
+   * - a save after iteration 0 of a first call (63 violations), then
+       ``detailed_route -droute_end_iter 64``
+     - 49, 49, 49; 765 um each time
+     - 0 after iteration 3
+   * - the clean route with the wires of five nets removed, then the same
+       call
+     - 4, 4, 4; 758 um each time
+     - 0 after iteration 3
+   * - the clean route, the same call
+     - 4, 4, 4; 758 um each time
+     - 0 after iteration 3
+   * - the save of the first test, ``detailed_route -single_step_dr``,
+       then ``drt::step_dr`` with arguments ``7 0 3 8 0 0 1.0 1 1`` (one
+       pass that rips up all, which finds the violations) and five steps
+       ``7 OFFSET 8 8 32 0 0.95 0 0`` (ripping up at violations, offsets
+       0, -2, -5, 0, -1), then ``drt::step_end``
+     - 144 after the pass; 8, 1 and 0 after the first three steps
+     - 0; a later call counts 4 on it, as on the flow's own clean route
+
+So the passes are the router's behaviour on any routed database, also for
+the five nets an ECO would touch, and the router's own stepping interface
+reaches the repair at violations after one pass instead of three. The
+steps' costs above are a guess of the router's own schedule for its
+iterations from 3 on, which was not read from its source; on gcd they
+converged in three steps. Built into the flow's route from a save, its ECO
+route and B0's, this would save two passes (about 1.7 h here) each time;
+that is not done yet.
