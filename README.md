@@ -230,7 +230,11 @@ timing across a hierarchy does not apply.
   the routes of A0's ECO and of B0 (stages `eco` and `b0_route`), which
   call the router on a routed database: unless their first iteration
   leaves no violation, each costs about 2.7 h here however few cells it
-  changed. This is not yet measured on this block.
+  changed. The same passes appear on the platform's small gcd design, also
+  after five nets' wires are removed as an ECO would; the router's
+  stepping interface (`drt::step_dr`) reaches the repair at violations
+  after one pass there (`runs/19-run22-route.rst`, section 5). The flow
+  does not use it yet.
 - Run 22's router left its violations in two clusters of the packer's
   select and merge logic, in 10 um tiles with 1,400 to 1,900 signal pins
   (up to 1,361 violations a tile). Placing at a density of 0.54 (the
