@@ -278,10 +278,10 @@ that its deck ran.
      - ``18-run22-third-machine.rst``, ``19-run22-route.rst``
    * - 23
      - 294f854, flow of 410dab6 (global placement at a density of 0.54, from 3c13749; the route in one call)
-     - running when this row was written
-     - --
-     - --
-     - --
+     - tree repair running when this row was written
+     - -26.6 after detailed placement (as trial B)
+     - -0.14
+     - -5.5
      - --
      - not routed
      - --
