@@ -228,10 +228,10 @@ timing across a hierarchy does not apply.
   call of about 5.2 h, and from commit 410dab6 the route runs in one call
   (`runs/19-run22-route.rst`, section 2). The same passes would fall on
   the routes of A0's ECO and of B0 (stages `eco` and `b0_route`), which
-  call the router on a routed database: unless their first iteration
-  leaves no violation, each costs about 2.7 h here however few cells it
-  changed. The same passes appear on the platform's small gcd design, also
-  after five nets' wires are removed as an ECO would; the router's
+  call the router on a routed database: each would cost about 2.7 h here
+  however few cells it changed. The same passes appear on the platform's small gcd design, also
+  after five nets' wires are removed as an ECO would and on its clean
+  route; the router's
   stepping interface (`drt::step_dr`) reaches the repair at violations
   after one pass there (`runs/19-run22-route.rst`, section 5). The flow
   does not use it yet.
