@@ -26,8 +26,8 @@ global_route -congestion_iterations $xfb(grt_iterations) -allow_congestion -verb
 # ------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------
-xfb_detailed_route $log $xfb_b0(route_attempts) -output_drc $build/reports/b0_route.drc.rpt \
-  -droute_end_iter $xfb_b0(route_end_iteration) -verbose 1
+xfb_route_steps $log $xfb_b0(route_attempts) $xfb(drt_repair_step) 1 0 \
+  -output_drc $build/reports/b0_route.drc.rpt -verbose 1
 check_antennas -report_file $build/reports/b0_route.antenna.txt
 
 # ------------------------------------------------------------------

@@ -1,56 +1,53 @@
 # ----------------------------------------------------------------------------
-# detail_route.tcl : detailed route in saved rounds, antenna repair
+# detail_route.tcl : detailed route in steps, with a save where it stops; antenna repair
 # ----------------------------------------------------------------------------
 source flow/common.tcl
 source flow/route_access.tcl
 
-# Rounds with a save after each
-# The router holds about 63 GB for this block and its first iterations take
-# about an hour each (run 17), longer than a working session allows. Each
-# round therefore ends with a save, and a later run goes on from it. Every
-# round finds its pin access again, since a round without it left pins of
-# run 17 without an access point (DRT-1231). A save counts only for the
-# global route that it was made from, whose checksum leads its origin file;
-# the round that it ended follows. A call of the router starts its iterations
-# again from the first, so a later run skips the rounds that the save holds.
+# The router holds up to 48 GB for this block on fourteen threads and its
+# first iterations take about an hour each (run 22), so the whole route is
+# longer than a working session. It runs in steps (xfb_route_steps); with
+# XFB_ROUTE_STOP set, it stops before a step that would end after that time,
+# saves, and the stage fails with the step to go on from. A later run of the
+# stage goes on from the save where its origin matches: the checksum of the
+# global route that it was made from, then the next step. A route that went
+# on from a save takes one pass more than one that did not (the pass that
+# finds the violations on a routed database), and is not identical to it.
 set partial $build/detail_route.partial.odb
 set origin  [lindex [exec sha256sum $build/grt_repair2.odb] 0]
 set saved   {}
-set done    -1
+set from    -1
 if {[file exists $partial.origin]} {
   set handle [open $partial.origin]
   set words  [read $handle]
   close $handle
   set saved  [lindex $words 0]
   if {[string is integer -strict [lindex $words 1]]} {
-    set done [lindex $words 1]
+    set from [lindex $words 1]
   }
 }
-if {[file exists $partial] && $saved eq $origin && $done >= 0} {
-  puts "detail_route: going on from $partial, saved after a round to iteration $done"
+if {[file exists $partial] && $saved eq $origin && $from >= 0} {
+  puts "detail_route: going on from $partial at step $from"
   xfb_open detail_route.partial 1 1
+  set routed 1
 } else {
   file delete -force $partial $partial.origin
-  set done -1
+  set from 0
+  set routed 0
   xfb_open grt_repair2 1 1
 }
 
+set log $build/logs/detail_route.log
 set route_args [list -output_drc $build/reports/detail_route.drc.rpt -verbose 1]
-foreach end_iteration $xfb(drt_rounds) {
-  if {$end_iteration <= $done} {
-    continue
-  }
-  xfb_detailed_route $build/logs/detail_route.log 3 {*}$route_args -droute_end_iter $end_iteration
+set next [xfb_route_steps $log 3 $from $routed 1 {*}$route_args]
+if {$next >= 0} {
   write_db $partial
   set handle [open $partial.origin w]
-  puts $handle "$origin $end_iteration"
+  puts $handle "$origin $next"
   close $handle
-  puts "detail_route: saved after a round to iteration $end_iteration, [detailed_route_num_drvs] violations"
-  if {[detailed_route_num_drvs] == 0} {
-    break
-  }
+  error "detail_route: stopped at XFB_ROUTE_STOP before step $next with [detailed_route_num_drvs] violations; saved to $partial, and a later run of the stage goes on from it"
 }
-lappend route_args -droute_end_iter [lindex $xfb(drt_rounds) end]
+file delete -force $partial $partial.origin
 
 # Antennas left by the router, then a route of the repaired nets
 for {set round 0} {$round < $xfb(antenna_iterations)} {incr round} {
@@ -58,7 +55,7 @@ for {set round 0} {$round < $xfb(antenna_iterations)} {incr round} {
     break
   }
   repair_antennas
-  xfb_detailed_route $build/logs/detail_route.log 3 {*}$route_args
+  xfb_route_steps $log 3 $xfb(drt_repair_step) 1 0 {*}$route_args
 }
 check_antennas -report_file $build/reports/detail_route.antenna.txt
 

@@ -22,8 +22,8 @@ repair_timing -hold -hold_margin $xfb(eco_hold_margin) -max_buffer_percent $xfb(
 xfb_legalize_changes $routed eco
 
 # Route what the repairs changed
-xfb_detailed_route $build/logs/eco.log 3 -output_drc $build/reports/eco.drc.rpt \
-  -droute_end_iter [lindex $xfb(drt_rounds) end] -verbose 1
+xfb_route_steps $build/logs/eco.log 3 $xfb(drt_repair_step) 1 0 \
+  -output_drc $build/reports/eco.drc.rpt -verbose 1
 check_antennas -report_file $build/reports/eco.antenna.txt
 
 xfb_save eco

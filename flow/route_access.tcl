@@ -61,6 +61,68 @@ proc xfb_detailed_route {log attempts args} {
   }
 }
 
+# Detailed routing in steps, through the router's stepping interface
+# (detailed_route -single_step_dr, drt::step_dr, drt::step_end). A call of
+# detailed_route on a database that has wires passes over it in its first
+# three iterations without changing a wire (run 22's second round: 2.7 h on
+# fourteen threads; the same on the platform's gcd design, run record
+# *Run 22's route*, section 5). Stepped, a database with wires takes one
+# pass that keeps every wire and finds the violations (xfb(drt_resume_step)),
+# then goes on at step 'from' of xfb(drt_steps); a database without detailed
+# wires starts at step 0.
+#
+# Where stoppable is 1 and the environment's XFB_ROUTE_STOP is set to a time
+# (as clock scan reads it), no step starts that would end after it by the last step's duration
+# and a quarter: the route ends there, writes its wires to the database, and
+# the caller saves it. Steps stop early when no violation is left.
+#
+# Returns the next step's index, or -1 where the route has ended (no
+# violation left, or the last step done).
+proc xfb_route_steps {log attempts from routed stoppable args} {
+  global xfb
+  set steps $xfb(drt_steps)
+  if {$from < 0 || $from > [llength $steps]} {
+    error "route steps: step $from is not in a schedule of [llength $steps]"
+  }
+  set stop 0
+  if {$stoppable && [info exists ::env(XFB_ROUTE_STOP)] && $::env(XFB_ROUTE_STOP) ne ""} {
+    set stop [clock scan $::env(XFB_ROUTE_STOP)]
+    puts "route steps: no step to end after [clock format $stop -format {%Y-%m-%d %H:%M:%S}]"
+  }
+  # Pin access and the router's set-up, with DRT-1231 handled as above
+  xfb_detailed_route $log $attempts {*}$args -single_step_dr
+  set last 0
+  if {$routed} {
+    set start [clock seconds]
+    drt::step_dr {*}$xfb(drt_resume_step)
+    set last [expr {[clock seconds] - $start}]
+    puts "route steps: routed database read, [detailed_route_num_drvs] violations, $last s"
+  }
+  set next $from
+  while {1} {
+    if {$next >= [llength $steps]} {
+      set next -1
+      break
+    }
+    if {($routed || $next > 0) && [detailed_route_num_drvs] == 0} {
+      set next -1
+      break
+    }
+    if {$stop > 0 && [clock seconds] + 1.25 * $last > $stop} {
+      puts "route steps: stopped before step $next, which would end after XFB_ROUTE_STOP"
+      break
+    }
+    set start [clock seconds]
+    drt::step_dr {*}[lindex $steps $next]
+    set last [expr {[clock seconds] - $start}]
+    puts "route steps: step $next ([lindex $steps $next]) [detailed_route_num_drvs] violations, $last s"
+    incr next
+  }
+  drt::step_end
+  puts "route steps: [detailed_route_num_drvs] violations at the end"
+  return $next
+}
+
 # Cells of the routed database, by name, with master and location
 proc xfb_cells_as_routed {} {
   set routed [dict create]

@@ -34,4 +34,3 @@ set xfb_b0(setup_iterations)  50
 set xfb_b0(max_displacement)  {10 5}
 set xfb_b0(wide_displacement) {20 10}
 set xfb_b0(route_attempts)    3
-set xfb_b0(route_end_iteration) 64

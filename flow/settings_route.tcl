@@ -56,18 +56,36 @@ set xfb(grt_hold_margin)   10
 set xfb(grt_repair_tns)    100
 set xfb(grt_repair_iterations) 2000
 set xfb(antenna_iterations) 3
-# Last iteration of each round of detailed routing, which saves after each.
-# The end iteration counts inclusively: run 21 went on to iteration 2 under
-# an end of 2. The route runs in one call: a call on a routed database
-# passes over it in its first three iterations without changing a wire
-# (run 22's second round: 54,665 violations and the same wire length after
-# each of iterations 0 to 2, 2.7 h on fourteen threads), so a round that
-# goes on from a save, in the same session or a later one, costs more than
-# the save gains. A list of several ends is still taken, and a later run
-# goes on from a save whose origin matches. A pin left without an access
-# point under a short (DRT-1231) has its net's wires removed before the
-# router runs again.
-set xfb(drt_rounds)        {64}
+# Detailed routing in steps of the router's stepping interface
+# (xfb_route_steps in flow/route_access.tcl), each step
+#   {size offset mazeEndIter drcCost markerCost fixedShapeCost markerDecay
+#    ripupMode followGuide}
+# with ripup mode 1 for every net of a worker, 0 for workers at violations
+# only, and 3 for a pass that keeps every wire and finds the violations.
+# Steps 0 to 3 repeat the router's own first four iterations: on the
+# platform's gcd design they gave 63, 9, 8 and 0 violations, as its own call
+# did (run record *Run 22's route*, section 6). The later steps follow the
+# router's pattern of rising costs with a pass over every net between
+# groups, as far as the project knows it; they were not compared with the
+# router's own iterations. A route from a save, an ECO's and the antenna
+# repair's route take the pass of mode 3 first, then go on from their step.
+set xfb(drt_steps) {
+  {7  0 3 8 0 8 1.0 1 1}
+  {7 -2 3 8 8 8 0.95 1 1}
+  {7 -5 3 8 8 8 0.95 1 1}
+}
+foreach {drc marker maze every} {1 1 8 {}  2 1 8 -3  4 1 8 -5  8 2 8 -1  16 4 8 -2  16 4 16 -3  32 8 32 -5  64 16 64 {}} {
+  foreach offset {0 -1 -2 -3 -4 -5 -6} {
+    lappend xfb(drt_steps) [list 7 $offset $maze [expr {8 * $drc}] [expr {32 * $marker}] 8 0.95 0 0]
+  }
+  if {$every ne ""} {
+    lappend xfb(drt_steps) [list 7 $every 8 8 32 8 0.95 1 0]
+  }
+}
+set xfb(drt_resume_step) {7 0 3 8 0 8 1.0 3 1}
+# First step of the routes on a routed database (ECO, antenna repair, B0):
+# the first at violations only
+set xfb(drt_repair_step) 3
 
 # Repair on the routed database, from its own extraction. Its margins only
 # cover the step from the flow's extraction to the sign-off's, since the
