@@ -316,3 +316,63 @@ iterations from 3 on, which was not read from its source; on gcd they
 converged in three steps. Built into the flow's route from a save, its ECO
 route and B0's, this would save two passes (about 1.7 h here) each time;
 that is not done yet.
+
+6 The route in steps
+====================
+
+The flow routes in steps from commit d2fc803 (``xfb_route_steps`` in
+``flow/route_access.tcl``, schedule ``xfb(drt_steps)`` in
+``flow/settings_route.tcl``). The arguments of ``drt::step_dr`` are, as
+the OpenROAD binary's own usage line names them, ``size offset mazeEndIter
+workerDRCCost workerMarkerCost workerFixedShapeCost workerMarkerDecay
+ripupMode followGuide``. Each test below is one session on gcd, two
+threads, as in section 5.
+
+.. list-table:: Table 5. Steps on gcd
+   :header-rows: 1
+
+   * - Test
+     - Violations
+   * - first step ``7 0 3 8 0 0 1.0 1 1`` on the global route
+     - 115 (the router's own iteration 0: 63)
+   * - the same with ``workerFixedShapeCost`` 8: ``7 0 3 8 0 8 1.0 1 1``
+     - 63
+   * - variants: DRC cost 16 or 32; marker cost 32; ``mazeEndIter`` 1;
+       ``followGuide`` 0
+     - 115, 116, 85, 169, 215
+   * - after ``7 0 3 8 0 8 1.0 1 1``: ``7 -2 3 8 8 8 0.95 1 1``
+     - 9 (router: 9); variants: marker cost 32, 18; ``followGuide`` 0,
+       11; both, 29; both with ``mazeEndIter`` 8, 5; fixed-shape cost 0, 33
+   * - the four steps ``7 0 3 8 0 8 1.0 1 1``, ``7 -2 3 8 8 8 0.95 1 1``,
+       ``7 -5 3 8 8 8 0.95 1 1``, ``7 0 8 8 32 8 0.95 0 0``
+     - 63, 9, 8, 0 (router: 63, 9, 8, 0)
+   * - section 5's save after iteration 0, a first step of ripup mode 0,
+       2, 3 or 4 (``7 0 3 8 0 0 1.0 M 1``), then five steps at violations
+     - modes 0 and 2 find no violation (0 throughout, nothing routed);
+       modes 3 and 4 find 49, as the router's own call does on that save,
+       and the first step at violations reaches 0
+   * - the same save, ``7 0 3 8 0 8 1.0 3 1`` then ``7 0 8 8 32 8 0.95 0 0``
+     - 49, then 0
+   * - the clean route with five nets' wires removed (an ECO), mode 3
+       then one step at violations
+     - 4, then 0; no net left without wires
+   * - the flow's procedure on the global route with ``XFB_ROUTE_STOP``
+       45 s ahead: it stopped after step 0 (63), ended the route and the
+       database was saved; a second session went on from the save at step
+       1
+     - 49 after the pass of mode 3, then 9, 8, 0 after steps 1 to 3
+   * - the procedure with a first step of 99 (bad input)
+     - fails: ``step 99 is not in a schedule of 65``
+
+So steps 0 to 3 of the schedule give the router's own first four
+iterations on gcd violation for violation, and a pass of ripup mode 3
+finds a routed database's violations without changing its wires, as the
+router's own first iteration on such a database does, after which the
+steps at violations go on at once. The later steps (4 to 64: offsets 0
+to -6 at rising DRC and marker costs, with a pass over every net between
+groups) follow the router's pattern as far as the project knows it; gcd
+ends at step 3 and does not test them. A route that goes on from a save
+pays one pass of mode 3 (the first iteration of section 2 took 61 min on
+fourteen threads) instead of the three of section 2. The routes of the
+ECO (``eco``), of the antenna repair and of B0 (``b0_route``) start with
+the same pass and then step 3.

@@ -219,22 +219,23 @@ timing across a hierarchy does not apply.
   cells' pins
   (`runs/18-run22-third-machine.rst`). On the third machine (run 22) the
   stages to the second repair took 4 h 26 min from a clean build folder.
-- A round of detailed routing that goes on from a save loses about 2.7 h
-  here: the router's first three iterations pass over a routed database
-  without changing a wire (run 22's second round: 54,665 violations and
-  2,189,226 um after each of iterations 0 to 2), and only iteration 3 and
-  later fall (23,351, then 16,908). The save after iteration 1
-  (`flow/settings_route.tcl`) is therefore worth less than a route in one
-  call of about 5.2 h, and from commit 410dab6 the route runs in one call
-  (`runs/19-run22-route.rst`, section 2). The same passes would fall on
-  the routes of A0's ECO and of B0 (stages `eco` and `b0_route`), which
-  call the router on a routed database: each would cost about 2.7 h here
-  however few cells it changed. The same passes appear on the platform's small gcd design, also
-  after five nets' wires are removed as an ECO would and on its clean
-  route; the router's
-  stepping interface (`drt::step_dr`) reaches the repair at violations
-  after one pass there (`runs/19-run22-route.rst`, section 5). The flow
-  does not use it yet.
+- A call of the router on a routed database passes over it for three
+  iterations without changing a wire (run 22's second round: 54,665
+  violations and 2,189,226 um after each of iterations 0 to 2, 2.7 h), and
+  only iteration 3 and later fall (23,351, then 16,908); the platform's gcd
+  design shows the same (`runs/19-run22-route.rst`, sections 2 and 5). From
+  commit d2fc803 the flow routes in steps of the router's stepping
+  interface (`xfb_route_steps`, `flow/route_access.tcl`): steps 0 to 3
+  repeat the router's own first iterations (63, 9, 8 and 0 violations on
+  gcd, as its own call), a routed database takes one pass that keeps its
+  wires and finds the violations instead of three, and with
+  `XFB_ROUTE_STOP` set the route stops before a step that would end after
+  that time and saves, so that a later session goes on from the save
+  (section 6). The ECO's, the antenna repair's and B0's routes take the
+  same single pass. The steps after step 3 follow the router's pattern as
+  far as the project knows it and were not compared with its own
+  iterations; a route that went on from a save is not identical to one
+  that did not.
 - Run 22's router left its violations in two clusters of the packer's
   select and merge logic, in 10 um tiles with 1,400 to 1,900 signal pins
   (up to 1,361 violations a tile). Placing at a density of 0.54 (the
@@ -260,6 +261,7 @@ platform in `$FLOW_HOME`.
 | `make ci` | the CI test: sign-off of lock, design, bench, mutants and coverage; flow through global placement with its checks; early sign-off on that database; four-state check; latency check |
 | `make place` | synthesis through detailed placement in `build/xfb` |
 | `make route` | clock tree, repair, global route, two repair passes on the global route's parasitics, detailed routing, the ECO repair on the routed database, fill, GDS and the hand-off views |
+| `make route XFB_ROUTE_STOP="YYYY-MM-DD HH:MM"` | the same, with detailed routing stopped and saved before a step that would end after that time; the stage then fails, and the next `make route` goes on from the save |
 | `make signoff` | every result from a clean checkout: A0 to GDS with its views and own checks, then B0's ECO on a copy of A0's database with its budget count and views, and both whole sign-off runs |
 | `make model` | Murphi protocol models and the ingress sizing model (outside CI, about 9 minutes) |
 | `bash tests/bench.sh` | the twelve bench runs in Verilator, outside sign-off |
