@@ -65,16 +65,17 @@ proc xfb_detailed_route {log attempts args} {
 # (detailed_route -single_step_dr, drt::step_dr, drt::step_end). A call of
 # detailed_route on a database that has wires passes over it in its first
 # three iterations without changing a wire (run 22's second round: 2.7 h on
-# fourteen threads; the same on the platform's gcd design, run record
-# *Run 22's route*, section 5). Stepped, a database with wires takes one
-# pass that keeps every wire and finds the violations (xfb(drt_resume_step)),
-# then goes on at step 'from' of xfb(drt_steps); a database without detailed
-# wires starts at step 0.
+# fourteen threads; the same on the platform's gcd design, run record *Run
+# 22: the tree on the second repair, detailed routing*, section 5). Stepped,
+# a database with wires takes one pass that keeps every wire and finds the
+# violations (xfb(drt_resume_step)), then goes on at step 'from' of
+# xfb(drt_steps); a database without detailed wires starts at step 0.
 #
 # Where stoppable is 1 and the environment's XFB_ROUTE_STOP is set to a time
-# (as clock scan reads it), no step starts that would end after it by the last step's duration
-# and a quarter: the route ends there, writes its wires to the database, and
-# the caller saves it. Steps stop early when no violation is left.
+# (as clock scan reads it), no step starts that would end after it by the
+# last step's duration and a quarter: the route ends there, writes its wires
+# to the database, and the caller saves it. Steps stop early when no
+# violation is left.
 #
 # Returns the next step's index, or -1 where the route has ended (no
 # violation left, or the last step done).

@@ -105,17 +105,11 @@ set xfb(scan_enable_buffer) BUFx12f_ASAP7_75t_L
 # ------------------------------------------------------------------
 # Placement and repair
 # ------------------------------------------------------------------
-# Target density of global placement: the lowest that the placer takes
-# here (it raises 0.52 to a uniform 0.54, GPL-0302), so that the packer's
-# select and merge logic spreads. At 0.60 run 22's detailed router left its
-# violations in two clusters of that logic, up to 1,361 in one 10 um tile
-# with 1,400 to 1,900 signal pins at 50% to 66% cell area; at 0.54 the
-# tiles over 1,400 pins after detailed placement fall from 125 to 56 and
-# the worst from 1,832 pins to 1,730, for -26.6 ps at detailed placement
-# against -2.7 ps (run record *Run 22: the tree on the second repair,
-# detailed routing*, section 4). Padding the OA222 and OA22 masters by a
-# site changed the pin figures by under 2% and is not used.
-set xfb(place_density)     0.54
+# Target density of global placement. At 0.54, which spreads the packer's
+# select and merge logic over more tiles, run 23's global route took 8%
+# more wire and ended with overflow on M6 over the line queue's west column
+# (run record *Run 23: global placement at a density of 0.54*).
+set xfb(place_density)     0.60
 set xfb(gpl_timing_driven) 0
 set xfb(reweight_overflow) 64
 set xfb(slew_margin)       10

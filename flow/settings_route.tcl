@@ -64,11 +64,12 @@ set xfb(antenna_iterations) 3
 # only, and 3 for a pass that keeps every wire and finds the violations.
 # Steps 0 to 3 repeat the router's own first four iterations: on the
 # platform's gcd design they gave 63, 9, 8 and 0 violations, as its own call
-# did (run record *Run 22's route*, section 6). The later steps follow the
-# router's pattern of rising costs with a pass over every net between
-# groups, as far as the project knows it; they were not compared with the
-# router's own iterations. A route from a save, an ECO's and the antenna
-# repair's route take the pass of mode 3 first, then go on from their step.
+# did (run record *Run 22: the tree on the second repair, detailed routing*,
+# section 6). The later steps follow the router's pattern of rising costs
+# with a pass over every net between groups, as far as the project knows it;
+# they were not compared with the router's own iterations. A route from a
+# save, an ECO's and the antenna repair's route take the pass of mode 3
+# first, then go on from their step.
 set xfb(drt_steps) {
   {7  0 3 8 0 8 1.0 1 1}
   {7 -2 3 8 8 8 0.95 1 1}

@@ -278,14 +278,14 @@ that its deck ran.
      - ``18-run22-third-machine.rst``, ``19-run22-route.rst``
    * - 23
      - 294f854, flow of 410dab6 (global placement at a density of 0.54, from 3c13749; the route in one call)
-     - tree repair running when this row was written
-     - -26.6 after detailed placement (as trial B)
-     - -0.14
-     - -5.5
-     - --
+     - global route failed with overflow; stopped
+     - -26.6 after detailed placement (as trial B), -50.5 after the tree repair
+     - -0.14, -8.1
+     - -5.5, +6.8
+     - 29 (M6 26)
      - not routed
      - --
-     - ``19-run22-route.rst``
+     - ``20-run23-density.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

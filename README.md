@@ -53,17 +53,19 @@ fell only from iteration 3 on, to 16,908 violations after iteration 4;
 it was stopped there, since it would have ended after the session and a
 stopped round saves nothing (`runs/19-run22-route.rst`). Its violations
 lie in two clusters of the packer's select and merge logic, in the tiles
-with the most signal pins. From commit 3c13749 global placement aims at
-a density of 0.54 instead of 0.60, which spreads those tiles (tiles over
-1,400 pins after detailed placement 125 to 56); run 23 carries that change
-and was running when this commit was made. No run of the current RTL is
-routed yet. From commit f390af2 the repair on the routed database aims at
+with the most signal pins. Run 23 placed at a density of 0.54 instead
+of 0.60 to spread those tiles; its global route took 8.4% more wire and
+failed with overflow on M6 over the line queue's west column, so the flow
+is back at 0.60 (`runs/20-run23-density.rst`). Run 22's route goes on from
+its save in steps of the router (commit d2fc803, section 6 of its record),
+by hand outside make, since its build folder's stamps come from an older
+flow. No run of the current RTL is routed yet. From commit f390af2 the repair on the routed database aims at
 A0's 150 ps less 5% rather than at 110 ps, so that it stays a small ECO.
 Figures name their run (`runs/index.rst`); runs 19 and 20 come from the RTL
 of commit 294f854 and the flow of commit 7a36153, run 21 from that RTL and
 the flow of commit 114b429 (route settings of 403bf8f), run 22 from that
 RTL and the flow of commit 864ff31, run 23 from that RTL and the flow of
-commit 410dab6 (placement density of 3c13749, the route in one call), the bench's and the functional sign-off's from
+commit 410dab6 (placement density of 3c13749, the route in one call), run 22's stepped route from the flow of commit d2fc803, the bench's and the functional sign-off's from
 commit 294f854 (the `lag` run from commit 6cb4c84), and run 17's from the
 commits named with them.
 
@@ -238,11 +240,12 @@ timing across a hierarchy does not apply.
   that did not.
 - Run 22's router left its violations in two clusters of the packer's
   select and merge logic, in 10 um tiles with 1,400 to 1,900 signal pins
-  (up to 1,361 violations a tile). Placing at a density of 0.54 (the
-  placer's floor here) spreads them to at most 1,730 pins a tile; the
-  logic's own shape (OA222 and OA22 trees fed by long nets, with 200 to 300
-  repair buffers a tile) is unchanged, and whether 0.54 shortens the route
-  is not known yet (`runs/19-run22-route.rst`, sections 3 and 4).
+  (up to 1,361 violations a tile). Placing at a density of 0.54 spread the
+  tiles (at most 1,730 pins) but lengthened every net: run 23's global
+  route took 8.4% more wire and overflowed on M6 over the line queue
+  (`runs/20-run23-density.rst`). The logic's own shape (OA222 and OA22
+  trees fed by long nets, with 200 to 300 repair buffers a tile) is
+  unchanged; spreading those cells alone is not tried.
 - Timing-driven global placement stays off: its first timing iteration took
   over an hour on run 18's netlist (run 18a).
 - A weakness found on a test design: the slew repair stacks buffers without
