@@ -376,3 +376,48 @@ pays one pass of mode 3 (the first iteration of section 2 took 61 min on
 fourteen threads) instead of the three of section 2. The routes of the
 ECO (``eco``), of the antenna repair and of B0 (``b0_route``) start with
 the same pass and then step 3.
+
+7 Run 22's route in steps
+=========================
+
+Run 22's route went on from the save of its first round (after iteration
+1, 54,665 violations) with the stage ``detail_route`` of commit d2fc803 on
+twelve threads, run by hand in a worktree of that commit whose build folder
+is run 22's (``make`` would rebuild every stage, since the settings files
+changed after run 22). The save's origin file named iteration 1 as the
+last done, and was rewritten to name step 2 as the next. The router's pin
+access took 17 min. Table 6 gives each step from the stage's log.
+
+.. list-table:: Table 6. Run 22's route in steps, twelve threads
+   :header-rows: 1
+
+   * - Step
+     - Violations after it
+     - Time
+   * - pass of ripup mode 3 on the save
+     - 54,665, the count of the first round at its save
+     - 75 min
+   * - 2 (``7 -5 3 8 8 8 0.95 1 1``, every net)
+     - 66,904
+     - 72 min
+   * - 3 (``7 0 8 8 32 8 0.95 0 0``, at violations)
+     - 27,708
+     - 48 min
+   * - 4 (``7 -1 8 8 32 8 0.95 0 0``)
+     - 19,571
+     - 33 min
+
+The pass of mode 3 found the save's own count, so the route went on where
+the first round had left it, at the cost of one pass instead of the three
+of section 2. Step 2, the router's third pass over every net, raised the
+count by 22% on this design, where the first step at violations then took
+it to 41% of the save's. The steps at violations each removed 30% to 60%
+of what was left, and each took less time than the one before.
+
+The router's workers held up to 46.5 GB at twelve threads, on a machine of
+47 GB. A synthesis started beside it (run 24, a clean build of commit
+cf8bfbd) pushed 22 GB into swap, and the router stood still (93% idle in
+``vmstat``) until the synthesis was stopped, two minutes in. Nothing larger
+than a CI run (two threads) ran beside the route after that, and a later
+route should take eleven threads or fewer. The route runs with
+``XFB_ROUTE_STOP`` at 20:00, so that it saves before the session's end.
