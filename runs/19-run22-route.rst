@@ -410,8 +410,8 @@ access took 17 min. Table 6 gives each step from the stage's log.
 The pass of mode 3 found the save's own count, so the route went on where
 the first round had left it, at the cost of one pass instead of the three
 of section 2. Step 2, the router's third pass over every net, raised the
-count by 22% on this design, where the first step at violations then took
-it to 41% of the save's. The steps at violations each removed 30% to 60%
+count by 22% on this design, and the first step at violations then took
+it to 27,708, 51% of the save's count. The steps at violations each removed 30% to 60%
 of what was left, and each took less time than the one before.
 
 The router's workers held up to 46.5 GB at twelve threads, on a machine of
