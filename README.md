@@ -35,39 +35,40 @@ run on it (`build/signoff/run17b`, signoff 1.6d, configuration of commit
 a clock trunk at twice the width and spacing, and a repair on the global
 route's parasitics before detailed routing (`grt_repair`); its state is
 given below and in `runs/15-latency-grt-repair.rst`. Its build folder was
-lost with the machine before its detailed route ended. Run 20 repeats run
-19 on the replacement machine and gives the same figures at every stage it
+lost with the machine before its detailed route ended. Run 20 repeats run 19
+on the replacement machine and gives the same figures at every stage it
 reached. Run 21 adds the move of the K4 dword registers to their loads
-(commit 114b429, the flow of this checkout) and halves the global route's
-worst slack (`runs/16-rerun-k4-move.rst`). Run 21's two repair passes on
-the global route end at -142.8 ps on one endpoint and 0.28 ns of TNS, with
-hold at +3.2 ps, and its detailed route runs in rounds that save after
-iteration 1, since one call of the router outlasts a working session on the
-replacement machine (`runs/17-run21-repairs.rst`). Run 21's build folder
-was lost with that machine. Run 22 repeats run 21 on a third machine from a
-clean build folder, with the same figures at every stage up to the second
-repair (`runs/18-run22-third-machine.rst`). Its detailed route went on
-from the save of its first round in the next session, but the router's
-second call changed no wire in its first three iterations (2.7 h) and
-fell only from iteration 3 on, to 16,908 violations after iteration 4;
-it was stopped there, since it would have ended after the session and a
-stopped round saves nothing (`runs/19-run22-route.rst`). Its violations
-lie in two clusters of the packer's select and merge logic, in the tiles
-with the most signal pins. Run 23 placed at a density of 0.54 instead
-of 0.60 to spread those tiles; its global route took 8.4% more wire and
-failed with overflow on M6 over the line queue's west column, so the flow
-is back at 0.60 (`runs/20-run23-density.rst`). Run 22's route goes on from
-its save in steps of the router (commit d2fc803, section 6 of its record),
-by hand outside make, since its build folder's stamps come from an older
-flow. No run of the current RTL is routed yet. From commit f390af2 the repair on the routed database aims at
-A0's 150 ps less 5% rather than at 110 ps, so that it stays a small ECO.
-Figures name their run (`runs/index.rst`); runs 19 and 20 come from the RTL
-of commit 294f854 and the flow of commit 7a36153, run 21 from that RTL and
-the flow of commit 114b429 (route settings of 403bf8f), run 22 from that
-RTL and the flow of commit 864ff31, run 23 from that RTL and the flow of
-commit 410dab6 (placement density of 3c13749, the route in one call), run 22's stepped route from the flow of commit d2fc803, the bench's and the functional sign-off's from
-commit 294f854 (the `lag` run from commit 6cb4c84), and run 17's from the
-commits named with them.
+(commit 114b429) and halves the global route's worst slack
+(`runs/16-rerun-k4-move.rst`). Run 21's two repair passes on the global
+route end at -142.8 ps on one endpoint and 0.28 ns of TNS, with hold at +3.2
+ps, and its detailed route runs in rounds that save after iteration 1, since
+one call of the router outlasts a working session on the replacement machine
+(`runs/17-run21-repairs.rst`). Run 21's build folder was lost with that
+machine. Run 22 repeats run 21 on a third machine from a clean build folder,
+with the same figures at every stage up to the second repair
+(`runs/18-run22-third-machine.rst`). Its detailed route went on from the
+save of its first round in the next session, but the router's second call
+changed no wire in its first three iterations (2.7 h) and fell only from
+iteration 3 on, to 16,908 violations after iteration 4; it was stopped
+there, since it would have ended after the session and a stopped round saves
+nothing (`runs/19-run22-route.rst`). Its violations lie in two clusters of
+the packer's select and merge logic, in the tiles with the most signal pins.
+Run 23 placed at a density of 0.54 instead of 0.60 to spread those tiles;
+its global route took 8.4% more wire and failed with overflow on M6 over the
+line queue's west column, so the flow is back at 0.60
+(`runs/20-run23-density.rst`). Run 22's route goes on from its save in steps
+of the router (commit d2fc803, sections 6 and 7 of its record), by hand
+outside make, since its build folder's stamps come from an older flow. No
+run of the current RTL is routed yet. From commit f390af2 the repair on the
+routed database aims at A0's 150 ps less 5% rather than at 110 ps, so that
+it stays a small ECO. Figures name their run (`runs/index.rst`); runs 19 and
+20 come from the RTL of commit 294f854 and the flow of commit 7a36153, run
+21 from that RTL and the flow of commit 114b429 (route settings of 403bf8f),
+run 22 from that RTL and the flow of commit 864ff31, run 23 from that RTL
+and the flow of commit 410dab6 (placement density of 3c13749, the route in
+one call), run 22's stepped route from the flow of commit d2fc803, the
+bench's and the functional sign-off's from commit 294f854 (the `lag` run
+from commit 6cb4c84), and run 17's from the commits named with them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
