@@ -409,6 +409,9 @@ access took 17 min. Table 6 gives each step from the stage's log.
    * - 5 (``7 -2 8 8 32 8 0.95 0 0``)
      - 15,925
      - 26 min
+   * - 6 (``7 -3 8 8 32 8 0.95 0 0``)
+     - 13,538
+     - 22 min
 
 The pass of mode 3 found the save's own count, so the route went on where
 the first round had left it, at the cost of one pass instead of the three

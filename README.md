@@ -75,7 +75,7 @@ from commit 6cb4c84), and run 17's from the commits named with them.
 | Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -2.7 ps, TNS -27.0 ps after detailed placement, ideal clocks (met) | run 19 |
 | Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 162,059 cells and 36,319 flops at synthesis (165,906 and 38,079 at the freeze, where `signoff` size passed) | run 19; run17b |
 | Outline | 1.5:1 tall, 48% at the floorplan, fixed at RTL freeze | die 205.740 x 308.610 um, core 203.580 x 305.370 um; 48.00% at the freeze, 46.87% for the RTL of 294f854 in the same outline | run 17, run 19 |
-| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 22 stopped at 16,908 violations after iteration 4 of its second round; run 22 from its first round's save in steps (commit d2fc803): 66,904 after step 2, 27,708 after step 3, 19,571 after step 4, 15,925 after step 5, running (not routed) | run 17; run 22 |
+| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 22 stopped at 16,908 violations after iteration 4 of its second round; run 22 from its first round's save in steps (commit d2fc803): 66,904 after step 2, 27,708 after step 3, 19,571 after step 4, 15,925 after step 5, 13,538 after step 6, running (not routed) | run 17; run 22 |
 | Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 19 at global route after two repair passes: -22.8 ps, 89 ps TNS on seven endpoints (not routed); run 21 at global route before its repair: -116.5 ps, 7.8 ns TNS (run 19: -234.4 ps, 47.0 ns), after its second repair -142.8 ps on one endpoint, 0.28 ns TNS, three endpoints below -10 ps (not routed); run 22 the same at every stage | run17b; runs 19, 21, 22 |
 | Hold, routed | 5 ps uncertainty at FF | run 17: WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met); run 19 at global route +5.0 ps; run 21 at global route after its second repair +3.2 ps | run17b; runs 19, 21 |
 | Slew, routed | 150 ps | 1,832 pins over at SS, worst 406.6 ps (not met); run 21 at global route after its second repair: 106 pins over, worst 393.4 ps, left to the ECO on the routed database | run17b; run 21 |
