@@ -417,8 +417,9 @@ The pass of mode 3 found the save's own count, so the route went on where
 the first round had left it, at the cost of one pass instead of the three
 of section 2. Step 2, the router's third pass over every net, raised the
 count by 22% on this design, and the first step at violations then took
-it to 27,708, 51% of the save's count. The steps at violations each removed 30% to 60%
-of what was left, and each took less time than the one before.
+it to 27,708, 51% of the save's count. Steps 3 to 6 removed 59%, 29%, 19% and 15% of
+what was left, each in less time than the one before, so the share falls
+from step to step, and how many steps the route still needs is not known.
 
 The router's workers held up to 46.5 GB at twelve threads, on a machine of
 47 GB. A synthesis started beside it (run 24, a clean build of commit
