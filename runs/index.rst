@@ -286,6 +286,16 @@ that its deck ran.
      - not routed
      - --
      - ``20-run23-density.rst``
+   * - P1 to P3
+     - 294f854, worktree of 4bfae89 with the trial's change (not committed)
+     - detailed placement (P1 global placement): partial blockages over the packer's clusters (P1), one or two sites of padding in global placement (P2, P3); none taken
+     - P2 -27.3, P3 -63.4 after detailed placement (run 22: -2.7)
+     - P2 -0.12, P3 -12.09
+     - P2 -1.6, P3 -2.4
+     - --
+     - not routed
+     - --
+     - ``21-placement-trials.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

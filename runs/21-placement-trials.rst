@@ -1,0 +1,169 @@
+.. ----------------------------------------------------------------------------
+.. 21-placement-trials.rst : global placement trials against the packer's pin clusters
+.. ----------------------------------------------------------------------------
+
+==========================================================
+Global placement trials against the packer's pin clusters
+==========================================================
+
+Run 22's detailed router leaves most of its violations in two clusters of
+the packer's select and merge logic, in the 10 um tiles with the most
+signal pins (run record *Run 22: the tree on the second repair, detailed
+routing*, section 3), and a lower density for the whole block lengthened
+every net and overflowed at global route (run record *Run 23: global
+placement at a density of 0.54*). Three trials in the session of
+2026-12-27 evening aimed the spreading at the clusters alone or at the
+cells with the most pins for their width. Each started from run 22's
+scan-swapped database (RTL of commit 294f854) in a worktree of commit
+4bfae89 with the trial's change to ``flow/global_place.tcl`` and
+``flow/settings.tcl`` (not committed), by hand on two or three threads
+beside run 22's route, and was judged by the signal pins of each 10 um
+tile (``flow/pin_map.tcl``) and by setup at SS from the stage's own report.
+
+* P1: two partial placement blockages at a maximum density of 45%
+  (``create_blockage -region ... -max_density 45`` before global
+  placement) over the clusters, x 100 to 160 um at y 70 to 130 um and at y
+  30 to 60 um, taken from the violation map of the record named above;
+  density 0.60 elsewhere.
+* P2: a padding of one site on each side of every cell in global placement
+  (``global_placement -pad_left 1 -pad_right 1``) at a target density of
+  0.70. A site of padding is a larger share of a small cell than of a
+  flop, so the cells with the most pins for their width (buffers,
+  inverters, OA22 and OA222) get the most room; the placer's movable area
+  grows from 28,671 to 33,895 um2 and 0.70 keeps the cells' own density
+  near run 22's.
+* P3: two sites of padding at 0.81 (39,008 um2 movable).
+
+Detailed placement keeps no padding in P2 and P3, as in run 22.
+
+1 Results
+=========
+
+.. list-table:: Table 1. Signal pins a 10 um tile, and setup at SS
+   :header-rows: 1
+
+   * - Placement
+     - Stage
+     - Worst tile
+     - 99th percentile
+     - Tiles over 1,400 / 1,600
+     - Pins in the 54 cluster tiles, max / mean
+     - Wire (HPWL) at global placement
+     - Setup WNS / TNS
+   * - run 22
+     - global placement
+     - 1,724
+     - 1,572
+     - 38 / 4
+     - 1,599 / 1,240
+     - 1.515e6 um
+     - --
+   * - P1
+     - global placement
+     - 1,746
+     - 1,579
+     - 43 / 5
+     - 772 / 546
+     - 1.619e6 um (+6.8%)
+     - --
+   * - P2
+     - global placement
+     - 1,660
+     - 1,504
+     - 25 / 2
+     - 1,623 / 1,207
+     - 1.527e6 um (+0.8%)
+     - --
+   * - P3
+     - global placement
+     - 1,642
+     - 1,463
+     - 26 / 1
+     - 1,642 / 1,172
+     - 1.536e6 um (+1.4%)
+     - --
+   * - run 22
+     - detailed placement
+     - 1,832
+     - 1,658
+     - 125 / 14
+     - 1,832 / 1,412
+     - --
+     - -2.7 ps / -25.6 ps
+   * - P2
+     - detailed placement
+     - 1,761
+     - 1,632
+     - 98 / 8
+     - 1,761 / 1,388
+     - --
+     - -27.3 ps / -122.0 ps
+   * - P3
+     - detailed placement
+     - 1,832
+     - 1,568
+     - 99 / 5
+     - 1,832 / 1,351
+     - --
+     - -63.4 ps / -12.09 ns
+
+The cluster tiles are the 54 tiles of the two regions of P1. The repair
+before detailed placement inserted 16,530 buffers in run 22, 16,922 in P2
+and 17,160 in P3; the pins of the whole block grow by a fifth from global
+to detailed placement with them (547,672 to 655,418 in run 22).
+
+2 Diagnosis and decision
+========================
+
+P1 halves the pins inside the two regions, but the logic forms its
+clusters again just outside them: the worst tile and the count over 1,400
+pins rise, and the wire grows by 6.8%, so the blockages move the clusters
+rather than thin them. Padding (P2, P3) lowers the 99th percentile at
+global placement by 4% and 7% for 1% of wire, but the repair's buffers
+fill the tiles again: at detailed placement P2's worst tile is 4% under
+run 22's and P3's is equal, while setup loses 25 ps (P2) and 61 ps (P3,
+outside the placement bar of -47 ps). None of the three is taken into the
+flow. The pins of the hot tiles come from the select and merge logic
+together with the repair's buffers on the long nets into it, so a
+placement change alone moves them by a few percent; a change of the
+logic's structure (the crossbar, closure issue section 2) or of the
+repair's buffering of those nets is what the figures point to, and neither
+was tried here.
+
+The trials' folders (``/var/cache/xfb/buildP``) are not kept as results.
+
+3 What the cluster tiles hold
+=============================
+
+A scratch script (not committed) read run 22's second repair
+(``grt_repair2.odb``, the detailed route's start) and listed the cells
+whose centres lie in the 54 cluster tiles, tracing each buffer's input and
+each OA22 or OA222 input back through buffers to the first cell that is no
+buffer:
+
+* 81,223 signal pins in 5,400 um2: 5,253 OA222x2 and 2,859 OA22x2 (56,300
+  pins, 69%), 8,604 buffers (17,200 pins, 21%; 4,689 of them from the
+  repair's long-wire buffering, 839 for load slew, 260 for hold) and 1,376
+  scan flops.
+* 6,837 of the 8,187 OA22 and OA222 cells take a select that comes from a
+  ``u_packer.k4_rotate`` register: they are the K4 rotators (stage K4 in
+  the specification's stage table), which put each record dword into its
+  slot of a line, one rotator for each of the two vertices and the four
+  buffers. Each rotator has 16 slots of 32 bits in three stages (shifts
+  of 0, 1 or 2; 0, 3 or 6; 0 or 9), which the synthesis maps to one
+  OA222 per bit for each three-way stage and one OA22 for the last, so
+  the eight rotators hold about 8,200 OA222 and 4,100 OA22 cells, and
+  about two thirds of them lie in these tiles.
+* Of the buffers whose input traces back to a register, 1,921 serve a
+  ``k4_rotate`` select (each select bit drives 512 gates), 574 the K4
+  dword registers and 224 and 147 the hold and assembly picks; 5,299 sit
+  on nets between the rotators' own stages.
+
+So the clusters are the eight rotators: each vertex's four rotators share
+their source dwords, and the placer gathers all four around them. Changes
+that would spread them are in the RTL: a copy of the K4 dword registers
+for each buffer, so that each buffer's rotator can sit beside its own line
+bits, and copies of each select register for groups of slots, in place of
+the repair's buffer trees. Either changes the netlist and needs a new run
+from synthesis; neither was written or tried in this session, whose cores
+held run 22's route.
