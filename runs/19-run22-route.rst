@@ -426,5 +426,49 @@ The router's workers held up to 46.5 GB at twelve threads, on a machine of
 cf8bfbd) pushed 22 GB into swap, and the router stood still (93% idle in
 ``vmstat``) until the synthesis was stopped, two minutes in. Nothing larger
 than a CI run (two threads) ran beside the route after that, and a later
-route should take eleven threads or fewer. The route runs with
-``XFB_ROUTE_STOP`` at 20:00, so that it saves before the session's end.
+route should take eleven threads or fewer. The route ran with
+``XFB_ROUTE_STOP`` at 20:00, so that it would save before the session's
+end; the session ended at about 17:55, during step 7, and the route ended
+with it without a save, so steps 2 to 6 were lost and the save of the
+first round stayed the only one (section 8).
+
+8 Run 22's route in steps, second session
+=========================================
+
+The next session (2026-12-27 evening) went on from the same save, with
+the same stage of commit d2fc803 on twelve threads, by hand as in section
+7. The origin file was rewritten to name step 3 as the next, so that step
+2, the pass over every net that raised the count in section 7, was left
+out. ``XFB_ROUTE_STOP`` was set to 01:20, 6 h 50 min after the session's
+first step. Table 7 gives each step from the stage's log.
+
+.. list-table:: Table 7. Run 22's route in steps, second session, twelve threads
+   :header-rows: 1
+
+   * - Step
+     - Violations after it
+     - Time
+   * - pin access
+     - --
+     - 7 min
+   * - pass of ripup mode 3 on the save
+     - 54,665
+     - 50 min
+   * - 3 (``7 0 8 8 32 8 0.95 0 0``, at violations)
+     - 22,054 (section 7: 27,708 after steps 2 and 3)
+     - 54 min
+   * - 4 (``7 -1 8 8 32 8 0.95 0 0``)
+     - 15,795 (section 7: 19,571)
+     - 32 min
+   * - 5 (``7 -2 8 8 32 8 0.95 0 0``)
+     - 13,134 (section 7: 15,925)
+     - 33 min
+
+Without step 2, the first step at violations removed 60% of the save's
+count, and step 5 ends 18% under section 7's figure for the same step,
+66 min sooner. The router's resident memory still rose to 40 to 48 GB
+within each step up to step 4 and fell to about 10 GB between its
+batches of workers; two placement trials started beside the pass of mode 3
+pushed 17 GB into swap and left the router 73% idle for a few minutes,
+until they were stopped.
+

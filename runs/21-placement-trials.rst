@@ -165,5 +165,62 @@ that would spread them are in the RTL: a copy of the K4 dword registers
 for each buffer, so that each buffer's rotator can sit beside its own line
 bits, and copies of each select register for groups of slots, in place of
 the repair's buffer trees. Either changes the netlist and needs a new run
-from synthesis; neither was written or tried in this session, whose cores
-held run 22's route.
+from synthesis; both were then written and placed as trial R (section 4).
+
+4 Trial R: copies of the K4 registers
+=====================================
+
+Trial R changes the packer (``doc/proposals/k4-copies.patch``, not
+merged): K4 holds a copy of the record dwords for each of the four
+buffers' rotators, and a copy of each rotator's eight selects for every
+group of four slots, in place of one register each. The copies are kept
+apart in synthesis by the ``keep`` attribute, as the packer's other copies
+are. The bench's twelve runs pass on it with the figures of the RTL of
+commit 294f854 (``latency_cycles`` 11, ``latency_worst_case_cycles`` 14,
+``copy_wait_cycles`` 2, every rate 1.0000; ``tests/bench.sh`` in the
+trial's worktree). It was built by ``make place XFB_THREADS=2`` in a
+worktree of commit bae4e81 with the patch applied, from an empty build
+folder, beside run 22's route (26.7 min).
+
+.. list-table:: Table 2. Trial R against run 22
+   :header-rows: 1
+
+   * - Figure
+     - Run 22
+     - Trial R
+   * - Cells and flops at synthesis
+     - 161,430 cells, 36,319 flops (the synthesis report's top-level count)
+     - 165,539 cells, 38,815 flops (+2,496: 2,304 dword and 192 select copies)
+   * - Wire (HPWL) at global placement
+     - 1.515e6 um
+     - 1.497e6 um (-1.2%)
+   * - K4 dword registers moved to their loads
+     - 768, 39.0 um on average
+     - 3,072, 3.5 um on average
+   * - Repair before detailed placement
+     - 6,601 slew misses, 16,530 buffers in 6,221 nets
+     - 5,548 slew misses, 17,016 buffers in 5,246 nets
+   * - Pins a tile after detailed placement: worst, 99th percentile
+     - 1,832, 1,658
+     - 1,807, 1,649
+   * - Tiles over 1,400 / 1,600 pins
+     - 125 / 14
+     - 137 / 18
+   * - The 54 cluster tiles, max / mean
+     - 1,832 / 1,412
+     - 1,666 / 1,369
+   * - Setup WNS / TNS at detailed placement, SS
+     - -2.7 ps / -25.6 ps
+     - -18.1 ps / -197.3 ps
+   * - Hold WNS at detailed placement, FF
+     - -4.4 ps
+     - -4.1 ps
+
+The copies take the worst cluster tile down by 9% and the wire by 1.2%,
+but the block has more tiles over 1,400 pins, since the new flops add
+pins of their own, and setup at detailed placement loses 15 ps (within
+the placement bar). At detailed placement R is not clearly better than
+run 22; the repairs after the tree add most of the buffers on the long
+nets (section 3), so R is judged further at global route, where run 22
+has its figures. R's tree, tree repair and global route were started by
+``make global_route XFB_THREADS=3`` beside run 22's route.
