@@ -463,10 +463,19 @@ first step. Table 7 gives each step from the stage's log.
    * - 5 (``7 -2 8 8 32 8 0.95 0 0``)
      - 13,134 (section 7: 15,925)
      - 33 min
+   * - 6 (``7 -3 8 8 32 8 0.95 0 0``)
+     - 11,106 (section 7: 13,538)
+     - 32 min
+   * - 7 (``7 -4 8 8 32 8 0.95 0 0``)
+     - 9,984
+     - 28 min
 
 Without step 2, the first step at violations removed 60% of the save's
 count, and step 5 ends 18% under section 7's figure for the same step,
-66 min sooner. The router's resident memory still rose to 40 to 48 GB
+66 min sooner. Steps 4 to 7 removed 28%, 17%, 15% and 10% of what was
+left; steps 5 and 6 took longer than in section 7 for fewer violations,
+with placement trials (two or three threads) and a CI run (two) beside
+the route. The router's resident memory still rose to 40 to 48 GB
 within each step up to step 4 and fell to about 10 GB between its
 batches of workers; two placement trials started beside the pass of mode 3
 pushed 17 GB into swap and left the router 73% idle for a few minutes,

@@ -31,51 +31,43 @@ case or a failing test.
 Run 17 (RTL before the change) is the only routed run. The whole sign-off
 run on it (`build/signoff/run17b`, signoff 1.6d, configuration of commit
 4f83167) ended in 10,091 s with 21 checks passed and every miss in
-`signoff/pending`. Run 19 carries the new RTL, a supply grid with M7 straps,
-a clock trunk at twice the width and spacing, and a repair on the global
-route's parasitics before detailed routing (`grt_repair`); its state is
-given below and in `runs/15-latency-grt-repair.rst`. Its build folder was
-lost with the machine before its detailed route ended. Run 20 repeats run 19
-on the replacement machine and gives the same figures at every stage it
-reached. Run 21 adds the move of the K4 dword registers to their loads
-(commit 114b429) and halves the global route's worst slack
-(`runs/16-rerun-k4-move.rst`). Run 21's two repair passes on the global
-route end at -142.8 ps on one endpoint and 0.28 ns of TNS, with hold at +3.2
-ps, and its detailed route runs in rounds that save after iteration 1, since
-one call of the router outlasts a working session on the replacement machine
-(`runs/17-run21-repairs.rst`). Run 21's build folder was lost with that
-machine. Run 22 repeats run 21 on a third machine from a clean build folder,
-with the same figures at every stage up to the second repair
-(`runs/18-run22-third-machine.rst`). Its detailed route went on from the
-save of its first round in the next session, but the router's second call
-changed no wire in its first three iterations (2.7 h) and fell only from
-iteration 3 on, to 16,908 violations after iteration 4; it was stopped
-there, since it would have ended after the session and a stopped round saves
-nothing (`runs/19-run22-route.rst`). Its violations lie in two clusters of
-the packer's select and merge logic, in the tiles with the most signal pins.
-Run 23 placed at a density of 0.54 instead of 0.60 to spread those tiles;
-its global route took 8.4% more wire and failed with overflow on M6 over the
-line queue's west column, so the flow is back at 0.60
-(`runs/20-run23-density.rst`). Run 22's route goes on from its save in steps
-of the router (commit d2fc803, sections 6 and 7 of its record), by hand
-outside make, since its build folder's stamps come from an older flow. No
-run of the current RTL is routed yet. From commit f390af2 the repair on the
-routed database aims at A0's 150 ps less 5% rather than at 110 ps, so that
-it stays a small ECO. Figures name their run (`runs/index.rst`); runs 19 and
-20 come from the RTL of commit 294f854 and the flow of commit 7a36153, run
-21 from that RTL and the flow of commit 114b429 (route settings of 403bf8f),
-run 22 from that RTL and the flow of commit 864ff31, run 23 from that RTL
-and the flow of commit 410dab6 (placement density of 3c13749, the route in
-one call), run 22's stepped route from the flow of commit d2fc803, the
-bench's and the functional sign-off's from commit 294f854 (the `lag` run
-from commit 6cb4c84), and run 17's from the commits named with them.
+`signoff/pending`. Runs 19 to 23 carry the current RTL. Runs 19 and 21
+lost their build folders with their machines; run 20 repeats run 19 and
+run 22 repeats run 21 with the same figures at every stage they share
+(`runs/15-latency-grt-repair.rst` to `runs/18-run22-third-machine.rst`).
+Run 22 (the K4 dword registers moved to their loads, two repair passes on
+the global route's parasitics) ends its second repair at -142.8 ps on one
+endpoint and 0.28 ns of TNS, hold +3.2 ps. Its detailed route runs in
+steps of the router (commit d2fc803) and goes on from a save between
+sessions, by hand outside make, since its build folder's stamps come from
+an older flow: in the session of 2026-12-27 evening it went from its
+first round's 54,665 violations to 9,984 after step 7, still running at this commit (`runs/19-run22-route.rst`,
+section 8). Run 23 placed at a density of 0.54 and failed at global route
+with overflow (`runs/20-run23-density.rst`). Three placement trials
+against the packer's pin clusters (P1 to P3) were not taken; the clusters
+hold the K4 rotators, and trial R, copies of the K4 registers
+(`doc/proposals/k4-copies.patch`, not merged), lowers the worst cluster
+tile by 9% at detailed placement for 15 ps of setup and is to be judged at
+global route (`runs/21-placement-trials.rst`). No run of the current RTL
+is routed yet. From commit f390af2 the repair on the routed database aims
+at A0's 150 ps less 5% rather than at 110 ps, so that it stays a small
+ECO. Figures name their run (`runs/index.rst`); runs 19 and 20 come from
+the RTL of commit 294f854 and the flow of commit 7a36153, run 21 from that
+RTL and the flow of commit 114b429 (route settings of 403bf8f), run 22
+from that RTL and the flow of commit 864ff31, run 23 from that RTL and the
+flow of commit 410dab6 (placement density of 3c13749, the route in one
+call), run 22's stepped route from the flow of commit d2fc803, the trials
+P1 to P3 and R from the flow of commit 4bfae89 or bae4e81 with their
+changes, the bench's and the functional sign-off's from commit 294f854
+(the `lag` run from commit 6cb4c84), and run 17's from the commits named
+with them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -2.7 ps, TNS -27.0 ps after detailed placement, ideal clocks (met) | run 19 |
 | Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 162,059 cells and 36,319 flops at synthesis (165,906 and 38,079 at the freeze, where `signoff` size passed) | run 19; run17b |
 | Outline | 1.5:1 tall, 48% at the floorplan, fixed at RTL freeze | die 205.740 x 308.610 um, core 203.580 x 305.370 um; 48.00% at the freeze, 46.87% for the RTL of 294f854 in the same outline | run 17, run 19 |
-| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 22 stopped at 16,908 violations after iteration 4 of its second round; run 22 from its first round's save in steps (commit d2fc803): 66,904 after step 2, 27,708 after step 3, 19,571 after step 4, 15,925 after step 5, 13,538 after step 6, running (not routed) | run 17; run 22 |
+| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 22 stopped at 16,908 violations after iteration 4 of its second round; run 22 from its first round's save in steps (commit d2fc803), in its second session without step 2: 22,054 after step 3, 15,795 after step 4, 13,134 after step 5, 11,106 after step 6, 9,984 after step 7, running (not routed) | run 17; run 22 |
 | Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 19 at global route after two repair passes: -22.8 ps, 89 ps TNS on seven endpoints (not routed); run 21 at global route before its repair: -116.5 ps, 7.8 ns TNS (run 19: -234.4 ps, 47.0 ns), after its second repair -142.8 ps on one endpoint, 0.28 ns TNS, three endpoints below -10 ps (not routed); run 22 the same at every stage | run17b; runs 19, 21, 22 |
 | Hold, routed | 5 ps uncertainty at FF | run 17: WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met); run 19 at global route +5.0 ps; run 21 at global route after its second repair +3.2 ps | run17b; runs 19, 21 |
 | Slew, routed | 150 ps | 1,832 pins over at SS, worst 406.6 ps (not met); run 21 at global route after its second repair: 106 pins over, worst 393.4 ps, left to the ECO on the routed database | run17b; run 21 |
@@ -244,14 +236,23 @@ timing across a hierarchy does not apply.
   (up to 1,361 violations a tile). Placing at a density of 0.54 spread the
   tiles (at most 1,730 pins) but lengthened every net: run 23's global
   route took 8.4% more wire and overflowed on M6 over the line queue
-  (`runs/20-run23-density.rst`). The logic's own shape (OA222 and OA22
-  trees fed by long nets, with 200 to 300 repair buffers a tile) is
-  unchanged; spreading those cells alone is not tried.
-- The detailed router's workers hold up to 46.5 GB at twelve threads on
-  this machine's 47 GB, so no other stage can run beside a route, and a
-  session's route pays the pin access (17 min) and one pass (75 min)
-  before its first step when it goes on from a save
-  (`runs/19-run22-route.rst`, section 7).
+  (`runs/20-run23-density.rst`). Partial blockages over the clusters moved
+  them rather than thinned them, and padding in global placement lowered
+  the pins a tile by a few percent for 25 to 61 ps of setup (trials P1 to
+  P3). The clusters are the K4 rotators: 69% of their pins are the
+  rotators' OA222 and OA22 cells and 21% buffers, and each vertex's four
+  rotators gather around one shared register. Trial R, with a copy of the
+  K4 registers for each rotator and select group, is placed but not yet
+  judged at global route (`runs/21-placement-trials.rst`).
+- The detailed router's workers hold up to 48 GB at twelve threads on
+  this machine's 47 GB, and still 40 GB within the steps at violations up
+  to step 4, so nothing larger than a placement stage on two threads can
+  run beside a route, and a session's route pays the pin access (7 to 17
+  min) and one pass (50 to 75 min) before its first step when it goes on
+  from a save (`runs/19-run22-route.rst`, sections 7 and 8). A route saves
+  only if it reaches its stop time: the route of the session of
+  2026-12-27 afternoon ended with that session, before its stop time, and
+  lost its steps 2 to 6.
 - Timing-driven global placement stays off: its first timing iteration took
   over an hour on run 18's netlist (run 18a).
 - A weakness found on a test design: the slew repair stacks buffers without
