@@ -223,4 +223,9 @@ the placement bar). At detailed placement R is not clearly better than
 run 22; the repairs after the tree add most of the buffers on the long
 nets (section 3), so R is judged further at global route, where run 22
 has its figures. R's tree, tree repair and global route were started by
-``make global_route XFB_THREADS=3`` beside run 22's route.
+``make global_route XFB_THREADS=3`` beside run 22's route. After the tree
+repair R stands at -52.1 ps and 6.64 ns of TNS at SS with hold at +2.7 ps
+at FF (13,146 hold buffers), against run 22's -37.2 ps, 2.49 ns and -0.9 ps
+(13,224); R's worst path runs from primitive assembly's descriptor
+register to the packer's write pointer (``u_packer.wp_q``), outside the
+rotators.
