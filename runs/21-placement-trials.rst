@@ -229,3 +229,55 @@ at FF (13,146 hold buffers), against run 22's -37.2 ps, 2.49 ns and -0.9 ps
 (13,224); R's worst path runs from primitive assembly's descriptor
 register to the packer's write pointer (``u_packer.wp_q``), outside the
 rotators.
+
+R's global route (tree, tree repair and global route in 119.8 min on three
+threads beside run 22's route) ended without overflow. Table 3 compares
+it with run 22's global route, before either run's repair on the global
+route's parasitics; the pins a tile are read on each global route's
+database, and the last row applies to each tile the mean violations of
+run 22's first round for its pin count (section 3 of the record for run
+22), as a rough measure of what the router meets, not a prediction.
+
+.. list-table:: Table 3. Trial R's global route against run 22's
+   :header-rows: 1
+
+   * - Figure
+     - Run 22
+     - Trial R
+   * - Wire
+     - 2,586,698 um
+     - 2,486,114 um (-3.9%)
+   * - Usage of the derated capacity
+     - 39.82%
+     - 38.14% (M2 48.3%, M3 63.2%, M4 31.5%, M5 39.6%, M6 15.4%, M7 20.9%)
+   * - Overflow
+     - 0
+     - 0
+   * - Setup WNS / TNS at SS
+     - -116.5 ps / -7.83 ns
+     - -61.9 ps / -13.90 ns
+   * - Hold WNS at FF
+     - -0.4 ps
+     - -4.3 ps
+   * - Pins a tile: worst, 99th percentile
+     - 1,860, 1,723
+     - 1,831, 1,680
+   * - Tiles over 1,400 / 1,600 pins
+     - 207 / 33
+     - 212 / 25
+   * - The 54 cluster tiles, max / mean
+     - 1,856 / 1,451
+     - 1,688 / 1,405
+   * - Violations that run 22's rate a tile gives
+     - 43,517
+     - 43,266
+
+R takes 3.9% of the wire and half of the worst slack off run 22's global
+route, and the worst cluster tile by 9%, but the block's tiles over 1,400
+pins stay as many and the rough measure of violations is the same, and
+its TNS at global route is 6 ns higher, on the paths from primitive
+assembly's descriptor register to the packer's write pointer. Whether R
+routes in less time than run 22 is known only from a detailed route. R's
+build folder (``/var/cache/xfb/buildR``, worktree ``/var/cache/xfb/wtR``)
+keeps its stages to the global route; a decision to merge R would need
+its repairs on the global route and a route, and restates the freeze.

@@ -296,6 +296,16 @@ that its deck ran.
      - not routed
      - --
      - ``21-placement-trials.rst``
+   * - R
+     - 294f854 with ``doc/proposals/k4-copies.patch`` (not merged), flow of bae4e81
+     - global route (before its repairs): 2,486,114 um (run 22: 2,586,698)
+     - -18.1 after detailed placement, -52.1 after the tree repair, -61.9 at global route (run 22: -2.7, -37.2, -116.5)
+     - -0.20, -6.64, -13.90
+     - -4.1, +2.7, -4.3
+     - 0
+     - not routed
+     - --
+     - ``21-placement-trials.rst``
    * - bench 1
      - 0c3079a
      - RTL bench, ten runs

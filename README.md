@@ -47,8 +47,9 @@ with overflow (`runs/20-run23-density.rst`). Three placement trials
 against the packer's pin clusters (P1 to P3) were not taken; the clusters
 hold the K4 rotators, and trial R, copies of the K4 registers
 (`doc/proposals/k4-copies.patch`, not merged), lowers the worst cluster
-tile by 9% at detailed placement for 15 ps of setup and is to be judged at
-global route (`runs/21-placement-trials.rst`). No run of the current RTL
+tile by 9%, and at global route takes 3.9% of the wire and half of the
+worst slack off run 22's (-61.9 against -116.5 ps) for 6 ns more TNS; its
+route is not run (`runs/21-placement-trials.rst`). No run of the current RTL
 is routed yet. From commit f390af2 the repair on the routed database aims
 at A0's 150 ps less 5% rather than at 110 ps, so that it stays a small
 ECO. Figures name their run (`runs/index.rst`); runs 19 and 20 come from
@@ -242,8 +243,10 @@ timing across a hierarchy does not apply.
   P3). The clusters are the K4 rotators: 69% of their pins are the
   rotators' OA222 and OA22 cells and 21% buffers, and each vertex's four
   rotators gather around one shared register. Trial R, with a copy of the
-  K4 registers for each rotator and select group, is placed but not yet
-  judged at global route (`runs/21-placement-trials.rst`).
+  K4 registers for each rotator and select group, takes 3.9% of the wire
+  and 9% of the worst cluster tile's pins off run 22's global route, but
+  as many tiles stay over 1,400 pins; whether it routes faster is not known
+  (`runs/21-placement-trials.rst`).
 - The detailed router's workers hold up to 48 GB at twelve threads on
   this machine's 47 GB, and still 40 GB within the steps at violations up
   to step 4, so nothing larger than a placement stage on two threads can
