@@ -469,6 +469,30 @@ first step. Table 7 gives each step from the stage's log.
    * - 7 (``7 -4 8 8 32 8 0.95 0 0``)
      - 9,984
      - 28 min
+   * - 8 (``7 -5 8 8 32 8 0.95 0 0``)
+     - 9,008
+     - 23 min
+   * - 9 (``7 -6 8 8 32 8 0.95 0 0``)
+     - 8,317
+     - 23 min
+   * - 10 (``7 0 8 16 32 8 0.95 0 0``)
+     - 7,557
+     - 21 min
+   * - 11 (``7 -1 8 16 32 8 0.95 0 0``)
+     - 6,737
+     - 20 min
+   * - 12 (``7 -2 8 16 32 8 0.95 0 0``)
+     - 6,256
+     - 22 min
+   * - 13 (``7 -3 8 16 32 8 0.95 0 0``)
+     - 5,919
+     - 22 min
+   * - 14 (``7 -4 8 16 32 8 0.95 0 0``)
+     - 5,695
+     - 23 min
+   * - 15 (``7 -5 8 16 32 8 0.95 0 0``)
+     - 5,426
+     - 18 min
 
 Without step 2, the first step at violations removed 60% of the save's
 count, and step 5 ends 18% under section 7's figure for the same step,
@@ -480,4 +504,23 @@ within each step up to step 4 and fell to about 10 GB between its
 batches of workers; two placement trials started beside the pass of mode 3
 pushed 17 GB into swap and left the router 73% idle for a few minutes,
 until they were stopped.
+
+The route stopped before step 16 at 01:00, since that step would have
+ended after the stop time, and saved (``route steps: stopped before step
+16``; origin file naming step 16; the stage failed as designed after 410
+min). The router's report of the save, mapped by ``flow/drc_map.py``
+against the pins a tile of run 22's global route, gives::
+
+   violations 5426
+   by layer: M2 1538, M4 1374, M5 1075, M3 981, V3 158, M6 111, V4 79, M1 50, M7 23, V5 19, V2 13, V6 5
+   by type: Rect Only 1572, Lef58EolKeepOut 1288, Metal Spacing 1278, Short 723, Lef58SpacingEndOfLine 280, Lef58CutSpacingTable 241, Cut Short 33, Min Width 6, Recheck 3, Min Area 2
+   worst ten tiles hold 52.1%: (130, 90) 528, (130, 110) 451, (120, 90) 448, (130, 100) 446, (120, 100) 434, (140, 100) 191, (140, 110) 144, (140, 90) 85, (30, 260) 62, (30, 240) 40
+
+Five tiles at x 120 to 140 um and y 90 to 120 um hold 2,307 of the 5,426
+violations (43%), in the middle of the first cluster, and most of the
+block is under ten a tile. The later steps remove a falling share (11%,
+7%, 5%, 4% and 5% in steps 11 to 15), so the route now stands on the
+rotators' core (record *Global placement trials against the packer's pin
+clusters*, section 3). The next step in the schedule, 16, is the last of
+the second group of costs, and step 17 is a pass over every net.
 

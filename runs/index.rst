@@ -268,7 +268,7 @@ that its deck ran.
      - ``16-rerun-k4-move.rst``, ``17-run21-repairs.rst``
    * - 22
      - 294f854, flow of 864ff31 (run 21 again on a third machine, from a clean build)
-     - second repair on the global route; detailed route stopped at 16,908 violations after iteration 4 of its second round; from the first round's save in steps (d2fc803, by hand): 13,538 after step 6 and lost with its session; again from that save without step 2: 9,984 after step 7, running
+     - second repair on the global route; detailed route stopped at 16,908 violations after iteration 4 of its second round; from the first round's save in steps (d2fc803, by hand): 13,538 after step 6 and lost with its session; again from that save without step 2: 5,426 after step 15, saved before step 16 (43% in five tiles of the first cluster)
      - as run 21 at every stage: -37.2, -116.5, -142.8
      - -2.5, -7.8, -0.28
      - -0.9, -0.4, +3.2

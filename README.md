@@ -41,7 +41,7 @@ endpoint and 0.28 ns of TNS, hold +3.2 ps. Its detailed route runs in
 steps of the router (commit d2fc803) and goes on from a save between
 sessions, by hand outside make, since its build folder's stamps come from
 an older flow: in the session of 2026-12-27 evening it went from its
-first round's 54,665 violations to 9,984 after step 7, still running at this commit (`runs/19-run22-route.rst`,
+first round's 54,665 violations to 5,426 after step 15 and saved before step 16, with 43% of them in five tiles of the first cluster (`runs/19-run22-route.rst`,
 section 8). Run 23 placed at a density of 0.54 and failed at global route
 with overflow (`runs/20-run23-density.rst`). Three placement trials
 against the packer's pin clusters (P1 to P3) were not taken; the clusters
@@ -68,7 +68,7 @@ with them.
 | Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -2.7 ps, TNS -27.0 ps after detailed placement, ideal clocks (met) | run 19 |
 | Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 162,059 cells and 36,319 flops at synthesis (165,906 and 38,079 at the freeze, where `signoff` size passed) | run 19; run17b |
 | Outline | 1.5:1 tall, 48% at the floorplan, fixed at RTL freeze | die 205.740 x 308.610 um, core 203.580 x 305.370 um; 48.00% at the freeze, 46.87% for the RTL of 294f854 in the same outline | run 17, run 19 |
-| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 22 stopped at 16,908 violations after iteration 4 of its second round; run 22 from its first round's save in steps (commit d2fc803), in its second session without step 2: 22,054 after step 3, 15,795 after step 4, 13,134 after step 5, 11,106 after step 6, 9,984 after step 7, running (not routed) | run 17; run 22 |
+| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 22 stopped at 16,908 violations after iteration 4 of its second round; run 22 from its first round's save in steps (commit d2fc803), in its second session without step 2: 22,054 after step 3, 15,795 after step 4, 13,134 after step 5, 11,106 after step 6, 9,984 after step 7, 7,557 after step 10, 5,426 after step 15, saved before step 16 (not routed) | run 17; run 22 |
 | Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 19 at global route after two repair passes: -22.8 ps, 89 ps TNS on seven endpoints (not routed); run 21 at global route before its repair: -116.5 ps, 7.8 ns TNS (run 19: -234.4 ps, 47.0 ns), after its second repair -142.8 ps on one endpoint, 0.28 ns TNS, three endpoints below -10 ps (not routed); run 22 the same at every stage | run17b; runs 19, 21, 22 |
 | Hold, routed | 5 ps uncertainty at FF | run 17: WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met); run 19 at global route +5.0 ps; run 21 at global route after its second repair +3.2 ps | run17b; runs 19, 21 |
 | Slew, routed | 150 ps | 1,832 pins over at SS, worst 406.6 ps (not met); run 21 at global route after its second repair: 106 pins over, worst 393.4 ps, left to the ECO on the routed database | run17b; run 21 |
@@ -169,7 +169,7 @@ timing across a hierarchy does not apply.
 - No database of the current RTL has been routed: run 19's was lost with
   its machine during detailed routing, run 21's route with the session
   that ran it and its build folder with the second machine, and run 22's
-  detailed route was running when this commit was made. Setup, hold,
+  detailed route is saved before its step 16 with 5,426 violations. Setup, hold,
   slew, the tree's routed figures, DRC, IR and the B0 count on the current
   RTL are not known.
 - Run 22's tree before detailed routing, on its second repair and the
