@@ -225,7 +225,9 @@ module xfb_packer #(
   // taken so far is kept one-hot, so each vertex selects among sums and
   // size checks that are all formed in parallel from the pointer register.
   // The size check folds the limit into one three-input sum, so only its
-  // sign needs a carry chain.
+  // sign needs a carry chain. The check judges the pointer modulo 2^24:
+  // where the pointer of the vertex before has wrapped, the unwrapped sum
+  // must reach 2^24 rather than 0.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic [W:0][24:0]                 reach;
@@ -239,10 +241,14 @@ module xfb_packer #(
       logic [(1 << W)-1:0][W:0]         guess_end;
 
       for (int k = 0; k <= W; k++) begin
+        reach[k] = {1'b0, wp_q[b]} + 25'(k) * {18'd0, cfg_stride[b]};
+      end
+
+      beyond[0] = 1'b0;
+      for (int k = 1; k <= W; k++) begin
         logic [25:0] margin;
-        reach[k]  = {1'b0, wp_q[b]} + 25'(k) * {18'd0, cfg_stride[b]};
         margin    = {2'b00, wp_q[b]} + 26'(k) * {19'd0, cfg_stride[b]} + {2'b11, ~cfg_size[b]};
-        beyond[k] = signed'(margin) >= 26'sd0;
+        beyond[k] = reach[k-1][24] ? margin[25:24] == 2'b01 : !margin[25];
       end
 
       // dword slot of the first dword, less its place in the record
