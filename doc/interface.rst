@@ -45,6 +45,9 @@ Port                          Dir    Clock       Function
 ``scan_out[15:0]``            out    clk         scan chain outputs (chain 15 on ``ring_clk``)
 ============================  =====  ==========  ===========================================
 
+The ring clock ``ring_clk`` may stop while no access is in flight and
+``rst_n`` is high.
+
 The AXI4 channel signals are those of Table 2.
 
 =================  =====  =====  ==============================================
@@ -144,9 +147,10 @@ one cycle.
 Each ingress port has a buffer of ``INGRESS_DEPTH`` records (the
 specification derives it; it is 5). A sender must hold a credit to start a
 record, and the record's beat 0 uses it. Each edge at which ``crd_ing[p]``
-is high returns one credit to port p. The block returns a credit when the
-record leaves the port's buffer for the store, and also when it drops the
-record for an error, so that credits are never lost.
+is high returns one credit to port p. A beat 0 taken at an edge at which
+``crd_ing[p]`` is high may use the credit of that edge. The block returns a
+credit when the record leaves the port's buffer for the store, and also when
+it drops a record that used a credit, so that credits are never lost.
 
 3.4 Grant after reset
 ---------------------
@@ -211,7 +215,7 @@ every buffer b in its ``mask``, in list order:
 
 1. If ``offset_b`` + ``count_b`` > ``STRIDE_b``, the vertex is not written
    to buffer b, STATUS.STRIDE is set and ``WP_b`` still advances by
-   ``STRIDE_b``.
+   ``STRIDE_b``, modulo 2^24.
 2. Otherwise, if ``WP_b`` + ``STRIDE_b`` > ``SIZE_b``, the vertex is not
    written to buffer b, ``WP_b`` is left as it is and STATUS.OVERFLOW bit b
    is set.
@@ -250,26 +254,29 @@ also needs each port to carry a quarter of the records over a short span:
 the allocator deals every group of eight consecutive sequence numbers two
 to each port, in random order. When each sequence number goes to a port
 drawn alone, the port that runs ahead exhausts its share of the 256-slot
-window and the rate falls to about 0.98 lines a cycle, whatever the buffer
-depth.
+window and the rate falls below 0.98 lines a cycle, to about 0.95 at the
+``INGRESS_DEPTH`` of 5.
 
 For a list topology, with the L2 always ready and the line queue empty, a
 line that becomes full is presented on the W channel at most 14 cycles after
-the edge E(s) of its last record s. E(s) is the edge at which record s
+the edge E(s) of its last record s, counted to the edge after which
+``axi_wvalid`` is high for that line. E(s) is the edge at which record s
 could retire if the store retired two records a cycle in order:
 
    E(s) = max(A(s), E(s-1), E(s-2) + 1)
 
 where A(s) is the edge at which the block took the last beat of record s,
-and terms for records before the first since reset are left out. This is
-the requirement's bound of 12 cycles from ingress to the line queue plus 2
-cycles from the queue to ``axi_wvalid``, counted once the record's turn to
-retire has come. A line is in the queue once the queue has taken its
-descriptor, which is not visible at the ports. ``axi_awvalid`` rises one
-edge after that and ``axi_wvalid`` two edges after it, so the bound is 13
-cycles to ``axi_awvalid`` as well. A line that waits behind no other line
-reaches ``axi_wvalid`` 11 cycles after E(s). The bound is reached when the
-list vertices of one cycle finish a line in each of the four buffers.
+and terms for records before the first since reset are left out. With
+``RETIRE_WIDTH`` = 1, E(s) = max(A(s), E(s-1) + 1), and the bound is the
+same. This is the requirement's bound of 12 cycles from ingress to the line
+queue plus 2 cycles from the queue to ``axi_wvalid``, counted once the
+record's turn to retire has come. A line is in the queue once the queue has
+taken its descriptor, which is not visible at the ports. ``axi_awvalid``
+rises one edge after that and ``axi_wvalid`` two edges after it, so the
+bound is 13 cycles to ``axi_awvalid`` as well. A line that waits behind no
+other line reaches ``axi_wvalid`` 11 cycles after E(s). The bound is reached
+when the list vertices of one cycle finish a line in each of the four
+buffers.
 
 Arrival and retirement both run at two records a cycle at full input rate,
 so a record that arrives late leaves a backlog that E(s) carries forward.
@@ -294,7 +301,7 @@ E(s). The block does not meet the requirement's bound in that case.
 Every write is a single 64-byte beat (AWLEN 0, AWSIZE 6, INCR) with the
 buffer number as AWID. The AW and W channels are independent: a W beat may
 be presented before, with or after its AW, and both channels carry the lines
-in the same order. At most 32 writes are outstanding, counted from the AW
+in the same order. Up to 32 writes are outstanding, counted from the AW
 handshake to the B handshake. ``axi_bready`` is high except while the clk
 domain is in reset.
 
@@ -309,8 +316,9 @@ and is otherwise ignored. Neither stops the block.
 ----------
 
 The ring carries frames of three consecutive 16-bit words, one a
-``ring_clk`` cycle with ``ring_in_valid`` high. An idle cycle inside a frame
-discards the words received so far. Table 6 gives the words.
+``ring_clk`` cycle with ``ring_in_valid`` high. An idle cycle inside a
+request for this node discards the words received so far. Table 6 gives the
+words.
 
 =====  ========  ==============================================================
 Word   Bits      Content
@@ -324,7 +332,8 @@ Word   Bits      Content
 
 The block's node number is the parameter ``RING_NODE`` (default 5). Every
 frame that is not a request for this node is forwarded unchanged to
-``ring_out`` one ``ring_clk`` cycle after it arrives. A request for this
+``ring_out`` one ``ring_clk`` cycle after it arrives. Such frames are
+forwarded word by word, so a cut frame is forwarded cut. A request for this
 node is taken off the ring and answered with a response frame of the same
 node number and address, whose data is the read data (read) or the written
 data (write). The ring master keeps one frame on the ring at a time: it
@@ -338,18 +347,20 @@ takes up to 6 ``ring_clk`` cycles from the last word of the request to the
 first word of the response. The response is an error when the clk domain is
 seen in reset during the access, when the address is not in Table 7, or when
 a write goes to a read-only register. A write that is answered with an error
-has no effect. The clk domain's reset state reaches the ring node through a
-synchronizer, so a ``rst_n`` that falls within about two ``ring_clk`` cycles
-of the response may still be answered OK; the access was then performed
-before the reset, which clears its effect. An error read returns data 0 and
-an error write echoes the written data.
+has no effect. An access in flight when ``rst_n`` falls may still be
+answered OK until the ring node sees the clk domain in reset, at the third
+``ring_clk`` edge after the clk domain enters it (specification, section
+6.4). The access was then performed before the reset, which clears its
+effect. An error read returns data 0 and an error write echoes the written
+data.
 
 6.2 Register map
 ----------------
 
 Table 7 lists the registers, all 32 bits wide and in the clk domain. Every
 register is 0 after ``rst_n``, except ID. Bits not listed read 0 and ignore
-writes. W1C bits are cleared by writing 1.
+writes. W1C bits are cleared by writing 1. An event at the edge of a W1C
+write to its bit leaves the bit set.
 
 =========  ==============  ======  =========================================================
 Address    Name            Access  Content
@@ -372,18 +383,19 @@ handshake performs it. A list vertex whose buffer address is computed
 before that edge uses the old value, and one computed after it the new one,
 so software writes a buffer's registers only while no vertex for it is in
 flight. A write to ``WP_b`` while vertices update it leaves the value of the
-later of the two.
+later of the two. A read returns the value at the edge at which the clk side
+performs it.
 
 7 Errors
 ========
 
 Table 8 lists the errors. Each sets its STATUS bit and leaves the block
-running, and a dropped record returns its ingress credit. ERRORS adds the
-number of error events of each cycle. An event is counted once for each
-port (BEAT_ORDER, CREDIT), dropped record (WINDOW, DUPLICATE), retired record
-(DESCRIPTOR), B response (AXI_RESPONSE, AXI_UNEXPECTED), and pair of list
-vertex and buffer (STRIDE, OVERFLOW) in which it occurs. The bank of a
-record is bit 0 of its sequence number.
+running, and a dropped record returns the ingress credit that it used.
+ERRORS adds the number of error events of each cycle. An event is counted
+once for each port (BEAT_ORDER, CREDIT), dropped record (WINDOW, DUPLICATE),
+retired record (DESCRIPTOR), B response (AXI_RESPONSE, AXI_UNEXPECTED), and
+pair of list vertex and buffer (STRIDE, OVERFLOW) in which it occurs. The
+bank of a record is bit 0 of its sequence number.
 
 ====  ===================  ====================================================================
 Bit   Name                 Cause and action
@@ -393,7 +405,8 @@ Bit   Name                 Cause and action
 1     WINDOW               record outside the window: dropped
 2     DUPLICATE            record whose ``seq`` was already accepted and has not yet retired, whether
                            it is still buffered, taken by its bank or stored: dropped
-3     CREDIT               beat 0 on a port with no credit outstanding: the record is dropped
+3     CREDIT               beat 0 on a port with no credit outstanding: the record, its beat 1
+                           included, is dropped as one event and returns no credit
 4     DESCRIPTOR           retired vertex with an invalid descriptor: discarded
 5     STRIDE               ``offset_b`` + ``count_b`` > ``STRIDE_b``: not written to buffer b
 6     AXI_RESPONSE         BRESP other than 0
@@ -406,10 +419,11 @@ and every later copy is a DUPLICATE, whether it arrives in the same cycle on
 another port or any later cycle before the first is retired. Of two copies
 that arrive in the same cycle, the one on the lower-numbered port is kept.
 A copy that arrives after the first has been retired is outside the window,
-as long as ``rp`` has moved at most 256 past it; a copy delayed further is
-taken for the record 512 sequence numbers later.
+as long as ``rp`` has moved at most 256 past it. Senders must not deliver a
+copy once ``rp`` has moved more than 256 past its original.
 The window and duplicate checks judge a record at the edge at which its
-beat 1 is taken, against the retire pointer of that cycle.
+beat 1 is taken, against ``rp`` as it stood before that edge. A retirement
+returns its slot on ``crd_slot`` at the second edge after it.
 
 8 Resets
 ========
@@ -429,9 +443,10 @@ progress and every pending B response. The block does not finish or wait for
 a write that it has started. A B response that arrives after the reset is an
 AXI_UNEXPECTED error.
 
-During the reset the ring node answers every access with an error, and an
-access in flight when the reset begins is answered with an error. After the
-reset the clk side ignores a request that it has not first seen low.
+While the ring node sees the clk domain in reset (section 6.1), it answers
+every access with an error, and an access in flight when it first sees the
+reset is answered with an error. After the reset the clk side ignores a
+request that it has not first seen low.
 
 ``rst_n`` must be low for at least 64 ``clk`` cycles and while ``ring_clk``
 makes at least 3 rising edges, so that the ring node sees it.
@@ -458,4 +473,5 @@ applies.
 --------
 
 In ``scan_mode``, both synchronizers are bypassed and the reset pins act at
-the next edge of their clocks.
+the next edge of their clocks. R of section 3.4 is then the last edge before
+``rst_n`` rises.

@@ -179,11 +179,11 @@ counts its freed credits. ``crd_ing[p]`` pulses at most once a cycle, when
 the count is not zero or a take arrives in that cycle.
 
 The window and duplicate checks judge a record at its I1 edge, against
-``rp`` of the cycle before. A sequence number is sent only after
+``rp`` as it stood before that edge. A sequence number is sent only after
 ``crd_slot`` has returned its slot, at least two edges before its I1 edge, so
 every record in the window of ``rp`` is also in the window of the older
-pointer. A late copy of a record that retired at the last edge is dropped as
-a duplicate rather than as outside the window.
+pointer. A late copy whose original retires at the copy's I1 edge is
+dropped as a duplicate rather than as outside the window.
 
 Each bank keeps a table of 128 rows, one a store row, holding bit 8 of the
 sequence number last accepted into the row. A record in the window whose bit
@@ -199,10 +199,14 @@ section 7.
 
 A copy is told apart from the next record of its slot only while ``rp`` is
 at most 256 past its original. After that its sequence number is in the
-window again, so it is written and retired in place of the record 512 later,
-whose own arrival is then dropped as a duplicate. The block holds a record
-for a few tens of cycles at most while ``rp`` moves up to two a cycle, so
-only a copy delayed upstream can reach the limit.
+window again, and a copy that arrives before the record 512 later is
+written and retired in its place. That record is then dropped as a
+duplicate, or outside the window once the copy has retired, and a copy that
+retires before the allocator has issued its number returns a slot that the
+allocator does not hold. Senders must therefore not deliver such a copy
+(*Forsythia-XFB interface*, section 7). The block holds a record for a few
+tens of cycles at most while ``rp`` moves up to two a cycle, so only a copy
+delayed upstream can reach the limit.
 
 3.3 Retire
 ----------
@@ -442,10 +446,13 @@ register loaded at that edge instead of the macro output.
 4.5 Outstanding writes
 ----------------------
 
-At most 32 writes are outstanding, counted from the AW handshake to the B
+Up to 32 writes are outstanding, counted from the AW handshake to the B
 handshake. At one write a cycle this sustains the full rate while the L2
-returns each B response within 32 cycles (30 ns) of its address. A slower
-L2 lowers the rate to 32 lines for each response time.
+returns each B response within 30 cycles (28 ns) of its address. A slower
+L2, with a response time of T cycles, lowers the rate to 32 lines every
+T + 2 cycles. The two cycles beyond T arise because the count reserves a
+place when an address enters the AW slice, and a place freed at a B
+handshake carries the next AW handshake two edges later.
 
 5 Latency
 =========
@@ -909,9 +916,10 @@ IR drop analysis.
 Latency is measured for every full line of the list-topology phases with
 the L2 always ready. The reference model computes E(s) from the edges at
 which the block took the last beat of each record. The testbench counts
-from E(s) of the line's last record to the first edge with ``axi_wvalid``
-high for that line, asserts the bound of *Forsythia-XFB interface*, section
-4.5, and prints the largest value as ``FIGURE latency_cycles``.
+from E(s) of the line's last record to the edge after which
+``axi_wvalid`` is high for that line, asserts the bound of
+*Forsythia-XFB interface*, section 4.5, and prints the largest value as
+``FIGURE latency_cycles``.
 
 13 B0 ECO
 =========
