@@ -33,7 +33,39 @@ proc xfb_read_lefs {} {
 # that at_mean_arrival gives the port budgets a reference pin.
 proc xfb_read_sdc {{mode func} {tree_built 0}} {
   set ::clock_tree_built $tree_built
+  set ::xfb_mode $mode
   read_sdc constraints/xfb_${mode}.sdc
+}
+
+# The shift mode is read over the functional one within a session. Both files
+# define the clocks, every port's delays and the case analysis again, so only
+# the functional file's exceptions on the reset pins need lifting. A clock gate
+# whose test enable is held at 1 passes no rising edge in the timer, so scan
+# enable is released to keep the registers behind the gates timed.
+proc xfb_shift_view {} {
+  set functional $::xfb_mode
+  read_sdc constraints/xfb_[string map {func shift} $functional].sdc
+  unset_path_exceptions -setup -from [get_ports {rst_n ring_rst_n}]
+  unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+  unset_case_analysis [get_ports scan_en]
+  return $functional
+}
+
+proc xfb_functional_view {functional} {
+  xfb_read_sdc $functional $::clock_tree_built
+}
+
+# Hold of both modes in one repair. With scan enable and scan mode released
+# and the reset pins' hold paths timed, the functional constraints hold every
+# hold check of the shift mode too (scan paths, clock gates, reset bypass):
+# hold does not depend on the period, and both modes give every port the same
+# minimum delay. Setup is still judged at the functional clocks, so a hold
+# buffer cannot take slack from a functional path unseen.
+proc xfb_repair_hold {margin buffer_percent} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  xfb_read_sdc $::xfb_mode $::clock_tree_built
 }
 
 proc xfb_wires {} {
@@ -72,19 +104,31 @@ proc xfb_save {stage} {
   write_db $::build/$stage.odb
 }
 
-# Setup at the slow corner, hold at the fast one
+# Setup at the slow corner, hold at both, in each mode
 proc xfb_report_timing {stage} {
   set file $::build/reports/$stage.timing.txt
   set handle [open $file w]
-  foreach {corner side} {slow max fast min} {
-    puts $handle [format "%-5s %-4s worst slack %9.1f ps  total negative slack %11.1f ps" $corner $side \
-      [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+  foreach mode {func shift} {
+    if {$mode eq "shift"} {
+      set functional [xfb_shift_view]
+    }
+    foreach {corner side} {slow max fast min slow min} {
+      puts $handle [format "%-5s %-5s %-4s worst slack %9.1f ps  total negative slack %11.1f ps" $mode $corner $side \
+        [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+    }
+    set report($mode) [file rootname $file].$mode.txt
+    report_checks -corner slow -path_delay max -group_path_count 10 -format end > $report($mode)
+    report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 1 >> $report($mode)
+    report_checks -corner fast -path_delay min -group_path_count 10 -format end >> $report($mode)
+    report_checks -corner fast -path_delay min -digits 1 >> $report($mode)
+    report_checks -corner slow -path_delay min -group_path_count 10 -format end >> $report($mode)
   }
+  xfb_functional_view $functional
   close $handle
-  report_checks -corner slow -path_delay max -group_path_count 10 -format end >> $file
-  report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 1 >> $file
-  report_checks -corner fast -path_delay min -group_path_count 10 -format end >> $file
-  report_checks -corner fast -path_delay min -digits 1 >> $file
+  foreach mode {func shift} {
+    exec cat $report($mode) >> $file
+    file delete $report($mode)
+  }
   report_design_area >> $file
-  puts [exec head -n 4 $file]
+  puts [exec head -n 6 $file]
 }

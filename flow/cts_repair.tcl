@@ -15,10 +15,10 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 estimate_parasitics -placement
 
-# Setup, then hold with the fast corner's margin
+# Setup, then hold of both modes with the fast corner's margin
 repair_timing -setup -setup_margin $xfb(cts_setup_margin) -repair_tns 0 \
   -max_iterations $xfb(cts_repair_iterations)
-repair_timing -hold -hold_margin $xfb(cts_hold_margin) -max_buffer_percent 10
+xfb_repair_hold $xfb(cts_hold_margin) 10
 detailed_placement
 check_placement -verbose
 

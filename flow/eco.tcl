@@ -11,14 +11,14 @@ xfb_open eco_design 1 1
 read_spef -corner slow $build/eco.spef
 read_spef -corner fast $build/eco.spef
 
-# Setup, then hold, with small margins: the residue only
+# Setup, then hold of both modes, with small margins: the residue only
 # On a routed database the buffering and cloning moves stop on RSZ-0074 (no
 # tree from the global routes), so setup is repaired by sizing and swaps.
 set routed [xfb_cells_as_routed]
 global_route -start_incremental
 repair_timing -setup -setup_margin $xfb(eco_setup_margin) -repair_tns 0 \
   -max_iterations $xfb(eco_setup_iterations) -sequence sizeup,swap
-repair_timing -hold -hold_margin $xfb(eco_hold_margin) -max_buffer_percent $xfb(eco_hold_buffer_percent)
+xfb_repair_hold $xfb(eco_hold_margin) $xfb(eco_hold_buffer_percent)
 xfb_legalize_changes $routed eco
 
 # Route what the repairs changed

@@ -24,13 +24,13 @@ foreach via {V1 V2 V3 V4 V5 V6} {
 estimate_parasitics -global_routing
 xfb_report_timing ${stage}_before
 
-# Electrical, then setup, then hold
+# Electrical, then setup, then hold of both modes
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $xfb(grt_slew_margin) -cap_margin $xfb(grt_cap_margin)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $xfb(grt_setup_margin) -repair_tns $xfb(grt_repair_tns) \
   -max_iterations $xfb(grt_repair_iterations)
-repair_timing -hold -hold_margin $xfb(grt_hold_margin) -max_buffer_percent 10
+xfb_repair_hold $xfb(grt_hold_margin) 10
 detailed_placement
 check_placement -verbose
 
