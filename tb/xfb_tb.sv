@@ -3002,6 +3002,153 @@ module xfb_tb;
   endtask
 
   // ==========================================================================
+  // Test: write pointer wrap behind a stride error
+  // ==========================================================================
+
+  // Buffer 0 has a stride of 16 and WP_0 eight dwords short of 2^24. Record a (3 dwords at offset 14) is a
+  // STRIDE error and still wraps WP_0 to 8, so record b (3 dwords at offset 2, end of draw) fits and lands in
+  // dwords 10 to 12 of the line at the base (Forsythia-XFB interface, section 4.3). The outcome must be the
+  // same whether a and b retire in one cycle or apart.
+  localparam logic [23:0] WRAP_WP_START = 24'hff_fff8;
+  localparam logic [23:0] WRAP_WP_END   = 24'h00_0018;
+  localparam logic [15:0] WRAP_MASK     = 16'h1c00;
+  localparam logic [63:0] WRAP_STROBE   = 64'h000f_ff00_0000_0000;
+  localparam logic [11:0] WRAP_STATUS   = 12'h020;
+  localparam int          WRAP_APART    = 50;
+
+  task automatic wrap_read(input logic [7:0] address, output logic [31:0] value);
+    int result;
+    int latency;
+    ring_access(1'b0, address, '0, 0, result, value, latency);
+    if (result != RESULT_OK) fail($sformatf("wrap: read of %s not answered OK", reg_name(address)));
+  endtask
+
+  task automatic wrap_case(input bit together);
+    string       name;
+    logic [39:0] base;
+    logic [8:0]  first;
+    logic [8:0]  second;
+    logic [95:0] dwords;
+    logic [31:0] errors_before;
+    logic [31:0] model_errors_before;
+    logic [31:0] status;
+    logic [31:0] errors;
+    logic [31:0] wp;
+    logic [63:0] strobe;
+    line_t       line;
+
+    name = together ? "wrap, retired together" : "wrap, retired apart";
+
+    // Buffer 0 over the ring
+    base = traffic.random_base();
+    reg_write(REG_BASE_LO, {base[31:6], 6'b0});
+    reg_write(REG_BASE_HI, {24'b0, base[39:32]});
+    reg_write(REG_SIZE, 32'h00ff_ffff);
+    reg_write(REG_STRIDE, 32'd16);
+    reg_write(REG_WP, {8'b0, WRAP_WP_START});
+    reg_expect(REG_WP);
+    clear_status();
+    wrap_read(REG_ERRORS, errors_before);
+    model_errors_before = model.errors;
+
+    // Records a and b
+    hold_records(1, traffic.descriptor(4'b0001, 16'h0003, 24'd14, POINT_LIST, 1'b0, 1'b0), first);
+    hold_records(1, traffic.descriptor(4'b0001, 16'h0003, 24'd2, POINT_LIST, 1'b0, 1'b1), second);
+    if (first[0] != 1'b0 || second != first + 9'd1) begin
+      fail($sformatf("%s: held records %0d and %0d are not an even one and the next", name, first, second));
+    end
+    dwords = traffic.held_record[second][95:0];
+
+    // Lines of buffer 0 are kept aside and judged below
+    deferred[0] = 1;
+    watch_arrivals.delete();
+    watch_returns.delete();
+    watch_on = 1;
+    traffic.script_held(0, first, 0);
+    traffic.script_held(1, second, together ? 0 : WRAP_APART);
+    wait_quiet(name);
+    watch_on = 0;
+
+    // Retire timing as planned
+    if (watch_arrivals.size() != 2) begin
+      fail($sformatf("%s: %0d records arrived, not two", name, watch_arrivals.size()));
+    end else if (together) begin
+      if (watch_arrivals[0].edge_number != watch_arrivals[1].edge_number || watch_returns.size() != 1 ||
+          watch_returns[0].count != 2'd2) begin
+        fail($sformatf("%s: seq %0d and %0d did not retire in one cycle", name, first, second));
+      end
+    end else begin
+      if (watch_arrivals[1].edge_number - watch_arrivals[0].edge_number != 64'(WRAP_APART) ||
+          watch_returns.size() != 2 || watch_returns[0].count != 2'd1 || watch_returns[1].count != 2'd1) begin
+        fail($sformatf("%s: seq %0d and %0d did not retire %0d cycles apart", name, first, second, WRAP_APART));
+      end
+    end
+
+    wrap_read(REG_STATUS, status);
+    wrap_read(REG_ERRORS, errors);
+    wrap_read(REG_WP, wp);
+
+    // check_line has already failed any dword with split strobes, so the dword mask gives wstrb
+    strobe = '0;
+    if (dut_lines[0].size() != 0) begin
+      line = dut_lines[0][0];
+      for (int i = 0; i < 16; i++) strobe[4*i +: 4] = {4{line.mask[i]}};
+    end
+    $display("note: %s: %0d lines in buffer 0, first wstrb %h, STATUS %h, ERRORS +%0d, WP_0 %h", name,
+             dut_lines[0].size(), strobe, status[11:0], errors - errors_before, wp[23:0]);
+
+    // Line at the base with b's dwords 0 to 2 in dwords 10 to 12
+    if (dut_lines[0].size() != 1) begin
+      fail($sformatf("%s: buffer 0 wrote %0d lines, expected one at %h with wstrb %h", name, dut_lines[0].size(),
+                     base, WRAP_STROBE));
+    end else begin
+      if (line.line != base[39:6] || strobe != WRAP_STROBE) begin
+        fail($sformatf("%s: buffer 0 line at %h with wstrb %h, expected at %h with wstrb %h", name,
+                       {line.line, 6'b0}, strobe, base, WRAP_STROBE));
+      end
+      if (line.data[320 +: 96] != dwords) begin
+        fail($sformatf("%s: dwords 12 to 10 of the line are %h, expected %h", name, line.data[320 +: 96], dwords));
+      end
+    end
+
+    // Registers
+    if (status[11:0] != WRAP_STATUS || status[31:12] != 20'h0) begin
+      fail($sformatf("%s: STATUS reads %h, expected %h", name, status, {20'h0, WRAP_STATUS}));
+    end
+    if (errors - errors_before != 32'd1) begin
+      fail($sformatf("%s: ERRORS grew by %0d, expected 1", name, errors - errors_before));
+    end
+    if (wp != {8'h0, WRAP_WP_END}) fail($sformatf("%s: WP_0 reads %h, expected %h", name, wp, {8'h0, WRAP_WP_END}));
+
+    // Reference model against the same values
+    if (model.expected[0].size() != 1) begin
+      fail($sformatf("%s: reference model gives %0d lines in buffer 0, expected one", name, model.expected[0].size()));
+    end else if (model.expected[0][0].line != base[39:6] || model.expected[0][0].mask != WRAP_MASK ||
+                 model.expected[0][0].data[320 +: 96] != dwords) begin
+      fail($sformatf("%s: reference model gives a line at %h with mask %h, expected at %h with mask %h", name,
+                     {model.expected[0][0].line, 6'b0}, model.expected[0][0].mask, base, WRAP_MASK));
+    end
+    if (model.status != WRAP_STATUS || model.errors - model_errors_before != 32'd1 ||
+        model.buffer[0].wp != WRAP_WP_END) begin
+      fail($sformatf("%s: reference model gives STATUS %h, ERRORS +%0d, WP_0 %h", name, model.status,
+                     model.errors - model_errors_before, model.buffer[0].wp));
+    end
+
+    model.expected[0].delete();
+    dut_lines[0].delete();
+    deferred[0] = 0;
+    check_registers();
+  endtask
+
+  // Apart from power-on, then together from a reset of the clk domain, so that both use seq 0 and 1
+  task automatic test_wrap();
+    wrap_case(1'b0);
+    clk_reset(64);
+    wait_grant();
+    wrap_case(1'b1);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3035,6 +3182,7 @@ module xfb_tb;
       "duplicates":   edge_limit = 60000;
       "descriptors":  edge_limit = 60000;
       "lag":          edge_limit = 40000;
+      "wrap":         edge_limit = 20000;
       default:        edge_limit = 1000;
     endcase
     if (five_lines) edge_limit += 10000;
@@ -3064,6 +3212,7 @@ module xfb_tb;
       "duplicates":   test_duplicates();
       "descriptors":  test_descriptors();
       "lag":          test_lag();
+      "wrap":         test_wrap();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
