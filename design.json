@@ -65,8 +65,7 @@
       "+test=reset_sweep +seed=9",
       "+test=reset_random +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=duplicates +seed=11",
-      "+test=descriptors +seed=12",
-      "+test=wrap +seed=13"
+      "+test=descriptors +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

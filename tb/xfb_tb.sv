@@ -3140,12 +3140,13 @@ module xfb_tb;
     check_registers();
   endtask
 
-  // Apart from power-on, then together from a reset of the clk domain, so that both use seq 0 and 1
+  // Each case from a reset of the clk domain, so that both use seq 0 and 1
   task automatic test_wrap();
-    wrap_case(1'b0);
-    clk_reset(64);
-    wait_grant();
-    wrap_case(1'b1);
+    for (int together = 0; together < 2; together++) begin
+      clk_reset(64);
+      wait_grant();
+      wrap_case(together[0]);
+    end
   endtask
 
   // ==========================================================================
@@ -3173,7 +3174,7 @@ module xfb_tb;
       "topology":     edge_limit = 40000;
       "lines":        edge_limit = 40000;
       "axi":          edge_limit = 40000;
-      "errors":       edge_limit = 40000;
+      "errors":       edge_limit = 50000;
       "ring":         edge_limit = 40000;
       "reset_clk":    edge_limit = 60000;
       "reset_ring":   edge_limit = 60000;
@@ -3203,7 +3204,7 @@ module xfb_tb;
       "topology":     test_topology();
       "lines":        test_lines();
       "axi":          test_axi();
-      "errors":       test_errors();
+      "errors":       begin test_errors(); test_wrap(); end
       "ring":         test_ring();
       "reset_clk":    test_reset_clk();
       "reset_ring":   test_reset_ring();

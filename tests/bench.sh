@@ -22,7 +22,6 @@ runs=(
   "+test=reset_random +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
   "+test=duplicates +seed=11"
   "+test=descriptors +seed=12"
-  "+test=wrap +seed=13"
 )
 
 # Build
