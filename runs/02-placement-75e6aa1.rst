@@ -6,6 +6,9 @@
 Run 2: placement of commit 75e6aa1
 ==================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 Commit 75e6aa1 went through ``make place`` in a clean folder with four
 threads in 16 minutes. It carries the reworked primitive assembly and packer
 (registered one-hot selects duplicated per chunk, the K3 line compare moved

@@ -6,6 +6,9 @@
 Run 3: scan enable released for electrical repair
 =================================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 Run 1's electrical report after detailed placement::
 
    u_packer.g_line[3].asm_data_q[458]$_DFF_P_/SE  150.00 11129.26 -10979.26 (VIOLATED)

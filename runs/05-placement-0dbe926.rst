@@ -6,6 +6,9 @@
 Run 4: placement with the nearest-pointer bank choice
 ======================================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 Commit 0dbe926 replaced round-robin in the bank choice by the offer nearest
 to the retire pointer, which brought every bench run to a pass, and carries
 run 3's scan-enable repair. It went through ``make place`` in a clean folder

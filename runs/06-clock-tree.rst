@@ -6,6 +6,9 @@
 Runs 5 to 7: clock trees
 ==========================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 The trees were built on run 1's placed database with ``make only
 STAGE=cts`` and measured by the own clock check at SS in ``func`` mode with
 placement parasitics. They decided how clock gates, free registers and the

@@ -6,6 +6,9 @@
 Run 8: placement after the bank choice and packer rework
 ========================================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 Commit 8045b7a changed the two units that led run 4's timing and size. It
 went through ``make place`` in a clean folder with four threads.
 

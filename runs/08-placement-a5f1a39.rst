@@ -6,6 +6,9 @@
 Run 10: placement that meets the entry bar
 =============================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 Run 8 left the packer's line data, primitive assembly's output and the
 packer's K1 pointers within 6 ps of each other at about -85 ps, all of
 them a decision followed by a long wire in one cycle. Commit a5f1a39 split

@@ -6,6 +6,9 @@
 Runs 9 and 11: clock tree, repair and global route
 ===================================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 Run 9 took run 8's placement (commit 8045b7a) and run 11 took run 10's
 (commit a5f1a39) through the tree of run 7 (``make cts``), its repair
 (``make cts_repair``: electrical repair, 100 iterations of setup repair and

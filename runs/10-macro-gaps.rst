@@ -6,6 +6,9 @@
 Runs 12 and 13: congestion at the macros, gaps in columns
 =========================================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 Run 12 rebuilt run 10's placement of commit a5f1a39 on a new machine
 (``make place`` and ``make global_route``, eight threads) and gave the same
 placed figures: setup WNS -2.2 ps and TNS -3.0 ps at SS, hold -9.5 ps at FF.

@@ -6,6 +6,9 @@
 Runs 14 and 15: density 0.70 and gate enables
 =============================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 Run 14 placed the RTL of commit a5f1a39 with the flow of commit 5b1b756
 (density 0.70) and took it through the tree and its repair (``make
 global_route``, eight threads). It placed at -2.0 ps of setup and -9.3 ps of

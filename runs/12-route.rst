@@ -6,6 +6,9 @@
 Runs 16 and 17: global route without overflow, frozen RTL
 =========================================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 1 Global route of run 16
 ========================
 

@@ -6,6 +6,9 @@
 Run 17: detailed routing and first sign-off
 ==========================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 1 Detailed routing
 ==================
 

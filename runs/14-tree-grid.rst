@@ -6,6 +6,9 @@
 Run 17 sign-off, its ECO, and run 18's tree and grid
 ================================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 1 Whole sign-off run on run 17
 ==============================
 

@@ -6,6 +6,9 @@
 Latency change, repair on the global route and run 19
 =====================================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 1 Latency
 =========
 

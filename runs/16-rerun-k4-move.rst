@@ -6,6 +6,9 @@
 Runs 20 and 21 on the replacement machine
 =============================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 1 Run 20, run 19 again
 ======================
 

@@ -6,6 +6,9 @@
 Run 21: repairs on the global route, routing
 ==============================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 1 Repairs on the global route
 =============================
 

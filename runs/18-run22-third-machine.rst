@@ -6,6 +6,9 @@
 Run 22: run 21 again on a third machine
 ==============================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 1 From synthesis to the global route
 ====================================
 

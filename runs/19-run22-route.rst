@@ -6,6 +6,9 @@
 Run 22: the tree on the second repair, detailed routing
 =======================================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 Run 22 is run 21's flow (commit 864ff31) on the RTL of commit 294f854,
 built from a clean build folder on the third machine (run record *Run 22:
 run 21 on a third machine*). This record covers what followed its first

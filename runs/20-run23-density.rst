@@ -6,6 +6,9 @@
 Run 23: global placement at a density of 0.54
 ================================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 Run 23 is run 22 (RTL of commit 294f854) with global placement aimed at a
 density of 0.54 instead of 0.60 (commit 3c13749, flow of commit 410dab6),
 so that the packer's select and merge logic, where run 22's detailed

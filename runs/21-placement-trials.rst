@@ -6,6 +6,9 @@
 Global placement trials against the packer's pin clusters
 ==========================================================
 
+Hold figures that come from the flow's own reports are of the functional
+mode alone, since the flow reported no other mode before commit c7d1104.
+
 Run 22's detailed router leaves most of its violations in two clusters of
 the packer's select and merge logic, in the 10 um tiles with the most
 signal pins (run record *Run 22: the tree on the second repair, detailed
