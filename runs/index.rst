@@ -316,3 +316,13 @@ that its deck ran.
      - --
      - --
      - ``04-bench-latency.rst``
+   * - 25
+     - 7a713a2, flow of c7d1104
+     - second repair on the global route
+     - -46.9
+     - -0.1
+     - +3.4, both modes
+     - none
+     - not routed
+     - --
+     - ``22-run25.rst``

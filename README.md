@@ -19,7 +19,14 @@ fill is left out.
 
 ## Status
 
-The block is **not signed off**. The RTL was changed after the freeze for
+The block is **not signed off**. Run 25 (RTL of commit 7a713a2, flow of
+commit c7d1104, twelve threads, clean build folder) carries the mended size
+check of the write pointer chain and the hold repair of both modes. At its
+second repair on the global route it reads setup -46.9 ps with 98.8 ps of
+TNS at SS in the functional mode, and hold +3.4 ps at FF and +24.0 ps at SS
+in both the functional and the shift mode (flow reports), with 2,587,114 um
+of wire and no overflow (`runs/22-run25.rst`). Its detailed route, B0's ECO
+on it and the whole sign-off of both steppings have not run. The RTL was changed after the freeze for
 the latency bound (review case 20, commit 294f854): the bank write register
 and the store's read registers are gone, so every line reaches the line
 queue two edges earlier. The freeze is restated at that commit with the
@@ -70,7 +77,7 @@ with them.
 | Outline | 1.5:1 tall, 48% at the floorplan, fixed at RTL freeze | die 205.740 x 308.610 um, core 203.580 x 305.370 um; 48.00% at the freeze, 46.87% for the RTL of 294f854 in the same outline | run 17, run 19 |
 | Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias; no antenna violation; run 22 stopped at 16,908 violations after iteration 4 of its second round; run 22 from its first round's save in steps (commit d2fc803), in its second session without step 2: 22,054 after step 3, 15,795 after step 4, 13,134 after step 5, 11,106 after step 6, 9,984 after step 7, 7,557 after step 10, 5,426 after step 15, saved before step 16 (not routed) | run 17; run 22 |
 | Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 19 at global route after two repair passes: -22.8 ps, 89 ps TNS on seven endpoints (not routed); run 21 at global route before its repair: -116.5 ps, 7.8 ns TNS (run 19: -234.4 ps, 47.0 ns), after its second repair -142.8 ps on one endpoint, 0.28 ns TNS, three endpoints below -10 ps (not routed); run 22 the same at every stage | run17b; runs 19, 21, 22 |
-| Hold, routed | 5 ps uncertainty at FF | run 17: WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met); run 19 at global route +5.0 ps; run 21 at global route after its second repair +3.2 ps | run17b; runs 19, 21 |
+| Hold, routed | 5 ps uncertainty at FF | run 25 at global route after its second repair, flow reports: +3.4 ps at FF, +24.0 ps at SS, in both the functional and the shift mode (not routed); older figures below are the functional mode alone unless sign-off's: run 17: WNS -56.2 ps, 1,385 endpoints at FF, -29.5 ps at SS on scan paths (not met); run 19 at global route +5.0 ps; run 21 at global route after its second repair +3.2 ps | run17b; runs 19, 21 |
 | Slew, routed | 150 ps | 1,832 pins over at SS, worst 406.6 ps (not met); run 21 at global route after its second repair: 106 pins over, worst 393.4 ps, left to the ECO on the routed database | run17b; run 21 |
 | Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | run 17 routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); run 19 on the global route's parasitics: 320.7 ps, 50.3 ps, 63.0 ps at SS, worst register clock pin 56.4 ps at TT (own check passes at SS, TT and FF; routed figure to come); run 22 on its second repair: 316.1 ps, 45.2 ps, 63.8 ps at SS, worst register clock pin 57.1 ps at TT, none of 38,720 over 60 ps (own check passes at SS and TT; routed figure to come) | run17b; runs 19, 22 |
 | Static IR drop | 3% (21 mV) on each rail | 17.86% on VDD, 17.29% on VSS at 283 mW on run 17's old grid (not met); run 19's grid 2.35% and 2.52% in an own estimate that reads run 17 exactly as the sign-off does (16.5 and 17.6 mV, on run 17's cells) | ir17; own estimate |
