@@ -61,6 +61,63 @@ Run 22 ended its second repair at -142.8 ps and 0.28 ns of TNS with hold
 +3.2 ps in the functional mode alone, on eight threads. The stages took
 3 h 38 min from synthesis to the second repair (09:34 to 13:54).
 
-Not run: the detailed route, the ECO on the routed database, fill, GDS,
-views, B0's ECO and count, and the whole sign-off of both steppings. The
-shift mode's hold figures are the flow's, not the sign-off's.
+Not run to the end: the detailed route (below). Not run: the ECO on the
+routed database, fill, GDS, views, B0's ECO and count, and the whole
+sign-off of both steppings. The shift mode's hold figures are the flow's,
+not the sign-off's.
+
+Detailed route, first session
+=============================
+
+The detailed route of run 25 started at 15:53 in the session of
+2026-12-28 evening, from the second repair's database, with
+``make detail_route XFB_THREADS=12 XFB_ROUTE_STOP="2026-12-28 23:15"``
+(flow of commit c7d1104, jemalloc), in steps of the schedule
+``xfb(drt_steps)``. Table 2 gives each step from the stage's log
+(``route steps:`` lines).
+
+.. list-table:: Table 2. Run 25's detailed route, first session, twelve threads
+   :header-rows: 1
+
+   * - Step
+     - Violations after it
+     - Time
+   * - pin access
+     - --
+     - 7.8 min
+   * - 0 (``7 0 3 8 0 8 1.0 1 1``, every net)
+     - 157,551
+     - 59 min
+   * - 1 (``7 -2 3 8 8 8 0.95 1 1``, every net)
+     - 58,378
+     - 83 min
+   * - 2 (``7 -5 3 8 8 8 0.95 1 1``, every net)
+     - 55,944
+     - 67 min
+   * - 3 (``7 0 8 8 32 8 0.95 0 0``, at violations)
+     - 17,920 (run 22: 22,054)
+     - 44 min
+   * - 4 (``7 -1 8 8 32 8 0.95 0 0``)
+     - 11,691 (run 22: 15,795)
+     - 28 min
+   * - 5 (``7 -2 8 8 32 8 0.95 0 0``)
+     - 9,497 (run 22: 13,134)
+     - 24 min
+
+The router's workers held up to 47.8 GB (its own peak figure) on this
+machine's 47 GB, and the machine swapped: up to 24 GB in swap during
+step 1, whose batches stood 93% idle while pages came back from swap
+(``vmstat``), so that step 1 took 83 min against step 0's 59. Nothing else
+ran beside the route. A later session's route from the save should take
+fewer threads where its steps still reach that memory.
+
+Step 3, the first at violations, left 32% of step 2's count, and steps 4
+and 5 removed 35% and 19% of what was left. After step 5 run 25 stands 28%
+under run 22's count for the same step (run record *Run 22: the tree on
+the second repair, detailed routing*, section 8, where run 22 went on from
+a save and left out step 2). The route went on past step 5 when this
+section was written (21:15); it stops before a step that would end after
+23:15, saves ``build/xfb/detail_route.partial.odb`` with its origin file,
+and the stage then fails as designed. Its later steps are to be read from
+the stage's log and added here in the next session, which goes on from the
+save with ``make detail_route``.

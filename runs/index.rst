@@ -323,6 +323,6 @@ that its deck ran.
      - -0.1
      - +3.4, both modes
      - none
-     - not routed
+     - detailed route in steps: 9,497 violations after step 5, going on
      - --
      - ``22-run25.rst``
