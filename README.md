@@ -182,7 +182,8 @@ timing across a hierarchy does not apply.
   `runs/19-run22-route.rst`, sections 7 and 8). Run 25's route peaked at
   47.8 GB with up to 24 GB in swap during its steps over every net, and
   its step 1 took 83 min against step 0's 59 while pages came back from
-  swap; the steps at violations held less. The steps after step 3 of
+  swap; steps 3 to 5, at violations, read at most 33 GB at the router's
+  progress lines. The steps after step 3 of
   the schedule follow the router's pattern as far as the project knows it
   and were not compared with its own iterations.
 - The router meets its violations in the packer's K4 rotators, whose
