@@ -73,9 +73,15 @@ proc xfb_detailed_route {log attempts args} {
 #
 # Where stoppable is 1 and the environment's XFB_ROUTE_STOP is set to a time
 # (as clock scan reads it), no step starts that would end after it by the
-# last step's duration and a quarter: the route ends there, writes its wires
-# to the database, and the caller saves it. Steps stop early when no
-# violation is left.
+# duration of the last step of its kind and a quarter: the route ends there,
+# writes its wires to the database, and the caller saves it. The kinds are
+# steps over every net (ripup modes 1 and 3) and steps at violations only
+# (mode 0); in run 25 the first three steps, over every net, took 3,548 to
+# 4,978 s and the steps at violations after them 2,660 s down to 905 s, so
+# the last step of any kind would under-estimate the next pass over every
+# net by a factor of three or more. Where no step of the kind has run yet, the
+# last step of any kind stands in. Steps stop early when no violation is
+# left.
 #
 # Returns the next step's index, or -1 where the route has ended (no
 # violation left, or the last step done).
@@ -93,10 +99,12 @@ proc xfb_route_steps {log attempts from routed stoppable args} {
   # Pin access and the router's set-up, with DRT-1231 handled as above
   xfb_detailed_route $log $attempts {*}$args -single_step_dr
   set last 0
+  set took [dict create]
   if {$routed} {
     set start [clock seconds]
     drt::step_dr {*}$xfb(drt_resume_step)
     set last [expr {[clock seconds] - $start}]
+    dict set took every $last
     puts "route steps: routed database read, [detailed_route_num_drvs] violations, $last s"
   }
   set next $from
@@ -109,13 +117,16 @@ proc xfb_route_steps {log attempts from routed stoppable args} {
       set next -1
       break
     }
-    if {$stop > 0 && [clock seconds] + 1.25 * $last > $stop} {
-      puts "route steps: stopped before step $next, which would end after XFB_ROUTE_STOP"
+    set kind [expr {[lindex $steps $next 7] == 0 ? "violations" : "every"}]
+    set guess [expr {[dict exists $took $kind] ? [dict get $took $kind] : $last}]
+    if {$stop > 0 && [clock seconds] + 1.25 * $guess > $stop} {
+      puts "route steps: stopped before step $next, which would end after XFB_ROUTE_STOP ($guess s for its kind)"
       break
     }
     set start [clock seconds]
     drt::step_dr {*}[lindex $steps $next]
     set last [expr {[clock seconds] - $start}]
+    dict set took $kind $last
     puts "route steps: step $next ([lindex $steps $next]) [detailed_route_num_drvs] violations, $last s"
     incr next
   }

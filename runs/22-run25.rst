@@ -103,6 +103,24 @@ The detailed route of run 25 started at 15:53 in the session of
    * - 5 (``7 -2 8 8 32 8 0.95 0 0``)
      - 9,497 (run 22: 13,134)
      - 24 min
+   * - 6 (``7 -3 8 8 32 8 0.95 0 0``)
+     - 8,309
+     - 20 min
+   * - 7 (``7 -4 8 8 32 8 0.95 0 0``)
+     - 7,474
+     - 20 min
+   * - 8 (``7 -5 8 8 32 8 0.95 0 0``)
+     - 6,788
+     - 18 min
+   * - 9 (``7 -6 8 8 32 8 0.95 0 0``)
+     - 6,197
+     - 17 min
+   * - 10 (``7 0 8 16 32 8 0.95 0 0``)
+     - 5,381
+     - 15 min
+   * - 11 (``7 -1 8 16 32 8 0.95 0 0``)
+     - 4,909
+     - 18 min
 
 The router's workers held up to 47.8 GB (its own peak figure) on this
 machine's 47 GB, and the machine swapped: up to 24 GB in swap during
@@ -115,9 +133,16 @@ Step 3, the first at violations, left 32% of step 2's count, and steps 4
 and 5 removed 35% and 19% of what was left. After step 5 run 25 stands 28%
 under run 22's count for the same step (run record *Run 22: the tree on
 the second repair, detailed routing*, section 8, where run 22 went on from
-a save and left out step 2). The route went on past step 5 when this
-section was written (21:15); it stops before a step that would end after
-23:15, saves ``build/xfb/detail_route.partial.odb`` with its origin file,
-and the stage then fails as designed. Its later steps are to be read from
-the stage's log and added here in the next session, which goes on from the
-save with ``make detail_route``.
+a save and left out step 2). Steps 6 to 11 removed 8% to 13% each, at 15
+to 20 minutes a step (step 10, the first with the doubled cost of a rule
+violation, removed 13%).
+
+The route then stopped before step 12, whose estimated end (the last
+step's time and a quarter) fell after 23:15, wrote its wires to the
+database and saved ``build/xfb/detail_route.partial.odb`` at 22:57, with
+an origin file that names the second repair's checksum and step 12. The
+stage failed as designed (``stopped at XFB_ROUTE_STOP before step 12 with
+4909 violations``). The times above are the log's seconds rounded to
+minutes; the stage's log of this session is kept beside the build folder,
+outside the repository, since the next session's run of the stage writes
+its own.

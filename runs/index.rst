@@ -323,6 +323,6 @@ that its deck ran.
      - -0.1
      - +3.4, both modes
      - none
-     - detailed route in steps: 9,497 violations after step 5, going on
+     - detailed route in steps: 4,909 violations after step 11, saved, going on
      - --
      - ``22-run25.rst``

@@ -26,9 +26,10 @@ global route it reads setup -46.9 ps with 98.8 ps of TNS at SS in the
 functional mode, and hold +3.4 ps at FF and +24.0 ps at SS in both the
 functional and the shift mode (the flow's own reports), with 2,587,114 um
 of wire and no overflow. Its detailed route runs in steps of the router and goes on from a save
-between sessions: in its first session (2026-12-28 evening) it reached
-9,497 violations after step 5 (run 22: 13,134 after the same step), and
-runs on to a save before 23:15 of that day. The ECO on the routed database, fill,
+between sessions: its first session (2026-12-28 evening) left 9,497
+violations after step 5 (run 22: 13,134 after the same step) and 4,909
+after step 11, where it saved; the second session (2026-12-29) goes on
+from that save at step 12. The ECO on the routed database, fill,
 GDS, the views, B0's ECO and count, and the whole sign-off of both
 steppings have not run on it.
 
@@ -57,7 +58,7 @@ run from commit 6cb4c84, and run 17's from the commits named with them.
 | Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -4.6 ps, TNS -16.0 ps after detailed placement, ideal clocks (met) | run 25 |
 | Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 162,286 cells and 36,319 flops at synthesis (165,906 and 38,079 at the freeze, where `signoff` size passed) | run 25; run17b |
 | Outline | 1.5:1 tall, 48% at the floorplan, fixed at RTL freeze | die 205.740 x 308.610 um, core 203.580 x 305.370 um; 48.00% at the freeze, 46.93% now in the same outline | run 17, run 25 |
-| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias, no antenna violation; run 25: 9,497 violations after step 5 of the route in steps, going on (not routed) | run 17; run 25 |
+| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias, no antenna violation; run 25: 4,909 violations after step 11 of the route in steps, saved and going on (not routed) | run 17; run 25 |
 | Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 25 before routing, after its second repair on the global route: -46.9 ps, 98.8 ps of TNS, four endpoints below zero, left to the ECO on the routed database (not routed) | run17b; run 25 |
 | Hold, routed | 5 ps uncertainty at FF | run 17: -56.2 ps at FF on 1,385 endpoints, -29.5 ps at SS on scan paths, sign-off (not met); run 25 before routing: +3.4 ps at FF and +24.0 ps at SS in both the functional and the shift mode, flow reports (not routed) | run17b; run 25 |
 | Slew, routed | 150 ps | run 17: 1,832 pins over at SS, worst 406.6 ps (not met); run 25 before routing: 57 pins over, worst 371.7 ps, left to the ECO on the routed database (not routed) | run17b; run 25 |
@@ -134,9 +135,9 @@ timing across a hierarchy does not apply.
 
 ### Open
 
-- Run 25 is not routed and not signed off. Its detailed route stood at 9,497
-  violations after step 5 when this was written, and goes on from its save
-  in the next session (`make detail_route`). After the route come
+- Run 25 is not routed and not signed off. Its detailed route saved with
+  4,909 violations after step 11 and goes on from that save
+  (`make detail_route`). After the route come
   the ECO on the routed database (`eco_design`, `eco`), fill and GDS
   (`final`, `gds`), the views, B0's ECO and count (`make b0`, `make
   b0-count`) and the whole sign-off of both steppings. Setup, hold, slew,
