@@ -45,7 +45,7 @@ if {$next >= 0} {
   set handle [open $partial.origin w]
   puts $handle "$origin $next"
   close $handle
-  error "detail_route: stopped at XFB_ROUTE_STOP before step $next with [detailed_route_num_drvs] violations; saved to $partial, and a later run of the stage goes on from it"
+  error "detail_route: stopped $xfb(route_stop_reason) before step $next with [detailed_route_num_drvs] violations; saved to $partial, and a later run of the stage goes on from it"
 }
 file delete -force $partial $partial.origin
 

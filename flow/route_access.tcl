@@ -1,6 +1,53 @@
 # ----------------------------------------------------------------------------
 # route_access.tcl : detailed routing on a database that already has wires
 # ----------------------------------------------------------------------------
+# The nets of the pins that DRT-1231 names in the log from byte 'start' on
+# lose their wires; returns how many had wires. No pin read, or a pin that
+# is not in the database, is an error.
+proc xfb_unreachable_wires {log start} {
+  set block [ord::get_db_block]
+  flush stdout
+  if {![file readable $log]} {
+    error "detailed routing stopped on DRT-1231 and its log $log cannot be read"
+  }
+  set handle [open $log]
+  seek $handle $start
+  set text [read $handle]
+  close $handle
+  set nets [dict create]
+  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    # The router writes the pin as instance/terminal, with the database's
+    # escaped brackets
+    set cut  [string last / $pin]
+    set name [string range $pin 0 [expr {$cut - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, whose instance is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 names $pin, which has no net"
+    }
+    set net [$iterm getNet]
+    dict set nets [$net getName] $net
+  }
+  if {[dict size $nets] == 0} {
+    error "detailed routing stopped on DRT-1231 but no pin was read from $log"
+  }
+  set removed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # On a routed database the router can stop with DRT-1231, a pin without an
 # access point, on nets that the change did not touch (run 17's second round
 # met it on untouched flops). The wires of every net so named are removed and
@@ -9,7 +56,6 @@
 #
 # log is the stage's own log file, where the router prints the pins.
 proc xfb_detailed_route {log attempts args} {
-  set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     set start [expr {[file exists $log] ? [file size $log] : 0}]
     if {![catch {detailed_route {*}$args} message]} {
@@ -18,46 +64,8 @@ proc xfb_detailed_route {log attempts args} {
     if {![string match "*DRT-1231*" $message] || $attempt >= $attempts} {
       error "detailed routing stopped: $message"
     }
-    flush stdout
-    if {![file readable $log]} {
-      error "detailed routing stopped on DRT-1231 and its log $log cannot be read"
-    }
-    set handle [open $log]
-    seek $handle $start
-    set text [read $handle]
-    close $handle
-    set nets [dict create]
-    foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      # The router writes the pin as instance/terminal, with the database's
-      # escaped brackets
-      set cut  [string last / $pin]
-      set name [string range $pin 0 [expr {$cut - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-      }
-      if {$inst eq "NULL"} {
-        error "DRT-1231 names $pin, whose instance is not in the database"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "DRT-1231 names $pin, which has no net"
-      }
-      set net [$iterm getNet]
-      dict set nets [$net getName] $net
-    }
-    if {[dict size $nets] == 0} {
-      error "detailed routing stopped on DRT-1231 but no pin was read from $log"
-    }
-    set removed 0
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-      }
-    }
-    puts "route_access: attempt $attempt stopped on DRT-1231 at [dict size $nets] nets; wires of $removed removed, routing again"
+    set removed [xfb_unreachable_wires $log $start]
+    puts "route_access: attempt $attempt stopped on DRT-1231; wires of $removed nets removed, routing again"
   }
 }
 
@@ -84,7 +92,8 @@ proc xfb_detailed_route {log attempts args} {
 # left.
 #
 # Returns the next step's index, or -1 where the route has ended (no
-# violation left, or the last step done).
+# violation left, or the last step done); xfb(route_stop_reason) then says
+# why a stoppable route stopped early.
 proc xfb_route_steps {log attempts from routed stoppable args} {
   global xfb
   set steps $xfb(drt_steps)
@@ -100,9 +109,27 @@ proc xfb_route_steps {log attempts from routed stoppable args} {
   xfb_detailed_route $log $attempts {*}$args -single_step_dr
   set last 0
   set took [dict create]
+  set xfb(route_stop_reason) ""
   if {$routed} {
-    set start [clock seconds]
-    drt::step_dr {*}$xfb(drt_resume_step)
+    # The pass over a routed database can stop with DRT-1231 as well (run
+    # 25's second session, on a scan enable pin of an untouched flop, 15
+    # minutes into the pass). The router prints the pin and stops at the end
+    # of its batch; the database still holds the wires that were read, so
+    # the named nets lose theirs, the router is set up again and the pass
+    # runs again, and it routes those nets.
+    for {set attempt 1} {1} {incr attempt} {
+      set mark  [xfb_log_size $log]
+      set start [clock seconds]
+      if {![catch {drt::step_dr {*}$xfb(drt_resume_step)} message]} {
+        break
+      }
+      if {![string match "*DRT-1231*" $message] || $attempt >= $attempts} {
+        error "route steps: the pass over the routed database stopped: $message"
+      }
+      set removed [xfb_unreachable_wires $log $mark]
+      puts "route steps: the pass over the routed database stopped on DRT-1231 (attempt $attempt); wires of $removed nets removed, setting the router up again"
+      xfb_detailed_route $log $attempts {*}$args -single_step_dr
+    }
     set last [expr {[clock seconds] - $start}]
     dict set took every $last
     puts "route steps: routed database read, [detailed_route_num_drvs] violations, $last s"
@@ -121,10 +148,26 @@ proc xfb_route_steps {log attempts from routed stoppable args} {
     set guess [expr {[dict exists $took $kind] ? [dict get $took $kind] : $last}]
     if {$stop > 0 && [clock seconds] + 1.25 * $guess > $stop} {
       puts "route steps: stopped before step $next, which would end after XFB_ROUTE_STOP ($guess s for its kind)"
+      set xfb(route_stop_reason) "at XFB_ROUTE_STOP"
       break
     }
+    set mark  [xfb_log_size $log]
     set start [clock seconds]
-    drt::step_dr {*}[lindex $steps $next]
+    if {[catch {drt::step_dr {*}[lindex $steps $next]} message]} {
+      # A stoppable route that meets DRT-1231 in a step ends there: the
+      # wires of the steps before it go to the database, the named nets
+      # lose theirs, and the caller saves with this step to go on from.
+      # Any other stop, or one in a route that cannot stop, is an error.
+      if {!$stoppable || ![string match "*DRT-1231*" $message]} {
+        error "route steps: step $next stopped: $message"
+      }
+      puts "route steps: step $next stopped on DRT-1231"
+      drt::step_end
+      set removed [xfb_unreachable_wires $log $mark]
+      set xfb(route_stop_reason) "on DRT-1231 in step $next (wires of $removed nets removed)"
+      puts "route steps: [detailed_route_num_drvs] violations before step $next, wires of $removed nets removed"
+      return $next
+    }
     set last [expr {[clock seconds] - $start}]
     dict set took $kind $last
     puts "route steps: step $next ([lindex $steps $next]) [detailed_route_num_drvs] violations, $last s"
@@ -133,6 +176,11 @@ proc xfb_route_steps {log attempts from routed stoppable args} {
   drt::step_end
   puts "route steps: [detailed_route_num_drvs] violations at the end"
   return $next
+}
+
+proc xfb_log_size {log} {
+  flush stdout
+  return [expr {[file exists $log] ? [file size $log] : 0}]
 }
 
 # Cells of the routed database, by name, with master and location

@@ -66,6 +66,48 @@ routed database, fill, GDS, views, B0's ECO and count, and the whole
 sign-off of both steppings. The shift mode's hold figures are the flow's,
 not the sign-off's.
 
+The tree on the global route
+============================
+
+The own clock check (``make clock-check-grt``, one case at a time with
+``XFB_CLOCK_CASES`` set and the database marked old with ``make -o``, two
+threads, beside the detailed route's second session) read run 25's second
+repair on the global route's parasitics at 03:20 to 03:40 on 2026-12-29.
+Each of the six cases (two modes, three corners) ends ``CLOCK CHECK
+PASS``; the modes read the same tree. Table 3 gives its figures from
+``build/xfb/reports/clock_grt``.
+
+.. list-table:: Table 3. Run 25's tree on the global route, own clock check
+   :header-rows: 1
+
+   * - Corner
+     - clk insertion
+     - clk skew
+     - Worst tree slew
+     - ring_clk insertion, skew
+   * - SS
+     - 319.0 ps (limit 350)
+     - 45.4 ps (limit 80)
+     - 56.7 ps at a register clock pin (limit 80)
+     - 77.3 ps, 3.6 ps
+   * - TT
+     - 249.7 ps
+     - 37.0 ps
+     - 49.8 ps at a leaf buffer's input
+     - 60.0 ps, 3.2 ps
+   * - FF
+     - 213.9 ps
+     - 33.6 ps
+     - 48.4 ps at a leaf buffer's input
+     - 50.8 ps, 3.2 ps
+
+At TT no pin of the tree reads over 49.8 ps, under the sign-off's 60 ps at
+register clock pins. Run 22's second repair read 316.1 ps, 45.2 ps and
+63.8 ps at SS and 57.1 ps at TT (run record *Run 22: the tree on the
+second repair, detailed routing*, section 1), so run 25's tree is of the
+same insertion and skew with 7 ps less slew at both corners. These are the global route's estimates; the routed tree has not
+been read.
+
 Detailed route, first session
 =============================
 
@@ -146,3 +188,35 @@ stage failed as designed (``stopped at XFB_ROUTE_STOP before step 12 with
 minutes; the stage's log of this session is kept beside the build folder,
 outside the repository, since the next session's run of the stage writes
 its own.
+
+Detailed route, second session
+==============================
+
+The session of 2026-12-29 found the save and its origin file in the build
+folder and went on from it with ``make detail_route XFB_THREADS=12
+XFB_ROUTE_STOP="2026-12-29 10:45"`` at 03:12. Before it, the stop's
+estimate was changed (commit 215f85a): a step is judged by the last step
+of its own kind, over every net or at violations only, since the pass over
+every net that comes at step 17 takes about three times a step at
+violations, and the last step's time would have let it start within an
+hour of the session's end.
+
+The first attempt stopped in the pass of ripup mode 3 over the save:
+pin access and set-up took 8 min, and 4 min into the pass the router
+printed ``[ERROR DRT-1231] Pin g_ingress\[3\].u_ingress.held_data\[201\]$_DFF_P_/SE
+does not have access point``, went on to the end of its batch (20% of the
+pass, 13 min, at 44 GB) and then stopped the stage (``Error:
+detail_route.tcl, 42 DRT-1231``). The save was left as it was. The flow's
+handling of DRT-1231, which removes the named nets' wires and calls the
+router again, covered the router's set-up only, not its steps. From this
+session it also covers the pass over a routed database (the named nets
+lose their wires, the router is set up again and the pass runs again; a
+pass of mode 3 routes nets without wires, run record *Run 22: the tree on
+the second repair, detailed routing*, section 6) and, in a route that can
+stop, any later step (the wires of the steps before it go to the database,
+the named nets lose theirs, and the save names that step). Setting the
+router up again after a pass that stopped had not been tried when the
+second attempt started at 03:40; the procedure was run with stand-ins for
+the router's commands (a pass that fails once, three times, a step that
+fails in a route that can stop and in one that cannot) and gave the
+expected order of calls and errors.
