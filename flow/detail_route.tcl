@@ -37,6 +37,38 @@ if {[file exists $partial] && $saved eq $origin && $from >= 0} {
   xfb_open grt_repair2 1 1
 }
 
+# Clock trunk nets at the layers' own width
+# The global route gives the clock trunk nets twice the width and spacing
+# (stage global_route). Detailed, the double width breaks the kit's
+# rectangles-only rule on M2 to M6 wherever a via's enclosure reaches past
+# the end of a wide wire (VIA56's 54 nm on M5 against a 48 nm wire, whose
+# end reaches 24 nm past the via's centre) and where the router tapers a
+# wide wire to the default width next to a pin: after step 11 of run 25's
+# route, 2,516 of its 4,909 violations were Rect Only, every one on a clock
+# trunk net (381 of 824), over 148 of the block's 20 um tiles, falling by
+# about 5% a step (run record *Run 25: pointer wrap mend and hold of both
+# modes*, section "Detailed route, second session"). The detailed route
+# keeps the double spacing and takes the layers' own width, as the tree
+# builder's own rule on the root nets does. Routed wires keep their paths
+# and narrow to the new width (a save's wires included); their ends keep
+# the wide wire's extension.
+set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  error "detail_route: the database has no non-default rule clock_trunk"
+}
+set narrowed 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set layer_rule [$trunk_rule getLayerRule $layer]
+  if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
+    $layer_rule setWidth [$layer getWidth]
+    incr narrowed
+  }
+}
+puts "detail_route: clock_trunk at the layers' own width on $narrowed layers, spacing kept"
+
 set log $build/logs/detail_route.log
 set route_args [list -output_drc $build/reports/detail_route.drc.rpt -verbose 1]
 set next [xfb_route_steps $log 3 $from $routed 1 {*}$route_args]

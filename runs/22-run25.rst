@@ -220,3 +220,36 @@ second attempt started at 03:40; the procedure was run with stand-ins for
 the router's commands (a pass that fails once, three times, a step that
 fails in a route that can stop and in one that cannot) and gave the
 expected order of calls and errors.
+
+The second attempt was stopped by hand at 03:46, in its pin access, when
+the save's violations had been read by kind. The router's report of step
+11 (``build/xfb/reports/detail_route.drc.rpt``, 4,909 violations) holds
+2,516 Rect Only violations (M4 1,281, M5 947, M2 267, M3 33, M6 21), each
+on one of the clock trunk nets that the global route gave twice the width
+and spacing (381 of the 824 such nets), spread over 148 of the block's
+20 um tiles, where the other violations gather in four tiles at x 120 to
+140 um. From step 5 to step 11 they fell from 3,783 to 2,549 by the
+report's layer table, about 6% a step, against 8% to 13% for the whole
+count. The save's wires (read with OpenROAD's Python interface) show one
+cause: on M5, VIA56's enclosure is 54 nm long and 24 nm wide, and a 48 nm
+trunk wire ends 24 nm past the via's centre, so the enclosure stands 3 nm
+past the wire's end and the metal is no rectangle; the router's markers
+fit that shape exactly. The M4 markers at a second net fit a 48 nm wire
+that meets a 24 nm wire on the same layer, the taper that the router draws
+next to a pin; that wire was not found among the save's shapes, so this
+second cause is read from the markers alone. The other kinds of violation
+name trunk nets in 2% of cases or less.
+
+Trunk wires on the save measure 322 um on M2, 1,746 um on M3, 5,527 um on
+M4, 6,629 um on M5, 974 um on M6 and 598 um on M7 (15.8 mm, 19 um a net),
+so double width only on M6 and M7 would keep little of it. From this
+session the detailed route gives the trunk rule each layer's own width and
+keeps the double spacing, as the tree builder's rule on the root nets
+does; the global route still reserves the double width. On the save, a
+trunk net's wires then narrow in place: the M5 wire of the example becomes
+24 nm wide on the same path with the same end, and VIA56's enclosure lies
+inside its width. The trunk's resistance on M4 and M5 doubles from what
+the route had drawn; the own clock check's figures on the global route
+(section "The tree on the global route") are the router's estimate and
+are to be read again on the routed database. The third attempt started at
+03:47 from the same save, with the stage of this commit.
