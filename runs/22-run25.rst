@@ -72,7 +72,7 @@ The tree on the global route
 The own clock check (``make clock-check-grt``, one case at a time with
 ``XFB_CLOCK_CASES`` set and the database marked old with ``make -o``, two
 threads, beside the detailed route's second session) read run 25's second
-repair on the global route's parasitics at 03:20 to 03:40 on 2026-12-29.
+repair on the global route's parasitics from 03:14 to 03:27 on 2026-12-29.
 Each of the six cases (two modes, three corners) ends ``CLOCK CHECK
 PASS``; the modes read the same tree. Table 3 gives its figures from
 ``build/xfb/reports/clock_grt``.
@@ -228,17 +228,17 @@ the save's violations had been read by kind. The router's report of step
 on one of the clock trunk nets that the global route gave twice the width
 and spacing (381 of the 824 such nets), spread over 148 of the block's
 20 um tiles, where the other violations gather in four tiles at x 120 to
-140 um. From step 5 to step 11 they fell from 3,783 to 2,549 by the
-report's layer table, about 6% a step, against 8% to 13% for the whole
-count. The save's wires (read with OpenROAD's Python interface) show one
+140 um. By the router's table in the log, Rect Only fell from 3,783 after
+step 5 to 2,549 after step 11, about 6% a step, against 8% to 13% for the
+whole count. The save's wires (read with OpenROAD's Python interface) show one
 cause: on M5, VIA56's enclosure is 54 nm long and 24 nm wide, and a 48 nm
 trunk wire ends 24 nm past the via's centre, so the enclosure stands 3 nm
 past the wire's end and the metal is no rectangle; the router's markers
 fit that shape exactly. The M4 markers at a second net fit a 48 nm wire
 that meets a 24 nm wire on the same layer, the taper that the router draws
 next to a pin; that wire was not found among the save's shapes, so this
-second cause is read from the markers alone. The other kinds of violation
-name trunk nets in 2% of cases or less.
+second cause is read from the markers alone. Of the 2,360 other
+violations, 98 name a clock net, 87 of them Metal Spacing (of 402).
 
 Trunk wires on the save measure 322 um on M2, 1,746 um on M3, 5,527 um on
 M4, 6,629 um on M5, 974 um on M6 and 598 um on M7 (15.8 mm, 19 um a net),
