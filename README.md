@@ -158,7 +158,11 @@ timing across a hierarchy does not apply.
   register clock pin 56.4 and 57.1 ps at TT), and run 25's too (insertion
   319.0 ps, skew 45.4 ps at SS, no tree pin over 49.8 ps at TT; own check
   `make clock-check-grt`, `runs/22-run25.rst`, section "The tree on the
-  global route").
+  global route"). Since commit 5e859e0 the detailed route draws the trunk
+  nets at each layer's own width with the double spacing kept (half of run
+  25's violations after step 11 were Rect Only on trunk nets), so the
+  routed trunk has twice the resistance on M4 and M5 that the double width
+  would have given; the own check has not read it routed.
 - Static IR drop: the present grid reads 2.35% and 2.52% in the own
   estimate that matches the sign-off on run 17; the sign-off has not read
   it routed, and its power check stops on a database without routed nets.
