@@ -253,3 +253,18 @@ the route had drawn; the own clock check's figures on the global route
 (section "The tree on the global route") are the router's estimate and
 are to be read again on the routed database. The third attempt started at
 03:47 from the same save, with the stage of this commit.
+
+The third attempt (03:47) narrowed the trunk rule on ten layers, met
+DRT-1231 on the same scan enable pin 4 min into the pass, and the new
+handling removed that net's wires, set the router up again (8 min) and
+began the pass anew at 04:15. That pass counted 1,718 violations at 30%
+of its workers, 2,789 at 60% and 3,714 at 80% (the save read 4,909 after
+step 11 before the trunk narrowed; the whole pass's count was not
+reached), and at 80%, at 05:10, the router printed DRT-1231 at
+``u_packer.g_k2_entry\[0\].dwords_inverted\[588\]$_DFF_P_/SE``, again the
+scan enable pin of a mirrored (MX) SDFHx1 flop. With one new pin a pass
+and three attempts, the stage would likely have failed without a save, so
+it was stopped by hand at 05:11. From the fourth attempt (05:12) the stage
+removes the wires of every net that reaches a scan flop's SE pin (963
+nets, 36,319 pins) before the pass over a save, and gives the pass five
+attempts.
