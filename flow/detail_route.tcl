@@ -69,44 +69,24 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 }
 puts "detail_route: clock_trunk at the layers' own width on $narrowed layers, spacing kept"
 
-# Scan enable nets of a save without wires
-# Going on from run 25's save, the pass over it stopped twice on DRT-1231,
-# each time at the scan enable pin of a mirrored (MX) SDFHx1 flop, 10% and
-# 80% into a pass of about an hour, one new pin each time (run record
-# *Run 25: pointer wrap mend and hold of both modes*, section "Detailed
-# route, second session"). The route from the global route met no such
-# stop. On a save, every net that reaches a scan flop's SE pin loses its
-# wires before the pass, and the pass routes them; other pins that stop it
-# are handled by the retries of xfb_route_steps.
-set log $build/logs/detail_route.log
-if {$routed} {
-  set scan_nets [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set iterm [$inst findITerm SE]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict set scan_nets [[$iterm getNet] getName] [$iterm getNet]
-    }
-  }
-  set removed 0
-  dict for {name net} $scan_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
-  }
-  puts "detail_route: wires of $removed of [dict size $scan_nets] scan enable nets removed before the pass over the save"
-}
-set route_args [list -output_drc $build/reports/detail_route.drc.rpt -verbose 1]
-set next [xfb_route_steps $log 5 $from $routed 1 {*}$route_args]
-if {$next >= 0} {
+# A step that stops on DRT-1231 saves here before the router is set up
+# again (xfb_route_steps), so that a session's end during that set-up loses
+# nothing.
+proc xfb_route_save {next} {
+  global partial origin
   write_db $partial
   set handle [open $partial.origin w]
   puts $handle "$origin $next"
   close $handle
+  puts "detail_route: saved to $partial, to go on at step $next"
+}
+set xfb(route_save) xfb_route_save
+set log $build/logs/detail_route.log
+set route_args [list -output_drc $build/reports/detail_route.drc.rpt -verbose 1]
+set next [xfb_route_steps $log 5 $from $routed 1 {*}$route_args]
+set xfb(route_save) {}
+if {$next >= 0} {
+  xfb_route_save $next
   error "detail_route: stopped $xfb(route_stop_reason) before step $next with [detailed_route_num_drvs] violations; saved to $partial, and a later run of the stage goes on from it"
 }
 file delete -force $partial $partial.origin

@@ -91,6 +91,15 @@ proc xfb_detailed_route {log attempts args} {
 # last step of any kind stands in. Steps stop early when no violation is
 # left.
 #
+# A step that stops on DRT-1231 (run 25's third session: step 12 on the D
+# pin of a flop that the step did not reach before) ends the router, which
+# writes the wires of the steps before it; the named nets lose theirs, the
+# script in xfb(route_save), where set, is called with the step's index (the
+# stage saves there), and the router is set up again and passes over the
+# database as above before the step runs again. A stoppable route that
+# could not end that set-up and pass before XFB_ROUTE_STOP stops there
+# instead. More than 'attempts' such stops in one call is an error.
+#
 # Returns the next step's index, or -1 where the route has ended (no
 # violation left, or the last step done); xfb(route_stop_reason) then says
 # why a stoppable route stopped early.
@@ -105,35 +114,22 @@ proc xfb_route_steps {log attempts from routed stoppable args} {
     set stop [clock scan $::env(XFB_ROUTE_STOP)]
     puts "route steps: no step to end after [clock format $stop -format {%Y-%m-%d %H:%M:%S}]"
   }
-  # Pin access and the router's set-up, with DRT-1231 handled as above
-  xfb_detailed_route $log $attempts {*}$args -single_step_dr
-  set last 0
   set took [dict create]
   set xfb(route_stop_reason) ""
+  set start [clock seconds]
   if {$routed} {
-    # The pass over a routed database can stop with DRT-1231 as well (run
-    # 25's second session, on a scan enable pin of an untouched flop, 15
-    # minutes into the pass). The router prints the pin and stops at the end
-    # of its batch; the database still holds the wires that were read, so
-    # the named nets lose theirs, the router is set up again and the pass
-    # runs again, and it routes those nets.
-    for {set attempt 1} {1} {incr attempt} {
-      set mark  [xfb_log_size $log]
-      set start [clock seconds]
-      if {![catch {drt::step_dr {*}$xfb(drt_resume_step)} message]} {
-        break
-      }
-      if {![string match "*DRT-1231*" $message] || $attempt >= $attempts} {
-        error "route steps: the pass over the routed database stopped: $message"
-      }
-      set removed [xfb_unreachable_wires $log $mark]
-      puts "route steps: the pass over the routed database stopped on DRT-1231 (attempt $attempt); wires of $removed nets removed, setting the router up again"
-      xfb_detailed_route $log $attempts {*}$args -single_step_dr
-    }
-    set last [expr {[clock seconds] - $start}]
-    dict set took every $last
-    puts "route steps: routed database read, [detailed_route_num_drvs] violations, $last s"
+    xfb_route_resume $log $attempts {*}$args
+  } else {
+    # Pin access and the router's set-up, with DRT-1231 handled as above
+    xfb_detailed_route $log $attempts {*}$args -single_step_dr
   }
+  set last [expr {[clock seconds] - $start}]
+  if {$routed} {
+    dict set took every $last
+    dict set took resume $last
+    puts "route steps: routed database read, [detailed_route_num_drvs] violations, $last s with the set-up"
+  }
+  set stops 0
   set next $from
   while {1} {
     if {$next >= [llength $steps]} {
@@ -154,19 +150,38 @@ proc xfb_route_steps {log attempts from routed stoppable args} {
     set mark  [xfb_log_size $log]
     set start [clock seconds]
     if {[catch {drt::step_dr {*}[lindex $steps $next]} message]} {
-      # A stoppable route that meets DRT-1231 in a step ends there: the
-      # wires of the steps before it go to the database, the named nets
-      # lose theirs, and the caller saves with this step to go on from.
-      # Any other stop, or one in a route that cannot stop, is an error.
-      if {!$stoppable || ![string match "*DRT-1231*" $message]} {
+      if {![string match "*DRT-1231*" $message] || $stops >= $attempts} {
         error "route steps: step $next stopped: $message"
       }
-      puts "route steps: step $next stopped on DRT-1231"
+      incr stops
+      puts "route steps: step $next stopped on DRT-1231 ($stops of $attempts)"
       drt::step_end
       set removed [xfb_unreachable_wires $log $mark]
-      set xfb(route_stop_reason) "on DRT-1231 in step $next (wires of $removed nets removed)"
+      set reason "on DRT-1231 in step $next (wires of $removed nets removed)"
       puts "route steps: [detailed_route_num_drvs] violations before step $next, wires of $removed nets removed"
-      return $next
+      if {[info exists xfb(route_save)] && $xfb(route_save) ne ""} {
+        uplevel #0 [list {*}$xfb(route_save) $next]
+      }
+      if {[dict exists $took resume]} {
+        set guess [dict get $took resume]
+      } elseif {[dict exists $took every]} {
+        set guess [expr {1.2 * [dict get $took every]}]
+      } else {
+        set guess $last
+      }
+      if {$stop > 0 && [clock seconds] + 1.25 * $guess > $stop} {
+        puts "route steps: stopped $reason, since the set-up and the pass would end after XFB_ROUTE_STOP ($guess s)"
+        set xfb(route_stop_reason) $reason
+        return $next
+      }
+      set start [clock seconds]
+      xfb_route_resume $log $attempts {*}$args
+      set last [expr {[clock seconds] - $start}]
+      dict set took every $last
+      dict set took resume $last
+      set routed 1
+      puts "route steps: routed database read again, [detailed_route_num_drvs] violations, $last s with the set-up"
+      continue
     }
     set last [expr {[clock seconds] - $start}]
     dict set took $kind $last
@@ -176,6 +191,30 @@ proc xfb_route_steps {log attempts from routed stoppable args} {
   drt::step_end
   puts "route steps: [detailed_route_num_drvs] violations at the end"
   return $next
+}
+
+# The router's set-up on a database with wires, and its pass over them
+# (xfb(drt_resume_step)). The pass can stop with DRT-1231 as well (run 25's
+# second session, on a scan enable pin of an untouched flop, 15 minutes
+# into the pass). The router prints the pin and stops at the end of its
+# batch; the database still holds the wires that were read, so the named
+# nets lose theirs, the router is set up again and the pass runs again, and
+# it routes those nets.
+proc xfb_route_resume {log attempts args} {
+  global xfb
+  xfb_detailed_route $log $attempts {*}$args -single_step_dr
+  for {set attempt 1} {1} {incr attempt} {
+    set mark [xfb_log_size $log]
+    if {![catch {drt::step_dr {*}$xfb(drt_resume_step)} message]} {
+      return
+    }
+    if {![string match "*DRT-1231*" $message] || $attempt >= $attempts} {
+      error "route steps: the pass over the routed database stopped: $message"
+    }
+    set removed [xfb_unreachable_wires $log $mark]
+    puts "route steps: the pass over the routed database stopped on DRT-1231 (attempt $attempt); wires of $removed nets removed, setting the router up again"
+    xfb_detailed_route $log $attempts {*}$args -single_step_dr
+  }
 }
 
 proc xfb_log_size {log} {

@@ -268,3 +268,52 @@ it was stopped by hand at 05:11. From the fourth attempt (05:12) the stage
 removes the wires of every net that reaches a scan flop's SE pin (963
 nets, 36,319 pins) before the pass over a save, and gives the pass five
 attempts.
+
+The fourth attempt removed the wires of the 963 scan enable nets, took
+9 min to set the router up, and its pass over the save ran to the end
+without DRT-1231 (3,556 s). It counted 5,461 violations at 30% of its
+workers, 8,789 at 60%, 12,217 at 80% and 14,286 at 100%, and the
+router's table after it read 23,889, of which 9,603 Recheck (Short 5,308,
+eolKeepOut 3,785, Metal Spacing 3,498, CutSpcTbl 607, EOL 868, Rect Only
+150, Min Width 70). The scan enable nets, routed again on a routed block,
+raised the count from step 11's 4,909; Rect Only fell from 2,549 to 150.
+Step 12 then printed DRT-1231 at
+``g_ingress\[2\].u_ingress.g_slot\[0\].data_q\[23\]$_DFF_P_/D``, 20% into
+the step, and stopped at the end of its batch (40%); the route wrote its
+wires, that net lost its wires, and the stage saved at 06:55 with 17,493
+violations and step 12 to go on from (``stopped on DRT-1231 in step 12``).
+No later attempt ran in that session. The stage's log is kept beside the
+build folder, outside the repository, with the save as it was.
+
+Each of the four pins that stopped the router on a save is a pin of an
+``SDFHx1_ASAP7_75t_L`` in MX orientation (SE three times on two flops, D
+once); the D pin has its shape on M2 with a V1 and an M1 stub. The
+preferred access points that the save stores for each pin were compared
+with the points where the save's wires meet the pins (a script on
+OpenROAD's Python interface, outside the repository): they differ even
+for unmirrored buffers, so they do not tell which pins will stop the
+router, and the cause was not found.
+
+Detailed route, third session
+=============================
+
+The session of 2026-12-29 afternoon found the save of 06:55 and went on
+from it at 14:56 with ``make detail_route XFB_THREADS=10
+XFB_ROUTE_STOP="2026-12-29 22:10"``, with the stage of this section's
+commit, in which
+
+- the wires of the scan enable nets are no longer removed on a save: the
+  stop at a D pin showed that other pins of the same flops stop it too,
+  and routing the 963 nets again had cost the pass about 8,500
+  violations (12,217 at 80% of its workers against the third attempt's
+  3,714);
+- a step that stops on DRT-1231 no longer ends the route: the router
+  writes its wires, the named nets lose theirs, the stage saves with that
+  step to go on from, and the router is set up again, passes over the
+  database and runs the step again, unless that set-up and pass would end
+  after XFB_ROUTE_STOP (then the stage stops with the save);
+- ten threads instead of twelve, since the router's workers reached 45 to
+  47 GB at twelve in the fourth attempt's pass and step, on 47 GB.
+
+The clock trunk rule read the layers' own width from the save already (no
+layer narrowed). Pin access and set-up took 9 min.
