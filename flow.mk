@@ -91,6 +91,7 @@ $(foreach stage,cts_repair global_route grt_repair grt_repair2 detail_route eco_
 $(call XFB_STAMP,cts): flow/icg_split.tcl
 $(call XFB_STAMP,grt_repair2): flow/grt_repair.tcl
 $(call XFB_STAMP,detail_route) $(call XFB_STAMP,eco_design) $(call XFB_STAMP,eco): flow/route_access.tcl
+$(call XFB_STAMP,detail_route): flow/short_shapes.py
 $(call XFB_STAMP,eco_design): flow/eco_extract.tcl flow/settings_eco.tcl
 $(XFB_BUILD)/stamps/gds.sha: flow.mk
 

@@ -69,6 +69,35 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 }
 puts "detail_route: clock_trunk at the layers' own width on $narrowed layers, spacing kept"
 
+# Nets of a save with the router's short patches lose their wires
+# Each pin that stopped run 25's route from a save with DRT-1231 was a pin
+# of a scan flop whose shape lies on M2; of the four, only the last kept its
+# wires in a save, and that net held the save's one 15 nm patch at the pin
+# (flow/short_shapes.py; run record *Run 25: pointer wrap mend and hold of
+# both modes*, section "Detailed route, third session"). A stop costs the
+# router's set-up and a pass over the database, about 70 min. On a save,
+# every net whose wires hold a shape under its layer's width (133 nets on
+# the save of 16:25) loses them before the pass, which routes them.
+if {$routed} {
+  set shorts $build/detail_route.short_nets.txt
+  exec openroad -python -exit flow/short_shapes.py $partial $shorts >@ stdout 2>@ stderr
+  set handle [open $shorts]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  set removed 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "detail_route: $shorts names $name, which is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "detail_route: wires of $removed nets with short patches removed before the pass over the save"
+}
+
 # A step that stops on DRT-1231 saves here before the router is set up
 # again (xfb_route_steps), so that a session's end during that set-up loses
 # nothing.

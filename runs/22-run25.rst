@@ -316,4 +316,30 @@ commit, in which
   47 GB at twelve in the fourth attempt's pass and step, on 47 GB.
 
 The clock trunk rule read the layers' own width from the save already (no
-layer narrowed). Pin access and set-up took 9 min.
+layer narrowed). Pin access and set-up took 9 min, and the pass over the
+save took 62 min (4,371 s with the set-up) and counted 10,924 violations
+(Short 3,627, eolKeepOut 2,805, Metal Spacing 2,897, EOL 656, CutSpcTbl
+443, Min Area 337, Rect Only 102, Min Width 48, Recheck 9), against
+17,493 at the save, whose count held 6,399 Recheck. Step 12 then printed
+DRT-1231 at ``u_packer.g_k2_entry\[0\].dwords_inverted\[6\]$_DFF_P_/SE``
+(an SDFHx1 in MX orientation, a scan enable net routed in the fourth
+attempt) 10% into the step, and the new handling wrote the wires, removed
+that net's and saved at 16:25 (step 12 to go on from), and set the router
+up again.
+
+That pin's net still had its wires in the save of 06:55, so its shapes
+at the pin could be read: an M2 wire enters the pin's M2 shape from the
+west and ends 26 nm inside it, and beside its end lies a patch of M2
+15 nm by 18 nm. Over the whole save, 134 nets held a wire shape shorter
+than its layer's width (139 patches of 12 by 18 nm and this one of 15 by
+18 nm, all on M2), nearly all at scan flops' SE, SI and D pins, the pins
+whose shapes lie on M2; the save of 16:25 holds 133 such nets, all of
+12 by 18 nm. One stop with its wires read is not proof of the cause, but
+a stop costs the set-up and the pass (about 70 min), and routing 133 nets
+again costs a few violations each. The route was therefore stopped by
+hand at 16:45, 10% into its second pass, and started again from the save
+of 16:25 at 16:46 with ``XFB_THREADS=14`` (the router's memory read 45 GB
+at 20% of a pass at ten threads as at twelve, so it does not follow the
+threads), with the stage of the next commit: on a save, every net whose
+wires hold a shape under its layer's width (``flow/short_shapes.py``)
+loses them before the pass. It removed the wires of 133 nets.
