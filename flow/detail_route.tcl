@@ -70,15 +70,17 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 puts "detail_route: clock_trunk at the layers' own width on $narrowed layers, spacing kept"
 
 # Nets of a save with the router's short patches lose their wires
-# Each pin that stopped run 25's route from a save with DRT-1231 was a pin
-# of a scan flop whose shape lies on M2; of the four, only the last kept its
-# wires in a save, and that net held the save's one 15 nm patch at the pin
+# Each of the four pins that stopped run 25's route from a save with
+# DRT-1231 (in five stops) is a pin of a scan flop whose shape lies on M2;
+# only the last one's net kept its wires in a save, and they held that
+# save's one 15 nm patch, at the pin
 # (flow/short_shapes.py; run record *Run 25: pointer wrap mend and hold of
 # both modes*, section "Detailed route, third session"). A stop costs the
 # router's set-up and a pass over the database, about 70 min. On a save,
 # every net whose wires hold a shape under its layer's width (133 nets on
 # the save of 16:25) loses them before the pass, which routes them.
-if {$routed} {
+proc xfb_remove_short_nets {} {
+  global build partial
   set shorts $build/detail_route.short_nets.txt
   exec openroad -python -exit flow/short_shapes.py $partial $shorts >@ stdout 2>@ stderr
   set handle [open $shorts]
@@ -97,10 +99,13 @@ if {$routed} {
   }
   puts "detail_route: wires of $removed nets with short patches removed before the pass over the save"
 }
+if {$routed} {
+  xfb_remove_short_nets
+}
 
 # A step that stops on DRT-1231 saves here before the router is set up
 # again (xfb_route_steps), so that a session's end during that set-up loses
-# nothing.
+# nothing, and the nets with short patches lose their wires as above.
 proc xfb_route_save {next} {
   global partial origin
   write_db $partial
@@ -109,7 +114,11 @@ proc xfb_route_save {next} {
   close $handle
   puts "detail_route: saved to $partial, to go on at step $next"
 }
-set xfb(route_save) xfb_route_save
+proc xfb_route_save_again {next} {
+  xfb_route_save $next
+  xfb_remove_short_nets
+}
+set xfb(route_save) xfb_route_save_again
 set log $build/logs/detail_route.log
 set route_args [list -output_drc $build/reports/detail_route.drc.rpt -verbose 1]
 set next [xfb_route_steps $log 5 $from $routed 1 {*}$route_args]

@@ -285,9 +285,9 @@ violations and step 12 to go on from (``stopped on DRT-1231 in step 12``).
 No later attempt ran in that session. The stage's log is kept beside the
 build folder, outside the repository, with the save as it was.
 
-Each of the four pins that stopped the router on a save is a pin of an
-``SDFHx1_ASAP7_75t_L`` in MX orientation (SE three times on two flops, D
-once); the D pin has its shape on M2 with a V1 and an M1 stub. The
+Each of the three pins that stopped the router on a save (in four stops:
+SE three times on two flops, D once) is a pin of an
+``SDFHx1_ASAP7_75t_L`` in MX orientation; the D pin has its shape on M2 with a V1 and an M1 stub. The
 preferred access points that the save stores for each pin were compared
 with the points where the save's wires meet the pins (a script on
 OpenROAD's Python interface, outside the repository): they differ even
@@ -342,4 +342,5 @@ of 16:25 at 16:46 with ``XFB_THREADS=14`` (the router's memory read 45 GB
 at 20% of a pass at ten threads as at twelve, so it does not follow the
 threads), with the stage of the next commit: on a save, every net whose
 wires hold a shape under its layer's width (``flow/short_shapes.py``)
-loses them before the pass. It removed the wires of 133 nets.
+loses them before the pass, and again after the save that a stop in a
+step makes. It removed the wires of 133 nets.
