@@ -340,7 +340,8 @@ again costs a few violations each. The route was therefore stopped by
 hand at 16:45, 10% into its second pass, and started again from the save
 of 16:25 at 16:46 with ``XFB_THREADS=14`` (the router's memory read 45 GB
 at 20% of a pass at ten threads as at twelve, so it does not follow the
-threads), with the stage of the next commit: on a save, every net whose
+threads), with the stage of commit 5f4fb4d: on a save, every net whose
 wires hold a shape under its layer's width (``flow/short_shapes.py``)
-loses them before the pass, and again after the save that a stop in a
-step makes. It removed the wires of 133 nets.
+loses them before the pass (commit 5f4fb4d). It removed the wires of 133
+nets. From commit fcb315a, which this run does not carry, they are also
+removed after the save that a stop in a step makes.
