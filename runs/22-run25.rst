@@ -345,3 +345,21 @@ wires hold a shape under its layer's width (``flow/short_shapes.py``)
 loses them before the pass (commit 5f4fb4d). It removed the wires of 133
 nets. From commit fcb315a, which this run does not carry, they are also
 removed after the save that a stop in a step makes.
+
+The pass over the save took 46 min at fourteen threads (3,318 s with the
+set-up) and counted 12,529 violations, of which 1,291 Recheck: the 133
+nets routed again added about 300 others against the first pass (11,238
+against 10,915 at the end of the router's workers). Step 12 ran from
+17:45 and had brought the count to 5,024 at 90% of its workers when the
+router printed DRT-1231 at
+``u_line_queue.g_entry\[44\].entry_q\[13\]$_DFF_P_/SI``, an SDFHx1 in R0
+orientation, whose net was not among the 133. The stage wrote the wires,
+removed that net's, saved (step 12 to go on from, 5,024 violations) and
+set the router up again. So the removal of nets with short patches did
+not prevent this stop. In the save of 06:55 that net meets the pin's M2
+shape from the east with an M2 wire that overlaps it by 2 nm and a 30 nm
+M2 piece inside it; the router's patches (rectangles in the database's
+wire encoding) lie on 148,188 of the nets in that save, so they do not
+mark the stopping pins either. The cause of DRT-1231 on a save is not
+known; each stop costs the router's set-up and a pass (55 min at
+fourteen threads), while the work of the steps before it is kept.
