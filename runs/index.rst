@@ -323,6 +323,6 @@ that its deck ran.
      - -0.1
      - +3.4, both modes
      - none
-     - detailed route in steps: 4,909 violations after step 11, saved, going on
+     - detailed route in steps: 5,024 violations 90% into step 12 (save of 2026-12-29 18:34), going on
      - --
      - ``22-run25.rst``

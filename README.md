@@ -25,13 +25,17 @@ a clean build folder (`runs/22-run25.rst`). At its second repair on the
 global route it reads setup -46.9 ps with 98.8 ps of TNS at SS in the
 functional mode, and hold +3.4 ps at FF and +24.0 ps at SS in both the
 functional and the shift mode (the flow's own reports), with 2,587,114 um
-of wire and no overflow. Its detailed route runs in steps of the router and goes on from a save
-between sessions: its first session (2026-12-28 evening) left 9,497
-violations after step 5 (run 22: 13,134 after the same step) and 4,909
-after step 11, where it saved; the second session (2026-12-29) goes on
-from that save at step 12. The ECO on the routed database, fill,
-GDS, the views, B0's ECO and count, and the whole sign-off of both
-steppings have not run on it.
+of wire and no overflow. Its detailed route runs in steps of the router
+and goes on from a save between sessions, with the stage of the commit
+that each run of it carried (`runs/22-run25.rst`): the first session
+(2026-12-28 evening) left 4,909 violations after step 11 and saved; the
+sessions of 2026-12-29 went on from saves, where each start costs the
+router's set-up and a pass of about an hour, and the router stopped five
+times on DRT-1231 (below). The latest save before this README's commit
+holds 5,024 violations, 90% into step 12 (save of 18:34, stage of commit
+5f4fb4d, fourteen threads), and the route was running on from it. The
+ECO on the routed database, fill, GDS, the views, B0's ECO and count, and
+the whole sign-off of both steppings have not run on it.
 
 Run 17, whose RTL came before the latency change of commit 294f854, is the
 only routed run, and the only one with a whole sign-off run
@@ -58,7 +62,7 @@ run from commit 6cb4c84, and run 17's from the commits named with them.
 | Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -4.6 ps, TNS -16.0 ps after detailed placement, ideal clocks (met) | run 25 |
 | Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 162,286 cells and 36,319 flops at synthesis (165,906 and 38,079 at the freeze, where `signoff` size passed) | run 25; run17b |
 | Outline | 1.5:1 tall, 48% at the floorplan, fixed at RTL freeze | die 205.740 x 308.610 um, core 203.580 x 305.370 um; 48.00% at the freeze, 46.93% now in the same outline | run 17, run 25 |
-| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias, no antenna violation; run 25: 4,909 violations after step 11 of the route in steps, saved and going on (not routed) | run 17; run 25 |
+| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias, no antenna violation; run 25: 5,024 violations 90% into step 12 of the route in steps, saved and going on (not routed) | run 17; run 25 |
 | Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 25 before routing, after its second repair on the global route: -46.9 ps, 98.8 ps of TNS, four endpoints below zero, left to the ECO on the routed database (not routed) | run17b; run 25 |
 | Hold, routed | 5 ps uncertainty at FF | run 17: -56.2 ps at FF on 1,385 endpoints, -29.5 ps at SS on scan paths, sign-off (not met); run 25 before routing: +3.4 ps at FF and +24.0 ps at SS in both the functional and the shift mode, flow reports (not routed) | run17b; run 25 |
 | Slew, routed | 150 ps | run 17: 1,832 pins over at SS, worst 406.6 ps (not met); run 25 before routing: 57 pins over, worst 371.7 ps, left to the ECO on the routed database (not routed) | run17b; run 25 |
@@ -136,13 +140,24 @@ timing across a hierarchy does not apply.
 ### Open
 
 - Run 25 is not routed and not signed off. Its detailed route saved with
-  4,909 violations after step 11 and goes on from that save
+  5,024 violations 90% into step 12 and goes on from that save
   (`make detail_route`). After the route come
   the ECO on the routed database (`eco_design`, `eco`), fill and GDS
   (`final`, `gds`), the views, B0's ECO and count (`make b0`, `make
   b0-count`) and the whole sign-off of both steppings. Setup, hold, slew,
   the tree's routed figures, DRC, IR and the B0 count of the current RTL
   are not known until then.
+- On a database that already has wires, the router stops with DRT-1231
+  ("does not have access point") at pins of scan flops whose shapes lie
+  on M2 (SE, SI and D pins of SDFHx1; five stops at four pins in run 25,
+  in its passes over a save and in step 12). The cause is not known; the
+  route from the global route met none in twelve steps. The flow removes
+  the named net's wires, saves, sets the router up again and runs the
+  step again, which costs about an hour a stop; the work of the steps
+  before a stop is kept. On a save it also removes the wires of nets with
+  patches under the layer's width (`flow/short_shapes.py`, 133 nets), as
+  the one stopping net whose wires were read held such a patch at the
+  pin; that did not prevent the next stop, at a net without one.
 - Run 25's second repair on the global route leaves four endpoints below
   zero (worst -46.9 ps, on `u_packer.k4_asm_pick`) and 57 pins over 150
   ps of slew (worst 371.7 ps), left to the ECO on the routed database.
@@ -182,10 +197,11 @@ timing across a hierarchy does not apply.
   step that would end after that time; a later `make route` goes on from
   the save, after the router's pin access and one pass that finds the
   saved violations. A route saves only if its session lasts to its stop
-  time. One `make signoff` therefore spans several sessions and relies on
+  time or to a DRT-1231 stop (above). One `make signoff` therefore spans several sessions and relies on
   the build folder being kept between them.
-- The router's workers hold 40 to 48 GB at twelve threads on machines of
-  47 GB, so only small jobs can run beside a route (run 22,
+- The router's workers hold 40 to 48 GB on machines of 47 GB at ten,
+  twelve and fourteen threads alike (45 GB at 20% of a pass at ten and at
+  twelve, run 25), so only small jobs can run beside a route (run 22,
   `runs/19-run22-route.rst`, sections 7 and 8). Run 25's route peaked at
   47.8 GB with up to 24 GB in swap during its steps over every net, and
   its step 1 took 83 min against step 0's 59 while pages came back from
