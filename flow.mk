@@ -142,7 +142,26 @@ $(call XFB_ODB,$(1)): $(XFB_BUILD)/$(xfb_previous_$(1)) $(call XFB_STAMP,$(1))
 	$$(call xfb_openroad,$(1),,$$(xfb_env_$(1)))
 $(1): $(call XFB_ODB,$(1))
 endef
-$(foreach stage,$(XFB_STAGES),$(eval $(call xfb_stage_rule,$(stage))))
+$(foreach stage,$(filter-out detail_route,$(XFB_STAGES)),$(eval $(call xfb_stage_rule,$(stage))))
+
+# The detailed route starts again from its save after a stop on DRT-1231,
+# up to five times; any other failure, a stop at XFB_ROUTE_STOP among them,
+# ends it (flow/route_access.tcl). Each attempt's log is kept beside the
+# stage's own.
+$(call XFB_ODB,detail_route): $(XFB_BUILD)/$(xfb_previous_detail_route) $(call XFB_STAMP,detail_route)
+	@mkdir -p $(XFB_BUILD)/logs $(XFB_BUILD)/reports
+	@for attempt in 1 2 3 4 5 6; do \
+	  if $(xfb_env_detail_route) $(OPENROAD) -no_init -no_splash -exit -threads $(XFB_THREADS) \
+	       flow/detail_route.tcl > $(XFB_BUILD)/logs/detail_route.log 2>&1; then exit 0; fi; \
+	  cp $(XFB_BUILD)/logs/detail_route.log $(XFB_BUILD)/logs/detail_route.$$attempt.log; \
+	  if [ $$attempt -lt 6 ] && grep -q "^Error: .*detail_route: stopped on DRT-1231" $(XFB_BUILD)/logs/detail_route.log; then \
+	    echo "flow: detail_route stopped on DRT-1231 and saved (attempt $$attempt), starting it again from the save"; \
+	  else \
+	    tail -n 40 $(XFB_BUILD)/logs/detail_route.log; \
+	    echo "flow: detail_route failed, see $(XFB_BUILD)/logs/detail_route.log"; exit 1; \
+	  fi; \
+	done
+detail_route: $(call XFB_ODB,detail_route)
 
 place: detail_place
 

@@ -70,10 +70,10 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 puts "detail_route: clock_trunk at the layers' own width on $narrowed layers, spacing kept"
 
 # Nets of a save with the router's short patches lose their wires
-# Each of the four pins that stopped run 25's route from a save with
-# DRT-1231 (in five stops) is a pin of a scan flop whose shape lies on M2;
-# only the last one's net kept its wires in a save, and they held that
-# save's one 15 nm patch, at the pin
+# Each pin that stopped run 25's route from a save with DRT-1231 (six
+# stops at five pins) is a pin of a scan flop whose shape lies on M2. The
+# first stopping net whose wires a save kept held that save's one 15 nm
+# patch at the pin; the next stop came at a net without one
 # (flow/short_shapes.py; run record *Run 25: pointer wrap mend and hold of
 # both modes*, section "Detailed route, third session"). A stop costs the
 # router's set-up and a pass over the database, about 70 min. On a save,
@@ -103,9 +103,6 @@ if {$routed} {
   xfb_remove_short_nets
 }
 
-# A step that stops on DRT-1231 saves here before the router is set up
-# again (xfb_route_steps), so that a session's end during that set-up loses
-# nothing, and the nets with short patches lose their wires as above.
 proc xfb_route_save {next} {
   global partial origin
   write_db $partial
@@ -114,17 +111,12 @@ proc xfb_route_save {next} {
   close $handle
   puts "detail_route: saved to $partial, to go on at step $next"
 }
-proc xfb_route_save_again {next} {
-  xfb_route_save $next
-  xfb_remove_short_nets
-}
-set xfb(route_save) xfb_route_save_again
 set log $build/logs/detail_route.log
 set route_args [list -output_drc $build/reports/detail_route.drc.rpt -verbose 1]
 set next [xfb_route_steps $log 5 $from $routed 1 {*}$route_args]
-set xfb(route_save) {}
 if {$next >= 0} {
   xfb_route_save $next
+  # flow.mk starts the stage again after a stop on DRT-1231
   error "detail_route: stopped $xfb(route_stop_reason) before step $next with [detailed_route_num_drvs] violations; saved to $partial, and a later run of the stage goes on from it"
 }
 file delete -force $partial $partial.origin

@@ -93,12 +93,14 @@ proc xfb_detailed_route {log attempts args} {
 #
 # A step that stops on DRT-1231 (run 25's third session: step 12 on the D
 # pin of a flop that the step did not reach before) ends the router, which
-# writes the wires of the steps before it; the named nets lose theirs, the
-# script in xfb(route_save), where set, is called with the step's index (the
-# stage saves there), and the router is set up again and passes over the
-# database as above before the step runs again. A stoppable route that
-# could not end that set-up and pass before XFB_ROUTE_STOP stops there
-# instead. More than 'attempts' such stops in one call is an error.
+# writes the wires of the steps before it; the named nets lose theirs and
+# the route returns that step, which the caller saves to go on from. In
+# a route that cannot stop, it is an error. Setting the router
+# up again in the same process after it wrote its wires failed: run 25's
+# pass after such a set-up ended in DRT-0206, 111 nets with pins not
+# visited, clock nets among them (run record *Run 25: pointer wrap mend and
+# hold of both modes*, section "Detailed route, third session"), so a
+# stoppable route leaves the next start to a new process (flow.mk).
 #
 # Returns the next step's index, or -1 where the route has ended (no
 # violation left, or the last step done); xfb(route_stop_reason) then says
@@ -129,7 +131,6 @@ proc xfb_route_steps {log attempts from routed stoppable args} {
     dict set took resume $last
     puts "route steps: routed database read, [detailed_route_num_drvs] violations, $last s with the set-up"
   }
-  set stops 0
   set next $from
   while {1} {
     if {$next >= [llength $steps]} {
@@ -150,38 +151,16 @@ proc xfb_route_steps {log attempts from routed stoppable args} {
     set mark  [xfb_log_size $log]
     set start [clock seconds]
     if {[catch {drt::step_dr {*}[lindex $steps $next]} message]} {
-      if {![string match "*DRT-1231*" $message] || $stops >= $attempts} {
+      if {!$stoppable || ![string match "*DRT-1231*" $message]} {
         error "route steps: step $next stopped: $message"
       }
-      incr stops
-      puts "route steps: step $next stopped on DRT-1231 ($stops of $attempts)"
+      puts "route steps: step $next stopped on DRT-1231"
       drt::step_end
       set removed [xfb_unreachable_wires $log $mark]
       set reason "on DRT-1231 in step $next (wires of $removed nets removed)"
       puts "route steps: [detailed_route_num_drvs] violations before step $next, wires of $removed nets removed"
-      if {[info exists xfb(route_save)] && $xfb(route_save) ne ""} {
-        uplevel #0 [list {*}$xfb(route_save) $next]
-      }
-      if {[dict exists $took resume]} {
-        set guess [dict get $took resume]
-      } elseif {[dict exists $took every]} {
-        set guess [expr {1.2 * [dict get $took every]}]
-      } else {
-        set guess $last
-      }
-      if {$stop > 0 && [clock seconds] + 1.25 * $guess > $stop} {
-        puts "route steps: stopped $reason, since the set-up and the pass would end after XFB_ROUTE_STOP ($guess s)"
-        set xfb(route_stop_reason) $reason
-        return $next
-      }
-      set start [clock seconds]
-      xfb_route_resume $log $attempts {*}$args
-      set last [expr {[clock seconds] - $start}]
-      dict set took every $last
-      dict set took resume $last
-      set routed 1
-      puts "route steps: routed database read again, [detailed_route_num_drvs] violations, $last s with the set-up"
-      continue
+      set xfb(route_stop_reason) $reason
+      return $next
     }
     set last [expr {[clock seconds] - $start}]
     dict set took $kind $last

@@ -363,3 +363,16 @@ wire encoding) lie on 148,188 of the nets in that save, so they do not
 mark the stopping pins either. The cause of DRT-1231 on a save is not
 known; each stop costs the router's set-up and a pass (55 min at
 fourteen threads), while the work of the steps before it is kept.
+
+The router set up again in the same process after it had written its
+wires passed over the database (47 min, 9,783 violations at the end of
+its workers) and then stopped with ``[ERROR DRT-0206] checkConnectivity
+error``, 111 nets with pins not visited, clock nets among them; the stage
+failed at 19:32 without a save, and the save of 18:34 stood. Setting the
+router up again after a failed pass, without its wires written, had
+worked in the second session. From the next commit a step that stops on
+DRT-1231 ends the stage with its save, and ``make detail_route`` starts
+the stage again in a new process, up to five times; each attempt's log is
+kept beside the stage's. The route started again from the save of 18:34
+at 19:38 with ``make detail_route XFB_THREADS=14 XFB_ROUTE_STOP="2026-12-29
+22:25"``, with that stage.
