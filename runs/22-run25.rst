@@ -343,8 +343,10 @@ at 20% of a pass at ten threads as at twelve, so it does not follow the
 threads), with the stage of commit 5f4fb4d: on a save, every net whose
 wires hold a shape under its layer's width (``flow/short_shapes.py``)
 loses them before the pass (commit 5f4fb4d). It removed the wires of 133
-nets. From commit fcb315a, which this run does not carry, they are also
-removed after the save that a stop in a step makes.
+nets. Commit fcb315a, which this run does not carry, also removed them
+after the save that a stop in a step makes, before the router was set up
+again in the same process; commit d0e32cc replaced that path (below), and
+each start from a save removes them.
 
 The pass over the save took 46 min at fourteen threads (3,318 s with the
 set-up) and counted 12,529 violations, of which 1,291 Recheck: the 133

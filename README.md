@@ -30,7 +30,7 @@ and goes on from a save between sessions, with the stage of the commit
 that each run of it carried (`runs/22-run25.rst`): the first session
 (2026-12-28 evening) left 4,909 violations after step 11 and saved; the
 sessions of 2026-12-29 went on from saves, where each start costs the
-router's set-up and a pass of about an hour, and the router stopped five
+router's set-up and a pass of about an hour, and the router stopped six
 times on DRT-1231 (below). The latest save before this README's commit
 holds 5,024 violations, 90% into step 12 (save of 18:34, stage of commit
 5f4fb4d, fourteen threads), and the route was running on from it. The
@@ -149,12 +149,14 @@ timing across a hierarchy does not apply.
   are not known until then.
 - On a database that already has wires, the router stops with DRT-1231
   ("does not have access point") at pins of scan flops whose shapes lie
-  on M2 (SE, SI and D pins of SDFHx1; five stops at four pins in run 25,
+  on M2 (SE, SI and D pins of SDFHx1; six stops at five pins in run 25,
   in its passes over a save and in step 12). The cause is not known; the
-  route from the global route met none in twelve steps. The flow removes
-  the named net's wires, saves, sets the router up again and runs the
-  step again, which costs about an hour a stop; the work of the steps
-  before a stop is kept. On a save it also removes the wires of nets with
+  route from the global route met none in twelve steps. The stage removes
+  the named net's wires and saves, and `make detail_route` starts it again
+  from the save in a new process (up to five times), which costs about an
+  hour a stop; the work of the steps before a stop is kept. Setting the
+  router up again in the same process after it wrote its wires ended in
+  DRT-0206 (run 25). On a save it also removes the wires of nets with
   patches under the layer's width (`flow/short_shapes.py`, 133 nets), as
   the one stopping net whose wires were read held such a patch at the
   pin; that did not prevent the next stop, at a net without one.
