@@ -33,7 +33,9 @@ sessions of 2026-12-29 went on from saves, where each start costs the
 router's set-up and a pass of about an hour, and the router stopped six
 times on DRT-1231 (below). The latest save before this README's commit
 holds 5,024 violations, 90% into step 12 (save of 18:34, stage of commit
-5f4fb4d, fourteen threads), and the route was running on from it. The
+5f4fb4d, fourteen threads); at this README's commit the route was running
+on from it with the stage of commit d0e32cc, set to stop and save by
+22:25, and its later saves lie outside the repository. The
 ECO on the routed database, fill, GDS, the views, B0's ECO and count, and
 the whole sign-off of both steppings have not run on it.
 
