@@ -82,3 +82,4 @@ b0-trial: $(XFB_BUILD)/final.odb
 include own_checks.mk
 include reports.mk
 include b0.mk
+include snapshot.mk
