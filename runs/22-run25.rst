@@ -378,3 +378,32 @@ the stage again in a new process, up to five times; each attempt's log is
 kept beside the stage's. The route started again from the save of 18:34
 at 19:38 with ``make detail_route XFB_THREADS=14 XFB_ROUTE_STOP="2026-12-29
 22:25"``, with that stage.
+
+After that start, the stage removed the wires of 54 nets with short
+patches, set the router up and passed over the save of 18:34 in 55 min at
+fourteen threads (3,870 s with the set-up), to 7,066 violations (Min Area
+648, mostly on M4 and M5, Short 1,556, eolKeepOut 1,494, Metal Spacing
+1,925, Recheck 798). Min Area had not appeared in the morning's pass and
+read 337 in the afternoon's first; it was not analysed. Step 12 then
+stopped on DRT-1231 at
+``u_packer.g_line\[3\].hold_data_inverted\[428\]$_DFF_P_/SE`` (the seventh
+stop, an SDFHx1) before any of its batches ended; the stage wrote the
+wires, removed that net's and saved at 20:58 (7,066 violations, step 12 to
+go on from), and ``make detail_route`` started the stage again from the
+save in a new process, as designed (seen once). That second attempt could
+only have repeated the pass before the stop time, so it was stopped by
+hand at 21:03, and the save of 20:58 stood in the build folder at the
+session's end.
+
+End of run 25
+=============
+
+The next session (2026-12-30) began on a new machine with an empty
+``/var/cache``: the build folder, the save of 20:58 and the route's logs
+were gone, so run 25 ends with no routed database. That session laid the
+same RTL and flow out again from a clean build folder on twelve threads;
+its figures equalled run 25's through detailed placement, and it was in
+the clock tree's stage when the session ended, with nothing landed. The
+session of 2027-01-01 began on yet another new machine, and run 26 lays
+the same RTL and flow out once more (run record *Run 26: run 25 again on
+a new machine*).

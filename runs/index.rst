@@ -323,6 +323,16 @@ that its deck ran.
      - -0.1
      - +3.4, both modes
      - none
-     - detailed route in steps: 5,024 violations 90% into step 12 (save of 2026-12-29 18:34), going on
+     - detailed route in steps: 7,066 violations before step 12 (save of 2026-12-29 20:58), lost with its machine before the next session
      - --
      - ``22-run25.rst``
+   * - 26
+     - 7a713a2, flow of c7d1104 (detailed route's stage of d0e32cc)
+     - second repair on the global route, equal to run 25 at every stage; snapshot committed
+     - -46.9
+     - -0.1
+     - +3.4, both modes
+     - none
+     - detailed route in steps: 47,866 violations after step 1 (save of 2027-01-01 11:26, committed as a snapshot)
+     - --
+     - ``23-run26.rst``

@@ -19,61 +19,71 @@ fill is left out.
 
 ## Status
 
-The block is **not signed off**. The current layout is run 25: the RTL of
-commit 7a713a2 and the flow of commit c7d1104, twelve threads a stage, from
-a clean build folder (`runs/22-run25.rst`). At its second repair on the
-global route it reads setup -46.9 ps with 98.8 ps of TNS at SS in the
-functional mode, and hold +3.4 ps at FF and +24.0 ps at SS in both the
-functional and the shift mode (the flow's own reports), with 2,587,114 um
-of wire and no overflow. Its detailed route runs in steps of the router
-and goes on from a save between sessions, with the stage of the commit
-that each run of it carried (`runs/22-run25.rst`): the first session
-(2026-12-28 evening) left 4,909 violations after step 11 and saved; the
-sessions of 2026-12-29 went on from saves, where each start costs the
-router's set-up and a pass of about an hour, and the router stopped six
-times on DRT-1231 (below). The latest save before this README's commit
-holds 5,024 violations, 90% into step 12 (save of 18:34, stage of commit
-5f4fb4d, fourteen threads); at this README's commit the route was running
-on from it with the stage of commit d0e32cc, set to stop and save by
-22:25, and its later saves lie outside the repository. The
-ECO on the routed database, fill, GDS, the views, B0's ECO and count, and
-the whole sign-off of both steppings have not run on it.
+The block is **not signed off**, and the RTL of commit 7a713a2 with the
+flow of commit c7d1104 has no finished layout. The current layout is run
+26 (`runs/23-run26.rst`): that RTL and flow laid out from a clean build
+folder on a new machine, twelve threads a stage, equal to run 25 in every
+figure up to its second repair on the global route. There it reads setup
+-46.9 ps with 98.8 ps of TNS at SS in the functional mode, and hold +3.4 ps
+at FF and +24.0 ps at SS in both the functional and the shift mode (the
+flow's own reports), with 2,587,114 um of wire and no overflow. Its
+detailed route ran two steps over every net (139,578 and 47,866
+violations; run 25 read 157,551 and 58,378, before the clock trunk was
+drawn at the layers' own width) and saved before step 2 at its stop time
+(save of 2027-01-01 11:26). The ECO on the routed database, fill, GDS, the
+views, B0's ECO and count, and the whole sign-off of both steppings have
+not run on it.
 
-Run 17, whose RTL came before the latency change of commit 294f854, is the
-only routed run, and the only one with a whole sign-off run
-(`build/signoff/run17b`, signoff 1.6d, configuration of commit 4f83167:
-21 checks passed in 10,091 s, every miss in `signoff/pending`). Runs 19 to
-23 and the placement trials carry the RTL of commit 294f854, before the
-mend of the write pointer chain, and none of them was routed to the end; their
-figures stand in their run records (`runs/index.rst`) and are not repeated
-here.
+The build folder lives outside the repository, and it was lost with the
+machine before the sessions of 2026-12-28, 2026-12-30 and 2027-01-01,
+while the stages up to the second repair on the global route take about
+three hours and the detailed route longer than a session. `snapshots/`
+therefore holds run 26's second repair on the global route and that save
+of its route, each with a manifest of checksums and of the content stamps
+of the stages that made it; `make restore-grt` or `make restore-route`
+puts them into the build folder only where the checkout's stamps are the
+same, and `make -o build/xfb/grt_repair2.odb route` goes on from there
+(section Use).
+
+The last finished layout is run 17: the RTL of commit f91eb4d with the
+flow of commit c929f12 to the global route and 40fd46f after it, routed
+without violations, filled, streamed and run through a whole sign-off
+(`build/signoff/run17b`, signoff 1.6d, configuration of commit 4f83167: 21
+checks passed in 10,091 s, every miss in `signoff/pending`). It carries
+neither mend: its packer judges the size check against the unwrapped write
+pointer (section 4.3 of the interface, mended in commit 7a713a2), and its
+flow repaired hold in the functional mode alone (mended in commit c7d1104),
+so that its sign-off misses hold by -29.5 ps at SS on scan paths. Runs 19
+to 25 and the placement trials were not routed to the end; their figures
+stand in their run records (`runs/index.rst`) and are not repeated here.
 
 The freeze is restated at commit 294f854 with the outline of Table 11 of
 the specification unchanged: die 205.740 x 308.610 um (63,493 um2), core
-203.580 x 305.370 um, 46.93% at run 25's floorplan. Later RTL changes need
+203.580 x 305.370 um, 46.93% at run 26's floorplan. Later RTL changes need
 a reason from a report, a review case or a failing test; the mend of
 commit 7a713a2 has the failing bench case of the `errors` run.
 
-Figures name their run. Run 25's come from the RTL of commit 7a713a2 and
-the flow of commit c7d1104; the bench's and the functional sign-off's from
-commit 7a713a2 (build/signoff/ci-function, `make ci-signoff`), the `lag`
-run from commit 6cb4c84, and run 17's from the commits named with them.
+Figures name their run. Run 26's come from the RTL of commit 7a713a2 and
+the flow of commit c7d1104 (the detailed route's stage of commit d0e32cc);
+the bench's and the functional sign-off's from commit 7a713a2
+(build/signoff/ci-function, `make ci-signoff`), the `lag` run from commit
+6cb4c84, and run 17's from the commits named with them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -4.6 ps, TNS -16.0 ps after detailed placement, ideal clocks (met) | run 25 |
-| Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 162,286 cells and 36,319 flops at synthesis (165,906 and 38,079 at the freeze, where `signoff` size passed) | run 25; run17b |
-| Outline | 1.5:1 tall, 48% at the floorplan, fixed at RTL freeze | die 205.740 x 308.610 um, core 203.580 x 305.370 um; 48.00% at the freeze, 46.93% now in the same outline | run 17, run 25 |
-| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias, no antenna violation; run 25: 5,024 violations 90% into step 12 of the route in steps, saved and going on (not routed) | run 17; run 25 |
-| Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 25 before routing, after its second repair on the global route: -46.9 ps, 98.8 ps of TNS, four endpoints below zero, left to the ECO on the routed database (not routed) | run17b; run 25 |
-| Hold, routed | 5 ps uncertainty at FF | run 17: -56.2 ps at FF on 1,385 endpoints, -29.5 ps at SS on scan paths, sign-off (not met); run 25 before routing: +3.4 ps at FF and +24.0 ps at SS in both the functional and the shift mode, flow reports (not routed) | run17b; run 25 |
-| Slew, routed | 150 ps | run 17: 1,832 pins over at SS, worst 406.6 ps (not met); run 25 before routing: 57 pins over, worst 371.7 ps, left to the ECO on the routed database (not routed) | run17b; run 25 |
+| Placed timing | within 5% of 937.5 ps at SS (WNS -47 ps) with scan, gates, OCV, uncertainty | WNS -4.6 ps, TNS -16.0 ps after detailed placement, ideal clocks (met) | run 26 |
+| Cells | about 50,000 planned; sign-off ceiling 1.5 times the plan | 162,286 cells and 36,319 flops at synthesis (165,906 and 38,079 at the freeze, where `signoff` size passed) | run 26; run17b |
+| Outline | 1.5:1 tall, 48% at the floorplan, fixed at RTL freeze | die 205.740 x 308.610 um, core 203.580 x 305.370 um; 48.00% at the freeze, 46.93% now in the same outline | run 17, run 26 |
+| Detailed routing | no violations | run 17: 0 after 33 iterations, 2,137,843 um, 2,687,959 vias, no antenna violation; run 26: 47,866 violations after step 1 of the route in steps, saved and committed as a snapshot (not routed) | run 17; run 26 |
+| Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 26 before routing, after its second repair on the global route: -46.9 ps, 98.8 ps of TNS, four endpoints below zero, left to the ECO on the routed database (not routed) | run17b; run 26 |
+| Hold, routed | 5 ps uncertainty at FF | run 17: -56.2 ps at FF on 1,385 endpoints, -29.5 ps at SS on scan paths, sign-off (not met); run 26 before routing: +3.4 ps at FF and +24.0 ps at SS in both the functional and the shift mode, flow reports (not routed) | run17b; run 26 |
+| Slew, routed | 150 ps | run 17: 1,832 pins over at SS, worst 406.6 ps (not met); run 26 before routing: 57 pins over, worst 371.7 ps, left to the ECO on the routed database (not routed) | run17b; run 26 |
 | Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | run 17 routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); run 25 on the global route's parasitics, own check: 319.0 ps, 45.4 ps, 56.7 ps at SS, no tree pin over 49.8 ps at TT, all six cases pass (not routed) | run17b; run 25 |
 | Static IR drop | 3% (21 mV) on each rail | 17.86% on VDD, 17.29% on VSS at 283 mW on run 17's old grid (not met); the present grid 2.35% and 2.52% in an own estimate on run 19 that reads run 17 exactly as the sign-off does (16.5 and 17.6 mV, on run 17's cells) | ir17; own estimate |
 | DRC | no violation | run 17: 117 M6.W.2 and 20 V7.M7.EN.1 at the old grid's via stacks (not met); the present grid alone counts no marker under the kit's M4-M9 rules, with 21 V7.AUX.1 slivers left uncounted | run17b; own deck subset |
 | SLVT share | at most 28% of cells | 18.22% of 204,832 | run 17 |
-| Hold buffers | under 10% of cell area | 2.89% (12,604 buffers); run 25 before routing: 13,724 hold buffers (12,840 after the tree, 644 and 240 in the two repairs on the global route), area share not read | run 17; run 25 |
-| B0 ECO | B0's changes within 2% of instances | B0's ECO script on run 17: 9,437 added, 1,565 resized in place, 565 moved, 10,002 (4.88%) against 4,097 before its route (not met; run 17 misses A0's own limits); not run on run 25 | run 17 (`b0.mk`) |
+| Hold buffers | under 10% of cell area | 2.89% (12,604 buffers); run 26 before routing: 13,724 hold buffers (12,840 after the tree, 644 and 240 in the two repairs on the global route), area share not read | run 17; run 26 |
+| B0 ECO | B0's changes within 2% of instances | B0's ECO script on run 17: 9,437 added, 1,565 resized in place, 565 moved, 10,002 (4.88%) against 4,097 before its route (not met; run 17 misses A0's own limits); not run on run 26 | run 17 (`b0.mk`) |
 | Sustained rate | 0.98 lines a cycle (`bench_lines_per_cycle`) | 1.000 in the workload run | ci-function at 7a713a2; run17b |
 | Latency | 12 cycles ingress to line queue | 9 cycles to the queue for a line that meets an empty queue (11 edges to W valid, `latency_cycles`); 12 for the last of four lines finished at one edge (14 edges, judged by `lines`, met); 13 for the last of five lines from two records retiring in one cycle (15 edges, `tests/latency_five.sh`, not met); 13 to 19 behind four to ten cycles that take two packer steps at full input rate (`tests/latency_lag.sh`, not met) | ci-function at 7a713a2; five-line case at 294f854; `lag` run at 6cb4c84 |
 | Copy wait | the pointer's record waits at most two cycles (specification 3.2) | 2 cycles in the bench run `errors` (judged); the cycle model's `cycle_pointer_copy` passes with `pa_ready` low at one edge, and its broken variants `cycle_port_order` and `cycle_drop_urgent` fail as they must | ci-function at 7a713a2; `make model` |
@@ -111,16 +121,17 @@ timing across a hierarchy does not apply.
   the ECO on the routed database) repairs hold with scan enable and scan
   mode released and the reset pins' hold paths timed, and the flow's
   timing reports give setup and hold of the functional and the shift mode
-  (commit c7d1104; run 25 to its second repair on the global route).
+  (commit c7d1104; runs 25 and 26 to their second repair on the global
+  route).
 - Latency in the documented worst case: the last of four lines finished at
   one edge reaches the queue 12 cycles after E(s), judged by the bench run
   `lines` (review case 20), after two reviews of the change (cases 22 to
   27). The functional sign-off (lock, design, bench, mutants, coverage)
   passes on the RTL of commit 7a713a2 (ci-function).
 - Placed timing at SS within the entry bar, and the cells within the
-  sign-off ceiling (run 25).
+  sign-off ceiling (run 26).
 - Repair on the global route's parasitics, in stages of their own
-  (`grt_repair`, `grt_repair2`): run 25 from -185.3 ps and 6.00 ns of TNS
+  (`grt_repair`, `grt_repair2`): run 26 from -185.3 ps and 6.00 ns of TNS
   at global route to -46.9 ps and 98.8 ps, hold +3.4 ps at FF in both
   modes, without overflow.
 - The K4 dword registers are moved to their loads after global placement
@@ -128,7 +139,7 @@ timing across a hierarchy does not apply.
 - The cycle model's broken variants for port order and dropped urgent flags
   fail again (`make model`), with `pa_ready` low at one edge.
 - Detailed routing without violations (run 17), and global route without
-  overflow (runs 16 to 22 and 25).
+  overflow (runs 16 to 22, 25 and 26).
 - Hand-off views for A0 and B0 from one target, with a check that fails on
   four planted faults (run 17). B0's ECO script, constraints, budget count
   (seen to fail on its bad input) and sign-off configuration.
@@ -141,14 +152,14 @@ timing across a hierarchy does not apply.
 
 ### Open
 
-- Run 25 is not routed and not signed off. Its detailed route saved with
-  5,024 violations 90% into step 12 and goes on from that save
-  (`make detail_route`). After the route come
-  the ECO on the routed database (`eco_design`, `eco`), fill and GDS
-  (`final`, `gds`), the views, B0's ECO and count (`make b0`, `make
-  b0-count`) and the whole sign-off of both steppings. Setup, hold, slew,
-  the tree's routed figures, DRC, IR and the B0 count of the current RTL
-  are not known until then.
+- Run 26 is not routed and not signed off. Its detailed route saved with
+  47,866 violations after step 1 and goes on from that save (`make
+  restore-route`, then `make -o build/xfb/grt_repair2.odb detail_route`).
+  After the route come the ECO on the routed database (`eco_design`,
+  `eco`), fill and GDS (`final`, `gds`), the views, B0's ECO and count
+  (`make b0`, `make b0-count`) and the whole sign-off of both steppings.
+  Setup, hold, slew, the tree's routed figures, DRC, IR and the B0 count
+  of the current RTL are not known until then.
 - On a database that already has wires, the router stops with DRT-1231
   ("does not have access point") at pins of scan flops whose shapes lie
   on M2 (SE, SI and D pins of SDFHx1; six stops at five pins in run 25,
@@ -162,12 +173,12 @@ timing across a hierarchy does not apply.
   patches under the layer's width (`flow/short_shapes.py`, 133 nets), as
   the one stopping net whose wires were read held such a patch at the
   pin; that did not prevent the next stop, at a net without one.
-- Run 25's second repair on the global route leaves four endpoints below
+- Run 26's second repair on the global route leaves four endpoints below
   zero (worst -46.9 ps, on `u_packer.k4_asm_pick`) and 57 pins over 150
   ps of slew (worst 371.7 ps), left to the ECO on the routed database.
 - Hold in the shift mode is judged by the flow with scan enable released,
   since OpenSTA passes no clock through a clock gate whose test enable is
-  held at 1; the sign-off's own shift mode has not been run on run 25.
+  held at 1; the sign-off's own shift mode has not been run on run 26.
   Run 17's sign-off missed hold by -29.5 ps at SS on scan paths, before
   the flow repaired that mode.
 - The clock tree's routed figures are not known for the current RTL. Run
@@ -193,16 +204,19 @@ timing across a hierarchy does not apply.
   because run 17 misses A0's own limits. The shift-mode hold repair (stage
   `b0_shift`) has not run past loading the design.
 - Time: the stages from synthesis to the second repair on the global route
-  took 3 h 38 min on twelve threads (run 25). The detailed route takes
-  longer than a working session (run 22 stood at 5,426 violations after
-  a first round of two iterations in one session and 6.8 h of steps in
-  another), so it runs in steps of the router (`xfb_route_steps`,
+  took 2 h 46 min on twelve threads on the machine of 2027-01-01 (run 26;
+  run 25 took 3 h 38 min on another). The detailed route takes longer
+  than a working session (run 25's first session reached step 11 in
+  7.4 h), so it runs in steps of the router (`xfb_route_steps`,
   `flow/route_access.tcl`) and, with `XFB_ROUTE_STOP` set, saves before a
   step that would end after that time; a later `make route` goes on from
   the save, after the router's pin access and one pass that finds the
   saved violations. A route saves only if its session lasts to its stop
-  time or to a DRT-1231 stop (above). One `make signoff` therefore spans several sessions and relies on
-  the build folder being kept between them.
+  time or to a DRT-1231 stop (above). One `make signoff` therefore spans
+  several sessions, and its results carry over between machines only
+  through `snapshots/` (section Status: 41 MB for the second repair, 71
+  MB for run 26's save after step 1), which add to the repository's
+  history with each save committed.
 - The router's workers hold 40 to 48 GB on machines of 47 GB at ten,
   twelve and fourteen threads alike (45 GB at 20% of a pass at ten and at
   twelve, run 25), so only small jobs can run beside a route (run 22,
@@ -261,7 +275,7 @@ timing across a hierarchy does not apply.
 
 Tools: the `signoff` command (the project's sign-off, required), Yosys with
 read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, rumur (for
-`make model` only), jemalloc (for detailed routing, optional) and the ASAP7
+`make model` only), jemalloc (for detailed routing, optional), zstd (for the snapshots only) and the ASAP7
 platform in `$FLOW_HOME`.
 
 | Command | What it does |
@@ -277,6 +291,8 @@ platform in `$FLOW_HOME`.
 | `bash tests/latency_lag.sh` | lines behind two-step packer cycles at full input rate, and five lines after one, against the bound (a listed miss, fails) |
 | `make views`, `make views-b0` | the hand-off views of A0 (`build/xfb`) or B0 (`build/xfb_b0`) and their check |
 | `make b0`, `make b0-count` | B0's ECO on a copy of A0's routed database, and its change count against 2% |
+| `make restore-grt`, `make restore-route` | the second repair's database and the synthesis netlist, or those and the detailed route's save, from `snapshots/` into `build/xfb`, refused where a stage's inputs differ; then `make -o build/xfb/grt_repair2.odb route` |
+| `make snapshot-grt`, `make snapshot-route` | the same files from `build/xfb` into `snapshots/`, with their manifest |
 
 A stage of the flow runs again when the content of its script, the settings
 or the constraints changes, not their dates. Detailed routing runs with
@@ -303,4 +319,5 @@ and is to be written again after a change that moves them.
 | `signoff/` | sign-off configuration, the locked limits and the generated supply feed |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, pictures |
+| `snapshots/` | generated by `flow/snapshot.sh`: compressed databases of run 26 with manifests, for going on between machines; a clean build does not read them |
 | `tests/` | bench and check runners, bad inputs in `tests/cases/` |
