@@ -77,6 +77,15 @@ against run 25's total of 3 h 38 min.
    * - total, synthesis to the second repair
      - 166 (06:27 to 09:13)
 
+The own clock check on the second repair's database (``make
+clock-check-grt``, six cases of two threads side by side, 11:29 to 11:37,
+after the route had stopped) ends ``CLOCK CHECK PASS`` in every case, with
+run 25's figures (run record *Run 25: pointer wrap mend and hold of both
+modes*, Table 3): clk insertion 319.0 ps, skew 45.4 ps and worst tree slew
+56.7 ps at SS; no tree pin over 49.8 ps at TT; 213.9 ps and 33.6 ps at FF;
+ring_clk 77.3 ps and 3.6 ps at SS. These are the global route's
+estimates; the routed tree has not been read.
+
 2 Detailed route
 ================
 

@@ -78,7 +78,7 @@ the bench's and the functional sign-off's from commit 7a713a2
 | Setup, routed | 937.5 ps at SS | run 17: WNS -157.8 ps, TNS -41.2 ns, no ECO (not met); run 26 before routing, after its second repair on the global route: -46.9 ps, 98.8 ps of TNS, four endpoints below zero, left to the ECO on the routed database (not routed) | run17b; run 26 |
 | Hold, routed | 5 ps uncertainty at FF | run 17: -56.2 ps at FF on 1,385 endpoints, -29.5 ps at SS on scan paths, sign-off (not met); run 26 before routing: +3.4 ps at FF and +24.0 ps at SS in both the functional and the shift mode, flow reports (not routed) | run17b; run 26 |
 | Slew, routed | 150 ps | run 17: 1,832 pins over at SS, worst 406.6 ps (not met); run 26 before routing: 57 pins over, worst 371.7 ps, left to the ECO on the routed database (not routed) | run17b; run 26 |
-| Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | run 17 routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); run 25 on the global route's parasitics, own check: 319.0 ps, 45.4 ps, 56.7 ps at SS, no tree pin over 49.8 ps at TT, all six cases pass (not routed) | run17b; run 25 |
+| Clock tree | insertion 350 ps, skew 80 ps, tree slew 80 ps; sign-off: clock pin slew 60 ps at TT | run 17 routed: 392.4 ps, 111.4 ps, 176.5 ps at SS, 494 clock pins over 60 ps at TT (not met); runs 25 and 26 on the global route's parasitics, own check: 319.0 ps, 45.4 ps, 56.7 ps at SS, no tree pin over 49.8 ps at TT, all six cases pass (not routed) | run17b; runs 25 and 26 |
 | Static IR drop | 3% (21 mV) on each rail | 17.86% on VDD, 17.29% on VSS at 283 mW on run 17's old grid (not met); the present grid 2.35% and 2.52% in an own estimate on run 19 that reads run 17 exactly as the sign-off does (16.5 and 17.6 mV, on run 17's cells) | ir17; own estimate |
 | DRC | no violation | run 17: 117 M6.W.2 and 20 V7.M7.EN.1 at the old grid's via stacks (not met); the present grid alone counts no marker under the kit's M4-M9 rules, with 21 V7.AUX.1 slivers left uncounted | run17b; own deck subset |
 | SLVT share | at most 28% of cells | 18.22% of 204,832 | run 17 |
@@ -185,10 +185,10 @@ timing across a hierarchy does not apply.
   17 missed skew, tree slew and the sign-off's 60 ps clock pin slew at TT;
   the trunk at twice the width and spacing kept run 19's and run 22's
   trees within the own limits on the global route's parasitics (worst
-  register clock pin 56.4 and 57.1 ps at TT), and run 25's too (insertion
-  319.0 ps, skew 45.4 ps at SS, no tree pin over 49.8 ps at TT; own check
-  `make clock-check-grt`, `runs/22-run25.rst`, section "The tree on the
-  global route"). Since commit 5e859e0 the detailed route draws the trunk
+  register clock pin 56.4 and 57.1 ps at TT), and run 25's and run 26's
+  too (insertion 319.0 ps, skew 45.4 ps at SS, no tree pin over 49.8 ps
+  at TT; own check `make clock-check-grt`, `runs/23-run26.rst`, section
+  1). Since commit 5e859e0 the detailed route draws the trunk
   nets at each layer's own width with the double spacing kept (half of run
   25's violations after step 11 were Rect Only on trunk nets), so the
   routed trunk has twice the resistance on M4 and M5 that the double width
